@@ -1,0 +1,417 @@
+MAPOCHO-ATVD design plan
+========================
+
+MAPOCHO-ATVD demodulates four analog TV channels, video and sound, for the
+cable-plant analyzer. It is built on IHP SG13G2 at 130 MHz in two levels. The
+channel partition ``atvd_channel`` is hardened once and placed four times
+along the south edge. The top level ``mapocho_atvd`` holds the shared
+correlator, the register port, the stream port registers and the wiring
+between them. Ports and registers are in the interface document
+(MAPOCHO-ATVD interface).
+
+Channel partition
+-----------------
+
+Each channel receives one 24-bit complex sample (12-bit I and Q) at most every
+four cycles, 4.81 cycles on average at 27 MS/s. Every unit is built for one
+sample per four cycles, and its multipliers are shared over those four cycles.
+The video path runs in the order of the table. The audio path branches off the
+mixer output, so it runs at the channelizer's fixed 27 MS/s and never at the
+line-locked rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``ch_mixer``
+     - picture-carrier NCO, sine table, complex mixer, carrier loop
+   * - ``ch_vsb``
+     - Nyquist-slope VSB filter, complex in, real video out, one coefficient set per standard
+   * - ``ch_agc``
+     - sync-tip AGC with back-porch clamp
+   * - ``ch_sync``
+     - sync slicer, horizontal edge with sub-sample position, vertical sync and field
+   * - ``ch_linepll``
+     - line-locked loop that sets the resampler's phase and step
+   * - ``ch_resampler``
+     - input FIFO and cubic Farrow resampler to 1,716 or 1,728 samples a line
+   * - ``ch_equalizer``
+     - dense FIR of ``DENSE_TAPS`` taps and four recursive long-echo taps on the delay-line SRAM
+   * - ``ch_audio``
+     - sound NCO, decimation by 64, FM discriminator, pilot loop, stereo demodulator, de-emphasis, 48 kHz output
+   * - ``ch_gcr``
+     - ghost-cancel-reference capture into two SRAMs, read port for the correlator
+   * - ``ch_regs``
+     - register decode, status and events
+
+Processing definition
+---------------------
+
+This section defines every output bit. The Python reference model
+(model/atvd) follows it line by line and the RTL matches the model bit for
+bit. We count input samples n from 0 at the first sample accepted after reset,
+and resampled samples m from 0 at the first resampler output.
+
+Notation: ``>>`` is an arithmetic shift right (it rounds toward minus
+infinity), ``sat(x, b)`` clips x to the b-bit two's complement range,
+``usat(x, b)`` clips x to 0 .. 2^b - 1, and ``clip(x, lo, hi)`` clips to the
+given range. Values named "wrap" are kept modulo 2^32 as two's complement.
+
+Every feedback loop has a latency in samples. An update computed from sample
+n is used first by sample n + L, whatever the input pacing, so the RTL holds a
+ready update until that sample arrives. This keeps the output independent of
+pacing and of the resampler FIFO's backlog.
+
+Sine table
+^^^^^^^^^^
+
+``SIN[a] = floor(2047 * sin(2 pi (a + 0.5) / 1024) + 0.5)`` for a = 0 to
+1,023, and ``COS[a] = SIN[(a + 256) mod 1024]``. The half-step offset gives
+exact quarter-wave symmetry, so the RTL stores 256 words.
+
+Mixer
+^^^^^
+
+State: ``phase`` (32 bits, unsigned, reset 0), ``integ`` and ``corr``
+(wrap, reset 0). ``I`` and ``Q`` are the sample's 12-bit fields.
+
+.. code-block:: text
+
+   a  = phase >> 22
+   mi = sat((I * COS[a] + Q * SIN[a]) >> 11, 12)
+   mq = sat((Q * COS[a] - I * SIN[a]) >> 11, 12)
+   if CARRIER_LOOP.enable:
+       integ = integ + (mq << ki)                    (wrap)
+       corr[n] = integ + (mq << kp)                  (wrap)
+   else:
+       integ = 0
+       corr[n] = 0
+   phase for sample n+1 = phase + CARRIER_FREQ + corr[n-1]   (mod 2^32; corr[-1] = 0)
+
+The carrier loop's latency is two samples: the correction from sample n first
+moves the phase of sample n + 2.
+
+VSB filter
+^^^^^^^^^^
+
+A 17-tap complex-in, real-out FIR. ``HI`` is symmetric and ``HQ``
+antisymmetric, so the RTL pre-adds and needs 17 products a sample. Samples
+before n = 0 are 0.
+
+.. code-block:: text
+
+   v[n] = sat((sum over k = 0..16 of HI[k] * mi[n-k] + HQ[k] * mq[n-k]) >> 10, 12)
+
+.. list-table:: Coefficients, k = 0 to 8 (k = 9 to 16 mirror them: HI[16-k] = HI[k], HQ[16-k] = -HQ[k])
+   :header-rows: 1
+
+   * - Set
+     - k=0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - HI, 525
+     - 38
+     - 35
+     - -7
+     - -59
+     - -66
+     - 8
+     - 145
+     - 278
+     - 334
+   * - HQ, 525
+     - 42
+     - 7
+     - -8
+     - 32
+     - 122
+     - 212
+     - 234
+     - 155
+     - 0
+   * - HI, 625
+     - -13
+     - 35
+     - 46
+     - -11
+     - -80
+     - -54
+     - 105
+     - 306
+     - 398
+   * - HQ, 625
+     - 66
+     - 65
+     - 18
+     - -6
+     - 61
+     - 197
+     - 284
+     - 213
+     - 0
+
+The sets were fitted by least squares to a Nyquist slope from -0.75 to
++0.75 MHz around the picture carrier, a passband to 4.2 MHz (525) or 5.0 MHz
+(625) and a stop band from 4.6 MHz or 5.5 MHz, at 27 MS/s. ``CH_CTRL``
+standard selects the set.
+
+AGC and clamp
+^^^^^^^^^^^^^
+
+Negative modulation puts the sync tip at the largest carrier amplitude. The
+AGC scales and inverts it, so that the sync tip sits at code 64 and blanking
+at 960 of the 12-bit video (16 and 240 of the 10-bit output).
+
+State: ``gain`` (12 bits, reset 1024), ``clamp`` (16 bits signed, reset
+960), ``tip`` (reset 4095), ``bp_sum`` (18 bits, reset 0), ``bp_count``
+(reset 0), ``pos`` (12 bits, reset 4095). ``hedge_known[n]`` is true when the
+sync unit accepted a horizontal edge at sample n - 2.
+
+.. code-block:: text
+
+   p    = (v[n] * gain) >> 10
+   y[n] = usat(clamp - p, 12)
+   if hedge_known[n]:
+       if AGC_CTRL.enable and bp_count == 64:
+           level = bp_sum >> 6
+           gain  = clip(gain + ((896 - (level - tip)) >> gain_shift), 64, 4095)
+           clamp = clip(clamp + ((960 - level) >> clamp_shift), -32768, 32767)
+       tip = y[n]; bp_sum = 0; bp_count = 0; pos = 2
+   else:
+       tip = min(tip, y[n]); pos = min(pos + 1, 4095)
+       if 140 <= pos <= 203: bp_sum = bp_sum + y[n]; bp_count = bp_count + 1
+   if not AGC_CTRL.enable:
+       gain = AGC_CTRL.gain; clamp = AGC_CLAMP
+
+The updates are used from sample n + 1. The back-porch window (samples 140 to
+203 after the edge, 5.2 to 7.5 us) lies after the 4.7 us sync pulse.
+
+Sync
+^^^^
+
+``N`` is 1,716 (525) or 1,728 (625). ``THR`` = 512, halfway between sync tip
+and blanking. State: ``gap`` (13 bits, reset 8191), ``seen`` (reset 0),
+``run`` (12 bits, reset 0), ``fall_gap`` (13 bits), ``vhold`` (14 bits, reset
+0), ``lost`` (reset 0), ``field`` (reset 0), ``fc`` (3 bits, reset 0),
+``line`` (10 bits, reset 0). ``y[-1]`` is 0.
+
+.. code-block:: text
+
+   gap   = min(gap + 1, 8191)
+   cand  = y[n-1] >= THR and y[n] < THR
+   hedge[n] = cand and (not seen or gap >= N - N/8)
+   if hedge[n]:
+       hfrac[n] = fraction below
+       gap = 0; seen = 1; lost = 0
+       line = min(line + 1, 1023)
+   sync_lost[n] = seen and not lost and gap == N + N/2
+   if sync_lost[n]: lost = 1
+   if y[n] < THR:
+       run = min(run + 1, 4095)
+       if run == 1: fall_gap = gap
+   else:
+       run = 0
+   vsync[n] = run == N/4 and vhold == 0      (N/4 is 429 or 432)
+   if vsync[n]:
+       field = 1 if N/4 <= fall_gap < 3N/4 else 0
+       fc = (fc + 1) mod 8
+       line = 0
+       vhold = 4N
+   else:
+       vhold = max(vhold - 1, 0)
+
+Integer divisions round down. ``field``, ``fc`` and ``line`` are the values
+after the sample's own update. The edge's sub-sample position uses a
+reciprocal table instead of a divider:
+
+.. code-block:: text
+
+   num = y[n-1] - THR          d = y[n-1] - y[n]          (0 <= num < d <= 4095)
+   s   = leading zeros of d in 12 bits
+   dn  = d << s                nn = num << s
+   R   = RECIP[(dn >> 5) & 63], RECIP[i] = floor(2^18 / (2048 + 32 i + 16))
+   hfrac[n] = min((nn * R) >> 8, 1023)
+
+The edge lies at (n - 1) + hfrac / 1024 input samples.
+
+Line loop and resampler
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The resampler takes the samples y with their flags from a 16-entry FIFO and
+writes 0, 1 or 2 outputs for each. It interpolates between the window's
+samples w1 and w2 at the fractional position ``mu``. State: ``mu`` (23 bits,
+1.0 = 2^22, reset 0), ``step`` (reset ``STEP_NOM`` = 2^22), ``integ`` (32 bits
+signed, reset 0), ``lc`` (11 bits, reset 0), one pending update, and the window
+w0 .. w3 = y[n-3] .. y[n] (reset 0).
+
+.. code-block:: text
+
+   for each input sample n, in order:
+       if a pending update is due at n: apply it (below)
+       if hedge[n] and LINE_LOOP.enable:
+           e = ((lc + 1) << 10) + hfrac[n] - (mu >> 12)
+           e = ((e + (N << 9)) mod (N << 10)) - (N << 9)        (e in 1/1024 samples)
+           if |e| >= 8 << 10:
+               update = jump: lc = (lc - (e >> 10)) mod N
+           else:
+               integ = clip(integ + e, -2^24, 2^24 - 1)
+               update = track: step = clip(STEP_NOM + (integ >> ki), STEP_NOM - 2^18, STEP_NOM + 2^18)
+                               mu = clip(mu + ((e << 12) >> kp), 0, 2^23 - 1)
+           the update is due at sample n + 2
+       while mu < 2^22:
+           emit farrow(w0, w1, w2, w3, mu >> 10) with line counter lc
+           lc = (lc + 1) mod N
+           mu = mu + step
+       mu = mu - 2^22
+
+   farrow(w0, w1, w2, w3, t):
+       c1 = w2 - w0
+       c2 = 2 w0 - 5 w1 + 4 w2 - w3
+       c3 = w3 - w0 + 3 (w1 - w2)
+       u  = (c3 * t) >> 12
+       u  = ((u + c2) * t) >> 12
+       u  = ((u + c1) * t) >> 12
+       return usat(w1 + (u >> 1), 12)
+
+This is the Catmull-Rom cubic times two, so the last shift halves it. ``e``
+is the line counter's position at the edge, the target is 0, and ``e`` is also
+recorded in ``LINE_STATE``. The jump makes the loop acquire within a line. The
+update is due two samples after the edge sample, which leaves the RTL 8 cycles
+at the fastest pacing for the loop: edge compare, reciprocal lookup, two
+multiply stages, phase error, loop filter and phase update, one register each.
+Every output carries ``hsync = (lc == 0)``, the ``field``, ``fc`` and ``line``
+of its input sample, and ``vsync`` when it is the first output at or after an
+input sample with ``vsync`` set.
+
+Resampler input FIFO
+^^^^^^^^^^^^^^^^^^^^
+
+The resampler writes at most one output every four cycles, and a sample that
+gives no output takes one cycle. At a nominal line and a sample every four
+cycles, outputs match inputs and the FIFO stays nearly empty; an extra output
+from a phase update is paid back by a skipped one. A line 5% short needs 1.05
+outputs a sample, 4.2 cycles at 27 MS/s pacing against 4.81 available, so the
+backlog drains by 0.6 cycles a sample. Sixteen entries hold more than the
+largest burst of the channelizer's pacing. When the FIFO is full an arriving
+sample is dropped, ``CH_STATUS`` bit 0 is set and the overflow event is sent.
+
+Equalizer
+^^^^^^^^^
+
+``T`` = ``DENSE_TAPS``. The dense FIR works on the resampled samples centered
+on blanking. The long-echo taps read past output codes from the delay line,
+which keeps the last 1,536 outputs as three 10-bit codes per 32-bit word
+(output m in word ``(m mod 1536) / 3``, bits ``10 (m mod 3)`` upward). The
+dense taps before m = 0 hold 0.
+
+.. code-block:: text
+
+   x[m]  = r[m] - 960
+   acc   = sum over k = 0..T-1 of EQ_COEF[k] * x[m-k]
+   d_j   = clip(ECHO_DELAY[j], 8, 1535)
+   fb    = sum over j = 0..3 of ECHO_GAIN[j] * (L[m - d_j] - 240)    if m >= 1536, else 0
+   L[m]  = usat(((acc - 4 fb + 2048) >> 12) + 240, 10)
+
+The feedback stays 0 until the delay line has been written once, because
+unwritten SRAM words are unknown after reset and the recursion would keep
+them. Each tap needs a new word every three outputs, so the four taps read six
+words per three outputs with a one-word prefetch each. The shortest delay (8
+outputs) covers the write packing (a word is written when its third code is
+done) and the read pipeline. The dense FIR uses ceil(T / 4) multipliers, each
+doing four taps per output through a four-way coefficient mux; the unused slots
+of the last one hold zero coefficients.
+
+``vid_luma`` is L[m], with the flags of output m.
+
+Audio
+^^^^^
+
+Audio uses the mixer outputs mi and mq of every input sample. State: sound
+phase (32 bits), the decimator sums, the pilot loop (as the carrier loop), the
+filters and the rate accumulator, all reset to 0.
+
+.. code-block:: text
+
+   a  = sphase >> 22;  sphase = sphase + SOUND_FREQ
+   si = sat((mi * COS[a] + mq * SIN[a]) >> 11, 12)
+   sq = sat((mq * COS[a] - mi * SIN[a]) >> 11, 12)
+   stage 1: sum si, sq over samples 8j .. 8j+7; d1 = sum >> 3
+   stage 2: sum d1 over 8 consecutive d1; d2[k] = sum >> 3     (k-th, every 64 input samples)
+   for each d2[k] (421.875 kHz):
+       disc  = d2i[k-1] * d2q[k] - d2q[k-1] * d2i[k]           (d2[-1] = 0)
+       mpx   = sat(disc >> FM_SHIFT, 16)
+       b     = pphase >> 22
+       pd    = (mpx * COS[b]) >> 11
+       pilot loop: pint, pcorr[k] as the carrier loop with pd, pilot kp, ki, enable
+       pphase for k+1 = pphase + PILOT_FREQ + pcorr[k-1]
+       b2    = (pphase >> 21) mod 1024
+       diff  = sat((mpx * COS[b2]) >> 10, 16)
+       sum_f  = sum_f + (((mpx << 8) - sum_f) >> 5)               (24 bits)
+       diff_f = diff_f + (((diff << 8) - diff_f) >> 5)
+       racc = racc + 128
+       if racc >= 1125:
+           racc = racc - 1125
+           emit left = sat((sum_f + diff_f) >> 8, 16), right = sat((sum_f - diff_f) >> 8, 16)
+
+27 MS/s over 64 is 421.875 kHz, and 128/1,125 of that is exactly 48 kHz. The
+pilot is multiplied by its own cosine as the phase detector, and the stereo
+difference signal is demodulated at twice the pilot phase. The one-pole filters
+(a coefficient of 1/32 at 421.875 kHz, a 75 us time constant) serve as
+de-emphasis and as the anti-alias filter ahead of the 48 kHz pick.
+
+GCR capture
+^^^^^^^^^^^
+
+A capture sums 1,024 consecutive resampled samples of one line over 1 to 8
+fields with a programmed add/subtract pattern, in step with a free-running
+field counter ``fc`` (mod 8, counted at every vertical sync). Firmware finds
+the broadcast's 8-field phase once by trial captures, then starts each capture
+at that count. Sums i are kept even in one SRAM and odd in the other, at
+address i >> 1.
+
+.. code-block:: text
+
+   on arm (and not gcr_lock): state = armed, done = 0
+   for each output m, in the state before the output:
+       if state == armed and vsync[m] and fc[m] == start: state = capturing, fi = 0
+       elif state == capturing and vsync[m]: fi = fi + 1
+       if state == capturing and line[m] == GCR_LINE.line and
+          offset <= lc[m] < offset + 1024:
+           i = lc[m] - offset
+           val = -r[m] if pattern bit fi else r[m]
+           sum[i] = val if fi == 0 else sum[i] + val           (wrap)
+           if i == 1023 and fi == fields - 1: state = done, done = 1, event
+
+The first field writes instead of adding, because unwritten SRAM words are
+unknown after reset. Firmware keeps offset + 1,023 below ``N``.
+
+Correlator
+^^^^^^^^^^
+
+The correlator computes ``R(m) = sum over k of c(k) x(k + m)`` for m = 0 to
+1,023, where c is the 1,024-point two-level reference (bit 0 is +1, bit 1 is
+-1) and x is one channel's 1,024 GCR sums, read as zero past the capture. The
+sums are 32-bit wrap. This is the two-level quantized-reference
+cross-correlation of "Signal Processing Requirements for WiMAX (802.16e) Base
+Station", section 2.3.1.
+
+Lane j of batch b computes R(32b + j). Batch b runs n from 32b to 1,023 and
+lane j adds or subtracts x(n) by c(n - 32b - j) while 0 <= n - 32b - j; a
+valid bit shifted beside each reference bit gates the lane, since a two-level
+bit has no neutral value. The 32 batches take 16,896 data cycles and their
+32-result writes take 1,024 cycles.
+
+The peak finder then reads the profile in lag order and keeps the eight
+largest local maxima of |R|. R(m) is a local maximum when |R(m)| >= |R(m-1)|
+and |R(m)| >= |R(m+1)|, with R(-1) = R(1024) = 0. Let m* be the lag of the
+largest |R| (the lowest such lag on a tie). A maximum at a lag m with 0 <
+|m - m*| <= ``PEAK_GUARD`` is not listed, because the main path's side lobes
+lie there. The table is sorted by |R|, larger first, and an entry of equal
+magnitude goes after those already in the table.
