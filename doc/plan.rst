@@ -45,6 +45,223 @@ line-locked rate.
    * - ``ch_regs``
      - register decode, status and events
 
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``top_io``
+     - port registers for every stream pin, placed along the south edge
+   * - ``top_regport``
+     - the ``clk_reg`` side of the register port and the handshake into ``clk_core``
+   * - ``top_regbus``
+     - address decode, top registers, register bus to the partitions and the correlator
+   * - ``top_corr``
+     - reference bank, 32 lanes, batch sequencer, two profile SRAMs, peak finder
+   * - ``top_irq``
+     - event collection and masking, ``reg_irq``
+
+The correlator reads a channel's GCR sums through that partition's read port,
+one word a cycle, alternating between its even and odd SRAMs so that neither
+is read in two consecutive cycles. The reference is held as 32 words of 32
+bits and reaches the lanes through a word register and a 32-bit sliding
+window, so each reference bit drives one mux input and each lane taps one
+window bit, instead of every lane selecting from all 1,024 bits. The data word
+is registered in four copies, one per eight lanes.
+
+Correlator cycle count
+^^^^^^^^^^^^^^^^^^^^^^
+
+Batch b computes lags 32b to 32b + 31 and needs data cycles for n = 32b to
+1,023, that is 1,024 - 32b cycles. Over the 32 batches that is 32 x 1,024 -
+32 x 32 x 31 / 2 = 16,896 cycles, plus 32 write cycles a batch (1,024) and a
+few cycles of pipeline fill a batch, about 18,200 cycles. The peak pass reads
+the 1,024 profile words at most one every two cycles from each SRAM, about
+2,100 cycles more. A channel therefore takes about 20,300 cycles against the
+limit of 34,000.
+
+Memories
+--------
+
+The design uses 14 SRAMs of the kit, each behind a project wrapper
+(``sram_1p_512x32``, ``sram_2p_512x32``), with the BIST inputs tied off and
+``A_DLY``/``B_DLY`` tied to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+   * - delay line, one per channel
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+   * - GCR sums, two per channel
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 8
+   * - correlation profile, top
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2
+
+At the slow corner these macros take 6.4 ns (single-port) to 6.6 ns
+(two-port) from clock to read data. With the 5% late derate (6.93 ns), the
+capture register's setup and the 0.23 ns uncertainty, about 0.4 ns of the
+7.69 ns cycle is left for wire and mux. We therefore never read a port in two
+consecutive cycles and capture the read data two cycles after the read, in a
+register next to the macro. The constraints carry a two-cycle multicycle path
+(setup 2, hold 1) from each macro's clock pin to that register, and the
+wrapper asserts the access pattern in every simulation. A write does not move
+the read data, so a write may follow a read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk_core``
+     - ``clk_core``
+     - 7.692 ns (130 MHz)
+     - 20 ns
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 40 ns (25 MHz), asynchronous to ``clk_core``
+     - 20 ns, the same tester clock as ``clk_core``
+
+Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock. In
+``func``, ``scan_en`` and ``test_mode`` are held at 0. In ``shift``,
+``test_mode`` is held at 1 and ``scan_en`` is free with an input delay against
+the tester clock, so that its buffer tree is timed. The two clocks are timed
+together in ``shift`` only on the scan step through the lockup latch. The
+functional crossings between them keep their ``func`` bounds (a maximum delay
+without a hold check) in ``shift`` too, because the scan flops' data-pin
+checks do not depend on ``scan_en``. There are no divided or generated clocks,
+and every rate below 130 MHz is an enable.
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a synchronizer that ``test_mode`` bypasses. The top synchronizes
+``rst_core_n`` once. Its output feeds the partitions' ``rst_core_n`` and one
+retiming register in the top, and each partition retimes it by one register
+too, so every ``clk_core`` register leaves reset on the same edge and a sample
+in the first cycle after reset is handled alike everywhere.
+
+Clock gates (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on
+``scan_en``) sit on the correlator, the GCR capture, the coefficient banks and
+the audio path.
+
+Scan has ten chains, two in each partition and two in the top's ``clk_core``
+logic. The register port's ``clk_reg`` flops head the second top chain,
+followed by one lockup latch. The scan ports stand in the RTL with their
+outputs tied low, and the flow swaps and stitches the flops.
+
+Port budgets
+------------
+
+The stream ports are registered at the pins, so each budget is what the
+period leaves after the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (func, slow corner)
+     - External
+     - Internal
+   * - ``iq*`` inputs
+     - 3.1 ns
+     - 7.692 - 3.1 - 0.23 = 4.36 ns to the port register
+   * - ``vid*`` outputs
+     - 3.5 ns
+     - 7.692 - 3.5 - 0.23 = 3.96 ns from the port register
+   * - ``aud*`` outputs
+     - 4.2 ns
+     - 7.692 - 4.2 - 0.23 = 3.26 ns from the port register
+   * - ``reg_*`` in and out
+     - 16 ns
+     - 40 - 16 - 0.23 = 23.77 ns
+
+Budgets count from the mean clock arrival at the port registers. Every input
+is driven by sg13g2_buf_4 (clocks too), and the outputs carry 20 fF (video and
+register port) or 50 fF (audio, which goes to the farther neighbour).
+
+Every partition port is registered inside the partition, so a top route of up
+to 2.5 mm between a top register and a partition register gets most of a
+cycle.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width x height (um)
+   * - Die
+     - 3,300 x 2,060 (6.80 mm2, ratio 1.60)
+   * - South I/O strip
+     - 3,240 x 80, port registers and repeaters
+   * - Partition row
+     - four partitions of 783 x 1,635 with 35 um channels
+   * - North strip
+     - 3,240 x 250, top logic and the two profile SRAMs
+   * - Margins
+     - 30 on every side for the ring and pin access
+
+The width is 2 x 30 + 4 x 783 + 3 x 35 = 3,297 um, and the height 2 x 30 +
+80 + 1,635 + 250 plus about 35 um between the strips and the partitions.
+
+The south edge holds three pin groups in the neighbours' bit-interleaved order
+(bit b of channels 0, 1, 2 and 3 side by side). The video group faces the
+adjacent measurement engine, the channelizer group sits around the clock pin at
+the centre, and the audio group faces the audio processor. The interleaved
+pins cannot reach their partitions through the partitions, which block Metal1
+to Metal5, so the south strip is the top channel where the four channels'
+buses cross, on Metal3 and Metal5 (about 150 horizontal routes at the centre
+cut against about 380 tracks). The port registers stand at their pins, so a
+crossing of up to 3 mm is a whole register-to-register cycle. This strip is
+the one exception to "top logic in a north strip" and holds only stream port
+registers and repeaters. The channels between partitions are for routing
+only. The register port and ``reg_irq`` are on the west edge, the scan ports
+on the north edge.
+
+In each partition the three SRAMs form one column along the east edge,
+rotated so that their pins face west into the logic: the delay line at the
+south next to the front end and the equalizer, the two GCR SRAMs at the north
+next to the GCR capture and the north-edge ports. The front end and the audio
+path fill the south part next to the stream ports, the equalizer the middle,
+and the GCR capture and register decode the north part. The two profile SRAMs
+sit unrotated against the north core edge of the top with their pins facing
+south.
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+A 783 x 1,635 um partition is 1.280 mm2. Its SRAMs take 0.150 mm2 (two-port,
+685.49 x 219.77) plus 2 x 0.080 mm2 (single-port, 416.64 x 191.34), 0.310 mm2
+in all, which leaves about 0.97 mm2 for cells. At 62% utilization that holds
+0.60 mm2 of cells, about 29,000 cells at an average of 20.7 um2. The die stays
+under 7 mm2 at 1.6:1 only while a partition's placed cell area stays under
+about 0.63 mm2, so the outline is fixed from the measured area at RTL freeze.
+
+Power and layers
+----------------
+
+The partition routes signals on Metal2 to Metal5, with Metal1 rails, Metal5
+straps and TopMetal1 straps that are its supply pins. The rotated SRAMs' supply
+pins run on Metal4 and are fed from the partition grid. The top routes signals
+up to TopMetal1 and uses TopMetal2 for power only. Its TopMetal2 straps are the
+block's supply pins, fed at both ends on the west and east edges, and they join
+the partitions' TopMetal1. The static IR drop of 3% per rail is shared as 1.5%
+in the partition and 1.5% at the top, because the drops of the two levels add.
+TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them
+for over 50 um (the kit's rule TM2.bR).
+
 Processing definition
 ---------------------
 

@@ -1,0 +1,105 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work started, by readers who had no part in it. Each row below is a fault that
+was shown with a concrete case. The plan and this project's specification
+carry the fix, and the last column names the test or run that covers it. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Correlator batches of 1,055 cycles, each writing 32 results into one single-port profile SRAM with about 7 cycles of read latency, came to about 35,000 cycles a channel, over the 34,000 limit.
+     - serious
+     - Batch b runs only n = 32b to 1,023, since x is zero past the capture, and then writes its 32 results. About 18,200 cycles, plus the peak pass.
+     - Top bench workload run, ``FIGURE correlator_cycles`` against the goal of 34,000.
+   * - DR-2
+     - A two-level reference bit has no neutral value, so lane j summed x(m0) to x(m0+j-1) with stale window bits and 31 of 32 lags were wrong.
+     - serious
+     - A valid bit travels beside each window bit and gates the lane.
+     - Top bench: every profile word and the peak table against the model, with nonzero sums at the first samples.
+   * - DR-3
+     - Fed every four cycles, a line 1% short has 1,699 inputs but needs 1,716 outputs, so the resampler FIFO grew by 17 samples a line and overflowed.
+     - serious
+     - The four-cycle rate is claimed for lines of nominal length or longer. Short lines (to 5%) rely on the 27 MS/s average, and the FIFO depth is derived for that.
+     - Workload at four cycles with nominal lines, and a run paced at 27 MS/s with lines 5% short, both bit-exact with no overflow.
+   * - DR-4
+     - A core reset after the core acknowledged a register read cleared the read-data register while the acknowledge was crossing, so ``reg_ack`` came with zero or torn data.
+     - serious
+     - The core-side read-data register has no reset. The interface gives the outcome of each reset in each phase of a transfer.
+     - Reset runs at minimum length in each cycle of a read and a write, each reset alone and both together, from a random start state.
+   * - DR-5
+     - The equalizer estimate of 11,000 cells could not hold 16 multipliers of about 650 cells each, and the partition came to about 33,500 cells, which pushed the die to about 7.5 mm2.
+     - serious
+     - Equalizer budgeted at 15,000 cells at 64 taps. ``DENSE_TAPS`` is set after the first synthesis so that the placed partition comes nearest 29,000 cells, and the outline is fixed from the measured area at RTL freeze.
+     - First synthesis cell counts per unit in runs/, and the die-area goal at sign-off.
+   * - DR-6
+     - In shift mode the two clocks were timed together, so about 50 functional ``clk_reg`` to ``clk_core`` crossings got hold checks that the flow never repairs. Holding ``scan_en`` at 1 in shift and 0 in func would also keep one value in every mode.
+     - moderate
+     - Functional crossings keep their func bounds in shift, and only the scan step through the lockup latch is timed as synchronous. ``scan_en`` is free and timed in shift.
+     - Sign-off timing and crossings in both modes, and the scan shift simulation through every chain.
+   * - DR-7
+     - Unwritten delay-line words are unknown after reset. Zero times unknown is still unknown in simulation and the recursion writes it back, so video never became defined. The first GCR field added onto unwritten words.
+     - moderate
+     - The long-echo products are forced to zero until the delay line has been written once, and the first GCR field writes instead of adding.
+     - Four-state simulation in which no control output is unknown after reset, and the model, which refuses to read an unwritten word.
+   * - DR-8
+     - Building the FIR from ``DENSE_TAPS``/4 multipliers rejected 42 of the 57 accepted values (18, 50, 70 and so on).
+     - moderate
+     - ceil(``DENSE_TAPS``/4) multipliers, with zero coefficients in the unused slots.
+     - Elaboration and a short bench run at 16, 18 and 72 taps.
+   * - DR-9
+     - Keeping the eight largest magnitudes filled the peak table with the main path's own neighbours (about 0.85 and 0.47 of the peak one and two lags away), so a -12 dB echo was never reported.
+     - moderate
+     - Only local maxima of the magnitude enter the table.
+     - Top bench case with echoes at -10 dB and -12 dB against the model's peak list.
+   * - DR-10
+     - With the audio after the equalizer, at the line-locked rate, a line 5% short gave 50.4 kHz audio and moved the 4.5 MHz intercarrier.
+     - moderate
+     - The audio path branches off the mixer output at the fixed 27 MS/s and is placed beside the mixer and the audio port registers.
+     - Paced run with short lines: audio count and values against the model.
+   * - DR-11
+     - The south I/O strip puts top cells (port registers, repeaters) outside the north strip that the requirements name for top logic.
+     - moderate
+     - Kept, because the interleaved pins have no other route and a registered crossing of up to 3 mm needs the registers at the pins. The strip holds only stream port registers and repeaters.
+     - Floorplan check in CI (cell regions, pin sides, channels).
+   * - DR-12
+     - Scan outputs tied low in the RTL differ from the stitched netlist in equivalence.
+     - none
+     - No change. The scan ports are listed as inserted and left out of the comparison, with ``scan_en`` held at 0.
+     - Equivalence in CI and sign-off.
+   * - DR-13
+     - The GCR capture had no start field within the 8-field sequence. A capture of + - + - - + - + started at field 3 cancels the GCR terms exactly (+F3 - F6 + F8 - F1 = 0), reports done and gives the correlator noise. The field flag cannot tell fields 1 and 3 apart.
+     - serious
+     - A free-running field counter (mod 8, readable in ``CH_STATE``) per channel, and a capture starts at a programmed count. Firmware finds the broadcast phase once by trial captures.
+     - Bench run with the 8-field polarity sequence at all eight start offsets.
+   * - DR-14
+     - A register-port reset during a write, with the core about to sample the address and data held in ``clk_reg``, could clear those bits at slightly different times, so the core could write an address that nobody sent (0x0134 read as 0x0104, say). RTL simulation clears all bits at once and never shows it.
+     - serious
+     - Address, write data and direction are held in ``clk_reg`` registers without reset, loaded only when a new request starts. The core samples them only after it has seen the request.
+     - Register-port reset swept over every cycle of a write and a read, with the outcome of the interface's table checked.
+   * - DR-15
+     - The line loop updated the phase 7 cycles after the edge sample. With a FIFO backlog the next sample started earlier than in the model and took the new phase one sample early, so the output depended on input pacing.
+     - serious
+     - Samples are numbered through the FIFO. The phase error uses the resampler's state at the edge sample, and the update is applied exactly at sample n + 2, in model and RTL.
+     - Paced run with lines 5% short (a backlog forms), bit-exact against the model.
+   * - DR-16
+     - Each side lobe is itself a local maximum of magnitude. A GCR band-limited to 4.2 MHz correlates to a sin(x)/x shape with lobes of about 22, 13, 9 and 7% on both sides, which fill the table, so a real echo of -26 dB at +300 lags was not reported.
+     - moderate
+     - A programmable guard distance (``PEAK_GUARD``) around the strongest peak, inside which no other maximum is listed. Firmware reads the profile for echoes inside it.
+     - Top bench case with a band-limited GCR and a -26 dB echo, against the model's peak list.
+
+The readings also checked and found sound: the port budgets, the SRAM
+clock-to-data at the slow corner and the two-cycle read rule against every
+access pattern, the delay-line span and read slots, the 7-of-8-cycle sync
+loop, the die stack (6.80 mm2 at 1.60:1), the SRAM column fit and rotation, pin
+counts per edge, the crossing capacity of the south strip, the IR split and
+the top cell count.
