@@ -1,0 +1,77 @@
+# gatesyn synthesis script for any level of MAPOCHO-ATVD.
+#
+#   gatesyn tools/synth.tcl DESIGN OUTDIR FILELIST [MODE]
+#
+# DESIGN    top module (atvd_channel, mapocho_atvd)
+# OUTDIR    build/DESIGN: synth.v and reports go there
+# FILELIST  one source a line (the Makefile writes it from designs/DESIGN.json)
+# Run from the project's root. Reads build/tech/tech.tcl (make tech).
+# Environment: THREADS (4), SYNTH_EFFORT (medium), PARTITIONS (hardened
+# blocks the level instantiates as black boxes, with their abstract Liberty).
+
+lassign $argv design out filelist
+if {$filelist eq ""} { error "usage: gatesyn tools/synth.tcl DESIGN OUTDIR FILELIST" }
+set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
+set effort  [expr {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne "" ? $env(SYNTH_EFFORT) : "medium"}]
+source build/tech/tech.tcl
+file mkdir $out
+
+set_thread_count $threads
+
+# ---- libraries: standard cells at the slow corner first (it sets the units),
+# then the kit macros that the sources instantiate, then hardened partitions.
+set files {}
+set fh [open $filelist]
+foreach line [split [read $fh] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend files $line }
+}
+close $fh
+set text ""
+foreach f $files { set fh [open $f]; append text [read $fh]; close $fh }
+set used_macros {}
+foreach m $::tech::macros { if {[string first $m $text] >= 0} { lappend used_macros $m } }
+
+read_liberty $::tech::sc_lib(slow)
+foreach m $used_macros { read_liberty $::tech::macro($m,slow) }
+set boxes {}
+if {[info exists env(PARTITIONS)]} {
+    foreach p $env(PARTITIONS) {
+        read_liberty build/$p/abstract/${p}_slow.lib
+        read_lef build/$p/abstract/$p.lef
+        lappend boxes $p
+    }
+}
+read_lef $::tech::tech_lef $::tech::sc_lef
+foreach m $used_macros { read_lef $::tech::macro($m,lef) }
+
+# ---- cells: the technology setup's synthesis list (delay cells, scan flops,
+# clock gates, three-state cells and cells lacking a view are barred).
+set_dont_use $::tech::dont_use_synth
+set_tie_cells -high $::tech::tie_hi -low $::tech::tie_lo
+
+# ---- registers as written: sign-off's rtl check and eqcheck pair registers by
+# name and value, so none is joined, dropped for being constant, or inverted.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# ---- sources
+foreach b $boxes { read_rtl -blackbox $b }
+read_rtl -top $design {*}$files
+
+# ---- constraints: the functional mode, with the synthesis margin on top of the
+# sign-off setup uncertainty (0.23 ns, as the SDC sets it; reason in tech.tcl).
+read_sdc -read_dir /opt/signoff constraints/$design/func.sdc
+set_clock_uncertainty -setup [expr {0.23 + $::tech::setup_margin(synth)}] [all_clocks]
+
+synthesize -effort $effort
+
+# ---- results
+write_netlist $out/synth.v
+report_results > $out/synth_results.txt
+report_cell_usage -flat > $out/synth_cells.txt
+report_estimate > $out/synth_estimate.txt
+report_checks -path_count 20 > $out/synth_paths.txt
+report_memories > $out/synth_memories.txt
+report_results

@@ -1,0 +1,58 @@
+# tools/tools.mk: the commands of the four tools and the pattern rules that
+# call them. Included by the top-level Makefile, which defines B (build
+# folder), THREADS and the content-hash stamps (*.sum) these rules depend on.
+#
+#   gatesyn  synthesis              (tools/synth.tcl)
+#   laypnr   floorplan, placement, abstracts   (flow/stages/*.tcl)
+#   poppy    simulation             (SIM, for benches)
+#   eqcheck  equivalence            (EQUIV)
+#   openroad pictures of a layout   (VIEWER; laypnr draws none)
+
+SYNTH  ?= gatesyn
+PNR    ?= laypnr -threads $(THREADS) -no_splash -exit
+SIM    ?= poppy
+EQUIV  ?= eqcheck
+VIEWER ?= openroad -no_splash -exit
+SYNTH_EFFORT ?= medium
+
+# time a recipe's command into $(B)/LEVEL/STAGE.time (seconds)
+define timed
+	@start=$$(date +%s.%N); $(2); rc=$$?; end=$$(date +%s.%N); \
+	  awk -v a=$$start -v b=$$end 'BEGIN{printf "%.1f s\n", b - a}' > $(1); cat $(1); exit $$rc
+endef
+
+# ---- synthesis: build/LEVEL/synth.v
+$(B)/%/synth.v: $(B)/%/synth.sum
+	@echo "== synth $* (log $(B)/$*/synth.log)"
+	$(call timed,$(B)/$*/synth.time,THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PARTITIONS="$(PARTITIONS_$*)" \
+	  $(SYNTH) tools/synth.tcl $* $(B)/$* $(B)/$*/files.f > $(B)/$*/synth.log 2>&1 || { tail -30 $(B)/$*/synth.log; false; })
+	@grep -E '^(cells|registers|area|worst slack)' $(B)/$*/synth_results.txt || true
+
+# ---- laypnr stages: build/LEVEL/STAGE.odb (and .def, .v)
+$(B)/%/floorplan.odb: $(B)/%/floorplan.sum
+	@echo "== floorplan $* (log $(B)/$*/floorplan.log)"
+	$(call timed,$(B)/$*/floorplan.time,DESIGN=$* STAGE=floorplan $(PNR) -log $(B)/$*/floorplan.log flow/stages/floorplan.tcl > /dev/null 2>&1 || { tail -30 $(B)/$*/floorplan.log; false; })
+
+$(B)/%/place.odb: $(B)/%/place.sum
+	@echo "== place $* (log $(B)/$*/place.log)"
+	$(call timed,$(B)/$*/place.time,DESIGN=$* STAGE=place $(PNR) -log $(B)/$*/place.log flow/stages/place.tcl > /dev/null 2>&1 || { tail -30 $(B)/$*/place.log; false; })
+
+# ---- a saved stage timed in the shift mode
+$(B)/%/place_shift.figures: $(B)/%/place.odb
+	@echo "== report $* place, shift mode (log $(B)/$*/place_shift.log)"
+	DESIGN=$* STAGE=report FROM=place MODE=shift $(PNR) -log $(B)/$*/place_shift.log flow/stages/report.tcl > /dev/null 2>&1 || { tail -30 $(B)/$*/place_shift.log; false; }
+
+# ---- abstract of a placed partition: LEF once, Liberty in one session a corner
+$(B)/%/abstract/done: $(B)/%/abstract.sum
+	@mkdir -p $(B)/$*/abstract
+	@for role in slow typ fast; do \
+	  echo "== abstract $* $$role (log $(B)/$*/abstract_$$role.log)"; \
+	  DESIGN=$* STAGE=abstract CORNER=$$role $(PNR) -log $(B)/$*/abstract_$$role.log flow/stages/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(B)/$*/abstract_$$role.log; exit 1; }; \
+	done
+	@touch $@
+
+# ---- a picture of a stage's DEF (openroad, offscreen)
+$(B)/%/place.png: $(B)/%/place.odb
+	@echo "== image $*"
+	QT_QPA_PLATFORM=offscreen DESIGN=$* STAGE=place IMAGE=$@ $(VIEWER) flow/stages/image.tcl > $(B)/$*/image.log 2>&1 || { tail -20 $(B)/$*/image.log; false; }
