@@ -1,0 +1,84 @@
+# MAPOCHO-ATVD physical flow. Stages rerun when the content of their inputs
+# changes (md5 sums in build/LEVEL/STAGE.sum), not their dates. Each stage
+# saves build/LEVEL/STAGE.odb and .def; later stages restart from them.
+#
+#   make tech                     technology setup in build/tech
+#   make synth-atvd_channel       floorplan-atvd_channel   place-atvd_channel
+#   make abstract-atvd_channel    LEF and Liberty per corner of the placed partition
+#   make synth-mapocho_atvd ...   the same for the top (floorplan scripts pending)
+#   make place                    both levels
+#   make clean
+#
+# THREADS pins the thread count of every tool (default 4).
+# FILES_<level> overrides the source list (else designs/<level>.json or
+# design.json "files", else a glob of rtl/common and the level's folder).
+
+SHELL   := /bin/bash
+THREADS ?= 4
+B       := build
+LEVELS  := atvd_channel mapocho_atvd
+PARTITIONS_mapocho_atvd := atvd_channel
+
+include tools/tools.mk
+
+.PHONY: all tech place clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) abstract-$(l) image-$(l))
+all: place
+
+# ---- source lists
+json_files = $(shell test -f $(1) && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+FILES_atvd_channel ?= $(or $(call json_files,designs/atvd_channel.json),$(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv)))
+FILES_mapocho_atvd ?= $(or $(call json_files,designs/mapocho_atvd.json),$(call json_files,design.json),$(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv rtl/top/*.sv)))
+
+# ---- content stamps: $(call stamp,SUMFILE,FILES,WORDS) rewrites SUMFILE only
+# when the md5 sums of FILES (or the words) change.
+define stamp
+	@mkdir -p $(dir $(1)); { md5sum $(2); echo "$(3)"; } > $(1).tmp; \
+	  if cmp -s $(1).tmp $(1); then rm -f $(1).tmp; else mv $(1).tmp $(1); echo "   inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_*_1p*V_*.lib \
+               $(KIT)/sg13g2_sram/lef/*.lef)
+LIB_TCL   := $(sort $(wildcard flow/lib/*.tcl))
+TECH      := $(B)/tech/tech.tcl
+
+# ---- tech
+tech: $(TECH)
+$(B)/tech/tech.sum: FORCE
+	$(call stamp,$@,flow/tech/make_tech.py $(KIT_FILES))
+$(TECH): $(B)/tech/tech.sum
+	python3 flow/tech/make_tech.py $(B)/tech
+
+# ---- per level
+define level_rules
+synth-$(1): $(B)/$(1)/synth.v
+floorplan-$(1): $(B)/$(1)/floorplan.odb
+place-$(1): $(B)/$(1)/place.odb $(B)/$(1)/place.png $(B)/$(1)/place_shift.figures
+abstract-$(1): $(B)/$(1)/abstract/done
+image-$(1): $(B)/$(1)/place.png
+
+$(B)/$(1)/synth.sum: FORCE $(TECH) $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/abstract/done)
+	@mkdir -p $(B)/$(1); printf '%s\n' $(FILES_$(1)) > $(B)/$(1)/files.f
+	$$(call stamp,$$@,$(FILES_$(1)) $(wildcard constraints/$(1)/*.sdc) tools/synth.tcl $(TECH) \
+	  $(foreach p,$(PARTITIONS_$(1)),$(wildcard $(B)/$(p)/abstract/*.lib $(B)/$(p)/abstract/*.lef)),effort=$(SYNTH_EFFORT))
+$(B)/$(1)/floorplan.sum: FORCE $(B)/$(1)/synth.v | flow/$(1)/setup.tcl
+	$$(call stamp,$$@,$(B)/$(1)/synth.v $(LIB_TCL) flow/stages/floorplan.tcl $(wildcard flow/$(1)/*.tcl) \
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
+$(B)/$(1)/place.sum: FORCE $(B)/$(1)/floorplan.odb
+	$$(call stamp,$$@,$(B)/$(1)/floorplan.def $(LIB_TCL) flow/stages/place.tcl $(wildcard flow/$(1)/*.tcl) \
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
+$(B)/$(1)/abstract.sum: FORCE $(B)/$(1)/place.odb
+	$$(call stamp,$$@,$(B)/$(1)/place.def $(LIB_TCL) flow/stages/abstract.tcl $(wildcard constraints/$(1)/*.sdc) $(TECH))
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# The top's layout stages need its floorplan scripts.
+flow/mapocho_atvd/setup.tcl:
+	@echo "flow/mapocho_atvd/setup.tcl is not written yet (the top's floorplan scripts)"; false
+
+place: place-atvd_channel place-mapocho_atvd
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(B)/$(l)/*) $(B)/tech
+
+FORCE:

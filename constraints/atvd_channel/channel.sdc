@@ -1,0 +1,123 @@
+# atvd_channel constraints, both modes. func.sdc and shift.sdc set
+# atvd_sdc_mode and source this file from the project's root.
+# Sign-off reads the layout flat: only ports and leaf pins are named here.
+# Set ::sdc_no_drivers to 1 to leave out set_driving_cell (abstract views).
+
+if {![info exists ::atvd_sdc_mode]} { set ::atvd_sdc_mode func }
+if {![info exists ::sdc_no_drivers]} { set ::sdc_no_drivers 0 }
+
+# ============================================================ clock clk_core
+# 130 MHz processing clock; in shift mode the 50 MHz tester clock.
+if {$::atvd_sdc_mode eq "shift"} { set clk_core_period 20.0 } else { set clk_core_period 7.692 }
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup 0.23 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# ============================================================ test mode
+if {$::atvd_sdc_mode eq "shift"} {
+    # Scan shift: test_mode is 1 for the whole test (reset bypass, clock gates open).
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Functional mode: scan shift is off.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: test_mode is 0 (reset synchronizers and clock gates work).
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ============================================================ environment
+# Every input is driven as by the top's sg13g2_buf_4, the clock too. No
+# library is named: each corner's session takes its own view of the cell.
+if {!$::sdc_no_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+# Outputs drive a top-level wire of some 100 um and a buffer: 20 fF.
+set_load 0.020 [all_outputs]
+# On-chip variation: 5% early and late on cells and nets.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# ============================================================ port budgets
+# Budgets count from the mean clock arrival at the registers (signoff's helper).
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Functional budget of every clk_core port. Each port is registered inside the
+# partition, so the inside path is one register and a port buffer:
+#   clk->Q 0.45 + wire and port buffer 0.6 + setup or output slew 0.3 ns,
+#   plus the 0.23 ns setup uncertainty: about 1.6 ns, rounded up to 1.8 ns.
+#   outside = 7.692 - 1.8 = 5.892, written 5.9 ns: the top's route, its
+#   driving register's clock-to-output or its capture register's setup.
+# Minimum delays are 0: a register at the other end launches at the mean edge.
+# In shift mode the same absolute budgets stand (20 ns leaves more inside).
+set port_in_max 5.9
+set port_out_max 5.9
+
+# ---- stream: channelizer in, video and audio out
+set_input_delay  {*}$outside -max $port_in_max  [get_ports {iq_data[*] iq_valid}]
+set_input_delay  {*}$outside -min 0.0           [get_ports {iq_data[*] iq_valid}]
+set_output_delay {*}$outside -max $port_out_max [get_ports {vid_* aud_*}]
+set_output_delay {*}$outside -min 0.0           [get_ports {vid_* aud_*}]
+
+# ---- register bus from the top (one request at a time)
+set_input_delay  {*}$outside -max $port_in_max  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$outside -min 0.0           [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$outside -max $port_out_max [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0.0           [get_ports {cfg_ack cfg_rdata[*]}]
+
+# ---- correlator read port
+set_input_delay  {*}$outside -max $port_in_max  [get_ports {gcr_lock gcr_rd_req gcr_rd_addr[*]}]
+set_input_delay  {*}$outside -min 0.0           [get_ports {gcr_lock gcr_rd_req gcr_rd_addr[*]}]
+set_output_delay {*}$outside -max $port_out_max [get_ports {gcr_rd_data[*] gcr_rd_valid gcr_done}]
+set_output_delay {*}$outside -min 0.0           [get_ports {gcr_rd_data[*] gcr_rd_valid gcr_done}]
+
+# ---- events to the top's IRQ_STATUS
+set_output_delay {*}$outside -max $port_out_max [get_ports {evt_*}]
+set_output_delay {*}$outside -min 0.0           [get_ports {evt_*}]
+
+# ---- reset: the top's reset synchronizer releases rst_core_n synchronously
+# to clk_core (see the interface document, "Channel partition ports"), so it is an ordinary timed input here: its
+# recovery and removal checks are timed like data.
+set_input_delay  {*}$outside -max $port_in_max  [get_ports rst_core_n]
+set_input_delay  {*}$outside -min 0.0           [get_ports rst_core_n]
+
+# ---- scan
+# scan_in/scan_out join the top's chains. In shift mode they and scan_en are
+# timed against the 50 MHz tester clock with half the period outside (tester
+# skew, pads and the top's wires), 10 ns inside for the scan_en buffer tree
+# and the chain ends. In functional mode scan_en is held at 0, and scan_in
+# and scan_out take the functional budget of any port.
+if {$::atvd_sdc_mode eq "shift"} {
+    set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[*] scan_en}]
+    set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[*] scan_en}]
+    set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
+} else {
+    set_input_delay  {*}$outside -max $port_in_max  [get_ports {scan_in[*]}]
+    set_input_delay  {*}$outside -min 0.0           [get_ports {scan_in[*]}]
+    set_output_delay {*}$outside -max $port_out_max [get_ports {scan_out[*]}]
+    set_output_delay {*}$outside -min 0.0           [get_ports {scan_out[*]}]
+}
+
+# ============================================================ exceptions
+# SRAM read data: each SRAM wrapper captures the
+# macro's output into rdata_q two cycles after the read, and asserts that a
+# port is never read in two consecutive cycles, so the path from the macro's
+# read clock pin to rdata_q has two cycles; hold stays on the launching edge.
+foreach {sram_master sram_clock_pin} {RM_IHPSG13_1P_512x32_c2_bm_bist A_CLK RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK} {
+    foreach sram_macro [get_cells -hierarchical * -filter "ref_name == $sram_master"] {
+        set sram_prefix [string range [get_full_name $sram_macro] 0 end-[string length u_macro]]
+        # two-cycle read path from the macro clock pin to its wrapper's rdata_q (reason above)
+        set_multicycle_path 2 -setup -from [get_pins [get_full_name $sram_macro]/$sram_clock_pin] -to [get_cells "${sram_prefix}rdata_q*"]
+        # hold of the two-cycle read path checked against the launching edge (reason above)
+        set_multicycle_path 1 -hold  -from [get_pins [get_full_name $sram_macro]/$sram_clock_pin] -to [get_cells "${sram_prefix}rdata_q*"]
+    }
+}
+
+# SRAM self-test port: the wrappers tie every *_BIST_* pin of the kit SRAMs to
+# 0 (no self-test in this design), the BIST clock too, so its setup and hold
+# checks have no clock. The same constant here keeps those pins out of the
+# unconstrained endpoints.
+foreach sram_macro [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
+    # self-test pins tied to 0 in the SRAM wrappers (reason above)
+    set_case_analysis 0 [get_pins -of_objects $sram_macro -filter "direction == input && name =~ *_BIST_*"]
+}

@@ -1,0 +1,136 @@
+# mapocho_atvd constraints, both modes. func.sdc and shift.sdc set
+# ::mapocho_sdc_mode and source this file from the project's root.
+# Sign-off reads the layout flat: only ports and leaf pins are named here.
+# Set ::sdc_no_drivers to 1 to leave out set_driving_cell.
+
+if {![info exists ::mapocho_sdc_mode]} { set ::mapocho_sdc_mode func }
+if {![info exists ::sdc_no_drivers]} { set ::sdc_no_drivers 0 }
+set shift [expr {$::mapocho_sdc_mode eq "shift"}]
+
+# ============================================================ clocks
+# clk_core: 130 MHz processing clock; clk_reg: 25 MHz register-port clock,
+# asynchronous to clk_core. In shift mode both pins carry one 50 MHz tester
+# clock, so the two clocks are created alike and timed together there.
+create_clock -name clk_core -period [expr {$shift ? 20.0 : 7.692}] [get_ports clk_core]
+create_clock -name clk_reg  -period [expr {$shift ? 20.0 : 40.0}]  [get_ports clk_reg]
+set_clock_uncertainty -setup 0.23 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_reg}]
+
+# ============================================================ test mode
+if {$shift} {
+    # Scan shift: test_mode is 1 for the whole test (reset bypass, clock gates open).
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Functional mode: scan shift is off.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: test_mode is 0 (reset synchronizers and clock gates work).
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ============================================================ environment
+# Every input is driven by an sg13g2_buf_4, the clocks too; no library is
+# named, so each corner's session takes its own view of the cell.
+if {!$::sdc_no_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+# Loads: video and register outputs 20 fF, audio outputs 50 fF (the farther
+# audio processor); the chain outputs go to the tester's pins, 20 fF.
+set_load 0.020 [get_ports {vid* reg_ack reg_rdata[*] reg_irq scan_out[*]}]
+set_load 0.050 [get_ports {aud*}]
+# On-chip variation: 5% early and late on cells and nets.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# ============================================================ port budgets
+# Budgets count from the mean clock arrival at each clock's registers.
+source /opt/signoff/sdc.tcl
+set at_core [at_mean_arrival clk_core]
+set at_reg  [at_mean_arrival clk_reg]
+
+# ---- channelizer inputs (slow corner): 3.1 ns outside
+set_input_delay  {*}$at_core -max 3.1 [get_ports {iq*}]
+set_input_delay  {*}$at_core -min 0.0 [get_ports {iq*}]
+# ---- video to the adjacent measurement engine: 3.5 ns outside
+set_output_delay {*}$at_core -max 3.5 [get_ports {vid*}]
+set_output_delay {*}$at_core -min 0.0 [get_ports {vid*}]
+# ---- audio to the farther audio processor: 4.2 ns outside
+set_output_delay {*}$at_core -max 4.2 [get_ports {aud*}]
+set_output_delay {*}$at_core -min 0.0 [get_ports {aud*}]
+# ---- register port and interrupt, against clk_reg: 16 ns outside
+set_input_delay  {*}$at_reg -max 16.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$at_reg -min 0.0  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$at_reg -max 16.0 [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_output_delay {*}$at_reg -min 0.0  [get_ports {reg_ack reg_rdata[*] reg_irq}]
+
+# ---- scan. Chain 9 starts in the clk_reg register port, so scan_in[9] counts
+# against clk_reg; the other chain inputs and all outputs against clk_core.
+# Shift mode: the 50 MHz tester gives each side 6 ns (its skew and the pads),
+# 14 ns inside for the scan_en tree and the chain ends. Functional mode:
+# scan_en is held at 0, and the chain ports keep the stream budgets.
+if {$shift} {
+    set scan_in_max 6.0; set scan_out_max 6.0
+    set_input_delay {*}$at_core -max 6.0 [get_ports scan_en]
+    set_input_delay {*}$at_core -min 0.0 [get_ports scan_en]
+} else {
+    set scan_in_max 3.1; set scan_out_max 3.5
+}
+set_input_delay  {*}$at_core -max $scan_in_max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay  {*}$at_core -min 0.0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay  {*}$at_reg  -max $scan_in_max [get_ports {scan_in[9]}]
+set_input_delay  {*}$at_reg  -min 0.0          [get_ports {scan_in[9]}]
+set_output_delay {*}$at_core -max $scan_out_max [get_ports {scan_out[*]}]
+set_output_delay {*}$at_core -min 0.0           [get_ports {scan_out[*]}]
+
+# ============================================================ exceptions
+# ---- asynchronous resets: asserted at any time, released inside through the
+# reset synchronizers. The assertion keeps a bound of one clk_core period from
+# the pin to every reset pin it reaches (the bypass in test mode too); no hold.
+# bound on the asynchronous assertion of rst_core_n (reason above)
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_core_n]
+# no hold on the asynchronous assertion of rst_core_n (reason above)
+set_false_path -hold -from [get_ports rst_core_n]
+# bound on the asynchronous assertion of rst_reg_n (reason above)
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_reg_n]
+# no hold on the asynchronous assertion of rst_reg_n (reason above)
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# ---- functional crossings between clk_reg and clk_core: a four-phase
+# handshake whose levels pass synchronizers, with address, data and read data
+# held stable while they do (see the interface document, "Register port"). Each crossing keeps a bound
+# of one clk_core period, clock latency aside, and no hold, in both modes. The
+# bound ends at the data pins (D) of the capturing registers, so the scan step
+# of chain 9 (clk_reg flop -> lockup latch -> clk_core flop's SCD) is the one
+# path that the two clocks time together in shift mode.
+set d_core [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "direction == input && name == D"]
+set d_reg  [get_pins -of_objects [all_registers -clock clk_reg -edge_triggered]  -filter "direction == input && name == D"]
+# clk_reg -> clk_core crossing bound (reason above)
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_reg] -to $d_core
+# clk_reg -> clk_core crossing: no hold (reason above)
+set_false_path -hold -from [get_clocks clk_reg] -to $d_core
+# clk_core -> clk_reg crossing bound (reason above)
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_core] -to $d_reg
+# clk_core -> clk_reg crossing: no hold (reason above)
+set_false_path -hold -from [get_clocks clk_core] -to $d_reg
+
+# ---- SRAM read data: each SRAM wrapper captures the
+# macro's output into rdata_q two cycles after the read, and asserts that a
+# port is never read in two consecutive cycles, so the path from the macro's
+# read clock pin to rdata_q has two cycles; hold stays on the launching edge.
+foreach {sram_master sram_clock_pin} {RM_IHPSG13_1P_512x32_c2_bm_bist A_CLK RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK} {
+    foreach sram_macro [get_cells -hierarchical * -filter "ref_name == $sram_master"] {
+        set sram_prefix [string range [get_full_name $sram_macro] 0 end-[string length u_macro]]
+        # two-cycle read path from the macro clock pin to its wrapper's rdata_q (reason above)
+        set_multicycle_path 2 -setup -from [get_pins [get_full_name $sram_macro]/$sram_clock_pin] -to [get_cells "${sram_prefix}rdata_q*"]
+        # hold of the two-cycle read path checked against the launching edge (reason above)
+        set_multicycle_path 1 -hold  -from [get_pins [get_full_name $sram_macro]/$sram_clock_pin] -to [get_cells "${sram_prefix}rdata_q*"]
+    }
+}
+
+# SRAM self-test port: the wrappers tie every *_BIST_* pin of the kit SRAMs to
+# 0 (no self-test in this design), the BIST clock too, so its setup and hold
+# checks have no clock. The same constant here keeps those pins out of the
+# unconstrained endpoints.
+foreach sram_macro [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
+    # self-test pins tied to 0 in the SRAM wrappers (reason above)
+    set_case_analysis 0 [get_pins -of_objects $sram_macro -filter "direction == input && name =~ *_BIST_*"]
+}

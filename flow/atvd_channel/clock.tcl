@@ -1,0 +1,1 @@
+# atvd_channel clock tree settings: placeholder, filled by the CTS stage.

@@ -1,0 +1,1 @@
+# atvd_channel ECO edits: placeholder, filled when routed-layout ECOs begin.

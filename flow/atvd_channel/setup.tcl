@@ -1,0 +1,47 @@
+# atvd_channel: the channel partition's own settings (sourced by every stage).
+
+set ::setup(level) partition
+
+# ---- outline (fixed at RTL freeze from the measured area; one variable)
+# 783 x 1,635 um = 1.28 mm2. The three SRAMs take 0.46 mm2 with their halos
+# (219.8 + 191.3 + 191.3 um wide columns, see floorplan.tcl), which leaves
+# about 0.82 mm2 of rows for the logic: 58,000 planned cells of some 14 um2
+# (0.8 mm2 of cells with scan) at about 65% density after the tree and
+# repair... the figure is revisited when the RTL freezes.
+set ::setup(die) {0 0 783 1635}
+# Core margin: no ring in a partition (its grid is straps only), so a few um
+# for the pins' keep-out and the outer rails' vias. Rows snap to 3.78 um.
+set ::setup(core_space) 4.0
+
+# ---- SRAMs: east column, pins facing west (R90), south to north in this order
+set ::setup(macro_column) {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set ::setup(macro_orient) R270
+# Halo round each SRAM: rows are cut back this far (um). The west side, where
+# the pins are, gets the wider one so that the router reaches all 100-odd pins.
+set ::setup(macro_halo) {west 12 other 6}
+
+# ---- pins (place_pins regions): stream on the south, the rest on the north
+set ::setup(pins_south) {clk_core rst_core_n iq_data* iq_valid vid_* aud_*}
+set ::setup(pins_north) {cfg_* gcr_* evt_* scan_* test_mode}
+
+# ---- placement
+set ::setup(density) 0.62
+set ::setup(scan_chains) 2
+
+# ---- power grid (partition: Metal1 rails, Metal5 and TopMetal1 straps)
+# Static IR drop share 1.5% of 1.2 V = 18 mV. The straps, VDD and VSS each:
+#   TopMetal1 (the supply pins) 2.2 um wide every 50 um across the die;
+#   Metal5 1.4 um wide every 52.92 um (14 rows), half a pitch (7 rows) between
+#   VDD and VSS, each in the middle of a row: over a rail of the other net it
+#   would stop that rail's via stacks up to TopMetal1 (PDN-0179).
+# Rails alone at 50 um from stack to stack drop well under 1 mV; the straps
+# carry some 0.1 A over 1.6 mm, fed along their whole length from the top.
+set ::setup(pdn) {
+    tm1_width 2.2 tm1_pitch 50.0 tm1_offset 10.0
+    m5_width 1.4 m5_pitch 52.92 m5_offset 1.2
+    rail_width 0.44
+}

@@ -1,0 +1,161 @@
+# Shared procs of the MAPOCHO-ATVD place-and-route flow (PNR of tools.mk, from the
+# project's root). Stage scripts source this file, then the level's setup.tcl.
+#
+# Each stage restarts from the previous stage's database (build/LEVEL/STAGE.odb)
+# and saves its own .odb and DEF beside it.
+
+proc flow_init {} {
+    global env
+    foreach v {DESIGN STAGE} {
+        if {![info exists env($v)]} { error "flow: environment variable $v is not set" }
+    }
+    set ::flow(design) $env(DESIGN)
+    set ::flow(stage) $env(STAGE)
+    set ::flow(root) [pwd]
+    set ::flow(out) build/$::flow(design)
+    set ::flow(mode) [expr {[info exists env(MODE)] ? $env(MODE) : "func"}]
+    file mkdir $::flow(out)
+    source build/tech/tech.tcl
+    source flow/$::flow(design)/setup.tcl
+    set ::flow(level) $::setup(level)
+    set ::flow(t0) [clock milliseconds]
+    flow_note "stage $::flow(stage) of $::flow(design) ($::flow(level)), [clock format [clock seconds]]"
+}
+
+proc flow_note {text} { puts "FLOW: $text" }
+
+proc um {v} { expr {round($v * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+proc dbu2um {v} { expr {$v / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
+
+proc flow_elapsed {} { format "%.1f s" [expr {([clock milliseconds] - $::flow(t0)) / 1000.0}] }
+
+# The macros a netlist instantiates, by master name (kit SRAMs only).
+proc flow_used_macros {netlist} {
+    set fh [open $netlist]; set text [read $fh]; close $fh
+    set used {}
+    foreach m $::tech::macros { if {[string first "$m " $text] >= 0} { lappend used $m } }
+    return $used
+}
+
+# Libraries and LEFs. One corner (role) by default; with several, corners are
+# defined by role name.
+proc flow_read_views {macros {roles slow}} {
+    read_lef $::tech::tech_lef
+    read_lef $::tech::sc_lef
+    foreach m $macros { read_lef $::tech::macro($m,lef) }
+    foreach p [flow_partitions] { read_lef build/$p/abstract/$p.lef }
+    if {[llength $roles] > 1} {
+        define_corners {*}$roles
+        foreach r $roles {
+            read_liberty -corner $r $::tech::sc_lib($r)
+            foreach m $macros { read_liberty -corner $r $::tech::macro($m,$r) }
+            foreach p [flow_partitions] { read_liberty -corner $r build/$p/abstract/${p}_$r.lib }
+        }
+    } else {
+        set r [lindex $roles 0]
+        read_liberty $::tech::sc_lib($r)
+        foreach m $macros { read_liberty $::tech::macro($m,$r) }
+        foreach p [flow_partitions] { read_liberty build/$p/abstract/${p}_$r.lib }
+    }
+    set ::flow(macros) $macros
+    set ::flow(roles) $roles
+}
+
+proc flow_partitions {} {
+    expr {[info exists ::setup(partitions)] ? $::setup(partitions) : {}}
+}
+
+# Constraints of a mode, RC, don't-use of the stage's kind (pnr, cts, hold).
+proc flow_constraints {{mode ""}} {
+    if {$mode eq ""} { set mode $::flow(mode) }
+    read_sdc constraints/$::flow(design)/$mode.sdc
+    source $::tech::rc
+    set_dont_use $::tech::dont_use_pnr
+}
+
+# Load the previous stage's database with views and constraints.
+proc flow_load {stage {roles slow}} {
+    set db $::flow(out)/$stage.odb
+    if {![file exists $db]} { error "flow: $db is missing; run the $stage stage first" }
+    set fh [open $::flow(out)/$stage.macros]; set macros [string trim [read $fh]]; close $fh
+    flow_read_views $macros $roles
+    read_db $db
+    flow_constraints
+}
+
+# Save this stage: database, DEF, netlist, and the macro list for later stages.
+proc flow_save {stage} {
+    set base $::flow(out)/$stage
+    write_db $base.odb
+    write_def $base.def
+    write_verilog $base.v
+    set fh [open $base.macros w]; puts $fh $::flow(macros); close $fh
+    flow_note "saved $base.odb and $base.def after [flow_elapsed]"
+}
+
+# Cell count and area, for the stage's report.
+proc flow_cell_summary {} {
+    set block [ord::get_db_block]
+    set n 0; set area 0.0; set std 0; set std_area 0.0; set flops 0
+    set physical 0
+    foreach inst [$block getInsts] {
+        set m [$inst getMaster]
+        set a [expr {[$m getWidth] * [$m getHeight] / 1e6}]
+        if {[string match "sg13g2_fill*" [$m getName]] || [string match "sg13g2_decap*" [$m getName]]} {
+            incr physical; continue
+        }
+        incr n; set area [expr {$area + $a}]
+        if {![$m isBlock]} { incr std; set std_area [expr {$std_area + $a}] }
+        if {[$m isSequential]} { incr flops }
+    }
+    set core [[$block getCoreArea] area]
+    set core_um2 [expr {$core / 1e6}]
+    return [dict create cells $n area_um2 [format %.0f $area] std_cells $std \
+                std_area_um2 [format %.0f $std_area] registers $flops \
+                core_um2 [format %.0f $core_um2]]
+}
+
+# Worst setup paths at the loaded (slow) corner, with the SDC's derates and
+# uncertainty, and a one-line summary.
+proc flow_timing_report {file {count 30}} {
+    set fh [open $file w]; close $fh
+    report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 >> $file
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 3 >> $file
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set unit [sta::time_sta_ui 1.0]
+    return [dict create wns_ns [format %.3f [sta::time_sta_ui $wns]] tns_ns [format %.3f [sta::time_sta_ui $tns]]]
+}
+
+# A short endpoint table of the worst setup paths: start, end, slack.
+proc flow_worst_paths {file {count 25}} {
+    set fh [open $file w]
+    puts $fh [format "%-9s %-60s %s" slack_ns startpoint endpoint]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [$path startpoint]]
+        set end [get_full_name [$path endpoint]]
+        puts $fh [format "%-9.3f %-60s %s" [sta::time_sta_ui [$path slack]] $start $end]
+    }
+    close $fh
+}
+
+# Record a stage's figures in build/LEVEL/STAGE.figures (Tcl dict text).
+proc flow_figures {stage figures} {
+    dict set figures seconds [expr {([clock milliseconds] - $::flow(t0)) / 1000.0}]
+    set fh [open $::flow(out)/$stage.figures w]; puts $fh $figures; close $fh
+    flow_note "$stage figures: $figures"
+}
+
+# Drop one layer's shapes from the OBS section of an abstract LEF.
+proc flow_lef_open_layer {lef layer} {
+    set fh [open $lef]; set lines [split [read $fh] "\n"]; close $fh
+    set out {}; set in_obs 0; set skip 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set skip 0 }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set skip [expr {$name eq $layer}] }
+        if {!$skip} { lappend out $line }
+    }
+    set fh [open $lef w]; puts -nonewline $fh [join $out "\n"]; close $fh
+}

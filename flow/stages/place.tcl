@@ -1,0 +1,49 @@
+# Placement stage (the layout tool of tools.mk): global placement, scan stitch, timing-driven
+# placement, repair, detailed placement; reports at the slow corner.
+# Environment: DESIGN, STAGE=place. Restarts from build/DESIGN/floorplan.odb.
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+flow_init
+flow_load floorplan
+
+set level $::flow(level)
+set_routing_layers -signal $::tech::layers($level,signal_min)-$::tech::layers($level,signal_max)
+# Global-route room per layer (closing notes, IHP at size): Metal2 is crowded by pins.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::tech::layers($level,signal_max) 0.15
+
+# Synthesis buffers were chosen before the cells had places: placement and
+# repair build better ones. Then a buffer at every port that switches
+# (sign-off's electrical check).
+remove_buffers
+buffer_ports -buffer_cell $::tech::port_buffer
+
+# 1. a first global placement, by wire length, for the scan order
+global_placement -density $::setup(density)
+flow_note "first global placement after [flow_elapsed]"
+
+# 2. scan chains by location
+if {[info exists ::setup(scan_chains)] && $::setup(scan_chains) > 0} {
+    scan_stitch $::setup(scan_chains) [expr {[info exists ::setup(scan_clock_order)] ? $::setup(scan_clock_order) : {}}]
+    scan_write_chains $::flow(out)/scan_chains.txt
+}
+
+# 3. timing-driven placement from there
+global_placement -density $::setup(density) -timing_driven -skip_initial_place
+flow_note "second global placement after [flow_elapsed]"
+
+# 4. electrical repair (scan_en's tree too, though held at 0 in func), then setup
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $::tech::setup_margin(place)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# 5. reports: slow corner, the SDC's 5% derates and 0.23 ns setup uncertainty
+set t [flow_timing_report $::flow(out)/place_timing.rpt 30]
+flow_worst_paths $::flow(out)/place_worst_paths.txt 40
+report_design_area
+flow_figures place [dict merge [flow_cell_summary] $t]
+flow_save place
