@@ -343,18 +343,18 @@ equalizer size (see the design plan, "Equalizer").
    * - 0x005
      - ``CARRIER_LOOP``
      - RW
-     - 0x00000A04
+     - 0x0000060E
      - bits 4:0 proportional shift kp, bits 12:8 integral shift ki, bit 16 loop enable
    * - 0x006
      - ``AGC_CTRL``
      - RW
-     - 0x01440400
-     - bits 11:0 gain (1.0 = 1024), bits 19:16 gain shift, bits 23:20 clamp shift, bit 24 loop enable
+     - 0x00230400
+     - bits 11:0 gain (1.0 = 1024), bits 19:16 gain shift, bits 23:20 clamp shift, bit 24 loop enable; a write loads the gain
    * - 0x007
      - ``AGC_CLAMP``
      - RW
      - 0x000003C0
-     - bits 15:0 clamp, two's complement
+     - bits 15:0 clamp, two's complement; a write loads the clamp
    * - 0x008
      - ``AGC_STATE``
      - RO
@@ -363,7 +363,7 @@ equalizer size (see the design plan, "Equalizer").
    * - 0x009
      - ``LINE_LOOP``
      - RW
-     - 0x00010802
+     - 0x00010602
      - bits 3:0 phase shift kp, bits 11:8 frequency shift ki, bit 16 loop enable
    * - 0x00A
      - ``LINE_STATE``
@@ -383,7 +383,7 @@ equalizer size (see the design plan, "Equalizer").
    * - 0x00D
      - ``AUDIO_CTRL``
      - RW
-     - 0x00060408
+     - 0x00050E00
      - bits 4:0 FM shift, bits 12:8 pilot kp, bits 20:16 pilot ki, bit 24 pilot loop enable
    * - 0x010
      - ``GCR_CTRL``
@@ -394,7 +394,7 @@ equalizer size (see the design plan, "Equalizer").
      - ``GCR_LINE``
      - RW
      - 0
-     - bits 9:0 line in field, bits 25:16 first sample in the line
+     - bits 9:0 line in field, bits 25:16 first sample in the line (at most N - 1,039)
    * - 0x012
      - ``GCR_STATUS``
      - RO

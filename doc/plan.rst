@@ -377,7 +377,10 @@ before n = 0 are 0.
 The sets were fitted by least squares to a Nyquist slope from -0.75 to
 +0.75 MHz around the picture carrier, a passband to 4.2 MHz (525) or 5.0 MHz
 (625) and a stop band from 4.6 MHz or 5.5 MHz, at 27 MS/s. ``CH_CTRL``
-standard selects the set.
+standard selects the set. Seventeen taps leave the sound carrier only 7 dB
+(525) or 9 dB (625) below the passband, so with sound at -10 dB the 4.5 MHz
+ripple on the video reaches the sync slicer. Sound at -26 dB still moves the
+edges by about one sample. This is a known weakness of the filter's length.
 
 AGC and clamp
 ^^^^^^^^^^^^^
@@ -389,14 +392,15 @@ at 960 of the 12-bit video (16 and 240 of the 10-bit output).
 State: ``gain`` (12 bits, reset 1024), ``clamp`` (16 bits signed, reset
 960), ``tip`` (reset 4095), ``bp_sum`` (18 bits, reset 0), ``bp_count``
 (reset 0), ``pos`` (12 bits, reset 4095). ``hedge_known[n]`` is true when the
-sync unit accepted a horizontal edge at sample n - 2.
+sync unit accepted a horizontal edge at sample n - 2, and ``vquiet[n]`` when
+its ``vhold`` was 0 after that sample.
 
 .. code-block:: text
 
    p    = (v[n] * gain) >> 10
    y[n] = usat(clamp - p, 12)
    if hedge_known[n]:
-       if AGC_CTRL.enable and bp_count == 64:
+       if AGC_CTRL.enable and vquiet[n] and bp_count == 64:
            level = bp_sum >> 6
            gain  = clip(gain + ((896 - (level - tip)) >> gain_shift), 64, 4095)
            clamp = clip(clamp + ((960 - level) >> clamp_shift), -32768, 32767)
@@ -404,11 +408,19 @@ sync unit accepted a horizontal edge at sample n - 2.
    else:
        tip = min(tip, y[n]); pos = min(pos + 1, 4095)
        if 140 <= pos <= 203: bp_sum = bp_sum + y[n]; bp_count = bp_count + 1
-   if not AGC_CTRL.enable:
-       gain = AGC_CTRL.gain; clamp = AGC_CLAMP
 
 The updates are used from sample n + 1. The back-porch window (samples 140 to
-203 after the edge, 5.2 to 7.5 us) lies after the 4.7 us sync pulse.
+203 after the edge, 5.2 to 7.5 us) lies after the 4.7 us sync pulse. In the
+vertical interval the window falls inside the broad pulses, so the loop does
+not update there.
+
+A write of ``AGC_CTRL`` sets ``gain`` to its gain field, and a write of
+``AGC_CLAMP`` sets ``clamp``. The loop resets disabled, because with negative
+modulation no fixed gain and clamp suit every input level: firmware presets
+gain and clamp for the expected sync-tip level and then enables the loop. For
+a sync tip of 1,200 input codes that is a gain of 2,907 and a clamp of 3,648.
+The tip is the minimum over a whole line, so noise and overshoot at the sync
+edge make the loop settle a few percent low.
 
 Sync
 ^^^^
@@ -465,8 +477,8 @@ The resampler takes the samples y with their flags from a 16-entry FIFO and
 writes 0, 1 or 2 outputs for each. It interpolates between the window's
 samples w1 and w2 at the fractional position ``mu``. State: ``mu`` (23 bits,
 1.0 = 2^22, reset 0), ``step`` (reset ``STEP_NOM`` = 2^22), ``integ`` (32 bits
-signed, reset 0), ``lc`` (11 bits, reset 0), one pending update, and the window
-w0 .. w3 = y[n-3] .. y[n] (reset 0).
+signed, reset 0), ``lc`` (11 bits, reset 0), ``acquired`` (reset 0), one
+pending update, and the window w0 .. w3 = y[n-3] .. y[n] (reset 0).
 
 .. code-block:: text
 
@@ -475,8 +487,13 @@ w0 .. w3 = y[n-3] .. y[n] (reset 0).
        if hedge[n] and LINE_LOOP.enable:
            e = ((lc + 1) << 10) + hfrac[n] - (mu >> 12)
            e = ((e + (N << 9)) mod (N << 10)) - (N << 9)        (e in 1/1024 samples)
-           if |e| >= 8 << 10:
+           if not acquired:
                update = jump: lc = (lc - (e >> 10)) mod N
+               acquired = 1
+           elif |e| >= 8 << 10:
+               integ = clip(integ + e * ((4096 << ki) / N), -2^24, 2^24 - 1)
+               update = jump: lc = (lc - (e >> 10)) mod N
+                              step = clip(STEP_NOM + (integ >> ki), STEP_NOM - 2^18, STEP_NOM + 2^18)
            else:
                integ = clip(integ + e, -2^24, 2^24 - 1)
                update = track: step = clip(STEP_NOM + (integ >> ki), STEP_NOM - 2^18, STEP_NOM + 2^18)
@@ -499,7 +516,13 @@ w0 .. w3 = y[n-3] .. y[n] (reset 0).
 
 This is the Catmull-Rom cubic times two, so the last shift halves it. ``e``
 is the line counter's position at the edge, the target is 0, and ``e`` is also
-recorded in ``LINE_STATE``. The jump makes the loop acquire within a line. The
+recorded in ``LINE_STATE``. An update is applied to the state at its due
+sample: a jump subtracts from ``lc`` as it is then, and a track adds to
+``mu``. The first edge after reset always jumps and only sets the phase, since
+it says nothing of the line rate. A later jump also moves the step by the whole
+rate error that it measured over the line, (4096 << ki) / N being that step
+change per unit of ``e``, so a line up to 6.25% off nominal locks within two
+lines. The integrator reaches that range only with ki at most 6. The
 update is due two samples after the edge sample, which leaves the RTL 8 cycles
 at the fastest pacing for the loop: edge compare, reciprocal lookup, two
 multiply stages, phase error, loop filter and phase update, one register each.
@@ -607,7 +630,10 @@ address i >> 1.
            if i == 1023 and fi == fields - 1: state = done, done = 1, event
 
 The first field writes instead of adding, because unwritten SRAM words are
-unknown after reset. Firmware keeps offset + 1,023 below ``N``.
+unknown after reset. Firmware keeps offset + 1,023 at or below N - 16,
+because the last outputs of a line can already carry the next line's number:
+the output at the line counter's last positions is written while the sample
+that completes the next edge is processed.
 
 Correlator
 ^^^^^^^^^^
