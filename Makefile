@@ -72,13 +72,32 @@ $(B)/$(1)/abstract.sum: FORCE $(B)/$(1)/place.odb
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# The top's layout stages need its floorplan scripts.
-flow/mapocho_atvd/setup.tcl:
-	@echo "flow/mapocho_atvd/setup.tcl is not written yet (the top's floorplan scripts)"; false
-
 place: place-atvd_channel place-mapocho_atvd
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(B)/$(l)/*) $(B)/tech
 
 FORCE:
+
+# ---- continuous integration: the README's test command
+CI ?= $(B)/ci
+CI_CHECKS ?= lock,design,bench,mutants
+SC_LEFS = $(B)/tech/lef/sg13g2_tech.lef $(B)/tech/lef/sg13g2_stdcell.lef \
+          $(B)/tech/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(B)/tech/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: ci ci-bench ci-layout
+ci: ci-bench ci-layout
+
+ci-bench:
+	@mkdir -p $(CI)
+	signoff run signoff/atvd_channel.toml --only $(CI_CHECKS) --out $(CI)/atvd_channel -j $(THREADS)
+	signoff run signoff/mapocho_atvd.toml --only $(CI_CHECKS) --out $(CI)/mapocho_atvd -j $(THREADS)
+
+ci-layout: place
+	@mkdir -p $(CI)
+	python3 scripts/check_figures.py atvd_channel place
+	python3 scripts/check_figures.py mapocho_atvd place
+	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS)
+	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/place.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
+	signoff run signoff/atvd_channel.toml --early $(B)/atvd_channel/place.def --out $(CI)/early-atvd_channel
+	signoff run signoff/mapocho_atvd.toml --early $(B)/mapocho_atvd/place.def --out $(CI)/early-mapocho_atvd

@@ -339,7 +339,7 @@ def utilization(design, lefs, report, macros, limit):
     report.check("utilization", value <= limit, f"{100 * value:.1f}% of {(core - macro_area) / 1e6:.3f} mm2 (target {100 * limit:.0f}%)")
 
 
-def scan(design, lefs, report, count, partition_master, first_clock_reg=None):
+def scan(design, lefs, report, count, partition_master, own_chains=None):
     chains, problems = trace_chains(design, lefs, count, partition_master)
     report.check("scan chains traced", not problems and len(chains) == count, f"{len(chains)} of {count}" + (f" ({problems[0]})" if problems else ""))
     flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c["master"])}
@@ -347,7 +347,8 @@ def scan(design, lefs, report, count, partition_master, first_clock_reg=None):
     in_chains = {f for chain in chains.values() for f in chain}
     missing = flops - in_chains
     report.check("every flop in a chain", not missing and not plain, f"{len(missing)} scan flops outside chains, {len(plain)} flops not swapped")
-    lengths = [len([f for f in c if f in flops]) for c in chains.values()]
+    own = own_chains if own_chains is not None else list(chains)
+    lengths = [len([f for f in chains[c] if f in flops]) for c in own if c in chains]
     if lengths:
         spread = max(lengths) - min(lengths)
         report.check("chains balanced", spread <= max(2, max(lengths) // 20), f"lengths {lengths}")
@@ -451,7 +452,7 @@ def check_top(design, lefs, report, tech):
         centred = clock is not None and spans["channelizer"][0] < clock[0] < spans["channelizer"][1]
         report.check("pin groups", ordered and centred, f"video {spans['video'][0]:.0f}-{spans['video'][1]:.0f}, channelizer {spans['channelizer'][0]:.0f}-{spans['channelizer'][1]:.0f} (clock at {clock[0] if clock else 'none'}), audio {spans['audio'][0]:.0f}-{spans['audio'][1]:.0f}")
 
-    chains = scan(design, lefs, report, 10, "atvd_channel")
+    chains = scan(design, lefs, report, 10, "atvd_channel", own_chains=[8, 9])
     if 9 in chains:
         chain = chains[9]
         latches = [i for i, f in enumerate(chain) if LATCH.match(design["components"][f]["master"])]

@@ -24,6 +24,12 @@ proc flow_init {} {
 
 proc flow_note {text} { puts "FLOW: $text" }
 
+# A level's own step at a named point of a stage: the proc level_POINT, if
+# the level's setup.tcl defines one.
+proc flow_hook {point} {
+    if {[llength [info procs ::level_$point]]} { ::level_$point }
+}
+
 proc um {v} { expr {round($v * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 proc dbu2um {v} { expr {$v / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
 

@@ -31,7 +31,7 @@ proc pdn_build {level cfg} {
     add_pdn_connect -grid core -layers {Metal5 TopMetal1}
     if {$level eq "top"} {
         add_pdn_stripe -grid core -layer TopMetal2 -width [dict get $cfg tm2_width] \
-            -pitch [dict get $cfg tm2_pitch] -offset [dict get $cfg tm2_offset]
+            -pitch [dict get $cfg tm2_pitch] -offset [dict get $cfg tm2_offset] -extend_to_boundary
         add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
     }
     pdn_macro_grids $cfg
@@ -62,7 +62,17 @@ proc pdn_macro_grids {cfg} {
             -voltage_domains CORE -halo {0 0 0 0}
         add_pdn_connect -grid sram_upright -layers {Metal4 Metal5}
     }
-    flow_note "power: macro grids for [llength $turned] turned and [llength $upright] upright SRAMs"
+    # hardened partitions: their TopMetal1 supply pins join the TopMetal2 straps
+    set blocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in [flow_partitions]} { lappend blocks [$inst getName] }
+    }
+    if {[llength $blocks]} {
+        define_pdn_grid -name partitions -macro -instances [pdn_exact $blocks] -grid_over_boundary \
+            -voltage_domains CORE -halo {0 0 0 0}
+        add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+    }
+    flow_note "power: macro grids for [llength $turned] turned and [llength $upright] upright SRAMs, [llength $blocks] partitions"
 }
 
 # Regular expressions that match exactly these instance names.

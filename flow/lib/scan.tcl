@@ -160,13 +160,15 @@ proc scan::is_sync_first {inst} {
 }
 
 # chains: number of chains; clock_order: clock ports in chain order (others after).
-proc scan_stitch {chains {clock_order {}} {band 40.0}} {
+proc scan_stitch {chains {clock_order {}} {band 40.0} {ports {}}} {
+    if {![llength $ports]} { for {set c 0} {$c < $chains} {incr c} { lappend ports $c } }
     set block [scan::block]
     set flops {}
     foreach inst [$block getInsts] { if {[scan::is_scan_flop $inst]} { lappend flops $inst } }
     if {![llength $flops]} {
         flow_note "scan: WARNING no scan flops to stitch; the chain ports stay as the netlist has them"
         set ::scan::chains {}
+        set ::scan::chain_ports {}
         return {}
     }
     # group by clock, then order each group by place
@@ -181,6 +183,7 @@ proc scan_stitch {chains {clock_order {}} {band 40.0}} {
     set total [llength $sequence]
     set per [expr {int(ceil($total / double($chains)))}]
     set ::scan::chains {}
+    set ::scan::chain_ports {}
     set lockups 0
     set latch_master [scan::master [lindex $::tech::lockup_latch 0]]
     lassign $::tech::lockup_latch latch_cell latch_gate latch_d latch_q latch_reset
@@ -196,7 +199,8 @@ proc scan_stitch {chains {clock_order {}} {band 40.0}} {
             set tail [lrange $chain $k+1 end]
             set chain [concat [lrange $chain 0 $k-1] $tail [list [lindex $chain $k]]]
         }
-        set prev_net [scan::port_net "$scan::in_port\[$c\]"]
+        set port [lindex $ports $c]
+        set prev_net [scan::port_net "$scan::in_port\[$port\]"]
         set prev_clock ""
         set prev_inst ""
         foreach inst $chain {
@@ -204,7 +208,7 @@ proc scan_stitch {chains {clock_order {}} {band 40.0}} {
             if {$prev_inst ne "" && $clock ne $prev_clock} {
                 # lockup latch: open while the launching clock is low, so the
                 # bit waits half a cycle for the next clock's edge
-                set name "scan_lockup_${c}_[incr lockups]"
+                set name "scan_lockup_${port}_[incr lockups]"
                 set latch [odb::dbInst_create $block $latch_master $name]
                 [$latch findITerm $latch_gate] connect [scan::iterm_net $prev_inst CLK]
                 [$latch findITerm $latch_d] connect $prev_net
@@ -229,26 +233,27 @@ proc scan_stitch {chains {clock_order {}} {band 40.0}} {
         # port to a constant whose net may be shared with other tied pins
         # (SRAM controls): those pins and the tie move to a net of their own,
         # and the port's net keeps the port alone.
-        set out_net [scan::port_net "$scan::out_port\[$c\]"]
+        set out_net [scan::port_net "$scan::out_port\[$port\]"]
         # ports of one constant may share a net (after remove_buffers): give
         # this port a net of its own
         if {[llength [$out_net getBTerms]] > 1} {
-            set bt [$block findBTerm "$scan::out_port\[$c\]"]
-            set out_net [odb::dbNet_create $block "scan_out_${c}_port"]
+            set bt [$block findBTerm "$scan::out_port\[$port\]"]
+            set out_net [odb::dbNet_create $block "scan_out_${port}_port"]
             $bt connect $out_net
         }
         set others [$out_net getITerms]
         if {[llength $others]} {
-            set keep [odb::dbNet_create $block "scan_out_${c}_const"]
+            set keep [odb::dbNet_create $block "scan_out_${port}_const"]
             foreach it $others { $it disconnect; $it connect $keep }
         }
-        set ob [odb::dbInst_create $block $buf "scan_out_buf_$c"]
+        set ob [odb::dbInst_create $block $buf "scan_out_buf_$port"]
         [$ob findITerm A] connect $prev_net
         [$ob findITerm X] connect $out_net
         lassign [$prev_inst getLocation] lx ly
         $ob setLocation $lx $ly; $ob setPlacementStatus PLACED
         lappend ::scan::chains [lmap i $chain { $i getName }]
-        flow_note "scan: chain $c has [llength $chain] flops, from $scan::in_port\[$c\] to $scan::out_port\[$c\]"
+        lappend ::scan::chain_ports $port
+        flow_note "scan: chain $port has [llength $chain] flops, from $scan::in_port\[$port\] to $scan::out_port\[$port\]"
     }
     flow_note "scan: $total flops in $chains chains, $lockups lockup latches"
     return $::scan::chains
@@ -257,11 +262,9 @@ proc scan_stitch {chains {clock_order {}} {band 40.0}} {
 # One line per flop: chain, position, instance (for the test engineers).
 proc scan_write_chains {file} {
     set fh [open $file w]
-    set c 0
-    foreach chain $::scan::chains {
+    foreach chain $::scan::chains port $::scan::chain_ports {
         set k 0
-        foreach name $chain { puts $fh "$c $k $name"; incr k }
-        incr c
+        foreach name $chain { puts $fh "$port $k $name"; incr k }
     }
     close $fh
 }

@@ -17,7 +17,9 @@ set_global_routing_layer_adjustment Metal4-$::tech::layers($level,signal_max) 0.
 # repair build better ones. Then a buffer at every port that switches
 # (sign-off's electrical check).
 remove_buffers
+repair_tie_fanout
 buffer_ports -buffer_cell $::tech::port_buffer
+flow_hook new_cells
 
 # 1. a first global placement, by wire length, for the scan order
 global_placement -density $::setup(density)
@@ -25,8 +27,11 @@ flow_note "first global placement after [flow_elapsed]"
 
 # 2. scan chains by location
 if {[info exists ::setup(scan_chains)] && $::setup(scan_chains) > 0} {
-    scan_stitch $::setup(scan_chains) [expr {[info exists ::setup(scan_clock_order)] ? $::setup(scan_clock_order) : {}}]
+    scan_stitch $::setup(scan_chains) [expr {[info exists ::setup(scan_clock_order)] ? $::setup(scan_clock_order) : {}}] \
+        40.0 [expr {[info exists ::setup(scan_ports)] ? $::setup(scan_ports) : {}}]
     scan_write_chains $::flow(out)/scan_chains.txt
+    global_connect
+    flow_hook new_cells
 }
 
 # 3. timing-driven placement from there
@@ -37,6 +42,7 @@ flow_note "second global placement after [flow_elapsed]"
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $::tech::setup_margin(place)
+flow_hook new_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

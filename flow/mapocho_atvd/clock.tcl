@@ -1,0 +1,1 @@
+# mapocho_atvd clock tree settings: placeholder, filled by the CTS stage.

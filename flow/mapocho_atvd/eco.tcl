@@ -1,0 +1,1 @@
+# mapocho_atvd ECO edits: placeholder, filled when routed-layout ECOs begin.

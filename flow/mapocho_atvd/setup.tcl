@@ -1,0 +1,75 @@
+# mapocho_atvd: the top level's own settings (sourced by every stage).
+
+set ::setup(level) top
+set ::setup(partitions) {atvd_channel}
+
+# ---- outline
+# Width 2 x 30 + 4 x 783 + 3 x 35 = 3,297 um, rounded to 3,300. Height
+# 2 x 30 + 80 (south strip) + 1,635 (partitions) + 250 (north strip) + 35 of
+# gaps = 2,060 um. 6.80 mm2 at 1.60:1. The 30 um margin keeps the pins' and
+# supply straps' ends clear of the core.
+set ::setup(die) {0 0 3300 2060}
+set ::setup(core_space) 30.0
+
+# ---- strips and partition row, in rows of 3.78 um from the core's edges
+# South strip 80 um: 21 rows (79.38 um). North strip 250 um: 66 rows
+# (249.48 um). The 1,670.76 um between them hold the 1,635 um partitions with
+# 5 rows (18.90 um) below and 16.86 um above, both for routing only.
+set ::setup(south_rows) 21
+set ::setup(north_rows) 66
+set ::setup(south_gap_rows) 5
+# At most 35 um between partitions. Each partition's x is rounded down to the
+# 0.48 um Metal4 track pitch so that its south and north pins stay on track,
+# which makes each channel 34.92 um.
+set ::setup(channel_width) 35.0
+
+# ---- south strip: the stream port registers and their repeaters only
+set ::setup(south_strip) {u_io.*}
+
+# ---- profile SRAMs: north core edge, pins facing south (R0)
+set ::setup(sram_master) RM_IHPSG13_1P_512x32_c2_bm_bist
+set ::setup(sram_halo) {pins 12 other 6}
+
+# ---- pins
+# Stream fields in the neighbours' order; the ports' widths come from the
+# netlist.
+set ::setup(video_fields) {luma hsync vsync field valid}
+set ::setup(channelizer_fields) {data valid}
+set ::setup(audio_fields) {left right valid}
+# Stream pins 4.8 um apart (ten Metal4 tracks), the register port 2.52 um
+# apart (six Metal3 tracks): its 86 pins take 214 um of the north strip's
+# height on the west edge.
+set ::setup(pin_pitch) 4.8
+set ::setup(west_pin_pitch) 2.52
+
+# ---- placement
+# The north strip's rows come out some 59% full after the scan swap, so the
+# target leaves room for the repairs.
+set ::setup(density) 0.70
+set ::setup(scan_chains) 2
+# The first chain starts with the register port's clk_reg flops, passes a
+# lockup latch into clk_core and is chain 9 (scan_in[9] to scan_out[9]). The
+# second, all clk_core, is chain 8. Chains 0 to 7 pass through the partitions.
+set ::setup(scan_clock_order) {clk_reg clk_core}
+set ::setup(scan_ports) {9 8}
+
+# ---- power grid
+# TopMetal2 straps are the supply pins, from the west to the east die edge,
+# fed at both ends. The top's share of the static drop is 1.5% of 1.2 V,
+# 18 mV. A strap fed at both ends and loaded along its length drops I R / 8
+# at its middle: for 0.25 A shared by 20 straps per net, 10 um wide every
+# 100 um, 12.5 mA x 4.8 ohm / 8 = 7.5 mV. VSS and VDD are centred at
+# y = 40 and 90 um (then every 100 um), so both cross the south strip, and
+# the 40 um between neighbours keeps the 5 um that TM2.bR asks beside lines
+# over 5 um wide. TopMetal1 and Metal5 straps as in the partition.
+set ::setup(pdn) {
+    tm2_width 10.0 tm2_pitch 100.0 tm2_offset 10.0
+    tm1_width 2.2 tm1_pitch 50.0 tm1_offset 10.0
+    m5_width 1.4 m5_pitch 52.92 m5_offset 1.2
+    rail_width 0.44
+}
+
+# ---- cells that a stage adds
+# Repeaters and tie cells of the stream port registers join the south strip.
+source flow/lib/top_strips.tcl
+proc level_new_cells {} { top_strip_join }
