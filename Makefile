@@ -20,6 +20,7 @@ LEVELS  := atvd_channel mapocho_atvd
 PARTITIONS_mapocho_atvd := atvd_channel
 
 include tools/tools.mk
+include tests/bench.mk
 
 .PHONY: all tech place clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) abstract-$(l) image-$(l))
 all: place

@@ -1,0 +1,251 @@
+// Sync-tip AGC with back-porch clamp
+//
+// The video sample is scaled by the gain in the cycle after it arrives and
+// clamped and inverted in the next one. The loop state is updated in the
+// following cycle from y and from the sync decisions of two samples earlier,
+// and the gain and clamp corrections are prepared from the previous state
+// while the sample is scaled, so the new values are in use from the next
+// sample. A register write that loads the gain or clamp while a sample is in
+// flight waits for that sample's update, so it lands between two samples.
+module ch_agc (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // video samples
+  input  logic               v_valid,
+  input  logic signed [11:0] v,
+  input  logic               v_standard,
+
+  // decisions from ch_sync, one per sample y
+  input  logic               hedge_valid,
+  input  logic               hedge,
+  input  logic               vquiet,
+
+  // configuration, with a load pulse for each write of AGC_CTRL and AGC_CLAMP
+  input  logic        [11:0] agc_gain,
+  input  logic        [3:0]  agc_gain_shift,
+  input  logic        [3:0]  agc_clamp_shift,
+  input  logic               agc_loop_en,
+  input  logic signed [15:0] agc_clamp,
+  input  logic               agc_gain_load,
+  input  logic               agc_clamp_load,
+
+  // scaled video
+  output logic               y_valid,
+  output logic        [11:0] y,
+  output logic               y_standard,
+
+  // status
+  output logic        [11:0] agc_state_gain,
+  output logic signed [15:0] agc_state_clamp
+);
+
+  // stage valids, stage[k] is high k + 1 cycles after v_valid
+  logic [2:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[1:0], v_valid};
+    end
+  end
+
+  // loop state
+  logic        [11:0] gain;
+  logic signed [15:0] clamp;
+  logic        [11:0] tip;
+  logic        [17:0] bp_sum;
+  logic        [6:0]  bp_count;
+  logic        [11:0] pos;
+
+  // scaling
+  logic signed [11:0] v_sample;
+  logic               standard_sample;
+  logic signed [24:0] product;
+  logic signed [16:0] clamp_difference;
+
+  always_ff @(posedge clk) begin
+    if (v_valid) begin
+      v_sample        <= v;
+      standard_sample <= v_standard;
+    end
+    if (stage[0]) begin
+      product <= v_sample * $signed({1'b0, gain});
+    end
+  end
+
+  assign clamp_difference = 17'(clamp) - 17'(product >>> 10);
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      y_standard <= standard_sample;
+      y          <= (clamp_difference < 17'sd0) ? 12'd0 : (clamp_difference > 17'sd4095) ? 12'd4095 : clamp_difference[11:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+    end else begin
+      y_valid <= stage[1];
+    end
+  end
+
+  // corrections from the back-porch level and the sync tip
+  logic        [11:0] level;
+  logic signed [13:0] gain_error;
+  logic signed [12:0] clamp_error;
+  logic signed [14:0] gain_sum;
+  logic signed [16:0] clamp_sum;
+  logic        [11:0] gain_candidate;
+  logic signed [15:0] clamp_candidate;
+
+  assign level = bp_sum[17:6];
+
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      gain_error  <= 14'sd896 - (14'($signed({1'b0, level})) - 14'($signed({1'b0, tip})));
+      clamp_error <= 13'sd960 - 13'($signed({1'b0, level}));
+    end
+  end
+
+  assign gain_sum  = 15'($signed({1'b0, gain})) + 15'(gain_error >>> agc_gain_shift);
+  assign clamp_sum = 17'(clamp) + 17'(clamp_error >>> agc_clamp_shift);
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      gain_candidate  <= (gain_sum < 15'sd64) ? 12'd64 : (gain_sum > 15'sd4095) ? 12'd4095 : gain_sum[11:0];
+      clamp_candidate <= (clamp_sum < -17'sd32768) ? -16'sd32768 : (clamp_sum > 17'sd32767) ? 16'sd32767 : clamp_sum[15:0];
+    end
+  end
+
+  // sync decisions of the last two samples
+  logic hedge_previous;
+  logic hedge_known;
+  logic vquiet_previous;
+  logic vquiet_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hedge_previous  <= 1'b0;
+      hedge_known     <= 1'b0;
+      vquiet_previous <= 1'b0;
+      vquiet_known    <= 1'b0;
+    end else if (hedge_valid) begin
+      hedge_previous  <= hedge;
+      hedge_known     <= hedge_previous;
+      vquiet_previous <= vquiet;
+      vquiet_known    <= vquiet_previous;
+    end
+  end
+
+  // Register loads wait while a sample is between arrival and update. The
+  // load pulses are registered once, so that the written value is in place
+  // whether a pulse comes with the register write or one cycle later.
+  logic gain_load_request;
+  logic clamp_load_request;
+  logic gain_load_pending;
+  logic clamp_load_pending;
+  logic sample_in_flight;
+  logic gain_load_now;
+  logic clamp_load_now;
+
+  assign sample_in_flight = v_valid || |stage;
+  assign gain_load_now    = gain_load_pending && (!sample_in_flight || stage[2]);
+  assign clamp_load_now   = clamp_load_pending && (!sample_in_flight || stage[2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_load_request  <= 1'b0;
+      clamp_load_request <= 1'b0;
+      gain_load_pending  <= 1'b0;
+      clamp_load_pending <= 1'b0;
+    end else begin
+      gain_load_request  <= agc_gain_load;
+      clamp_load_request <= agc_clamp_load;
+      if (gain_load_request) begin
+        gain_load_pending <= 1'b1;
+      end else if (gain_load_now) begin
+        gain_load_pending <= 1'b0;
+      end
+      if (clamp_load_request) begin
+        clamp_load_pending <= 1'b1;
+      end else if (clamp_load_now) begin
+        clamp_load_pending <= 1'b0;
+      end
+    end
+  end
+
+  // loop update
+  logic [11:0] pos_next;
+  logic        in_back_porch;
+
+  assign pos_next      = (pos == 12'd4095) ? 12'd4095 : pos + 12'd1;
+  assign in_back_porch = (pos_next >= 12'd140) && (pos_next <= 12'd203);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain     <= 12'd1024;
+      clamp    <= 16'sd960;
+      tip      <= 12'd4095;
+      bp_sum   <= '0;
+      bp_count <= '0;
+      pos      <= 12'd4095;
+    end else begin
+      if (stage[2]) begin
+        if (hedge_known) begin
+          if (agc_loop_en && vquiet_known && bp_count == 7'd64) begin
+            gain  <= gain_candidate;
+            clamp <= clamp_candidate;
+          end
+          tip      <= y;
+          bp_sum   <= '0;
+          bp_count <= '0;
+          pos      <= 12'd2;
+        end else begin
+          if (y < tip) begin
+            tip <= y;
+          end
+          pos <= pos_next;
+          if (in_back_porch) begin
+            bp_sum   <= bp_sum + 18'(y);
+            bp_count <= bp_count + 7'd1;
+          end
+        end
+      end
+
+      // a load lands after the update of the same cycle
+      if (gain_load_now) begin
+        gain <= agc_gain;
+      end
+      if (clamp_load_now) begin
+        clamp <= agc_clamp;
+      end
+    end
+  end
+
+  assign agc_state_gain  = gain;
+  assign agc_state_clamp = clamp;
+
+  // ch_sync decides on each sample before the next sample is scaled, so
+  // hedge_known holds the decision of two samples back at every update. The
+  // register below is read by the checks alone.
+  logic decision_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_due <= 1'b0;
+    end else begin
+      if (stage[2]) begin
+        decision_due <= 1'b1;
+      end else if (hedge_valid) begin
+        decision_due <= 1'b0;
+      end
+      assert (!(stage[2] && decision_due));
+      assert (!(hedge_valid && !decision_due));
+      assert (!(hedge_valid && stage[2]));
+    end
+  end
+
+endmodule

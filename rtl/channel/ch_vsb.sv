@@ -1,0 +1,212 @@
+// Nyquist-slope VSB filter, complex in, real video out
+//
+// The 17 taps are folded into eight pre-added in-phase pairs, eight
+// pre-subtracted quadrature pairs and the centre tap. Four multipliers each
+// take one pair per cycle over the four cycles of a sample, and their products
+// are added into one accumulator. The centre tap uses a constant multiplier
+// and joins the first sum.
+module ch_vsb (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // mixed samples
+  input  logic               mix_valid,
+  input  logic signed [11:0] mi,
+  input  logic signed [11:0] mq,
+
+  // configuration
+  input  logic               standard,
+
+  // video samples, with the standard that filtered them
+  output logic               v_valid,
+  output logic signed [11:0] v,
+  output logic               v_standard
+);
+
+  // stage valids, stage[k] is high k + 1 cycles after mix_valid
+  logic [6:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[5:0], mix_valid};
+    end
+  end
+
+  // delay lines, index k holds sample n - k
+  logic signed [11:0] in_phase_line   [17];
+  logic signed [11:0] quadrature_line [17];
+  logic               standard_sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 17; k++) begin
+        in_phase_line[k]   <= '0;
+        quadrature_line[k] <= '0;
+      end
+      standard_sample <= 1'b0;
+    end else if (mix_valid) begin
+      in_phase_line[0]   <= mi;
+      quadrature_line[0] <= mq;
+      for (int k = 1; k < 17; k++) begin
+        in_phase_line[k]   <= in_phase_line[k - 1];
+        quadrature_line[k] <= quadrature_line[k - 1];
+      end
+      standard_sample <= standard;
+    end
+  end
+
+  // slot within the sample, 0 to 3
+  logic [1:0] slot;
+
+  always_comb begin
+    slot = 2'd0;
+    if (stage[1]) begin
+      slot = 2'd1;
+    end
+    if (stage[2]) begin
+      slot = 2'd2;
+    end
+    if (stage[3]) begin
+      slot = 2'd3;
+    end
+  end
+
+  // coefficients, multiplier 0 and 1 take HI[slot] and HI[4 + slot],
+  // multiplier 2 and 3 take HQ[slot] and HQ[4 + slot]
+  function automatic logic signed [9:0] coefficient(input logic set_625, input logic [1:0] multiplier, input logic [1:0] index);
+    logic signed [9:0] value;
+    case ({set_625, multiplier, index})
+      5'b0_00_00: value = 10'sd38;
+      5'b0_00_01: value = 10'sd35;
+      5'b0_00_10: value = -10'sd7;
+      5'b0_00_11: value = -10'sd59;
+      5'b0_01_00: value = -10'sd66;
+      5'b0_01_01: value = 10'sd8;
+      5'b0_01_10: value = 10'sd145;
+      5'b0_01_11: value = 10'sd278;
+      5'b0_10_00: value = 10'sd42;
+      5'b0_10_01: value = 10'sd7;
+      5'b0_10_10: value = -10'sd8;
+      5'b0_10_11: value = 10'sd32;
+      5'b0_11_00: value = 10'sd122;
+      5'b0_11_01: value = 10'sd212;
+      5'b0_11_10: value = 10'sd234;
+      5'b0_11_11: value = 10'sd155;
+      5'b1_00_00: value = -10'sd13;
+      5'b1_00_01: value = 10'sd35;
+      5'b1_00_10: value = 10'sd46;
+      5'b1_00_11: value = -10'sd11;
+      5'b1_01_00: value = -10'sd80;
+      5'b1_01_01: value = -10'sd54;
+      5'b1_01_10: value = 10'sd105;
+      5'b1_01_11: value = 10'sd306;
+      5'b1_10_00: value = 10'sd66;
+      5'b1_10_01: value = 10'sd65;
+      5'b1_10_10: value = 10'sd18;
+      5'b1_10_11: value = -10'sd6;
+      5'b1_11_00: value = 10'sd61;
+      5'b1_11_01: value = 10'sd197;
+      5'b1_11_10: value = 10'sd284;
+      5'b1_11_11: value = 10'sd213;
+      default:    value = 10'sd0;
+    endcase
+    return value;
+  endfunction
+
+  // folded pairs of the slot, tap k with tap 16 - k
+  logic        [4:0]  tap_low;
+  logic        [4:0]  tap_high;
+  logic        [4:0]  mirror_low;
+  logic        [4:0]  mirror_high;
+  logic signed [12:0] in_phase_pair_low;
+  logic signed [12:0] in_phase_pair_high;
+  logic signed [12:0] quadrature_pair_low;
+  logic signed [12:0] quadrature_pair_high;
+
+  assign tap_low              = {3'b000, slot};
+  assign tap_high             = {3'b001, slot};
+  assign mirror_low           = 5'd16 - tap_low;
+  assign mirror_high          = 5'd16 - tap_high;
+  assign in_phase_pair_low    = 13'(in_phase_line[tap_low]) + 13'(in_phase_line[mirror_low]);
+  assign in_phase_pair_high   = 13'(in_phase_line[tap_high]) + 13'(in_phase_line[mirror_high]);
+  assign quadrature_pair_low  = 13'(quadrature_line[tap_low]) - 13'(quadrature_line[mirror_low]);
+  assign quadrature_pair_high = 13'(quadrature_line[tap_high]) - 13'(quadrature_line[mirror_high]);
+
+  // operand registers
+  logic signed [12:0] operand [4];
+  logic signed [9:0]  weight  [4];
+  logic signed [11:0] centre;
+
+  always_ff @(posedge clk) begin
+    if (|stage[3:0]) begin
+      operand[0] <= in_phase_pair_low;
+      operand[1] <= in_phase_pair_high;
+      operand[2] <= quadrature_pair_low;
+      operand[3] <= quadrature_pair_high;
+      for (int j = 0; j < 4; j++) begin
+        weight[j] <= coefficient(standard_sample, 2'(j), slot);
+      end
+    end
+    if (stage[0]) begin
+      centre <= in_phase_line[8];
+    end
+  end
+
+  // products
+  logic signed [22:0] product [4];
+  logic signed [21:0] centre_product;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      product[j] <= operand[j] * weight[j];
+    end
+    if (stage[1]) begin
+      centre_product <= standard_sample ? 22'(centre) * 22'sd398 : 22'(centre) * 22'sd334;
+    end
+  end
+
+  // standard of the sample, kept past the next sample's arrival
+  logic standard_output;
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      standard_output <= standard_sample;
+    end
+  end
+
+  // accumulator, loaded by the first products of a sample
+  logic signed [24:0] product_sum;
+  logic signed [24:0] accumulator;
+  logic signed [14:0] accumulator_shifted;
+
+  assign product_sum = 25'(product[0]) + 25'(product[1]) + 25'(product[2]) + 25'(product[3]);
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      accumulator <= product_sum + 25'(centre_product);
+    end else if (|stage[5:3]) begin
+      accumulator <= accumulator + product_sum;
+    end
+  end
+
+  // shift and saturation
+  assign accumulator_shifted = 15'(accumulator >>> 10);
+
+  always_ff @(posedge clk) begin
+    if (stage[6]) begin
+      v_standard <= standard_output;
+      v          <= (accumulator_shifted > 15'sd2047) ? 12'sd2047 : (accumulator_shifted < -15'sd2048) ? -12'sd2048 : accumulator_shifted[11:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_valid <= 1'b0;
+    end else begin
+      v_valid <= stage[6];
+    end
+  end
+
+endmodule

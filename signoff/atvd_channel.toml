@@ -1,0 +1,43 @@
+include = "signoff/atvd_channel.limits.toml"
+design = "designs/atvd_channel.json"
+
+[files]
+synth = "build/atvd_channel/synth.v"
+def = "build/atvd_channel/final.def"
+gds = "build/atvd_channel/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atvd_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atvd_channel/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# scan ports against the 50 MHz tester clock: half the period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# every port is registered inside the partition, so the top's route gets
+# 5.9 ns of the 7.692 ns cycle (derivation in the partition's constraints)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.9]
+output_ns = [0.0, 5.9]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,106 @@
+# Testbench cases and runs in Verilator
+#
+#   make cases           regenerate tests/cases from the reference model
+#   make bench           every run of both benches (bench-channel, bench-top)
+#   make bench-taps      the partition at DENSE_TAPS 16, 18 and 72
+#   make bench-check     the benches must fail on a corrupted expected word
+#
+# Each run's log is build/tb/<bench>/run.<name>.log. A run passes when its last
+# line is BENCH PASS, as in sign-off.
+
+BENCH_DIR     ?= build/tb
+BENCH_THREADS ?= $(or $(THREADS),4)
+BENCH_PERIOD  ?= 7.692
+BENCH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS  := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                 $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                 $(wildcard $(BENCH_KIT)/sg13g2_sram/verilog/*_core_behavioral_*.v) \
+                 $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+BENCH_RTL_channel := $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv))
+BENCH_RTL_top     := $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv rtl/top/*.sv))
+BENCH_TB_common   := tb/stream_store.sv tb/stream_source.sv tb/stream_check.sv
+BENCH_TB_channel  := tb/atvd_channel_tb.sv tb/channel_bench.sv $(BENCH_TB_common)
+BENCH_TB_top      := tb/mapocho_atvd_tb.sv $(BENCH_TB_common)
+BENCH_TB_taps     := tb/atvd_channel_taps_tb.sv tb/channel_bench.sv $(BENCH_TB_common)
+
+# Runs, one a word; a colon stands for a space between plusargs
+BENCH_RUNS_channel := +test=workload +test=paced +test=regmap +test=gcr_a +test=gcr_b \
+                      +test=reset:+verilator+rand+reset+2:+verilator+seed+3
+BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test=sweep \
+                      +test=reset_core +test=reset_reg \
+                      +test=reset_both:+verilator+rand+reset+2:+verilator+seed+5
+BENCH_TAPS         := 16 18 72
+
+BENCH_VERILATOR = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                  --x-initial unique --x-assign unique --output-groups $(BENCH_THREADS) -o bench
+
+.PHONY: cases bench bench-channel bench-top bench-taps bench-check
+
+cases:
+	python3 tests/gen_cases.py
+
+# $(1) bench, $(2) top module, $(3) sources, $(4) extra options
+define bench_build
+$(BENCH_DIR)/$(1)/obj/bench: $(3) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)/$(1)
+	$(BENCH_VERILATOR) --top-module $(2) $(4) --Mdir $(BENCH_DIR)/$(1)/obj $(3) $(BENCH_MODELS) \
+	  > $(BENCH_DIR)/$(1)/build.log 2>&1 || { grep -m5 '%Error' $(BENCH_DIR)/$(1)/build.log; false; }
+	$(MAKE) -s -C $(BENCH_DIR)/$(1)/obj -f V$(2).mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(BENCH_DIR)/$(1)/build.log 2>&1
+endef
+
+$(eval $(call bench_build,channel,atvd_channel_tb,$(BENCH_RTL_channel) $(BENCH_TB_channel),))
+$(eval $(call bench_build,top,mapocho_atvd_tb,$(BENCH_RTL_top) $(BENCH_TB_top),))
+$(foreach taps,$(BENCH_TAPS),$(eval $(call bench_build,taps$(taps),atvd_channel_taps_tb,$(BENCH_RTL_channel) $(BENCH_TB_taps),-GDENSE_TAPS=$(taps))))
+
+# $(1) bench folder, $(2) runs; prints one line a run and fails if any run fails
+define bench_runs
+	@failed=0; for run in $(2); do \
+	  args=$$(echo $$run | tr ':' ' '); \
+	  name=$$(echo $$args | sed 's/+test=//; s/ .*//'); \
+	  log=$(BENCH_DIR)/$(1)/run.$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_DIR)/$(1)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  verdict=$$(grep -v -e '^FIGURE ' -e '^- ' $$log | grep -v '^ *$$' | tail -1); \
+	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' -e '%Warning.*readmem' $$log; then \
+	    printf '%-6s %-28s %6d ms  %s\n' FAIL "$(1) $$name" $$seconds "$$(grep -m1 -e ERROR -e 'BENCH FAIL' -e '%Error' $$log)"; failed=1; \
+	  else \
+	    printf '%-6s %-28s %6d ms  %s\n' pass "$(1) $$name" $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  fi; \
+	done; test $$failed = 0
+endef
+
+bench: bench-channel bench-top
+
+bench-channel: $(BENCH_DIR)/channel/obj/bench
+	$(call bench_runs,channel,$(BENCH_RUNS_channel))
+
+bench-top: $(BENCH_DIR)/top/obj/bench
+	$(call bench_runs,top,$(BENCH_RUNS_top))
+
+bench-taps: $(foreach taps,$(BENCH_TAPS),bench-taps$(taps))
+
+define bench_taps_run
+.PHONY: bench-taps$(1)
+bench-taps$(1): $(BENCH_DIR)/taps$(1)/obj/bench
+	$$(call bench_runs,taps$(1),+test=taps$(1))
+endef
+$(foreach taps,$(BENCH_TAPS),$(eval $(call bench_taps_run,$(taps))))
+
+# A copy of the workload case with one expected video word changed: the
+# benches must report the mismatch
+bench-check: $(BENCH_DIR)/channel/obj/bench $(BENCH_DIR)/top/obj/bench
+	python3 tests/gen_cases.py --corrupt channel_workload top_workload --out $(BENCH_DIR)/check/tests/cases
+	@for bench in channel top; do \
+	  ( cd $(BENCH_DIR)/check && $(CURDIR)/$(BENCH_DIR)/$$bench/obj/bench +test=workload +period_ns=$(BENCH_PERIOD) ) \
+	    > $(BENCH_DIR)/check/$$bench.log 2>&1; \
+	  if grep -q 'BENCH PASS' $(BENCH_DIR)/check/$$bench.log || ! grep -q mismatch $(BENCH_DIR)/check/$$bench.log; then \
+	    echo "$$bench bench did not report the corrupted expected word"; exit 1; \
+	  fi; \
+	  echo "$$bench bench: $$(grep -m1 mismatch $(BENCH_DIR)/check/$$bench.log)"; \
+	done
