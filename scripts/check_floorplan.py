@@ -272,9 +272,17 @@ def trace_chains(design, lefs, count, partition_master=None):
 
 
 # ---- levels
+def setup_die(level):
+    text = open(f"flow/{level}/setup.tcl").read()
+    found = re.search(r"set ::setup\(die\) \{([^}]*)\}", text)
+    return [float(v) for v in found.group(1).split()]
+
+
 def check_partition(design, lefs, report, tech):
     x0, y0, x1, y1 = design["die"]
-    report.check("outline", (x1 - x0, y1 - y0) == (783.0, 1635.0), f"{x1 - x0:.2f} x {y1 - y0:.2f} um")
+    want = setup_die("atvd_channel")
+    width, height = want[2] - want[0], want[3] - want[1]
+    report.check("outline", (x1 - x0, y1 - y0) == (width, height) and width == 783.0, f"{x1 - x0:.2f} x {y1 - y0:.2f} um (flow {width:.0f} x {height:.0f}, plan width 783)")
 
     srams = sorted(
         (n for n, c in design["components"].items() if c["master"].startswith("RM_IHPSG13")),

@@ -3,17 +3,17 @@
 set ::setup(level) partition
 
 # ---- outline (fixed at RTL freeze from the measured area; one variable)
-# 783 x 1,635 um = 1.28 mm2. The three SRAMs take 0.46 mm2 with their halos
-# (219.8 + 191.3 + 191.3 um wide columns, see floorplan.tcl), which leaves
-# about 0.82 mm2 of rows for the logic: 58,000 planned cells of some 14 um2
-# (0.8 mm2 of cells with scan) at about 65% density after the tree and
-# repair... the figure is revisited when the RTL freezes.
-set ::setup(die) {0 0 783 1635}
+# The first placement at 16 taps gave 616,700 um2 of standard cells (scan
+# flops and repair in). At 62% that needs 994,700 um2 beside the SRAMs'
+# 310,090, so a core of 1,304,800 um2: 774.4 um wide (783 less the 4.32 um
+# margins) by 1,685 um. Rows come in steps of 3.78 um, so the die is made
+# 783 x 1,702 um to stay at or below 62%.
+set ::setup(die) {0 0 783 1702}
 # Core margin: no ring in a partition (its grid is straps only), so a few um
 # for the pins' keep-out and the outer rails' vias. Rows snap to 3.78 um.
 set ::setup(core_space) 4.0
 
-# ---- SRAMs: east column, pins facing west (R90), south to north in this order
+# ---- SRAMs: east column, pins facing west (R270), south to north in this order
 set ::setup(macro_column) {
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist

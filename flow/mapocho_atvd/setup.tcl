@@ -5,18 +5,18 @@ set ::setup(partitions) {atvd_channel}
 
 # ---- outline
 # Width 2 x 30 + 4 x 783 + 3 x 35 = 3,297 um, rounded to 3,300. Height
-# 2 x 30 + 80 (south strip) + 1,635 (partitions) + 250 (north strip) + 35 of
-# gaps = 2,060 um. 6.80 mm2 at 1.60:1. The 30 um margin keeps the pins' and
-# supply straps' ends clear of the core.
-set ::setup(die) {0 0 3300 2060}
+# 2 x 30 + 79.38 (south strip) + 18.90 + 1,702 (partitions) + about 10 +
+# 238.14 (north strip) = 2,108.4 um, rounded to 2,109. 6.96 mm2 at 1.56:1.
+# The 30 um margin keeps the pins' and supply straps' ends clear of the core.
+set ::setup(die) {0 0 3300 2109}
 set ::setup(core_space) 30.0
 
 # ---- strips and partition row, in rows of 3.78 um from the core's edges
-# South strip 80 um: 21 rows (79.38 um). North strip 250 um: 66 rows
-# (249.48 um). The 1,670.76 um between them hold the 1,635 um partitions with
-# 5 rows (18.90 um) below and 16.86 um above, both for routing only.
+# South strip 80 um: 21 rows (79.38 um). North strip 63 rows (238.14 um).
+# The 1,731.24 um between them hold the 1,702 um partitions with 5 rows
+# (18.90 um) below and about 10 um above, both for routing only.
 set ::setup(south_rows) 21
-set ::setup(north_rows) 66
+set ::setup(north_rows) 63
 set ::setup(south_gap_rows) 5
 # At most 35 um between partitions. Each partition's x is rounded down to the
 # 0.48 um Metal4 track pitch so that its south and north pins stay on track,
