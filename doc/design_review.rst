@@ -97,6 +97,28 @@ requirement was eased.
      - A programmable guard distance (``PEAK_GUARD``) around the strongest peak, inside which no other maximum is listed. Firmware reads the profile for echoes inside it.
      - Top bench case with a band-limited GCR and a -26 dB echo, against the model's peak list.
 
+Work on the design found two more weaknesses, listed here with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-17
+     - At a sample every four cycles the equalizer takes every output slot, so the extra outputs that the line loop makes while it acquires or under noise never drain. A start in mid-frame made 31 extra outputs and overflowed the 16-entry FIFO.
+     - moderate
+     - None in the design. The four-cycle claim is made for a locked loop on nominal lines, and a drop is counted and reported. At 27 MS/s the backlog drains.
+     - Workload run at four cycles from reset (no overflow), paced run at 27 MS/s.
+   * - DR-18
+     - The 17-tap VSB filter leaves the sound carrier 7 dB (525) or 9 dB (625) below the passband. Sound at a usual -10 dB puts a 4.5 MHz ripple on the video that breaks the sync slicer.
+     - moderate
+     - None yet: more taps or a sound trap. Stimulus uses sound at -26 dB, which still moves the edges by about one sample.
+     - The model's demodulation check with sound at -10 dB (fails) and -26 dB.
+
 The readings also checked and found sound: the port budgets, the SRAM
 clock-to-data at the slow corner and the two-cycle read rule against every
 access pattern, the delay-line span and read slots, the 7-of-8-cycle sync

@@ -96,8 +96,12 @@ in which its valid is high, and there is no back-pressure.
 
 The channelizer sends 27 MS/s on average (4.81 cycles per sample). The block
 also sustains a sample every four cycles on every channel at once for lines of
-nominal length or longer. Lines up to 5% shorter than nominal are sustained at
-the 27 MS/s average pacing (see the design plan, "Resampler input FIFO").
+nominal length or longer, once the line loop has locked. Lines up to 5%
+shorter than nominal are sustained at the 27 MS/s average pacing (see the
+design plan, "Resampler input FIFO"). While the line loop acquires, or while
+noise moves it, the resampler can write more outputs than it takes samples.
+At a sample every four cycles that backlog cannot drain, and beyond 16
+samples the FIFO drops a sample and reports the overflow.
 
 The video flags travel with the luma word in the same cycle. Audio is derived
 from the input sample count alone, so its timing and values do not depend on

@@ -154,7 +154,12 @@ in the first cycle after reset is handled alike everywhere.
 
 Clock gates (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on
 ``scan_en``) sit on the correlator, the GCR capture, the coefficient banks and
-the audio path.
+the audio path, and on the configuration registers and the dense tap line,
+where one gate replaces hundreds of enable muxes. In the partition the test
+enable is ``scan_en`` or reset, so that every gated register sees clock edges
+while its reset is asserted. A simulator that starts with the reset already low
+sees no reset edge, and registers behind a closed gate then never take their
+reset values.
 
 Scan has ten chains, two in each partition and two in the top's ``clk_core``
 logic. The register port's ``clk_reg`` flops head the second top chain,
@@ -541,6 +546,15 @@ outputs a sample, 4.2 cycles at 27 MS/s pacing against 4.81 available, so the
 backlog drains by 0.6 cycles a sample. Sixteen entries hold more than the
 largest burst of the channelizer's pacing. When the FIFO is full an arriving
 sample is dropped, ``CH_STATUS`` bit 0 is set and the overflow event is sent.
+
+At a sample every four cycles nothing drains, because the equalizer takes at
+most one output every four cycles. Every extra output that the line loop makes
+while it acquires, or while noise moves it, stays in the FIFO. From reset on a
+clean signal the first edge only sets the phase and the backlog stays within a
+few samples. A start in the middle of a frame made 31 extra outputs in the
+front end's own runs, and a noisy input 259, both of which overflow at four
+cycles and drain at 27 MS/s. Dropped samples are not counted, so the samples
+after a drop are processed as the model processes the input without them.
 
 Equalizer
 ^^^^^^^^^
