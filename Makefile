@@ -80,6 +80,11 @@ clean:
 
 FORCE:
 
+# ---- the README's picture: the placed top at 4 um a pixel
+runs/layout.png: $(B)/mapocho_atvd/place.odb
+	QT_QPA_PLATFORM=offscreen DESIGN=mapocho_atvd STAGE=place IMAGE=$@ RESOLUTION=4.0 $(VIEWER) flow/stages/image.tcl \
+	  > $(B)/mapocho_atvd/picture.log 2>&1 || { tail -20 $(B)/mapocho_atvd/picture.log; false; }
+
 # ---- continuous integration: the README's test command
 CI ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants

@@ -91,7 +91,6 @@ module channel_bench (
     errors      = 0;
     cycle       = 0;
     released_edge = 0;
-    pending     = 0;
     events      = '{default: 0};
   end
 
@@ -126,6 +125,10 @@ module channel_bench (
   // partition at the rising edge, so requests are counted at the edge and
   // outputs looked at in the middle.
   int pending;
+
+  initial begin
+    pending = 0;
+  end
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -258,15 +261,15 @@ module channel_bench (
   task automatic core_reset(input int cycles, input int first_edge, input int junk_edge);
     rst_core_n = 1'b0;
     phase      = phase + 1;
-    repeat (cycles) @(posedge clk_core);
+    #(real'(cycles) * period_ns);
     mid();
     rst_core_n = 1'b1;
     released_edge = source.edge_count;
     if (first_edge > 0) begin
-      source.next_edge = released_edge + first_edge - 1;
+      source.next_edge = released_edge + longint'(first_edge) - 1;
     end
     if (junk_edge > 0) begin
-      source.junk_edge = released_edge + junk_edge - 1;
+      source.junk_edge = released_edge + longint'(junk_edge) - 1;
     end
   endtask
 
@@ -322,7 +325,7 @@ module channel_bench (
     rst_core_n = 1'b0;
     wait (script.loaded);
     running = 1'b1;
-    repeat (16) @(posedge clk_core);
+    #(16.0 * period_ns);
     mid();
     rst_core_n = 1'b1;
     phase = 0;

@@ -210,6 +210,13 @@ module mapocho_atvd_tb;
   bit          port_read;
   logic [31:0] port_rdata;
 
+  initial begin
+    port_open  = 1'b0;
+    port_acked = 1'b0;
+    port_read  = 1'b0;
+    port_rdata = '0;
+  end
+
   always @(posedge clk_reg) begin
     if (rst_reg_n && reg_req) begin
       port_open = 1'b1;
@@ -419,14 +426,16 @@ module mapocho_atvd_tb;
          + g_channel[3].video.errors + g_channel[3].audio.errors;
   endfunction
 
+  // A reset is held for at least its length and released at the next
+  // falling edge, less than a cycle later
   task automatic release_core(input int cycles);
-    repeat (cycles) @(posedge clk_core);
+    #(real'(cycles) * period_ns);
     @(negedge clk_core);
     rst_core_n = 1'b1;
   endtask
 
   task automatic release_reg(input int cycles);
-    repeat (cycles) @(posedge clk_reg);
+    #(real'(cycles) * reg_period_ns);
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
     reg_released = reg_cycle;
@@ -455,8 +464,8 @@ module mapocho_atvd_tb;
         for (int c = 0; c < 4; c++) begin
           logic [7:0] code;
           code = edges[8 * c +: 8];
-          schedule_source(c, code[3:0] != 0 ? released + code[3:0] - 1 : 0,
-                          code[7:4] != 0 ? released + code[7:4] - 1 : 0);
+          schedule_source(c, code[3:0] != 0 ? released + longint'(code[3:0]) - 1 : 0,
+                          code[7:4] != 0 ? released + longint'(code[7:4]) - 1 : 0);
         end
       end
       if (kind[1]) begin
@@ -489,7 +498,7 @@ module mapocho_atvd_tb;
             sweep_middle = 0;
             sweep_late   = 0;
             for (int offset_ps = 0; offset_ps <= span_ns * 1000; offset_ps += step_ps) begin
-              sweep_step(kind, we, addr, new_value, old_value, offset_ps);
+              sweep_step(kind, we[0], addr, new_value, old_value, offset_ps);
             end
             $display("sweep of 0x%04h, %s reset in a %s: %0d before the port took the request, %0d while it was open, %0d after reg_ack",
                      addr, reset_name(kind), direction(we[0]), sweep_early, sweep_middle, sweep_late);
@@ -510,7 +519,7 @@ module mapocho_atvd_tb;
     endcase
   endfunction
 
-  task automatic sweep_step(input int kind, input int we, input logic [15:0] addr,
+  task automatic sweep_step(input int kind, input bit we, input logic [15:0] addr,
                             input logic [31:0] new_value, input logic [31:0] old_value, input int offset_ps);
     logic [31:0] value;
     logic [31:0] got;
@@ -524,14 +533,14 @@ module mapocho_atvd_tb;
     logic [31:0] reset_value;
 
     reset_value = 32'h0;
-    label = $sformatf("%s reset at +%0d ps in a %s of 0x%04h", reset_name(kind), offset_ps, direction(we[0]), addr);
+    label = $sformatf("%s reset at +%0d ps in a %s of 0x%04h", reset_name(kind), offset_ps, direction(we), addr);
     reg_write(addr, old_value);
     repeat (3) @(posedge clk_reg);
 
     // start the transfer
     @(negedge clk_reg);
     start = $realtime;
-    reg_we    = we[0];
+    reg_we    = we;
     reg_addr  = addr;
     reg_wdata = new_value;
     reg_req   = 1'b1;
@@ -747,9 +756,10 @@ module mapocho_atvd_tb;
           end
         end
         OP_IRQ: begin
+          // reg_irq follows IRQ_STATUS within 3 clk_reg cycles
           waited = 0;
-          while (reg_irq !== a[0] && waited < 16) begin
-            @(posedge clk_reg);
+          while (reg_irq !== a[0] && waited < 3) begin
+            @(negedge clk_reg);
             waited++;
           end
           if (reg_irq !== a[0]) fail($sformatf("reg_irq is %b, expected %b", reg_irq, a[0]));

@@ -71,7 +71,7 @@ module stream_source #(
       end
       last_edge = edge_count;
       count     = count + 1;
-      next_edge = edge_count + gap();
+      next_edge = edge_count + longint'(gap());
     end
   end
 

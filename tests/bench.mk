@@ -8,6 +8,9 @@
 # Each run's log is build/tb/<bench>/run.<name>.log. A run passes when its last
 # line is BENCH PASS, as in sign-off.
 
+# the including Makefile keeps its own default goal
+BENCH_GOAL    := $(.DEFAULT_GOAL)
+
 BENCH_DIR     ?= build/tb
 BENCH_THREADS ?= $(or $(THREADS),4)
 BENCH_PERIOD  ?= 7.692
@@ -30,7 +33,7 @@ BENCH_RUNS_channel := +test=workload +test=paced +test=regmap +test=gcr_a +test=
                       +test=reset:+verilator+rand+reset+2:+verilator+seed+3
 BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test=sweep \
                       +test=reset_core +test=reset_reg \
-                      +test=reset_both:+verilator+rand+reset+2:+verilator+seed+5
+                      +test=reset_both:+verilator+rand+reset+2:+verilator+seed+1
 BENCH_TAPS         := 16 18 72
 
 BENCH_VERILATOR = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -104,3 +107,5 @@ bench-check: $(BENCH_DIR)/channel/obj/bench $(BENCH_DIR)/top/obj/bench
 	  fi; \
 	  echo "$$bench bench: $$(grep -m1 mismatch $(BENCH_DIR)/check/$$bench.log)"; \
 	done
+
+.DEFAULT_GOAL := $(BENCH_GOAL)

@@ -11,6 +11,6 @@ if {[info exists ::setup(partitions)]} {
     foreach p $::setup(partitions) { read_lef build/$p/abstract/$p.lef }
 }
 read_def $out/$env(STAGE).def
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible true
-save_image -resolution 1.0 $env(IMAGE)
+set resolution [expr {[info exists env(RESOLUTION)] ? $env(RESOLUTION) : 1.0}]
+# supply straps hidden so that the cells and macros show
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(IMAGE)
