@@ -68,7 +68,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=paced",
+      "+test=echoes",
+      "+test=regmap",
+      "+test=sweep",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,79 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.23 ns setup uncertainty, ideal clocks
+before the clock tree. Area is standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - R001
+     - b408373
+     - atvd_channel, 64 taps
+     - synthesis
+     - -1.30 (before repair)
+     - -312.7
+     - not run
+     - not run
+     - not run
+     - 47,990
+     - 723,366
+   * - R001
+     - b408373
+     - atvd_channel, 16 taps
+     - synthesis
+     - -1.33 (before repair)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 35,231
+     - 525,633
+   * - R002
+     - b408373
+     - atvd_channel, 783 x 1,635 um
+     - placement
+     - +0.560
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,280
+     - 616,696
+   * - R003
+     - b2ed73d
+     - atvd_channel, 783 x 1,702 um
+     - placement
+     - +0.713
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,387
+     - 617,241
+   * - R003
+     - b2ed73d
+     - mapocho_atvd, 3,300 x 2,109 um
+     - placement
+     - +0.327
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,586
+     - 407,033
+
+Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
+placements and the partition outline).

@@ -1,0 +1,50 @@
+include = "signoff/mapocho_atvd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mapocho_atvd/synth.v"
+def = "build/mapocho_atvd/final.def"
+gds = "build/mapocho_atvd/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "atvd_channel"
+lef = "build/atvd_channel/abstract/atvd_channel.lef"
+gds = "build/atvd_channel/final.gds"
+lib = { slow = "build/atvd_channel/abstract/atvd_channel_slow.lib", typical = "build/atvd_channel/abstract/atvd_channel_typ.lib", fast = "build/atvd_channel/abstract/atvd_channel_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mapocho_atvd/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mapocho_atvd/shift.sdc"]
+
+# audio goes to the farther audio processor
+[[timing.port]]
+name = "aud*"
+load_ff = 50
+
+# scan ports against the 50 MHz tester clock
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
