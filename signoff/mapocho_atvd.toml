@@ -38,6 +38,35 @@ modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
+# chain ports in functional mode take the stream budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.5]
+
+# shift mode keeps the functional budgets of the stream and register ports
+[[timing.port]]
+name = "iq*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "vid*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "aud*"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
