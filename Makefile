@@ -86,7 +86,7 @@ runs/layout.png: $(B)/mapocho_atvd/place.odb
 	  > $(B)/mapocho_atvd/picture.log 2>&1 || { tail -20 $(B)/mapocho_atvd/picture.log; false; }
 
 # ---- continuous integration: the README's test command
-CI ?= $(B)/ci
+CI_OUT ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants
 SC_LEFS = $(B)/tech/lef/sg13g2_tech.lef $(B)/tech/lef/sg13g2_stdcell.lef \
           $(B)/tech/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(B)/tech/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -95,15 +95,15 @@ SC_LEFS = $(B)/tech/lef/sg13g2_tech.lef $(B)/tech/lef/sg13g2_stdcell.lef \
 ci: ci-bench ci-layout
 
 ci-bench:
-	@mkdir -p $(CI)
-	signoff run signoff/atvd_channel.toml --only $(CI_CHECKS) --out $(CI)/atvd_channel -j $(THREADS)
-	signoff run signoff/mapocho_atvd.toml --only $(CI_CHECKS) --out $(CI)/mapocho_atvd -j $(THREADS)
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/atvd_channel.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel -j $(THREADS)
+	signoff run signoff/mapocho_atvd.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd -j $(THREADS)
 
 ci-layout: place
-	@mkdir -p $(CI)
+	@mkdir -p $(CI_OUT)
 	python3 scripts/check_figures.py atvd_channel place
 	python3 scripts/check_figures.py mapocho_atvd place
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS)
 	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/place.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
-	signoff run signoff/atvd_channel.toml --early $(B)/atvd_channel/place.def --out $(CI)/early-atvd_channel
-	signoff run signoff/mapocho_atvd.toml --early $(B)/mapocho_atvd/place.def --out $(CI)/early-mapocho_atvd
+	signoff run signoff/atvd_channel.toml --early $(B)/atvd_channel/place.def --out $(CI_OUT)/early-atvd_channel
+	signoff run signoff/mapocho_atvd.toml --early $(B)/mapocho_atvd/place.def --out $(CI_OUT)/early-mapocho_atvd
