@@ -259,7 +259,7 @@ proc scan_stitch {chains {clock_order {}} {band 40.0} {ports {}}} {
     return $::scan::chains
 }
 
-# One line per flop: chain, position, instance (for the test engineers).
+# One line per flop: chain, position, instance (for the scan shift simulation).
 proc scan_write_chains {file} {
     set fh [open $file w]
     foreach chain $::scan::chains port $::scan::chain_ports {

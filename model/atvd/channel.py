@@ -24,7 +24,7 @@ class Channel:
     memories: a ChannelMemories from an earlier Channel, to model a core
         reset that keeps the SRAM contents. A new one is made if None.
     trace: record every unit's signals in self.trace (a dict of lists,
-        see model/README.rst).
+        see the model's README).
 
     Outputs accumulate across feed() calls:
         video: list of (luma, hsync, vsync, field)

@@ -394,7 +394,7 @@ def run(channel, words, writes):
     channel.feed(words[channel.n - start:])
 
 
-# loop settings, chosen by simulation (see model/README.rst)
+# loop settings, chosen by simulation (see the model's README)
 RECOMMENDED_CARRIER_LOOP = (1 << 16) | (6 << 8) | 14
 RECOMMENDED_AGC_LOOP = (1 << 24) | (2 << 20) | (3 << 16)
 RECOMMENDED_LINE_LOOP = (1 << 16) | (6 << 8) | 2
