@@ -53,7 +53,11 @@
       "+test=regmap",
       "+test=gcr_a",
       "+test=gcr_b",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=late",
+      "+test=start +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=start +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=start +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,9 +28,13 @@ BENCH_TB_channel  := tb/atvd_channel_tb.sv tb/channel_bench.sv $(BENCH_TB_common
 BENCH_TB_top      := tb/mapocho_atvd_tb.sv $(BENCH_TB_common)
 BENCH_TB_taps     := tb/atvd_channel_taps_tb.sv tb/channel_bench.sv $(BENCH_TB_common)
 
-# Runs, one a word; a colon stands for a space between plusargs
+# Runs, one a word; a colon stands for a space between plusargs. A case run
+# with several seeds logs each one under its seed.
 BENCH_RUNS_channel := +test=workload +test=paced +test=regmap +test=gcr_a +test=gcr_b \
-                      +test=reset:+verilator+rand+reset+2:+verilator+seed+3
+                      +test=reset:+verilator+rand+reset+2:+verilator+seed+3 +test=late \
+                      +test=start:+verilator+rand+reset+2:+verilator+seed+4 \
+                      +test=start:+verilator+rand+reset+2:+verilator+seed+8 \
+                      +test=start:+verilator+rand+reset+2:+verilator+seed+10
 BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test=sweep \
                       +test=reset_core +test=reset_reg \
                       +test=reset_both:+verilator+rand+reset+2:+verilator+seed+1
@@ -64,6 +68,9 @@ define bench_runs
 	@failed=0; for run in $(2); do \
 	  args=$$(echo $$run | tr ':' ' '); \
 	  name=$$(echo $$args | sed 's/+test=//; s/ .*//'); \
+	  if [ $$(echo "$(2)" | tr ' ' '\n' | grep -c "^+test=$$name\(:\|$$\)") -gt 1 ]; then \
+	    name=$$name.$$(echo $$args | sed -n 's/.*+verilator+seed+\([0-9]*\).*/seed\1/p'); \
+	  fi; \
 	  log=$(BENCH_DIR)/$(1)/run.$$name.log; \
 	  start=$$(date +%s%N); \
 	  $(BENCH_DIR)/$(1)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \

@@ -636,6 +636,20 @@ def channel_reset():
     run_signal(case, [0], words[2 * line + 1700:], signals.recommended_registers(loops=False))
     case.wait_out()
     read_channel_state(case, 0)
+
+    # Reset in the middle of a long run below the slice level. With the
+    # clamp at 0 a silent input gives y = 0, so the run after the reset must
+    # count from its first sample and give the vertical sync at the 429th.
+    case.write(reg.AGC_CLAMP, 0)
+    case.feed(0, [0] * 600)
+    case.wait_fed()
+    case.wait_out()
+    case.core_reset(delay=2)
+    case.write(reg.AGC_CLAMP, 0)
+    case.feed(0, [0] * 1000)
+    case.wait_fed()
+    case.wait_out()
+    read_channel_state(case, 0)
     return case
 
 
@@ -730,8 +744,15 @@ def channel_regmap():
     case.read(reg.CH_STATUS)
     case.write(reg.CH_STATUS, reg.STATUS_READ_REFUSED)
     case.read(reg.CH_STATUS)
+
+    # a write to the window is ignored and sets no status bit
+    case.write(reg.GCR_SUM + 4, 0xFFFFFFFF)
+    case.read(reg.CH_STATUS)
+    case.read(reg.GCR_STATUS)
     case.op(LOCK, 1)
     model.gcr_lock = True
+    case.write(reg.GCR_SUM + 1023, 0x5A5A5A5A)
+    case.read(reg.CH_STATUS)
     case.write(reg.GCR_CTRL, gcr_arm(start=5))
     case.read(reg.GCR_CTRL)
     case.read(reg.GCR_STATUS)
@@ -764,6 +785,80 @@ def channel_regmap():
     case.read(reg.CH_STATUS)
     case.write(reg.CH_STATUS, reg.STATUS_OVERFLOW)
     case.read(reg.CH_STATUS)
+    return case
+
+
+# Lines of 1,766 samples with the sync edge placed so that, at two edges
+# while the line loop settles, the sample after the edge sample gives no
+# output. That sample is where the loop's update is due, and the update is
+# not computed yet when the sample starts.
+LONG_LINE = 1766
+LONG_LINE_SYNC_PHASE = 0.85
+
+
+def due_without_output(words, writes):
+    """Edges whose next sample gives no resampled output."""
+    traced = Channel(SMALLEST_TAPS, trace=True)
+    signals.run(traced, words, writes)
+    outputs = set(traced.trace['out_n'])
+    return [n for n in traced.trace['edge_n'] if n + 1 not in outputs]
+
+
+def channel_start():
+    """From a random start state: the reset value of every register, read
+    right after reset, then long lines from the first sample on."""
+    case = Case('channel', 'start')
+    named = [reg.CH_ID, reg.CH_CTRL, reg.CH_STATUS, reg.CH_STATE, reg.CARRIER_FREQ, reg.CARRIER_LOOP,
+             reg.AGC_CTRL, reg.AGC_CLAMP, reg.AGC_STATE, reg.LINE_LOOP, reg.LINE_STATE, reg.SOUND_FREQ,
+             reg.PILOT_FREQ, reg.AUDIO_CTRL, reg.GCR_CTRL, reg.GCR_LINE, reg.GCR_STATUS]
+    named += [reg.ECHO_DELAY + j for j in range(4)] + [reg.ECHO_GAIN + j for j in range(4)]
+    named += [reg.EQ_COEF + k for k in range(SMALLEST_TAPS)]
+    for address in named:
+        case.read(address)
+
+    signal = synthesize(lines=6, start_line=100, content='bars', line_rate_offset=LONG_LINE / line_samples() - 1,
+                        sync_phase=LONG_LINE_SYNC_PHASE, seed=9)
+    writes = signals.recommended_registers()
+    if len(due_without_output(signal.words, writes)) < 2:
+        raise ValueError('the long lines no longer give an edge whose next sample has no output')
+    run_signal(case, [0], signal.words, writes)
+    case.wait_out()
+    read_channel_state(case, 0)
+    return case
+
+
+LATE_FRAME_LINES = 141
+LATE_GCR_LINE = 66
+
+
+def channel_late():
+    """Fields of 70 lines with the capture on line 66, and long-echo delays
+    moved between two lines of the stream."""
+    case = Case('channel', 'late')
+    model = case.models[0]
+    signal = synthesize(frame_lines=LATE_FRAME_LINES, start_line=-2, lines=72, gcr_line=LATE_GCR_LINE,
+                        content='bars', carrier_offset_hz=line_rate_carrier(), sound_db=None, seed=8)
+    line = line_samples()
+    writes = signals.recommended_registers(carrier_offset_hz=line_rate_carrier(), loops=False)
+    writes += at_start(echo_taps((300, 1100), (60, 0)) + capture_writes(line=LATE_GCR_LINE))
+
+    # Each delay moves while its gain is 0, so that the output does not
+    # depend on the output at which the new delay takes over.
+    writes += [(20 * line, reg.ECHO_DELAY + 1, 700), (21 * line, reg.ECHO_GAIN + 1, -45 & 0xFFF),
+               (30 * line, reg.ECHO_GAIN + 0, 0), (30 * line, reg.ECHO_DELAY + 0, 9),
+               (31 * line, reg.ECHO_GAIN + 0, 70)]
+    run_signal(case, [0], signal.words, writes)
+    case.wait_out()
+
+    case.op(GCR_DONE, int(model.gcr_done))
+    case.op(EVENTS, 0, case.event_count[0]['gcr_done'])
+    read_channel_state(case, 0)
+    case.op(LOCK, 1)
+    model.gcr_lock = True
+    for index, value in enumerate(model.gcr_sums()):
+        case.op(GCR_READ, index, value)
+    case.op(LOCK, 0)
+    model.gcr_lock = False
     return case
 
 
@@ -1079,6 +1174,8 @@ CASES = {
     'channel_regmap': channel_regmap,
     'channel_gcr_a': lambda: channel_gcr('gcr_a', (1, 2, 3, 4)),
     'channel_gcr_b': lambda: channel_gcr('gcr_b', (5, 6, 7, 8)),
+    'channel_start': channel_start,
+    'channel_late': channel_late,
     'channel_taps16': lambda: channel_taps(16),
     'channel_taps18': lambda: channel_taps(18),
     'channel_taps72': lambda: channel_taps(72),
