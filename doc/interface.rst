@@ -302,8 +302,8 @@ Top registers
      - R(m), two's complement
 
 ``CORR_STATUS`` bits 2 to 4 are cleared when a run starts, bit 1 when a run
-starts or is refused. A write of 1 to ``CORR_CTRL`` bit 8 while the correlator
-is busy is ignored.
+starts or is refused. A write of ``CORR_CTRL`` while the correlator is busy
+is ignored as a whole, so the register keeps the channel being correlated.
 
 Channel registers
 ^^^^^^^^^^^^^^^^^
