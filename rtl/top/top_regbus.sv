@@ -185,9 +185,9 @@ module top_regbus (
       peak_guard_q   <= '0;
     end else begin
       corr_start_q <= 1'b0;
-      if (top_write && bus_addr[2:0] == AddrCorrCtrl) begin
+      if (top_write && bus_addr[2:0] == AddrCorrCtrl && !corr_busy) begin
         corr_channel_q <= bus_wdata[1:0];
-        corr_start_q   <= bus_wdata[8] && !corr_busy;
+        corr_start_q   <= bus_wdata[8];
       end
       if (top_write && bus_addr[2:0] == AddrPeakGuard) begin
         peak_guard_q <= bus_wdata[9:0];
