@@ -2,8 +2,10 @@
 // clk_core as a request level and back as an acknowledge level, each through
 // a two-flop synchronizer. The clk_reg side holds the request's address, data
 // and direction from the start of a transfer until the next one, so the core
-// samples them only once it has seen the request. A new request is taken
-// only on a rising reg_req and only while the core's acknowledge is low.
+// samples them only once it has seen the request. A request is taken only if
+// reg_req was low at some edge since the last one was taken, so one held
+// across a port reset is not performed twice, and only while the core's
+// acknowledge is low.
 module top_regport (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -41,7 +43,8 @@ module top_regport (
   } core_state_t;
 
   port_state_t port_state_q;
-  logic        reg_req_prev_q;
+  logic        armed_q;
+  logic        active_q;
   logic        request_q;
   logic        reg_ack_q;
   logic        hold_we_q;
@@ -49,7 +52,7 @@ module top_regport (
   logic [31:0] hold_wdata_q;
   logic [31:0] reg_rdata_q;
   logic        ack_sync;
-  logic        new_request;
+  logic        accept;
 
   core_state_t core_state_q;
   logic        request_sync;
@@ -63,13 +66,26 @@ module top_regport (
 
   // ---------------------------------------------------------------- clk_reg
 
-  // Not reset, so a request still held high across a port reset is not
-  // taken as a new one: the host must lower and raise reg_req again.
+  // Not reset, so it also records a low reg_req during a port reset. The
+  // port takes nothing in the first edge after its reset, which keeps the
+  // flag from being cleared while the port is still in reset.
   always_ff @(posedge clk_reg) begin
-    reg_req_prev_q <= reg_req;
+    if (!reg_req) begin
+      armed_q <= 1'b1;
+    end else if (accept) begin
+      armed_q <= 1'b0;
+    end
   end
 
-  assign new_request = reg_req && !reg_req_prev_q;
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= 1'b1;
+    end
+  end
+
+  assign accept = active_q && port_state_q == PORT_IDLE && reg_req && armed_q;
 
   // The acknowledge synchronizer comes out of reset at 1, so after a port
   // reset no request starts before the core's acknowledge is seen low.
@@ -90,7 +106,7 @@ module top_regport (
     end else begin
       case (port_state_q)
         PORT_IDLE: begin
-          if (new_request) begin
+          if (accept) begin
             if (ack_sync) begin
               port_state_q <= PORT_WAIT;
             end else begin
@@ -124,7 +140,7 @@ module top_regport (
 
   // transfer held for the core
   always_ff @(posedge clk_reg) begin
-    if (port_state_q == PORT_IDLE && new_request) begin
+    if (accept) begin
       hold_we_q    <= reg_we;
       hold_addr_q  <= reg_addr;
       hold_wdata_q <= reg_wdata;
