@@ -152,11 +152,21 @@ retiming register in the top, and each partition retimes it by one register
 too, so every ``clk_core`` register leaves reset on the same edge and a sample
 in the first cycle after reset is handled alike everywhere.
 
+Each synchronizer's output is its last stage ANDed with its input, so it
+falls with the input at once and rises only from the last stage. In silicon
+the stages are cleared as soon as the input is low, so the gate changes
+nothing there. A simulator that starts with the input already low sees no
+falling edge, and without the gate the stages would keep random start values
+until the first clock edge (the top bench's reset run from a random start
+state showed this). The partition's constraints take the direct path from
+``rst_core_n`` through the gate out of functional timing, because its rise
+never passes the gate in the same cycle.
+
 Clock gates (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on
 ``scan_en``) sit on the correlator, the GCR capture, the coefficient banks and
 the audio path, and on the configuration registers and the dense tap line,
-where one gate replaces hundreds of enable muxes. In the partition the test
-enable is ``scan_en`` or reset, so that every gated register sees clock edges
+where one gate replaces hundreds of enable muxes. The test enable is
+``scan_en`` or reset (in the top ``test_mode`` too), so that every gated register sees clock edges
 while its reset is asserted. A simulator that starts with the reset already low
 sees no reset edge, and registers behind a closed gate then never take their
 reset values.

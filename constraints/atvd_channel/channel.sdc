@@ -80,6 +80,20 @@ set_output_delay {*}$outside -min 0.0           [get_ports {evt_*}]
 set_input_delay  {*}$outside -max $port_in_max  [get_ports rst_core_n]
 set_input_delay  {*}$outside -min 0.0           [get_ports rst_core_n]
 
+# The synchronizer's output gate passes rst_core_n on to every register's
+# reset pin, but only as it falls. A rise reaches them one edge later through
+# the retiming register, whose own recovery and removal stay timed (the
+# assertion release_from_last_stage of the reset synchronizer checks this in
+# every bench run). So in functional mode the port's direct paths to the other
+# reset pins are false.
+if {$::atvd_sdc_mode eq "func"} {
+    set gated_reset_pins {}
+    foreach pin [all_registers -async_pins] {
+        if {![string match "u_reset.*" [get_full_name $pin]]} { lappend gated_reset_pins $pin }
+    }
+    set_false_path -from [get_ports rst_core_n] -to $gated_reset_pins
+}
+
 # ---- scan
 # scan_in/scan_out join the top's chains. In shift mode they and scan_en are
 # timed against the 50 MHz tester clock with half the period outside (tester

@@ -23,6 +23,25 @@ module reset_sync #(
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage_q[STAGES];
+  // The output follows a low input at once, as the cleared stages do in
+  // silicon. A simulation that starts with the input already low sees no
+  // falling edge, so without the gate the stages would keep their random
+  // start values until the first clock edge.
+  assign rst_out_n = rst_in_n & (test_mode | stage_q[STAGES]);
+
+  // The input reaches the output only while falling: a rise of the output
+  // comes from the last stage, one edge after the input was already high.
+  // The channel's constraints take the input's path through the gate out of
+  // timing on this ground.
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  property release_from_last_stage;
+    @(posedge clk) disable iff (test_mode)
+      $rose(rst_out_n) |-> $past(rst_in_n);
+  endproperty
+  assert property (release_from_last_stage)
+    else $error("reset_sync: output released by the input itself");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

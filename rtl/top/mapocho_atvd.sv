@@ -165,8 +165,9 @@ module mapocho_atvd (
     .rst_out_n (reg_reset_n)
   );
 
-  // every clock gate is open in scan test, in shift and in capture
-  assign gate_test_enable = scan_en | test_mode;
+  // every clock gate is open in scan test, and in reset so that the
+  // registers behind a gate see edges while reset is asserted
+  assign gate_test_enable = scan_en | test_mode | !top_reset_n;
 
   // ------------------------------------------------------------ stream ports
   assign iq_data_pin[0]  = iq0_data;

@@ -120,16 +120,16 @@ module top_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q    <= RUN_IDLE;
-      busy_q     <= 1'b0;
-      accepted_q <= 1'b0;
-      refused_q  <= 1'b0;
-      done_q     <= 1'b0;
-      channel_q  <= '0;
-      guard_q    <= '0;
-      cycles_q   <= '0;
-      batch_q    <= '0;
-      index_q    <= '0;
+      state_q        <= RUN_IDLE;
+      busy_q         <= 1'b0;
+      accepted_q     <= 1'b0;
+      refused_q      <= 1'b0;
+      done_q         <= 1'b0;
+      channel_q      <= '0;
+      guard_q        <= '0;
+      cycles_q       <= '0;
+      batch_q        <= '0;
+      index_q        <= '0;
       word_pointer_q <= '0;
     end else begin
       accepted_q <= 1'b0;
@@ -210,11 +210,11 @@ module top_corr (
     end
   end
 
-  assign busy       = busy_q;
-  assign accepted   = accepted_q;
-  assign refused    = refused_q;
-  assign done       = done_q;
-  assign cycles     = cycles_q;
+  assign busy     = busy_q;
+  assign accepted = accepted_q;
+  assign refused  = refused_q;
+  assign done     = done_q;
+  assign cycles   = cycles_q;
 
   // channel read port, registered towards the partitions
   always_ff @(posedge clk or negedge rst_n) begin
@@ -485,8 +485,9 @@ module top_corr (
   assign win_rdata = win_rdata_q;
 
   // ---------------------------------------------------------- design rules
-  // disable iff reads the reset as data, which lint takes for a mix of
-  // synchronous and asynchronous use
+
+  // The checks are disabled through the reset synchronously, which lint
+  // would otherwise report against the asynchronous use of rst_n.
   /* verilator lint_off SYNCASYNCNET */
 
   // the window moves with the data only if the channel answers in exactly

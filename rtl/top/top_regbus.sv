@@ -233,10 +233,11 @@ module top_regbus (
   assign corr_channel = corr_channel_q;
   assign peak_guard   = peak_guard_q;
 
-  // one request at a time
-  // disable iff reads the reset as data, which lint takes for a mix of
-  // synchronous and asynchronous use
+  // The checks are disabled through the reset synchronously, which lint
+  // would otherwise report against the asynchronous use of rst_n.
   /* verilator lint_off SYNCASYNCNET */
+
+  // one request at a time
   property request_only_when_idle;
     @(posedge clk) disable iff (!rst_n) bus_req |-> state_q == BUS_IDLE;
   endproperty

@@ -231,10 +231,11 @@ module top_regport (
   assign bus_addr  = bus_addr_q;
   assign bus_wdata = bus_wdata_q;
 
-  // one access at a time on the bus
-  // disable iff reads the reset as data, which lint takes for a mix of
-  // synchronous and asynchronous use
+  // The checks are disabled through the reset synchronously, which lint
+  // would otherwise report against the asynchronous use of rst_n.
   /* verilator lint_off SYNCASYNCNET */
+
+  // one access at a time on the bus
   property ack_only_when_accessing;
     @(posedge clk) disable iff (!rst_n) bus_ack |-> core_state_q == CORE_ACCESS;
   endproperty
