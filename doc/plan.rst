@@ -158,9 +158,10 @@ the stages are cleared as soon as the input is low, so the gate changes
 nothing there. A simulator that starts with the input already low sees no
 falling edge, and without the gate the stages would keep random start values
 until the first clock edge (the top bench's reset run from a random start
-state showed this). The partition's constraints take the direct path from
-``rst_core_n`` through the gate out of functional timing, because its rise
-never passes the gate in the same cycle.
+state showed this). The partition's constraints time the direct path from
+``rst_core_n`` through the gate as an asynchronous assertion, bounded at two
+cycles without a hold check, because its rise never passes the gate in the
+same cycle.
 
 Clock gates (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on
 ``scan_en``) sit on the correlator, the GCR capture, the coefficient banks and

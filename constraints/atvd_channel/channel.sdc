@@ -81,17 +81,23 @@ set_input_delay  {*}$outside -max $port_in_max  [get_ports rst_core_n]
 set_input_delay  {*}$outside -min 0.0           [get_ports rst_core_n]
 
 # The synchronizer's output gate passes rst_core_n on to every register's
-# reset pin, but only as it falls. A rise reaches them one edge later through
-# the retiming register, whose own recovery and removal stay timed (the
-# assertion release_from_last_stage of the reset synchronizer checks this in
-# every bench run). So in functional mode the port's direct paths to the other
-# reset pins are false.
+# reset pin and to the clock gates' test enables (open in reset), but only as
+# it falls. A rise reaches them one edge later through the retiming register,
+# whose own recovery and removal stay timed (the assertion
+# release_from_last_stage of the reset synchronizer checks this in every
+# bench run). So in functional mode the port's direct paths to the other
+# reset pins and the test enables carry only the asynchronous assertion,
+# which must reach every register well inside the 16-cycle minimum reset: we
+# bound it at two cycles and drop its hold check.
 if {$::atvd_sdc_mode eq "func"} {
-    set gated_reset_pins {}
+    set gated_reset_pins [get_pins -quiet {*.u_cell/SCE}]
     foreach pin [all_registers -async_pins] {
         if {![string match "u_reset.*" [get_full_name $pin]]} { lappend gated_reset_pins $pin }
     }
-    set_false_path -from [get_ports rst_core_n] -to $gated_reset_pins
+    # bound on the asynchronous assertion through the gate (reason above)
+    set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -to $gated_reset_pins
+    # no hold on the asynchronous assertion through the gate (reason above)
+    set_false_path -hold -from [get_ports rst_core_n] -to $gated_reset_pins
 }
 
 # ---- scan
