@@ -28,14 +28,15 @@ $(B)/%/synth.v: $(B)/%/synth.sum
 	  $(SYNTH) tools/synth.tcl $* $(B)/$* $(B)/$*/files.f > $(B)/$*/synth.log 2>&1 || { tail -30 $(B)/$*/synth.log; false; })
 	@grep -E '^(cells|registers|area|worst slack)' $(B)/$*/synth_results.txt || true
 
-# ---- laypnr stages: build/LEVEL/STAGE.odb (and .def, .v)
-$(B)/%/floorplan.odb: $(B)/%/floorplan.sum
-	@echo "== floorplan $* (log $(B)/$*/floorplan.log)"
-	$(call timed,$(B)/$*/floorplan.time,DESIGN=$* STAGE=floorplan $(PNR) -log $(B)/$*/floorplan.log flow/stages/floorplan.tcl > /dev/null 2>&1 || { tail -30 $(B)/$*/floorplan.log; false; })
-
-$(B)/%/place.odb: $(B)/%/place.sum
-	@echo "== place $* (log $(B)/$*/place.log)"
-	$(call timed,$(B)/$*/place.time,DESIGN=$* STAGE=place $(PNR) -log $(B)/$*/place.log flow/stages/place.tcl > /dev/null 2>&1 || { tail -30 $(B)/$*/place.log; false; })
+# ---- laypnr stages: build/LEVEL/STAGE.odb (and .def, .v); its own steps
+# come from the hooks in tools/hooks
+PNR_HOOKS := tools/hooks
+define pnr_stage
+$(B)/%/$(1).odb: $(B)/%/$(1).sum
+	@echo "== $(1) $$* (log $(B)/$$*/$(1).log)"
+	$$(call timed,$(B)/$$*/$(1).time,DESIGN=$$* STAGE=$(1) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -log $(B)/$$*/$(1).log flow/stages/$(1).tcl > /dev/null 2>&1 || { tail -30 $(B)/$$*/$(1).log; false; })
+endef
+$(foreach stage,floorplan place cts groute route eco,$(eval $(call pnr_stage,$(stage))))
 
 # ---- a saved stage timed in the shift mode
 $(B)/%/place_shift.figures: $(B)/%/place.odb
