@@ -22,7 +22,7 @@ PARTITIONS_mapocho_atvd := atvd_channel
 include tools/tools.mk
 include tests/bench.mk
 
-.PHONY: all tech place clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) abstract-$(l) image-$(l))
+.PHONY: all tech place final clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) cts-$(l) route-$(l) final-$(l) abstract-$(l) image-$(l))
 all: place
 
 # ---- source lists
@@ -41,6 +41,13 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_*_1p*V_*.lib \
                $(KIT)/sg13g2_sram/lef/*.lef)
 LIB_TCL   := $(sort $(wildcard flow/lib/*.tcl))
+HOOKS     := $(sort $(wildcard tools/hooks/*.tcl))
+GDS_MAP   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+SC_GDS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS  := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+PYTHON_EXE ?= python3
+SC_LEFS = $(B)/tech/lef/sg13g2_tech.lef $(B)/tech/lef/sg13g2_stdcell.lef \
+          $(B)/tech/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(B)/tech/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TECH      := $(B)/tech/tech.tcl
 
 # ---- tech
@@ -66,14 +73,43 @@ $(B)/$(1)/floorplan.sum: FORCE $(B)/$(1)/synth.v | flow/$(1)/setup.tcl
 	$$(call stamp,$$@,$(B)/$(1)/synth.v $(LIB_TCL) flow/stages/floorplan.tcl $(wildcard flow/$(1)/*.tcl) \
 	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
 $(B)/$(1)/place.sum: FORCE $(B)/$(1)/floorplan.odb
-	$$(call stamp,$$@,$(B)/$(1)/floorplan.def $(LIB_TCL) flow/stages/place.tcl $(wildcard flow/$(1)/*.tcl) \
+	$$(call stamp,$$@,$(B)/$(1)/floorplan.def $(LIB_TCL) flow/stages/place.tcl $(wildcard flow/$(1)/*.tcl) $(HOOKS) \
 	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
-$(B)/$(1)/abstract.sum: FORCE $(B)/$(1)/place.odb
-	$$(call stamp,$$@,$(B)/$(1)/place.def $(LIB_TCL) flow/stages/abstract.tcl $(wildcard constraints/$(1)/*.sdc) $(TECH))
+$(B)/$(1)/cts.sum: FORCE $(B)/$(1)/place.odb
+	$$(call stamp,$$@,$(B)/$(1)/place.def $(LIB_TCL) flow/stages/cts.tcl $(wildcard flow/$(1)/*.tcl) \
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+$(B)/$(1)/groute.sum: FORCE $(B)/$(1)/cts.odb
+	$$(call stamp,$$@,$(B)/$(1)/cts.def $(LIB_TCL) flow/stages/groute.tcl $(wildcard flow/$(1)/*.tcl) \
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+$(B)/$(1)/route.sum: FORCE $(B)/$(1)/groute.odb
+	$$(call stamp,$$@,$(B)/$(1)/groute.def $(B)/$(1)/groute.guide $(LIB_TCL) flow/stages/route.tcl \
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+$(B)/$(1)/eco.sum: FORCE $(B)/$(1)/route.odb
+	$$(call stamp,$$@,$(B)/$(1)/route.def $(LIB_TCL) flow/stages/eco.tcl flow/$(1)/eco.tcl \
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+$(B)/$(1)/abstract.sum: FORCE $(B)/$(1)/eco.odb
+	$$(call stamp,$$@,$(B)/$(1)/eco.def $(B)/$(1)/eco.spef $(LIB_TCL) flow/stages/abstract.tcl \
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
+
+# final views for sign-off: the ECO's database, and the GDS with every
+# cell's and block's layout merged in
+$(B)/$(1)/final.def: $(B)/$(1)/eco.odb
+	cp $(B)/$(1)/eco.def $$@
+	cp $(B)/$(1)/eco.v $(B)/$(1)/final.v
+$(B)/$(1)/final.gds: $(B)/$(1)/final.def flow/lib/gds_merge.py $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/final.gds)
+	$(PYTHON_EXE) flow/lib/gds_merge.py --def $(B)/$(1)/final.def --map $(GDS_MAP) --out $$@ \
+	  --lef $(SC_LEFS) $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/abstract/$(p).lef) \
+	  --gds $(SC_GDS) $(SRAM_GDS) $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/final.gds) > $(B)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(B)/$(1)/gds.log; false; }
+	@tail -3 $(B)/$(1)/gds.log
+cts-$(1): $(B)/$(1)/cts.odb
+route-$(1): $(B)/$(1)/route.odb
+final-$(1): $(B)/$(1)/final.gds
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
 place: place-atvd_channel place-mapocho_atvd
+final: final-atvd_channel final-mapocho_atvd
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(B)/$(l)/*) $(B)/tech
@@ -88,9 +124,6 @@ runs/layout.png: $(B)/mapocho_atvd/place.odb
 # ---- continuous integration: the README's test command
 CI_OUT ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants
-SC_LEFS = $(B)/tech/lef/sg13g2_tech.lef $(B)/tech/lef/sg13g2_stdcell.lef \
-          $(B)/tech/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(B)/tech/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-
 .PHONY: ci ci-bench ci-layout
 ci: ci-bench ci-layout
 

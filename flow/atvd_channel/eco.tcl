@@ -1,1 +1,1 @@
-# atvd_channel ECO edits: placeholder, filled when routed-layout ECOs begin.
+# atvd_channel ECO edits on the routed database (none so far)

@@ -36,12 +36,14 @@ set ::setup(scan_chains) 2
 # Static IR drop share 1.5% of 1.2 V = 18 mV. The straps, VDD and VSS each:
 #   TopMetal1 (the supply pins) 2.2 um wide every 50 um across the die;
 #   Metal5 1.4 um wide every 52.92 um (14 rows), half a pitch (7 rows) between
-#   VDD and VSS, each in the middle of a row: over a rail of the other net it
-#   would stop that rail's via stacks up to TopMetal1 (PDN-0179).
+#   VDD and VSS, each centred on the middle of a row (offset 1.89 um): over a
+#   rail of the other net it would stop that rail's via stacks up to
+#   TopMetal1 (PDN-0179), and at an offset of 1.2 um the stacks' Metal5 pads
+#   stood 0.19 um from the strap, which broke Metal5 spacing 742 times.
 # Rails alone at 50 um from stack to stack drop well under 1 mV; the straps
 # carry some 0.1 A over 1.6 mm, fed along their whole length from the top.
 set ::setup(pdn) {
     tm1_width 2.2 tm1_pitch 50.0 tm1_offset 10.0
-    m5_width 1.4 m5_pitch 52.92 m5_offset 1.2
+    m5_width 1.4 m5_pitch 52.92 m5_offset 1.89
     rail_width 0.44
 }

@@ -79,14 +79,33 @@ proc flow_constraints {{mode ""}} {
     set_dont_use $::tech::dont_use_pnr
 }
 
-# Load the previous stage's database with views and constraints.
+# Stages whose database holds a clock tree.
+set ::flow(tree_stages) {cts route final}
+
+# Load the previous stage's database with views and constraints. Behind a
+# clock tree the SDC is read with ::clock_tree_built set, so that the port
+# budgets count from the tree's mean arrival, and the clocks are propagated.
 proc flow_load {stage {roles slow}} {
     set db $::flow(out)/$stage.odb
     if {![file exists $db]} { error "flow: $db is missing; run the $stage stage first" }
     set fh [open $::flow(out)/$stage.macros]; set macros [string trim [read $fh]]; close $fh
     flow_read_views $macros $roles
     read_db $db
+    if {$stage in $::flow(tree_stages)} { set ::clock_tree_built 1 }
     flow_constraints
+    if {$stage in $::flow(tree_stages)} { set_propagated_clock [all_clocks] }
+    flow_tool_hook after_load
+}
+
+# The layout tool's own steps at a named point, from the hook folder that the
+# tool's make include names (PNR_HOOKS); none without it.
+proc flow_tool_hook {point} {
+    if {![info exists ::env(PNR_HOOKS)]} { return }
+    set file $::env(PNR_HOOKS)/$point.tcl
+    if {[file exists $file]} {
+        flow_note "tool hook $point"
+        source $file
+    }
 }
 
 # Save this stage: database, DEF, netlist, and the macro list for later stages.
@@ -164,4 +183,45 @@ proc flow_lef_open_layer {lef layer} {
         if {!$skip} { lappend out $line }
     }
     set fh [open $lef w]; puts -nonewline $fh [join $out "\n"]; close $fh
+}
+
+# Routing layers and global-route room per layer, the same at every stage
+# that routes: Metal2 is crowded by the cells' pins, so it keeps a third of
+# its tracks for them (closing notes, IHP at size).
+proc flow_routing_layers {} {
+    set level $::flow(level)
+    set_routing_layers -signal $::tech::layers($level,signal_min)-$::tech::layers($level,signal_max)
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$::tech::layers($level,signal_max) 0.15
+}
+
+# Setup and hold repair at the stage's margins; delay cells serve hold alone.
+proc flow_repair_timing {stage} {
+    repair_timing -setup -setup_margin $::tech::setup_margin($stage)
+    unset_dont_use $::tech::delay_cells
+    repair_timing -hold -hold_margin $::tech::hold_margin($stage)
+    set_dont_use $::tech::delay_cells
+}
+
+# Timing figures of a stage: setup at the slow corner and hold at the fast
+# one (worst over the loaded corners), with reports beside them.
+proc flow_stage_reports {stage} {
+    set rpt $::flow(out)/${stage}_timing.rpt
+    set t [flow_timing_report $rpt 30]
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 >> $rpt
+    report_clock_skew -digits 3 >> $rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt
+    flow_worst_paths $::flow(out)/${stage}_worst_paths.txt 40
+    dict set t hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    dict set t hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    return $t
+}
+
+# Violations in the router's report (one "violation type" line each); a
+# missing report counts as a failure, not as zero.
+proc flow_count_drc {file} {
+    if {![file exists $file]} { error "flow: router report $file is missing" }
+    set fh [open $file]; set text [read $fh]; close $fh
+    return [regexp -all -line {^\s*violation type:} $text]
 }

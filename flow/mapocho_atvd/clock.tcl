@@ -1,1 +1,6 @@
-# mapocho_atvd clock tree settings: placeholder, filled by the CTS stage.
+# mapocho_atvd clock tree settings
+
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold 8
+# sinks at most. The partitions' clock pins carry their own trees' insertion
+# delay in their timing views, which the tree builder balances against.
+set ::clock(args) {-sink_clustering_size 8 -sink_clustering_max_diameter 60}

@@ -1,1 +1,1 @@
-# mapocho_atvd ECO edits: placeholder, filled when routed-layout ECOs begin.
+# mapocho_atvd ECO edits on the routed database (none so far)

@@ -65,7 +65,7 @@ set ::setup(scan_ports) {9 8}
 set ::setup(pdn) {
     tm2_width 10.0 tm2_pitch 100.0 tm2_offset 10.0
     tm1_width 2.2 tm1_pitch 50.0 tm1_offset 10.0
-    m5_width 1.4 m5_pitch 52.92 m5_offset 1.2
+    m5_width 1.4 m5_pitch 52.92 m5_offset 1.89
     rail_width 0.44
 }
 
@@ -73,3 +73,44 @@ set ::setup(pdn) {
 # Repeaters and tie cells of the stream port registers join the south strip.
 source flow/lib/top_strips.tcl
 proc level_new_cells {} { top_strip_join }
+
+# ---- antenna diodes at the partitions' edges
+# The partitions' abstracts carry no antenna values, so the router can't see
+# the gates behind a partition input or the missing diffusion behind a
+# partition output. A diode goes beside every partition input pin and beside
+# every gate input that a partition output drives, then the placer makes
+# them legal.
+proc level_before_global_route {} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster [lindex $::tech::antenna_cell 0]]
+    set diode_pin [lindex $::tech::antenna_cell 1]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [lsearch -exact [flow_partitions] [$master getName]] < 0} { continue }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+            set places {}
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                lappend places [$iterm getBBox]
+            } else {
+                foreach sink [$net getITerms] {
+                    if {[[$sink getMTerm] getIoType] ne "INPUT" || [[$sink getInst] getMaster] eq $master} { continue }
+                    if {[[[$sink getInst] getMaster] isBlock]} { continue }
+                    lappend places [[$sink getInst] getBBox]
+                }
+            }
+            foreach box $places {
+                set cell [odb::dbInst_create $block $diode "partition_antenna_$count"]
+                $cell setLocation [$box xMin] [$box yMin]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm $diode_pin] connect $net
+                incr count
+            }
+        }
+    }
+    global_connect
+    detailed_placement
+    flow_note "partition edges: $count antenna diodes"
+}

@@ -1,8 +1,8 @@
 # Abstract of a placed partition for the level above, one corner a
 # session: with several corners loaded, every view got the slow corner's
 # clock-to-output, which hides hold at the top (closing notes, Partitions).
-# Environment: DESIGN, STAGE=abstract, CORNER=slow|typ|fast. Restarts from
-# build/DESIGN/place.odb (later: the routed database). Writes
+# Environment: DESIGN, STAGE=abstract, CORNER=slow|typ|fast. Reads the
+# routed database after the ECO, build/DESIGN/eco.odb, and its extraction. Writes
 # build/DESIGN/abstract/DESIGN_CORNER.lib, and DESIGN.lef in the slow session.
 #
 # The SDC is read without set_driving_cell (::sdc_no_drivers): write_timing_model
@@ -11,10 +11,10 @@ source flow/lib/flow.tcl
 flow_init
 set role $env(CORNER)
 set ::sdc_no_drivers 1
-flow_load place $role
+flow_load eco $role
 set dir $::flow(out)/abstract
 file mkdir $dir
-estimate_parasitics -placement
+read_spef $::flow(out)/eco.spef
 set lib $dir/$::flow(design)_$role.lib
 write_timing_model -library_name $::flow(design)_$::tech::corner($role) -cell_name $::flow(design) $lib
 flow_note "wrote $lib"

@@ -26,6 +26,8 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
 REF = os.path.join(KIT, "libs.ref")
 SC = os.path.join(REF, "sg13g2_stdcell")
 SRAM = os.path.join(REF, "sg13g2_sram")
+RCX_RULES = os.path.join(KIT, "libs.tech", "librelane", "openrcx", "IHP_rcx_patterns.rules")
+GDS_MAP = os.path.join(KIT, "libs.tech", "klayout", "tech", "sg13g2.map")
 
 # Sign-off's three corners for ihp-sg13g2 ('signoff help block'), by role.
 # The kit's SRAM views are characterised at -55 C for the fast corner; they are
@@ -210,7 +212,7 @@ def main():
     sc_libs = {role: os.path.join(SC, "lib", "sg13g2_stdcell_%s.lib" % c["sc"])
                for role, c in CORNERS.items()}
     sc_verilog = os.path.join(SC, "verilog", "sg13g2_stdcell.v")
-    for p in [tech_lef, sc_lef, sc_gds, sc_verilog] + list(sc_libs.values()):
+    for p in [tech_lef, sc_lef, sc_gds, sc_verilog, RCX_RULES, GDS_MAP] + list(sc_libs.values()):
         if not os.path.exists(p):
             sys.exit("make_tech: the kit lacks %s" % p)
 
@@ -319,6 +321,9 @@ def main():
     w("set ::tech::sc_verilog {%s}" % sc_verilog)
     w("set ::tech::tracks {%s}" % os.path.join(out, "tracks.tcl"))
     w("set ::tech::rc {%s}" % os.path.join(out, "rc.tcl"))
+    w("# extraction rules and the GDS layer map of the kit")
+    w("set ::tech::rcx_rules {%s}" % RCX_RULES)
+    w("set ::tech::gds_map {%s}" % GDS_MAP)
     w("# corners: role -> corner name (as sign-off names them) and standard-cell Liberty")
     w("set ::tech::roles {slow typ fast}")
     for role, c in CORNERS.items():

@@ -1,0 +1,44 @@
+# ECO stage on the routed database: the level's own edits, then a repair
+# round on extracted wires where setup or hold still fails, routed again in
+# place. Environment: DESIGN, STAGE=eco. Restarts from build/DESIGN/route.odb.
+source flow/lib/flow.tcl
+flow_init
+flow_load route {slow fast}
+flow_routing_layers
+file delete -force $::flow(out)/eco_drc.rpt
+extract_parasitics -ext_model_file $::tech::rcx_rules
+set before [flow_stage_reports eco_before]
+flow_note "before the ECO: $before"
+
+source flow/$::flow(design)/eco.tcl
+
+set misses [expr {[dict get $before wns_ns] < 0 || [dict get $before hold_wns_ns] < 0}]
+set ::flow(eco_repaired) 0
+if {$misses} {
+    flow_tool_hook eco_repair
+}
+if {$misses && !$::flow(eco_repaired)} {
+    # A plain round: repair on the extracted wires, then route the touched
+    # nets again. Fill comes out first and goes back after placement.
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    flow_repair_timing route
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $::tech::fill_cells
+    global_connect
+    detailed_route -output_drc $::flow(out)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    extract_parasitics -ext_model_file $::tech::rcx_rules
+}
+
+if {![file exists $::flow(out)/eco_drc.rpt]} { file copy -force $::flow(out)/route_drc.rpt $::flow(out)/eco_drc.rpt }
+set antennas [check_antennas -report_file $::flow(out)/eco_antennas.rpt]
+write_spef $::flow(out)/eco.spef
+set t [flow_stage_reports eco]
+dict set t wns_before_eco_ns [dict get $before wns_ns]
+dict set t hold_wns_before_eco_ns [dict get $before hold_wns_ns]
+dict set t drc_violations [flow_count_drc $::flow(out)/eco_drc.rpt]
+dict set t antenna_violations $antennas
+flow_figures eco [dict merge [flow_cell_summary] $t]
+flow_save eco
