@@ -242,7 +242,10 @@ buses cross, on Metal3 and Metal5 (about 150 horizontal routes at the centre
 cut against about 380 tracks). The port registers stand at their pins, so a
 crossing of up to 3 mm is a whole register-to-register cycle. This strip is
 the one exception to "top logic in a north strip" and holds only stream port
-registers and repeaters. The channels between partitions are for routing
+registers, their repeaters and the ``clk_core`` reset synchronizer. The
+synchronizer stands there between ``rst_core_n`` at the south edge and the
+partitions' reset pins, which are on their south edges, so that its release
+reaches all four partitions within the cycle. The channels between partitions are for routing
 only. The register port and ``reg_irq`` are on the west edge, the scan ports
 on the north edge.
 

@@ -1,10 +1,12 @@
 # atvd_channel constraints, both modes. func.sdc and shift.sdc set
 # atvd_sdc_mode and source this file from the project's root.
 # Sign-off reads the layout flat: only ports and leaf pins are named here.
-# Set ::sdc_no_drivers to 1 to leave out set_driving_cell (abstract views).
+# Set ::sdc_no_drivers to 1 to leave out set_driving_cell, and ::sdc_timing_view
+# to 1 for the timing views that the top reads.
 
 if {![info exists ::atvd_sdc_mode]} { set ::atvd_sdc_mode func }
 if {![info exists ::sdc_no_drivers]} { set ::sdc_no_drivers 0 }
+if {![info exists ::sdc_timing_view]} { set ::sdc_timing_view 0 }
 
 # ============================================================ clock clk_core
 # 130 MHz processing clock; in shift mode the 50 MHz tester clock.
@@ -90,14 +92,18 @@ set_input_delay  {*}$outside -min 0.0           [get_ports rst_core_n]
 # which must reach every register well inside the 16-cycle minimum reset: we
 # bound it at two cycles and drop its hold check.
 if {$::atvd_sdc_mode eq "func"} {
-    set gated_reset_pins [get_pins -quiet {*.u_cell/SCE}]
-    foreach pin [all_registers -async_pins] {
-        if {![string match "u_reset.*" [get_full_name $pin]]} { lappend gated_reset_pins $pin }
+    if {$::sdc_timing_view} {
+        # The timing view for the top keeps only the retiming register's
+        # check on rst_core_n, since the assertion's bound inside is the
+        # partition's own. The view's writer drops exceptions that name a
+        # -through or -to, so the gate's arc is disabled instead (reason above).
+        set_disable_timing -from A -to X [get_cells u_reset.u_release_gate]
+    } else {
+        # bound on the asynchronous assertion through the gate (reason above)
+        set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -through [get_pins u_reset.u_release_gate/A]
+        # no hold on the asynchronous assertion through the gate (reason above)
+        set_false_path -hold -from [get_ports rst_core_n] -through [get_pins u_reset.u_release_gate/A]
     }
-    # bound on the asynchronous assertion through the gate (reason above)
-    set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -to $gated_reset_pins
-    # no hold on the asynchronous assertion through the gate (reason above)
-    set_false_path -hold -from [get_ports rst_core_n] -to $gated_reset_pins
 }
 
 # ---- scan

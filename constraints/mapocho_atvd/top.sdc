@@ -94,14 +94,37 @@ set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_reg_n]
 # no hold on the asynchronous assertion of rst_reg_n (reason above)
 set_false_path -hold -from [get_ports rst_reg_n]
 
+# ---- the top's own reset retiming. Each synchronizer's output is its last
+# stage ANDed with its input, so core_reset_n rises with its last stage, but
+# the top's retiming gates (north and south strip) pass that rise only one
+# edge later, from their own stages, whose path to the registers stays timed (the assertion
+# release_from_last_stage of the reset synchronizer checks this in every
+# bench run). The direct path from core_reset_n's last stage through that
+# gate to the top's reset pins and clock-gate test enables carries only
+# assertions, which come from the pin: we bound it like them at one period,
+# without hold. The partitions' rst_core_n pins are not among these ends and
+# stay timed, so every partition leaves reset on the same edge.
+if {!$shift} {
+    set retiming_gates [get_pins {u_top_reset.u_release_gate/A u_io_reset.u_release_gate/A}]
+    # bound on assertions through the top's retiming gates (reason above)
+    set_max_delay -ignore_clock_latency 7.692 -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
+    # no hold through the top's retiming gates (reason above)
+    set_false_path -hold -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
+}
+
 # ---- functional crossings between clk_reg and clk_core: a four-phase
 # handshake whose levels pass synchronizers, with address, data and read data
 # held stable while they do (see the interface document, "Register port"). Each crossing keeps a bound
 # of one clk_core period, clock latency aside, and no hold, in both modes. The
 # bound ends at the data pins (D) of the capturing registers, so the scan step
 # of chain 9 (clk_reg flop -> lockup latch -> clk_core flop's SCD) is the one
-# path that the two clocks time together in shift mode.
+# path that the two clocks time together in shift mode. In functional mode
+# that step is a crossing too, since the clocks are unrelated there, so the
+# bound also ends at the clk_core registers' scan data pins (SCD).
 set d_core [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "direction == input && name == D"]
+if {!$shift} {
+    set d_core [concat $d_core [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "direction == input && name == SCD"]]
+}
 set d_reg  [get_pins -of_objects [all_registers -clock clk_reg -edge_triggered]  -filter "direction == input && name == D"]
 # clk_reg -> clk_core crossing bound (reason above)
 set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_reg] -to $d_core

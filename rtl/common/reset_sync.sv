@@ -26,8 +26,18 @@ module reset_sync #(
   // The output follows a low input at once, as the cleared stages do in
   // silicon. A simulation that starts with the input already low sees no
   // falling edge, so without the gate the stages would keep their random
-  // start values until the first clock edge.
-  assign rst_out_n = rst_in_n & (test_mode | stage_q[STAGES]);
+  // start values until the first clock edge. The gate is a library cell with
+  // a fixed name, so that the constraints can name the input's path through
+  // it.
+  logic release_n;
+
+  assign release_n = test_mode | stage_q[STAGES];
+
+  sg13g2_and2_1 u_release_gate (
+    .A (rst_in_n),
+    .B (release_n),
+    .X (rst_out_n)
+  );
 
   // The input reaches the output only while falling: a rise of the output
   // comes from the last stage, one edge after the input was already high.

@@ -73,6 +73,7 @@ module mapocho_atvd (
 
   logic             core_reset_n;
   logic             top_reset_n;
+  logic             io_reset_n;
   logic             reg_reset_n;
   logic             gate_test_enable;
 
@@ -138,6 +139,8 @@ module mapocho_atvd (
 
   // The partitions retime core_reset_n by one register, and the top's own
   // clk_core logic does the same, so every register leaves reset together.
+  // The stream port registers in the south strip have a retiming register
+  // of their own, since one tree could not reach both strips in a cycle.
   reset_sync #(
     .STAGES (2)
   ) u_core_reset (
@@ -154,6 +157,15 @@ module mapocho_atvd (
     .rst_in_n  (core_reset_n),
     .test_mode (test_mode),
     .rst_out_n (top_reset_n)
+  );
+
+  reset_sync #(
+    .STAGES (1)
+  ) u_io_reset (
+    .clk       (clk_core),
+    .rst_in_n  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_out_n (io_reset_n)
   );
 
   reset_sync #(
@@ -212,7 +224,7 @@ module mapocho_atvd (
   assign aud3_valid = aud_valid_pin[3];
   top_io u_io (
     .clk           (clk_core),
-    .rst_n         (top_reset_n),
+    .rst_n         (io_reset_n),
     .iq_data_pin   (iq_data_pin),
     .iq_valid_pin  (iq_valid_pin),
     .iq_data       (iq_data),
