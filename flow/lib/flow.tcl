@@ -80,7 +80,7 @@ proc flow_constraints {{mode ""}} {
 }
 
 # Stages whose database holds a clock tree.
-set ::flow(tree_stages) {cts route final}
+set ::flow(tree_stages) {cts groute route eco final}
 
 # Load the previous stage's database with views and constraints. Behind a
 # clock tree the SDC is read with ::clock_tree_built set, so that the port

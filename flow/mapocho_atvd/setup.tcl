@@ -23,8 +23,12 @@ set ::setup(south_gap_rows) 5
 # which makes each channel 34.92 um.
 set ::setup(channel_width) 35.0
 
-# ---- south strip: the stream port registers and their repeaters only
-set ::setup(south_strip) {u_io.*}
+# ---- south strip: the stream port registers and their repeaters, their
+# reset retiming register, and the clk_core reset synchronizer, which stands
+# between its pin at the south edge and the partitions' reset pins on their
+# south edges. Left free, the placer drew it into the north strip, and its
+# release reached the partitions 0.68 ns late after the first global route.
+set ::setup(south_strip) {u_io.* u_io_reset.* u_core_reset.*}
 
 # ---- profile SRAMs: north core edge, pins facing south (R0)
 set ::setup(sram_master) RM_IHPSG13_1P_512x32_c2_bm_bist

@@ -11,6 +11,7 @@ source flow/lib/flow.tcl
 flow_init
 set role $env(CORNER)
 set ::sdc_no_drivers 1
+set ::sdc_timing_view 1
 flow_load eco $role
 set dir $::flow(out)/abstract
 file mkdir $dir
