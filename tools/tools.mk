@@ -11,6 +11,8 @@
 SYNTH  ?= gatesyn
 PNR    ?= laypnr -threads $(THREADS) -no_splash -exit
 SIM    ?= poppy
+# gate-level netlists, four states, no timing: $(call gate_sim,TOP,FILES AND PLUSARGS)
+gate_sim = $(SIM) sim -nospecify --threads $(THREADS) --top $(1) $(2)
 EQUIV  ?= eqcheck
 VIEWER ?= openroad -no_splash -exit
 SYNTH_EFFORT ?= medium
