@@ -21,6 +21,7 @@ PARTITIONS_mapocho_atvd := atvd_channel
 
 include tools/tools.mk
 include tests/bench.mk
+include tests/gates.mk
 
 .PHONY: all tech place final clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) cts-$(l) route-$(l) final-$(l) abstract-$(l) image-$(l))
 all: place

@@ -50,7 +50,7 @@ requirement was eased.
      - Unwritten delay-line words are unknown after reset. Zero times unknown is still unknown in simulation and the recursion writes it back, so video never became defined. The first GCR field added onto unwritten words.
      - moderate
      - The long-echo products are forced to zero until the delay line has been written once, and the first GCR field writes instead of adding.
-     - Four-state simulation in which no control output is unknown after reset, and the model, which refuses to read an unwritten word.
+     - Four-state simulation in which no control output is unknown after reset (the gate-level reset check of both netlists), and the model, which refuses to read an unwritten word.
    * - DR-8
      - Building the FIR from ``DENSE_TAPS``/4 multipliers rejected 42 of the 57 accepted values (18, 50, 70 and so on).
      - moderate

@@ -1,0 +1,81 @@
+MAPOCHO-ATVD verification beyond sign-off
+=========================================
+
+The sign-off command runs the benches, mutants, coverage, equivalence and
+every layout check. The checks below cover what it does not measure, and
+each one has been seen to fail on a faulty copy of its input.
+
+Gate-level checks
+-----------------
+
+Two short simulations run on the netlists of both levels, in four states and
+without timing. ``GATES_STAGE`` picks the stage (``final`` unless given), and
+the top reads the partition's netlist of the same stage beside its own.
+``make gates`` runs both, and ``make gates-check`` shows that each one fails
+on a faulty copy of the netlist.
+
+The scan shift holds ``test_mode`` and ``scan_en`` at 1, drives ``clk_core``
+and ``clk_reg`` from one clock and shifts a different pseudo-random pattern
+into every chain. Chain lengths come from the chain order that the layout
+writes, which must name every scan flop of the netlist once. A bit shifted in
+at clock edge t must appear at ``scan_out`` after edge t + length - 1, for at
+least 256 bits of each chain. At the top, chains 0 to 7 run through the four
+partition netlists and chain 9 passes the lockup latch.
+
+The netlists run with a copy of the kit's cell models in which every flop and
+latch output is delayed by 10 ps. Without timing, a flop behind more clock
+buffers than its neighbour can otherwise see its edge after the neighbour's
+output has moved, and a bit then skips a flop.
+
+The reset check starts from unknown and holds each reset low for its minimum
+length (16 ``clk_core`` and 4 ``clk_reg`` cycles). It then runs 400 idle
+cycles and 3,000 samples every four cycles on each channel, with register
+reads in mid-stream. From the release of reset on, no control output may be
+unknown, and each data output must be known while its valid is high. This
+covers review row DR-7 at gate level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+   * - ``vid_valid``, ``aud_valid``, ``cfg_ack``, ``gcr_rd_valid``, ``gcr_done``, ``evt_*``; at the top ``vid<c>_valid``, ``aud<c>_valid``, ``reg_ack``, ``reg_irq``
+     - at every edge
+   * - ``vid_hsync``, ``vid_vsync``, ``vid_field``, ``vid_luma``
+     - while ``vid_valid`` is high
+   * - ``aud_left``, ``aud_right``
+     - while ``aud_valid`` is high
+   * - ``cfg_rdata``, ``gcr_rd_data``, ``reg_rdata``
+     - while ``cfg_ack``, ``gcr_rd_valid`` or ``reg_ack`` is high
+   * - ``scan_out``
+     - not checked
+
+After reset the video flags and luma, ``reg_rdata`` and ``scan_out`` stay
+unknown until they are first written. Note that an output register without
+a reset still becomes known during reset, because the clocks run. Only a
+register that holds its value stays unknown, so the faults below are placed
+on such registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fault in the copy
+     - Seen as
+   * - scan, partition
+     - scan input of the middle flop of chain 1 tied low
+     - chain 1 fails, chain 0 passes
+   * - scan, top
+     - scan input of the middle flop of chain 9 tied low
+     - chain 9 fails, the other nine pass
+   * - reset, partition
+     - reset of bit 0 of the resampler FIFO fill count tied high
+     - ``vid_valid`` unknown
+   * - reset, top
+     - reset of the ``reg_ack`` register tied high
+     - ``reg_ack`` unknown
+
+A run fails on a missing netlist or chain list, an exit status other than 0,
+a run longer than 120 s or a report line that does not parse. The runs check
+neither hold nor the lockup latch's timing (timing analysis does), nor scan
+capture.
