@@ -123,9 +123,12 @@ runs/layout.png: $(B)/mapocho_atvd/place.odb
 	  > $(B)/mapocho_atvd/picture.log 2>&1 || { tail -20 $(B)/mapocho_atvd/picture.log; false; }
 
 # ---- continuous integration: the README's test command
+# The benches, mutants and coverage at both levels; the flow to GDS at both
+# levels with the project's own checks of the routed layouts; the early
+# checks of both placements.
 CI_OUT ?= $(B)/ci
-CI_CHECKS ?= lock,design,bench,mutants
-.PHONY: ci ci-bench ci-layout
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+.PHONY: ci ci-bench ci-layout layout-checks signoff
 ci: ci-bench ci-layout
 
 ci-bench:
@@ -133,11 +136,26 @@ ci-bench:
 	signoff run signoff/atvd_channel.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel -j $(THREADS)
 	signoff run signoff/mapocho_atvd.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd -j $(THREADS)
 
-ci-layout: place
+ci-layout: final abstract-atvd_channel
 	@mkdir -p $(CI_OUT)
-	python3 scripts/check_figures.py atvd_channel place
-	python3 scripts/check_figures.py mapocho_atvd place
-	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS)
-	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/place.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
 	signoff run signoff/atvd_channel.toml --early $(B)/atvd_channel/place.def --out $(CI_OUT)/early-atvd_channel
 	signoff run signoff/mapocho_atvd.toml --early $(B)/mapocho_atvd/place.def --out $(CI_OUT)/early-mapocho_atvd
+	$(MAKE) layout-checks
+
+# the project's own checks of both routed levels
+layout-checks:
+	python3 scripts/check_figures.py atvd_channel place
+	python3 scripts/check_figures.py mapocho_atvd place
+	python3 scripts/check_figures.py atvd_channel eco
+	python3 scripts/check_figures.py mapocho_atvd eco
+	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS)
+	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/final.def $(SC_LEFS) --max-utilization 0.68
+	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/final.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
+	$(MAKE) gates GATES_STAGE=final
+
+# ---- sign-off: every level rebuilt to GDS, then one whole run of the
+# command a level, the partition first, then the project's own checks
+signoff: final abstract-atvd_channel
+	signoff run signoff/atvd_channel.toml -j $(THREADS)
+	signoff run signoff/mapocho_atvd.toml -j $(THREADS)
+	$(MAKE) -k layout-checks

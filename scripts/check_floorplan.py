@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Hold a placed or routed DEF to the floorplan and scan targets of its level.
 
-Usage: check_floorplan.py LEVEL DEF LEF... [--tech TECH_TCL]
+Usage: check_floorplan.py LEVEL DEF LEF... [--tech TECH_TCL] [--max-utilization SHARE]
+
+The partition's utilization (standard-cell area over the core less the SRAM
+footprints) is held to 62% by default, the placement target. After the clock
+tree, hold repair and routing, --max-utilization gives the routed bound.
 
 Prints one line per check (PASS or FAIL with the figure) and exits 1 if any
 check fails or cannot be evaluated.
@@ -278,7 +282,7 @@ def setup_die(level):
     return [float(v) for v in found.group(1).split()]
 
 
-def check_partition(design, lefs, report, tech):
+def check_partition(design, lefs, report, tech, max_utilization):
     x0, y0, x1, y1 = design["die"]
     want = setup_die("atvd_channel")
     width, height = want[2] - want[0], want[3] - want[1]
@@ -320,7 +324,7 @@ def check_partition(design, lefs, report, tech):
             wrong.append(f"{pin} on {edge}")
     report.check("pin sides", not wrong, f"{len(wrong)} misplaced" + (f" ({', '.join(wrong[:4])})" if wrong else ""))
 
-    utilization(design, lefs, report, srams, limit=0.62)
+    utilization(design, lefs, report, srams, limit=max_utilization)
     scan(design, lefs, report, 2, None)
     layers(report, tech, "partition", "Metal5", design)
 
@@ -409,7 +413,8 @@ def check_top(design, lefs, report, tech):
         box = cell_box(design, lefs, name)
         if any(overlaps(box, (boxes[i][2], part_bottom, boxes[i + 1][0], part_top)) for i in range(len(boxes) - 1)):
             in_channel += 1
-        is_io = name.startswith("u_io")
+        # port registers, their reset retiming register and the clk_core reset synchronizer
+        is_io = name.startswith(("u_io.", "u_io_reset.", "u_core_reset."))
         if box[3] <= part_bottom + 1e-6:
             if not is_io and not BUFFER.match(comp["master"]) and not PHYSICAL.match(comp["master"]):
                 strip_other.append(name)
@@ -485,6 +490,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--tech", default="build/tech/tech.tcl")
+    parser.add_argument("--max-utilization", type=float, default=0.62)
     args = parser.parse_args()
 
     report = Report()
@@ -494,7 +500,7 @@ def main():
         if design["die"] is None or not design["components"]:
             raise ValueError("no die area or no components in the DEF")
         if args.level == "atvd_channel":
-            check_partition(design, lefs, report, args.tech)
+            check_partition(design, lefs, report, args.tech, args.max_utilization)
         else:
             check_top(design, lefs, report, args.tech)
     except Exception as error:  # a check that cannot run fails
