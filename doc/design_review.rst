@@ -120,9 +120,9 @@ Work on the design found two more weaknesses, listed here with the rest.
      - The model's demodulation check with sound at -10 dB (fails) and -26 dB.
 
    * - DR-19
-     - A reset that is already low when simulation starts gives no falling edge, so the reset synchronizers' stages keep random start values until the first clock edge. Every unit's assertions fire on that edge, and registers behind a closed clock gate never take their reset values.
+     - A synchronized reset that is already low when simulation starts gives no falling edge, so the retiming registers behind it keep random start values until the first clock edge. Every unit's assertions fire on that edge, and registers behind a closed clock gate never take their reset values.
      - low (simulation only)
-     - Each synchronizer's output is its last stage ANDed with its input, and every clock gate is open in reset. The partition's constraints time the input's path through the gate as an asynchronous assertion (two-cycle bound, no hold check), and the synchronizer's assertion ``release_from_last_stage`` holds the reason in every bench run.
+     - Each retiming register's output is its stage ANDed with its input (the library cell u_release_gate), and every clock gate is open in reset. The constraints time the input's path through the gate as an assertion only, and the synchronizer's assertion ``release_from_last_stage`` holds the reason in every bench run. The synchronizers of the raw reset pins keep the plain form, so that a raw reset reaches only their stages.
      - Top bench run reset_both from a random start state (seeds 1 to 40 pass); a synchronizer whose output follows its input fails the assertion in the partition's reset run.
 
 The readings also checked and found sound: the port budgets, the SRAM

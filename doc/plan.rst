@@ -147,21 +147,22 @@ and every rate below 130 MHz is an enable.
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a synchronizer that ``test_mode`` bypasses. The top synchronizes
-``rst_core_n`` once. Its output feeds the partitions' ``rst_core_n`` and one
-retiming register in the top, and each partition retimes it by one register
-too, so every ``clk_core`` register leaves reset on the same edge and a sample
+``rst_core_n`` once. Its output feeds the partitions' ``rst_core_n`` and two
+retiming registers in the top (one for the south strip's port registers, one
+for the rest), and each partition retimes it by one register too, so every ``clk_core`` register leaves reset on the same edge and a sample
 in the first cycle after reset is handled alike everywhere.
 
-Each synchronizer's output is its last stage ANDed with its input, so it
-falls with the input at once and rises only from the last stage. In silicon
-the stages are cleared as soon as the input is low, so the gate changes
-nothing there. A simulator that starts with the input already low sees no
-falling edge, and without the gate the stages would keep random start values
-until the first clock edge (the top bench's reset run from a random start
-state showed this). The partition's constraints time the direct path from
-``rst_core_n`` through the gate as an asynchronous assertion, bounded at two
-cycles without a hold check, because its rise never passes the gate in the
-same cycle.
+A retiming register's output (the partitions' and the top's two) is its stage
+ANDed with its input, a synchronized reset, so it falls with that input at
+once and rises only from the stage. In silicon the stage is cleared as soon
+as the input is low, so the gate changes nothing there. A simulator that
+starts with the input already low sees no falling edge, and without the gate
+the stage would keep a random start value until the first clock edge (the top
+bench's reset run from a random start state showed this). The gate is the
+library AND u_release_gate, and the constraints time the path from its input
+through it as an assertion alone, because a rise never passes it in the same
+cycle. The two synchronizers of the raw reset pins keep the plain form, so
+that a raw reset reaches their stages and nothing else.
 
 Clock gates (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on
 ``scan_en``) sit on the correlator, the GCR capture, the coefficient banks and

@@ -97,12 +97,12 @@ if {$::atvd_sdc_mode eq "func"} {
         # check on rst_core_n, since the assertion's bound inside is the
         # partition's own. The view's writer drops exceptions that name a
         # -through or -to, so the gate's arc is disabled instead (reason above).
-        set_disable_timing -from A -to X [get_cells u_reset.u_release_gate]
+        set_disable_timing -from A -to X [get_cells u_reset.g_gate.u_release_gate]
     } else {
         # bound on the asynchronous assertion through the gate (reason above)
-        set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -through [get_pins u_reset.u_release_gate/A]
+        set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -through [get_pins u_reset.g_gate.u_release_gate/A]
         # no hold on the asynchronous assertion through the gate (reason above)
-        set_false_path -hold -from [get_ports rst_core_n] -through [get_pins u_reset.u_release_gate/A]
+        set_false_path -hold -from [get_ports rst_core_n] -through [get_pins u_reset.g_gate.u_release_gate/A]
     }
 }
 

@@ -105,7 +105,7 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # without hold. The partitions' rst_core_n pins are not among these ends and
 # stay timed, so every partition leaves reset on the same edge.
 if {!$shift} {
-    set retiming_gates [get_pins {u_top_reset.u_release_gate/A u_io_reset.u_release_gate/A}]
+    set retiming_gates [get_pins {u_top_reset.g_gate.u_release_gate/A u_io_reset.g_gate.u_release_gate/A}]
     # bound on assertions through the top's retiming gates (reason above)
     set_max_delay -ignore_clock_latency 7.692 -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
     # no hold through the top's retiming gates (reason above)

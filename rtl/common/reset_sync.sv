@@ -1,7 +1,8 @@
 // Reset asserted asynchronously and released after STAGES clock edges.
 // test_mode hands the raw reset through, so scan controls it.
 module reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES      = 2,
+  parameter bit GATE_OUTPUT = 1
 ) (
   input  logic clk,
   input  logic rst_in_n,
@@ -23,27 +24,32 @@ module reset_sync #(
     end
   end
 
-  // The output follows a low input at once, as the cleared stages do in
-  // silicon. A simulation that starts with the input already low sees no
-  // falling edge, so without the gate the stages would keep their random
-  // start values until the first clock edge. The gate is a library cell with
-  // a fixed name, so that the constraints can name the input's path through
-  // it.
-  logic release_n;
+  // Where the input is itself a synchronized reset (GATE_OUTPUT), the output
+  // is the last stage ANDed with the input, so it follows a low input at
+  // once, as the cleared stages do in silicon. A simulation that starts with
+  // that input already low sees no falling edge, and without the gate the
+  // stages would keep their random start values until the first clock edge.
+  // The gate is a library cell with a fixed name, so that the constraints
+  // can name the input's path through it. A synchronizer of a raw reset pin
+  // keeps the plain form, so that the raw reset reaches its stages alone.
+  if (GATE_OUTPUT) begin : g_gate
+    logic release_n;
 
-  assign release_n = test_mode | stage_q[STAGES];
+    assign release_n = test_mode | stage_q[STAGES];
 
-  sg13g2_and2_1 u_release_gate (
-    .A (rst_in_n),
-    .B (release_n),
-    .X (rst_out_n)
-  );
+    sg13g2_and2_1 u_release_gate (
+      .A (rst_in_n),
+      .B (release_n),
+      .X (rst_out_n)
+    );
+  end else begin : g_plain
+    assign rst_out_n = test_mode ? rst_in_n : stage_q[STAGES];
+  end
 
   // The input reaches the output only while falling: a rise of the output
   // comes from the last stage, one edge after the input was already high.
-  // The channel's constraints take the input's path through the gate out of
-  // timing on this ground.
-`ifndef SYNTHESIS
+  // The constraints take the input's path through the gate out of the
+  // release timing on this ground.
   /* verilator lint_off SYNCASYNCNET */
   property release_from_last_stage;
     @(posedge clk) disable iff (test_mode)
@@ -52,6 +58,5 @@ module reset_sync #(
   assert property (release_from_last_stage)
     else $error("reset_sync: output released by the input itself");
   /* verilator lint_on SYNCASYNCNET */
-`endif
 
 endmodule

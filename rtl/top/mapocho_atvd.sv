@@ -142,7 +142,8 @@ module mapocho_atvd (
   // The stream port registers in the south strip have a retiming register
   // of their own, since one tree could not reach both strips in a cycle.
   reset_sync #(
-    .STAGES (2)
+    .STAGES      (2),
+    .GATE_OUTPUT (1'b0)
   ) u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
@@ -169,7 +170,8 @@ module mapocho_atvd (
   );
 
   reset_sync #(
-    .STAGES (2)
+    .STAGES      (2),
+    .GATE_OUTPUT (1'b0)
   ) u_reg_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
