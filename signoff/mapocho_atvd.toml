@@ -77,3 +77,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# chain 9 crosses from its clk_reg flops to clk_core through this latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch of scan chain 9 between its clk_reg and clk_core flops, transparent while clk_reg is low"
+
+# ---- crossings between clk_reg and clk_core, and the two reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin clears its own two-register synchronizer alone, which releases its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in scan test, test_mode hands each reset pin to every register of its domain, under the tester's control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_irq.irq_q", "u_regport.acknowledge_q", "u_regport.request_q"]
+reason = "the interrupt level and the request and acknowledge levels of the four-phase register handshake, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_addr_q", "u_regport.hold_wdata_q", "u_regport.hold_we_q", "u_regport.core_rdata_q"]
+reason = "held stable from before the request (read data: acknowledge) level rises until it falls; the capture is enabled from that level's synchronizer"
