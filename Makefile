@@ -117,9 +117,12 @@ clean:
 
 FORCE:
 
-# ---- the README's picture: the placed top at 4 um a pixel
-runs/layout.png: $(B)/mapocho_atvd/place.odb
-	QT_QPA_PLATFORM=offscreen DESIGN=mapocho_atvd STAGE=place IMAGE=$@ RESOLUTION=4.0 $(VIEWER) flow/stages/image.tcl \
+# ---- the README's picture: the routed top at 4 um a pixel
+runs/layout-partition.png: $(B)/atvd_channel/eco.odb
+	QT_QPA_PLATFORM=offscreen DESIGN=atvd_channel STAGE=eco IMAGE=$@ RESOLUTION=3.0 $(VIEWER) flow/stages/image.tcl \
+	  > $(B)/atvd_channel/picture.log 2>&1 || { tail -20 $(B)/atvd_channel/picture.log; false; }
+runs/layout.png: $(B)/mapocho_atvd/eco.odb
+	QT_QPA_PLATFORM=offscreen DESIGN=mapocho_atvd STAGE=eco IMAGE=$@ RESOLUTION=4.0 $(VIEWER) flow/stages/image.tcl \
 	  > $(B)/mapocho_atvd/picture.log 2>&1 || { tail -20 $(B)/mapocho_atvd/picture.log; false; }
 
 # ---- continuous integration: the README's test command

@@ -225,3 +225,11 @@ proc flow_count_drc {file} {
     set fh [open $file]; set text [read $fh]; close $fh
     return [regexp -all -line {^\s*violation type:} $text]
 }
+
+# Electrical repair at every stage: scan_en's tree too, though functional mode
+# holds it at 0 (without -case_ports that net keeps all its loads), and with
+# margins, since sign-off extracts 12% more capacitance at the slow corner
+# than the estimates and the flow's own extraction.
+proc flow_repair_design {} {
+    repair_design -case_ports -slew_margin 10 -cap_margin 20
+}

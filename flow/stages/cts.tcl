@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 
 # repair: setup first, then hold with the delay cells freed
 estimate_parasitics -placement
-repair_design
+flow_repair_design
 flow_repair_timing cts
 flow_hook new_cells
 detailed_placement

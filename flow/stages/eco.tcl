@@ -1,5 +1,5 @@
 # ECO stage on the routed database: the level's own edits, then a repair
-# round on extracted wires where setup or hold still fails, routed again in
+# round on extracted wires (timing and electrical limits), routed again in
 # place. Environment: DESIGN, STAGE=eco. Restarts from build/DESIGN/route.odb.
 source flow/lib/flow.tcl
 flow_init
@@ -12,17 +12,15 @@ flow_note "before the ECO: $before"
 
 source flow/$::flow(design)/eco.tcl
 
-set misses [expr {[dict get $before wns_ns] < 0 || [dict get $before hold_wns_ns] < 0}]
+# A repair round on the extracted wires, then the touched nets routed again.
+# Fill comes out first and goes back after placement. The layout tool's own
+# round, where the hook has one, takes the place of the plain one.
 set ::flow(eco_repaired) 0
-if {$misses} {
-    flow_tool_hook eco_repair
-}
-if {$misses && !$::flow(eco_repaired)} {
-    # A plain round: repair on the extracted wires, then route the touched
-    # nets again. Fill comes out first and goes back after placement.
+flow_tool_hook eco_repair
+if {!$::flow(eco_repaired)} {
     remove_fillers
     global_route -start_incremental
-    repair_design
+    flow_repair_design
     flow_repair_timing route
     detailed_placement
     global_route -end_incremental

@@ -15,7 +15,7 @@ flow_note "global route after [flow_elapsed]: $before"
 
 # repair on the routed estimate
 global_route -start_incremental
-repair_design
+flow_repair_design
 flow_repair_timing route
 flow_hook new_cells
 detailed_placement

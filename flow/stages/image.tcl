@@ -12,5 +12,6 @@ if {[info exists ::setup(partitions)]} {
 }
 read_def $out/$env(STAGE).def
 set resolution [expr {[info exists env(RESOLUTION)] ? $env(RESOLUTION) : 1.0}]
-# supply straps hidden so that the cells and macros show
-save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(IMAGE)
+# wires hidden so that the cells, macros and partitions show
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $env(IMAGE)

@@ -40,7 +40,7 @@ flow_note "second global placement after [flow_elapsed]"
 
 # 4. electrical repair (scan_en's tree too, though held at 0 in func), then setup
 estimate_parasitics -placement
-repair_design -case_ports
+flow_repair_design
 repair_timing -setup -setup_margin $::tech::setup_margin(place)
 flow_hook new_cells
 detailed_placement
