@@ -59,3 +59,4 @@ $(B)/%/abstract/done: $(B)/%/abstract.sum
 $(B)/%/place.png: $(B)/%/place.odb
 	@echo "== image $*"
 	QT_QPA_PLATFORM=offscreen DESIGN=$* STAGE=place IMAGE=$@ $(VIEWER) flow/stages/image.tcl > $(B)/$*/image.log 2>&1 || { tail -20 $(B)/$*/image.log; false; }
+include tools/equiv.mk
