@@ -155,6 +155,7 @@ layout-checks:
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/final.def $(SC_LEFS) --max-utilization 0.68
 	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/final.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
 	$(MAKE) gates GATES_STAGE=final
+	$(MAKE) equiv
 
 # ---- sign-off: every level rebuilt to GDS, then one whole run of the
 # command a level, the partition first, then the project's own checks
