@@ -45,7 +45,7 @@ modes = ["func"]
 input_ns = [0.0, 3.1]
 output_ns = [0.0, 3.5]
 
-# shift mode keeps the functional budgets of the stream and register ports
+# shift mode keeps the functional budgets of the stream ports
 [[timing.port]]
 name = "iq*"
 modes = ["shift"]
@@ -61,11 +61,12 @@ name = "aud*"
 modes = ["shift"]
 output_ns = [0.0, 4.2]
 
+# the tester drives and samples the register port like the scan ports
 [[timing.port]]
 name = "reg_*"
 modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "*"

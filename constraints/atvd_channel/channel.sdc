@@ -32,8 +32,11 @@ if {$::atvd_sdc_mode eq "shift"} {
 if {!$::sdc_no_drivers} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-# Outputs drive a top-level wire of some 100 um and a buffer: 20 fF.
-set_load 0.020 [all_outputs]
+# Outputs drive the top's wires to the south strip's port registers, up to
+# 2.5 mm for a corner channel. The top's extraction found up to 390 fF there,
+# which broke the 300 fF limit of the port buffers that repair had sized for
+# 20 fF, so the outputs are sized for 400 fF.
+set_load 0.400 [all_outputs]
 # On-chip variation: 5% early and late on cells and nets.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -56,10 +56,13 @@ set_output_delay {*}$at_core -min 0.0 [get_ports {vid*}]
 # ---- audio to the farther audio processor: 4.2 ns outside
 set_output_delay {*}$at_core -max 4.2 [get_ports {aud*}]
 set_output_delay {*}$at_core -min 0.0 [get_ports {aud*}]
-# ---- register port and interrupt, against clk_reg: 16 ns outside
-set_input_delay  {*}$at_reg -max 16.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+# ---- register port and interrupt, against clk_reg: 16 ns outside. In shift
+# mode the tester drives and samples them like the scan ports, 6 ns outside
+# the 20 ns tester clock.
+if {$shift} { set reg_outside 6.0 } else { set reg_outside 16.0 }
+set_input_delay  {*}$at_reg -max $reg_outside [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay  {*}$at_reg -min 0.0  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$at_reg -max 16.0 [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_output_delay {*}$at_reg -max $reg_outside [get_ports {reg_ack reg_rdata[*] reg_irq}]
 set_output_delay {*}$at_reg -min 0.0  [get_ports {reg_ack reg_rdata[*] reg_irq}]
 
 # ---- scan. Chain 9 starts in the clk_reg register port, so scan_in[9] counts
@@ -84,13 +87,15 @@ set_output_delay {*}$at_core -min 0.0           [get_ports {scan_out[*]}]
 # ============================================================ exceptions
 # ---- asynchronous resets: asserted at any time, released inside through the
 # reset synchronizers. The assertion keeps a bound of one clk_core period from
-# the pin to every reset pin it reaches (the bypass in test mode too); no hold.
+# the pin to every reset pin it reaches (the bypass in test mode too, where
+# the period is the tester's 20 ns); no hold.
+set reset_bound [expr {$shift ? 20.0 : 7.692}]
 # bound on the asynchronous assertion of rst_core_n (reason above)
-set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_core_n]
 # no hold on the asynchronous assertion of rst_core_n (reason above)
 set_false_path -hold -from [get_ports rst_core_n]
 # bound on the asynchronous assertion of rst_reg_n (reason above)
-set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_reg_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_reg_n]
 # no hold on the asynchronous assertion of rst_reg_n (reason above)
 set_false_path -hold -from [get_ports rst_reg_n]
 

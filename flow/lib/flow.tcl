@@ -188,9 +188,13 @@ proc flow_lef_open_layer {lef layer} {
 # Routing layers and global-route room per layer, the same at every stage
 # that routes: Metal2 is crowded by the cells' pins, so it keeps a third of
 # its tracks for them (closing notes, IHP at size).
+#
+# Clock nets keep to Metal4 and Metal5: on the lower layers the routed top
+# tree came out 1.3 ns skewed against 0.19 ns as built on estimates.
 proc flow_routing_layers {} {
     set level $::flow(level)
-    set_routing_layers -signal $::tech::layers($level,signal_min)-$::tech::layers($level,signal_max)
+    set_routing_layers -signal $::tech::layers($level,signal_min)-$::tech::layers($level,signal_max) \
+        -clock Metal4-Metal5
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-$::tech::layers($level,signal_max) 0.15

@@ -7,6 +7,7 @@ flow_load place {slow fast}
 flow_tool_hook aim
 
 # tree
+flow_routing_layers
 source flow/$::flow(design)/clock.tcl
 set_dont_use $::tech::dont_use_cts
 set ::flow(tool_cts_args) {}

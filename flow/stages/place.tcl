@@ -18,7 +18,8 @@ set_global_routing_layer_adjustment Metal4-$::tech::layers($level,signal_max) 0.
 # (sign-off's electrical check).
 remove_buffers
 repair_tie_fanout
-buffer_ports -buffer_cell $::tech::port_buffer
+buffer_ports -inputs -buffer_cell $::tech::port_buffer
+buffer_ports -outputs -buffer_cell [expr {[info exists ::setup(output_buffer)] ? $::setup(output_buffer) : $::tech::port_buffer}]
 flow_hook new_cells
 
 # 1. a first global placement, by wire length, for the scan order
