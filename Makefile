@@ -22,6 +22,7 @@ PARTITIONS_mapocho_atvd := atvd_channel
 include tools/tools.mk
 include tests/bench.mk
 include tests/gates.mk
+include tests/layout.mk
 
 .PHONY: all tech place final clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) cts-$(l) route-$(l) final-$(l) abstract-$(l) image-$(l))
 all: place
@@ -162,4 +163,4 @@ layout-checks:
 signoff: final abstract-atvd_channel
 	signoff run signoff/atvd_channel.toml -j $(THREADS)
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS)
-	$(MAKE) -k layout-checks
+	$(MAKE) -k layout-checks signoff-checks
