@@ -75,7 +75,9 @@
       "+test=sweep",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+1"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=limits",
+      "+test=moves"
     ]
   },
   "spec": "doc/plan.rst",

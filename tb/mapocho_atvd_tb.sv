@@ -16,6 +16,7 @@ module mapocho_atvd_tb;
   localparam int OP_TAPS     = 16;
   localparam int OP_READ_AT  = 17;
   localparam int OP_WATCHDOG = 18;
+  localparam int OP_PINS     = 19;
 
   localparam int TIMEOUT     = 4_000_000;
   localparam int REG_TIMEOUT = 2_000;
@@ -747,6 +748,12 @@ module mapocho_atvd_tb;
           check_read(a[15:0], b, d);
         end
         OP_TAPS: check_taps(int'(a[1:0]));
+        OP_PINS: begin
+          // test pins, between clock edges
+          @(negedge clk_core);
+          test_mode = a[0];
+          scan_en   = a[1];
+        end
         OP_SWEEP: sweep(a[15:0], b, c, int'(d), int'(e[15:0]), int'(e[31:16]));
         OP_FIGURE: begin
           if (a == 0) begin

@@ -35,7 +35,7 @@ BENCH_RUNS_channel := +test=workload +test=paced +test=regmap +test=gcr_a +test=
                       +test=start:+verilator+rand+reset+2:+verilator+seed+4 \
                       +test=start:+verilator+rand+reset+2:+verilator+seed+8 \
                       +test=start:+verilator+rand+reset+2:+verilator+seed+10
-BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test=sweep \
+BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test=sweep +test=limits +test=moves \
                       +test=reset_core +test=reset_reg \
                       +test=reset_both:+verilator+rand+reset+2:+verilator+seed+1
 BENCH_TAPS         := 16 18 72

@@ -2,6 +2,7 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import copy
 import pathlib
 import shutil
 import sys
@@ -23,7 +24,7 @@ NONE = 0xFFFFFFFF
 
 # script operations, as numbered in the benches
 END, WRITE, READ, POLL, FEED, WAIT_FED, WAIT_OUT, IDLE, RESET, SWEEP, FIGURE = range(11)
-IRQ, EVENTS, GCR_READ, LOCK, GCR_DONE, TAPS, READ_AT, WATCHDOG = 11, 12, 13, 14, 15, 16, 17, 18
+IRQ, EVENTS, GCR_READ, LOCK, GCR_DONE, TAPS, READ_AT, WATCHDOG, PINS = 11, 12, 13, 14, 15, 16, 17, 18, 19
 
 PACE_FOUR = 0
 PACE_27MHZ = 1
@@ -117,6 +118,7 @@ class Top:
         self.peak_val = [0] * 8
         self.profile = None
         self.busy = False
+        self.test_mode = False
 
     def read(self, address):
         """(expected, mask) of a top-register read."""
@@ -150,6 +152,10 @@ class Top:
         return 0, NONE
 
     def write(self, address, data):
+        if self.test_mode:
+            # every clock gate is open, so each reference word takes the
+            # write data whatever the address
+            self.reference = [data & 0xFFFFFFFF] * 32
         if address == IRQ_STATUS:
             self.irq_status &= ~data
         elif address == IRQ_MASK:
@@ -162,7 +168,7 @@ class Top:
         elif CORR_REF <= address < CORR_REF + 32:
             if self.busy:
                 self.corr_status |= 1 << 4
-            else:
+            elif not self.test_mode:
                 self.reference[address - CORR_REF] = data
 
     @property
@@ -173,7 +179,7 @@ class Top:
 class Case:
     """One bench run: the script, the streams and the models behind them."""
 
-    def __init__(self, bench, name, taps=None):
+    def __init__(self, bench, name, taps=None, trace=False):
         channels = 4 if bench == 'top' else 1
         self.bench = bench
         self.name = name
@@ -182,7 +188,7 @@ class Case:
         self.script = []
         self.channels = channels
         self.inputs = [[] for _ in range(channels)]
-        self.models = [Channel(self.taps) for _ in range(channels)]
+        self.models = [Channel(self.taps, trace=trace) for _ in range(channels)]
         self.video = [[[]] for _ in range(channels)]
         self.audio = [[[]] for _ in range(channels)]
         self.unchecked = [set() for _ in range(channels)]
@@ -267,6 +273,11 @@ class Case:
 
     def idle(self, cycles):
         self.op(IDLE, cycles)
+
+    def pins(self, test_mode=0, scan_en=0):
+        """Test pins, changed while no register transfer is open."""
+        self.op(PINS, test_mode | (scan_en << 1))
+        self.top.test_mode = bool(test_mode)
 
     def configure(self, channel, writes):
         for address, data in writes:
@@ -501,6 +512,7 @@ def short_fields(fields, sequence_phase=0, lead=2, **options):
 
 
 SHORT_GCR_LINE = 3
+EARLY = 20
 
 
 def eq_taps(first):
@@ -554,8 +566,15 @@ def at_start(writes):
     return [(0, address, value) for address, value in writes]
 
 
-def capture_writes(start=1, fields=1, pattern=0, line=GCR_LINE_NUMBER):
-    return [(reg.GCR_LINE, gcr_line(line)), (reg.GCR_CTRL, gcr_arm(fields, pattern, start))]
+def capture_writes(start=1, fields=1, pattern=0, line=GCR_LINE_NUMBER, offset=GCR_OFFSET):
+    return [(reg.GCR_LINE, gcr_line(line, offset)), (reg.GCR_CTRL, gcr_arm(fields, pattern, start))]
+
+
+def vsync_indices(model, line, offset):
+    """Capture indices of the outputs that carry a vertical sync on a line."""
+    trace = model.trace
+    return [lc - offset for vsync, number, lc in zip(trace['out_vsync'], trace['out_line'], trace['lc'])
+            if vsync and number == line and offset <= lc < offset + 1024]
 
 
 def read_channel_state(case, channel):
@@ -881,18 +900,22 @@ def channel_taps(taps):
 
 
 def top_workload():
-    """All channels every four cycles; a capture and a correlation on channel 0."""
-    case = Case('top', 'workload')
+    """All channels every four cycles with captures and long-echo taps on
+    each; a correlation on channel 0."""
+    case = Case('top', 'workload', trace=True)
     signal = synthesize(lines=12, start_line=0, gcr_line=GCR_LINE_NUMBER, content='bars', seed=11)
     for channel in (1, 2, 3):
         case.input_alias[channel] = 0
     case.op(TAPS, 2)
     case.write(IRQ_MASK, 0x1 | (1 << 16))
+
+    # Channels 1 and 3 capture line 0 from sample 320, so that the output
+    # carrying the vertical sync that starts the capture is captured too.
     extra = {
-        0: eq_taps(24) + capture_writes(),
-        1: eq_taps(60) + echo_taps((120, 900), (60, -40)),
-        2: eq_taps(-30),
-        3: echo_taps((8, 1535, 400, 3), (30, -20, 25, 15)),
+        0: eq_taps(24) + echo_taps((37, 300, 801, 1200), (40, -25, 20, 12)) + capture_writes(),
+        1: eq_taps(60) + echo_taps((120, 900, 8, 1535), (60, -40, 30, -15)) + capture_writes(line=0, pattern=1),
+        2: eq_taps(-30) + echo_taps((250, 602, 1003, 9), (-35, 25, 18, 30)) + capture_writes(pattern=1),
+        3: echo_taps((8, 1535, 400, 3), (30, -20, 25, 15)) + capture_writes(line=0),
     }
     for channel, writes in extra.items():
         case.configure(channel, writes)
@@ -901,6 +924,12 @@ def top_workload():
     case.wait_out(0xF)
     for channel in range(4):
         read_channel_state(case, channel)
+    for channel in (1, 3):
+        first = vsync_indices(case.models[channel], 0, GCR_OFFSET)
+        if not first:
+            raise ValueError('no vertical sync inside the capture window of channel %d' % channel)
+        for index in (first[0], first[0] + 1, 1023):
+            case.read(channel_address(channel, reg.GCR_SUM + index))
     case.read(IRQ_STATUS)
     case.op(IRQ, case.top.irq)
 
@@ -968,15 +997,24 @@ def top_echoes():
     """Peak tables: echoes at -10 and -12 dB, and a weak echo past the guard.
 
     Two fields of opposite GCR polarity are captured, so the pedestal cancels.
+    Channel 0 captures from EARLY samples ahead of the GCR, which puts the main
+    path near lag EARLY with side lobes on both sides inside the guard.
+    Channels 2 and 3 capture too, channel 3 only the second field.
     """
     case = Case('top', 'echoes')
     strong, reference = short_fields(2, content='flat', flat_level=0, echoes=((130, -10.0), (290, -12.0)), seed=21)
     weak, _ = short_fields(2, content='flat', flat_level=0, echoes=((300, -26.0),), seed=21)
+    case.input_alias[2] = 0
+    case.input_alias[3] = 1
     writes = signals.recommended_registers(carrier_offset_hz=line_rate_carrier(), loops=False)
-    for channel in range(2):
-        case.configure(channel, capture_writes(fields=2, pattern=0b10, line=SHORT_GCR_LINE))
-    run_signal(case, [[0], [1]], [strong, weak], writes)
-    case.wait_out(0x3)
+    case.configure(0, capture_writes(fields=2, pattern=0b10, line=SHORT_GCR_LINE, offset=GCR_OFFSET - EARLY))
+    case.configure(1, capture_writes(fields=2, pattern=0b10, line=SHORT_GCR_LINE))
+    case.configure(2, capture_writes(fields=2, pattern=0b01, line=SHORT_GCR_LINE))
+    case.configure(3, capture_writes(start=2, line=SHORT_GCR_LINE))
+    run_signal(case, [[0, 2], [1, 3]], [strong, weak], writes)
+    case.wait_out(0xF)
+    for channel in (2, 3):
+        case.read(channel_address(channel, reg.GCR_STATUS))
     for word in range(32):
         case.write(CORR_REF + word, reference[word])
     for channel, guard in ((0, 5), (1, 45)):
@@ -987,6 +1025,167 @@ def top_echoes():
         case.read(CORR_STATUS)
         case.check_peaks(profile, peaks, count)
     case.read(IRQ_STATUS)
+    return case
+
+
+# Lines 6.5% long need more than the line loop's step range of 6.25%, so
+# the frequency integrator is held at its upper clip while the loop tracks.
+LONG_RATE = 0.065
+FULL_SCALE = 0x7FF7FF
+
+
+def clipped_tracks(words, writes):
+    """Edges at which a track update finds the line integrator at its upper clip."""
+    traced = Channel(SMALLEST_TAPS, trace=True)
+    signals.run(traced, words, writes)
+    trace = traced.trace
+    top = (1 << 24) - 1
+    return [n for number, (n, e) in enumerate(zip(trace['edge_n'], trace['e']))
+            if number > 0 and abs(e) < 8 << 10 and trace['line_integ'][n - 1] + e > top]
+
+
+def top_limits():
+    """Inputs at the ends of their ranges, at 27 MS/s: lines beyond the line
+    loop's step range, then every sample at full scale, so that the sound
+    mixer's products reach past 12 bits. The full-scale input also drives the
+    line loop to its lower step clip, 1.07 outputs a sample."""
+    case = Case('top', 'limits')
+    signal = synthesize(lines=2.5, start_line=100, content='bars', line_rate_offset=LONG_RATE, seed=41)
+    for channel in (1, 2, 3):
+        case.input_alias[channel] = 0
+    words = signal.words + [FULL_SCALE] * 1500
+    writes = signals.recommended_registers()
+    if not clipped_tracks(words, writes):
+        raise ValueError('the long lines no longer track with the line integrator at its clip')
+    run_signal(case, range(4), words, writes, pace=PACE_27MHZ)
+    case.wait_out(0xF)
+    for channel in range(4):
+        read_channel_state(case, channel)
+    case.read(IRQ_STATUS)
+    return case
+
+
+# Each long-echo tap is moved three times while video flows and its gain is
+# 0, so that no output depends on the sample at which a delay takes over.
+# The gain is raised once the stream has drained.
+MOVES = {0: (150, 1300, 33), 1: (900, 15, 420), 2: (300, 90, 1100), 3: (1400, 14, 650)}
+
+
+# Later moves keep the gain on. Each is written while the stream stands, at a
+# point where the old and the new delay read the same codes for as long as
+# the switch can take, so that the output does not depend on the output at
+# which the new delay takes over. Flat lines without sound, at a carrier
+# offset of 0, leave such points in the picture.
+SWITCH_POINTS = (300, 1100)
+SWITCH_LINES = 2
+SWITCH_DELAYS = (8, 9, 10, 13, 14, 15, 16, 40, 100, 333, 520, 777, 1024, 1300, 1535)
+SWITCH_SEARCH = 600
+
+# A new delay is taken over at one of the first LOOKAHEAD samples after its write.
+LOOKAHEAD = 16
+
+
+def state_copy(model):
+    """A copy of a channel model without the outputs it has given so far."""
+    kept = model.video, model.audio, model.events
+    model.video, model.audio, model.events = [], [], []
+    trial = copy.deepcopy(model)
+    model.video, model.audio, model.events = kept
+    return trial
+
+
+def switch_free(model, codes, words, tap, delay):
+    """Whether tap's delay can change to delay at any of the next LOOKAHEAD
+    samples with the same outputs. codes holds the outputs so far, and a
+    pair of past codes far enough apart rules a delay out at once."""
+    old = min(max(model.equalizer.echo_delay[tap], 8), 1535)
+    gain = abs(model.equalizer.echo_gain[tap])
+    first = len(codes)
+    for m in range(first, first + LOOKAHEAD + 1):
+        if m - min(old, delay) < first and 4 * gain * abs(codes[m - old] - codes[m - delay]) >= 4096:
+            return False
+    outputs = None
+    for switch in range(LOOKAHEAD + 1):
+        trial = state_copy(model)
+        trial.feed(words[:switch])
+        trial.write(reg.ECHO_DELAY + tap, delay)
+        trial.feed(words[switch:LOOKAHEAD + 8])
+        if outputs is None:
+            outputs = trial.video
+        elif trial.video != outputs:
+            return False
+    return True
+
+
+def switch_point(model, words, start, tap, choices):
+    """First sample from start at which tap can move with its gain on, and
+    the delay it moves to."""
+    trial = state_copy(model)
+    trial.feed(words[:start])
+    history = [luma for luma, _, _, _ in model.video[-1600:]]
+    choices = [delay for delay in choices if delay != model.equalizer.echo_delay[tap]]
+    for point in range(start, start + SWITCH_SEARCH):
+        codes = history + [luma for luma, _, _, _ in trial.video]
+        for delay in choices:
+            if switch_free(trial, codes, words[point:], tap, delay):
+                return point, delay
+        trial.feed(words[point:point + 1])
+    raise ValueError('no delay of tap %d can move with the gain on after sample %d' % (tap, start))
+
+
+def top_moves():
+    """Long-echo delays moved while video flows, then used."""
+    case = Case('top', 'moves')
+    line = line_samples()
+    signal = synthesize(lines=3.5 + SWITCH_LINES, start_line=100, content='flat', flat_level=60,
+                        carrier_offset_hz=0, sound_db=None, seed=51)
+    for channel in (1, 2, 3):
+        case.input_alias[channel] = 0
+    writes = signals.recommended_registers(carrier_offset_hz=0, loops=False)
+    writes += at_start(echo_taps((200, 700), (50, -40)))
+    run_signal(case, range(4), signal.words[:line], writes)
+
+    # moves with the gain at 0
+    gains = {0: 50, 1: -40, 2: 45, 3: -35}
+    position = line
+    for moving, resting in (((2, 3), ()), ((0, 1), (2, 3))):
+        case.feed_all(signal.words[position:position + line])
+        position += line
+        for step in range(3):
+            for channel in range(4):
+                for tap in moving:
+                    delay = MOVES[tap][step] + 7 * channel
+                    case.write(channel_address(channel, reg.ECHO_DELAY + tap), delay)
+        case.wait_fed(0xF)
+        case.wait_out(0xF)
+        for channel in range(4):
+            for tap in range(4):
+                gain = gains[tap] if tap in moving or tap in resting else 0
+                case.write(channel_address(channel, reg.ECHO_GAIN + tap), gain & 0xFFF)
+
+    # moves with the gain on, each channel at its own points
+    positions = [position] * 4
+    starts = [position + line * number + point for number in range(SWITCH_LINES) for point in SWITCH_POINTS]
+    for step, start in enumerate(starts):
+        tap = step % 4
+        delays = []
+        for channel in range(4):
+            choices = SWITCH_DELAYS[step + channel:] + SWITCH_DELAYS[:step + channel]
+            point, delay = switch_point(case.models[channel], signal.words[positions[channel]:],
+                                        start - positions[channel], tap, choices)
+            case.feed(channel, signal.words[positions[channel]:positions[channel] + point])
+            positions[channel] += point
+            delays.append(delay)
+        case.wait_fed(0xF)
+        case.wait_out(0xF)
+        for channel, delay in enumerate(delays):
+            case.write(channel_address(channel, reg.ECHO_DELAY + tap), delay)
+    for channel in range(4):
+        case.feed(channel, signal.words[positions[channel]:])
+    case.wait_fed(0xF)
+    case.wait_out(0xF)
+    for channel in range(4):
+        read_channel_state(case, channel)
     return case
 
 
@@ -1107,6 +1306,14 @@ def top_regmap():
         case.write(CORR_REF + word, (0x01010101 << (word % 8)) ^ (word * 0x00100401))
     for word in range(32):
         case.read(CORR_REF + word)
+
+    # test_mode opens every clock gate, also the reference words' write
+    # gates, so a write then lands in all 32 words
+    case.pins(test_mode=1)
+    case.write(CORR_REF + 3, 0x3C3C5AA5)
+    case.pins(test_mode=0)
+    for word in (0, 3, 4, 31):
+        case.read(CORR_REF + word)
     for channel in range(4):
         for address in (reg.CH_CTRL, reg.CARRIER_FREQ, reg.AGC_CTRL, reg.ECHO_GAIN + 2):
             for value in (0xFFFFFFFF, 0x96969696):
@@ -1182,6 +1389,8 @@ CASES = {
     'top_workload': top_workload,
     'top_paced': top_paced,
     'top_echoes': top_echoes,
+    'top_limits': top_limits,
+    'top_moves': top_moves,
     'top_reset_core': top_reset_core,
     'top_reset_reg': top_reset_reg,
     'top_reset_both': top_reset_both,
