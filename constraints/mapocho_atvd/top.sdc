@@ -6,6 +6,7 @@
 if {![info exists ::mapocho_sdc_mode]} { set ::mapocho_sdc_mode func }
 if {![info exists ::sdc_no_drivers]} { set ::sdc_no_drivers 0 }
 set shift [expr {$::mapocho_sdc_mode eq "shift"}]
+if {![info exists ::sdc_layout]} { set ::sdc_layout 0 }
 
 # ============================================================ clocks
 # clk_core: 130 MHz processing clock; clk_reg: 25 MHz register-port clock,
@@ -20,10 +21,16 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_reg}]
 if {$shift} {
     # Scan shift: test_mode is 1 for the whole test (reset bypass, clock gates open).
     set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {!$::sdc_layout} {
     # Functional mode: scan shift is off.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: test_mode is 0 (reset synchronizers and clock gates work).
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # The layout flow times the functional mode alone, so it leaves scan_en
+    # free and times it from 1 ns outside: its buffer tree is then built and
+    # kept short. Held at 0, the tree had grown into a 30-buffer chain that
+    # missed the shift mode's 14 ns.
     set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -76,6 +83,17 @@ if {$shift} {
     set_input_delay {*}$at_core -min 0.0 [get_ports scan_en]
 } else {
     set scan_in_max 3.1; set scan_out_max 3.5
+    if {$::sdc_layout} {
+        set_input_delay {*}$at_core -max 1.0 [get_ports scan_en]
+        set_input_delay {*}$at_core -min 0.0 [get_ports scan_en]
+        # The layout flow's scan_en counts against clk_core alone; its tree
+        # into the register port's clk_reg flops is built but not timed there.
+        set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
+        # Two cycles for the layout flow's scan_en tree, near the shift mode's
+        # 14 ns inside, so that its hold padding leaves setup met.
+        set_multicycle_path 2 -setup -from [get_ports scan_en]
+        set_multicycle_path 1 -hold -from [get_ports scan_en]
+    }
 }
 set_input_delay  {*}$at_core -max $scan_in_max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay  {*}$at_core -min 0.0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
@@ -106,13 +124,14 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # release_from_last_stage of the reset synchronizer checks this in every
 # bench run). The direct path from core_reset_n's last stage through that
 # gate to the top's reset pins and clock-gate test enables carries only
-# assertions, which come from the pin: we bound it like them at one period,
-# without hold. The partitions' rst_core_n pins are not among these ends and
+# assertions, which must reach every register well inside the 16-cycle
+# minimum reset: we bound it at two cycles, as the partition does, without
+# hold. The partitions' rst_core_n pins are not among these ends and
 # stay timed, so every partition leaves reset on the same edge.
 if {!$shift} {
     set retiming_gates [get_pins {u_top_reset.g_gate.u_release_gate/A u_io_reset.g_gate.u_release_gate/A}]
     # bound on assertions through the top's retiming gates (reason above)
-    set_max_delay -ignore_clock_latency 7.692 -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
+    set_max_delay -ignore_clock_latency 15.384 -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
     # no hold through the top's retiming gates (reason above)
     set_false_path -hold -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
 }

@@ -102,9 +102,11 @@ MARGINS = [
      "after the tree, wires are still estimates: global routing and extraction "
      "moved slack by about 1% of the period; hold into the SRAMs needed 0.1 ns "
      "(closing notes, IHP)"),
-    ("route", 0.00, 0.03,
-     "released to sign-off: the SDC's 0.23/0.05 ns uncertainty and 5% derates "
-     "alone; 0.03 ns hold is what the closing notes say left nothing at sign-off"),
+    ("route", 0.25, 0.12,
+     "the flow extracts nominal RC, while sign-off's slow corner takes 1.12 times "
+     "the capacitance and its fast corner 0.88 times: the top's longest "
+     "register-port net read 0.42 ns worse in setup there, and a partition "
+     "output to its port register 0.11 ns worse in hold"),
 ]
 
 # Edits of the run-time technology LEF: rule names as sign-off's reader knows
