@@ -148,8 +148,8 @@ ci-layout: final abstract-atvd_channel
 
 # the project's own checks of both routed levels
 layout-checks:
-	python3 scripts/check_figures.py atvd_channel place
-	python3 scripts/check_figures.py mapocho_atvd place
+	python3 scripts/check_figures.py atvd_channel place --setup-floor -0.385
+	python3 scripts/check_figures.py mapocho_atvd place --setup-floor -0.385
 	python3 scripts/check_figures.py atvd_channel eco
 	python3 scripts/check_figures.py mapocho_atvd eco
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS)

@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
 """Fail on a flow stage's miss that signoff/pending does not list.
 
-Usage: check_figures.py LEVEL STAGE [PENDING]
+Usage: check_figures.py LEVEL STAGE [PENDING] [--setup-floor NS]
 
 Reads build/LEVEL/STAGE.figures (written by the flow). Setup slack must be
 present; hold slack, router violations and antenna violations are judged
 where the stage reports them. A miss passes only if the pending list has
 its row (LEVEL-STAGE-wns, -hold, -drc or -antenna), and a row with nothing
-to list fails.
+to list fails. --setup-floor sets the setup WNS that still passes (0 by
+default); placement is held to -0.385 ns, 5% of the period, since the clock
+tree and routing repair follow it.
 """
 
 import sys
 
 # figure, pending suffix, required, test for a miss, unit
 CHECKS = [
-    ("wns_ns", "wns", True, lambda v: v < 0, "ns setup WNS"),
+    ("wns_ns", "wns", True, lambda v: v < SETUP_FLOOR, "ns setup WNS"),
     ("hold_wns_ns", "hold", False, lambda v: v < 0, "ns hold WNS"),
     ("drc_violations", "drc", False, lambda v: v > 0, "router violations"),
     ("antenna_violations", "antenna", False, lambda v: v > 0, "antenna violations"),
@@ -31,12 +33,25 @@ def pending_keys(path):
     return keys
 
 
+SETUP_FLOOR = 0.0
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
+    global SETUP_FLOOR
+    args = sys.argv[1:]
+    if "--setup-floor" in args:
+        where = args.index("--setup-floor")
+        try:
+            SETUP_FLOOR = float(args[where + 1])
+        except (IndexError, ValueError):
+            print(__doc__)
+            return 2
+        del args[where:where + 2]
+    if len(args) not in (2, 3):
         print(__doc__)
         return 2
-    level, stage = sys.argv[1], sys.argv[2]
-    pending = sys.argv[3] if len(sys.argv) == 4 else "signoff/pending"
+    level, stage = args[0], args[1]
+    pending = args[2] if len(args) == 3 else "signoff/pending"
     figures_path = f"build/{level}/{stage}.figures"
     try:
         words = open(figures_path).read().split()

@@ -7,6 +7,7 @@
 if {![info exists ::atvd_sdc_mode]} { set ::atvd_sdc_mode func }
 if {![info exists ::sdc_no_drivers]} { set ::sdc_no_drivers 0 }
 if {![info exists ::sdc_timing_view]} { set ::sdc_timing_view 0 }
+if {![info exists ::sdc_layout]} { set ::sdc_layout 0 }
 
 # ============================================================ clock clk_core
 # 130 MHz processing clock; in shift mode the 50 MHz tester clock.
@@ -19,10 +20,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 if {$::atvd_sdc_mode eq "shift"} {
     # Scan shift: test_mode is 1 for the whole test (reset bypass, clock gates open).
     set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {!$::sdc_layout} {
     # Functional mode: scan shift is off.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: test_mode is 0 (reset synchronizers and clock gates work).
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # The layout flow times the functional mode alone, so it leaves scan_en
+    # free (see the scan ports below): its port buffer and tree are then
+    # built, and its hold is repaired as the shift mode needs.
     set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -125,6 +131,14 @@ if {$::atvd_sdc_mode eq "shift"} {
     set_input_delay  {*}$outside -min 0.0           [get_ports {scan_in[*]}]
     set_output_delay {*}$outside -max $port_out_max [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -min 0.0           [get_ports {scan_out[*]}]
+    if {$::sdc_layout} {
+        set_input_delay {*}$outside -max 1.0 [get_ports scan_en]
+        set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+        # Two cycles for the layout flow's scan_en tree, near the shift
+        # mode's 10 ns inside, so that its hold padding leaves setup met.
+        set_multicycle_path 2 -setup -from [get_ports scan_en]
+        set_multicycle_path 1 -hold -from [get_ports scan_en]
+    }
 }
 
 # ============================================================ exceptions

@@ -3,12 +3,12 @@
 set ::setup(level) partition
 
 # ---- outline (fixed at RTL freeze from the measured area; one variable)
-# The first placement at 16 taps gave 616,700 um2 of standard cells (scan
-# flops and repair in). At 62% that needs 994,700 um2 beside the SRAMs'
-# 310,090, so a core of 1,304,800 um2: 774.4 um wide (783 less the 4.32 um
-# margins) by 1,685 um. Rows come in steps of 3.78 um, so the die is made
-# 783 x 1,702 um to stay at or below 62%.
-set ::setup(die) {0 0 783 1702}
+# At freeze the placed partition holds 621,290 um2 of standard cells (scan
+# flops and placement repair in). At 62% that needs 1,002,100 um2 beside the
+# SRAMs' 310,090, a core of 1,312,200 um2: 774.2 um wide (783 less the
+# margins) by 1,695 um. Rows come in steps of 3.78 um, so the die is made
+# 783 x 1,714 um (450 rows), which puts the placement at 61.9%.
+set ::setup(die) {0 0 783 1714}
 # Core margin: no ring in a partition (its grid is straps only), so a few um
 # for the pins' keep-out and the outer rails' vias. Rows snap to 3.78 um.
 set ::setup(core_space) 4.0

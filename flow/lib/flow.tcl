@@ -74,7 +74,7 @@ proc flow_partitions {} {
 # Constraints of a mode, RC, don't-use of the stage's kind (pnr, cts, hold).
 proc flow_constraints {{mode ""}} {
     if {$mode eq ""} { set mode $::flow(mode) }
-    set ::sdc_layout 1
+    if {![info exists ::sdc_layout]} { set ::sdc_layout 1 }
     read_sdc constraints/$::flow(design)/$mode.sdc
     source $::tech::rc
     set_dont_use $::tech::dont_use_pnr

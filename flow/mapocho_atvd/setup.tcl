@@ -5,15 +5,16 @@ set ::setup(partitions) {atvd_channel}
 
 # ---- outline
 # Width 2 x 30 + 4 x 783 + 3 x 35 = 3,297 um, rounded to 3,300. Height
-# 2 x 30 + 79.38 (south strip) + 18.90 + 1,702 (partitions) + about 10 +
-# 238.14 (north strip) = 2,108.4 um, rounded to 2,109. 6.96 mm2 at 1.56:1.
+# 2 x 30 + 79.38 (south strip) + 18.90 + 1,714 (partitions) + about 10 +
+# 238.14 (north strip) = 2,120.4 um, rounded to 2,121. 6.9993 mm2 at 1.56:1,
+# just under the specification's 7 mm2.
 # The 30 um margin keeps the pins' and supply straps' ends clear of the core.
-set ::setup(die) {0 0 3300 2109}
+set ::setup(die) {0 0 3300 2121}
 set ::setup(core_space) 30.0
 
 # ---- strips and partition row, in rows of 3.78 um from the core's edges
 # South strip 80 um: 21 rows (79.38 um). North strip 63 rows (238.14 um).
-# The 1,731.24 um between them hold the 1,702 um partitions with 5 rows
+# The 1,742.58 um between them hold the 1,714 um partitions with 5 rows
 # (18.90 um) below and about 10 um above, both for routing only.
 set ::setup(south_rows) 21
 set ::setup(north_rows) 63

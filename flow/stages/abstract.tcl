@@ -12,6 +12,7 @@ flow_init
 set role $env(CORNER)
 set ::sdc_no_drivers 1
 set ::sdc_timing_view 1
+set ::sdc_layout 0
 flow_load eco $role
 set dir $::flow(out)/abstract
 file mkdir $dir
