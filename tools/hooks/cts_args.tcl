@@ -5,7 +5,7 @@
 # skew on purpose left 0.49 ns between registers: there the bound follows
 # the builder's advice and no skew is spent on purpose.
 if {$::flow(level) eq "top"} {
-    lappend ::flow(tool_cts_args) -max_skew 0.32 -useful_skew 0 -may_skew 0
+    lappend ::flow(tool_cts_args) -max_skew 0.2 -useful_skew 0 -may_skew 0
 } else {
     lappend ::flow(tool_cts_args) -max_skew 0.15
 }
