@@ -220,11 +220,11 @@ Floorplan
    * - Item
      - Width x height (um)
    * - Die
-     - 3,300 x 2,109 (6.96 mm2, ratio 1.56)
+     - 3,300 x 2,121 (6.9993 mm2, ratio 1.56)
    * - South I/O strip
      - 3,240 x 79.38 (21 rows), port registers, their reset retiming register, the ``clk_core`` reset synchronizer and repeaters
    * - Partition row
-     - four partitions of 783 x 1,702 with 34.92 um channels, 18.90 um above the south strip
+     - four partitions of 783 x 1,714 with 34.92 um channels, 18.90 um above the south strip
    * - North strip
      - 3,240 x 238.14 (63 rows), top logic and the two profile SRAMs
    * - Margins
@@ -232,9 +232,9 @@ Floorplan
 
 The width is 2 x 30 + 4 x 783 + 3 x 35 = 3,297 um, rounded to 3,300, and
 each partition's x is rounded down to the 0.48 um track pitch, which makes
-each channel 34.92 um. The height is 2 x 30 + 79.38 + 18.90 + 1,702 + about
-10 + 238.14 = 2,108.4 um, rounded to 2,109. The die stays under 7 mm2 only
-up to a height of 2,121 um.
+each channel 34.92 um. The height is 2 x 30 + 79.38 + 18.90 + 1,714 + about
+10 + 238.14 = 2,120.4 um, rounded to 2,121. The die stays under 7 mm2 only
+up to that height.
 
 The south edge holds three pin groups in the neighbours' bit-interleaved order
 (bit b of channels 0, 1, 2 and 3 side by side). The video group faces the
@@ -270,15 +270,15 @@ A partition's SRAMs take 0.150 mm2 (two-port, 685.49 x 219.77) plus 2 x
 synthesis at 64 dense taps gave 47,990 cells, so the taps were set to 16
 (35,231 cells) and the outline was fixed from the measured area.
 
-At RTL freeze the placed partition holds 621,290 um2 of standard cells (scan
-flops and placement repair in), and the routed one 644,696 um2 (clock tree,
-hold buffers and antenna diodes in, fill out). The outline of 783 x 1,702 um
-has a core of 1,308,202 um2, which less the SRAMs leaves 0.996 mm2 for
-cells: 62.4% placed and 64.7% routed. A 62% outline for the routed area
-would be 783 x 1,745 um, which takes the die to 3,300 x 2,152 um, 7.10 mm2,
-over the specification's 7 mm2. So the outline stays at 783 x 1,702 um, and
-the routed partition is held to 68% utilization, which leaves the router
-room (0 violations at 64.7%).
+At RTL freeze the placed partition held 621,290 um2 of standard cells (scan
+flops and placement repair in), 62.4% of the 0.996 mm2 that a 783 x 1,702 um
+outline leaves beside the SRAMs. At 62% that area needs 1.002 mm2, so the
+outline was grown by three rows to 783 x 1,714 um (450 rows), which leaves
+1.005 mm2. The frozen layout places 620,209 um2 there (61.7%) and routes
+644,437 um2 (64.1%, with the clock tree, hold buffers and antenna diodes, fill
+out). The routed partition is held to 68% utilization, which leaves the
+router room (0 violations at 64.1%). The die grows with it to 3,300 x 2,121
+um, 6.9993 mm2, which is the tallest die under the specification's 7 mm2.
 
 Power and layers
 ----------------

@@ -79,3 +79,66 @@ A run fails on a missing netlist or chain list, an exit status other than 0,
 a run longer than 120 s or a report line that does not parse. The runs check
 neither hold nor the lockup latch's timing (timing analysis does), nor scan
 capture.
+
+Equivalence
+-----------
+
+``make equiv`` proves each level's final netlist equal to its RTL with the
+equivalence checker (tools/). Scan outputs are taken off both sides and
+``scan_en`` is held at 0, so the chains are left to the scan shift check.
+Registers are matched freely rather than one to one, because synthesis
+drops registers that only feed dead ones, and glitches on clocks and resets
+are not looked for. The SRAMs are compared at their pins, and at the top so
+are the four partitions, which are proved at their own level. Fill cells and
+antenna diodes are dropped. ``make equiv-check`` must see the proof fail on a
+copy of the netlist with one NAND turned into a NOR.
+
+Layout targets
+--------------
+
+``make signoff-checks`` runs after a whole sign-off run of both levels and
+reads its outputs. Each line gives a figure, its limit and a verdict, and
+anything that cannot be read fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - partition utilization (cells over the core less the SRAMs)
+     - 62% placed, 68% routed
+   * - channels between partitions and to the top's SRAMs
+     - at least 34.5 um (34.92 drawn)
+   * - clock arrival at port registers across the four partitions and the
+       top, flat
+     - within 500 ps of the mean, as sign-off's rule at a level with macros
+   * - clock slew at every corner and mode
+     - reported; the constraints set no limit
+   * - TopMetal2 lines over 5 um wide (rule TM2.bR of the kit's layout rules)
+     - 5 um to a neighbour beside them for over 50 um
+   * - current density from sign-off's current files
+     - the technology LEF's DC limits
+   * - IR drop of the partition and of the top at the partition, added per
+       rail
+     - 3% of 1.2 V (36 mV)
+
+``make flat-timing`` times the top netlist with the four partition netlists
+and their extracted parasitics, one session for each mode and corner, and
+fails on a negative slack that signoff/pending does not list. ``make
+correlation`` compares the global-route estimates of nets over 100 um with
+their extraction per layer (within 10% for 90% of them) and the routed setup
+WNS with the post-CTS estimate (no more than 150 ps lower). ``make
+layout-faults`` shows each of these checks failing on a faulty copy of its
+input (12 cases).
+
+Continuous integration
+----------------------
+
+``make -k ci`` runs the sign-off command's lock, design, bench, mutants and
+coverage checks at both levels, builds both levels to GDS, runs the early
+checks on both placements, and then ``make layout-checks``: the stage figures
+(setup and hold slack, router and antenna violations) against
+signoff/pending, the floorplan and scan targets on the placed and final DEF,
+the gate-level checks and the equivalence proofs. ``make signoff`` rebuilds
+everything, runs the command whole at both levels (the partition first) and
+then all the checks above.
