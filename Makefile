@@ -132,13 +132,18 @@ runs/layout.png: $(B)/mapocho_atvd/eco.odb
 # checks of both placements.
 CI_OUT ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-.PHONY: ci ci-bench ci-layout layout-checks signoff
+.PHONY: ci ci-bench ci-layout layout-checks signoff $(foreach l,$(LEVELS),ci-bench-$(l))
 ci: ci-bench ci-layout
 
-ci-bench:
+ci-bench: $(foreach l,$(LEVELS),ci-bench-$(l))
+
+# one target a level, so that make -j runs them side by side
+define ci_bench_rule
+ci-bench-$(1):
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/atvd_channel.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel -j $(THREADS)
-	signoff run signoff/mapocho_atvd.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd -j $(THREADS)
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) --out $(CI_OUT)/$(1) -j $(THREADS)
+endef
+$(foreach l,$(LEVELS),$(eval $(call ci_bench_rule,$(l))))
 
 ci-layout: final abstract-atvd_channel
 	@mkdir -p $(CI_OUT)
