@@ -125,6 +125,17 @@ Work on the design found two more weaknesses, listed here with the rest.
      - Each retiming register's output is its stage ANDed with its input (the library cell u_release_gate), and every clock gate is open in reset. The constraints time the input's path through the gate as an assertion only, and the synchronizer's assertion ``release_from_last_stage`` holds the reason in every bench run. The synchronizers of the raw reset pins keep the plain form, so that a raw reset reaches only their stages.
      - Top bench run reset_both from a random start state (seeds 1 to 40 pass); a synchronizer whose output follows its input fails the assertion in the partition's reset run.
 
+   * - DR-20
+     - The peak finder inserts the lag-1,023 candidate on the last clock edge before its clock gate closes after a run, with no cycle to spare. A shorter finish would lose that entry.
+     - low
+     - None: correct as built. Noted for any change to the correlator's finish.
+     - Top bench runs workload and echoes (peak tables compared).
+   * - DR-21
+     - After reset the video flags and luma stay unknown while ``vid_valid`` is low, because the top reloads them from partition registers without reset. The interface does not say that the flags are defined only with valid.
+     - low
+     - None yet: the interface should say it.
+     - Gate-level reset check (flags checked only while valid is high).
+
 The readings also checked and found sound: the port budgets, the SRAM
 clock-to-data at the slow corner and the two-cycle read rule against every
 access pattern, the delay-line span and read slots, the 7-of-8-cycle sync
