@@ -25,3 +25,9 @@ uncertainty_ns = [0.05, 0.23]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+# partition outline fixed at RTL freeze: 62% utilization of the placed cells
+# beside the SRAMs gives 783 x 1,714 um
+[[goal]]
+figure = "die_area_um2"
+max = 1342100
