@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import shlex
@@ -104,10 +105,11 @@ class Copies:
 
     # ---- both levels' voltages at the supply, the partitions drawing current:
     # a clean drop of zero, then 40 mV at one partition cell
-    def voltages(self, args, drop):
+    def voltages(self, args, drop, name=None):
+        original = args
         args = list(args)
         for flag, level in (("--partition-ir", "partition"), ("--top-ir", "top")):
-            folder = os.path.join(self.path(f"ir_{'drop' if drop else 'flat'}"), level, "ir")
+            folder = os.path.join(self.path(name or f"ir_{'drop' if drop else 'flat'}"), level, "ir")
             os.makedirs(folder, exist_ok=True)
             for net, supply in (("VDD", self.options.supply), ("VSS", 0.0)):
                 source = os.path.join(option(args, flag), f"{net}.voltage.csv")
@@ -117,13 +119,31 @@ class Copies:
                 if drop and level == "partition" and net == "VDD":
                     rows[1][-1] = f"{supply - 0.040:.6f}"
                 csv.writer(open(os.path.join(folder, f"{net}.voltage.csv"), "w", newline="")).writerows(rows)
+                shutil.copy(os.path.join(option(args, flag), f"{net}.current.csv"), folder)
+            report = os.path.join(os.path.dirname(os.path.normpath(option(args, flag))), "report.json")
+            if os.path.exists(report):
+                shutil.copy(report, os.path.dirname(folder))
             args = replaced(args, flag, folder)
         power = os.path.join(os.path.dirname(option(args, "--top-ir")), "power")
         os.makedirs(power, exist_ok=True)
-        with open(os.path.join(power, "instances.tsv"), "w") as handle:
-            handle.write("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n")
-            for index in range(4):
-                handle.write(f"u_channel{index}\tatvd_channel\t0.03\t0.006\t0.0\t0.036\n")
+        shutil.copy(os.path.join(os.path.dirname(os.path.normpath(option(original, "--top-ir"))), "power", "instances.tsv"), power)
+        return args
+
+    # ---- the top's grid carrying only its own cells' current: every
+    # segment's current scaled down to that share
+    def idle_partitions(self, args):
+        args = self.voltages(args, False, "ir_idle")
+        folder = option(args, "--top-ir")
+        tsv = os.path.join(os.path.dirname(os.path.normpath(folder)), "power", "instances.tsv")
+        top_w = sum(float(row["total_w"]) for row in csv.DictReader(open(tsv), delimiter="\t"))
+        report = os.path.join(os.path.dirname(os.path.normpath(option(args, "--partition-ir"))), "report.json")
+        partition_w = json.load(open(report))["figures"]["power_mw"] / 1e3
+        share = top_w / (top_w + 4 * partition_w)
+        for net in ("VDD", "VSS"):
+            path = os.path.join(folder, f"{net}.current.csv")
+            lines = open(path).read().splitlines()
+            out = [lines[0]] + [",".join(f.split(",")[:6] + [f"{float(f.split(',')[6]) * share:.4e}"]) for f in lines[1:]]
+            open(path, "w").write("\n".join(out) + "\n")
         return args
 
     # ---- flat sessions: every port register at the mean, then one 1 ns late
@@ -230,6 +250,8 @@ def main():
          lambda: copies.strong_current(only("current-density"))),
         ("40 mV more drop in the partition", "hierarchy-ir-drop-VDD", targets, lambda: copies.voltages(only("ir-drop"), False),
          lambda: copies.voltages(only("ir-drop"), True)),
+        ("partitions drawing no current at the top", "hierarchy-ir-current-VDD", targets,
+         lambda: copies.voltages(only("ir-drop"), False), lambda: copies.idle_partitions(only("ir-drop"))),
         ("a missing top DEF", "top-layout", targets, lambda: only("tm2-spacing"),
          lambda: replaced(only("tm2-spacing"), "--top-def", copies.path("absent.def"))),
         ("a negative setup slack", "flat-", flat, lambda: copies.slack(False), lambda: copies.slack(True)),

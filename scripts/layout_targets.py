@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import glob
 import math
 import os
@@ -34,6 +35,8 @@ TM2_RUN = 50.0
 
 # The static drop that both levels' drops add up to, per rail.
 IR_SHARE = 3.0
+# How close the current into the top's grid must come to its load.
+CURRENT_CLOSE = 0.05
 
 # Sign-off's clock slew rule at the typical corner, and its port-register
 # rule: within the larger of 3% of the period and 500 ps of the mean arrival
@@ -335,6 +338,28 @@ def worst_drops(path, supply, instances=None):
     return worst
 
 
+def feed_current(path):
+    """Current (A) that enters a grid solution at the two ends of its TopMetal2 straps.
+
+    The file gives each segment's current without a sign, so we take the
+    first and last segment of every strap, where the feed points are.
+    """
+    straps = {}
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if not header or header[-1] != "Current" or len(header) != 7:
+            raise LayoutError(f"{path} is not a current file of the grid")
+        for row in reader:
+            if len(row) != 7:
+                raise LayoutError(f"{path}: unparsed line {row}")
+            if row[0] == row[3] == "TopMetal2" and row[2] == row[5]:
+                straps.setdefault(row[2], []).append((min(float(row[1]), float(row[4])), float(row[6])))
+    if not straps:
+        raise LayoutError(f"{path} has no TopMetal2 strap")
+    return sum(min(segments)[1] + max(segments)[1] for segments in straps.values())
+
+
 def ir_drop(verdicts, lef, partition, top, partition_folder, top_folder, supply):
     key = "hierarchy-ir-drop"
     instances = {c["name"] for c in top.components if c["master"] == partition.design}
@@ -348,20 +373,41 @@ def ir_drop(verdicts, lef, partition, top, partition_folder, top_folder, supply)
         master = lef.macros[component["master"]]
         if any(master["use"].get(pin) not in ("POWER", "GROUND") for pin in master["pins"]):
             loads.add(component["name"])
-    # The top's drop at a partition counts only if its run gave the partition
-    # the current of the partition's own run.
-    power = os.path.join(os.path.dirname(os.path.normpath(top_folder)), "power", "instances.tsv")
-    if not verdicts.missing(key, [power]):
+    # The top's drop at a partition counts only if the top's grid carried the
+    # partition's current. The instance table of the top's power run lists the
+    # partitions with no power, so we check the grid's solution itself: the
+    # current that enters at the ends of the TopMetal2 straps must match the
+    # top's own cells plus every partition at its own run's power.
+    top_power = os.path.join(os.path.dirname(os.path.normpath(top_folder)), "power", "instances.tsv")
+    own_power = os.path.join(os.path.dirname(os.path.normpath(partition_folder)), "report.json")
+    if not verdicts.missing(key, [top_power, own_power]):
         return
-    with open(power) as handle:
-        drawn = {row["instance"]: float(row["total_w"]) for row in csv.DictReader(handle, delimiter="\t")
-                 if row["instance"] in instances}
-    idle = sorted(name for name in instances if drawn.get(name, 0.0) <= 0.0)
-    if idle:
-        verdicts.fail(key, f"the top's power gives {', '.join(idle)} no current ({power}); "
-                           "the partition's own sign-off run must come first")
+    try:
+        with open(top_power) as handle:
+            top_w = sum(float(row["total_w"]) for row in csv.DictReader(handle, delimiter="\t"))
+        with open(own_power) as handle:
+            partition_mw = float(json.load(handle)["figures"]["power_mw"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        verdicts.fail(key, f"cannot read the power of the levels ({error})")
         return
     nets = {net: use for net, use in top.supplies.items() if use in ("POWER", "GROUND")}
+    expected = (top_w + len(instances) * partition_mw / 1e3) / supply
+    carried = {}
+    for net in sorted(nets):
+        stem = re.sub(r"[^\w.!-]", "_", net) + ".current.csv"
+        path = os.path.join(top_folder, stem)
+        if not verdicts.missing(f"hierarchy-ir-current-{net}", [path]):
+            continue
+        try:
+            drawn = feed_current(path)
+        except (OSError, ValueError, KeyError, LayoutError) as error:
+            verdicts.fail(f"hierarchy-ir-current-{net}", f"cannot read the currents ({error})")
+            continue
+        carried[net] = abs(drawn / expected - 1) <= CURRENT_CLOSE
+        verdicts.check(f"hierarchy-ir-current-{net}", carried[net],
+                       f"{drawn * 1e3:.1f} mA enters the top's grid on {net}, against {expected * 1e3:.1f} mA for "
+                       f"its own cells ({top_w * 1e3:.1f} mW) and {len(instances)} partitions at {partition_mw:.2f} mW",
+                       f"within {CURRENT_CLOSE:.0%}")
     limit_mv = IR_SHARE / 100 * supply * 1e3
     for net, use in sorted(nets.items()):
         stem = re.sub(r"[^\w.!-]", "_", net) + ".voltage.csv"
@@ -379,6 +425,9 @@ def ir_drop(verdicts, lef, partition, top, partition_folder, top_folder, supply)
             verdicts.fail(f"{key}-{net}", f"no voltage for {'the partition' if own is None else ', '.join(sorted(instances))}")
             continue
         total = (own[0] + above[0]) * 1e3
+        if not carried.get(net):
+            verdicts.fail(f"{key}-{net}", f"{total:.1f} mV cannot stand: the top's grid did not carry the partitions' current")
+            continue
         verdicts.check(f"{key}-{net}", total <= limit_mv,
                        f"{own[0] * 1e3:.1f} mV in the partition (at {own[1]}) + {above[0] * 1e3:.1f} mV at {above[1]} "
                        f"= {total:.1f} mV ({100 * total / 1e3 / supply:.2f}% of {supply:g} V)",
