@@ -116,8 +116,8 @@ Work on the design found two more weaknesses, listed here with the rest.
    * - DR-18
      - The 17-tap VSB filter leaves the sound carrier 7 dB (525) or 9 dB (625) below the passband. Sound at a usual -10 dB puts a 4.5 MHz ripple on the video that breaks the sync slicer.
      - moderate
-     - None yet: more taps or a sound trap. Stimulus uses sound at -26 dB, which still moves the edges by about one sample.
-     - The model's demodulation check with sound at -10 dB (fails) and -26 dB.
+     - New coefficient sets with a double zero at the sound carrier, on the same 17 taps and four multipliers. Within 150 kHz of the carrier the gain is 48 dB (525) and 42.5 dB (625) below the passband, and the DC gain is exactly 1. The -3 dB video bandwidth drops to 2.9 MHz (525) and 3.8 MHz (625) from about 4.0 and 4.9 MHz, with a passband peak of about 1.5 dB near 2 MHz.
+     - ``python3 model/check_sound.py`` passes with sound at -10 dB and -26 dB in both standards (ripple on v 0.6% of the sync depth at -10 dB, edges within 0.04 sample) and fails with the earlier sets. The benches' stimulus at -10 dB in both standards, and one run at -26 dB.
 
    * - DR-19
      - A synchronized reset that is already low when simulation starts gives no falling edge, so the retiming registers behind it keep random start values until the first clock edge. Every unit's assertions fire on that edge, and registers behind a closed clock gate never take their reset values.

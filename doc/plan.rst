@@ -365,53 +365,104 @@ before n = 0 are 0.
      - 7
      - 8
    * - HI, 525
-     - 38
-     - 35
-     - -7
-     - -59
-     - -66
-     - 8
-     - 145
+     - -18
+     - -61
+     - -47
+     - -18
+     - 25
+     - 82
+     - 166
+     - 244
      - 278
-     - 334
    * - HQ, 525
-     - 42
-     - 7
-     - -8
-     - 32
-     - 122
-     - 212
-     - 234
-     - 155
+     - -33
+     - 14
+     - 72
+     - 111
+     - 143
+     - 166
+     - 161
+     - 103
      - 0
    * - HI, 625
-     - -13
-     - 35
-     - 46
-     - -11
-     - -80
-     - -54
-     - 105
-     - 306
-     - 398
+     - 53
+     - 13
+     - -52
+     - -61
+     - -45
+     - 19
+     - 135
+     - 279
+     - 342
    * - HQ, 625
-     - 66
-     - 65
-     - 18
-     - -6
-     - 61
-     - 197
-     - 284
-     - 213
+     - 7
+     - -45
+     - -9
+     - 54
+     - 123
+     - 190
+     - 224
+     - 160
      - 0
 
-The sets were fitted by least squares to a Nyquist slope from -0.75 to
-+0.75 MHz around the picture carrier, a passband to 4.2 MHz (525) or 5.0 MHz
-(625) and a stop band from 4.6 MHz or 5.5 MHz, at 27 MS/s. ``CH_CTRL``
-standard selects the set. Seventeen taps leave the sound carrier only 7 dB
-(525) or 9 dB (625) below the passband, so with sound at -10 dB the 4.5 MHz
-ripple on the video reaches the sync slicer. Sound at -26 dB still moves the
-edges by about one sample. This is a known weakness of the filter's length.
+``CH_CTRL`` standard selects the set. HI sums to exactly 1,024 in both sets,
+so the DC gain is 1, and every coefficient fits the 10-bit signed weight of
+the RTL's multipliers.
+
+The filter has to pass the picture with a Nyquist slope and keep the FM sound
+carrier off the video. In the carrier-locked baseband the sound sits at
++4.5 MHz (525) or +5.5 MHz (625), only about 1 MHz above the top of the
+video, and 17 taps cannot make a sharp edge there. We therefore place a
+double zero on the sound carrier and let the passband end early. Each set is
+a weighted least-squares fit of the real amplitude A(f), the response
+G(f) = sum (HI[k] - j HQ[k]) e^(-j w k) / 1024 turned by e^(j 8 w), on an
+8,192-point grid. The targets are:
+
+* a Nyquist slope rising linearly from 0 at -0.75 MHz through 1 at 0 to 2
+  at +0.75 MHz, and 2 up to 3.5 MHz (525) or 4.4 MHz (625), weight 1
+* 0 below -1.25 MHz, weight 3
+* 0 within 150 kHz of the sound carrier, weight 300, and 0 above that, weight 1
+
+The fit is constrained to A = 0 and dA/df = 0 at the sound carrier and to
+A(0) = 1. The coefficients are then rounded at a scale of 1,024, and the
+centre tap is set so that HI sums to 1,024. The model's design script
+(``python3 model/vsb_design.py``) prints the sets and the figures below, and
+with ``--check`` it fails when the model's tables differ from the design.
+
+.. list-table:: Response of the sets, against the passband gain of 2 (``python3 model/vsb_design.py``)
+   :header-rows: 1
+
+   * - Figure
+     - 525
+     - 625
+   * - Worst gain within 150 kHz of the sound carrier
+     - -48.3 dB
+     - -42.5 dB
+   * - -3 dB video bandwidth
+     - 2.87 MHz
+     - 3.82 MHz
+   * - Passband peak
+     - +1.6 dB at 1.7 MHz
+     - +1.4 dB at 2.5 MHz
+   * - A(f) + A(-f) at 0.25, 0.5 and 0.75 MHz
+     - 2.03, 2.10, 2.21
+     - 1.99, 1.98, 1.97
+
+The price is bandwidth. The earlier sets had no zero and reached about
+4.0 MHz (525) and 4.9 MHz (625), but they left the sound carrier only 7 dB
+and 9 dB below the passband. Sound at a usual -10 dB then put a ripple larger
+than the sync depth on the video and broke the sync slicer (design review,
+DR-18). A longer filter or a separate sound trap would keep the bandwidth,
+but either needs more than the four multipliers that serve a sample every
+four cycles, so we keep 17 taps and accept the narrower picture. The model's
+sound check (``python3 model/check_sound.py``) finds a ripple of 1.7 codes on
+v at -10 dB in both standards, 0.6% of the 300-code sync depth.
+
+Note that the narrower band makes the sync edge ring more. The AGC takes the
+minimum of a line for the tip, so it sees the undershoot after the edge. In
+the sound check's runs without sound it settles at a gain of 2,731 (525) and
+2,867 (625) against a preset of 3,060, where the earlier sets settled about
+4% low.
 
 AGC and clamp
 ^^^^^^^^^^^^^
@@ -449,9 +500,11 @@ A write of ``AGC_CTRL`` sets ``gain`` to its gain field, and a write of
 ``AGC_CLAMP`` sets ``clamp``. The loop resets disabled, because with negative
 modulation no fixed gain and clamp suit every input level: firmware presets
 gain and clamp for the expected sync-tip level and then enables the loop. For
-a sync tip of 1,200 input codes that is a gain of 2,907 and a clamp of 3,648.
-The tip is the minimum over a whole line, so noise and overshoot at the sync
-edge make the loop settle a few percent low.
+a sync tip of 1,200 input codes that is a gain of 3,060 and a clamp of 3,648
+(the VSB filter's DC gain is exactly 1). The tip is the minimum over a whole
+line, so noise and the VSB filter's undershoot at the sync edge make the loop
+settle low: about 11% in 525 and 6% in 625 with bars, reached after some 80
+lines.
 
 Sync
 ^^^^

@@ -78,38 +78,38 @@ module ch_vsb (
   function automatic logic signed [9:0] coefficient(input logic set_625, input logic [1:0] multiplier, input logic [1:0] index);
     logic signed [9:0] value;
     case ({set_625, multiplier, index})
-      5'b0_00_00: value = 10'sd38;
-      5'b0_00_01: value = 10'sd35;
-      5'b0_00_10: value = -10'sd7;
-      5'b0_00_11: value = -10'sd59;
-      5'b0_01_00: value = -10'sd66;
-      5'b0_01_01: value = 10'sd8;
-      5'b0_01_10: value = 10'sd145;
-      5'b0_01_11: value = 10'sd278;
-      5'b0_10_00: value = 10'sd42;
-      5'b0_10_01: value = 10'sd7;
-      5'b0_10_10: value = -10'sd8;
-      5'b0_10_11: value = 10'sd32;
-      5'b0_11_00: value = 10'sd122;
-      5'b0_11_01: value = 10'sd212;
-      5'b0_11_10: value = 10'sd234;
-      5'b0_11_11: value = 10'sd155;
-      5'b1_00_00: value = -10'sd13;
-      5'b1_00_01: value = 10'sd35;
-      5'b1_00_10: value = 10'sd46;
-      5'b1_00_11: value = -10'sd11;
-      5'b1_01_00: value = -10'sd80;
-      5'b1_01_01: value = -10'sd54;
-      5'b1_01_10: value = 10'sd105;
-      5'b1_01_11: value = 10'sd306;
-      5'b1_10_00: value = 10'sd66;
-      5'b1_10_01: value = 10'sd65;
-      5'b1_10_10: value = 10'sd18;
-      5'b1_10_11: value = -10'sd6;
-      5'b1_11_00: value = 10'sd61;
-      5'b1_11_01: value = 10'sd197;
-      5'b1_11_10: value = 10'sd284;
-      5'b1_11_11: value = 10'sd213;
+      5'b0_00_00: value = -10'sd18;
+      5'b0_00_01: value = -10'sd61;
+      5'b0_00_10: value = -10'sd47;
+      5'b0_00_11: value = -10'sd18;
+      5'b0_01_00: value = 10'sd25;
+      5'b0_01_01: value = 10'sd82;
+      5'b0_01_10: value = 10'sd166;
+      5'b0_01_11: value = 10'sd244;
+      5'b0_10_00: value = -10'sd33;
+      5'b0_10_01: value = 10'sd14;
+      5'b0_10_10: value = 10'sd72;
+      5'b0_10_11: value = 10'sd111;
+      5'b0_11_00: value = 10'sd143;
+      5'b0_11_01: value = 10'sd166;
+      5'b0_11_10: value = 10'sd161;
+      5'b0_11_11: value = 10'sd103;
+      5'b1_00_00: value = 10'sd53;
+      5'b1_00_01: value = 10'sd13;
+      5'b1_00_10: value = -10'sd52;
+      5'b1_00_11: value = -10'sd61;
+      5'b1_01_00: value = -10'sd45;
+      5'b1_01_01: value = 10'sd19;
+      5'b1_01_10: value = 10'sd135;
+      5'b1_01_11: value = 10'sd279;
+      5'b1_10_00: value = 10'sd7;
+      5'b1_10_01: value = -10'sd45;
+      5'b1_10_10: value = -10'sd9;
+      5'b1_10_11: value = 10'sd54;
+      5'b1_11_00: value = 10'sd123;
+      5'b1_11_01: value = 10'sd190;
+      5'b1_11_10: value = 10'sd224;
+      5'b1_11_11: value = 10'sd160;
       default:    value = 10'sd0;
     endcase
     return value;
@@ -163,7 +163,7 @@ module ch_vsb (
       product[j] <= operand[j] * weight[j];
     end
     if (stage[1]) begin
-      centre_product <= standard_sample ? 22'(centre) * 22'sd398 : 22'(centre) * 22'sd334;
+      centre_product <= standard_sample ? 22'(centre) * 22'sd342 : 22'(centre) * 22'sd278;
     end
   end
 
