@@ -133,8 +133,8 @@ Work on the design found two more weaknesses, listed here with the rest.
    * - DR-21
      - After reset the video flags and luma stay unknown while ``vid_valid`` is low, because the top reloads them from partition registers without reset. The interface does not say that the flags are defined only with valid.
      - low
-     - None yet: the interface should say it.
-     - Gate-level reset check (flags checked only while valid is high).
+     - The interface now states that luma and the video flags, and the audio words, are defined only in a cycle in which their valid is high, and that the valids are defined in every cycle (interface document, "Streams").
+     - Gate-level reset check at both levels: every valid is checked for an unknown value at every edge after reset, and luma, the flags and the audio words only while their valid is high, the same rule as the interface.
 
 The readings also checked and found sound: the port budgets, the SRAM
 clock-to-data at the slow corner and the two-cycle read rule against every

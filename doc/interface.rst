@@ -103,7 +103,14 @@ noise moves it, the resampler can write more outputs than it takes samples.
 At a sample every four cycles that backlog cannot drain, and beyond 16
 samples the FIFO drops a sample and reports the overflow.
 
-The video flags travel with the luma word in the same cycle. Audio is derived
+The video flags travel with the luma word in the same cycle. The luma word and
+the flags ``vid<c>_hsync``, ``vid<c>_vsync`` and ``vid<c>_field`` are defined
+only in a cycle in which ``vid<c>_valid`` is high. In every other cycle they
+can hold any value, and after reset they stay unknown in simulation until the
+first video word, because the top reloads them from partition registers that
+have no reset. A receiver must therefore sample them only with the valid, and
+the same holds for ``aud<c>_left`` and ``aud<c>_right`` with ``aud<c>_valid``.
+The valids themselves are reset and defined in every cycle. Audio is derived
 from the input sample count alone, so its timing and values do not depend on
 the line rate.
 
