@@ -12,6 +12,7 @@ source flow/$::flow(design)/clock.tcl
 set_dont_use $::tech::dont_use_cts
 set ::flow(tool_cts_args) {}
 flow_tool_hook cts_args
+flow_hook before_tree
 clock_tree_synthesis -buf_list $::tech::clock_buffers -root_buf $::tech::clock_root_buffer \
     {*}$::clock(args) {*}$::flow(tool_cts_args)
 unset_dont_use [lsort -unique [concat $::tech::clock_buffers $::tech::clock_inverters sg13g2_buf_1 sg13g2_inv_1]]
@@ -23,6 +24,7 @@ flow_note "clock tree after [flow_elapsed]"
 set ::clock_tree_built 1
 flow_constraints
 set_propagated_clock [all_clocks]
+flow_hook after_tree
 
 # repair: setup first, then hold with the delay cells freed
 estimate_parasitics -placement
