@@ -47,6 +47,9 @@ proc flow_used_macros {netlist} {
 # defined by role name.
 proc flow_read_views {macros {roles slow}} {
     read_lef $::tech::tech_lef
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} { set ::flow(cut_resistance,[$layer getName]) [$layer getResistance] }
+    }
     read_lef $::tech::sc_lef
     foreach m $macros { read_lef $::tech::macro($m,lef) }
     foreach p [flow_partitions] { read_lef build/$p/abstract/$p.lef }
@@ -65,6 +68,17 @@ proc flow_read_views {macros {roles slow}} {
     }
     set ::flow(macros) $macros
     set ::flow(roles) $roles
+}
+
+# Extraction of the routed wires. The estimates' set_layer_rc lines leave
+# their via resistance in the database (a tenth of the kit's on Via1 to
+# Via4), and the extractor reads it from there, so the kit's cut resistance
+# from the technology LEF goes back first.
+proc flow_extract {} {
+    foreach key [array names ::flow cut_resistance,*] {
+        [[ord::get_db_tech] findLayer [lindex [split $key ,] 1]] setResistance $::flow($key)
+    }
+    extract_parasitics -ext_model_file $::tech::rcx_rules
 }
 
 proc flow_partitions {} {

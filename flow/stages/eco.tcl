@@ -6,7 +6,7 @@ flow_init
 flow_load route {slow fast}
 flow_routing_layers
 file delete -force $::flow(out)/eco_drc.rpt
-extract_parasitics -ext_model_file $::tech::rcx_rules
+flow_extract
 set before [flow_stage_reports eco_before]
 flow_note "before the ECO: $before"
 
@@ -27,7 +27,7 @@ if {!$::flow(eco_repaired)} {
     filler_placement $::tech::fill_cells
     global_connect
     detailed_route -output_drc $::flow(out)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    extract_parasitics -ext_model_file $::tech::rcx_rules
+    flow_extract
 }
 
 if {![file exists $::flow(out)/eco_drc.rpt]} { file copy -force $::flow(out)/route_drc.rpt $::flow(out)/eco_drc.rpt }

@@ -13,7 +13,7 @@ set antennas [check_antennas -report_file $::flow(out)/route_antennas.rpt]
 flow_note "route after [flow_elapsed], $antennas antenna violations"
 
 # extraction, then timing on it
-extract_parasitics -ext_model_file $::tech::rcx_rules
+flow_extract
 write_spef $::flow(out)/route.spef
 set t [flow_stage_reports route]
 dict set t drc_violations [flow_count_drc $::flow(out)/route_drc.rpt]
