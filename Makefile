@@ -23,6 +23,7 @@ include tools/tools.mk
 include tests/bench.mk
 include tests/gates.mk
 include tests/layout.mk
+include flow/views.mk
 
 .PHONY: all tech place final clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) cts-$(l) route-$(l) final-$(l) abstract-$(l) image-$(l))
 all: place
@@ -165,7 +166,7 @@ layout-checks:
 
 # ---- sign-off: every level rebuilt to GDS, then one whole run of the
 # command a level, the partition first, then the project's own checks
-signoff: final abstract-atvd_channel
+signoff: final abstract-atvd_channel views
 	signoff run signoff/atvd_channel.toml -j $(THREADS)
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS)
 	$(MAKE) -k layout-checks signoff-checks

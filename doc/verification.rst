@@ -131,6 +131,140 @@ WNS with the post-CTS estimate (no more than 150 ps lower). ``make
 layout-faults`` shows each of these checks failing on a faulty copy of its
 input (12 cases).
 
+Hand-off views
+--------------
+
+Chip integration places each level as a hard block, and ``make views``
+writes what it needs into build/views/LEVEL from the final database, the
+ECO stage's. Each part runs in a router session of its own, and the check
+below runs last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+   * - layout
+     - ``LEVEL.gds``
+     - a copy of final.gds, which has the standard cells, SRAMs and (at the
+       top) partitions merged in
+   * - abstract
+     - ``LEVEL.lef``
+     - written as the partition's abstract is: every layer in use is blocked
+       over the die but the supply pin layer (TopMetal1 in the partition,
+       TopMetal2 at the top), where only the straps stand
+   * - netlists
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - without and with the ``VDD`` and ``VSS`` pins
+   * - timing
+     - ``LEVEL_CORNER.lib``
+     - one session a corner, functional mode, from the SDC without driving
+       cells; the top reads the SRAMs' and the partition's Liberty of the same
+       corner, so its model holds the four partitions' timing
+   * - parasitics
+     - ``LEVEL_CORNER.spef``
+     - one extraction with the kit's rules, scaled per corner
+   * - constraints
+     - ``LEVEL_MODE.sdc``
+     - each mode's SDC as sign-off reads it (``::sdc_layout`` 0, driving
+       cells in, clocks propagated), written out flat
+
+The parasitics follow sign-off's RC corners. The level is extracted once
+with the kit's extraction rules (IHP_rcx_patterns.rules), and the
+capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast one
+through the SPEF's ``C_UNIT``, with the resistance as extracted. Each file
+says so in a header comment. The database keeps the via resistance that the
+wire estimates were given, not the kit's, so the stage puts the technology
+LEF's cut resistance back before it extracts. Note that the ECO stage's own
+extraction, which times the partition's abstract, does not. For that reason
+the top's Liberty reads the partition's hand-off Liberty rather than the
+abstract it was built with.
+
+The SDC is written with all three corners loaded, so that each port budget
+counts from the register nearest the mean clock arrival at every corner. The
+writer names the slow corner's library in ``set_driving_cell``, which the
+other corners lack, so that option is dropped, as in the project's
+constraints. Each written SDC is then read on the level's own ``LEVEL.v``
+with the typical Liberty, in a session whose log the check reads.
+
+``scripts/check_views.py`` holds the views of both levels to one another
+and to the final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Held to
+   * - LEF
+     - the die size, and each pin's direction, use and layers in the DEF;
+       the signal pins in the DEF's order (the writer puts the supply pins
+       last, so they are compared apart)
+   * - GDS
+     - the level as its one top cell, and a layout that is not empty for
+       every master that the DEF places, at the top also for those of the
+       partition's DEF
+   * - netlists
+     - the LEF's signal pins as ports with the same directions, ``VDD`` and
+       ``VSS`` as inout ports in ``LEVEL.pg.v`` alone, every net declared,
+       the same instances in both
+   * - Liberty
+     - the LEF's signal pins and directions, ``VDD`` and ``VSS`` as primary
+       power and ground, the library named ``LEVEL_CORNER``, and the
+       corner's ``nom_voltage``, ``nom_temperature`` and ``VDD`` voltage
+   * - SPEF
+     - one a corner, with that corner's ``C_UNIT`` and a header comment
+       naming it; the LEF's signal pins as ports, exactly the nets of
+       ``LEVEL.v`` that have two pins or more, and no instance that
+       ``LEVEL.v`` lacks
+   * - SDC
+     - one a mode, and a reading log that shows it read to the end, with no
+       error anywhere and no warning while it is read
+
+The LEF, Liberty, Verilog and SPEF are read whole, the DEF in its pins and
+components. A missing file or log, a line that does not parse and a crash
+all fail. ``make views-faults`` runs the check on a copy of the views with
+one fault each, in which it must fail for that fault, and then on the views
+themselves, which must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - Seen as
+   * - pin ``iq_valid`` dropped from the partition's slow Liberty
+     - the LEF pin missing from that Liberty
+   * - a stray line in the top's typical Liberty
+     - a line that does not parse
+   * - the top's slow Liberty in place of the fast one
+     - library name, voltage and temperature of another corner
+   * - ``cfg_req`` renamed in the partition's LEF
+     - a pin in the DEF and netlists that the LEF lacks
+   * - the partition's first two LEF pins swapped
+     - pin order against the DEF
+   * - the top's first LEF pin moved to another layer
+     - pin layers against the DEF
+   * - ``reg_req`` an output in the top's netlist
+     - port direction against the LEF
+   * - ``VSS`` dropped from the partition's netlist with supply pins
+     - a supply pin missing, and a net used undeclared
+   * - the top's fast SPEF removed
+     - a missing file
+   * - a net renamed in the partition's typical SPEF
+     - a net not in the netlist, and a net without parasitics
+   * - ``C_UNIT`` 1 in the top's slow SPEF
+     - the scale of another RC corner
+   * - an error in the reading log of the top's functional SDC
+     - the error
+   * - the reading log of the partition's shift SDC removed
+     - a missing log
+   * - the dual-port SRAM emptied in the partition's GDS
+     - an empty cell
+
+The check compares names, directions, layers and corners, not timing. It
+does not judge the Liberty's arcs, the extracted values or the SDC's content
+beyond its reading, nor the GDS shapes against the LEF.
+
 Continuous integration
 ----------------------
 
