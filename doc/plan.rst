@@ -173,6 +173,30 @@ while its reset is asserted. A simulator that starts with the reset already low
 sees no reset edge, and registers behind a closed gate then never take their
 reset values.
 
+The top's ``clk_core`` tree is built by the tree builder from the clock pin
+at the centre of the south edge, with leaf clusters of at most 8 sinks (the
+library's fanout limit) and a skew bound of 0.2 ns. Each partition's clock pin
+carries the partition's own insertion delay in its timing view (about 1.0 ns
+at the slow corner), so the builder reaches the partition pins that much
+earlier than the top's own registers, and every ``clk_core`` register of the
+block sees the clock at about the same time.
+
+The south strip's port registers need care. They stand next to the clock pin,
+yet they must be clocked with the partitions' registers, because the port
+budgets of both levels count from the mean arrival and every stream word
+crosses between a strip register and a partition register. Left to the tree
+builder, they were reached by long delay chains whose latency spread over
+0.35 ns at the slow corner and moved by up to 0.3 ns from one layout to the
+next. So the strip has a tree of its own. Before the tree is built, the
+strip's sinks move below one root buffer (``strip_clock_root``) at the centre
+of the strip, which the builder then treats like a clock gate and builds a
+subtree for. After the tree is built, the root is fed from the net that clocks
+the nearest partition, through a tap buffer (``strip_clock_tap``) beside that
+net's driver, so that the partition's net takes one more input pin and none
+of the strip's wire. The strip's latency is then that partition's pin arrival
+plus a tree of about the depth of the partition's own, at every corner, and
+the boundary paths to that partition share the whole tree above its pin.
+
 Scan has ten chains, two in each partition and two in the top's ``clk_core``
 logic. The register port's ``clk_reg`` flops head the second top chain,
 followed by one lockup latch. The scan ports stand in the RTL with their
