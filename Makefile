@@ -134,7 +134,14 @@ runs/layout.png: $(B)/mapocho_atvd/eco.odb
 CI_OUT ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-bench ci-layout layout-checks signoff $(foreach l,$(LEVELS),ci-bench-$(l))
-ci: ci-bench ci-layout
+ci: ci-bench ci-layout model-checks
+
+# the reference model's own checks: the VSB coefficients against their
+# design, and demodulation with sound at -10 and -26 dB
+.PHONY: model-checks
+model-checks:
+	python3 model/vsb_design.py --check
+	python3 model/check_sound.py
 
 ci-bench: $(foreach l,$(LEVELS),ci-bench-$(l))
 

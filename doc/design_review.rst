@@ -136,6 +136,54 @@ Work on the design found two more weaknesses, listed here with the rest.
      - The interface now states that luma and the video flags, and the audio words, are defined only in a cycle in which their valid is high, and that the valids are defined in every cycle (interface document, "Streams").
      - Gate-level reset check at both levels: every valid is checked for an unknown value at every edge after reset, and luma, the flags and the audio words only while their valid is high, the same rule as the interface.
 
+The change of the VSB coefficients after freeze (DR-18) was read again by a
+reader who had no part in it, against the requirements, the plan and the
+change. It ran the model, the case generator, a simulation and a synthesis of
+the filter alone. The RTL constants, word widths and saturation, the audio
+branch (which takes the mixer's output), edge interpolation and jitter, the
+vertical and field flags, the clamp and the synthesized size (5,254 to 5,226
+cells for the filter) were found sound. It found the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-22
+     - The bench cases committed with the new coefficients were still the earlier sets' outputs, so every bench run failed on that commit, and the generator could no longer build the partition's start run, whose length and sync phase were chosen for the earlier filter's edges.
+     - high
+     - The cases were generated again from the model with the stimulus at -10 dB, and the start run was given a length and sync phase that the new filter serves.
+     - Both benches, every run (tests/README.rst).
+   * - DR-23
+     - The AGC takes the line minimum as the sync tip. With the narrower band that minimum is the filter's ringing about 95 codes below the flat tip, so the loop settles 11% (525) and 6% (625) low, and a white bar reads about 740 against 800.
+     - moderate
+     - None in this release: a tip taken as a mean inside the sync pulse needs an RTL change of the AGC. Firmware that needs absolute levels scales by the settled sync depth.
+     - The model's sound check prints the settled gain (2,731 and 2,867 against the preset 3,060).
+   * - DR-24
+     - The narrower band takes the colour subcarrier down by 12.3 dB (3.58 MHz) and 9.9 dB (4.43 MHz), and the top of the GCR chirp by 33 dB (4.2 MHz) and 23 dB (5.0 MHz).
+     - moderate
+     - Accepted: the output is luma, and a sound trap that keeps the colour band needs more multipliers than a sample every four cycles allows with 17 taps. The processing definition states the response.
+     - ``python3 model/vsb_design.py`` prints the response at these frequencies.
+   * - DR-25
+     - The correlation main peak is about 13% lower and its first side lobes move to 6 or 7 lags at about 43% of the peak, so with a guard of 5 they outrank real echoes in the peak table.
+     - moderate
+     - Firmware sets ``PEAK_GUARD`` to 8 or more (interface, correlator registers).
+     - Top bench echoes run (peak tables against the model at the guard it sets).
+   * - DR-26
+     - In 625 with echoes of -10 dB at 230 and -12 dB at 400 samples, the serrations between the broad pulses peak below the slicer level, ``sync_lost`` fires in both fields and the line count slips. The earlier filter passed only because the sound ripple crossed the threshold; without sound it fails the same way.
+     - moderate
+     - None in this release. Echoes that strong in the vertical interval are outside what the line count holds; the interface states it.
+     - Found with the model (no committed run).
+   * - DR-27
+     - The worst stop-band response above the sound band falls on the upper adjacent picture carrier: -16.7 dB at 5.94 MHz (525) and -15.4 dB at 6.97 MHz (625), against -20 and -21 dB before.
+     - low
+     - None: the channelizer ahead of the block rejects the adjacent channels. The plan states that assumption.
+     - ``python3 model/vsb_design.py`` figures.
+
 The readings also checked and found sound: the port budgets, the SRAM
 clock-to-data at the slow corner and the two-cycle read rule against every
 access pattern, the delay-line span and read slots, the 7-of-8-cycle sync

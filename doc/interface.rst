@@ -114,6 +114,12 @@ The valids themselves are reset and defined in every cycle. Audio is derived
 from the input sample count alone, so its timing and values do not depend on
 the line rate.
 
+The sync unit counts lines from the broad pulses and their serrations.
+Strong echoes in the vertical interval can fill the serrations so that they no
+longer cross the slicer level (in 625, -10 dB at 230 samples together with
+-12 dB at 400 samples does), and the unit then reports ``sync_lost`` and may
+slip its line count until the next field.
+
 Latency from input to output is not specified and may differ between
 channels. Outputs come in the order of the samples that cause them.
 
@@ -281,7 +287,7 @@ Top registers
      - ``PEAK_GUARD``
      - RW
      - 0
-     - bits 9:0 guard distance in lags around the strongest peak
+     - bits 9:0 guard distance in lags around the strongest peak; 8 or more keeps the main peak's side lobes out of the table
    * - 0x0007
      - ``PEAK_COUNT``
      - RO

@@ -482,6 +482,15 @@ four cycles, so we keep 17 taps and accept the narrower picture. The model's
 sound check (``python3 model/check_sound.py``) finds a ripple of 1.7 codes on
 v at -10 dB in both standards, 0.6% of the 300-code sync depth.
 
+The narrower band also lowers the colour subcarrier by 12.3 dB (3.58 MHz)
+and 9.9 dB (4.43 MHz) and the top of the GCR chirp by 33 dB (4.2 MHz) and
+23 dB (5.0 MHz). The output is luma, so the colour loss is accepted. The
+correlation peak of a GCR is about 13% lower and its first side lobes stand
+6 or 7 lags out at about 43% of the peak, so ``PEAK_GUARD`` should be 8 or
+more. Above the sound band the worst response is -16.7 dB at 5.94 MHz (525)
+and -15.4 dB at 6.97 MHz (625), where the adjacent channels' picture carriers
+lie. We rely on the channelizer ahead of the block to reject those channels.
+
 Note that the narrower band makes the sync edge ring more. The AGC takes the
 minimum of a line for the tip, so it sees the undershoot after the edge. In
 the sound check's runs without sound it settles at a gain of 2,731 (525) and
