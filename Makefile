@@ -24,6 +24,10 @@ include tests/bench.mk
 include tests/gates.mk
 include tests/layout.mk
 include flow/views.mk
+include tests/integration.mk
+
+# the includes define targets of their own; the default stays the placement
+.DEFAULT_GOAL := all
 
 .PHONY: all tech place final clean FORCE $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) cts-$(l) route-$(l) final-$(l) abstract-$(l) image-$(l))
 all: place

@@ -1,0 +1,453 @@
+MAPOCHO-ATVD integration notes
+==============================
+
+MAPOCHO-ATVD is placed on the chip as one hard block, ``mapocho_atvd``. It
+holds the four channel partitions ``atvd_channel``, the shared correlator
+with its two profile SRAMs, the register port and its own supply grid. It
+runs on two clocks, ``clk_core`` at 130 MHz and ``clk_reg`` at 25 MHz, and
+on one 1.2 V supply (``VDD``, ``VSS``). The views that the chip team
+receives are described in "MAPOCHO-ATVD verification beyond sign-off",
+section "Hand-off views", and the ports and registers in "MAPOCHO-ATVD
+interface".
+
+The measured figures in these notes come from run |figures_run| on the
+layouts of commit |figures_commit| and are written by a script into the
+section "Measured figures" at the end. Every table there names its run, and
+the figures quoted in the text are taken from the same tables. Figures that
+rest on the partition's abstract timing model or on the typical corner alone
+are marked as estimates.
+
+Outline and orientation
+-----------------------
+
+The block is 3,300 x 2,121 um (6.9993 mm2) and is placed in R0 (``N`` in
+DEF), with its origin at the lower left corner. It must not be rotated or
+mirrored, because the pin groups on the south edge face their neighbours in
+the order that those neighbours expect. The table gives the floorplan as
+built at commit 7692392, in the block's own coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left x, y (um)
+     - Width x height (um)
+   * - die
+     - 0, 0
+     - 3,300 x 2,121
+   * - core, inside margins for pin access and the straps' ends
+     - 30.24, 30.24
+     - 3,239.52 x 2,060.10
+   * - south strip (stream port registers, ``clk_core`` reset synchronizer)
+     - 30.24, 30.24
+     - 3,239.52 x 79.38
+   * - ``u_channel0`` to ``u_channel3``, R0
+     - 30.24, 848.16, 1,666.08 and 2,484.00 at y 128.52
+     - 783 x 1,714 each, 34.92 apart
+   * - north strip (top logic, register port)
+     - 30.24, 1,852.20
+     - 3,239.52 x 238.14
+   * - profile SRAMs, R0
+     - 1,227.36 and 1,656.00 at y 1,899.00
+     - 416.64 x 191.34 each
+
+The partition outline is given for reference only. The chip sees the top
+block alone, and nothing inside its outline is open to the chip below
+TopMetal2.
+
+Pins
+----
+
+All signal pins sit on the die edge, 0.72 um deep. The south and north pins
+are on Metal4, 0.2 um wide, and the west pins on Metal3, 0.2 um high. The
+east edge has no signal pin. Positions are pin centres in the block's
+coordinates, as built at commit 7692392.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Layer, pitch
+     - Position (um)
+   * - south
+     - video to the measurement engine, ``vid<c>_*``
+     - 56
+     - Metal4, 4.8
+     - x 39.84 to 303.84
+   * - south
+     - channelizer ``iq<c>_*`` with ``clk_core`` and ``rst_core_n``
+     - 102
+     - Metal4, 4.8
+     - x 1,410.24 to 1,895.04 (``clk_core`` at 1,650.24, ``rst_core_n`` at 1,655.04)
+   * - south
+     - audio to the audio processor, ``aud<c>_*``
+     - 132
+     - Metal4, 4.8
+     - x 2,631.36 to 3,260.16
+   * - west
+     - register port, its clock and reset, ``reg_irq``
+     - 86
+     - Metal3, 2.52
+     - y 2,078.58 down to 1,864.38
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 22
+     - Metal4, 4.8 at least
+     - x 30.24 to 2,996.64, listed below
+
+The three south groups are bit-interleaved in the neighbours' order. Within
+a group the fields follow one another, each field runs from bit 0 upward,
+and the four channels of one bit stand side by side. The video group thus
+starts with ``vid0_luma[0]``, ``vid1_luma[0]``, ``vid2_luma[0]``,
+``vid3_luma[0]``, ``vid0_luma[1]`` and ends with ``vid3_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Field order
+   * - video
+     - ``luma[0..9]``, ``hsync``, ``vsync``, ``field``, ``valid``
+   * - channelizer
+     - ``data[0..23]``, ``valid``, with ``clk_core`` and ``rst_core_n`` between ``iq1_data[12]`` and ``iq2_data[12]``
+   * - audio
+     - ``left[0..15]``, ``right[0..15]``, ``valid``
+
+The west edge carries, from north to south, ``reg_req``, ``reg_we``,
+``reg_addr[0..15]``, ``reg_wdata[0..31]``, ``clk_reg``, ``rst_reg_n``,
+``reg_ack``, ``reg_rdata[0..31]`` and ``reg_irq``, so ``clk_reg`` is at y
+1,952.58. The group lies beside the north strip, where the register port
+is placed.
+
+The north pins stand above the partition pins that they reach. The top's
+own chain ports are at the west end, where chain 9 starts in the register
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Pin
+   * - 30.24, 35.04, 39.84, 44.64
+     - ``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]``, ``scan_out[9]``
+   * - 49.44, 54.24
+     - ``scan_in[1]``, ``scan_in[0]``
+   * - 538.08, 542.88
+     - ``scan_out[1]``, ``scan_out[0]``
+   * - 858.72, 863.52
+     - ``scan_in[3]``, ``scan_in[2]``
+   * - 1,356.00, 1,360.80
+     - ``scan_out[3]``, ``scan_out[2]``
+   * - 1,645.92
+     - ``test_mode``
+   * - 1,676.64, 1,681.44
+     - ``scan_in[5]``, ``scan_in[4]``
+   * - 1,698.72
+     - ``scan_en``
+   * - 2,173.92, 2,178.72
+     - ``scan_out[5]``, ``scan_out[4]``
+   * - 2,494.56, 2,499.36
+     - ``scan_in[7]``, ``scan_in[6]``
+   * - 2,991.84, 2,996.64
+     - ``scan_out[7]``, ``scan_out[6]``
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block routes its signals on Metal2 to TopMetal1 and uses TopMetal2 for
+its supply straps alone. Its LEF abstract therefore blocks Metal1 to
+TopMetal1 over the whole die and leaves TopMetal2 open apart from the
+straps, which are its supply pins. The chip reaches every signal pin from
+outside the die edge, on the pin's layer.
+
+The straps are 10 um wide and run over the whole width of the die. ``VSS``
+straps are centred at y = 40.24 + 100k um and ``VDD`` straps at
+y = 90.24 + 100k um, for k = 0 to 20, so a strap of one rail lies every
+50 um. That leaves the chip only TopMetal2 routes from west to east in the
+40 um gaps between straps. Such a route cannot drop to any lower layer over
+the block, and the kit's rule TM2.bR asks it to keep 5 um from a strap, since
+the straps are wider than 5 um and the route runs beside them for more than
+50 um. About 30 um of each gap is thus usable. A route from north to south
+cannot cross the block on any layer, and neither can the chip's own supply
+straps, so they go round the block.
+
+Supply
+------
+
+``VDD`` and ``VSS`` each have 21 TopMetal2 straps, and the pin of each
+strap covers its whole length with a 2 x 10 um shape at either end. The
+chip's grid joins every strap at both ends, on the west and the east die
+edge. Sign-off's IR run of the top feeds exactly these 42 points per rail
+(x 1.0 and 3,299.0 um, at the strap centres), so a chip grid that joins the
+straps anywhere else is outside what was analysed. Both rails end on both
+edges, 50 um apart, so one bus along the edge cannot collect them. Each
+strap is continued outward on TopMetal2, and the two rails are collected on
+different layers outside the block (for example ``VSS`` through TopVia2 onto
+a TopMetal1 bus).
+
+The whole block draws |block_power| on the workload at the typical corner,
+which is |block_current| per rail at 1.2 V.
+
+The specification allows a static drop of 3% of 1.2 V (36 mV) per rail,
+added over both levels of the block. The block's two levels take
+|block_ir_vdd| on ``VDD`` and |block_ir_vss| on ``VSS`` (table "Static IR
+drop per rail"). What is left is the chip's share, so the chip's grid must
+keep its own drop, from its supply to the worst of the 42 strap ends, to at
+most |chip_ir_vdd| on ``VDD`` and |chip_ir_vss| on ``VSS``. These are
+estimates, because the power behind them is typical only, and the release
+run will lower them (see "Known limits").
+
+Clocks
+------
+
+``clk_core`` enters at the centre of the south edge and ``clk_reg`` on the
+west edge. In the functional mode ``clk_core`` has a period of 7.692 ns and
+``clk_reg`` of 40 ns, asynchronous to each other. In scan shift both pins
+carry one 50 MHz tester clock. There are no generated or divided clocks, and
+each clock pin is driven as by an sg13g2_buf_4, as the constraints assume.
+
+The insertion delay is the clock's arrival at a register's clock pin, taken
+from the clock pin of the block. At the slow corner ``clk_core`` reaches the
+top's registers |top_clk_core_slow| after the pin on average (|top_clk_core_typ|
+typical, |top_clk_core_fast| fast), and ``clk_reg`` |top_clk_reg_slow|
+(|top_clk_reg_typ|, |top_clk_reg_fast|). Least, most, skew and the port
+registers' spread at each corner are in the tables "Clock arrival at each
+level's own registers" and "Clock arrival across both levels (flat)". The
+flat table covers the registers of the four partitions and the top together,
+and the table after it gives each partition instance's mean.
+
+The port budgets count from the mean arrival at the top's registers. The
+chip should therefore clock the neighbours' port registers with the same
+insertion delay from the point where it drives ``clk_core`` (or ``clk_reg``).
+Any difference is taken from the neighbour's budget in one direction and
+from its hold margin in the other.
+
+Port budgets
+------------
+
+Each stream port and each register-port signal is registered at the pin
+inside the block. The budgets below were signed off for the functional mode
+at every corner, and the stream budgets also for the shift mode. "Outside"
+is the neighbour's clock-to-output and wire (inputs) or wire and setup
+(outputs), counted from the block's mean register clock arrival. The
+minimum of 0 ns means that an input must not change before that edge, and
+that a neighbour's hold time on an output must be covered by its wire.
+"Inside" is what the period leaves after the outside and the 0.23 ns setup
+uncertainty.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max / min
+     - Inside
+     - Drive or load assumed
+   * - ``iq<c>_data``, ``iq<c>_valid`` in
+     - ``clk_core``
+     - 3.1 ns / 0
+     - 4.36 ns
+     - driven by sg13g2_buf_4
+   * - ``vid<c>_*`` out
+     - ``clk_core``
+     - 3.5 ns / 0
+     - 3.96 ns
+     - 20 fF
+   * - ``aud<c>_*`` out
+     - ``clk_core``
+     - 4.2 ns / 0
+     - 3.26 ns
+     - 50 fF (the farther audio processor)
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in
+     - ``clk_reg``
+     - 16 ns / 0
+     - 23.77 ns
+     - driven by sg13g2_buf_4
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq`` out
+     - ``clk_reg``
+     - 16 ns / 0
+     - 23.77 ns
+     - 20 fF
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``clk_core`` (``scan_in[9]``: ``clk_reg``)
+     - 3.1 ns and 3.5 ns / 0
+     - as the streams
+     - sg13g2_buf_4, 20 fF
+
+.. list-table:: Shift mode, 20 ns tester clock on both clock pins
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max / min
+     - Inside
+     - Drive or load assumed
+   * - ``scan_in[0..8]``, ``scan_en`` in
+     - ``clk_core``
+     - 6 ns / 0
+     - 13.77 ns
+     - driven by sg13g2_buf_4
+   * - ``scan_in[9]`` in
+     - ``clk_reg``
+     - 6 ns / 0
+     - 13.77 ns
+     - driven by sg13g2_buf_4
+   * - ``scan_out`` out
+     - ``clk_core``
+     - 6 ns / 0
+     - 13.77 ns
+     - 20 fF
+   * - register port in and out
+     - ``clk_reg``
+     - 6 ns / 0
+     - 13.77 ns
+     - as in the functional mode
+   * - stream ports
+     - ``clk_core``
+     - the functional budgets
+     - more than in the functional mode
+     - as in the functional mode
+
+``test_mode`` is static, 0 in the functional mode and 1 through the whole
+scan test, and ``scan_en`` is held at 0 in the functional mode. Neither has a
+budget there. A chip driver weaker than sg13g2_buf_4, or a load above the
+figures in the tables, is outside what was signed off.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+inside the block through its own synchronizer, so the chip may release them
+at any time relative to the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Release inside the block
+     - First transfer after the release
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - two-register synchronizer at the top, then one retiming register in
+       each partition and two in the top (north and south strip), so every
+       ``clk_core`` register leaves reset on the same edge
+     - a stream sample whose valid is sampled at the 4th rising edge or
+       later, counting the first edge at or after the rise of ``rst_core_n``
+       as the 1st
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - two-register synchronizer
+     - a request sampled at the 3rd rising ``clk_reg`` edge or later,
+       counted in the same way
+
+The minimum lengths are counted in cycles of the running clock, as the
+gate-level reset check runs them, and cover the synchronizers and every
+pipeline that a reset must clear. After power-up both resets must be
+asserted, because each clears only its own domain (``rst_reg_n`` the
+register port's handshake). No order is required between them. A reset of
+one domain leaves the other running, and a register transfer that meets a
+reset ends as "MAPOCHO-ATVD interface", section "Resets during a register
+transfer", describes. The constraints bound the assertion from each reset
+pin to every register that it reaches at 7.692 ns (20 ns in the shift mode).
+The chip needs no timing on the reset pins beyond the minimum lengths and
+the drive of an sg13g2_buf_4.
+
+``test_mode`` bypasses both synchronizers, so in scan test each reset pin
+reaches the registers of its domain directly. Both resets must then be held
+high through shift and capture unless the test means to reset.
+
+Scan
+----
+
+The block has ten scan chains. The lengths are those of the layouts of
+commit 7692392, as the flow stitched them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Flops each
+     - Clock
+   * - 0 and 1
+     - ``u_channel0``
+     - 2,501
+     - ``clk_core``
+   * - 2 and 3
+     - ``u_channel1``
+     - 2,501
+     - ``clk_core``
+   * - 4 and 5
+     - ``u_channel2``
+     - 2,501
+     - ``clk_core``
+   * - 6 and 7
+     - ``u_channel3``
+     - 2,501
+     - ``clk_core``
+   * - 8
+     - top
+     - 1,848
+     - ``clk_core``
+   * - 9
+     - top
+     - 1,848
+     - the register port's ``clk_reg`` flops first, then the lockup latch
+       ``scan_lockup_9_1`` (open while ``clk_reg`` is low), then ``clk_core`` flops
+
+The tester runs the chains as follows:
+
+#. ``test_mode`` is held at 1 for the whole test. It bypasses the reset
+   synchronizers and opens every clock gate.
+#. ``clk_core`` and ``clk_reg`` carry the same 50 MHz tester clock (20 ns),
+   with their edges aligned at the block's pins, as the shift timing assumes.
+#. ``rst_core_n`` and ``rst_reg_n`` are held high.
+#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,501
+   shift cycles, 50.02 us at 50 MHz.
+#. ``scan_en`` goes to 0 for the capture cycles.
+
+Shift through all ten chains was simulated at gate level on the netlists of
+commit 7692392. Capture was not simulated, and the project has no test
+patterns.
+
+Known limits
+------------
+
+- The south strip holds top cells (the stream port registers, their
+  repeaters and the ``clk_core`` reset synchronizer) outside the north strip
+  that the requirements name for top logic. It was kept because the
+  interleaved pins have no other route (design review, DR-11).
+- The scan ports are left out of the equivalence proofs, and the chains are
+  covered by the gate-level shift instead (DR-12).
+- At a sample every four cycles the resampler FIFO can overflow while the
+  line loop acquires, because the equalizer then takes every output slot. A
+  drop is counted and reported, and at the channelizer's 27 MS/s the backlog
+  drains. There is no fix in the design (DR-17).
+- The peak finder inserts its last candidate on the last clock edge before
+  its clock gate closes. It is correct as built but has no cycle to spare
+  (DR-20).
+- The flat hold slack at the fast corner is |flat_hold_worst|, which leaves
+  no margin between the two levels. It is the figure to watch if either
+  level changes.
+- The open items of sign-off are tabled with their figures at the end of
+  "Measured figures".
+- Power and IR drop are computed at the typical corner alone, with the kit's
+  typical Liberty for the SRAMs, and the top counts each partition with the
+  power of the partition's own run. They are estimates.
+- The top's own sign-off times the partitions by their abstract timing
+  model, so its slack is an estimate. Flat timing of both levels' netlists
+  and parasitics checks it.
+- The kit's only fast view of the SRAMs is characterised at -55 C, and the
+  fast corner (1.32 V, -40 C) uses it.
+- In run R005 the top's IR run fed each rail over its whole straps. Sign-off
+  now feeds only the 42 strap ends, where the chip joins, which gives the
+  straps' own drop too. The release run will therefore show a larger drop at
+  the top and leave less for the chip's grid.
+- After run R005 the south strip's port registers got a clock tree of their
+  own, fed from a partition's clock net. The clock tables will change with
+  the release run.
+
+.. include:: integration_figures.rst
