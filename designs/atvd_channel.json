@@ -50,6 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=paced",
+      "+test=sound_26db",
       "+test=regmap",
       "+test=gcr_a",
       "+test=gcr_b",

@@ -30,7 +30,7 @@ BENCH_TB_taps     := tb/atvd_channel_taps_tb.sv tb/channel_bench.sv $(BENCH_TB_c
 
 # Runs, one a word; a colon stands for a space between plusargs. A case run
 # with several seeds logs each one under its seed.
-BENCH_RUNS_channel := +test=workload +test=paced +test=regmap +test=gcr_a +test=gcr_b \
+BENCH_RUNS_channel := +test=workload +test=paced +test=sound_26db +test=regmap +test=gcr_a +test=gcr_b \
                       +test=reset:+verilator+rand+reset+2:+verilator+seed+3 +test=late \
                       +test=start:+verilator+rand+reset+2:+verilator+seed+4 \
                       +test=start:+verilator+rand+reset+2:+verilator+seed+8 \

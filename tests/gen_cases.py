@@ -467,6 +467,12 @@ def synthesize(**options):
     return signals.synthesize(**options)
 
 
+# Sound at a usual broadcast level against the sync tip. One partition run
+# keeps the synthesis default of -26 dB.
+SOUND_DB = -10.0
+WEAK_SOUND_DB = -26.0
+
+
 CARRIER_HARMONIC = -111
 CUT = 20
 
@@ -587,13 +593,29 @@ def read_channel_state(case, channel):
 
 def channel_workload():
     case = Case('channel', 'workload')
-    signal = synthesize(lines=12, start_line=0, gcr_line=GCR_LINE_NUMBER, content='bars',
-                        echoes=((37, -16.0),), seed=2)
+    workload_steps(case, 525, SOUND_DB, PACE_FOUR, figure=True)
+    return case
+
+
+def channel_weak_sound():
+    """The workload's steps with sound at -26 dB and at 27 MS/s, in 625
+    lines and then, after a core reset, in 525."""
+    case = Case('channel', 'sound_26db')
+    workload_steps(case, 625, WEAK_SOUND_DB, PACE_27MHZ)
+    case.core_reset(delay=0)
+    workload_steps(case, 525, WEAK_SOUND_DB, PACE_27MHZ)
+    return case
+
+
+def workload_steps(case, standard, sound_db, pace, figure=False):
+    signal = synthesize(standard=standard, lines=12, start_line=0, gcr_line=GCR_LINE_NUMBER, content='bars',
+                        echoes=((37, -16.0),), sound_db=sound_db, seed=2)
     case.op(TAPS)
-    writes = signals.recommended_registers()
+    writes = signals.recommended_registers(standard=standard, sound_db=sound_db)
     writes += at_start(eq_taps(40) + echo_taps((3, 200, 1535, 2047), (40, -30, 20, 12)) + capture_writes())
-    run_signal(case, [0], signal.words, writes)
-    case.op(FIGURE, 0)
+    run_signal(case, [0], signal.words, writes, pace=pace)
+    if figure:
+        case.op(FIGURE, 0)
     case.wait_out()
 
     model = case.models[0]
@@ -616,13 +638,13 @@ def channel_workload():
     case.read(reg.CH_STATUS)
     for index in (0, 1, 2, 511, 512, 1022, 1023):
         case.read(reg.GCR_SUM + index)
-    return case
 
 
 def channel_paced():
     case = Case('channel', 'paced')
-    signal = synthesize(standard=625, lines=6, start_line=40, line_rate_offset=-0.05, content='ramp', seed=3)
-    writes = signals.recommended_registers(standard=625)
+    signal = synthesize(standard=625, lines=6, start_line=40, line_rate_offset=-0.05, content='ramp',
+                        sound_db=SOUND_DB, seed=3)
+    writes = signals.recommended_registers(standard=625, sound_db=SOUND_DB)
     writes += at_start(eq_taps(-20) + echo_taps((500,), (50,)))
     run_signal(case, [0], signal.words, writes, pace=PACE_27MHZ)
     case.wait_out()
@@ -634,25 +656,31 @@ def channel_paced():
 def channel_reset():
     """Core resets in mid-traffic, at their minimum length, from a random start."""
     case = Case('channel', 'reset')
-    signal = synthesize(lines=6, start_line=100, content='bars', seed=4)
+    signal = synthesize(lines=6, start_line=100, content='bars', sound_db=SOUND_DB, seed=4)
     words = signal.words
     line = line_samples()
-    run_signal(case, [0], words[:1500], signals.recommended_registers())
+    run_signal(case, [0], words[:1500], signals.recommended_registers(sound_db=SOUND_DB))
+
+    # Until the registers are written again the carrier NCO stands at 0 Hz.
+    # The beat with the sound at -10 dB then gives the slicer edges that drive
+    # the line loop to its lower step clip, and at a sample every four cycles
+    # the extra outputs would overflow the FIFO, which the model leaves out.
+    # These samples therefore come at 27 MS/s, where the backlog drains.
 
     # first sample and a register read at the first edge allowed
     case.core_reset(delay=1, edges=2)
-    case.feed(0, words[1500:1500 + line])
+    case.feed(0, words[1500:1500 + line], PACE_27MHZ)
     case.read_at(reg.CARRIER_LOOP, 2)
     case.wait_fed()
 
     # a sample one edge early that must be ignored
     case.core_reset(delay=2, edges=5 | (1 << 4))
-    case.feed(0, words[1500 + line:2 * line + 1700])
+    case.feed(0, words[1500 + line:2 * line + 1700], PACE_27MHZ)
     case.wait_fed()
     case.wait_out()
     read_channel_state(case, 0)
     case.core_reset(delay=0)
-    run_signal(case, [0], words[2 * line + 1700:], signals.recommended_registers(loops=False))
+    run_signal(case, [0], words[2 * line + 1700:], signals.recommended_registers(loops=False, sound_db=SOUND_DB))
     case.wait_out()
     read_channel_state(case, 0)
 
@@ -783,9 +811,9 @@ def channel_regmap():
     case.write(reg.GCR_CTRL, 0)
 
     # sync lost: a signal that stops
-    signal = synthesize(lines=1.5, start_line=100, content='flat', seed=5)
+    signal = synthesize(lines=1.5, start_line=100, content='flat', sound_db=SOUND_DB, seed=5)
     silence = [0] * (2 * line_samples())
-    run_signal(case, [0], signal.words + silence, signals.recommended_registers())
+    run_signal(case, [0], signal.words + silence, signals.recommended_registers(sound_db=SOUND_DB))
     case.wait_out()
     case.op(EVENTS, 2, case.event_count[0]['sync_lost'])
     case.read(reg.CH_STATUS)
@@ -793,11 +821,11 @@ def channel_regmap():
     case.read(reg.CH_STATUS)
 
     # overflow: lines 5% short fed every four cycles
-    fast = synthesize(lines=2, start_line=100, line_rate_offset=-0.05, content='flat', seed=6)
+    fast = synthesize(lines=2, start_line=100, line_rate_offset=-0.05, content='flat', sound_db=SOUND_DB, seed=6)
     case.core_reset(delay=3)
     case.video[0][-1] = []
     case.unchecked[0].add(len(case.video[0]) - 1)
-    run_signal(case, [0], fast.words, signals.recommended_registers())
+    run_signal(case, [0], fast.words, signals.recommended_registers(sound_db=SOUND_DB))
     case.wait_out()
     case.overflow(0)
     case.op(EVENTS, 1, 1, 1)
@@ -807,12 +835,14 @@ def channel_regmap():
     return case
 
 
-# Lines of 1,766 samples with the sync edge placed so that, at two edges
+# Lines of 1,785 samples with the sync edge placed so that, at two edges
 # while the line loop settles, the sample after the edge sample gives no
 # output. That sample is where the loop's update is due, and the update is
-# not computed yet when the sample starts.
-LONG_LINE = 1766
-LONG_LINE_SYNC_PHASE = 0.85
+# not computed yet when the sample starts. Few pairs of length and phase do
+# this (here phases 0.158 to 0.170 only), so a change to the front end needs
+# a new pair, and the case refuses to build without one.
+LONG_LINE = 1785
+LONG_LINE_SYNC_PHASE = 0.1625
 
 
 def due_without_output(words, writes):
@@ -836,8 +866,8 @@ def channel_start():
         case.read(address)
 
     signal = synthesize(lines=6, start_line=100, content='bars', line_rate_offset=LONG_LINE / line_samples() - 1,
-                        sync_phase=LONG_LINE_SYNC_PHASE, seed=9)
-    writes = signals.recommended_registers()
+                        sync_phase=LONG_LINE_SYNC_PHASE, sound_db=SOUND_DB, seed=9)
+    writes = signals.recommended_registers(sound_db=SOUND_DB)
     if len(due_without_output(signal.words, writes)) < 2:
         raise ValueError('the long lines no longer give an edge whose next sample has no output')
     run_signal(case, [0], signal.words, writes)
@@ -884,10 +914,10 @@ def channel_late():
 def channel_taps(taps):
     """Short run at one equalizer size, with its last tap in use."""
     case = Case('channel', 'taps%d' % taps, taps=taps)
-    signal = synthesize(lines=2, start_line=100, content='bars', seed=7)
+    signal = synthesize(lines=2, start_line=100, content='bars', sound_db=SOUND_DB, seed=7)
     case.read(reg.CH_ID, NONE)
     case.op(TAPS)
-    writes = signals.recommended_registers()
+    writes = signals.recommended_registers(sound_db=SOUND_DB)
     writes += at_start([(reg.EQ_COEF + 0, 900), (reg.EQ_COEF + taps - 1, 100), (reg.EQ_COEF + taps, 300)])
     run_signal(case, [0], signal.words, writes)
     case.wait_out()
@@ -903,7 +933,8 @@ def top_workload():
     """All channels every four cycles with captures and long-echo taps on
     each; a correlation on channel 0."""
     case = Case('top', 'workload', trace=True)
-    signal = synthesize(lines=12, start_line=0, gcr_line=GCR_LINE_NUMBER, content='bars', seed=11)
+    signal = synthesize(lines=12, start_line=0, gcr_line=GCR_LINE_NUMBER, content='bars', sound_db=SOUND_DB,
+                        seed=11)
     for channel in (1, 2, 3):
         case.input_alias[channel] = 0
     case.op(TAPS, 2)
@@ -919,7 +950,7 @@ def top_workload():
     }
     for channel, writes in extra.items():
         case.configure(channel, writes)
-    run_signal(case, range(4), signal.words, signals.recommended_registers())
+    run_signal(case, range(4), signal.words, signals.recommended_registers(sound_db=SOUND_DB))
     case.op(FIGURE, 0, 0xF)
     case.wait_out(0xF)
     for channel in range(4):
@@ -976,14 +1007,15 @@ def top_workload():
 def top_paced():
     """27 MS/s pacing, 625 lines 5% short, on every channel."""
     case = Case('top', 'paced')
-    plain = synthesize(standard=625, lines=5, start_line=40, line_rate_offset=-0.05, content='ramp', seed=12)
+    plain = synthesize(standard=625, lines=5, start_line=40, line_rate_offset=-0.05, content='ramp',
+                       sound_db=SOUND_DB, seed=12)
     echoed = synthesize(standard=625, lines=5, start_line=40, line_rate_offset=-0.05, content='bars',
-                        echoes=((150, -12.0), (700, -18.0)), seed=13)
+                        echoes=((150, -12.0), (700, -18.0)), sound_db=SOUND_DB, seed=13)
     case.input_alias[1] = 0
     case.input_alias[3] = 2
     case.configure(1, eq_taps(50))
     case.configure(3, echo_taps((150, 700), (-200, 90)))
-    writes = signals.recommended_registers(standard=625)
+    writes = signals.recommended_registers(standard=625, sound_db=SOUND_DB)
     length = min(len(plain.words), len(echoed.words))
     run_signal(case, [[0, 1], [2, 3]], [plain.words[:length], echoed.words[:length]], writes, pace=PACE_27MHZ)
     case.wait_out(0xF)
@@ -998,7 +1030,8 @@ def top_echoes():
 
     Two fields of opposite GCR polarity are captured, so the pedestal cancels.
     Channel 0 captures from EARLY samples ahead of the GCR, which puts the main
-    path near lag EARLY with side lobes on both sides inside the guard.
+    path near lag EARLY with its first side lobes, 6 lags away on both sides,
+    inside a guard of 8.
     Channels 2 and 3 capture too, channel 3 only the second field.
     """
     case = Case('top', 'echoes')
@@ -1017,7 +1050,7 @@ def top_echoes():
         case.read(channel_address(channel, reg.GCR_STATUS))
     for word in range(32):
         case.write(CORR_REF + word, reference[word])
-    for channel, guard in ((0, 5), (1, 45)):
+    for channel, guard in ((0, 8), (1, 45)):
         case.read(channel_address(channel, reg.GCR_STATUS))
         case.write(PEAK_GUARD, guard)
         case.write(CORR_CTRL, channel | (1 << 8))
@@ -1050,11 +1083,12 @@ def top_limits():
     mixer's products reach past 12 bits. The full-scale input also drives the
     line loop to its lower step clip, 1.07 outputs a sample."""
     case = Case('top', 'limits')
-    signal = synthesize(lines=2.5, start_line=100, content='bars', line_rate_offset=LONG_RATE, seed=41)
+    signal = synthesize(lines=2.5, start_line=100, content='bars', line_rate_offset=LONG_RATE, sound_db=SOUND_DB,
+                        seed=41)
     for channel in (1, 2, 3):
         case.input_alias[channel] = 0
     words = signal.words + [FULL_SCALE] * 1500
-    writes = signals.recommended_registers()
+    writes = signals.recommended_registers(sound_db=SOUND_DB)
     if not clipped_tracks(words, writes):
         raise ValueError('the long lines no longer track with the line integrator at its clip')
     run_signal(case, range(4), words, writes, pace=PACE_27MHZ)
@@ -1192,12 +1226,12 @@ def top_moves():
 def top_reset_core():
     """Core reset alone in mid-traffic, and the accesses right after it."""
     case = Case('top', 'reset_core')
-    signal = synthesize(lines=4, start_line=100, content='bars', seed=31)
+    signal = synthesize(lines=4, start_line=100, content='bars', sound_db=SOUND_DB, seed=31)
     for channel in (1, 2, 3):
         case.input_alias[channel] = 0
     words = signal.words
     held = channel_address(2, reg.CARRIER_FREQ)
-    run_signal(case, range(4), words[:2000], signals.recommended_registers())
+    run_signal(case, range(4), words[:2000], signals.recommended_registers(sound_db=SOUND_DB))
     case.write(CORR_REF + 5, 0x89ABCDEF)
 
     # channel 0 at edge 4, channel 1 ignored at 3 then 7, channel 2 ignored
@@ -1209,7 +1243,8 @@ def top_reset_core():
     case.wait_fed(0xF)
     case.wait_out(0xF)
     case.core_reset(delay=2, reference=3)
-    run_signal(case, range(4), words[2000 + line_samples():], signals.recommended_registers(loops=False))
+    run_signal(case, range(4), words[2000 + line_samples():],
+               signals.recommended_registers(loops=False, sound_db=SOUND_DB))
     case.wait_out(0xF)
     for channel in range(4):
         read_channel_state(case, channel)
@@ -1220,12 +1255,12 @@ def top_reset_core():
 def top_reset_reg():
     """Register-port reset alone in mid-traffic: the streams go on."""
     case = Case('top', 'reset_reg')
-    signal = synthesize(lines=3, start_line=100, content='bars', seed=32)
+    signal = synthesize(lines=3, start_line=100, content='bars', sound_db=SOUND_DB, seed=32)
     for channel in (1, 2, 3):
         case.input_alias[channel] = 0
     case.write(IRQ_MASK, 0xF0)
     case.write(channel_address(1, reg.SOUND_FREQ), 0x12345678)
-    writes = signals.recommended_registers()
+    writes = signals.recommended_registers(sound_db=SOUND_DB)
     words = signal.words
     run_signal(case, range(4), words[:3000], writes)
     case.feed_all(words[3000:])
@@ -1251,15 +1286,17 @@ def top_reset_reg():
 def top_reset_both():
     """Both resets together, at their minimum length, from a random start."""
     case = Case('top', 'reset_both')
-    signal = synthesize(lines=3, start_line=100, content='ramp', seed=33)
+    signal = synthesize(lines=3, start_line=100, content='ramp', sound_db=SOUND_DB, seed=33)
     for channel in (1, 2, 3):
         case.input_alias[channel] = 0
     words = signal.words
-    run_signal(case, range(4), words[:2500], signals.recommended_registers())
+    run_signal(case, range(4), words[:2500], signals.recommended_registers(sound_db=SOUND_DB))
     case.write(CORR_REF + 9, 0x0F0F0F0F)
     edges = 4 | (4 << 8) | (4 << 16) | (4 << 24)
     case.both_reset(delay=1, edges=edges)
-    case.feed_all(words[2500:])
+
+    # registers at reset: 27 MS/s, as in the partition's reset case
+    case.feed_all(words[2500:], pace=PACE_27MHZ)
     case.read_at(CORR_REF + 9, 3)
     case.wait_fed(0xF)
     case.wait_out(0xF)
@@ -1349,13 +1386,13 @@ def top_regmap():
     case.write(channel_address(0, reg.GCR_CTRL), 0)
 
     # sync lost on channel 1, overflow on channel 3
-    signal = synthesize(lines=1.5, start_line=100, content='flat', seed=34)
-    fast = synthesize(lines=2, start_line=100, line_rate_offset=-0.05, content='flat', seed=35)
+    signal = synthesize(lines=1.5, start_line=100, content='flat', sound_db=SOUND_DB, seed=34)
+    fast = synthesize(lines=2, start_line=100, line_rate_offset=-0.05, content='flat', sound_db=SOUND_DB, seed=35)
     silence = [0] * (2 * line_samples())
     case.write(IRQ_MASK, 1 << 6)
     case.video[3][-1] = []
     case.unchecked[3].add(0)
-    writes = signals.recommended_registers()
+    writes = signals.recommended_registers(sound_db=SOUND_DB)
     run_signal(case, [1], signal.words + silence, writes)
     run_signal(case, [3], fast.words, writes)
     case.wait_out(0xA)
@@ -1376,6 +1413,7 @@ def top_regmap():
 
 CASES = {
     'channel_workload': channel_workload,
+    'channel_sound_26db': channel_weak_sound,
     'channel_paced': channel_paced,
     'channel_reset': channel_reset,
     'channel_regmap': channel_regmap,
