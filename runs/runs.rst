@@ -118,8 +118,99 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 28,437
      - 475,783
+   * - R006
+     - b9f54a2, ch_vsb.sv of 89d7e93
+     - atvd_channel, fitted figures
+     - GDS, route stage extracted
+     - +0.395
+     - 0
+     - +0.145
+     - not recorded
+     - 0
+     - 40,801
+     - 650,036
+   * - R006
+     - b9f54a2, ch_vsb.sv of 89d7e93
+     - mapocho_atvd, fitted figures
+     - GDS, route stage extracted
+     - -0.214
+     - -2.251
+     - +0.121
+     - not recorded
+     - 0
+     - 28,565
+     - 478,602
+   * - R007
+     - b9f54a2, ch_vsb.sv of 89d7e93
+     - atvd_channel, figures from the rules
+     - GDS, route stage extracted
+     - +0.353
+     - 0
+     - +0.143
+     - not recorded
+     - 0
+     - 40,751
+     - 645,527
+   * - R007
+     - b9f54a2, ch_vsb.sv of 89d7e93
+     - mapocho_atvd, figures from the rules
+     - GDS, route stage extracted
+     - +0.692
+     - 0
+     - +0.125
+     - not recorded
+     - 0
+     - 28,072
+     - 474,304
+   * - R008
+     - b9f54a2, ch_vsb.sv of 89d7e93
+     - atvd_channel, routed figures
+     - GDS, route stage extracted
+     - +0.393
+     - 0
+     - +0.143
+     - not recorded
+     - 0
+     - 40,832
+     - 645,438
+   * - R008
+     - b9f54a2, ch_vsb.sv of 89d7e93
+     - mapocho_atvd, routed figures
+     - GDS, route stage extracted
+     - +0.520
+     - 0
+     - +0.120
+     - not recorded
+     - 0
+     - 27,487
+     - 477,487
+   * - R008
+     - 7f4a73d
+     - atvd_channel, routed figures
+     - GDS, route stage extracted
+     - +0.309
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 40,972
+     - 648,040
+   * - R008
+     - 7f4a73d
+     - mapocho_atvd, routed figures
+     - GDS, route stage extracted
+     - +0.061
+     - 0
+     - +0.120
+     - 1 gcell edge after repair
+     - 0
+     - 28,414
+     - 477,661
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
 runs, and the fix of each miss), R005 (whole sign-off of both levels at RTL
-freeze). R004 and R005 timing is sign-off's, after extraction.
+freeze), R006 to R008 (the correlation of estimates and extraction, and
+three attempts at the estimate figures). R004 and R005 timing is
+sign-off's, after extraction. R006 to R008 timing is the flow's own, with
+setup on the route stage's extraction read back and hold after the ECO.

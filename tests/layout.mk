@@ -37,13 +37,15 @@ TARGETS_TOP_DEF       ?= $(B)/$(LAYOUT_TOP)/$(LAYOUT_STAGE).def
 TARGETS_PARTITION_IR  ?= $(SIGNOFF_OUT)/$(LAYOUT_PARTITION)/ir
 TARGETS_TOP_IR        ?= $(SIGNOFF_OUT)/$(LAYOUT_TOP)/ir
 
-# ---- correlation: the route stage's guides, extraction and figures
+# ---- correlation: the route stage's guides and extraction, and setup WNS
+# of the tree stage's estimate and of the extraction, timed alike
+CORRELATION_DIR      := $(LAYOUT_CHECKS_DIR)/correlation
 CORRELATION_DATABASE ?= $(B)/{level}/groute.odb
 CORRELATION_DEF      ?= $(B)/{level}/route.def
 CORRELATION_SPEF     ?= $(B)/{level}/route.spef
-CORRELATION_BEFORE   ?= $(B)/{level}/cts.figures
-CORRELATION_AFTER    ?= $(B)/{level}/route.figures
-CORRELATION_DIR      := $(LAYOUT_CHECKS_DIR)/correlation
+CORRELATION_TREE     ?= $(CORRELATION_DIR)/{level}.cts_estimate.figures
+CORRELATION_BEFORE   ?= $(CORRELATION_DIR)/{level}.route_estimate.figures
+CORRELATION_AFTER    ?= $(CORRELATION_DIR)/{level}.route_extracted.figures
 CORRELATION_TABLE    := $(if $(RECORD),runs/correlation.rst,$(CORRELATION_DIR)/correlation.rst)
 
 TARGETS_ARGS = --lef $(LAYOUT_LEFS) --partition-def $(TARGETS_PARTITION_DEF) --top-def $(TARGETS_TOP_DEF) \
@@ -51,8 +53,8 @@ TARGETS_ARGS = --lef $(LAYOUT_LEFS) --partition-def $(TARGETS_PARTITION_DEF) --t
                --flat $(FLAT_DIR) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --pending $(LAYOUT_PENDING)
 CORRELATION_ARGS = --levels "$(LAYOUT_PARTITION) $(LAYOUT_TOP)" --lef $(LAYOUT_LEFS) --def "$(CORRELATION_DEF)" \
                    --estimate "$(CORRELATION_DIR)/{level}.groute.spef" --extracted "$(CORRELATION_SPEF)" \
-                   --before "$(CORRELATION_BEFORE)" --after "$(CORRELATION_AFTER)" --layer-rc $(B)/tech/rc.tcl \
-                   --pending $(LAYOUT_PENDING)
+                   --tree "$(CORRELATION_TREE)" --before "$(CORRELATION_BEFORE)" --after "$(CORRELATION_AFTER)" \
+                   --stage-figures "$(B)/{level}/{stage}.figures" --layer-rc $(B)/tech/rc.tcl --pending $(LAYOUT_PENDING)
 
 .PHONY: signoff-checks layout-targets flat-sessions flat-timing correlation correlation-estimates layout-faults
 signoff-checks: layout-targets flat-timing correlation
@@ -77,21 +79,34 @@ flat-timing: flat-sessions
 layout-targets: flat-sessions
 	$(LAYOUT_PYTHON) scripts/layout_targets.py $(TARGETS_ARGS)
 
+# One session a level for the estimate and its lengths, then one a side for
+# setup WNS: the tree stage's netlist estimated, the routed netlist estimated
+# and extracted. Files of an earlier run are removed first, so that a session
+# that stops leaves its file missing.
 correlation-estimates:
 	@mkdir -p $(CORRELATION_DIR)
 	@for level in $(LAYOUT_PARTITION) $(LAYOUT_TOP); do \
 	  database=$$(echo '$(CORRELATION_DATABASE)' | sed "s/{level}/$$level/g"); \
-	  spef=$(CORRELATION_DIR)/$$level.groute.spef; rm -f $$spef; \
+	  spef=$(CORRELATION_DIR)/$$level.groute.spef; rm -f $(CORRELATION_DIR)/$$level.groute*.spef; \
 	  echo "== global-route estimate of $$level (log $(CORRELATION_DIR)/$$level.log)"; \
 	  DESIGN=$$level DATABASE=$$database SPEF=$$spef $(PNR) scripts/correlation.tcl \
 	    > $(CORRELATION_DIR)/$$level.log 2>&1 || grep -m3 -i 'error' $(CORRELATION_DIR)/$$level.log; \
+	  for side in cts:estimate route:estimate route:extracted; do \
+	    stage=$${side%%:*}; parasitics=$${side##*:}; name=$$level.$${stage}_$$parasitics; \
+	    echo "== setup WNS of $$level, $$stage stage, $$parasitics (log $(CORRELATION_DIR)/$$name.log)"; \
+	    DESIGN=$$level FROM=$$stage PARASITICS=$$parasitics FIGURES=$(CORRELATION_DIR)/$$name.figures \
+	      $(PNR) scripts/correlation_slack.tcl > $(CORRELATION_DIR)/$$name.log 2>&1 \
+	      || grep -m3 -i 'error' $(CORRELATION_DIR)/$$name.log; \
+	  done; \
 	done
 
 correlation: correlation-estimates
 	$(LAYOUT_PYTHON) scripts/correlation.py $(CORRELATION_ARGS) --table $(CORRELATION_TABLE)
 
+# The correlation cases run with no pending list: a listed row reads OPEN on
+# the faulty copy as well, and the case would then count as missed.
 layout-faults: flat-sessions correlation-estimates
 	$(LAYOUT_PYTHON) scripts/layout_faults.py --folder $(LAYOUT_CHECKS_DIR)/faults --python $(LAYOUT_PYTHON) \
-	  --targets-args '$(TARGETS_ARGS)' --correlation-args '$(CORRELATION_ARGS)' --flat $(FLAT_DIR) \
+	  --targets-args '$(TARGETS_ARGS)' --correlation-args '$(CORRELATION_ARGS) --pending /dev/null' --flat $(FLAT_DIR) \
 	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --pending $(LAYOUT_PENDING) --pnr '$(PNR)' --top-netlist $(FLAT_TOP_NETLIST) \
 	  --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef '$(FLAT_PARTITION_SPEF)'

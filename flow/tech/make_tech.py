@@ -8,7 +8,7 @@ writes into OUTDIR (build/tech/):
 
     tech.tcl      Tcl facts for the synthesis and layout scripts (namespace ::tech)
     tracks.tcl    routing tracks on the cells' grid
-    rc.tcl        layer and wire RC for placement-time estimates
+    rc.tcl        layer and wire RC for the estimates (each level's own from RC_TABLE)
     lef/*.lef     run-time copies of the technology, cell and macro LEFs
     views.txt     which view each cell has at each corner (the audit)
 
@@ -133,6 +133,8 @@ TRACKS = [
 ]
 
 # Layer RC for estimates (kohm/um, pF/um), the platform's correlated figures.
+# RC_TABLE, where named, replaces them level by level (ohm/um, fF/um).
+RC_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "rc_routed.tsv")
 LAYER_RC = [
     ("Metal1", 8.54576e-03, 1e-10),
     ("Metal2", 2.53519e-03, 1.69121e-04),
@@ -147,6 +149,18 @@ WIRE_RC_CLOCK = (2.48603e-03, 1.44812e-04)
 
 
 # ---------------------------------------------------------------- readers
+def rc_table(path):
+    """{level: {item: (ohm/um, fF/um)}} of a table of flow/tech/fit_rc.py."""
+    table = {}
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if words:
+            table.setdefault(words[0], {})[words[1]] = (float(words[2]), float(words[3]))
+    if not table:
+        sys.exit("make_tech: %s holds no figure" % path)
+    return table
+
+
 def liberty_cells(path):
     """{cell: {'dont_use': bool, 'area': float}} of a Liberty file."""
     text = open(path, encoding="utf-8", errors="replace").read()
@@ -305,6 +319,21 @@ def main():
             f.write("set_layer_rc -via %s -resistance %g\n" % (via, r))
         f.write("set_wire_rc -signal -resistance %g -capacitance %g\n" % WIRE_RC_SIGNAL)
         f.write("set_wire_rc -clock -resistance %g -capacitance %g\n" % WIRE_RC_CLOCK)
+        if RC_TABLE:
+            f.write("\n# Each level's own figures, from flow/tech/%s\n" % os.path.basename(RC_TABLE))
+            for level, items in sorted(rc_table(RC_TABLE).items()):
+                f.write('if {[info exists ::setup(level)] && $::setup(level) eq "%s"} {\n' % level)
+                for layer, (r, c) in items.items():
+                    if layer.startswith("Metal") or layer.startswith("TopMetal"):
+                        f.write("    set_layer_rc -layer %s -resistance %g -capacitance %g\n" % (layer, r * 1e-3, c * 1e-3))
+                if "via" in items:
+                    for via in ("Via1", "Via2", "Via3", "Via4"):
+                        f.write("    set_layer_rc -via %s -resistance %g\n" % (via, items["via"][0] * 1e-3))
+                for kind in ("signal", "clock"):
+                    if "wire_" + kind in items:
+                        r, c = items["wire_" + kind]
+                        f.write("    set_wire_rc -%s -resistance %g -capacitance %g\n" % (kind, r * 1e-3, c * 1e-3))
+                f.write("}\n")
 
     with open(os.path.join(out, "views.txt"), "w") as f:
         f.write("\n".join(audit) + "\n")
@@ -380,6 +409,9 @@ def main():
     w("# ---- sums of the kit files read (the stamp follows them)")
     for p in [tech_lef, sc_lef, sc_gds] + list(sc_libs.values()):
         w("# %s  %s" % (md5(p), p))
+    # The stages' stamps follow tech.tcl alone, so the estimates' figures
+    # are summed here too: new figures rerun the layout.
+    w("# %s  %s" % (md5(os.path.join(out, "rc.tcl")), os.path.join(out, "rc.tcl")))
     with open(os.path.join(out, "tech.tcl"), "w") as f:
         f.write("\n".join(L) + "\n")
     print("make_tech: %d cells, %d barred everywhere, %d macros with all views, %d lacking a view -> %s"
