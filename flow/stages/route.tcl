@@ -15,6 +15,8 @@ flow_note "route after [flow_elapsed], $antennas antenna violations"
 # extraction, then timing on it
 flow_extract
 write_spef $::flow(out)/route.spef
+# the timer takes the extracted wires only from a SPEF
+read_spef $::flow(out)/route.spef
 set t [flow_stage_reports route]
 dict set t drc_violations [flow_count_drc $::flow(out)/route_drc.rpt]
 dict set t antenna_violations $antennas
