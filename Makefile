@@ -127,9 +127,9 @@ FORCE:
 runs/layout-partition.png: $(B)/atvd_channel/eco.odb
 	QT_QPA_PLATFORM=offscreen DESIGN=atvd_channel STAGE=eco IMAGE=$@ RESOLUTION=3.0 $(VIEWER) flow/stages/image.tcl \
 	  > $(B)/atvd_channel/picture.log 2>&1 || { tail -20 $(B)/atvd_channel/picture.log; false; }
-runs/layout.png: $(B)/mapocho_atvd/eco.odb
-	QT_QPA_PLATFORM=offscreen DESIGN=mapocho_atvd STAGE=eco IMAGE=$@ RESOLUTION=4.0 $(VIEWER) flow/stages/image.tcl \
-	  > $(B)/mapocho_atvd/picture.log 2>&1 || { tail -20 $(B)/mapocho_atvd/picture.log; false; }
+# the top as built, from its merged GDS: partitions, SRAMs, strips and grid
+runs/layout.png: $(B)/mapocho_atvd/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(B)/mapocho_atvd/final.gds --top mapocho_atvd --out $@
 
 # ---- continuous integration: the README's test command
 # The benches, mutants and coverage at both levels; the flow to GDS at both
