@@ -177,7 +177,10 @@ layout-checks:
 
 # ---- sign-off: every level rebuilt to GDS, then one whole run of the
 # command a level, the partition first, then the project's own checks
+# SIGNOFF_FLAGS passes the command's own options (--release --record for a
+# release run).
+SIGNOFF_FLAGS ?=
 signoff: final abstract-atvd_channel views
-	signoff run signoff/atvd_channel.toml -j $(THREADS)
-	signoff run signoff/mapocho_atvd.toml -j $(THREADS)
+	signoff run signoff/atvd_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/mapocho_atvd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k layout-checks signoff-checks

@@ -24,9 +24,6 @@ flow_note "clock tree after [flow_elapsed]"
 set ::clock_tree_built 1
 flow_constraints
 set_propagated_clock [all_clocks]
-# The constraints bring the per-layer figures back; the estimates of the
-# repair below foretell extraction again, as at every other stage.
-flow_tool_hook after_load
 flow_hook after_tree
 
 # repair: setup first, then hold with the delay cells freed
