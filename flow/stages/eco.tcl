@@ -6,7 +6,10 @@ flow_init
 flow_load route {slow fast}
 flow_routing_layers
 file delete -force $::flow(out)/eco_drc.rpt
-flow_extract
+# The repair round prices vias with the estimates' resistance, as every stage
+# before it did: with the kit's, the round removed the buffers of two input
+# ports (trial build of e619a28 with the stock figures). Sign-off and the SPEF below take the kit's.
+extract_parasitics -ext_model_file $::tech::rcx_rules
 set before [flow_stage_reports eco_before]
 flow_note "before the ECO: $before"
 
@@ -32,6 +35,7 @@ if {!$::flow(eco_repaired)} {
 
 if {![file exists $::flow(out)/eco_drc.rpt]} { file copy -force $::flow(out)/route_drc.rpt $::flow(out)/eco_drc.rpt }
 set antennas [check_antennas -report_file $::flow(out)/eco_antennas.rpt]
+flow_extract
 write_spef $::flow(out)/eco.spef
 set t [flow_stage_reports eco]
 dict set t wns_before_eco_ns [dict get $before wns_ns]

@@ -134,7 +134,11 @@ TRACKS = [
 
 # Layer RC for estimates (kohm/um, pF/um), the platform's correlated figures.
 # RC_TABLE, where named, replaces them level by level (ohm/um, fF/um).
-RC_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "rc_routed.tsv")
+# The routed-length table (rc_routed.tsv, run R008) brings the estimates
+# closer to extraction, but with it the top's ECO left partition outputs
+# driving 1.6 mm to their first buffer, 3.5 to 3.8 ns of slew against 2.5
+# (trial builds of ba8f674 and e619a28), so the stock figures stay in force.
+RC_TABLE = None
 LAYER_RC = [
     ("Metal1", 8.54576e-03, 1e-10),
     ("Metal2", 2.53519e-03, 1.69121e-04),
