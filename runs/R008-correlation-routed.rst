@@ -180,3 +180,22 @@ global route after repair leaves one gcell edge over its tracks near
 
 Not checked here: sign-off's own extraction and corners, which were not
 run on this layout.
+
+Not kept in force
+-----------------
+
+Sign-off's electrical check was then run on trial builds of the whole flow
+with this table in force (commits ba8f674 and e619a28, both levels to GDS,
+``signoff run --only electrical,slack,clocks,antenna``). The partition
+passed both times. At the top the ECO twice left partition outputs driving
+about 1.6 mm of wire to their first buffer::
+
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst wire11443/A 3.472 ns (at most 2.507)
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst load_slew12179/A 3.76 ns (at most 2.507)
+
+The lower wire resistance of the table let repair at placement space the
+repeaters of these nets further apart than the routed wires allow, and the
+ECO's buffering did not recover it. The stock figures, with which both
+levels had passed the same checks, were put back in force (RC_TABLE in
+flow/tech/make_tech.py), and the table stays beside them for a later
+attempt together with a repair margin on long nets.
