@@ -121,15 +121,29 @@ anything that cannot be read fails.
    * - IR drop of the partition and of the top at the partition, added per
        rail
      - 3% of 1.2 V (36 mV)
+   * - current that enters the top's grid at the strap ends, per rail
+     - within 5% of the top's own cells plus every partition at its own
+       run's power
+
+The top's sign-off feeds each rail at the west and east ends of its
+TopMetal2 straps, where the chip's grid joins the block (42 points a rail),
+and gives each partition the power of the partition's own run. Its instance
+table lists the partitions with no power, so the IR target does not rely on
+it: it sums the current of the first and last segment of every strap in the
+grid's solution and holds it to the load before it adds the drops.
 
 ``make flat-timing`` times the top netlist with the four partition netlists
 and their extracted parasitics, one session for each mode and corner, and
 fails on a negative slack that signoff/pending does not list. ``make
 correlation`` compares the global-route estimates of nets over 100 um with
-their extraction per layer (within 10% for 90% of them) and the routed setup
-WNS with the post-CTS estimate (no more than 150 ps lower). ``make
-layout-faults`` shows each of these checks failing on a faulty copy of its
-input (12 cases).
+their extraction per layer (within 10% for 90% of them) and writes the
+record runs/correlation.rst with ``RECORD=1``. It also times the routed
+netlist twice with sign-off's functional constraints and no margins, once on
+the estimate that the tree stage uses and once on the extraction, and holds
+the extracted setup WNS to no more than 150 ps below the estimate; the tree
+stage's own netlist and figures are shown beside them. The three attempts at
+the estimates' figures are run records R006 to R008. ``make layout-faults``
+shows each of these checks failing on a faulty copy of its input (13 cases).
 
 Hand-off views
 --------------
