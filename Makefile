@@ -177,8 +177,9 @@ layout-checks:
 
 # ---- sign-off: every level rebuilt to GDS, then one whole run of the
 # command a level, the partition first, then the project's own checks
-# SIGNOFF_FLAGS passes the command's own options (--release --record for a
-# release run).
+# SIGNOFF_FLAGS passes the command's own options: --record for a release
+# run, which writes runs/signoff.csv. A --release run compares its figures
+# with that record, so it runs on its own afterwards.
 SIGNOFF_FLAGS ?=
 signoff: final abstract-atvd_channel views
 	signoff run signoff/atvd_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
