@@ -197,6 +197,17 @@ of the strip's wire. The strip's latency is then that partition's pin arrival
 plus a tree of about the depth of the partition's own, at every corner, and
 the boundary paths to that partition share the whole tree above its pin.
 
+In the release layout (run R009) the top's registers see ``clk_core`` 2.73 ns
+after the clock pin at the slow corner (1.80 ns typical, 1.25 ns fast), the
+partitions' registers 2.47 to 2.74 ns, and the strip's port registers
+2.90 ns on average. Port-register skew is 0.326 ns in the top's own
+sign-off and 435 ps across both levels, against 500. That insertion delay
+has a price on the boundary paths: with 5% of derate on each side of a path
+whose clocks part near the root, about 2.0 to 2.7 ns of clock on each side
+costs some 0.2 ns of setup or hold slack at the slow corner. Paths between
+the strip and the partition whose branch feeds it part only at that
+branch's leaf and pay about half.
+
 Scan has ten chains, two in each partition and two in the top's ``clk_core``
 logic. The register port's ``clk_reg`` flops head the second top chain,
 followed by one lockup latch. The scan ports stand in the RTL with their

@@ -206,11 +206,34 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 28,414
      - 477,661
+   * - R009
+     - 062e23b
+     - atvd_channel, release 1.0
+     - GDS, SIGNOFF PASS
+     - +0.348
+     - 0
+     - +0.148
+     - none
+     - 0
+     - 40,716
+     - 644,489
+   * - R009
+     - 062e23b
+     - mapocho_atvd, release 1.0
+     - GDS, SIGNOFF PASS
+     - +0.617
+     - 0
+     - +0.093
+     - 1 gcell edge after repair
+     - 0
+     - 27,795
+     - 473,020
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
 runs, and the fix of each miss), R005 (whole sign-off of both levels at RTL
 freeze), R006 to R008 (the correlation of estimates and extraction, and
-three attempts at the estimate figures). R004 and R005 timing is
+three attempts at the estimate figures), R009 (release 1.0: make signoff
+from a clean checkout, both levels SIGNOFF PASS). R004, R005 and R009 timing is
 sign-off's, after extraction. R006 to R008 timing is the flow's own, with
 setup on the route stage's extraction read back and hold after the ECO.
