@@ -24,7 +24,7 @@ The block is 3,300 x 2,121 um (6.9993 mm2) and is placed in R0 (``N`` in
 DEF), with its origin at the lower left corner. It must not be rotated or
 mirrored, because the pin groups on the south edge face their neighbours in
 the order that those neighbours expect. The table gives the floorplan as
-built at commit 7692392, in the block's own coordinates.
+built at commit 062e23b (run R009), in the block's own coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Pins
 All signal pins sit on the die edge, 0.72 um deep. The south and north pins
 are on Metal4, 0.2 um wide, and the west pins on Metal3, 0.2 um high. The
 east edge has no signal pin. Positions are pin centres in the block's
-coordinates, as built at commit 7692392.
+coordinates, as built at commit 062e23b (run R009).
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit 7692392, as the flow stitched them.
+commit 062e23b (run R009), as the flow stitched them.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +410,7 @@ The tester runs the chains as follows:
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit 7692392. Capture was not simulated, and the project has no test
+commit 062e23b (run R009). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits
@@ -429,9 +429,9 @@ Known limits
 - The peak finder inserts its last candidate on the last clock edge before
   its clock gate closes. It is correct as built but has no cycle to spare
   (DR-20).
-- The flat hold slack at the fast corner is |flat_hold_worst|, which leaves
-  no margin between the two levels. It is the figure to watch if either
-  level changes.
+- The flat hold slack at the fast corner is |flat_hold_worst|, on a path
+  inside the correlator; no path between the two levels or to a port is
+  among the 60 worst hold paths there.
 - The open items of sign-off are tabled with their figures at the end of
   "Measured figures".
 - Power and IR drop are computed at the typical corner alone, with the kit's
@@ -442,12 +442,8 @@ Known limits
   and parasitics checks it.
 - The kit's only fast view of the SRAMs is characterised at -55 C, and the
   fast corner (1.32 V, -40 C) uses it.
-- In run R005 the top's IR run fed each rail over its whole straps. Sign-off
-  now feeds only the 42 strap ends, where the chip joins, which gives the
-  straps' own drop too. The release run will therefore show a larger drop at
-  the top and leave less for the chip's grid.
-- After run R005 the south strip's port registers got a clock tree of their
-  own, fed from a partition's clock net. The clock tables will change with
-  the release run.
+- The south strip's clock spread moved between 0.18 and 0.41 ns at the slow
+  corner in trial builds of the flow, so the port-register skew (435 ps of
+  500 across both levels in R009) is the figure to watch in a new layout.
 
 .. include:: integration_figures.rst
