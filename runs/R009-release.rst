@@ -92,9 +92,11 @@ listed in signoff/pending:
   within 10% (open); extracted setup WNS against the tree stage's estimate
   on the same routed netlist: +545 ps and +1,119 ps (pass).
 
-The layout-faults check (each own check on a faulty copy) was not part of
-this run; it ran on the layouts of c7aa395 and, for the correlation cases,
-on those of 7f4a73d. The CI command ran from a fresh clone of 062e23b with an
+The layout-faults check (each own check on a faulty copy of its input) is
+not part of ``make signoff``. It was run afterwards in the same checkout on
+the release layouts (``make layout-faults``) and caught all 13 cases, among
+them the top's grid carrying only its own cells' current, a 40 mV drop in
+the partition, a port register 1 ns late and an extraction 30% heavier. The CI command ran from a fresh clone of 062e23b with an
 empty HOME and passed in 511 s.
 
 What stays open
