@@ -502,11 +502,11 @@ more. Above the sound band the worst response is -16.7 dB at 5.94 MHz (525)
 and -15.4 dB at 6.97 MHz (625), where the adjacent channels' picture carriers
 lie. We rely on the channelizer ahead of the block to reject those channels.
 
-Note that the narrower band makes the sync edge ring more. The AGC takes the
-minimum of a line for the tip, so it sees the undershoot after the edge. In
-the sound check's runs without sound it settles at a gain of 2,731 (525) and
-2,867 (625) against a preset of 3,060, where the earlier sets settled about
-4% low.
+Note that the narrower band makes the sync edge ring more, to about 95 codes
+below the flat tip just after the falling edge. Release 1.0 took the minimum
+of a line as the tip and so settled at gains of 2,731 (525) and 2,867 (625)
+against 3,060 (design review, DR-23), and release 1.1 averages the tip inside
+the sync pulse instead.
 
 AGC and clamp
 ^^^^^^^^^^^^^
@@ -515,40 +515,179 @@ Negative modulation puts the sync tip at the largest carrier amplitude. The
 AGC scales and inverts it, so that the sync tip sits at code 64 and blanking
 at 960 of the 12-bit video (16 and 240 of the 10-bit output).
 
-State: ``gain`` (12 bits, reset 1024), ``clamp`` (16 bits signed, reset
-960), ``tip`` (reset 4095), ``bp_sum`` (18 bits, reset 0), ``bp_count``
-(reset 0), ``pos`` (12 bits, reset 4095). ``hedge_known[n]`` is true when the
-sync unit accepted a horizontal edge at sample n - 2, and ``vquiet[n]`` when
-its ``vhold`` was 0 after that sample.
+Once a line the loop measures the tip and the back-porch level as means of y
+over two windows of 32 samples, counted from the sample at which the sync
+unit accepted the edge. It then moves the gain towards a sync depth (level
+minus tip) of 896 and the clamp towards a level of 960.
+
+.. list-table:: Averaging windows
+   :header-rows: 1
+
+   * - Window
+     - Samples after the edge
+     - Time after the edge
+     - ``pos >> 5``
+   * - tip
+     - 64 to 95
+     - 2.4 to 3.5 us
+     - 2
+   * - back porch
+     - 192 to 223
+     - 7.1 to 8.3 us
+     - 6
+
+.. list-table:: AGC state
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Holds
+   * - ``gain``
+     - 12
+     - 1024
+     - gain, 1,024 for 1.0
+   * - ``clamp``
+     - 16, signed
+     - 960
+     - output code for v = 0
+   * - ``tip_sum``
+     - 17
+     - 0
+     - sum of y over the tip window
+   * - ``tip_valid``
+     - 1
+     - 0
+     - every sample of the tip window so far was below ``THR``
+   * - ``bp_sum``
+     - 17
+     - 0
+     - sum of y over the back-porch window
+   * - ``bp_count``
+     - 6
+     - 0
+     - samples in ``bp_sum``
+   * - ``pos``
+     - 12
+     - 4095
+     - position of the next sample after the edge, held at 4095
+
+``hedge_known[n]`` is true when the sync unit accepted a horizontal edge at
+sample n - 2, and ``vquiet[n]`` when its ``vhold`` was 0 after that sample.
+``THR`` is the slicer level of the sync unit (512).
 
 .. code-block:: text
 
    p    = (v[n] * gain) >> 10
    y[n] = usat(clamp - p, 12)
    if hedge_known[n]:
-       if AGC_CTRL.enable and vquiet[n] and bp_count == 64:
-           level = bp_sum >> 6
+       if AGC_CTRL.enable and vquiet[n] and bp_count == 32 and tip_valid:
+           tip   = tip_sum >> 5
+           level = bp_sum >> 5
            gain  = clip(gain + ((896 - (level - tip)) >> gain_shift), 64, 4095)
            clamp = clip(clamp + ((960 - level) >> clamp_shift), -32768, 32767)
-       tip = y[n]; bp_sum = 0; bp_count = 0; pos = 2
+       tip_sum = 0; tip_valid = 1; bp_sum = 0; bp_count = 0; pos = 3
    else:
-       tip = min(tip, y[n]); pos = min(pos + 1, 4095)
-       if 140 <= pos <= 203: bp_sum = bp_sum + y[n]; bp_count = bp_count + 1
+       if pos >> 5 == 2:
+           tip_sum = tip_sum + y[n]
+           if y[n] >= THR: tip_valid = 0
+       if pos >> 5 == 6: bp_sum = bp_sum + y[n]; bp_count = bp_count + 1
+       pos = min(pos + 1, 4095)
 
-The updates are used from sample n + 1. The back-porch window (samples 140 to
-203 after the edge, 5.2 to 7.5 us) lies after the 4.7 us sync pulse. In the
-vertical interval the window falls inside the broad pulses, so the loop does
-not update there.
+The updates are used from sample n + 1. A write of ``AGC_CTRL`` sets
+``gain`` to its gain field, and a write of ``AGC_CLAMP`` sets ``clamp``. A
+write lands between two samples, after the updates of the earlier one, and
+either write also clears ``tip_valid``. The line in progress then gives no
+update, because its windows were measured before the write and a correction
+from them would be added to the new value.
 
-A write of ``AGC_CTRL`` sets ``gain`` to its gain field, and a write of
-``AGC_CLAMP`` sets ``clamp``. The loop resets disabled, because with negative
-modulation no fixed gain and clamp suit every input level: firmware presets
-gain and clamp for the expected sync-tip level and then enables the loop. For
-a sync tip of 1,200 input codes that is a gain of 3,060 and a clamp of 3,648
-(the VSB filter's DC gain is exactly 1). The tip is the minimum over a whole
-line, so noise and the VSB filter's undershoot at the sync edge make the loop
-settle low: about 11% in 525 and 6% in 625 with bars, reached after some 80
-lines.
+The loop resets disabled, because with negative modulation no fixed gain and
+clamp suit every input level. Firmware presets gain and clamp for the
+expected sync-tip level and then enables the loop. For a sync tip of 1,200
+input codes that is a gain of 3,060 and a clamp of 3,648 (the VSB filter's DC
+gain is exactly 1).
+
+The windows come from the model's bar lines at that preset. The falling edge
+rings down to code 0 and settles within 16 samples. The rising edge has its
+50% point at sample 127 and starts to ring at sample 117, so the tip window
+keeps about 20 samples clear of both. The back-porch window ends 31 samples
+before the 525 picture starts (sample 254), whose step reaches about 10
+samples back through the filters. At the preset and without sound both
+standards read a tip of 67 or 68 and a level of 963, a depth within 2 codes of
+896. Both windows are aligned to 32 samples, so the RTL selects them with
+``pos[11:5]`` alone.
+
+An echo shorter than the sync pulse repeats both edges inside the line. The
+workload's echo (37 samples at -16 dB) repeats the falling edge at sample 37
+and the rising edge at about 164, and each settles within about 10 samples.
+Both windows start after that, so the direct and the delayed path stand at the
+same level inside them and the depth is the one without echo. The release 1.0
+window of 140 to 203 took in the repeated rising edge, which pulls the level
+about 45 codes down and holds the gain about 5% high. A tip window from sample
+32 would take in the repeated falling edge and hold the gain 0.3% to 1% high.
+Echoes of about 55 to 98 samples repeat an edge inside the windows, and longer
+ones fill the sync pulse with the delayed blanking level, which shrinks the
+depth (``signals.agc_settings`` gives the preset for that case).
+
+Settled level
+"""""""""""""
+
+With a ``gain_shift`` of 3 the gain correction is 0 while the measured depth
+is 889 to 896 codes, so the loop may rest up to 2^gain_shift codes of depth
+(0.9%) below the gain for the nominal depth of 896. We allow another 0.6% for
+the estimator itself (ringing inside the windows, sound, the truncation of
+both means). Verification requires:
+
+* a settled gain within 1.49% (the dead band plus 0.6%) of the gain for the
+  nominal depth (3,060 for a tip of 1,200 input codes), in both standards,
+  with sound at -10 and at -26 dB, and with the workload's echo and sound at
+  -10 dB;
+* from a start 20% above and 20% below that gain, with the clamp that keeps
+  blanking at 960, the gain inside the band after at most 100 accepted edges
+  and to the end of a run of 260 bar lines that holds a vertical interval.
+
+The model settles at 3,037 to 3,055 (-0.75% to -0.16%) and enters the band
+after 71 to 81 edges. A white bar then reads 799 at the luma output against
+800 nominal, where release 1.0 read about 740 once settled. The AGC check
+(``python3 eco/check_agc.py --model .``) runs these twelve cases in about 40 s
+and fails on the release 1.0 model.
+
+Special cases
+"""""""""""""
+
+The loop updates only at an accepted edge, with a full back-porch window and
+a valid tip. This is what happens away from plain lines:
+
+* After reset ``pos`` stands at 4095 and ``tip_valid`` at 0, so the first
+  accepted edge only starts the windows and the second gives the first
+  update. A core reset restarts the same way.
+* An equalizing pulse (2.3 us, 62 or 63 samples) has ended before sample 64,
+  so the tip window sees blanking and the line gives no update.
+* The broad pulses fill both windows with the tip level, but the vertical
+  sync comes 429 or 432 samples into the first of them, and ``vquiet`` stays
+  low for four lines after it. With the equalizing lines the loop skips 9
+  lines (525) or 7 to 8 lines (625) around each vertical sync.
+* While sync is lost no edge is accepted and nothing changes. An edge
+  accepted at a crossing that is not a sync pulse (noise, an echo, a missing
+  pulse) is followed by a tip window that is not all below ``THR``, so it
+  gives no update. When the edges return, the first one updates from the last
+  line before the loss if its windows were complete and valid, which is one
+  step from a real sync pulse measured at the gain still in use.
+* When one sync pulse is missing, the next accepted edge comes about a line
+  later and updates from the windows of the line before the gap.
+* A change of standard restarts nothing, because the windows are the same in
+  both standards. The line in progress may be measured partly through either
+  coefficient set, and both have a DC gain of 1.
+* A write of ``AGC_CTRL`` or ``AGC_CLAMP`` while the loop runs costs the line
+  in progress, as described above. The loop goes on from the written value
+  at the second accepted edge after the write.
+
+The colour burst, which the model's signals do not carry, covers about the
+first 20 samples of the back-porch window in both standards. After the VSB
+filter it stands 10 to 12 dB down, and its share of the window mean changes
+sign from line to line with the subcarrier phase, so we expect it to move the
+level by a few codes from line to line rather than offset it. This is not
+verified.
 
 Sync
 ^^^^
