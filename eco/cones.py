@@ -536,7 +536,9 @@ def main():
     # Gates of the frozen synthesis that the database still holds, by the
     # structure of what they compute: a new cone reuses such a gate's output
     # instead of a copy (the reset release gate, decoders of unchanged state)
-    _, database = read_netlist(args.database_netlist, cells)
+    database_netlist = Netlist(args.database_netlist, cells)
+    database = database_netlist.instances
+    database_simulator = Simulator(database_netlist, leaf_values)
     reusable = {}
     for net, (name, pin) in old.driver.items():
         if name == '<port>' or old.kind(name) != 'gate' or name not in database:
@@ -548,6 +550,7 @@ def main():
     # copy the cones of changed and new registers (and changed output ports)
     gate_names = {}
     reused = set()
+    refused = set()
     net_names = {}
     lines = []
 
@@ -562,8 +565,14 @@ def main():
             return spec_of(leaf)
         if new.signature(net) in reusable:
             name, pin = reusable[new.signature(net)]
-            reused.add(name)
-            return 'pin {%s} %s' % (odb_name(name), pin)
+            # The flow's repair may have rebuilt a gate under its old name,
+            # so the database's gate must also agree on the random patterns.
+            database_net = database[name][1].get(pin)
+            if database_net is not None and \
+                    database_simulator.value(database_net) == new_simulator.value(net):
+                reused.add(name)
+                return 'pin {%s} %s' % (odb_name(name), pin)
+            refused.add(name)
         if net not in net_names:
             net_names[net] = '%snet_%d' % (args.prefix, len(net_names) + 1)
             copy_gate(new.driver[net][0])
@@ -631,6 +640,8 @@ def main():
                      % (WIDTH, len(undecided)))
         handle.write('output ports with a changed cone: %d\n' % len(ports_changed))
         handle.write('gates of the start database reused: %d\n' % len(reused))
+        handle.write('gates of the same name and structure that the database computes otherwise, not reused: %d\n'
+                     % len(refused))
         handle.write('gates copied: %d\n' % len(gate_names))
         for master in sorted(counts):
             handle.write('  %-24s %d\n' % (master, counts[master]))

@@ -153,4 +153,42 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PARTITION)/final.gds $(ECO_PART
 
 eco-top: $(ECO_TOP)/final.gds
 
+# ---- the top's layout is release 1.0's: its DEF and netlist byte for byte
+# (sign-off's frozen check refuses a start equal to the final layout), and
+# the comparison must fail on a copy with one component moved
+.PHONY: eco-top-frozen
+eco-top-frozen: $(ECO_TOP)/final.def
+	@for file in final.def final.v; do \
+	  cmp -s $(B)/mapocho_atvd/$$file $(ECO_TOP)/$$file || { echo "FAIL $(ECO_TOP)/$$file differs from release 1.0's"; exit 1; }; \
+	done; echo "top frozen: final.def and final.v equal release 1.0's"
+	@awk '/^COMPONENTS/{c=1} c && /PLACED \(/ && !done {sub(/PLACED \( [0-9]+/, "PLACED ( 1"); done=1} {print}' \
+	  $(ECO_TOP)/final.def > $(ECO_TOP)/frozen_fault.def
+	@if cmp -s $(B)/mapocho_atvd/final.def $(ECO_TOP)/frozen_fault.def; then \
+	  echo "FAIL the comparison did not see a moved component"; exit 1; \
+	else echo "top frozen: a copy with one component moved differs, as it must"; fi
+
+# ---- hand-off views of the ECO pair, by the frozen script in the tree, in
+# $(ECO_VIEWS): the partition's, then the top's with the ECO partition
+.PHONY: eco-views
+define eco_views_level
+$(ECO_VIEWS)/$(1)/done: $(2) $(ECO_RUN)/done $(LIB_TCL) flow/stages/views.tcl
+	@rm -rf $(ECO_VIEWS)/$(1); mkdir -p $(ECO_VIEWS)/$(1)
+	cp $(3)/final.gds $(ECO_VIEWS)/$(1)/$(1).gds
+	@session() { \
+	  log=$(3)/views_$$$$1.log; echo "== views $(1), ECO, $$$$1 (log $$$$log)"; \
+	  (cd $(ECO_RUN) && env DESIGN=$(1) STAGE=views VIEWS=build/views PART=$$$$2 $$$$3 $(PNR) -log build/$(1)/views_$$$$1.log \
+	    flow/stages/views.tcl > /dev/null 2>&1) || { tail -30 $$$$log; exit 1; }; \
+	}; \
+	session layout layout && \
+	for role in $(VIEWS_ROLES); do session liberty_$$$$role liberty CORNER=$$$$role || exit 1; done && \
+	for mode in $(VIEWS_MODES); do session constraints_$$$$mode constraints MODE=$$$$mode || exit 1; done && \
+	for mode in $(VIEWS_MODES); do session reading_$$$$mode reading MODE=$$$$mode || exit 1; done
+	@touch $$@
+endef
+$(eval $(call eco_views_level,atvd_channel,$(ECO_PARTITION)/final.gds,$(ECO_PARTITION)))
+$(eval $(call eco_views_level,mapocho_atvd,$(ECO_TOP)/final.gds $(ECO_VIEWS)/atvd_channel/done,$(ECO_TOP)))
+
+eco-views: $(ECO_VIEWS)/atvd_channel/done $(ECO_VIEWS)/mapocho_atvd/done
+	cd $(ECO_RUN) && $(VIEWS_PYTHON) scripts/check_views.py --build build --levels "$(LEVELS)" --modes "$(VIEWS_MODES)"
+
 .DEFAULT_GOAL := $(ECO_GOAL)

@@ -202,6 +202,8 @@ proc eco::unchain {inst} {
         set next [eco::chain_next_pin $port $k]
         set feed [[$inst findITerm SCD] getNet]
         lappend ::eco::touched_nets [[$next getNet] getName] [$feed getName]
+        # hold buffers between the two registers go with the removed one
+        lappend ::eco::swept_nets [[$next getNet] getName]
         $next disconnect
         $next connect $feed
         dict set ::eco::chains $port [lreplace $chain $k $k]
@@ -498,7 +500,7 @@ proc eco::tree_nets {net} {
     for {set k 0} {$k < [llength $tree]} {incr k} {
         foreach iterm [[lindex $tree $k] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [eco::is_buffer $inst] && [lsearch -exact $::eco::created $inst] < 0} {
+            if {[$iterm isInputSignal] && [eco::is_buffer $inst]} {
                 set out [[$inst findITerm X] getNet]
                 if {$out ne "NULL" && [lsearch -exact $tree $out] < 0} { lappend tree $out }
             }
@@ -507,41 +509,68 @@ proc eco::tree_nets {net} {
     return $tree
 }
 
+# A net takes a new load while it drives fewer than max_sinks - 1 loads, so
+# that one place is left for a new buffer where no net of the tree has room.
 proc eco::rehome {max_sinks} {
     set moved 0
+    set added 0
     foreach inst $::eco::created {
         lassign [$inst getLocation] x y
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {CLOCK POWER GROUND}} continue
-            if {[string match "$::eco::prefix*" [$net getName]]} continue
+            if {[string match "$::eco::prefix*" [$net getName]] && ![string match "*_fanout_net" [$net getName]]} continue
             set tree [eco::tree_nets $net]
-            if {[llength $tree] < 2} continue
-            # no net of the tree grows past the tree's own largest
-            set limit $max_sinks
-            foreach candidate $tree { set limit [expr {max($limit, [eco::sinks $candidate])}] }
-            set best $net; set best_distance 1e30
+            if {[llength $tree] < 2 && [eco::sinks $net] <= $max_sinks} continue
+            $iterm disconnect
+            set best ""; set best_distance 1e30
+            set feed ""; set feed_distance 1e30
+            set nearest ""; set nearest_distance 1e30
             foreach candidate $tree {
-                if {$candidate ne $net && [eco::sinks $candidate] >= $limit} continue
                 set driver [eco::net_driver $candidate]
-                if {$driver eq ""} {
-                    set bterms [$candidate getBTerms]
-                    if {![llength $bterms]} continue
-                    continue
-                }
+                if {$driver eq ""} continue
                 lassign [$driver getLocation] dx dy
                 set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-                if {$distance < $best_distance} { set best_distance $distance; set best $candidate }
+                set sinks [eco::sinks $candidate]
+                if {$sinks < $max_sinks - 1 && $distance < $best_distance} { set best_distance $distance; set best $candidate }
+                if {$sinks < $max_sinks && $distance < $feed_distance} { set feed_distance $distance; set feed $candidate }
+                if {$distance < $nearest_distance} { set nearest_distance $distance; set nearest $candidate }
             }
-            if {$best ne $net} {
-                $iterm disconnect
-                $iterm connect $best
-                lappend ::eco::touched_nets [$best getName]
-                incr moved
+            if {$best eq ""} {
+                # a new buffer: on a net with room, else on the nearest net,
+                # taking over that net's sink nearest to the new load
+                set moving ""
+                if {$feed eq ""} {
+                    if {$nearest eq ""} { error "eco: no net of the tree of [$net getName] can feed [$inst getName]" }
+                    set feed $nearest
+                    set moving_distance 1e30
+                    foreach sink [$feed getITerms] {
+                        if {![$sink isInputSignal] || [eco::is_diode $sink]} continue
+                        lassign [[$sink getInst] getLocation] sx sy
+                        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                        if {$distance < $moving_distance} { set moving_distance $distance; set moving $sink }
+                    }
+                }
+                set name "$::eco::prefix[incr added]_fanout"
+                set buffer [odb::dbInst_create [eco::block] [eco::master sg13g2_buf_2] $name]
+                set best [odb::dbNet_create [eco::block] "${name}_net"]
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm X] connect $best
+                if {$moving ne ""} {
+                    $moving disconnect
+                    $moving connect $best
+                }
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                lappend ::eco::created $buffer
+                lappend ::eco::touched_nets [$feed getName]
             }
+            $iterm connect $best
+            lappend ::eco::touched_nets [$best getName]
+            if {$best ne $net} { incr moved }
         }
     }
-    flow_note "eco: $moved new loads moved to a nearer copy of their net"
+    flow_note "eco: $moved new loads moved to a nearer copy of their net, $added buffers added for room"
 }
 
 # ---- what the ECO changed, by name

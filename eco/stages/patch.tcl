@@ -28,7 +28,7 @@ eco::sweep
 # places, clock leaves and chains
 eco::seed_places
 eco::legalize
-eco::rehome 16
+eco::rehome 8
 eco::connect_clocks 60
 set ::eco::created [eco::new_cells]
 eco::legalize
