@@ -139,7 +139,7 @@ runs/layout.png: $(B)/mapocho_atvd/final.gds scripts/layout_picture.py
 CI_OUT ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-bench ci-layout layout-checks signoff $(foreach l,$(LEVELS),ci-bench-$(l))
-ci: ci-bench ci-layout model-checks
+ci: ci-bench ci-layout model-checks ci-eco
 
 # the reference model's own checks: the VSB coefficients against their
 # design, and demodulation with sound at -10 and -26 dB
@@ -149,6 +149,17 @@ model-checks:
 	python3 model/check_sound.py
 
 ci-bench: $(foreach l,$(LEVELS),ci-bench-$(l))
+
+# The ECO pair: its configurations' lock, design and bench (mutants and
+# coverage too) on the patched copy, the model's AGC check, and the ECO stage
+# of the partition on the release database with its own layout checks
+.PHONY: ci-eco ci-bench-eco
+ci-bench-eco: eco-src
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/atvd_channel_agc.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel_agc -j $(THREADS)
+	signoff run signoff/mapocho_atvd_agc.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd_agc -j $(THREADS)
+ci-eco: ci-bench-eco eco-model-check ci-layout
+	$(MAKE) eco-layout-checks
 
 # one target a level, so that make -j runs them side by side
 define ci_bench_rule
@@ -182,7 +193,11 @@ layout-checks:
 # run, which writes runs/signoff.csv. A --release run compares its figures
 # with that record, so it runs on its own afterwards.
 SIGNOFF_FLAGS ?=
-signoff: final abstract-atvd_channel views
+# Release 1.1 adds the AGC's ECO (eco/eco.mk): its two configurations run
+# after the release's, on the ECO pair, and its own checks after those.
+signoff: final abstract-atvd_channel views eco
 	signoff run signoff/atvd_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-checks signoff-checks
+	signoff run signoff/atvd_channel_agc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/mapocho_atvd_agc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k layout-checks signoff-checks eco-checks

@@ -161,8 +161,8 @@ cells for the filter) were found sound. It found the rows below.
    * - DR-23
      - The AGC takes the line minimum as the sync tip. With the narrower band that minimum is the filter's ringing about 95 codes below the flat tip, so the loop settles 11% (525) and 6% (625) low, and a white bar reads about 740 against 800.
      - moderate
-     - None in this release: a tip taken as a mean inside the sync pulse needs an RTL change of the AGC. Firmware that needs absolute levels scales by the settled sync depth.
-     - The model's sound check prints the settled gain (2,731 and 2,867 against the preset 3,060).
+     - Release 1.1 takes the tip as the mean of y over samples 64 to 95 after the accepted edge, used only when all 32 samples are below the slicer level, and moves the back-porch window to samples 192 to 223. The model then settles at 3,037 to 3,055 against 3,060, and a white bar reads 799.
+     - The AGC settling check of the model (both standards, sound at -10 and -26 dB, loop started 20% high and low, the workload's echo), and the channel bench on the patched RTL with cases from the patched model.
    * - DR-24
      - The narrower band takes the colour subcarrier down by 12.3 dB (3.58 MHz) and 9.9 dB (4.43 MHz), and the top of the GCR chirp by 33 dB (4.2 MHz) and 23 dB (5.0 MHz).
      - moderate
@@ -190,3 +190,49 @@ access pattern, the delay-line span and read slots, the 7-of-8-cycle sync
 loop, the die stack (6.80 mm2 at 1.60:1), the SRAM column fit and rotation, pin
 counts per edge, the crossing capacity of the south strip, the IR split and
 the top cell count.
+
+The AGC change of release 1.1 (DR-23) was read by a reader who had no part in
+it, against the requirements, the plan and the patch. It ran the patched model
+on cases of its own, and a simulation of the patched AGC and sync units fed
+from the model, which matched the model bit for bit in every case it was given
+except that of DR-32. The vertical interval of both fields in both standards,
+lines 5% short and 5% long, a change of standard, writes of the gain and clamp
+with no sample in flight, impulse noise, and the widths and reset values of
+the new state were found sound. A colour burst added to the model's signals
+moved the back-porch level by up to 12 codes from line to line and the settled
+gain by 0.2%, as the plan expects. It found the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-28
+     - Gain and clamp are preset for a sync tip of 1,200 input codes, and the tip at the input is 1,560 (2.3 dB more, from reset or as a step in mid-picture). Blanking then sits at y = 157, below the slicer level, and the sync unit accepts the fall between the 30 and 11 IRE bars, about 1,330 samples into the line. That edge's tip window is all below the slicer level (tip 477, level 375), so the plan's rule that an edge away from a sync pulse gives no update does not hold. Three updates raise the gain to 3,434 (the new level needs 2,354) and the clamp to 4,077. From about line 36 on every tip window holds samples of 509 to 525, and no line updates again in 300 lines of either standard (bars, sound at -26 dB). Tips of 1,800 and 1,920 lock up the same way, at gains of 3,394 to 4,095. Release 1.0 kept updating and came back to its own settled point (2,095). The RTL does the same as the model.
+     - serious
+     - The clamp should also follow a full back-porch window when the tip is not valid, under a second valid bit that an accepted edge sets and a load clears, while the gain still needs a valid tip. Blanking then rises above the slicer level and the edges return to the sync pulses. In the model both cases then settle within 0.2% of 2,354 and 1,912 in both standards, and the AGC settling check still passes.
+     - None yet. The AGC settling check should take the tip of 1,560 with the preset for 1,200, from reset and as a step.
+   * - DR-29
+     - Echoes of about 65 to 230 samples put the delayed sync pulse into the back-porch window, and beyond about 100 samples the tip window holds the delayed front porch or picture, so both windows lose depth. With one echo at -16 dB the loop settles 4.4% (70 samples) to 29% (90 samples) above the gain without echo. From 100 to 200 samples it runs to the gain limit of 4,095, which is 15.5% above the preset of 3,545 for a long echo, and at 215 and 230 samples it ends 7.4% and 2.4% above that preset. At -26 dB it ends 4.3% to 5.7% above its preset from 100 to 200 samples. The two standards agree within 0.5%. Release 1.0, whose tip was the line minimum, settled at 3,156 to 3,587 for 100 to 200 samples at -16 dB. The plan (AGC and clamp) names only 55 to 98 samples and says that the preset serves longer echoes.
+     - moderate
+     - No window placement avoids it, because a delayed sync pulse passes through any window after the sync pulse. The plan should give the range of delays with these figures. Firmware, which reads the echoes from the correlator, holds the loop and sets the gain itself while an echo of 65 to 230 samples stands above -36 dB. At -36 dB the error stays within 1.35% of the preset, and at -32 dB it reaches 2.5%.
+     - None yet. The AGC settling check should add echoes of 70, 100, 150 and 215 samples at -16 and -36 dB.
+   * - DR-30
+     - The tip window sums y after its limit at 0, and the tip sits only 64 codes above that limit, so noise lifts the tip mean and the loop settles high. With Gaussian noise of 40 input codes rms in each component against a tip of 1,200 (about 35 dB carrier to noise in 4 MHz) the gain settles 2.0% high in both standards, outside the band of 1.49%. At 60 codes (31 dB) it settles 5.1% (525) and 5.6% (625) high. There the tip carries 119 codes rms of noise on y, 42% of the window reads 0, and the window mean is 67 where the mean before the limit is 28.
+     - moderate
+     - Sum the value before the limit (clamp - p, limited to -2,048 to 4,095, which makes ``tip_sum`` 18 bits signed) and keep the test against the slicer level on y. In the model the gain then stays within 0.8% up to 90 codes rms (28 dB) in both standards, and the AGC settling check still passes.
+     - None yet. The AGC settling check should add noise of 40 and 60 codes rms.
+   * - DR-31
+     - A dropout of 10 lines (carrier off) ends 400 samples into the last broad pulse of a field. The sync unit accepts the fall at the return, but the run below the slicer level is then only 331 samples long, so no vertical sync is found and ``vquiet`` stays high. Both windows of that edge lie in the broad pulse, and the next edge updates from a depth of about 0. The gain steps from 3,058 to 3,170 and the clamp from 3,643 to 3,866, which puts blanking at 1,085. The gain is back in its band after 24 lines and the clamp after 56 (within 8 codes), in both standards. Any return from 303 to 507 samples into that pulse does the same. Release 1.0 took the same step, but the plan (AGC and clamp, special cases) now states that the vertical sync keeps the loop out of the broad pulses.
+     - moderate
+     - The windows that an edge opens while sync is lost, or before the first edge, should not be used. The sync unit passes that state with the edge, and the AGC leaves ``tip_valid`` at 0. In the model the case then gives no update, the first update after reset comes one line later, and the AGC settling check still passes. This combines with the fix of DR-28.
+     - None yet.
+   * - DR-32
+     - The loop enable and the two shifts of ``AGC_CTRL`` act from the register write, while the gain load and the clearing of ``tip_valid`` wait for the update of the sample in flight, several cycles later. A write that turns the loop on, issued from two cycles before to three cycles after the AGC receives a sample with ``hedge_known``, therefore updates from the line measured before the write. In a 525 case with the loop off and the clamp preset 40 codes high, such a write at sample 34,331 moves the clamp from 3,688 to 3,675 in the simulation of the AGC and sync units. The model keeps 3,688 with the write before or after that sample. The plan (AGC and clamp) says that a write lands between two samples. The benches write only while no sample is in flight, so they cannot see it.
+     - minor
+     - ``ch_agc`` should take the enable and the shifts into registers of its own when the gain load lands, so that every field of ``AGC_CTRL`` changes between the same two samples.
+     - None yet. A run of the AGC and sync units with the write in each of those six cycles, against the model.

@@ -191,4 +191,32 @@ $(eval $(call eco_views_level,mapocho_atvd,$(ECO_TOP)/final.gds $(ECO_VIEWS)/atv
 eco-views: $(ECO_VIEWS)/atvd_channel/done $(ECO_VIEWS)/mapocho_atvd/done
 	cd $(ECO_RUN) && $(VIEWS_PYTHON) scripts/check_views.py --build build --levels "$(LEVELS)" --modes "$(VIEWS_MODES)"
 
+# make views builds the ECO pair's views as well
+views: eco-views
+
+# ---- the project's own checks of the ECO pair, in the tree: scan shift
+# through all ten chains and the four-state reset, equivalence with the
+# patched RTL, the partition's floorplan and scan targets, the ECO stage's
+# figures, and, after both sign-off runs, flat timing, port skew, IR drop of
+# both levels and the other layout targets
+ECO_TREE_MAKE = $(MAKE) -C $(ECO_RUN) THREADS=$(THREADS)
+.PHONY: eco-checks eco-layout-checks eco-signoff-checks eco-frozen-check
+eco-frozen-check:
+	python3 eco/frozen.py --check --changes $(ECO_PARTITION)/changes.txt --config signoff/atvd_channel_$(ECO_NAME).toml \
+	  --prefix eco_$(ECO_NAME)_
+
+eco-layout-checks: eco $(ECO_RUN)/done eco-frozen-check eco-top-frozen
+	cd $(ECO_RUN) && python3 scripts/check_figures.py atvd_channel eco
+	cd $(ECO_RUN) && python3 scripts/check_floorplan.py atvd_channel build/atvd_channel/final.def $(SC_LEFS) \
+	  --max-utilization 0.68
+	cd $(ECO_RUN) && python3 scripts/check_floorplan.py mapocho_atvd build/mapocho_atvd/final.def $(SC_LEFS) \
+	  build/atvd_channel/abstract/atvd_channel.lef
+	$(ECO_TREE_MAKE) gates GATES_STAGE=final
+	$(ECO_TREE_MAKE) equiv
+
+eco-signoff-checks: $(ECO_RUN)/done
+	$(ECO_TREE_MAKE) layout-targets flat-timing
+
+eco-checks: eco-model-check eco-layout-checks eco-signoff-checks
+
 .DEFAULT_GOAL := $(ECO_GOAL)
