@@ -401,6 +401,39 @@ def read_gds(path, design, masters):
     return problems
 
 
+# ---- a partition's cell in the level's GDS against the partition's own GDS:
+# the same placed cells and the same shapes on every layer
+def cell_contents(path, name):
+    import hashlib
+    layout = kdb.Layout()
+    layout.read(path)
+    cell = layout.cell(name)
+    if cell is None:
+        raise Unreadable(f"{path} has no cell {name}")
+    instances = sorted(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans}" for inst in cell.each_inst())
+    shapes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        texts = sorted(str(shape) for shape in cell.shapes(index).each())
+        if texts:
+            shapes[f"{info.layer}/{info.datatype}"] = (len(texts), hashlib.sha1("\n".join(texts).encode()).hexdigest())
+    return instances, shapes
+
+
+def compare_partition_cell(level_gds, partition_gds, partition):
+    level_instances, level_shapes = cell_contents(level_gds, partition)
+    own_instances, own_shapes = cell_contents(partition_gds, partition)
+    problems = []
+    if level_instances != own_instances:
+        problems.append(f"{partition} places {len(level_instances)} cells, its own GDS {len(own_instances)}, or others")
+    for layer in sorted(set(level_shapes) | set(own_shapes)):
+        if level_shapes.get(layer) != own_shapes.get(layer):
+            count = level_shapes.get(layer, (0, ""))[0]
+            own = own_shapes.get(layer, (0, ""))[0]
+            problems.append(f"{partition} on layer {layer} differs from its own GDS ({count} shapes against {own})")
+    return problems
+
+
 # ---- the reading log of a written SDC on the netlist
 def read_log(path, sdc):
     if not os.path.exists(path):
@@ -509,6 +542,14 @@ def check_level(report, build, level, modes, corners, placed):
     if problems is not None:
         report.check(level, f"{level}.gds", problems, f"a layout for each of the {len(masters)} masters placed "
                                                        "at this level and below")
+
+    # each partition's cell as its own GDS has it
+    for partition in sorted(layout["masters"] & set(placed)):
+        own = os.path.join(build, "views", partition, f"{partition}.gds")
+        problems = attempt(f"{level}.gds {partition}", lambda: compare_partition_cell(view(f"{level}.gds"), own, partition))
+        if problems is not None:
+            report.check(level, f"{level}.gds: {partition}", problems,
+                         f"the cell {partition} as in {partition}.gds, shape for shape")
 
     # netlists without and with the supplies
     netlists = {}
@@ -625,6 +666,19 @@ def emptied(cell):
     return apply
 
 
+def without_first_shape(cell):
+    def apply(source, target):
+        layout = kdb.Layout()
+        layout.read(source)
+        for index in layout.layer_indexes():
+            shapes = layout.cell(cell).shapes(index)
+            if not shapes.is_empty():
+                shapes.erase(next(iter(shapes.each())))
+                break
+        layout.write(target)
+    return apply
+
+
 def drop_liberty_pin(text, pin):
     start = text.index(f'pin("{pin}")')
     depth = 0
@@ -671,6 +725,8 @@ FAULTS = [
      edit(lambda text: text.replace("VIEWS: read ", "[ERROR STA-0130] set_input_delay: -reference_pin names "
                                     "nothing.\nVIEWS: error in ", 1)), "ERROR STA-0130"),
     ("SDC reading log missing", "atvd_channel", "../../{level}/views_reading_shift.log", remove, "is missing"),
+    ("partition cell in the top's GDS not the partition's own", "mapocho_atvd", "{level}.gds",
+     without_first_shape("atvd_channel"), "differs from its own GDS"),
     ("SRAM left empty in the partition's GDS", "atvd_channel", "{level}.gds",
      emptied("RM_IHPSG13_2P_512x32_c2_bm_bist"), "empty cells: RM_IHPSG13_2P_512x32_c2_bm_bist"),
 ]
