@@ -17,6 +17,20 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the AGC inside each channel partition by a functional
+ECO (design review DR-23, the plan's section "AGC and clamp"). The top's own
+layout, its outline, pins, pin order, grid, clocks, port budgets, resets and
+scan ports are those of release 1.0, byte for byte, so every figure of these
+notes holds for release 1.1 except where the partition's inside shows: the
+partition's timing views and the merged GDS, whose ``atvd_channel`` cell is
+the ECO partition's. ``make views`` writes the release 1.1 views into
+build/views_agc/LEVEL, with the same file names as the release 1.0 views in
+build/views/LEVEL. Each partition's two scan chains change length by the
+registers that the ECO adds and removes (release run record R011).
+
 Outline and orientation
 -----------------------
 

@@ -279,6 +279,42 @@ The check compares names, directions, layers and corners, not timing. It
 does not judge the Liberty's arcs, the extracted values or the SDC's content
 beyond its reading, nor the GDS shapes against the LEF.
 
+The ECO of release 1.1
+---------------------
+
+Release 1.1 changes the AGC by a functional ECO on the release layouts
+(eco/). The same checks run on the ECO pair, the ECO partition inside the
+release top. ``make eco`` builds a tree (build/eco_agc_tree) in which the
+release's scripts and make rules find the ECO's databases under the
+release's folder names and the patched RTL, model and bench in place of the
+frozen ones, so that ``make eco-checks`` runs each check above unchanged:
+
+- the gate-level scan shift through all ten chains and the four-state reset
+  check, on the ECO partition's and the release top's final netlists;
+- the equivalence proofs of both netlists against the patched RTL;
+- the floorplan and scan targets on both final DEFs, and the ECO stage's
+  figures;
+- after both ECO sign-off runs, flat timing, port-register skew, the IR drop
+  of both levels added and the other layout targets;
+- the views of the ECO pair and their check, which also holds the partition
+  cell in the top's merged GDS to the ECO partition's own GDS, shape for
+  shape (``make views-faults`` has a copy with one shape missing).
+
+Three checks belong to the ECO alone. ``make eco-model-check`` runs the
+model's AGC settling check (``eco/check_agc.py``) on the patched model, where
+it must pass, and on the release model, where it must fail. ``make
+eco-frozen-check`` holds the partition configuration's ``[frozen]``
+exceptions to the ECO stage's list of changes (``eco/frozen.py``). ``make
+eco-top-frozen`` compares the ECO top's DEF and netlist with the release's
+byte for byte and must see a copy with one component moved differ. It stands
+in for the sign-off command's ``frozen`` check at the top, which refuses a
+start equal to the final layout (signoff/pending).
+
+Continuous integration runs ``make ci-eco``: the lock, design, bench,
+mutants and coverage checks of both ECO configurations, the model's AGC
+check, and the partition's ECO stage on the release database with its
+layout checks.
+
 Continuous integration
 ----------------------
 
