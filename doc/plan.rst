@@ -518,7 +518,9 @@ at 960 of the 12-bit video (16 and 240 of the 10-bit output).
 Once a line the loop measures the tip and the back-porch level as means of y
 over two windows of 32 samples, counted from the sample at which the sync
 unit accepted the edge. It then moves the gain towards a sync depth (level
-minus tip) of 896 and the clamp towards a level of 960.
+minus tip) of 896 and the clamp towards a level of 960. The gain needs a tip
+window that lay wholly below the slicer level, but the clamp only needs a
+full back-porch window.
 
 .. list-table:: Averaging windows
    :header-rows: 1
@@ -559,6 +561,14 @@ minus tip) of 896 and the clamp towards a level of 960.
      - 1
      - 0
      - every sample of the tip window so far was below ``THR``
+   * - ``level_valid``
+     - 1
+     - 0
+     - the back-porch window may move the clamp
+   * - ``sync_missing``
+     - 1
+     - 1
+     - no edge yet, or sync lost since the last edge
    * - ``bp_sum``
      - 17
      - 0
@@ -574,32 +584,39 @@ minus tip) of 896 and the clamp towards a level of 960.
 
 ``hedge_known[n]`` is true when the sync unit accepted a horizontal edge at
 sample n - 2, and ``vquiet[n]`` when its ``vhold`` was 0 after that sample.
-``THR`` is the slicer level of the sync unit (512).
+``sync_lost[n]`` is the sync unit's pulse for sample n, which the AGC sees
+before the update of sample n + 1 (in the RTL it comes with ``hedge_valid``
+on the ``sync_lost`` input of ``ch_agc``). ``THR`` is the slicer level of
+the sync unit (512).
 
 .. code-block:: text
 
    p    = (v[n] * gain) >> 10
    y[n] = usat(clamp - p, 12)
    if hedge_known[n]:
-       if AGC_CTRL.enable and vquiet[n] and bp_count == 32 and tip_valid:
+       if AGC_CTRL.enable and vquiet[n] and bp_count == 32 and level_valid:
            tip   = tip_sum >> 5
            level = bp_sum >> 5
-           gain  = clip(gain + ((896 - (level - tip)) >> gain_shift), 64, 4095)
+           if tip_valid:
+               gain = clip(gain + ((896 - (level - tip)) >> gain_shift), 64, 4095)
            clamp = clip(clamp + ((960 - level) >> clamp_shift), -32768, 32767)
-       tip_sum = 0; tip_valid = 1; bp_sum = 0; bp_count = 0; pos = 3
+       tip_valid = level_valid = not sync_missing
+       sync_missing = 0
+       tip_sum = 0; bp_sum = 0; bp_count = 0; pos = 3
    else:
        if pos >> 5 == 2:
            tip_sum = tip_sum + y[n]
            if y[n] >= THR: tip_valid = 0
        if pos >> 5 == 6: bp_sum = bp_sum + y[n]; bp_count = bp_count + 1
        pos = min(pos + 1, 4095)
+   if sync_lost[n]: sync_missing = 1
 
 The updates are used from sample n + 1. A write of ``AGC_CTRL`` sets
 ``gain`` to its gain field, and a write of ``AGC_CLAMP`` sets ``clamp``. A
 write lands between two samples, after the updates of the earlier one, and
-either write also clears ``tip_valid``. The line in progress then gives no
-update, because its windows were measured before the write and a correction
-from them would be added to the new value.
+either write also clears ``tip_valid`` and ``level_valid``. The line in
+progress then gives no update, because its windows were measured before the
+write and a correction from them would be added to the new value.
 
 The loop resets disabled, because with negative modulation no fixed gain and
 clamp suit every input level. Firmware presets gain and clamp for the
@@ -644,35 +661,57 @@ both means). Verification requires:
   -10 dB;
 * from a start 20% above and 20% below that gain, with the clamp that keeps
   blanking at 960, the gain inside the band after at most 100 accepted edges
-  and to the end of a run of 260 bar lines that holds a vertical interval.
+  and to the end of a run of 260 bar lines that holds a vertical interval;
+* with the preset for a tip of 1,200 and a tip of 1,560 at the input, sound
+  at -26 dB, the gain inside the band of the gain for 1,560 (2,354) after at
+  most 160 accepted edges and to the end of the same run, in both standards;
+* from the nominal preset, with sound at -26 dB and the carrier off for 10
+  lines up to 400 samples into the last broad pulse of field A, the gain
+  inside the band at every sample of a run of 120 lines, in both standards.
 
 The model settles at 3,037 to 3,055 (-0.75% to -0.16%) and enters the band
-after 71 to 81 edges. A white bar then reads 799 at the luma output against
-800 nominal, where release 1.0 read about 740 once settled. The AGC check
-(``python3 eco/check_agc.py --model .``) runs these twelve cases in about 40 s
-and fails on the release 1.0 model.
+after 71 to 82 edges. A white bar then reads 799 at the luma output against
+800 nominal, where release 1.0 read about 740 once settled. With the tip of
+1,560 it ends at 2,350 and 2,351 and enters the band after 130 edges, and the
+dropout never takes it out of the band. The AGC check (``python3
+eco/check_agc.py --model .``) runs these sixteen cases in about 45 s with 4
+processes and fails on the release 1.0 model.
 
 Special cases
 """""""""""""
 
-The loop updates only at an accepted edge, with a full back-porch window and
-a valid tip. This is what happens away from plain lines:
+The loop updates only at an accepted edge with a full back-porch window, and
+the gain only with a valid tip as well. This is what happens away from plain
+lines:
 
-* After reset ``pos`` stands at 4095 and ``tip_valid`` at 0, so the first
-  accepted edge only starts the windows and the second gives the first
-  update. A core reset restarts the same way.
+* After reset ``sync_missing`` is 1, so the windows of the first accepted
+  edge are not used. The second edge starts the first valid windows and the
+  third gives the first update. A core reset restarts the same way.
 * An equalizing pulse (2.3 us, 62 or 63 samples) has ended before sample 64,
   so the tip window sees blanking and the line gives no update.
 * The broad pulses fill both windows with the tip level, but the vertical
   sync comes 429 or 432 samples into the first of them, and ``vquiet`` stays
   low for four lines after it. With the equalizing lines the loop skips 9
   lines (525) or 7 to 8 lines (625) around each vertical sync.
-* While sync is lost no edge is accepted and nothing changes. An edge
-  accepted at a crossing that is not a sync pulse (noise, an echo, a missing
-  pulse) is followed by a tip window that is not all below ``THR``, so it
-  gives no update. When the edges return, the first one updates from the last
-  line before the loss if its windows were complete and valid, which is one
-  step from a real sync pulse measured at the gain still in use.
+* While sync is lost no edge is accepted and nothing changes. When the edges
+  return, the first one updates from the last line before the loss if its
+  windows were complete and valid, which is one step from a real sync pulse
+  measured at the gain still in use. That first edge can lie anywhere in the
+  line, so its own windows are not used. For example a dropout that ends 303
+  to 507 samples into the last broad pulse of a field leaves a run below
+  ``THR`` too short for a vertical sync, and both windows of the returning
+  edge would measure a depth of about 0.
+* An edge accepted at a crossing that is not a sync pulse (noise, an echo, a
+  missing pulse) is usually followed by a tip window that is not all below
+  ``THR``, so the gain stays. The clamp still follows that edge's back-porch
+  window, by a quarter of its error at the recommended clamp shift.
+* A signal much stronger than the preset (a tip of 1,560 at the preset for
+  1,200) puts blanking below ``THR``. The sync unit then accepts a fall inside
+  the picture, about 1,330 samples into the line, and the tip window after it
+  lies wholly below ``THR``, so the gain is first driven the wrong way (to
+  about 3,630 by line 30). The clamp follows the back-porch windows and lifts
+  blanking back above ``THR``, the edges return to the sync pulses, and the
+  gain comes back down at the recommended shifts in about 130 lines.
 * When one sync pulse is missing, the next accepted edge comes about a line
   later and updates from the windows of the line before the gap.
 * A change of standard restarts nothing, because the windows are the same in

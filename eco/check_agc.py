@@ -13,6 +13,24 @@ START_FACTORS = (1.2, 0.8)
 SOUND_LEVELS = (-10.0, -26.0)
 WORKLOAD_ECHO = ((37, -16.0),)
 
+# A tip 30% above the one of the preset puts blanking below the slicer level
+# at the start, so the first edges are found inside the picture and some lines
+# have none. Those edges raise the gain to about 3,630 (+54%) by line 30
+# before blanking comes back above the slicer, and the way down at the
+# recommended shifts takes about 130 lines.
+TIP = 1200.0
+STRONG_TIP = 1560.0
+STRONG_ENTRY_LINES = 160
+STRONG_MISSED_EDGES = 20
+
+# A dropout that ends inside the last broad pulse of field A, where the run
+# below the slicer level is too short for a vertical sync. The run starts at
+# the nominal gain and must stay in the band throughout.
+DROPOUT_LINES = 10
+DROPOUT_END = 400
+DROPOUT_RUN_LINES = 120
+DROPOUT_LEAD_LINES = 25
+
 # 260 lines from frame line 100 hold the vertical interval of field B in both
 # standards (about lines 165 and 215 of the run).
 START_LINE = 100
@@ -30,12 +48,33 @@ TIMEOUT = 900
 
 
 def cases():
+    common = dict(tip=TIP, preset_tip=TIP, dropout=False, lines=LINES, entry_lines=ENTRY_LINES, missed_edges=0)
     for standard in (525, 625):
         for sound_db in SOUND_LEVELS:
             for factor in START_FACTORS:
-                yield dict(standard=standard, sound_db=sound_db, echoes=(), factor=factor)
+                yield dict(common, standard=standard, sound_db=sound_db, echoes=(), factor=factor)
         for factor in START_FACTORS:
-            yield dict(standard=standard, sound_db=SOUND_LEVELS[0], echoes=WORKLOAD_ECHO, factor=factor)
+            yield dict(common, standard=standard, sound_db=SOUND_LEVELS[0], echoes=WORKLOAD_ECHO, factor=factor)
+    for standard in (525, 625):
+        yield dict(common, standard=standard, sound_db=-26.0, echoes=(), factor=1.0, tip=STRONG_TIP,
+                   entry_lines=STRONG_ENTRY_LINES, missed_edges=STRONG_MISSED_EDGES)
+    for standard in (525, 625):
+        yield dict(common, standard=standard, sound_db=-26.0, echoes=(), factor=1.0, dropout=True,
+                   lines=DROPOUT_RUN_LINES, entry_lines=0, missed_edges=DROPOUT_LINES + 1)
+
+
+def add_dropout(signals, synthesis, standard):
+    """Input words with the carrier off for DROPOUT_LINES, up to DROPOUT_END samples into the last broad pulse."""
+    line = synthesis.samples_per_line
+    below = synthesis.video < 512
+    starts = [n for n in range(1, len(below)) if below[n] and not below[n - 1]]
+    broad = [n for n in starts if below[n:n + int(line) // 4].all()]
+    if not broad:
+        raise RuntimeError('no broad pulse in the run')
+    pulses = [n for n in broad if n - broad[0] < signals.STANDARDS[standard]['pulses'] * line / 2]
+    end = pulses[-1] + DROPOUT_END
+    begin = end - int(DROPOUT_LINES * line)
+    return synthesis.words[:begin] + [0] * (end - begin) + synthesis.words[end:]
 
 
 def load_model(root):
@@ -61,16 +100,26 @@ def run_case(root, case):
     try:
         registers, signals, Channel = load_model(root)
         standard = case['standard']
+        lines = case['lines']
 
         # A 37-sample echo is shorter than the sync pulse and the back porch,
         # so both paths stand at one level inside the windows and the nominal
         # gain is the one without echo.
-        nominal, nominal_clamp = signals.agc_settings(standard)
-        gain = int(round(nominal * case['factor']))
-        clamp = int(round(960 + (nominal_clamp - 960) * gain / nominal))
+        nominal, _ = signals.agc_settings(standard, tip_amplitude=case['tip'])
+        preset, preset_clamp = signals.agc_settings(standard, tip_amplitude=case['preset_tip'])
+        gain = int(round(preset * case['factor']))
+        clamp = int(round(960 + (preset_clamp - 960) * gain / preset))
 
-        synthesis = signals.synthesize(standard=standard, lines=LINES, start_line=START_LINE, content='bars',
-                                       sound_db=case['sound_db'], echoes=case['echoes'], seed=2)
+        if case['dropout']:
+            start_line = signals.STANDARDS[standard]['frame_lines'] - DROPOUT_LEAD_LINES
+        else:
+            start_line = START_LINE
+        synthesis = signals.synthesize(standard=standard, lines=lines, start_line=start_line, content='bars',
+                                       tip_amplitude=case['tip'], sound_db=case['sound_db'],
+                                       echoes=case['echoes'], seed=2)
+        words = synthesis.words
+        if case['dropout']:
+            words = add_dropout(signals, synthesis, standard)
         writes = []
         for n, address, value in signals.recommended_registers(standard, sound_db=case['sound_db']):
             if address == registers.AGC_CTRL:
@@ -82,21 +131,23 @@ def run_case(root, case):
             raise RuntimeError('the recommended settings leave the AGC loop off')
 
         channel = Channel(trace=True)
-        signals.run(channel, synthesis.words, writes)
-        if channel.n != len(synthesis.words):
-            raise RuntimeError('model consumed %d of %d samples' % (channel.n, len(synthesis.words)))
+        signals.run(channel, words, writes)
+        if channel.n != len(words):
+            raise RuntimeError('model consumed %d of %d samples' % (channel.n, len(words)))
 
         gains = channel.trace['gain']
         edges = [n for n, hedge in enumerate(channel.trace['hedge']) if hedge]
-        if len(edges) < LINES - 2:
-            raise RuntimeError('%d edges in %d lines' % (len(edges), LINES))
+        if len(edges) < lines - 2 - case['missed_edges']:
+            raise RuntimeError('%d edges in %d lines' % (len(edges), lines))
+        if case['dropout'] and (not any(channel.trace['sync_lost']) or any(channel.trace['vsync'])):
+            raise RuntimeError('the dropout should lose sync and leave no vertical sync in the run')
         _, bound = limits(signals)
 
         # entry: the accepted edges before the gain came into the band for good
         outside = [n for n, value in enumerate(gains) if abs(value / nominal - 1) > bound]
         first_inside = outside[-1] + 1 if outside else 0
         entry = sum(1 for n in edges if n < first_inside) if first_inside < len(gains) else None
-        passed = entry is not None and entry <= ENTRY_LINES
+        passed = entry is not None and entry <= case['entry_lines']
         return dict(case, nominal=nominal, start=gain, settled=gains[-1], entry=entry, edges=len(edges),
                     passed=passed, error=None)
     except Exception as error:  # a case that cannot run is a failure
@@ -104,15 +155,23 @@ def run_case(root, case):
 
 
 def describe(result):
+    if result['dropout']:
+        kind = 'dropout'
+    elif result['echoes']:
+        kind = 'echo'
+    elif result['tip'] != result['preset_tip']:
+        kind = 'tip %.0f' % result['tip']
+    else:
+        kind = 'no echo'
     name = '%d %+3.0f dB %-9s start %+3.0f%%' % (
-        result['standard'], result['sound_db'], 'echo' if result['echoes'] else 'no echo',
-        100 * (result['factor'] - 1))
+        result['standard'], result['sound_db'], kind,
+        100 * (result['factor'] * result['tip'] / result['preset_tip'] - 1))
     if result['error']:
         return '%s  cannot run (%s)  FAIL' % (name, result['error'])
     entry = '-' if result['entry'] is None else '%d' % result['entry']
-    return '%s  gain %5d -> %5d of %5d (%+6.2f%%)  in band from line %3s of %d  %s' % (
+    return '%s  gain %5d -> %5d of %5d (%+6.2f%%)  in band from line %3s of %d (limit %d)  %s' % (
         name, result['start'], result['settled'], result['nominal'],
-        100 * (result['settled'] / result['nominal'] - 1), entry, result['edges'],
+        100 * (result['settled'] / result['nominal'] - 1), entry, result['edges'], result['entry_lines'],
         'PASS' if result['passed'] else 'FAIL')
 
 
@@ -133,8 +192,8 @@ def main():
         return 1
     print('model %s' % pathlib.Path(arguments.model).resolve())
     print('bound: settled gain within %.2f%% of the nominal gain (dead band %.2f%% + %.1f%%), '
-          'in band by line %d of %d and to the end'
-          % (100 * bound, 100 * dead_band, 100 * ESTIMATOR_SHARE, ENTRY_LINES, LINES))
+          'in band by the line limit and to the end'
+          % (100 * bound, 100 * dead_band, 100 * ESTIMATOR_SHARE))
 
     todo = list(cases())
     failed = False

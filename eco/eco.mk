@@ -16,7 +16,8 @@ ECO_PATCH     := eco/$(ECO_NAME).patch
 ECO_PARTITION := $(B)/atvd_channel_$(ECO_NAME)
 ECO_TOP       := $(B)/mapocho_atvd_$(ECO_NAME)
 ECO_SRC       := $(ECO_PARTITION)/src
-# the patch changes ch_agc alone: registers elsewhere keep their cones
+# the patch changes the registers of ch_agc alone (atvd_channel only wires
+# one more sync output to it): registers elsewhere keep their cones
 ECO_SCOPE     := u_agc.
 ECO_TREE      := $(sort $(wildcard rtl/*/*.sv model/*.py model/*.rst model/atvd/*.py tb/*.sv tests/*.py tests/*.mk))
 ECO_SLOW_LIB   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

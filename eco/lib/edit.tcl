@@ -406,7 +406,17 @@ proc eco::clock_leaves {root} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq "" || [[$driver getMaster] getName] ni $::tech::clock_buffers} continue
-        if {[eco::clock_source $net] eq $root} { lappend leaves $net }
+        # A leaf that also clocks a clock gate or a block comes early, since
+        # the tree balances the gate's own branch behind it: registers only.
+        set registers_only 1
+        foreach iterm [$net getITerms] {
+            set sink [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            if {[[$sink getMaster] isBlock] || [[$sink getMaster] getName] eq [lindex $::tech::clock_gate 0]} {
+                set registers_only 0
+            }
+        }
+        if {$registers_only && [eco::clock_source $net] eq $root} { lappend leaves $net }
     }
     return $leaves
 }
@@ -589,17 +599,39 @@ proc eco::new_cells {} {
     return $cells
 }
 
+# Repair numbers its new buffers afresh, so one can take the name of a cell
+# that the sweep removed: such a cell is new, and takes the ECO's prefix.
+proc eco::rename_reused_names {} {
+    set removed {}
+    foreach entry $::eco::removed { dict set removed [lindex $entry 0] 1 }
+    set renamed 0
+    foreach inst [[eco::block] getInsts] {
+        if {[dict exists $removed [$inst getName]]} {
+            $inst rename "$::eco::prefix[$inst getName]"
+            incr renamed
+        }
+    }
+    flow_note "eco: $renamed new cells renamed off the names of removed ones"
+}
+
 proc eco::write_changes {file} {
     set fh [open $file w]
+    array set present {}
     foreach inst [[eco::block] getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
+        set present($name) 1
+        if {$master in $::tech::fill_cells} continue
         if {![info exists ::eco::start_cell($name)]} {
             puts $fh "added $name $master"
         } elseif {$::eco::start_cell($name) ne $master} {
             puts $fh "resized $name $::eco::start_cell($name) $master"
         }
     }
-    foreach entry $::eco::removed { puts $fh "removed [lindex $entry 0] [lindex $entry 1]" }
+    # fill comes out and goes back in whole, by the flow's own names
+    foreach name [lsort [array names ::eco::start_cell]] {
+        if {[info exists present($name)] || $::eco::start_cell($name) in $::tech::fill_cells} continue
+        puts $fh "removed $name $::eco::start_cell($name)"
+    }
     close $fh
 }

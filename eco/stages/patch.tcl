@@ -50,7 +50,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 flow_repair_design
-flow_repair_timing route
+# no buffer of the start database is taken out, whatever its dont_touch
+repair_timing -setup -setup_margin $::tech::setup_margin(route) -skip_buffer_removal
+unset_dont_use $::tech::delay_cells
+repair_timing -hold -hold_margin $::tech::hold_margin(route) -skip_buffer_removal
+set_dont_use $::tech::delay_cells
+eco::rename_reused_names
 set ::eco::created [eco::new_cells]
 eco::legalize
 foreach net [[ord::get_db_block] getNets] { $net setDoNotTouch 0 }
