@@ -31,7 +31,10 @@ and its valid flag), 79 changed ones (the gain and clamp loop, the
 back-porch sum and count, ``pos[0]``) and 14 removed (the line minimum and
 the top bits of the shorter back-porch sum and count). Registers outside the
 AGC keep their cones; the equivalence proofs of the final netlist cover
-them.
+them. The patch as released, with the fixes of DR-28 and DR-31, adds two
+more registers (``level_valid`` and ``sync_missing``): 20 new, 79 changed
+and 14 removed, with 436 gates copied and 45 gates of the start database
+reused.
 
 Trials and fixes
 ----------------
@@ -64,16 +67,29 @@ Trials and fixes
        netlist on the random patterns (the release repair had rebuilt
        ``_40388_``, so ``gain[6]`` took an inverted input)
    * - second sign-off run of the ECO partition
-     - every check passed but DRC, still running when this record was written
-     -
+     - every check passed (setup +0.221 ns, hold +0.128 ns, power 36.34
+       mW against 36.16 mW of release 1.0) but ``record``, which has no row
+       for the ECO configuration until a release run writes one
+     - none needed
+   * - the patch with the fixes of DR-28 and DR-31 (two more registers)
+     - setup -0.020 ns on the flow's extraction: the new sum registers hung
+       on a clock leaf that also drives a clock gate, which the tree had
+       made 0.7 ns early
+     - new registers join only leaves that drive registers alone: setup
+       +0.119 ns
+   * - sign-off's ``frozen`` check on that run
+     - two buffers of the start database moved: repair had taken them out
+       and put in new ones of the same names
+     - repair keeps every buffer of the start database
+       (``-skip_buffer_removal``), and the list of changes is taken against
+       the start's names, fill aside
 
-The second ECO run added 512 cells and removed 418 (404 dead gates swept),
-resized and moved none, and routed with no DRC or antenna violation: setup
-+0.154 ns and hold +0.104 ns on the flow's extraction, against +0.456 and
-+0.143 ns of the release database timed the same way. Sign-off's ``frozen``
-check read 510 cells added, 417 removed, none resized or moved and 1,378
-nets rerouted on the first routed ECO; the size goals of the ECO
-configuration were set from those figures.
+The ECO of the patch as released adds 525 cells and removes 419 (405 dead
+gates swept), resizes and moves none, reroutes 1,380 nets, and routes with
+no DRC or antenna violation: setup +0.082 ns and hold +0.117 ns on the
+flow's extraction, against +0.456 and +0.143 ns of the release database
+timed the same way. The size goals of the ECO configuration were set from
+these figures.
 
 Unchecked here
 --------------
