@@ -1,6 +1,29 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes the AGC's sync-tip measurement in every channel
+partition (design review DR-23, and DR-28 and DR-31 found in the review of
+that change). The AGC took the line minimum for the sync tip, which behind
+the VSB filter is the filter's ringing, so the loop settled 11% (525) and 6%
+(625) low. It now takes the mean of samples 64 to 95 of the sync pulse, when
+all of them lie below the slicer level, and the back porch over samples 192
+to 223 (the plan, section "AGC and clamp").
+
+The change was made as a functional ECO on the release 1.0 databases. The
+frozen RTL, flow and stamps stay as they are, and ``make`` still builds the
+release 1.0 layouts bit for bit. The RTL, model and bench changes are a
+patch, eco/agc.patch, that make applies to a copy, and the ECO is a scripted
+stage on a copy of the partition's routed database (eco/). The top's own
+layout is release 1.0's, unchanged; its merged GDS holds the ECO partition.
+Both ECO levels have sign-off configurations of their own
+(signoff/atvd_channel_agc.toml, signoff/mapocho_atvd_agc.toml), with the
+locked limits, a ``[frozen]`` table against the release database and goals
+on the ECO's size. The release run of 1.1 is run record R011, and the ECO's
+own record is R010.
+
 Release 1.0
 -----------
 
@@ -62,8 +85,10 @@ Every result rebuilds from the committed files with one command::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-It needs the sign-off command and the tools named in tools/README.rst, and
-takes about an hour and a half on 15 cores. The layout is the same at the
+It builds release 1.0, then the ECO of release 1.1, and runs the sign-off
+command on all four configurations and every own check. It needs the
+sign-off command and the tools named in tools/README.rst, with Z3 and
+``patch``, and takes about two and a half hours on 15 cores. The layout is the same at the
 same thread count. ``make final`` builds both levels to GDS alone (about six
 minutes), and ``make views`` the views from it.
 
@@ -77,9 +102,16 @@ Known limits
 - The VSB filter's -3 dB video bandwidth is 2.9 MHz (525) and 3.8 MHz (625),
   the price of rejecting the sound carrier with 17 taps (design review
   DR-18, DR-24). The colour subcarrier is attenuated by about 10 to 12 dB.
-- The AGC settles 11% (525) and 6% (625) below its target sync depth on the
-  filter's ringing (DR-23). Firmware that needs absolute levels scales by the
-  settled depth.
+- Release 1.0 only: the AGC settles 11% (525) and 6% (625) below its target
+  sync depth on the filter's ringing (DR-23). Release 1.1 settles within
+  0.8% of it.
+- Release 1.1: echoes of about 65 to 230 samples above -36 dB move the
+  settled gain by up to 29%, and the loop should be held while such an echo
+  stands (DR-29); noise of 40 codes rms and more lifts the gain by 2% and
+  more (DR-30); a write that turns the loop on within a few cycles of an
+  update can use the line before the write (DR-32). After a signal 2.3 dB
+  or more above the preset, the loop takes up to 200 lines to return
+  (DR-28).
 - ``PEAK_GUARD`` must be 8 or more, or the main correlation peak's side lobes
   enter the peak table (DR-25).
 - Very strong echoes in the vertical interval can break the line count
