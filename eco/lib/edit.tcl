@@ -456,8 +456,22 @@ proc eco::connect_clocks {max_distance} {
         }
         lassign [dict get $limits $key] max_sinks max_branch
         lassign [$inst getLocation] x y
-        set best ""; set best_distance 1e30
+        # The module's own registers share a part of the tree that the
+        # builder balanced together, and the new register's paths run among
+        # them: its leaf is one of theirs where one has room.
+        set module "[lindex [split [$inst getName] .] 0]."
+        set own {}
         foreach net [dict get $leaves_of $key] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string first $module [[$iterm getInst] getName]] == 0} {
+                    lappend own $net
+                    break
+                }
+            }
+        }
+        if {![llength $own]} { set own [dict get $leaves_of $key] }
+        set best ""; set best_distance 1e30
+        foreach net $own {
             if {[eco::sinks $net] >= $max_sinks} continue
             lassign [[eco::net_driver $net] getLocation] dx dy
             set distance [expr {abs($dx - $x) + abs($dy - $y)}]
@@ -466,7 +480,7 @@ proc eco::connect_clocks {max_distance} {
         if {$best eq "" || [dbu2um $best_distance] > $max_distance} {
             # a new leaf: the nearest leaf buffer's master and input net
             set nearest ""; set nearest_distance 1e30
-            foreach net [dict get $leaves_of $key] {
+            foreach net $own {
                 set driver [eco::net_driver $net]
                 set parent [[$driver findITerm A] getNet]
                 if {[eco::sinks $parent] >= $max_branch} continue
