@@ -47,7 +47,7 @@ eco-model-check: $(ECO_SRC)/done
 
 # ---- synthesis of the patched RTL, with the frozen script and settings
 $(ECO_PARTITION)/synth.sum: FORCE $(ECO_SRC)/done $(TECH)
-	@sed 's|^|$(ECO_SRC)/|' $(B)/atvd_channel/files.f > $(ECO_PARTITION)/files.f
+	@printf '$(ECO_SRC)/%s\n' $(FILES_atvd_channel) > $(ECO_PARTITION)/files.f
 	$(call stamp,$@,$(addprefix $(ECO_SRC)/,$(FILES_atvd_channel)) $(wildcard constraints/atvd_channel/*.sdc) \
 	  tools/synth.tcl $(TECH),effort=$(SYNTH_EFFORT))
 $(ECO_PARTITION)/synth.v: $(ECO_PARTITION)/synth.sum
@@ -202,7 +202,7 @@ views: eco-views
 # both levels and the other layout targets
 ECO_TREE_MAKE = $(MAKE) -C $(ECO_RUN) THREADS=$(THREADS)
 .PHONY: eco-checks eco-layout-checks eco-signoff-checks eco-frozen-check
-eco-frozen-check:
+eco-frozen-check: $(ECO_PARTITION)/patch.odb
 	python3 eco/frozen.py --check --changes $(ECO_PARTITION)/changes.txt --config signoff/atvd_channel_$(ECO_NAME).toml \
 	  --prefix eco_$(ECO_NAME)_
 
