@@ -88,7 +88,7 @@ Every result rebuilds from the committed files with one command::
 It builds release 1.0, then the ECO of release 1.1, and runs the sign-off
 command on all four configurations and every own check. It needs the
 sign-off command and the tools named in tools/README.rst, with Z3 and
-``patch``, and takes about two and a half hours on 15 cores. The layout is the same at the
+``patch``, and took 1 h 21 min on 15 cores (R011). The layout is the same at the
 same thread count. ``make final`` builds both levels to GDS alone (about six
 minutes), and ``make views`` the views from it.
 

@@ -280,7 +280,7 @@ does not judge the Liberty's arcs, the extracted values or the SDC's content
 beyond its reading, nor the GDS shapes against the LEF.
 
 The ECO of release 1.1
----------------------
+----------------------
 
 Release 1.1 changes the AGC by a functional ECO on the release layouts
 (eco/). The same checks run on the ECO pair, the ECO partition inside the

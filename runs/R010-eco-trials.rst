@@ -84,12 +84,14 @@ Trials and fixes
        (``-skip_buffer_removal``), and the list of changes is taken against
        the start's names, fill aside
 
-The ECO of the patch as released adds 525 cells and removes 419 (405 dead
-gates swept), resizes and moves none, reroutes 1,380 nets, and routes with
+With the patch as released the ECO added 525 cells and removed 419 (405 dead
+gates swept), resized and moved none, rerouted 1,380 nets, and routed with
 no DRC or antenna violation: setup +0.082 ns and hold +0.117 ns on the
 flow's extraction, against +0.456 and +0.143 ns of the release database
-timed the same way. The size goals of the ECO configuration were set from
-these figures.
+timed the same way. After the first release run (R011) the new registers
+were put on leaves of the AGC's own registers, which gave 533 cells added,
+419 removed, 1,385 nets rerouted, setup +0.148 ns and hold +0.062 ns; the
+size goals of the ECO configuration were set from these figures.
 
 Unchecked here
 --------------

@@ -1,8 +1,8 @@
 R011: release 1.1
 =================
 
-Release 1.1 was built and signed off by one ``make signoff`` from a clean
-checkout of commit e20ef24, with an empty build folder, on 15 cores::
+Release 1.1 was built and checked by one ``make signoff`` from a clean
+checkout of commit 5ae11f6, with an empty build folder, on 15 cores::
 
     git clone <repository> release && cd release
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
@@ -10,18 +10,35 @@ checkout of commit e20ef24, with an empty build folder, on 15 cores::
 The run built release 1.0 from RTL to GDS, then the ECO of the AGC on its
 databases (eco/), the hand-off views of both pairs, ran the sign-off command
 whole on the four configurations, release 1.0's first, and then every own
-check. @@TIME@@ The record is runs/signoff.csv, now with rows for all four
+check. It took 1 h 21 min (4,842 s) of wall clock and 7.9 h of CPU. The record is runs/signoff.csv, now with rows for all four
 configurations.
 
+A first such run, of commit e20ef24, passed both release 1.0 levels and the
+ECO partition, and stopped at the ECO top: its goals on the ECO's size had
+no figure, since they come from the ``frozen`` check, which the command
+refuses on an unchanged top. The own checks, run by hand on that build,
+passed but for flat timing: -0.084 ns at the slow corner from ``pos[7]`` to
+``tip_sum[16]`` in every partition, with the new register on a clock leaf
+0.3 ns earlier than the counter's. Commits ee83e60 (the goals as 'tool:'
+rows in signoff/pending) and 5ae11f6 (new registers on leaves of their own
+module's registers) followed, and the run above was made from scratch.
+
 Release 1.0 came out the same: the final DEFs of both levels equal R009's
-byte for byte, and both release configurations passed again. A second run of
-both, without ``--record`` and so held to R009's record, passed as well
-(``record`` and ``lock`` included, on the development machine where the
-locked limits lie beside the project).
+byte for byte, both release configurations passed again, and the record's
+rows of release 1.0 did not change. Both release configurations were also
+run without ``--record`` on the development machine's copy of the R009
+build, with the ECO's files in place, and so held to R009's record and to
+the locked limits: SIGNOFF PASS with 30 and 31 checks passed, ``record`` and
+``lock`` among them.
 
-The command's verdicts (runs/signoff-*.txt have the check lines)::
+The command's verdicts (runs/signoff-atvd_channel_agc.txt and
+runs/signoff-mapocho_atvd_agc.txt have the ECO configurations' check lines;
+those of release 1.0 were the same as R009's)::
 
-@@VERDICTS@@
+    SIGNOFF PASS atvd_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mapocho_atvd: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS atvd_channel_agc: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF OPEN mapocho_atvd_agc (not signed off): 28 passed; open: frozen, goals; not applicable: lock, rebuilt, faults, record
 
 ``lock`` is not applicable in a clean checkout, which has no locked limits
 beside it, and ``record`` is not applicable in a run that writes the record.
@@ -45,7 +62,7 @@ database:
      - ECO
      - Goal
    * - cells added
-     - 525 (20 registers, 3 clock leaves, 8 buffers that give the enable and
+     - 533 (20 registers, 5 clock leaves, 8 buffers that give the enable and
        other trees room, the copied gates, ties and repair buffers)
      - at most 560
    * - cells removed
@@ -55,7 +72,7 @@ database:
      - 0, 0
      - 0, 0
    * - nets rerouted
-     - 1,380
+     - 1,385
      - at most 1,520
 
 Before and after, sign-off's figures at the worst mode and corner:
@@ -68,35 +85,91 @@ Before and after, sign-off's figures at the worst mode and corner:
      - atvd_channel, ECO
    * - setup and hold slack
      - +0.348 ns, +0.148 ns
-     - +0.160 ns, +0.138 ns
+     - +0.196 ns, +0.095 ns
    * - cells placed, standard-cell area
      - 40,716, 644,489 um2
-     - 40,822, 645,703 um2
+     - 40,830, 645,810 um2
    * - wire length
      - 1,553,135 um
-     - 1,593,260 um
+     - 1,593,862 um
    * - power on the workload (typical corner)
      - 36.16 mW
-     - 36.39 mW
+     - 36.40 mW
    * - clock latency, port skew
      - 1.268 ns, 0.079 ns
-     - 1.272 ns, 0.147 ns
+     - 1.273 ns, 0.280 ns
    * - mutants caught, all and control
      - 96.7%, 90%
      - 93.3%, 90%
 
-The worst setup path of the ECO is the new tip sum's carry chain, from the
-position counter ``pos[7]`` through the window decode into ``tip_sum[15]``
-(+0.160 ns).
-It is met by the ECO's own cells: no cell of the release database was
-resized or moved.
+The worst setup path of the ECO is the new tip sum's carry chain, from
+``tip_sum[1]`` to ``tip_sum[16]`` (+0.196 ns). It is met by the ECO's own
+cells: no cell of the release database was resized or moved. Port skew in
+the partition, as sign-off measures it, rose from 0.079 to 0.280 ns, within
+its limit; which registers moved it was not looked into.
 
-@@TOP@@
+The top with the ECO partitions, against release 1.0's top (its own layout
+the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mapocho_atvd, release 1.0
+     - mapocho_atvd with the ECO partitions
+   * - setup and hold slack (the partitions by their timing views)
+     - +0.617 ns, +0.093 ns
+     - +0.617 ns, +0.093 ns
+   * - cells at all levels (sign-off's count)
+     - 153,880
+     - 154,292
+   * - power on the workload (typical corner)
+     - 163.44 mW, 144.67 mW of it in the partitions and SRAMs
+     - 164.43 mW, 145.65 mW of it in the partitions and SRAMs
+   * - static IR drop, worst rail
+     - 5.92 mV (0.49%)
+     - 5.93 mV (0.49%)
+
 
 Own checks
 ----------
 
-@@OWN@@
+``make eco-checks`` passed whole (runs/eco-checks.txt), as did the
+release pair's ``layout-checks`` and ``signoff-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Release 1.0 pair
+     - ECO pair
+   * - flat timing, worst setup and hold
+     - +0.353 ns, +0.068 ns
+     - +0.008 ns (``pos[7]`` to ``tip_sum[16]`` inside a partition), +0.068 ns
+   * - port-register skew across both levels, slow, typical, fast
+     - 435, 316, 264 ps
+     - 431, 314, 263 ps
+   * - IR drop of both levels added, VDD and VSS
+     - 5.7 mV, 5.5 mV
+     - 5.7 mV, 5.6 mV
+   * - scan shift, ten chains
+     - 2 x 2,501 a partition, 2 x 1,848 at the top
+     - 2 x 2,504 a partition, 2 x 1,848 at the top
+   * - four-state reset, equivalence, floorplan and scan targets, views
+     - pass
+     - pass, the top's merged GDS holding the ECO partition shape for shape
+   * - model's AGC settling check
+     - fails on the release 1.0 model (15 of 16 cases)
+     - passes on the patched model (16 of 16)
+   * - the top unchanged (stands in for sign-off's frozen check at the top)
+     -
+     - DEF and netlist equal release 1.0's; a copy with one component moved
+       differs
+
+Flat setup across both levels has only 8 ps left in the ECO pair: the
+partition alone has +0.196 ns on that path, and the top's clock tree and its
+derates take the rest. A smaller margin there is the main weakness of this
+ECO.
 
 Unchecked
 ---------

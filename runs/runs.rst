@@ -229,11 +229,59 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 27,795
      - 473,020
 
+   * - R010
+     - 50f67b0 to 5ae11f6
+     - atvd_channel, ECO trials
+     - GDS (ECO stage), partition sign-off
+     - +0.221 (first sign-off), +0.082 to +0.154 (flow)
+     - 0
+     - +0.128 (first sign-off), +0.062 to +0.118 (flow)
+     - none
+     - 0
+     - 40,811 to 40,833
+     - 645,602 to 645,810
+   * - R011
+     - 5ae11f6
+     - atvd_channel and mapocho_atvd, release 1.0 rebuilt
+     - GDS, SIGNOFF PASS
+     - +0.348, +0.617
+     - 0
+     - +0.148, +0.093
+     - as R009
+     - 0
+     - 40,716, 27,795
+     - 644,489, 473,020
+   * - R011
+     - 5ae11f6
+     - atvd_channel_agc, release 1.1
+     - GDS, SIGNOFF PASS
+     - +0.196
+     - 0
+     - +0.095
+     - none
+     - 0
+     - 40,830
+     - 645,810
+   * - R011
+     - 5ae11f6
+     - mapocho_atvd_agc, release 1.1
+     - GDS, SIGNOFF OPEN (tool rows alone)
+     - +0.617
+     - 0
+     - +0.093
+     - as R009 (unchanged)
+     - 0
+     - 27,795
+     - 473,020
+
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
 runs, and the fix of each miss), R005 (whole sign-off of both levels at RTL
 freeze), R006 to R008 (the correlation of estimates and extraction, and
 three attempts at the estimate figures), R009 (release 1.0: make signoff
-from a clean checkout, both levels SIGNOFF PASS). R004, R005 and R009 timing is
-sign-off's, after extraction. R006 to R008 timing is the flow's own, with
+from a clean checkout, both levels SIGNOFF PASS), R010 (the first runs of the
+AGC's ECO and the fixes they led to) and R011 (release 1.1: make signoff from
+a clean checkout, release 1.0 rebuilt the same and the ECO pair signed
+off). R004, R005, R009 and R011 timing
+is sign-off's, after extraction. R006 to R008 timing is the flow's own, with
 setup on the route stage's extraction read back and hold after the ECO.

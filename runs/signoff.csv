@@ -14,6 +14,21 @@ atvd_channel,setup_slack_ns,0.34759
 atvd_channel,synth_cells,35188
 atvd_channel,timed_endpoints,29986
 atvd_channel,wire_length_um,1.55314e+06
+atvd_channel_agc,bench_cycles_per_sample,4
+atvd_channel_agc,cell_area_um2,645810
+atvd_channel_agc,core_area_um2,1.31698e+06
+atvd_channel_agc,die_area_um2,1.34206e+06
+atvd_channel_agc,excepted_endpoints,4718
+atvd_channel_agc,exceptions,8
+atvd_channel_agc,hold_slack_ns,0.094875
+atvd_channel_agc,max_delays_ns,15.384
+atvd_channel_agc,multicycles,3
+atvd_channel_agc,period_ns,7.692
+atvd_channel_agc,power_mw,36.4042
+atvd_channel_agc,setup_slack_ns,0.195733
+atvd_channel_agc,synth_cells,35358
+atvd_channel_agc,timed_endpoints,30028
+atvd_channel_agc,wire_length_um,1.59386e+06
 mapocho_atvd,bench_correlator_cycles,20199
 mapocho_atvd,bench_cycles_per_sample,4
 mapocho_atvd,cell_area_um2,473020
@@ -30,3 +45,19 @@ mapocho_atvd,setup_slack_ns,0.616875
 mapocho_atvd,synth_cells,19228
 mapocho_atvd,timed_endpoints,22546
 mapocho_atvd,wire_length_um,2.83312e+06
+mapocho_atvd_agc,bench_correlator_cycles,20199
+mapocho_atvd_agc,bench_cycles_per_sample,4
+mapocho_atvd_agc,cell_area_um2,473020
+mapocho_atvd_agc,core_area_um2,6.67374e+06
+mapocho_atvd_agc,die_area_um2,6.9993e+06
+mapocho_atvd_agc,excepted_endpoints,5812
+mapocho_atvd_agc,exceptions,16
+mapocho_atvd_agc,hold_slack_ns,0.093359
+mapocho_atvd_agc,max_delays_ns,43.076
+mapocho_atvd_agc,multicycles,3
+mapocho_atvd_agc,period_ns,7.692
+mapocho_atvd_agc,power_mw,164.425
+mapocho_atvd_agc,setup_slack_ns,0.617105
+mapocho_atvd_agc,synth_cells,19228
+mapocho_atvd_agc,timed_endpoints,22546
+mapocho_atvd_agc,wire_length_um,2.83312e+06
