@@ -25,7 +25,6 @@ include tests/gates.mk
 include tests/layout.mk
 include flow/views.mk
 include tests/integration.mk
-include eco/eco.mk
 
 # the includes define targets of their own; the default stays the placement
 .DEFAULT_GOAL := all
@@ -139,27 +138,36 @@ runs/layout.png: $(B)/mapocho_atvd/final.gds scripts/layout_picture.py
 CI_OUT ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-bench ci-layout layout-checks signoff $(foreach l,$(LEVELS),ci-bench-$(l))
-ci: ci-bench ci-layout model-checks ci-eco
+# Each step leaves a mark in $(CI_OUT)/passed when it passes, and .ci/run
+# counts them into its closing line.
+CI_STEPS := ci-bench-atvd_channel ci-bench-mapocho_atvd ci-layout model-checks
+ci: $(addprefix ci-step-,$(CI_STEPS))
+ci-step-%:
+	@mkdir -p $(CI_OUT)/passed; rm -f $(CI_OUT)/passed/$*
+	$(MAKE) $*
+	@touch $(CI_OUT)/passed/$*
 
 # the reference model's own checks: the VSB coefficients against their
-# design, and demodulation with sound at -10 and -26 dB
-.PHONY: model-checks
-model-checks:
+# design, demodulation with sound at -10 and -26 dB, and the AGC's settling
+.PHONY: model-checks model-check-agc
+model-checks: model-check-agc
 	python3 model/vsb_design.py --check
 	python3 model/check_sound.py
 
-ci-bench: $(foreach l,$(LEVELS),ci-bench-$(l))
+# The settling check must also fail on the release 1.0 model (062e23b),
+# whose tip was the line minimum, or it would not see the fault it is for.
+AGC_OLD_MODEL := $(B)/model_062e23b
+model-check-agc:
+	python3 model/check_agc.py --model .
+	@rm -rf $(AGC_OLD_MODEL); mkdir -p $(AGC_OLD_MODEL)
+	git archive 062e23b model | tar -x -C $(AGC_OLD_MODEL)
+	@if python3 model/check_agc.py --model $(AGC_OLD_MODEL) > $(AGC_OLD_MODEL)/check_agc.log 2>&1; then \
+	  echo "FAIL the AGC settling check passed on the release 1.0 model"; exit 1; fi; \
+	grep -q ' runs in ' $(AGC_OLD_MODEL)/check_agc.log || { tail -5 $(AGC_OLD_MODEL)/check_agc.log; \
+	  echo "FAIL the AGC settling check did not finish on the release 1.0 model"; exit 1; }; \
+	echo "release 1.0 model: $$(grep -c ' FAIL$$' $(AGC_OLD_MODEL)/check_agc.log) of $$(grep -c ' \(PASS\|FAIL\)$$' $(AGC_OLD_MODEL)/check_agc.log) cases fail, as they must"
 
-# The ECO pair: its configurations' lock, design and bench (mutants and
-# coverage too) on the patched copy, the model's AGC check, and the ECO stage
-# of the partition on the release database with its own layout checks
-.PHONY: ci-eco ci-bench-eco
-ci-bench-eco: eco-src
-	@mkdir -p $(CI_OUT)
-	signoff run signoff/atvd_channel_agc.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel_agc -j $(THREADS)
-	signoff run signoff/mapocho_atvd_agc.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd_agc -j $(THREADS)
-ci-eco: ci-bench-eco eco-model-check ci-layout
-	$(MAKE) eco-layout-checks
+ci-bench: $(foreach l,$(LEVELS),ci-bench-$(l))
 
 # one target a level, so that make -j runs them side by side
 define ci_bench_rule
@@ -193,11 +201,11 @@ layout-checks:
 # run, which writes runs/signoff.csv. A --release run compares its figures
 # with that record, so it runs on its own afterwards.
 SIGNOFF_FLAGS ?=
-# Release 1.1 adds the AGC's ECO (eco/eco.mk): its two configurations run
-# after the release's, on the ECO pair, and its own checks after those.
-signoff: final abstract-atvd_channel views eco
+signoff: final abstract-atvd_channel views
 	signoff run signoff/atvd_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/atvd_channel_agc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/mapocho_atvd_agc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-checks signoff-checks eco-checks
+	$(MAKE) -k layout-checks signoff-checks
+
+.PHONY: print-ci-steps
+print-ci-steps:
+	@echo $(CI_STEPS)

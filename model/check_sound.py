@@ -46,10 +46,10 @@ WINDOW = 54
 GUARD = 32
 VSB_DELAY = 8
 
-# The carrier and line loops lock within two lines, but the AGC takes about
-# 80 lines to settle, because its tip detector sees the undershoot after the
-# sync edge. Sound at -80 dB changes only the rounding and shows the floor of
-# the comparison.
+# The carrier and line loops lock within two lines, and the AGC starts from
+# its preset within the dead band. The comparison still leaves out the first
+# 80 lines, which is what the AGC needs from a preset 20% off. Sound at -80 dB
+# changes only the rounding and shows the floor of the comparison.
 LINES = 100
 SETTLE_LINES = 80
 START_LINE = 100

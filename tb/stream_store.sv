@@ -5,6 +5,11 @@
 // then the pool. Repeated chunks are stored once, which keeps long field
 // sequences small in the repository. A file that holds the alias marker and a
 // channel number stands for that channel's file of the same kind.
+
+`ifndef CASES_DIR
+`define CASES_DIR "tests/cases/"
+`endif
+
 module stream_store #(
   parameter string BENCH = "channel",
   parameter string NAME  = "iq0",
@@ -37,12 +42,12 @@ module stream_store #(
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    path = {"tests/cases/", BENCH, "_", test, "/", NAME, ".hex"};
+    path = {`CASES_DIR, BENCH, "_", test, "/", NAME, ".hex"};
     mem[0] = '0;
     $readmemh(path, mem);
     if (mem[0] == ALIAS) begin
       // the same stream as another channel's: name ends in that digit
-      path = {"tests/cases/", BENCH, "_", test, "/", NAME.substr(0, NAME.len() - 2),
+      path = {`CASES_DIR, BENCH, "_", test, "/", NAME.substr(0, NAME.len() - 2),
               $sformatf("%0d", mem[1]), ".hex"};
       mem[0] = '0;
       $readmemh(path, mem);

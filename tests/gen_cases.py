@@ -839,10 +839,10 @@ def channel_regmap():
 # while the line loop settles, the sample after the edge sample gives no
 # output. That sample is where the loop's update is due, and the update is
 # not computed yet when the sample starts. Few pairs of length and phase do
-# this (here phases 0.158 to 0.170 only), so a change to the front end needs
-# a new pair, and the case refuses to build without one.
+# this (here phases 5.44 to 5.48 samples only), so a change to the front end
+# or the AGC needs a new pair, and the case refuses to build without one.
 LONG_LINE = 1785
-LONG_LINE_SYNC_PHASE = 0.1625
+LONG_LINE_SYNC_PHASE = 5.46
 
 
 def due_without_output(words, writes):

@@ -80,9 +80,9 @@ class Channel:
             self.registers[address] = data & mask
             self._configure(address)
             if address == reg.AGC_CTRL:
-                self.agc.gain = field(data, 0, 12)
+                self.agc.load_gain(field(data, 0, 12))
             elif address == reg.AGC_CLAMP:
-                self.agc.clamp = signed(data, 16)
+                self.agc.load_clamp(signed(data, 16))
             if address == reg.GCR_CTRL and data & reg.GCR_ARM:
                 if self.gcr_lock:
                     self.status |= reg.STATUS_ARM_REFUSED
@@ -212,6 +212,7 @@ class Channel:
             hedge_delay[0] = hedge_delay[1]
             hedge_delay[1] = (hedge, sync.vhold == 0)
             if sync_lost:
+                agc.sync_missing = True
                 self.status |= reg.STATUS_SYNC_LOST
                 self.events.append(('sync_lost', n))
 

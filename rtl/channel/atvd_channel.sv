@@ -310,6 +310,7 @@ module atvd_channel #(
     .hedge_valid     (hedge_valid),
     .hedge           (hedge),
     .vquiet          (vquiet),
+    .sync_lost       (sync_lost),
     .agc_gain_load   (agc_gain_load),
     .agc_clamp_load  (agc_clamp_load),
     .agc_gain        (agc_gain),

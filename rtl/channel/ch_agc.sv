@@ -1,5 +1,15 @@
 // Sync-tip AGC with back-porch clamp
 //
+// The sync tip is the mean of y over samples 64 to 95 after the accepted
+// edge and the back-porch level the mean over samples 192 to 223. pos holds
+// the position of the sample being updated, so each window is one value of
+// pos[11:5] and needs no comparator. The gain moves only when every sample of
+// the tip window was below the slicer level, while the clamp follows any full
+// back-porch window, which brings blanking back above the slicer level when a
+// strong signal has pushed it below. The windows of the first edge and of an
+// edge found while sync was lost are not used, and a gain or clamp load
+// discards the line in progress.
+//
 // The video sample is scaled by the gain in the cycle after it arrives and
 // clamped and inverted in the next one. The loop state is updated in the
 // following cycle from y and from the sync decisions of two samples earlier,
@@ -20,6 +30,7 @@ module ch_agc (
   input  logic               hedge_valid,
   input  logic               hedge,
   input  logic               vquiet,
+  input  logic               sync_lost,
 
   // configuration, with a load pulse for each write of AGC_CTRL and AGC_CLAMP
   input  logic        [11:0] agc_gain,
@@ -54,9 +65,12 @@ module ch_agc (
   // loop state
   logic        [11:0] gain;
   logic signed [15:0] clamp;
-  logic        [11:0] tip;
-  logic        [17:0] bp_sum;
-  logic        [6:0]  bp_count;
+  logic        [16:0] tip_sum;
+  logic               tip_valid;
+  logic               level_valid;
+  logic               sync_missing;
+  logic        [16:0] bp_sum;
+  logic        [5:0]  bp_count;
   logic        [11:0] pos;
 
   // scaling
@@ -93,6 +107,7 @@ module ch_agc (
   end
 
   // corrections from the back-porch level and the sync tip
+  logic        [11:0] tip;
   logic        [11:0] level;
   logic signed [13:0] gain_error;
   logic signed [12:0] clamp_error;
@@ -101,7 +116,8 @@ module ch_agc (
   logic        [11:0] gain_candidate;
   logic signed [15:0] clamp_candidate;
 
-  assign level = bp_sum[17:6];
+  assign tip   = tip_sum[16:5];
+  assign level = bp_sum[16:5];
 
   always_ff @(posedge clk) begin
     if (stage[0]) begin
@@ -179,38 +195,58 @@ module ch_agc (
 
   // loop update
   logic [11:0] pos_next;
+  logic        in_tip_window;
   logic        in_back_porch;
+  logic        loads_now;
 
   assign pos_next      = (pos == 12'd4095) ? 12'd4095 : pos + 12'd1;
-  assign in_back_porch = (pos_next >= 12'd140) && (pos_next <= 12'd203);
+  assign in_tip_window = pos[11:5] == 7'd2;
+  assign in_back_porch = pos[11:5] == 7'd6;
+  assign loads_now     = gain_load_now || clamp_load_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain     <= 12'd1024;
-      clamp    <= 16'sd960;
-      tip      <= 12'd4095;
-      bp_sum   <= '0;
-      bp_count <= '0;
-      pos      <= 12'd4095;
+      gain         <= 12'd1024;
+      clamp        <= 16'sd960;
+      tip_sum      <= '0;
+      tip_valid    <= 1'b0;
+      level_valid  <= 1'b0;
+      sync_missing <= 1'b1;
+      bp_sum       <= '0;
+      bp_count     <= '0;
+      pos          <= 12'd4095;
     end else begin
+      // sync_lost comes with hedge_valid, so never in an update cycle
+      if (sync_lost) begin
+        sync_missing <= 1'b1;
+      end
+
       if (stage[2]) begin
         if (hedge_known) begin
-          if (agc_loop_en && vquiet_known && bp_count == 7'd64) begin
-            gain  <= gain_candidate;
+          if (agc_loop_en && vquiet_known && bp_count == 6'd32 && level_valid) begin
+            if (tip_valid) begin
+              gain <= gain_candidate;
+            end
             clamp <= clamp_candidate;
           end
-          tip      <= y;
-          bp_sum   <= '0;
-          bp_count <= '0;
-          pos      <= 12'd2;
+          tip_sum      <= '0;
+          tip_valid    <= !sync_missing;
+          level_valid  <= !sync_missing;
+          sync_missing <= 1'b0;
+          bp_sum       <= '0;
+          bp_count     <= '0;
+          pos          <= 12'd3;
         end else begin
-          if (y < tip) begin
-            tip <= y;
-          end
           pos <= pos_next;
+          if (in_tip_window) begin
+            tip_sum <= tip_sum + 17'(y);
+            if (y >= 12'd512) begin
+              tip_valid <= 1'b0;
+            end
+          end
           if (in_back_porch) begin
-            bp_sum   <= bp_sum + 18'(y);
-            bp_count <= bp_count + 7'd1;
+            bp_sum   <= bp_sum + 17'(y);
+            bp_count <= bp_count + 6'd1;
           end
         end
       end
@@ -221,6 +257,10 @@ module ch_agc (
       end
       if (clamp_load_now) begin
         clamp <= agc_clamp;
+      end
+      if (loads_now) begin
+        tip_valid   <= 1'b0;
+        level_valid <= 1'b0;
       end
     end
   end
