@@ -16,7 +16,9 @@
 // and the gain and clamp corrections are prepared from the previous state
 // while the sample is scaled, so the new values are in use from the next
 // sample. A register write that loads the gain or clamp while a sample is in
-// flight waits for that sample's update, so it lands between two samples.
+// flight waits for that sample's update. The loop enable and both shifts of
+// AGC_CTRL are taken together with the gain, so every field of a write lands
+// between the same two samples.
 module ch_agc (
   input  logic               clk,
   input  logic               rst_n,
@@ -73,6 +75,11 @@ module ch_agc (
   logic        [5:0]  bp_count;
   logic        [11:0] pos;
 
+  // loop settings, taken from AGC_CTRL with the gain
+  logic               loop_enable;
+  logic        [3:0]  gain_shift;
+  logic        [3:0]  clamp_shift;
+
   // scaling
   logic signed [11:0] v_sample;
   logic               standard_sample;
@@ -126,8 +133,8 @@ module ch_agc (
     end
   end
 
-  assign gain_sum  = 15'($signed({1'b0, gain})) + 15'(gain_error >>> agc_gain_shift);
-  assign clamp_sum = 17'(clamp) + 17'(clamp_error >>> agc_clamp_shift);
+  assign gain_sum  = 15'($signed({1'b0, gain})) + 15'(gain_error >>> gain_shift);
+  assign clamp_sum = 17'(clamp) + 17'(clamp_error >>> clamp_shift);
 
   always_ff @(posedge clk) begin
     if (stage[1]) begin
@@ -193,6 +200,22 @@ module ch_agc (
     end
   end
 
+  // The enable and shifts wait for the gain load. Taken straight from the
+  // register, a write that turned the loop on just before an update let it
+  // correct from the line measured before the write. The reset values are
+  // those of AGC_CTRL.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_enable <= 1'b0;
+      gain_shift  <= 4'd3;
+      clamp_shift <= 4'd2;
+    end else if (gain_load_now) begin
+      loop_enable <= agc_loop_en;
+      gain_shift  <= agc_gain_shift;
+      clamp_shift <= agc_clamp_shift;
+    end
+  end
+
   // loop update
   logic [11:0] pos_next;
   logic        in_tip_window;
@@ -223,7 +246,7 @@ module ch_agc (
 
       if (stage[2]) begin
         if (hedge_known) begin
-          if (agc_loop_en && vquiet_known && bp_count == 6'd32 && level_valid) begin
+          if (loop_enable && vquiet_known && bp_count == 6'd32 && level_valid) begin
             if (tip_valid) begin
               gain <= gain_candidate;
             end
