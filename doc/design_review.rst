@@ -234,5 +234,5 @@ gain by 0.2%, as the plan expects. It found the rows below.
    * - DR-32
      - The loop enable and the two shifts of ``AGC_CTRL`` act from the register write, while the gain load and the clearing of ``tip_valid`` wait for the update of the sample in flight, several cycles later. A write that turns the loop on, issued from two cycles before to three cycles after the AGC receives a sample with ``hedge_known``, therefore updates from the line measured before the write. In a 525 case with the loop off and the clamp preset 40 codes high, such a write at sample 34,331 moves the clamp from 3,688 to 3,675 in the simulation of the AGC and sync units. The model keeps 3,688 with the write before or after that sample. The plan (AGC and clamp) says that a write lands between two samples. The benches write only while no sample is in flight, so they cannot see it.
      - minor
-     - ``ch_agc`` should take the enable and the shifts into registers of its own when the gain load lands, so that every field of ``AGC_CTRL`` changes between the same two samples.
-     - None yet. A run of the AGC and sync units with the write in each of those six cycles, against the model.
+     - Fixed in the RTL. ``ch_agc`` takes the loop enable and both shifts into registers of its own, reset to the values of ``AGC_CTRL``, in the cycle in which the gain load lands after the update of the sample in flight. Every field of ``AGC_CTRL`` then changes between the same two samples, and the plan (AGC and clamp, register writes) gives the cycle. A simulation of ``ch_agc`` alone, with the write that turns the loop on in each cycle from nine before to seven after the sample, moved the clamp in the six cycles before the fix and in none after it (no committed run). Synthesis counts 9 registers and 6 cells more. The model is unchanged.
+     - Planned: channel bench test ``agc_write`` (the write in each of the six cycles, against the model).

@@ -366,12 +366,12 @@ equalizer size (see the design plan, "Equalizer").
      - ``AGC_CTRL``
      - RW
      - 0x00230400
-     - bits 11:0 gain (1.0 = 1024), bits 19:16 gain shift, bits 23:20 clamp shift, bit 24 loop enable; a write loads the gain
+     - bits 11:0 gain (1.0 = 1024), bits 19:16 gain shift, bits 23:20 clamp shift, bit 24 loop enable. A write loads the gain, and every field takes effect between the same two samples (see "AGC control")
    * - 0x007
      - ``AGC_CLAMP``
      - RW
      - 0x000003C0
-     - bits 15:0 clamp, two's complement; a write loads the clamp
+     - bits 15:0 clamp, two's complement. A write loads the clamp between two samples, as for ``AGC_CTRL``
    * - 0x008
      - ``AGC_STATE``
      - RO
@@ -442,6 +442,113 @@ Read-only fields ignore writes. ``CH_STATUS`` bits are set by their event and
 cleared by writing 1. ``EQ_COEF[k]`` for k at or above ``DENSE_TAPS`` reads 0
 and ignores writes.
 
+AGC control
+^^^^^^^^^^^
+
+The AGC loop resets off. Firmware presets the gain and clamp for the
+expected sync-tip level and then turns the loop on:
+
+#. Write ``AGC_CLAMP`` with the preset clamp in bits 15:0 (3,648 for a sync
+   tip of 1,200 input codes).
+#. Write ``AGC_CTRL`` with the preset gain in bits 11:0 (3,060 for that tip),
+   gain shift 3 in bits 19:16, clamp shift 2 in bits 23:20 and bit 24 set
+   (0x01230BF4).
+
+Every field of an ``AGC_CTRL`` write takes effect between the same two input
+samples, and so does the clamp of an ``AGC_CLAMP`` write. The line in
+progress then gives no correction, and the loop goes on from the written
+values one or two lines later (design plan, "AGC and clamp", "Register
+writes"). A write of ``AGC_CTRL`` always loads its gain field, so to turn the
+loop on or off without moving the gain, firmware reads the gain in use from
+``AGC_STATE`` bits 11:0 and writes it back with the new bit 24. A loop update
+that falls between the read and the write is lost, which is one line's
+correction at most.
+
+In two cases the windows measure a wrong sync depth, and firmware holds the loop at
+values of its own (design review rows DR-29 and DR-30). While neither case
+stands, firmware reads ``AGC_STATE`` after each of its measurements below and
+keeps the gain (bits 11:0) and clamp (bits 31:16) as the last good values. If
+a case stands from the start, the preset serves instead. The loop runs only
+while neither case stands.
+
+Echoes
+""""""
+
+Echoes of about 65 to 230 samples put the delayed sync pulse into the
+back-porch window, and beyond about 100 samples the delayed front porch or
+picture into the tip window. Above -36 dB they move the settled gain by up to
+29%. Firmware finds them in the correlator's peak table, whose lags are
+samples at the line-locked rate and for these bounds equal input samples.
+
+#. After each correlator run on the channel (``CORR_STATUS`` bit 1), read
+   ``PEAK_COUNT`` bits 3:0, and ``PEAK_LAG[i]`` bits 9:0 and ``PEAK_VAL[i]``
+   for i from 0 to ``PEAK_COUNT`` - 1. Entry 0 is the main path.
+#. An echo stands when an entry i of 1 or more has a delay of 65 to 230
+   (``PEAK_LAG[i]`` less ``PEAK_LAG[0]``) and a magnitude ``PEAK_VAL[i]`` of
+   at least 1/64 of that of ``PEAK_VAL[0]`` (-36 dB).
+#. When an echo first stands, write ``AGC_CTRL`` with the kept gain in bits
+   11:0, the shifts in use in bits 19:16 and 23:20, and bit 24 clear. Then
+   write ``AGC_CLAMP`` with the kept clamp in bits 15:0.
+#. When a later run shows no such echo, read ``AGC_STATE`` bits 11:0 and
+   write ``AGC_CTRL`` with that gain, the same shifts and bit 24 set.
+
+A weaker echo needs no hold, because at -36 dB the settled gain stays within
+1.35% of the preset.
+
+Noise
+"""""
+
+The tip window sums y after its limit at code 0, and the tip sits only 64
+codes above that limit, so noise lifts the tip mean and the loop settles
+high. With 40 input codes rms in each component (about 35 dB carrier to noise
+in 4 MHz) the gain settles 2.0% high, outside the band of 1.49%, and with 60
+codes 5.1% to 5.6% high. No register gives the noise, so firmware measures it
+with a GCR capture of a line whose picture is the same in both fields, such as
+a line of the vertical interval that carries no test signal. Adding one field
+and subtracting the next cancels the picture and leaves the noise of both
+fields.
+
+#. Write ``GCR_LINE`` with that line in bits 9:0 and the first sample in bits
+   25:16 (300, for example, keeps the window clear of the sync pulse and the
+   burst).
+#. Write ``GCR_CTRL`` with 1 in bits 2:0 (two fields), 0x02 in bits 15:8 (add
+   the first field and subtract the second), the next field count
+   (``CH_STATE`` bits 2:0 plus 1, modulo 8) in bits 18:16, and bit 31 set.
+#. Wait for ``GCR_STATUS`` bit 0, read ``GCR_SUM[0]`` to ``GCR_SUM[1023]`` and
+   form S, the sum of their squares in 64 bits. The noise on y is the square
+   root of S / 2,048, in codes rms.
+#. When S reaches 7,372,800 (60 codes rms) while the loop runs, hold it with
+   step 3 of the echo sequence, using the gain and clamp kept while S was
+   below 5,120,000.
+#. When S falls below 5,120,000 (50 codes rms) and no echo stands, release
+   the loop with step 4 of the echo sequence.
+
+The capture is shared with the ghost-cancel measurement, so firmware takes
+turns between the two. The reference model reads the noise on y as in the
+table below (bars at the preset for a tip of 1,200 input codes, sound at
+-26 dB, loop running). The hold level of 60 codes thus stands for about 28
+input codes (525) and 25 (625), below the 40 at which the gain leaves its
+band.
+
+.. list-table:: Noise on y from the two-field capture, in the model
+   :header-rows: 1
+
+   * - Input noise, codes rms per component
+     - 525
+     - 625
+   * - 20
+     - 43
+     - 48
+   * - 30
+     - 64
+     - 73
+   * - 40
+     - 86
+     - 98
+   * - 60
+     - 134
+     - 166
+
 Events and interrupt
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -475,6 +582,8 @@ Requests that meet on one resource
      - restarts the capture: it waits again for the start field
    * - write of ``EQ_COEF``, ``ECHO_GAIN`` or ``ECHO_DELAY`` while video flows
      - takes effect between two output samples; which sample is not specified. Each output uses the whole old or the whole new value of each register
+   * - write of ``AGC_CTRL`` or ``AGC_CLAMP`` while video flows
+     - takes effect between two input samples, with every field of the register at once. The line in progress gives no loop correction
    * - write of ``CH_CTRL`` standard while video flows
      - takes effect between two input samples; the line counters wrap at the new length from then on
    * - register access during ``rst_core_n``

@@ -612,11 +612,12 @@ the sync unit (512).
    if sync_lost[n]: sync_missing = 1
 
 The updates are used from sample n + 1. A write of ``AGC_CTRL`` sets
-``gain`` to its gain field, and a write of ``AGC_CLAMP`` sets ``clamp``. A
-write lands between two samples, after the updates of the earlier one, and
-either write also clears ``tip_valid`` and ``level_valid``. The line in
+``gain`` to its gain field, and a write of ``AGC_CLAMP`` sets ``clamp``.
+Either write also clears ``tip_valid`` and ``level_valid``. The line in
 progress then gives no update, because its windows were measured before the
-write and a correction from them would be added to the new value.
+write and a correction from them would be added to the new value. A write
+lands whole between two samples, after the update of the earlier one
+("Register writes" below gives the cycle).
 
 The loop resets disabled, because with negative modulation no fixed gain and
 clamp suit every input level. Firmware presets gain and clamp for the
@@ -646,6 +647,71 @@ Echoes of about 55 to 98 samples repeat an edge inside the windows, and longer
 ones fill the sync pulse with the delayed blanking level, which shrinks the
 depth (``signals.agc_settings`` gives the preset for that case).
 
+Register writes
+"""""""""""""""
+
+A write of ``AGC_CTRL`` or ``AGC_CLAMP`` lands between two samples n - 1 and
+n, and every field of the written register changes at that point. Sample
+n - 1 is scaled with the old gain and clamp, and its update uses the old
+enable and corrections made with the old shifts. The load then sets the gain
+or the clamp and clears ``tip_valid`` and ``level_valid``, whatever that
+update left in them. From sample n on the new value, both new shifts and the
+new enable are in force. The model applies such a write before sample n.
+
+In ``ch_agc`` a sample is in flight from the cycle in which ``v_valid``
+brings it to its update three cycles later (``stage[2]``). We count cycles
+from W, the cycle in which ``ch_regs`` sees the write request. That is one
+cycle after ``cfg_req`` at the partition's port, which is registered.
+
+.. list-table:: Timing of an AGC register write
+   :header-rows: 1
+
+   * - Cycle
+     - What happens
+   * - W
+     - ``ch_regs`` writes the register at the end of the cycle
+   * - W + 1
+     - the register reads back the new value, and ``agc_gain_load`` is high
+       (``agc_clamp_load`` for ``AGC_CLAMP``)
+   * - W + 2
+     - ``ch_agc`` has registered the pulse
+   * - W + 3 and later
+     - the load is pending, and it is taken at the end of the first cycle in
+       which no sample is in flight or the sample in flight has its update
+   * - the load
+     - ``gain`` or ``clamp`` is loaded and both valid bits are cleared, and
+       for ``AGC_CTRL`` the enable and both shifts are taken into registers
+       of ``ch_agc`` in the same cycle
+
+Sample n is therefore the first sample whose ``v_valid`` is high in cycle
+W + 4 or later, whatever the pacing. ``AGC_STATE`` shows the loaded gain or
+clamp once the load is taken. The table below gives the outcome at a sample
+every four cycles, with sample k brought in cycle T, by the cycle of the load
+pulse.
+
+.. list-table:: Write against a sample k brought in cycle T
+   :header-rows: 1
+
+   * - Load pulse high in cycle
+     - The write lands
+     - Sample k is scaled and updated with
+   * - T - 3 or earlier
+     - before sample k
+     - the new fields
+   * - T - 2 to T + 1
+     - between samples k and k + 1
+     - the old fields
+   * - T + 2 to T + 5
+     - between samples k + 1 and k + 2
+     - the old fields, and so is sample k + 1
+
+For example, let sample k carry ``hedge_known`` with the loop off, and let
+the write turn the loop on. If the write lands before sample k, its load has
+cleared the valid bits, and if it lands after, the update of sample k saw the
+loop still off. Either way sample k gives no correction, and the first
+correction comes from the first windows measured wholly after the write, as
+in the model.
+
 Settled level
 """""""""""""
 
@@ -674,8 +740,9 @@ after 71 to 82 edges. A white bar then reads 799 at the luma output against
 800 nominal, where release 1.0 read about 740 once settled. With the tip of
 1,560 it ends at 2,350 and 2,351 and enters the band after 130 edges, and the
 dropout never takes it out of the band. The AGC check (``python3
-eco/check_agc.py --model .``) runs these sixteen cases in about 45 s with 4
-processes and fails on the release 1.0 model.
+model/check_agc.py --model .``, part of ``make model-checks``) runs these
+sixteen cases in about 35 s with 4 processes and fails on the release 1.0
+model.
 
 Special cases
 """""""""""""
