@@ -59,10 +59,14 @@ TECH      := $(B)/tech/tech.tcl
 
 # ---- tech
 tech: $(TECH)
+# Estimate figures in force, each a table of flow/tech/fit_rc.py or empty for
+# the platform's: per layer (global route) and set_wire_rc (placement, tree)
+RC_LAYERS ?=
+RC_WIRES  ?=
 $(B)/tech/tech.sum: FORCE
-	$(call stamp,$@,flow/tech/make_tech.py $(KIT_FILES))
+	$(call stamp,$@,flow/tech/make_tech.py $(KIT_FILES) $(RC_LAYERS) $(RC_WIRES),layers=$(RC_LAYERS) wires=$(RC_WIRES))
 $(TECH): $(B)/tech/tech.sum
-	python3 flow/tech/make_tech.py $(B)/tech
+	python3 flow/tech/make_tech.py $(B)/tech $(if $(RC_LAYERS),--layers $(RC_LAYERS)) $(if $(RC_WIRES),--wires $(RC_WIRES))
 
 # ---- per level
 define level_rules
@@ -84,7 +88,7 @@ $(B)/$(1)/place.sum: FORCE $(B)/$(1)/floorplan.odb
 	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
 $(B)/$(1)/cts.sum: FORCE $(B)/$(1)/place.odb
 	$$(call stamp,$$@,$(B)/$(1)/place.def $(LIB_TCL) flow/stages/cts.tcl $(wildcard flow/$(1)/*.tcl) \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS) $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/abstract_slow.figures))
 $(B)/$(1)/groute.sum: FORCE $(B)/$(1)/cts.odb
 	$$(call stamp,$$@,$(B)/$(1)/cts.def $(LIB_TCL) flow/stages/groute.tcl $(wildcard flow/$(1)/*.tcl) \
 	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))

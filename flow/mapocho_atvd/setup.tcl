@@ -79,6 +79,24 @@ set ::setup(pdn) {
 source flow/lib/top_strips.tcl
 proc level_new_cells {} { top_strip_join }
 
+# ---- long nets, once the cells have places and before any repair
+# Reset trees of at most 6 loads a buffer, and a buffer at the driver of
+# every net over 1 mm, or over 600 um from a partition's output. A repair
+# limit on wire length (repair_design -max_wire_length) of 600 um put
+# repeaters on 646 nets and left the route with shorts, and one of 1 mm
+# left 174 antenna faults after the route (trial builds).
+source flow/lib/top_long_nets.tcl
+proc level_after_first_placement {} {
+    set block [ord::get_db_block]
+    set partition [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $::setup(partitions) ? $inst : [continue]}}] 0]
+    top_reset_tree [[$partition findITerm rst_core_n] getNet] core_reset_tree sg13g2_buf_16 sg13g2_buf_8 6
+    set gate [$block findInst u_top_reset.g_gate.u_release_gate]
+    if {$gate eq "NULL"} { error "reset tree: u_top_reset.g_gate.u_release_gate is missing" }
+    top_reset_tree [[$gate findITerm X] getNet] top_reset_tree sg13g2_buf_16 sg13g2_buf_8 6
+    top_long_net_drivers sg13g2_buf_8 1000.0 600.0
+    global_connect
+}
+
 # ---- antenna diodes at the partitions' edges
 # The partitions' abstracts carry no antenna values, so the router can't see
 # the gates behind a partition input or the missing diffusion behind a

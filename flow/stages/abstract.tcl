@@ -28,4 +28,14 @@ if {$role eq "slow"} {
     flow_lef_open_layer $dir/$::flow(design).lef $::tech::layers(partition,supply_pins)
     flow_note "wrote $dir/$::flow(design).lef"
 }
-flow_figures abstract_$role [dict create corner $::tech::corner($role)]
+# The mean clock latency of the registers (macros and clock gates left out),
+# which the top's strip clock aims at.
+set times {}
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} continue
+    if {[llength [get_pins -of_objects $inst -filter "direction == output && is_clock"]]} continue
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+flow_figures abstract_$role [dict create corner $::tech::corner($role) clock_registers [llength $times] \
+    clock_mean_ns [format %.4f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]]

@@ -33,6 +33,7 @@ flow_repair_timing cts
 flow_hook new_cells
 detailed_placement
 check_placement
+flow_hook tree_placed
 estimate_parasitics -placement
 
 # reports

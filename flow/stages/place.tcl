@@ -25,6 +25,7 @@ flow_hook new_cells
 # 1. a first global placement, by wire length, for the scan order
 global_placement -density $::setup(density)
 flow_note "first global placement after [flow_elapsed]"
+flow_hook after_first_placement
 
 # 2. scan chains by location
 if {[info exists ::setup(scan_chains)] && $::setup(scan_chains) > 0} {
