@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--setup-floor", type=float, default=0.0, help="least setup WNS that passes, ns")
+    parser.add_argument("--hold-floor", type=float, default=0.0, help="least hold WNS that passes, ns")
     options = parser.parse_args()
 
     verdicts = Verdicts(options.pending)
@@ -47,7 +49,8 @@ def main():
                 verdicts.fail(key, f"cannot read {path} ({error})")
                 continue
             for side, (wns, tns) in slack.items():
-                verdicts.check(f"{key}-{side}", wns >= 0, f"WNS {wns:.3f} ns, TNS {tns:.3f} ns", "no negative slack")
+                floor = options.setup_floor if side == "setup" else options.hold_floor
+                verdicts.check(f"{key}-{side}", wns >= floor, f"WNS {wns:.3f} ns, TNS {tns:.3f} ns", f"at least {floor:+.3f} ns")
             rows.append((mode, corner, slack, unannotated, figures.get("partition_spef", "")))
 
     if rows:

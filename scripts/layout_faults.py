@@ -146,9 +146,9 @@ class Copies:
             open(path, "w").write("\n".join(out) + "\n")
         return args
 
-    # ---- flat sessions: every port register at the mean, then one 1 ns late
+    # ---- flat sessions: every port register at the mean, then one LATE ns late
     def registers(self, args, late):
-        flat = self.path(f"flat_{'late' if late else 'even'}")
+        flat = self.path(f"flat_late_{late:g}" if late else "flat_even")
         target = os.path.join(flat, self.session)
         shutil.rmtree(flat, ignore_errors=True)
         shutil.copytree(os.path.join(option(args, "--flat"), self.session), target)
@@ -159,7 +159,7 @@ class Copies:
         for row in rows[1:]:
             row[3] = f"{means[row[1]]:.4f}"
         if late:
-            rows[1][3] = f"{means[rows[1][1]] + 1.0:.4f}"
+            rows[1][3] = f"{means[rows[1][1]] + late:.4f}"
         csv.writer(open(path, "w", newline=""), delimiter="\t").writerows(rows)
         args = replaced(replaced(replaced(args, "--flat", flat), "--modes", self.mode), "--corners", self.corner)
         return args
@@ -179,11 +179,12 @@ class Copies:
         path = os.path.join(target, "summary.txt")
         text = open(path).read()
         for side in ("setup", "hold"):
-            value = "-0.1000" if negative and side == "setup" else "0.1000"
+            value = {"setup": "0.1000" if negative else "0.3000", "hold": "0.1000"}[side]
             text = re.sub(rf"^{side}_wns_ns \S+", f"{side}_wns_ns {value}", text, flags=re.M)
-            text = re.sub(rf"^{side}_tns_ns \S+", f"{side}_tns_ns {'-0.1000' if negative and side == 'setup' else '0.0000'}", text, flags=re.M)
+            text = re.sub(rf"^{side}_tns_ns \S+", f"{side}_tns_ns 0.0000", text, flags=re.M)
         open(path, "w").write(text)
-        return ["--folder", flat, "--modes", self.mode, "--corners", self.corner, "--pending", self.options.pending]
+        return ["--folder", flat, "--modes", self.mode, "--corners", self.corner, "--pending", self.options.pending] \
+            + shlex.split(self.options.flat_floors)
 
     # ---- extraction equal to the estimate, then 30% heavier: correlation of R and C
     def extraction(self, args, heavier):
@@ -221,6 +222,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--partition-netlist", required=True)
     parser.add_argument("--partition-spef", required=True)
+    parser.add_argument("--flat-floors", default="", help="flat_timing.py's floor options")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     copies = Copies(options.folder, options)
@@ -240,8 +242,10 @@ def main():
          lambda: copies.wider_cells(only("utilization"))),
         ("a partition 0.6 um closer", "-channels", targets, lambda: only("channels"),
          lambda: copies.closer_partition(only("channels"))),
-        ("a register 1 ns late", "flat-port-skew", targets, lambda: copies.registers(only("port-skew"), False),
-         lambda: copies.registers(only("port-skew"), True)),
+        ("a register 1 ns late", "flat-port-skew", targets, lambda: copies.registers(only("port-skew"), 0),
+         lambda: copies.registers(only("port-skew"), 1.0)),
+        ("a register 0.45 ns late", "flat-port-skew-aim", targets, lambda: copies.registers(only("port-skew"), 0),
+         lambda: copies.registers(only("port-skew"), 0.45)),
         ("a 1 ps clock slew limit", "flat-clock-slew", targets, lambda: copies.slew_limit(only("clock-slew"), 10),
          lambda: copies.slew_limit(only("clock-slew"), 0.001)),
         ("a TopMetal2 line 4 um beside a strap", "-tm2-spacing", targets, lambda: only("tm2-spacing"),
@@ -254,7 +258,7 @@ def main():
          lambda: copies.voltages(only("ir-drop"), False), lambda: copies.idle_partitions(only("ir-drop"))),
         ("a missing top DEF", "top-layout", targets, lambda: only("tm2-spacing"),
          lambda: replaced(only("tm2-spacing"), "--top-def", copies.path("absent.def"))),
-        ("a negative setup slack", "flat-", flat, lambda: copies.slack(False), lambda: copies.slack(True)),
+        ("a setup slack of +0.1 ns", "flat-", flat, lambda: copies.slack(False), lambda: copies.slack(True)),
         ("extraction 30% heavier", "correlation-rc", correlation, lambda: copies.extraction(correlation_args, False),
          lambda: copies.extraction(correlation_args, True)),
         ("routed WNS 300 ps below", "correlation-wns", correlation, lambda: copies.routed_slack(correlation_args, False),

@@ -465,7 +465,7 @@ def means(pairs):
     return ", ".join(f"{level} {mean:.3f}" for level, mean in sorted(pairs.items()))
 
 
-def port_skew(verdicts, folder, modes, corners):
+def port_skew(verdicts, folder, modes, corners, aim=0.0, aim_corners=()):
     for mode, corner, session in flat_sessions(verdicts, "flat-port-skew", folder, modes, corners):
         key = f"flat-port-skew-{mode}-{corner}"
         if not verdicts.missing(key, [os.path.join(session, "port_registers.tsv")]):
@@ -490,6 +490,10 @@ def port_skew(verdicts, folder, modes, corners):
             verdicts.check(f"{key}-{clock}", outside == 0,
                            f"{off * 1e3:.0f} ps from the mean {mean:.3f} ns ({pin}); spread {spread * 1e3:.0f} ps; "
                            f"{outside} of {len(found)} port registers over", f"{bar * 1e3:.0f} ps")
+            # the design's own aim, a margin inside the limit at the corners named
+            if aim and corner in aim_corners:
+                verdicts.check(f"flat-port-skew-aim-{mode}-{corner}-{clock}", off <= aim,
+                               f"{off * 1e3:.0f} ps from the mean", f"{aim * 1e3:.0f} ps")
             at_ports = {}
             for level in {f[2] for f in found}:
                 times = [f[0] for f in found if f[2] == level]
@@ -551,6 +555,8 @@ def main():
     parser.add_argument("--sdc", nargs="*", default=sorted(glob.glob("constraints/*/*.sdc")))
     parser.add_argument("--supply", type=float, default=1.2, help="supply voltage of sign-off's ir corner")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--port-skew-aim", type=float, default=0.0, help="port-register skew aimed at, ns (0: none)")
+    parser.add_argument("--port-skew-aim-corners", default="slow", help="corners that the aim holds at")
     options = parser.parse_args()
     targets = options.only.split(",")
     unknown = [t for t in targets if t not in TARGETS]
@@ -584,7 +590,7 @@ def main():
     if "channels" in targets and top:
         channels(verdicts, lef, top, options.partition)
     if "port-skew" in targets:
-        port_skew(verdicts, options.flat, modes, corners)
+        port_skew(verdicts, options.flat, modes, corners, options.port_skew_aim, options.port_skew_aim_corners.split())
     if "clock-slew" in targets:
         clock_slew(verdicts, options.flat, modes, corners, options.sdc)
     if "tm2-spacing" in targets and top:

@@ -48,9 +48,17 @@ CORRELATION_BEFORE   ?= $(CORRELATION_DIR)/{level}.route_estimate.figures
 CORRELATION_AFTER    ?= $(CORRELATION_DIR)/{level}.route_extracted.figures
 CORRELATION_TABLE    := $(if $(RECORD),runs/correlation.rst,$(CORRELATION_DIR)/correlation.rst)
 
+# The design's own aims, inside the specification's limits: flat setup and
+# hold slack in the release run, and port-register skew at the slow corner
+# (100 ps inside the 500 ps limit)
+FLAT_SETUP_FLOOR ?= 0.20
+FLAT_HOLD_FLOOR  ?= 0.05
+PORT_SKEW_AIM    ?= 0.400
+
 TARGETS_ARGS = --lef $(LAYOUT_LEFS) --partition-def $(TARGETS_PARTITION_DEF) --top-def $(TARGETS_TOP_DEF) \
                --partition $(LAYOUT_PARTITION) --partition-ir $(TARGETS_PARTITION_IR) --top-ir $(TARGETS_TOP_IR) \
-               --flat $(FLAT_DIR) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --pending $(LAYOUT_PENDING)
+               --flat $(FLAT_DIR) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --pending $(LAYOUT_PENDING) \
+               --port-skew-aim $(PORT_SKEW_AIM)
 CORRELATION_ARGS = --levels "$(LAYOUT_PARTITION) $(LAYOUT_TOP)" --lef $(LAYOUT_LEFS) --def "$(CORRELATION_DEF)" \
                    --estimate "$(CORRELATION_DIR)/{level}.groute.spef" --extracted "$(CORRELATION_SPEF)" \
                    --tree "$(CORRELATION_TREE)" --before "$(CORRELATION_BEFORE)" --after "$(CORRELATION_AFTER)" \
@@ -74,7 +82,7 @@ flat-sessions:
 
 flat-timing: flat-sessions
 	$(LAYOUT_PYTHON) scripts/flat_timing.py --folder $(FLAT_DIR) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
-	  --pending $(LAYOUT_PENDING)
+	  --pending $(LAYOUT_PENDING) --setup-floor $(FLAT_SETUP_FLOOR) --hold-floor $(FLAT_HOLD_FLOOR)
 
 layout-targets: flat-sessions
 	$(LAYOUT_PYTHON) scripts/layout_targets.py $(TARGETS_ARGS)
@@ -108,5 +116,6 @@ correlation: correlation-estimates
 layout-faults: flat-sessions correlation-estimates
 	$(LAYOUT_PYTHON) scripts/layout_faults.py --folder $(LAYOUT_CHECKS_DIR)/faults --python $(LAYOUT_PYTHON) \
 	  --targets-args '$(TARGETS_ARGS)' --correlation-args '$(CORRELATION_ARGS) --pending /dev/null' --flat $(FLAT_DIR) \
-	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --pending $(LAYOUT_PENDING) --pnr '$(PNR)' --top-netlist $(FLAT_TOP_NETLIST) \
+	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --pending $(LAYOUT_PENDING) --pnr '$(PNR)' \
+	  --flat-floors '--setup-floor $(FLAT_SETUP_FLOOR) --hold-floor $(FLAT_HOLD_FLOOR)' --top-netlist $(FLAT_TOP_NETLIST) \
 	  --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef '$(FLAT_PARTITION_SPEF)'

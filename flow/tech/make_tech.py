@@ -8,13 +8,14 @@ writes into OUTDIR (build/tech/):
 
     tech.tcl      Tcl facts for the synthesis and layout scripts (namespace ::tech)
     tracks.tcl    routing tracks on the cells' grid
-    rc.tcl        layer and wire RC for the estimates (each level's own from RC_TABLE)
+    rc.tcl        layer and wire RC for the estimates (each level's own from --layers and --wires)
     lef/*.lef     run-time copies of the technology, cell and macro LEFs
     views.txt     which view each cell has at each corner (the audit)
 
 The setup only removes or tightens what the kit offers: don't-use lists,
 clock cell lists, layer limits per level and per-stage setup margins.
 """
+import argparse
 import hashlib
 import os
 import re
@@ -133,12 +134,10 @@ TRACKS = [
 ]
 
 # Layer RC for estimates (kohm/um, pF/um), the platform's correlated figures.
-# RC_TABLE, where named, replaces them level by level (ohm/um, fF/um).
-# The routed-length table (rc_routed.tsv, run R008) brings the estimates
-# closer to extraction, but with it the top's ECO left partition outputs
-# driving 1.6 mm to their first buffer, 3.5 to 3.8 ns of slew against 2.5
-# (trial builds of ba8f674 and e619a28), so the stock figures stay in force.
-RC_TABLE = None
+# Tables of flow/tech/fit_rc.py (ohm/um, fF/um) replace them level by level:
+# --layers the per-layer figures that price the global route, --wires the
+# set_wire_rc figures that placement and the clock tree's repair use. The
+# two are chosen apart (the project's plan, "Estimate figures").
 LAYER_RC = [
     ("Metal1", 8.54576e-03, 1e-10),
     ("Metal2", 2.53519e-03, 1.69121e-04),
@@ -221,9 +220,12 @@ def tcl_list(items):
 
 # ---------------------------------------------------------------- main
 def main():
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    out = os.path.abspath(sys.argv[1])
+    parser = argparse.ArgumentParser(description="technology setup of the flow")
+    parser.add_argument("out", help="the setup's folder")
+    parser.add_argument("--layers", default="", help="per-layer estimate figures, a table of fit_rc.py")
+    parser.add_argument("--wires", default="", help="set_wire_rc figures, a table of fit_rc.py")
+    options = parser.parse_args()
+    out = os.path.abspath(options.out)
     os.makedirs(os.path.join(out, "lef"), exist_ok=True)
 
     tech_lef = os.path.join(SC, "lef", "sg13g2_tech.lef")
@@ -323,20 +325,25 @@ def main():
             f.write("set_layer_rc -via %s -resistance %g\n" % (via, r))
         f.write("set_wire_rc -signal -resistance %g -capacitance %g\n" % WIRE_RC_SIGNAL)
         f.write("set_wire_rc -clock -resistance %g -capacitance %g\n" % WIRE_RC_CLOCK)
-        if RC_TABLE:
-            f.write("\n# Each level's own figures, from flow/tech/%s\n" % os.path.basename(RC_TABLE))
-            for level, items in sorted(rc_table(RC_TABLE).items()):
+        for kind, path in (("layers", options.layers), ("wires", options.wires)):
+            if not path:
+                continue
+            f.write("\n# Each level's own %s figures, from flow/tech/%s\n" % (kind, os.path.basename(path)))
+            for level, items in sorted(rc_table(path).items()):
                 f.write('if {[info exists ::setup(level)] && $::setup(level) eq "%s"} {\n' % level)
-                for layer, (r, c) in items.items():
-                    if layer.startswith("Metal") or layer.startswith("TopMetal"):
-                        f.write("    set_layer_rc -layer %s -resistance %g -capacitance %g\n" % (layer, r * 1e-3, c * 1e-3))
-                if "via" in items:
-                    for via in ("Via1", "Via2", "Via3", "Via4"):
-                        f.write("    set_layer_rc -via %s -resistance %g\n" % (via, items["via"][0] * 1e-3))
-                for kind in ("signal", "clock"):
-                    if "wire_" + kind in items:
-                        r, c = items["wire_" + kind]
-                        f.write("    set_wire_rc -%s -resistance %g -capacitance %g\n" % (kind, r * 1e-3, c * 1e-3))
+                if kind == "layers":
+                    for layer, (r, c) in items.items():
+                        if layer.startswith("Metal") or layer.startswith("TopMetal"):
+                            f.write("    set_layer_rc -layer %s -resistance %g -capacitance %g\n" % (layer, r * 1e-3, c * 1e-3))
+                    if "via" in items:
+                        for via in ("Via1", "Via2", "Via3", "Via4"):
+                            f.write("    set_layer_rc -via %s -resistance %g\n" % (via, items["via"][0] * 1e-3))
+                else:
+                    for wire in ("signal", "clock"):
+                        if "wire_" + wire not in items:
+                            sys.exit("make_tech: %s gives no wire_%s figure for %s" % (path, wire, level))
+                        r, c = items["wire_" + wire]
+                        f.write("    set_wire_rc -%s -resistance %g -capacitance %g\n" % (wire, r * 1e-3, c * 1e-3))
                 f.write("}\n")
 
     with open(os.path.join(out, "views.txt"), "w") as f:
