@@ -60,9 +60,11 @@ TECH      := $(B)/tech/tech.tcl
 # ---- tech
 tech: $(TECH)
 # Estimate figures in force, each a table of flow/tech/fit_rc.py or empty for
-# the platform's: per layer (global route) and set_wire_rc (placement, tree)
-RC_LAYERS ?=
-RC_WIRES  ?=
+# the platform's: per layer (global route) and set_wire_rc (placement, tree).
+# The fitted set keeps both levels' route stage and correlation-wns passing
+# and puts the most nets within 10% (run R012).
+RC_LAYERS ?= flow/tech/rc_fitted.tsv
+RC_WIRES  ?= flow/tech/rc_fitted.tsv
 $(B)/tech/tech.sum: FORCE
 	$(call stamp,$@,flow/tech/make_tech.py $(KIT_FILES) $(RC_LAYERS) $(RC_WIRES),layers=$(RC_LAYERS) wires=$(RC_WIRES))
 $(TECH): $(B)/tech/tech.sum

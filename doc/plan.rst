@@ -152,6 +152,18 @@ retiming registers in the top (one for the south strip's port registers, one
 for the rest), and each partition retimes it by one register too, so every ``clk_core`` register leaves reset on the same edge and a sample
 in the first cycle after reset is handled alike everywhere.
 
+Both reset nets of the top are built as trees before any repair, once the
+cells have places: the synchronized ``rst_core_n`` runs about 2 mm to the
+four partitions and the two retiming registers, and the top's retimed reset
+reaches some 1,200 registers and clock gates across the north strip. Each
+net gets groups of at most 6 loads in order along x, each below a buffer at
+its middle, and so on up to one root beside the driver. Left to repair, the
+first ran through a mux2_1 and strings of buf_1 and buf_2 and missed setup by
+0.8 ns at the route stage, and the second was repaired as chains up to 18
+buffers deep. For the same reason every other net of the top that spans more
+than 1 mm (600 um where a partition's output drives it) gets a buffer beside
+its driver, so that no small cell drives a long wire.
+
 A retiming register's output (the partitions' and the top's two) is its stage
 ANDed with its input, a synchronized reset, so it falls with that input at
 once and rises only from the stage. In silicon the stage is cleared as soon
@@ -184,29 +196,49 @@ block sees the clock at about the same time.
 The south strip's port registers need care. They stand next to the clock pin,
 yet they must be clocked with the partitions' registers, because the port
 budgets of both levels count from the mean arrival and every stream word
-crosses between a strip register and a partition register. Left to the tree
-builder, they were reached by long delay chains whose latency spread over
-0.35 ns at the slow corner and moved by up to 0.3 ns from one layout to the
-next. So the strip has a tree of its own. Before the tree is built, the
-strip's sinks move below one root buffer (``strip_clock_root``) at the centre
-of the strip, which the builder then treats like a clock gate and builds a
-subtree for. After the tree is built, the root is fed from the net that clocks
-the nearest partition, through a tap buffer (``strip_clock_tap``) beside that
-net's driver, so that the partition's net takes one more input pin and none
-of the strip's wire. The strip's latency is then that partition's pin arrival
-plus a tree of about the depth of the partition's own, at every corner, and
-the boundary paths to that partition share the whole tree above its pin.
+crosses between a strip register and a partition register. The tree builder
+served them badly in two ways. Reached by its own delay chains, or as a
+branch below one root buffer that it balances like a clock gate's, their
+latency spread over 0.35 ns at the slow corner and moved by up to 0.3 ns
+from one layout to the next, and their mean came 0.1 to 0.3 ns after the
+partitions' registers (R009). And legalisation moves some of the builder's
+buffers between the strips after the tree is built, since the south strip
+is a placement group of its own, which in one trial build left two
+partitions' clock pins 0.5 ns before the other two.
 
-In the release layout (run R009) the top's registers see ``clk_core`` 2.73 ns
-after the clock pin at the slow corner (1.80 ns typical, 1.25 ns fast), the
-partitions' registers 2.47 to 2.74 ns, and the strip's port registers
-2.90 ns on average. Port-register skew is 0.326 ns in the top's own
-sign-off and 435 ps across both levels, against 500. That insertion delay
-has a price on the boundary paths: with 5% of derate on each side of a path
-whose clocks part near the root, about 2.0 to 2.7 ns of clock on each side
-costs some 0.2 ns of setup or hold slack at the slow corner. Paths between
-the strip and the partition whose branch feeds it part only at that
-branch's leaf and pay about half.
+So the clock stage goes on in two steps once the tree's cells are legal.
+First the partitions' clock pins are evened out: a pin that the clock
+reaches earlier than the latest one gets a chain of sg13g2_buf_8 stages
+beside it, in the strip's top row, as many as bring it nearest. Then the
+strip's registers, which the builder clocked below one root (so that the
+rest of the tree is built as in release 1.x), are taken off that branch,
+whose buffers are removed, and clocked in four sections, each register in
+the section of the partition whose clock pin is nearest along the edge. A
+section's registers form leaves of at most 8 registers in order along the
+edge and parents of at most 4, each buffer at the middle of what it drives,
+and the section's root is fed at its partition's clock pin through a chain
+of stages. The number of stages is chosen so that the section's mean
+arrival lands nearest the mean of all ``clk_core`` registers of both levels.
+That mean is estimated from the top's own registers and, for each
+partition, its pin's arrival plus the partition's own mean register latency,
+which the partition's abstract stage writes (1.0 ns at the slow corner). A
+section thus follows its partition's pin, and its stages stand for the
+partition's own tree, at every corner. The arrivals are judged on the
+estimates that foretell extraction, the same as the tree builder's, since
+the estimate figures in force misjudged the long clock wires down the
+channels by up to 0.5 ns.
+
+In a trial build with these steps (commit 3d04254, the flow's own
+extraction at the slow corner), the strip's registers came 71 ps before
+the mean of all registers with 96 ps of spread, and the worst port register
+lay 119 ps from that mean, against 299 ps before. The release figures are in
+the README's table of targets.
+
+The insertion delay has a price on the boundary paths. With 5% of derate on
+each side of a path whose clocks part near the root, about 2.0 to 2.7 ns of
+clock on each side costs some 0.2 ns of setup or hold slack at the slow
+corner. Paths between a strip section and its own partition part only at
+that partition's pin and pay less.
 
 Scan has ten chains, two in each partition and two in the top's ``clk_core``
 logic. The register port's ``clk_reg`` flops head the second top chain,
