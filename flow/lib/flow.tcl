@@ -90,6 +90,7 @@ proc flow_constraints {{mode ""}} {
     if {$mode eq ""} { set mode $::flow(mode) }
     if {![info exists ::sdc_layout]} { set ::sdc_layout 1 }
     read_sdc constraints/$::flow(design)/$mode.sdc
+    flow_hook after_constraints
     source $::tech::rc
     set_dont_use $::tech::dont_use_pnr
 }

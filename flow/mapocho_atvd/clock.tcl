@@ -29,6 +29,12 @@ set ::clock(strip_leaf_cell) sg13g2_buf_8
 set ::clock(strip_leaf_size) 8
 set ::clock(strip_branch_size) 4
 set ::clock(strip_stages_max) 16
+# The strip aims this far (ns, slow corner) after the estimated mean of all
+# registers. The estimates read the strip's stages slower than extraction
+# does, which left it 0.07 to 0.14 ns early in trial builds, and an output
+# register ahead of the mean loses hold at the fast corner (both sides'
+# derates act on 1.3 ns of clock).
+set ::clock(strip_aim) 0.20
 # stage buffers stand this far apart (um) along the strip's top row
 set ::clock(strip_stage_pitch) 10.0
 
@@ -205,8 +211,8 @@ proc strip_target {} {
         incr n $count
     }
     set target [expr {$sum / $n}]
-    flow_note [format "south strip clock: target %.3f ns, the mean of %d top and %d partition registers (own latency %.3f ns)" \
-        $target $top_count [expr {$n - $top_count}] $latency]
+    flow_note [format "south strip clock: mean of all registers %.3f ns, of %d top and %d partition registers (own latency %.3f ns); the strip aims %.3f ns later" \
+        $target $top_count [expr {$n - $top_count}] $latency $::clock(strip_aim)]
     return $target
 }
 
@@ -317,7 +323,7 @@ proc level_tree_placed {} {
         }
         dict lappend sections [lindex $best 1] $iterm
     }
-    set target [strip_target]
+    set target [expr {[strip_target] + $::clock(strip_aim)}]
     set index 0
     foreach pin $pins {
         if {![dict exists $sections $pin]} continue

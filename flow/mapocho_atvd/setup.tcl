@@ -74,6 +74,20 @@ set ::setup(pdn) {
     rail_width 0.44
 }
 
+# ---- hold margin on the output ports, in the flow alone
+# The top alone counts its port budgets from the mean clock arrival at its
+# own registers, which at the fast corner lies about 0.13 ns before the mean
+# of both levels' registers that flat timing counts from (trial build of
+# 8ac2cee), so outputs passed hold here and had 0.02 ns in flat timing. The
+# flow holds them to that and 0.07 ns more, since flat timing wants 0.05 ns
+# (0.15 gave 0.069 ns in a trial build). Sign-off's constraints are unchanged.
+set ::setup(output_hold_margin) 0.20
+proc level_after_constraints {} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return }
+    set ports [get_ports {vid* aud* scan_out[*]}]
+    set_output_delay {*}[at_mean_arrival clk_core] -min [expr {-$::setup(output_hold_margin)}] $ports
+}
+
 # ---- cells that a stage adds
 # Repeaters and tie cells of the stream port registers join the south strip.
 source flow/lib/top_strips.tcl
