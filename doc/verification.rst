@@ -111,7 +111,8 @@ anything that cannot be read fails.
      - at least 34.5 um (34.92 drawn)
    * - clock arrival at port registers across the four partitions and the
        top, flat
-     - within 500 ps of the mean, as sign-off's rule at a level with macros
+     - within 500 ps of the mean, as sign-off's rule at a level with macros,
+       and the design's aim of 400 ps at the slow corner
    * - clock slew at every corner and mode
      - reported; the constraints set no limit
    * - TopMetal2 lines over 5 um wide (rule TM2.bR of the kit's layout rules)
@@ -134,16 +135,19 @@ grid's solution and holds it to the load before it adds the drops.
 
 ``make flat-timing`` times the top netlist with the four partition netlists
 and their extracted parasitics, one session for each mode and corner, and
-fails on a negative slack that signoff/pending does not list. ``make
+fails on a setup slack under +0.20 ns or a hold slack under +0.05 ns that
+signoff/pending does not list (the design's own floors, kept above the
+specification's zero for the boundary paths that only this check sees). ``make
 correlation`` compares the global-route estimates of nets over 100 um with
 their extraction per layer (within 10% for 90% of them) and writes the
 record runs/correlation.rst with ``RECORD=1``. It also times the routed
 netlist twice with sign-off's functional constraints and no margins, once on
 the estimate that the tree stage uses and once on the extraction, and holds
 the extracted setup WNS to no more than 150 ps below the estimate; the tree
-stage's own netlist and figures are shown beside them. The three attempts at
-the estimates' figures are run records R006 to R008. ``make layout-faults``
-shows each of these checks failing on a faulty copy of its input (13 cases).
+stage's own netlist and figures are shown beside them. The attempts at the
+estimates' figures are run records R006 to R008 and R012. ``make
+layout-faults`` shows each of these checks failing on a faulty copy of its input (14 cases,
+among them a setup slack of +0.1 ns and a port register 0.45 ns late).
 
 Hand-off views
 --------------
@@ -279,48 +283,27 @@ The check compares names, directions, layers and corners, not timing. It
 does not judge the Liberty's arcs, the extracted values or the SDC's content
 beyond its reading, nor the GDS shapes against the LEF.
 
-The ECO of release 1.1
-----------------------
+The reference model's checks
+----------------------------
 
-Release 1.1 changes the AGC by a functional ECO on the release layouts
-(eco/). The same checks run on the ECO pair, the ECO partition inside the
-release top. ``make eco`` builds a tree (build/eco_agc_tree) in which the
-release's scripts and make rules find the ECO's databases under the
-release's folder names and the patched RTL, model and bench in place of the
-frozen ones, so that ``make eco-checks`` runs each check above unchanged:
-
-- the gate-level scan shift through all ten chains and the four-state reset
-  check, on the ECO partition's and the release top's final netlists;
-- the equivalence proofs of both netlists against the patched RTL;
-- the floorplan and scan targets on both final DEFs, and the ECO stage's
-  figures;
-- after both ECO sign-off runs, flat timing, port-register skew, the IR drop
-  of both levels added and the other layout targets;
-- the views of the ECO pair and their check, which also holds the partition
-  cell in the top's merged GDS to the ECO partition's own GDS, shape for
-  shape (``make views-faults`` has a copy with one shape missing).
-
-Three checks belong to the ECO alone. ``make eco-model-check`` runs the
-model's AGC settling check (``eco/check_agc.py``) on the patched model, where
-it must pass, and on the release model, where it must fail. ``make
-eco-frozen-check`` holds the partition configuration's ``[frozen]``
-exceptions to the ECO stage's list of changes (``eco/frozen.py``). ``make
-eco-top-frozen`` compares the ECO top's DEF and netlist with the release's
-byte for byte and must see a copy with one component moved differ. It stands
-in for the sign-off command's ``frozen`` check at the top, which refuses a
-start equal to the final layout (signoff/pending).
-
-Continuous integration runs ``make ci-eco``: the lock, design, bench,
-mutants and coverage checks of both ECO configurations, the model's AGC
-check, and the partition's ECO stage on the release database with its
-layout checks.
+``make model-checks`` runs three checks of the reference model: the VSB
+filter's coefficients against their design, demodulation with sound at -10
+and -26 dB, and the AGC's settling (``model/check_agc.py``). The last runs
+the model from gains 20% above and below the nominal one, with sound at -10
+and -26 dB, the workload's echo, a tip 30% stronger than the preset's and a
+dropout that ends inside a broad pulse, in both standards, and holds the
+settled gain to 1.49% of the nominal one and its entry into that band to the
+stated number of lines. It then runs the same check on the release 1.0
+model, taken from commit 062e23b by ``git archive``, where it must fail: 14
+of its 16 cases do, since that model took the line minimum for the sync tip.
 
 Continuous integration
 ----------------------
 
 ``make -k ci`` runs the sign-off command's lock, design, bench, mutants and
-coverage checks at both levels, builds both levels to GDS, runs the early
-checks on both placements, and then ``make layout-checks``: the stage figures
+coverage checks at both levels, the model's checks, builds both levels to
+GDS, runs the early checks on both placements, and then ``make
+layout-checks``: the stage figures
 (setup and hold slack, router and antenna violations) against
 signoff/pending, the floorplan and scan targets on the placed and final DEF,
 the gate-level checks and the equivalence proofs. ``make signoff`` rebuilds

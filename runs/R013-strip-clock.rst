@@ -115,10 +115,14 @@ left one short and 174 antenna faults after the route.
      - 145 ps; +15 ps, 30 ps
      - +0.6 ns
 
-The partitions' own port registers spread over 52 to 138 ps across the four
-partitions in these builds. A partition's port skew alone is about 110 ps
-in release 2.0 against 79 ps in release 1.0 (R009): the AGC change adds port
-registers on the partition's register interface, and the partition's tree is
-rebuilt from synthesis.
+The partition's own port skew, as sign-off measures it at the partition
+alone (worst port register from the mean), is 57 ps on the build of f85cfbd
+(``signoff run --only slack,electrical,clocks``), against 79 ps in release
+1.0 (R009) and 280 ps in the ECO partition of release 1.1 (R011). Release 2.0
+builds the partition from synthesis with its own tree, so the ECO's rise,
+which came with new registers clocked on leaves of the existing tree, does
+not carry over, and it was not studied further. Across the four partitions
+the port registers spread over 60 to 150 ps in flat timing, since each
+partition's pin has its own arrival.
 
 Not checked here: sign-off's extraction, which the release run has.

@@ -121,6 +121,14 @@ proc level_before_global_route {} {
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster [lindex $::tech::antenna_cell 0]]
     set diode_pin [lindex $::tech::antenna_cell 1]
+    # A diode beside a south strip register, or beside a partition's south
+    # pin, joins the strip's group. Outside it, legalisation moved such
+    # diodes to the north strip, and the repair of their nets then ran
+    # 1.8 mm north and back (slew 2.83 ns against 2.51 at sign-off, trial
+    # build of f85cfbd).
+    set south [$block findGroup south_strip]
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
     set count 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -128,21 +136,25 @@ proc level_before_global_route {} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+            # each place with the group that the diode must stay in
             set places {}
             if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-                lappend places [$iterm getBBox]
+                set box [$iterm getBBox]
+                lappend places [list $box [expr {[$box yMax] < $middle ? $south : "NULL"}]]
             } else {
                 foreach sink [$net getITerms] {
                     if {[[$sink getMTerm] getIoType] ne "INPUT" || [[$sink getInst] getMaster] eq $master} { continue }
                     if {[[[$sink getInst] getMaster] isBlock]} { continue }
-                    lappend places [[$sink getInst] getBBox]
+                    lappend places [list [[$sink getInst] getBBox] [[$sink getInst] getGroup]]
                 }
             }
-            foreach box $places {
+            foreach place $places {
+                lassign $place box group
                 set cell [odb::dbInst_create $block $diode "partition_antenna_$count"]
                 $cell setLocation [$box xMin] [$box yMin]
                 $cell setPlacementStatus PLACED
                 [$cell findITerm $diode_pin] connect $net
+                if {$group ne "NULL"} { $group addInst $cell }
                 incr count
             }
         }
