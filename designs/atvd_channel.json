@@ -57,8 +57,8 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=late",
       "+test=start +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=start +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=start +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=start +reset_held +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=start +reset_held +verilator+rand+reset+2 +verilator+seed+18"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,23 +33,23 @@ module channel_bench (
   input  logic [1:0]  scan_out
 );
 
-  localparam int OP_END      = 0;
-  localparam int OP_WRITE    = 1;
-  localparam int OP_READ     = 2;
-  localparam int OP_POLL     = 3;
-  localparam int OP_FEED     = 4;
-  localparam int OP_WAIT_FED = 5;
-  localparam int OP_WAIT_OUT = 6;
-  localparam int OP_IDLE     = 7;
-  localparam int OP_RESET    = 8;
-  localparam int OP_FIGURE   = 10;
-  localparam int OP_EVENTS   = 12;
-  localparam int OP_GCR_READ = 13;
-  localparam int OP_LOCK     = 14;
-  localparam int OP_GCR_DONE = 15;
-  localparam int OP_TAPS     = 16;
-  localparam int OP_READ_AT  = 17;
-  localparam int OP_WATCHDOG = 18;
+  localparam int OP_END         = 0;
+  localparam int OP_WRITE       = 1;
+  localparam int OP_READ        = 2;
+  localparam int OP_POLL        = 3;
+  localparam int OP_FEED        = 4;
+  localparam int OP_WAIT_FED    = 5;
+  localparam int OP_WAIT_OUT    = 6;
+  localparam int OP_IDLE        = 7;
+  localparam int OP_RESET       = 8;
+  localparam int OP_FIGURE      = 10;
+  localparam int OP_EVENTS      = 12;
+  localparam int OP_GCR_READ    = 13;
+  localparam int OP_LOCK        = 14;
+  localparam int OP_GCR_DONE    = 15;
+  localparam int OP_TAPS        = 16;
+  localparam int OP_READ_AT     = 17;
+  localparam int OP_WATCHDOG    = 18;
 
   localparam int TIMEOUT = 4_000_000;
   localparam int DRAIN   = 100_000;
@@ -73,9 +73,11 @@ module channel_bench (
     end
   end
 
-  // The reset falls just after time 0, so that it acts from any start state
+  // The reset falls just after time 0, so that it acts from any start state.
+  // With +reset_held it is low from time 0 instead, and the partition sees no
+  // falling edge at all.
   initial begin
-    rst_core_n  = 1'b1;
+    rst_core_n  = !$test$plusargs("reset_held");
     cfg_req     = 1'b0;
     cfg_we      = 1'b0;
     cfg_addr    = '0;
@@ -261,15 +263,19 @@ module channel_bench (
   task automatic core_reset(input int cycles, input int first_edge, input int junk_edge);
     rst_core_n = 1'b0;
     phase      = phase + 1;
-    #(real'(cycles) * period_ns);
+    #(real'(cycles - 1) * period_ns);
+    mid();
+
+    // The source drives at the edge before the one that samples its word, so
+    // a word for edge 1 is set up a cycle before the release.
+    if (junk_edge > 0) begin
+      source.junk_edge = source.edge_count + longint'(junk_edge);
+    end
     mid();
     rst_core_n = 1'b1;
     released_edge = source.edge_count;
     if (first_edge > 0) begin
       source.next_edge = released_edge + longint'(first_edge) - 1;
-    end
-    if (junk_edge > 0) begin
-      source.junk_edge = released_edge + longint'(junk_edge) - 1;
     end
   endtask
 

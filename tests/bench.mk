@@ -33,8 +33,8 @@ BENCH_TB_taps     := tb/atvd_channel_taps_tb.sv tb/channel_bench.sv $(BENCH_TB_c
 BENCH_RUNS_channel := +test=workload +test=paced +test=sound_26db +test=regmap +test=gcr_a +test=gcr_b \
                       +test=reset:+verilator+rand+reset+2:+verilator+seed+3 +test=late \
                       +test=start:+verilator+rand+reset+2:+verilator+seed+4 \
-                      +test=start:+verilator+rand+reset+2:+verilator+seed+8 \
-                      +test=start:+verilator+rand+reset+2:+verilator+seed+10
+                      +test=start:+reset_held:+verilator+rand+reset+2:+verilator+seed+2 \
+                      +test=start:+reset_held:+verilator+rand+reset+2:+verilator+seed+18
 BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test=sweep +test=limits +test=moves \
                       +test=reset_core +test=reset_reg \
                       +test=reset_both:+verilator+rand+reset+2:+verilator+seed+1

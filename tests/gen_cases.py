@@ -674,7 +674,7 @@ def channel_reset():
     case.wait_fed()
 
     # a sample one edge early that must be ignored
-    case.core_reset(delay=2, edges=5 | (1 << 4))
+    case.core_reset(delay=2, edges=5 | (1 << 8))
     case.feed(0, words[1500 + line:2 * line + 1700], PACE_27MHZ)
     case.wait_fed()
     case.wait_out()
