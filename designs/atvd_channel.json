@@ -58,7 +58,8 @@
       "+test=late",
       "+test=start +verilator+rand+reset+2 +verilator+seed+4",
       "+test=start +reset_held +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=start +reset_held +verilator+rand+reset+2 +verilator+seed+18"
+      "+test=start +reset_held +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=agc_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,6 +50,8 @@ module channel_bench (
   localparam int OP_TAPS        = 16;
   localparam int OP_READ_AT     = 17;
   localparam int OP_WATCHDOG    = 18;
+  localparam int OP_WRITE_AFTER = 20;
+  localparam int OP_READ_AFTER  = 21;
 
   localparam int TIMEOUT = 4_000_000;
   localparam int DRAIN   = 100_000;
@@ -285,6 +287,29 @@ module channel_bench (
     end
   endtask
 
+  // Waits so that the next access has its request sampled edges after the
+  // partition sampled input word (counted over the whole run)
+  task automatic wait_after_word(input int unsigned word, input int edges, output bit ready);
+    longint target;
+    ready = 1'b0;
+    while (source.count <= word && source.count < source.target) begin
+      mid();
+    end
+    if (source.count != word + 1) begin
+      fail($sformatf("input word %0d not fed, or fed before the access was due (%0d fed)", word, source.count));
+      return;
+    end
+    target = source.last_edge + longint'(edges) - 1;
+    if (edges < 1 || source.edge_count > target) begin
+      fail($sformatf("the access %0d edges after input word %0d comes too late", edges, word));
+      return;
+    end
+    while (source.edge_count < target) begin
+      mid();
+    end
+    ready = 1'b1;
+  endtask
+
   task automatic check_taps();
     logic [31:0] id;
     logic [31:0] value;
@@ -415,6 +440,24 @@ module channel_bench (
           if (gcr_done !== a[0]) fail($sformatf("gcr_done is %b, model %b", gcr_done, a[0]));
         end
         OP_TAPS: check_taps();
+        OP_WRITE_AFTER: begin
+          bit ready;
+          wait_after_word(c, int'(d), ready);
+          if (ready) cfg_write(a[11:0], b);
+        end
+        OP_READ_AFTER: begin
+          bit          ready;
+          logic [31:0] mask;
+          mask = script.word(6 * (step - 1) + 5);
+          wait_after_word(c, int'(d), ready);
+          if (ready) begin
+            cfg_read(a[11:0], value);
+            if ((value & mask) !== (b & mask)) begin
+              fail($sformatf("read of 0x%03h %0d edges after input word %0d: got %h, model %h (mask %h)",
+                             a[11:0], d, c, value, b, mask));
+            end
+          end
+        end
         OP_READ_AT: begin
           // request sampled at edge c after the last reset
           wait_edge(released_edge + longint'(c) - 2);

@@ -23,12 +23,14 @@ module stream_check #(
   int unsigned seen;
   int unsigned total;
   int unsigned errors;
+  int unsigned phase_errors;
 
   initial begin
-    current = -1;
-    seen    = 0;
-    total   = 0;
-    errors  = 0;
+    current      = -1;
+    seen         = 0;
+    total        = 0;
+    errors       = 0;
+    phase_errors = 0;
   end
 
   function automatic bit reached(input int unsigned count);
@@ -45,8 +47,9 @@ module stream_check #(
   always @(posedge clk) begin
     logic [WIDTH-1:0] expected;
     if (phase != current) begin
-      current = phase;
-      seen    = 0;
+      current      = phase;
+      seen         = 0;
+      phase_errors = 0;
     end
     if (valid && phase >= 0) begin
       total = total + 1;
@@ -65,8 +68,9 @@ module stream_check #(
         end else begin
           expected = store.word(store.phase_start[current] + seen)[WIDTH-1:0];
           if (word !== expected) begin
-            errors = errors + 1;
-            if (errors <= 4) begin
+            errors       = errors + 1;
+            phase_errors = phase_errors + 1;
+            if (errors <= 4 || phase_errors == 1) begin
               $display("%s phase %0d: output %0d mismatch: got %h, model %h", NAME, current, seen, word, expected);
             end
           end

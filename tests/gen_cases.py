@@ -25,6 +25,7 @@ NONE = 0xFFFFFFFF
 # script operations, as numbered in the benches
 END, WRITE, READ, POLL, FEED, WAIT_FED, WAIT_OUT, IDLE, RESET, SWEEP, FIGURE = range(11)
 IRQ, EVENTS, GCR_READ, LOCK, GCR_DONE, TAPS, READ_AT, WATCHDOG, PINS = 11, 12, 13, 14, 15, 16, 17, 18, 19
+WRITE_AFTER, READ_AFTER = 20, 21
 
 PACE_FOUR = 0
 PACE_27MHZ = 1
@@ -208,7 +209,7 @@ class Case:
     def estimate(self, code, a, b, c, d, e):
         """Core cycles that a step may take, for the bench's watchdog."""
         access = 80 if self.top is not None else 10
-        if code in (WRITE, READ, READ_AT):
+        if code in (WRITE, READ, READ_AT, WRITE_AFTER, READ_AFTER):
             return access
         if code == POLL:
             return 24000 if a == CORR_STATUS else 100 * access
@@ -443,12 +444,17 @@ class Case:
                 if same:
                     write_alias(folder / ('%s%d.hex' % (kind, channel)), same[0])
                     continue
+                # a phase equal to an earlier one points at its words
                 words = []
                 table = []
+                starts = {}
                 for number, phase in enumerate(phases):
                     if kind == 'vid' and number in self.unchecked[channel]:
                         table.append((UNCHECKED, 0))
+                    elif tuple(phase) in starts:
+                        table.append((starts[tuple(phase)], len(phase)))
                     else:
+                        starts[tuple(phase)] = len(words)
                         table.append((len(words), len(phase)))
                         words.extend(phase)
                 write_stream(folder / ('%s%d.hex' % (kind, channel)), words, table, digits=digits)
@@ -909,6 +915,159 @@ def channel_late():
     case.op(LOCK, 0)
     model.gcr_lock = False
     return case
+
+
+# A write of AGC_CTRL while words flow, at set edges after the partition has
+# sampled an input word. The partition hands a word to the AGC 15 edges after
+# it samples it, and the AGC updates from that word 4 edges later. A write
+# request reaches AGC_CTRL one edge after the partition samples it, and the
+# gain load 3 edges after, where it waits for the update of the word in flight.
+AGC_EDGES = 15
+AGC_UPDATE_EDGES = 4
+AGC_LOAD_EDGES = 3
+
+# The write that turns the loop on changes AGC_CTRL from two edges before to
+# three after the AGC receives the word with hedge_known, the six edges at
+# which the loop enable acted ahead of the gain load in design review row
+# DR-32.
+AGC_WRITE_EDGES = tuple(AGC_EDGES - 1 + change for change in range(-2, 4))
+AGC_WRITE_WORD = 34331
+AGC_WRITE_CLAMP_OFFSET = 40
+AGC_WRITE_WORDS = 51 * 858
+AGC_SHIFTED = (1 << 24) | (0 << 20) | (5 << 16)
+
+
+def agc_write_landing(word, edges):
+    """The word after whose update a write of AGC_CTRL lands, for a request
+    sampled edges after the partition sampled word, at a word every four cycles."""
+    late = edges + AGC_LOAD_EDGES + 1 - AGC_EDGES - AGC_UPDATE_EDGES
+    return word - (-late // 4)
+
+
+def timed_accesses(case, words, edges, accesses):
+    """Feed words as one stream with register accesses on the way, each one
+    (word, address, value) with its request sampled edges after that word of
+    the stream, and value None for a read. The model takes each write after
+    the word at which it lands."""
+    model = case.models[0]
+    first = len(case.inputs[0])
+    case.op(FEED, 1, first + len(words), PACE_FOUR)
+    position = 0
+    for word, address, value in accesses:
+        landing = word if value is None else agc_write_landing(word, edges)
+        case.feed(0, words[position:landing + 1], emit=False)
+        position = landing + 1
+        if value is None:
+            case.op(READ_AFTER, address, model.read(address), first + word, edges, NONE)
+        else:
+            model.write(address, value)
+            case.op(WRITE_AFTER, address, value, first + word, edges)
+    case.feed(0, words[position:], emit=False)
+    case.wait_fed()
+    case.wait_out()
+
+
+def early_update(model, words, word, **fields):
+    """Clamp after word's update with AGC fields set ahead of it, and as it stands."""
+    early = copy.deepcopy(model)
+    for name, value in fields.items():
+        setattr(early.agc, name, value)
+    early.feed(words[word:word + 1])
+    plain = copy.deepcopy(model)
+    plain.feed(words[word:word + 1])
+    return early.agc.clamp, plain.agc.clamp
+
+
+def channel_agc_write():
+    """The loop turned on by a write that meets an update, at each of the six
+    edges around the word with hedge_known, then both shifts changed in the
+    same way once the loop runs. A core reset separates the six runs."""
+    case = Case('channel', 'agc_write')
+    line = line_samples()
+    words = synthesize(samples=AGC_WRITE_WORDS, start_line=0, content='bars', sound_db=SOUND_DB, seed=61).words
+    gain, clamp = signals.agc_settings()
+    preset = [(address, clamp + AGC_WRITE_CLAMP_OFFSET if address == reg.AGC_CLAMP else value)
+              for _, address, value in signals.recommended_registers(loops=False, sound_db=SOUND_DB)]
+    loop_on = signals.RECOMMENDED_AGC_LOOP | gain
+    shifted = AGC_SHIFTED | gain
+
+    # Both writes must meet an update that the early fields would change
+    traced = Channel(SMALLEST_TAPS, trace=True)
+    for address, value in preset:
+        traced.write(address, value)
+    traced.feed(words[:AGC_WRITE_WORD])
+    early, plain = early_update(traced, words, AGC_WRITE_WORD, enable=True)
+    if early == plain:
+        raise ValueError('word %d no longer updates the clamp with the loop on' % AGC_WRITE_WORD)
+    traced.feed(words[AGC_WRITE_WORD:AGC_WRITE_WORD + 1])
+    traced.write(reg.AGC_CTRL, loop_on)
+    traced.feed(words[AGC_WRITE_WORD + 1:])
+    found = [n + 2 for n, hedge in enumerate(traced.trace['hedge']) if hedge and n + 2 > AGC_WRITE_WORD]
+    if len(found) < 5 or found[4] + 256 > len(words):
+        raise ValueError('the run no longer holds five updates after the first write')
+    shift_word = found[2]
+    again = Channel(SMALLEST_TAPS)
+    signals.run(again, words[:shift_word], [(0, address, value) for address, value in preset] +
+                [(AGC_WRITE_WORD + 1, reg.AGC_CTRL, loop_on)])
+    early, plain = early_update(again, words, shift_word, clamp_shift=AGC_SHIFTED >> 20 & 15)
+    if early == plain:
+        raise ValueError('word %d no longer updates the clamp differently with the new shift' % shift_word)
+
+    for number, edges in enumerate(AGC_WRITE_EDGES):
+        if number:
+            case.core_reset(delay=0)
+        for address, value in preset:
+            case.write(address, value)
+        timed_accesses(case, words, edges, [(AGC_WRITE_WORD, reg.AGC_CTRL, loop_on),
+                                            (AGC_WRITE_WORD + line // 2, reg.AGC_STATE, None),
+                                            (shift_word, reg.AGC_CTRL, shifted),
+                                            (shift_word + line // 2, reg.AGC_STATE, None)])
+        case.read(reg.AGC_STATE)
+        case.read(reg.AGC_CTRL)
+
+    case.core_reset(delay=0)
+    agc_gain_limits(case, preset)
+    return case
+
+
+# Gains at both ends of the field, loaded after a line measured at another
+# gain. The corrections prepared from that line then pass both limits of the
+# gain, which no settled loop reaches.
+AGC_LIMITS_GAINS = ((3400, 64), (2500, 4095))
+
+
+def agc_gain_limits(case, preset):
+    model = case.models[0]
+    words = synthesize(lines=5, start_line=100, content='bars', sound_db=SOUND_DB, seed=62).words
+    for address, value in preset:
+        case.write(address, value)
+    fed = 0
+    for measured, loaded in AGC_LIMITS_GAINS:
+        # blanking at 960 for a tip of 1,200 input codes
+        case.write(reg.AGC_CLAMP, int(round(960 + measured * 0.75 * 1200 / 1024)))
+        case.write(reg.AGC_CTRL, measured)
+
+        # two sync edges and the second one's windows, all at this gain
+        accepted = 0
+        while (accepted < 2 or model.agc.position < 240) and fed < len(words):
+            case.feed(0, words[fed:fed + 1], emit=False)
+            fed += 1
+            accepted += int(model.agc.position == 3)
+        if accepted < 2:
+            raise ValueError('no line measured at gain %d' % measured)
+        case.op(FEED, 1, len(case.inputs[0]), PACE_FOUR)
+        case.wait_fed()
+        case.wait_out()
+
+        error = 896 - ((model.agc.bp_sum >> 5) - (model.agc.tip_sum >> 5))
+        if 64 <= loaded + error <= 4095:
+            raise ValueError('the line measured at gain %d no longer takes gain %d past its limit' % (measured, loaded))
+        case.write(reg.AGC_CTRL, loaded)
+        case.feed(0, words[fed:fed + 200])
+        fed += 200
+        case.wait_fed()
+        case.wait_out()
+        case.read(reg.AGC_STATE)
 
 
 def channel_taps(taps):
@@ -1421,6 +1580,7 @@ CASES = {
     'channel_gcr_b': lambda: channel_gcr('gcr_b', (5, 6, 7, 8)),
     'channel_start': channel_start,
     'channel_late': channel_late,
+    'channel_agc_write': channel_agc_write,
     'channel_taps16': lambda: channel_taps(16),
     'channel_taps18': lambda: channel_taps(18),
     'channel_taps72': lambda: channel_taps(72),
