@@ -161,8 +161,8 @@ cells for the filter) were found sound. It found the rows below.
    * - DR-23
      - The AGC takes the line minimum as the sync tip. With the narrower band that minimum is the filter's ringing about 95 codes below the flat tip, so the loop settles 11% (525) and 6% (625) low, and a white bar reads about 740 against 800.
      - moderate
-     - Release 1.1 takes the tip as the mean of y over samples 64 to 95 after the accepted edge, used only when all 32 samples are below the slicer level, and moves the back-porch window to samples 192 to 223. The model then settles at 3,037 to 3,055 against 3,060, and a white bar reads 799.
-     - The AGC settling check of the model (both standards, sound at -10 and -26 dB, loop started 20% high and low, the workload's echo), and the channel bench on the patched RTL with cases from the patched model.
+     - Release 1.1 takes the tip as the mean of y over samples 64 to 95 after the accepted edge, used only when all 32 samples are below the slicer level, and moves the back-porch window to samples 192 to 223 (an ECO patch). Release 2.0 has it in the RTL and the model. The model then settles at 3,037 to 3,055 against 3,060, and a white bar reads 799.
+     - The AGC settling check of the model (``model/check_agc.py``, in ``make model-checks`` and CI: both standards, sound at -10 and -26 dB, loop started 20% high and low, the workload's echo), which fails 14 of 16 cases on the release 1.0 model, and the channel and top benches on the release 2.0 RTL with cases from its model.
    * - DR-24
      - The narrower band takes the colour subcarrier down by 12.3 dB (3.58 MHz) and 9.9 dB (4.43 MHz), and the top of the GCR chirp by 33 dB (4.2 MHz) and 23 dB (5.0 MHz).
      - moderate
@@ -215,7 +215,7 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - Gain and clamp are preset for a sync tip of 1,200 input codes, and the tip at the input is 1,560 (2.3 dB more, from reset or as a step in mid-picture). Blanking then sits at y = 157, below the slicer level, and the sync unit accepts the fall between the 30 and 11 IRE bars, about 1,330 samples into the line. That edge's tip window is all below the slicer level (tip 477, level 375), so the plan's rule that an edge away from a sync pulse gives no update does not hold. Three updates raise the gain to 3,434 (the new level needs 2,354) and the clamp to 4,077. From about line 36 on every tip window holds samples of 509 to 525, and no line updates again in 300 lines of either standard (bars, sound at -26 dB). Tips of 1,800 and 1,920 lock up the same way, at gains of 3,394 to 4,095. Release 1.0 kept updating and came back to its own settled point (2,095). The RTL does the same as the model.
      - serious
      - Fixed in the patch. A second valid bit, ``level_valid``, is set at an accepted edge and cleared by a gain or clamp load like ``tip_valid``. The clamp follows every full back-porch window under ``level_valid``, and the gain also needs ``tip_valid``. Blanking then rises above the slicer level and the edges return to the sync pulses. With a tip of 1,560 at the preset for 1,200 the gain first rises to 3,634 (525) and 3,636 (625), enters the band after 130 edges and ends at 2,350 and 2,351 against 2,354. A simulation of the AGC and sync units fed from the model matches it bit for bit in this case (no committed run). As a step at line 40 the gain is in the band again from line 179 (525) and 174 (625). Tips of 1,800 and 1,920 from reset first drive the gain to 4,095 and enter the band from lines 192 to 208, ending within 0.16% of 2,040 and 1,912 (model, 300 lines).
-     - AGC settling check, case "tip 1560" in both standards (in band within 160 edges and to the end of 260 lines).
+     - AGC settling check, case "tip 1560" in both standards (in band within 160 edges and to the end of 260 lines), in CI since release 2.0.
    * - DR-29
      - Echoes of about 65 to 230 samples put the delayed sync pulse into the back-porch window, and beyond about 100 samples the tip window holds the delayed front porch or picture, so both windows lose depth. With one echo at -16 dB the loop settles 4.4% (70 samples) to 29% (90 samples) above the gain without echo. From 100 to 200 samples it runs to the gain limit of 4,095, which is 15.5% above the preset of 3,545 for a long echo, and at 215 and 230 samples it ends 7.4% and 2.4% above that preset. At -26 dB it ends 4.3% to 5.7% above its preset from 100 to 200 samples. The two standards agree within 0.5%. Release 1.0, whose tip was the line minimum, settled at 3,156 to 3,587 for 100 to 200 samples at -16 dB. The plan (AGC and clamp) names only 55 to 98 samples and says that the preset serves longer echoes.
      - moderate
@@ -230,9 +230,9 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - A dropout of 10 lines (carrier off) ends 400 samples into the last broad pulse of a field. The sync unit accepts the fall at the return, but the run below the slicer level is then only 331 samples long, so no vertical sync is found and ``vquiet`` stays high. Both windows of that edge lie in the broad pulse, and the next edge updates from a depth of about 0. The gain steps from 3,058 to 3,170 and the clamp from 3,643 to 3,866, which puts blanking at 1,085. The gain is back in its band after 24 lines and the clamp after 56 (within 8 codes), in both standards. Any return from 303 to 507 samples into that pulse does the same. Release 1.0 took the same step, but the plan (AGC and clamp, special cases) now states that the vertical sync keeps the loop out of the broad pulses.
      - moderate
      - Fixed in the patch. ``ch_agc`` takes the sync unit's ``sync_lost`` pulse and holds ``sync_missing``, which reset and that pulse set and an accepted edge clears. The edge that clears it leaves ``tip_valid`` and ``level_valid`` at 0, so the windows of the first edge after reset and of the edge that ends a loss are not used. The first update after reset comes one line later. In the dropout case the gain stays within 0.2% of 3,060 and the clamp within 9 codes of 3,648 in both standards, and the simulation of the AGC and sync units matches the model bit for bit (no committed run). ``ch_sync`` is unchanged.
-     - AGC settling check, case "dropout" in both standards (gain in band at every sample of 120 lines).
+     - AGC settling check, case "dropout" in both standards (gain in band at every sample of 120 lines), in CI since release 2.0.
    * - DR-32
      - The loop enable and the two shifts of ``AGC_CTRL`` act from the register write, while the gain load and the clearing of ``tip_valid`` wait for the update of the sample in flight, several cycles later. A write that turns the loop on, issued from two cycles before to three cycles after the AGC receives a sample with ``hedge_known``, therefore updates from the line measured before the write. In a 525 case with the loop off and the clamp preset 40 codes high, such a write at sample 34,331 moves the clamp from 3,688 to 3,675 in the simulation of the AGC and sync units. The model keeps 3,688 with the write before or after that sample. The plan (AGC and clamp) says that a write lands between two samples. The benches write only while no sample is in flight, so they cannot see it.
      - minor
      - Fixed in the RTL. ``ch_agc`` takes the loop enable and both shifts into registers of its own, reset to the values of ``AGC_CTRL``, in the cycle in which the gain load lands after the update of the sample in flight. Every field of ``AGC_CTRL`` then changes between the same two samples, and the plan (AGC and clamp, register writes) gives the cycle. A simulation of ``ch_agc`` alone, with the write that turns the loop on in each cycle from nine before to seven after the sample, moved the clamp in the six cycles before the fix and in none after it (no committed run). Synthesis counts 9 registers and 6 cells more. The model is unchanged.
-     - Planned: channel bench test ``agc_write`` (the write in each of the six cycles, against the model).
+     - Channel bench test ``agc_write``: six runs a core reset apart, the write's request 12 to 17 edges after the partition samples word 34,331 of a 525 run with the clamp 40 codes high, and a change of both shifts three lines later, compared word for word with the model. It failed on the RTL before the fix at all six edges (clamp 3,677 where the model keeps 3,688) and passes on release 2.0 (run R014).

@@ -17,19 +17,19 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes the AGC inside each channel partition by a functional
-ECO (design review DR-23, the plan's section "AGC and clamp"). The top's own
-layout, its outline, pins, pin order, grid, clocks, port budgets, resets and
-scan ports are those of release 1.0, byte for byte, so every figure of these
-notes holds for release 1.1 except where the partition's inside shows: the
-partition's timing views and the merged GDS, whose ``atvd_channel`` cell is
-the ECO partition's. ``make views`` writes the release 1.1 views into
-build/views_agc/LEVEL, with the same file names as the release 1.0 views in
-build/views/LEVEL. Each partition's two scan chains change length by the
-registers that the ECO adds and removes (release run record R011).
+Release 2.0 is built from RTL at both levels. For the chip team it keeps
+release 1.0's outline, orientation, pins, pin order, supply pins, port
+budgets, resets and scan ports, and it holds the AGC change of release 1.1 in
+every partition (design review DR-23, the plan's section "AGC and clamp")
+with the fix of DR-32. What changes is inside: every view is rebuilt, the
+partitions' scan chains are as long as the new layout stitched them (section
+"Scan"), and the top's clock reaches the south strip's port registers
+through four sections fed at the partitions' clock pins (section "Clocks").
+Firmware's register sequences for the AGC are in "MAPOCHO-ATVD interface",
+section "AGC control".
 
 Outline and orientation
 -----------------------
@@ -38,7 +38,7 @@ The block is 3,300 x 2,121 um (6.9993 mm2) and is placed in R0 (``N`` in
 DEF), with its origin at the lower left corner. It must not be rotated or
 mirrored, because the pin groups on the south edge face their neighbours in
 the order that those neighbours expect. The table gives the floorplan as
-built at commit 062e23b (run R009), in the block's own coordinates.
+built at commit @@RELEASE_COMMIT@@ (run R014), in the block's own coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ Pins
 All signal pins sit on the die edge, 0.72 um deep. The south and north pins
 are on Metal4, 0.2 um wide, and the west pins on Metal3, 0.2 um high. The
 east edge has no signal pin. Positions are pin centres in the block's
-coordinates, as built at commit 062e23b (run R009).
+coordinates, as built at commit @@RELEASE_COMMIT@@ (run R014).
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +232,12 @@ level's own registers" and "Clock arrival across both levels (flat)". The
 flat table covers the registers of the four partitions and the top together,
 and the table after it gives each partition instance's mean.
 
+Inside the block the south strip's port registers are clocked in four
+sections, one below each partition, each fed at that partition's clock pin
+through delay stages chosen so that the strip's mean arrival lies just after
+the mean of all registers of both levels (the plan, "Clocks, resets and
+modes"). The flat table's port-register figures show the result.
+
 The port budgets count from the mean arrival at the top's registers. The
 chip should therefore clock the neighbours' port registers with the same
 insertion delay from the point where it drives ``clk_core`` (or ``clk_reg``).
@@ -377,7 +383,7 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit 062e23b (run R009), as the flow stitched them.
+commit @@RELEASE_COMMIT@@ (run R014), as the flow stitched them.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +430,7 @@ The tester runs the chains as follows:
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit 062e23b (run R009). Capture was not simulated, and the project has no test
+commit @@RELEASE_COMMIT@@ (run R014). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits
@@ -456,8 +462,8 @@ Known limits
   and parasitics checks it.
 - The kit's only fast view of the SRAMs is characterised at -55 C, and the
   fast corner (1.32 V, -40 C) uses it.
-- The south strip's clock spread moved between 0.18 and 0.41 ns at the slow
-  corner in trial builds of the flow, so the port-register skew (435 ps of
-  500 across both levels in R009) is the figure to watch in a new layout.
+- The worst port register lies @@FLAT_PORT_SLOW@@ from the mean at the slow corner
+  across both levels, against 500 ps; the south strip's sections were
+  designed for 400 ps or less (run records R013 and R014).
 
 .. include:: integration_figures.rst

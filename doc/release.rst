@@ -1,6 +1,29 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a full build of both levels from RTL. Its RTL, model and
+benches hold the AGC change of release 1.1 (design review DR-23, DR-28 and
+DR-31) and the fix of DR-32, so that every field of an ``AGC_CTRL`` write
+lands between the same two samples (the plan, "AGC and clamp", register
+writes). The flow changes in three places, each from a run record:
+
+- the estimate figures in force are fitted to this flow's own layouts, per
+  layer for the global route and for ``set_wire_rc`` apart (R012);
+- the top's south strip is clocked in four sections fed at the partitions'
+  clock pins, the partitions' pins are evened out after legalisation, and the
+  strip aims at the mean of all registers of both levels (R013);
+- the top's reset nets are built as trees before repair, every net over 1 mm
+  (600 um from a partition output) gets a buffer at its driver, and the
+  partitions' antenna diodes on the south side stay in the south strip
+  (R013).
+
+The outline, floorplan, pin order, supply grid, scan chains and locked
+limits are those of release 1.0. The release run is record R014, and the
+README gives its verdicts and figures.
+
 Release 1.1
 -----------
 
@@ -81,37 +104,47 @@ generated from the release run.
 Rebuilding
 ----------
 
-Every result rebuilds from the committed files with one command::
+Every result of release 2.0 rebuilds from the committed files with one
+command, from a clean checkout with an empty build folder::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-It builds release 1.0, then the ECO of release 1.1, and runs the sign-off
-command on all four configurations and every own check. It needs the
-sign-off command and the tools named in tools/README.rst, with Z3 and
-``patch``, and took 1 h 21 min on 15 cores (R011). The layout is the same at the
-same thread count. ``make final`` builds both levels to GDS alone (about six
-minutes), and ``make views`` the views from it.
+It builds both levels to GDS and their views, and runs the sign-off command
+at both levels and every own check. It needs the sign-off command and the
+tools named in tools/README.rst, and took @@RELEASE_TIME@@ on 15 cores (R014).
+The layout is the same at the same thread count. ``make final`` builds both
+levels to GDS alone (about eight minutes), and ``make views`` the views
+from it.
+
+The earlier releases rebuild from their own commits. Release 1.0 from a
+clean checkout of 062e23b with ``make signoff``. Release 1.1 from a clean
+checkout of 5ae11f6 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+run serially, as in R011 (its ECO make rules break under ``make -j``, which
+a9781b6 fixes and which differs from it only there); that run also needs Z3
+and ``patch``.
 
 Known limits
 ------------
 
-- Estimated wire capacitance is within 10% of extraction for about a third
-  of the nets over 100 um, against the 90% asked (signoff/pending). Three
-  attempts at per-layer figures reached about half (run records R006 to
-  R008); one capacitance a layer cannot follow each net's coupling.
+- Estimated wire capacitance is within 10% of extraction for about half of
+  the nets over 100 um, against the 90% asked (signoff/pending). Four
+  attempts reached about half (run records R006 to R008 and R012); one
+  capacitance a layer cannot follow each net's coupling, and a wider
+  spacing on long nets raised the partition by about five points but does
+  not route at the top.
 - The VSB filter's -3 dB video bandwidth is 2.9 MHz (525) and 3.8 MHz (625),
   the price of rejecting the sound carrier with 17 taps (design review
   DR-18, DR-24). The colour subcarrier is attenuated by about 10 to 12 dB.
 - Release 1.0 only: the AGC settles 11% (525) and 6% (625) below its target
-  sync depth on the filter's ringing (DR-23). Release 1.1 settles within
-  0.8% of it.
-- Release 1.1: echoes of about 65 to 230 samples above -36 dB move the
-  settled gain by up to 29%, and the loop should be held while such an echo
-  stands (DR-29); noise of 40 codes rms and more lifts the gain by 2% and
-  more (DR-30); a write that turns the loop on within a few cycles of an
-  update can use the line before the write (DR-32). After a signal 2.3 dB
-  or more above the preset, the loop takes up to 200 lines to return
-  (DR-28).
+  sync depth on the filter's ringing (DR-23). Releases 1.1 and 2.0 settle
+  within 0.8% of it.
+- Echoes of about 65 to 230 samples above -36 dB move the settled gain by up
+  to 29% (DR-29), and noise of 40 codes rms and more lifts it by 2% and more
+  (DR-30); firmware holds the loop in both cases ("MAPOCHO-ATVD interface",
+  section "AGC control"). After a signal 2.3 dB or more above the preset,
+  the loop takes up to 200 lines to return (DR-28). Release 1.1 only: a
+  write that turns the loop on within a few cycles of an update can use the
+  line before the write (DR-32, fixed in release 2.0).
 - ``PEAK_GUARD`` must be 8 or more, or the main correlation peak's side lobes
   enter the peak table (DR-25).
 - Very strong echoes in the vertical interval can break the line count

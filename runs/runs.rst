@@ -273,6 +273,94 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 27,795
      - 473,020
+   * - R012
+     - 3d04254
+     - atvd_channel, platform's figures
+     - GDS (flow)
+     - +0.321
+     - 0
+     - +0.134
+     - none
+     - 0
+     - 40,991
+     - 647,224
+   * - R012
+     - 3d04254
+     - mapocho_atvd, platform's figures
+     - GDS (flow)
+     - +0.660
+     - 0
+     - +0.131
+     - none
+     - 0
+     - 28,294
+     - 463,450
+   * - R012
+     - 8ac2cee
+     - atvd_channel, fitted figures
+     - GDS (flow)
+     - +0.312
+     - 0
+     - +0.137
+     - none
+     - 0
+     - 41,021
+     - 649,045
+   * - R012
+     - 8ac2cee
+     - mapocho_atvd, fitted figures
+     - GDS (flow)
+     - +0.770
+     - 0
+     - +0.119
+     - none
+     - 0
+     - 27,614
+     - 457,401
+   * - R012
+     - 3d04254 and a spacing rule
+     - atvd_channel, twice the spacing from 80 um
+     - GDS (flow)
+     - +0.143
+     - 0
+     - +0.008
+     - none
+     - 0
+     - 40,246
+     - not recorded
+   * - R012
+     - 3d04254 and a spacing rule
+     - mapocho_atvd, twice the spacing from 80 um
+     - detailed route, stopped (195,871 violations after the first pass)
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not run
+     - not run
+   * - R013
+     - dff59bb
+     - mapocho_atvd, release 1.0 flow on the 2.0 RTL
+     - GDS (flow)
+     - +0.802 (route stage -0.826)
+     - 0
+     - +0.031
+     - none
+     - 0
+     - 28,429
+     - not recorded
+   * - R013
+     - 1b956df
+     - mapocho_atvd, strip sections, reset trees, diodes in the strip
+     - GDS (flow), sign-off slack, electrical and clocks
+     - +0.581 (sign-off)
+     - 0
+     - +0.138 (sign-off)
+     - none
+     - 0
+     - not recorded
+     - not recorded
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -280,8 +368,13 @@ runs, and the fix of each miss), R005 (whole sign-off of both levels at RTL
 freeze), R006 to R008 (the correlation of estimates and extraction, and
 three attempts at the estimate figures), R009 (release 1.0: make signoff
 from a clean checkout, both levels SIGNOFF PASS), R010 (the first runs of the
-AGC's ECO and the fixes they led to) and R011 (release 1.1: make signoff from
+AGC's ECO and the fixes they led to), R011 (release 1.1: make signoff from
 a clean checkout, release 1.0 rebuilt the same and the ECO pair signed
-off). R004, R005, R009 and R011 timing
-is sign-off's, after extraction. R006 to R008 timing is the flow's own, with
-setup on the route stage's extraction read back and hold after the ECO.
+off), R012 (release 2.0's estimate figures, and a spacing rule on long nets
+that was not kept), R013 (the south strip's clock in sections, reset trees
+and long nets) and R014 (release 2.0: make signoff from a clean
+checkout). R004, R005, R009, R011 and R014 timing is sign-off's, after
+extraction, and so are the rows marked so. R006 to R008, R012 and R013
+timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
+first row give the stage's setup and hold, and R013's first row the route
+stage's setup in brackets.
