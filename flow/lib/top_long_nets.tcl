@@ -51,7 +51,7 @@ proc top_reset_tree {net name root_cell leaf_cell fanout} {
             set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
             set cell [expr {$groups == 1 ? $root_cell : $leaf_cell}]
             set buffer [top_buffer $cell ${name}_l${level}_$g $x $y]
-            set out [odb::dbNet_create $block ${name}_l${level}_$g]
+            set out [odb::dbNet_create $block ${name}_l${level}_${g}_net]
             [$buffer findITerm X] connect $out
             foreach m $members {
                 set iterm [lindex $m 2]
@@ -104,8 +104,9 @@ proc top_long_net_drivers {cell length partition_length} {
         set partition [expr {[[[$driver getInst] getMaster] getName] in $::setup(partitions)}]
         if {$span <= [um [expr {$partition ? $partition_length : $length}]]} continue
         lassign [$driver getAvgXY] ok x y
+        # the net not by the buffer's name, which sign-off's parasitics lose
         set buffer [top_buffer $cell long_net_$count $x $y]
-        set out [odb::dbNet_create $block long_net_$count]
+        set out [odb::dbNet_create $block long_net_${count}_net]
         foreach other [$net getITerms] {
             if {$other eq $driver} continue
             $other disconnect

@@ -45,6 +45,8 @@ proc strip_sink {name} {
     return 0
 }
 
+# A net never takes an instance's name: sign-off's parasitics then lost it
+# (89 nets without parasitics in a release run).
 proc strip_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -165,7 +167,7 @@ proc strip_section_tree {section sinks source} {
             set y [strip_mean [lmap m $members {lindex $m 1}]]
             set name strip_clock_s${section}_l${level}_$g
             set buffer [strip_buffer [expr {$last_level ? "strip_root_cell" : $cell}] $name $x $y]
-            set out [strip_net $name]
+            set out [strip_net ${name}_net]
             [$buffer findITerm X] connect $out
             foreach m $members {
                 set iterm [lindex $m 2]
@@ -235,7 +237,7 @@ proc strip_chain {name source sink count x y} {
     for {set i 0} {$i < $count} {incr i} {
         set stage [strip_buffer strip_stage_cell ${name}_$i [expr {$x + [um $::clock(strip_stage_pitch)] * $i}] $y]
         [$stage findITerm A] connect $previous
-        set previous [strip_net ${name}_$i]
+        set previous [strip_net ${name}_${i}_net]
         [$stage findITerm X] connect $previous
     }
     $sink connect $previous
