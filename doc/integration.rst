@@ -38,7 +38,7 @@ The block is 3,300 x 2,121 um (6.9993 mm2) and is placed in R0 (``N`` in
 DEF), with its origin at the lower left corner. It must not be rotated or
 mirrored, because the pin groups on the south edge face their neighbours in
 the order that those neighbours expect. The table gives the floorplan as
-built at commit @@RELEASE_COMMIT@@ (run R014), in the block's own coordinates.
+built at commit ade25ac (run R014), in the block's own coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ Pins
 All signal pins sit on the die edge, 0.72 um deep. The south and north pins
 are on Metal4, 0.2 um wide, and the west pins on Metal3, 0.2 um high. The
 east edge has no signal pin. Positions are pin centres in the block's
-coordinates, as built at commit @@RELEASE_COMMIT@@ (run R014).
+coordinates, as built at commit ade25ac (run R014).
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,7 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit @@RELEASE_COMMIT@@ (run R014), as the flow stitched them.
+commit ade25ac (run R014), as the flow stitched them.
 
 .. list-table::
    :header-rows: 1
@@ -394,19 +394,19 @@ commit @@RELEASE_COMMIT@@ (run R014), as the flow stitched them.
      - Clock
    * - 0 and 1
      - ``u_channel0``
-     - 2,501
+     - 2,509 and 2,508
      - ``clk_core``
    * - 2 and 3
      - ``u_channel1``
-     - 2,501
+     - 2,509 and 2,508
      - ``clk_core``
    * - 4 and 5
      - ``u_channel2``
-     - 2,501
+     - 2,509 and 2,508
      - ``clk_core``
    * - 6 and 7
      - ``u_channel3``
-     - 2,501
+     - 2,509 and 2,508
      - ``clk_core``
    * - 8
      - top
@@ -425,12 +425,12 @@ The tester runs the chains as follows:
 #. ``clk_core`` and ``clk_reg`` carry the same 50 MHz tester clock (20 ns),
    with their edges aligned at the block's pins, as the shift timing assumes.
 #. ``rst_core_n`` and ``rst_reg_n`` are held high.
-#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,501
-   shift cycles, 50.02 us at 50 MHz.
+#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,509
+   shift cycles, 50.18 us at 50 MHz.
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit @@RELEASE_COMMIT@@ (run R014). Capture was not simulated, and the project has no test
+commit ade25ac (run R014). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits
@@ -449,9 +449,12 @@ Known limits
 - The peak finder inserts its last candidate on the last clock edge before
   its clock gate closes. It is correct as built but has no cycle to spare
   (DR-20).
-- The flat hold slack at the fast corner is |flat_hold_worst|, on a path
-  inside the correlator; no path between the two levels or to a port is
-  among the 60 worst hold paths there.
+- The flat hold slack at the fast corner is |flat_hold_worst|, from the
+  register port's inputs (``scan_in[9]``, ``reg_addr``, ``reg_wdata``) into
+  its ``clk_reg`` flops; no output port is among the 60 worst hold paths
+  there. The stream outputs, which the top alone times from its own
+  registers' mean, get 0.20 ns more hold in the flow for that reason (the
+  plan, "Clocks, resets and modes").
 - The open items of sign-off are tabled with their figures at the end of
   "Measured figures".
 - Power and IR drop are computed at the typical corner alone, with the kit's
@@ -462,7 +465,7 @@ Known limits
   and parasitics checks it.
 - The kit's only fast view of the SRAMs is characterised at -55 C, and the
   fast corner (1.32 V, -40 C) uses it.
-- The worst port register lies @@FLAT_PORT_SLOW@@ from the mean at the slow corner
+- The worst port register lies 105 ps from the mean at the slow corner
   across both levels, against 500 ps; the south strip's sections were
   designed for 400 ps or less (run records R013 and R014).
 

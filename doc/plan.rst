@@ -228,11 +228,17 @@ estimates that foretell extraction, the same as the tree builder's, since
 the estimate figures in force misjudged the long clock wires down the
 channels by up to 0.5 ns.
 
-In a trial build with these steps (commit 3d04254, the flow's own
-extraction at the slow corner), the strip's registers came 71 ps before
-the mean of all registers with 96 ps of spread, and the worst port register
-lay 119 ps from that mean, against 299 ps before. The release figures are in
-the README's table of targets.
+The section's stages aim 0.20 ns after that estimated mean, because the
+estimates read the stages 0.07 to 0.15 ns slower than extraction does and a
+strip register ahead of the mean loses output hold at the fast corner. For
+the same reason the flow holds the stream and scan outputs to 0.20 ns more
+hold than the top alone asks: the top alone counts its port budgets from
+its own registers, whose mean lies about 0.13 ns before that of both levels
+at the fast corner. Sign-off's constraints are the same either way. In the
+release layout (run R014) the strip's registers come 15 ps after the mean
+of all registers at the slow corner with 91 ps of spread, and the worst
+port register across both levels lies 105 ps from the mean (435 ps in
+release 1.0).
 
 The insertion delay has a price on the boundary paths. With 5% of derate on
 each side of a path whose clocks part near the root, about 2.0 to 2.7 ns of

@@ -35,13 +35,14 @@ the VSB filter is the filter's ringing, so the loop settled 11% (525) and 6%
 all of them lie below the slicer level, and the back porch over samples 192
 to 223 (the plan, section "AGC and clamp").
 
-The change was made as a functional ECO on the release 1.0 databases. The
-frozen RTL, flow and stamps stay as they are, and ``make`` still builds the
-release 1.0 layouts bit for bit. The RTL, model and bench changes are a
-patch, eco/agc.patch, that make applies to a copy, and the ECO is a scripted
-stage on a copy of the partition's routed database (eco/). The top's own
+The change was made as a functional ECO on the release 1.0 databases, in
+commit 5ae11f6. There the frozen RTL, flow and stamps stayed as they were,
+and ``make`` still built the release 1.0 layouts bit for bit. The RTL, model
+and bench changes were a patch, eco/agc.patch, that make applied to a copy,
+and the ECO a scripted stage on a copy of the partition's routed database
+(eco/); release 2.0 has neither, since it builds the change from RTL. The top's own
 layout is release 1.0's, unchanged; its merged GDS holds the ECO partition.
-Both ECO levels have sign-off configurations of their own
+Both ECO levels had sign-off configurations of their own
 (signoff/atvd_channel_agc.toml, signoff/mapocho_atvd_agc.toml), with the
 locked limits, a ``[frozen]`` table against the release database and goals
 on the ECO's size. The release run of 1.1 is run record R011, and the ECO's
