@@ -1072,9 +1072,10 @@ bit has no neutral value. The 32 batches take 16,896 data cycles and their
 32-result writes take 1,024 cycles.
 
 The peak finder then reads the profile in lag order and keeps the eight
-largest local maxima of |R|. R(m) is a local maximum when |R(m)| >= |R(m-1)|
-and |R(m)| >= |R(m+1)|, with R(-1) = R(1024) = 0. Let m* be the lag of the
-largest |R| (the lowest such lag on a tie). A maximum at a lag m with 0 <
-|m - m*| <= ``PEAK_GUARD`` is not listed, because the main path's side lobes
-lie there. The table is sorted by |R|, larger first, and an entry of equal
+largest local maxima of ``|R|``. ``R(m)`` is a local maximum when
+``|R(m)| >= |R(m-1)|`` and ``|R(m)| >= |R(m+1)|``, with ``R(-1) = R(1024) = 0``.
+Let m* be the lag of the largest ``|R|`` (the lowest such lag on a tie). A
+maximum at a lag m with ``0 < |m - m*| <= PEAK_GUARD`` is not listed,
+because the main path's side lobes lie there. The table is sorted by
+``|R|``, larger first, and an entry of equal
 magnitude goes after those already in the table.

@@ -1,5 +1,5 @@
 R012: estimate figures for release 2.0, and a spacing rule for long nets
-=======================================================================
+========================================================================
 
 Release 2.0 chooses its estimate figures in two parts: the per-layer R and
 C that price the global route (``set_layer_rc``, table ``RC_LAYERS``) and

@@ -361,6 +361,28 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - not recorded
      - not recorded
+   * - R014
+     - ade25ac
+     - atvd_channel, release 2.0
+     - GDS, SIGNOFF PASS
+     - +0.329
+     - 0
+     - +0.149
+     - none
+     - 0
+     - 41,021
+     - 649,045
+   * - R014
+     - ade25ac
+     - mapocho_atvd, release 2.0
+     - GDS, SIGNOFF PASS
+     - +0.581
+     - 0
+     - +0.138
+     - none
+     - 0
+     - 26,830
+     - 452,676
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
