@@ -40,7 +40,13 @@ beside it, and ``record`` is not applicable in a run that writes the record.
 Both levels were then run again without ``--record`` in the development
 checkout, on a build of the same commit whose final DEFs equal the release
 run's byte for byte, with the locked limits beside it and the new record in
-runs/signoff.csv: @@NOREC@@.
+runs/signoff.csv::
+
+    SIGNOFF PASS atvd_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mapocho_atvd: 31 passed; not applicable: frozen, rebuilt, faults
+
+with ``lock`` (2 of 2) and ``record`` (17 of 17 and 18 of 18) among the
+checks passed.
 
 Figures
 -------
