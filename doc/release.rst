@@ -112,7 +112,7 @@ command, from a clean checkout with an empty build folder::
 
 It builds both levels to GDS and their views, and runs the sign-off command
 at both levels and every own check. It needs the sign-off command and the
-tools named in tools/README.rst, and took @@RELEASE_TIME@@ on 15 cores (R014).
+tools named in tools/README.rst, and took 48 min on 15 cores (R014).
 The layout is the same at the same thread count. ``make final`` builds both
 levels to GDS alone (about eight minutes), and ``make views`` the views
 from it.
