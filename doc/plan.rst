@@ -366,6 +366,24 @@ in the partition and 1.5% at the top, because the drops of the two levels add.
 TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them
 for over 50 um (the kit's rule TM2.bR).
 
+Estimate figures
+----------------
+
+Before routing, the flow prices wires with two kinds of figures, chosen
+apart. Each layer's R and C (``set_layer_rc``) price the global route, and
+the specification's correlation is measured on them. One R and C for all
+signal wires and one for clock wires (``set_wire_rc``) price the placement's
+wires, on which placement and the clock tree's repair work. Both come from
+``flow/tech/rc_fitted.tsv``, one set for each level, fitted by
+``flow/tech/fit_rc.py`` to the route stage's extraction of this flow's own
+layouts (run R012): per layer on the lengths that the global route gives
+each layer, and for ``set_wire_rc`` on the placement's lengths, so that long
+nets weigh by their size. The platform's figures price resistance at four
+to five times extraction at the top. The fitted set was kept because it
+brings the most nets within 10% and keeps the route stage's slack and the
+post-CTS estimate's correlation passing at both levels (``RC_LAYERS`` and
+``RC_WIRES`` in the Makefile name the tables).
+
 Processing definition
 ---------------------
 
