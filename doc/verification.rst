@@ -136,7 +136,7 @@ grid's solution and holds it to the load before it adds the drops.
 ``make flat-timing`` times the top netlist with the four partition netlists
 and their extracted parasitics, one session for each mode and corner, and
 fails on a setup slack under +0.20 ns or a hold slack under +0.05 ns that
-signoff/pending does not list (the design's own floors, kept above the
+tb/pending does not list (the design's own floors, kept above the
 specification's zero for the boundary paths that only this check sees). ``make
 correlation`` compares the global-route estimates of nets over 100 um with
 their extraction per layer (within 10% for 90% of them) and writes the
@@ -305,7 +305,7 @@ coverage checks at both levels, the model's checks, builds both levels to
 GDS, runs the early checks on both placements, and then ``make
 layout-checks``: the stage figures
 (setup and hold slack, router and antenna violations) against
-signoff/pending, the floorplan and scan targets on the placed and final DEF,
+tb/pending, the floorplan and scan targets on the placed and final DEF,
 the gate-level checks and the equivalence proofs. ``make signoff`` rebuilds
 everything, runs the command whole at both levels (the partition first) and
 then all the checks above.

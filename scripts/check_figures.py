@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on a flow stage's miss that signoff/pending does not list.
+"""Fail on a flow stage's miss that tb/pending does not list.
 
 Usage: check_figures.py LEVEL STAGE [PENDING] [--setup-floor NS]
 
@@ -51,7 +51,7 @@ def main():
         print(__doc__)
         return 2
     level, stage = args[0], args[1]
-    pending = args[2] if len(args) == 3 else "signoff/pending"
+    pending = args[2] if len(args) == 3 else "tb/pending"
     figures_path = f"build/{level}/{stage}.figures"
     try:
         words = open(figures_path).read().split()

@@ -325,7 +325,7 @@ def main():
                         help="the flow's own figures; {stage} is cts or route")
     parser.add_argument("--layer-rc", default="build/tech/rc.tcl")
     parser.add_argument("--table", default="build/checks/correlation/correlation.rst")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     options = parser.parse_args()
 
     verdicts = Verdicts(options.pending)

@@ -28,7 +28,7 @@ def main():
     parser.add_argument("--folder", required=True, help="the flat sessions' folder, one MODE_CORNER folder each")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow typ fast")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--setup-floor", type=float, default=0.0, help="least setup WNS that passes, ns")
     parser.add_argument("--hold-floor", type=float, default=0.0, help="least hold WNS that passes, ns")
     options = parser.parse_args()

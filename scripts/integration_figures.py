@@ -500,7 +500,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff", help="sign-off's output folder, one LEVEL folder each")
     parser.add_argument("--flat", default="build/checks/flat", help="the flat timing sessions, one MODE_CORNER folder each")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--run", required=True, help="the run's name in the table of runs")
     parser.add_argument("--commit", required=True, help="the commit whose layouts were signed off")
     parser.add_argument("--out", default="doc/integration_figures.rst")

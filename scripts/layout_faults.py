@@ -217,7 +217,7 @@ def main():
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--supply", type=float, default=1.2)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--pnr", required=True, help="the layout tool's command")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--partition-netlist", required=True)

@@ -554,7 +554,7 @@ def main():
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--sdc", nargs="*", default=sorted(glob.glob("constraints/*/*.sdc")))
     parser.add_argument("--supply", type=float, default=1.2, help="supply voltage of sign-off's ir corner")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--port-skew-aim", type=float, default=0.0, help="port-register skew aimed at, ns (0: none)")
     parser.add_argument("--port-skew-aim-corners", default="slow", help="corners that the aim holds at")
     options = parser.parse_args()

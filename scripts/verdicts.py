@@ -20,7 +20,7 @@ class Verdicts:
     removed once the miss is mended.
     """
 
-    def __init__(self, pending="signoff/pending"):
+    def __init__(self, pending="tb/pending"):
         self.failed = 0
         self.passed = 0
         self.pending_path = pending

@@ -14,7 +14,7 @@ INTEGRATION_GOAL := $(.DEFAULT_GOAL)
 
 INTEGRATION_SIGNOFF ?= $(B)/signoff
 INTEGRATION_FLAT    ?= $(B)/checks/flat
-INTEGRATION_PENDING ?= signoff/pending
+INTEGRATION_PENDING ?= tb/pending
 INTEGRATION_OUT     ?= doc/integration_figures.rst
 INTEGRATION_FAULTS  ?= $(B)/integration_faults
 INTEGRATION_PYTHON  ?= python3
