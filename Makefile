@@ -212,6 +212,17 @@ signoff: final abstract-atvd_channel views
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k layout-checks signoff-checks
 
+# power by unit, class and register group, from a whole sign-off run's
+# power table and activity (build/signoff/LEVEL), at its typical corner
+.PHONY: power-breakdown
+power-breakdown: $(foreach l,$(LEVELS),$(B)/power/$(l).txt)
+$(B)/power/%.txt: scripts/power_breakdown.py $(B)/signoff/%/report.json $(B)/%/final.v
+	@mkdir -p $(B)/power
+	python3 scripts/power_breakdown.py --level $* --power $(B)/signoff/$*/power/instances.tsv \
+	  --activity $(B)/signoff/$*/activity/activity.tcl --netlist $(B)/$*/final.v \
+	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wildcard $(B)/signoff/$*/power/macro*.lib) \
+	  --groups $(B)/power/$*.groups.tsv > $@.tmp && mv $@.tmp $@
+
 .PHONY: print-ci-steps
 print-ci-steps:
 	@echo $(CI_STEPS)

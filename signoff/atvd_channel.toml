@@ -41,3 +41,9 @@ input_ns = [0.0, 5.9]
 output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# power on the workload at the typical corner: 15% below release 2.0's
+# 36.73 mW (derivation in run R015)
+[[goal]]
+figure = "power_mw"
+max = 31.2

@@ -158,3 +158,10 @@ sources.VSS = [
     ["TopMetal2", 1.0, 140.24], ["TopMetal2", 3299.0, 140.24],
     ["TopMetal2", 1.0, 40.24], ["TopMetal2", 3299.0, 40.24],
 ]
+
+# power on the workload at the typical corner: four partitions at their
+# goal of 31.2 mW and the top's own cells 15% below release 2.0's 11.0 mW
+# (derivation in run R015)
+[[goal]]
+figure = "power_mw"
+max = 134.2
