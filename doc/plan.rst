@@ -179,11 +179,12 @@ that a raw reset reaches their stages and nothing else.
 Clock gates (``clock_gate``, the kit's sg13g2_slgcp_1 with its test enable on
 ``scan_en``) sit on the correlator, the GCR capture, the coefficient banks and
 the audio path, and on the configuration registers and the dense tap line,
-where one gate replaces hundreds of enable muxes. The test enable is
-``scan_en`` or reset (in the top ``test_mode`` too), so that every gated register sees clock edges
-while its reset is asserted. A simulator that starts with the reset already low
-sees no reset edge, and registers behind a closed gate then never take their
-reset values.
+where one gate replaces hundreds of enable muxes. Release 2.1 adds gates on
+most registers that load once a sample or less (see Clock gating below). The
+test enable is ``scan_en`` or reset (in the top ``test_mode`` too), so that
+every gated register sees clock edges while its reset is asserted. A
+simulator that starts with the reset already low sees no reset edge, and
+registers behind a closed gate then never take their reset values.
 
 The top's ``clk_core`` tree is built by the tree builder from the clock pin
 at the centre of the south edge, with leaf clusters of at most 8 sinks (the
@@ -250,6 +251,128 @@ Scan has ten chains, two in each partition and two in the top's ``clk_core``
 logic. The register port's ``clk_reg`` flops head the second top chain,
 followed by one lockup latch. The scan ports stand in the RTL with their
 outputs tied low, and the flow swaps and stitches the flops.
+
+Clock gating
+^^^^^^^^^^^^
+
+On the workload a sample arrives every 4 cycles, and most registers of the
+partition load at most once in that time. In release 2.0 about 2,660 of its
+5,017 flops loaded that rarely without a gate. By the power table of run
+R014 (typical corner, the workload's zero-delay activity) a flop that holds
+still draws about 5.0 uW in its own clock pin and 1.3 uW as its share of the
+clock leaves, and a clock gate about 2.6 uW. Run R015 breaks the power down
+by unit and register group, and the groups below follow from it. A group's
+saving is its flops' clock power times the share of cycles in which its gate
+stays closed, less the gates' own power.
+
+.. list-table:: Gated groups added in release 2.1 (savings estimated from R015)
+   :header-rows: 1
+
+   * - Level and unit
+     - Group
+     - Gate opened by
+     - Flops
+     - Loads on the workload
+     - Saving
+   * - Resampler
+     - FIFO entries, one gate an entry
+     - a push to that entry
+     - 464
+     - once in 64 cycles
+     - 2.8 mW
+   * - VSB filter
+     - in-phase and quadrature delay lines
+     - ``mix_valid``
+     - 408
+     - once in 4 cycles
+     - 1.9 mW
+   * - Line loop
+     - error, filter and update registers
+     - ``edge_valid`` and each loop stage
+     - about 230
+     - a few cycles a line
+     - 1.4 mW
+   * - Mixer
+     - sample capture, NCO phase, loop filter
+     - ``iq_valid`` and the stage that loads each
+     - about 190
+     - once in 4 cycles
+     - 0.9 mW
+   * - Sync
+     - slicer state, sample hold, divider stages
+     - ``y_valid`` and each stage
+     - about 150
+     - once in 4 cycles
+     - 0.7 mW
+   * - AGC and clamp
+     - sample capture, error and candidate stages, loop state
+     - ``v_valid`` and each stage
+     - about 150
+     - once in 4 cycles or a line
+     - 0.7 mW
+   * - Resampler
+     - input window and line sample, edge capture, step
+     - ``start``, an edge at ``start``, a step update
+     - about 150
+     - once in 4 cycles or a line
+     - 0.7 mW
+   * - SRAM wrappers (both levels)
+     - read data capture
+     - the read two cycles before
+     - 94 (partition), 64 (top)
+     - once in 4 cycles or less
+     - 0.55 mW, 0.4 mW (top)
+   * - Equalizer
+     - tap delay, reload delay, divider, shadow word
+     - the line or field strobe that loads each
+     - about 75
+     - a few cycles a line
+     - 0.45 mW
+   * - Top: correlator
+     - window read data
+     - its read two cycles before
+     - 32
+     - during a run
+     - 0.2 mW
+   * - Top: register port and bus
+     - address, write data, read data and hold registers, interrupt masks,
+       peak guard
+     - the access or write strobe of each
+     - about 230
+     - on register accesses only
+     - 0.9 mW
+
+Together the partition's groups should save about 9 mW of its 36.7 mW, and
+the top's about 1.5 mW of its own 11.0 mW. Glitch power is not in these
+figures, because the activity comes from a zero-delay run.
+
+A gated block keeps its own load condition. The gate opens on that condition
+or on a wider one (one gate for a block whose registers load on several
+strobes of one unit), so a gate removes only clock edges in which its
+registers would hold their value, and opening it more often changes the
+power and nothing else. Each enable is a register output or a small function
+of registers (the FIFO's entry decode is the write pointer compared with a
+constant, ANDed with the push), because the gate's clock arrives ahead of
+its registers' leaves and the enable path has a little less than a cycle.
+Registers with an asynchronous reset keep it. The gates' test enable is
+``scan_en`` or reset as above, so a gated register takes its reset value and
+shifts in scan like any other.
+
+Three kinds of register stay ungated. The datapath's operand, weight and
+product registers load in every cycle of a sample's schedule (the time
+sharing that the specification asks for), so a gate would save nothing. The
+south strip's port registers at the top and the partition's own port
+registers stay on plain leaves, since the port budgets of both levels count
+from the mean arrival. A gate adds about 0.3 ns at the slow corner to the
+registers below it, and the strip's clock script aims each section at its
+registers' mean without it. Registers of a few bits, whose gate would draw
+more than it saves, also stay as they are.
+
+The tree builder takes each gate as part of the tree and builds a subtree
+below it. The placer puts a gate beside its registers because the gate's
+clock output drives nothing else. A group of more than about 60 flops, such
+as a delay line, gets one gate a bank of registers, so that each gated
+subtree stays short.
 
 Port budgets
 ------------
