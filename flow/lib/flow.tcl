@@ -156,6 +156,57 @@ proc flow_cell_summary {} {
                 core_um2 [format %.0f $core_um2]]
 }
 
+# Clock network: the buffers, inverters and gates reached from the clock
+# ports (a gate through its clock pin only), their nets' routed wire, and
+# the worst setup slack at a gate's enable, which has less than a cycle
+# because the gate sits ahead of its registers' leaves.
+proc flow_clock_figures {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach name {clk_core clk_reg} {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+    }
+    set seen [dict create]
+    set buffers 0; set gates 0; set wire 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set w [$net getWire]
+        if {$w ne "NULL"} { set wire [expr {$wire + [$w getLength]}] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match "*lgcp*" $master]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} continue
+                incr gates
+            } elseif {[regexp {_(buf|inv)_} $master]} {
+                incr buffers
+            } else {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    set worst ""
+    foreach cell [get_cells -quiet -filter "ref_name =~ *lgcp*" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] ne "GATE"} continue
+            set slack [get_property $pin slack_max]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    set t [dict create clock_buffers $buffers clock_gates $gates \
+               clock_wire_um [format %.0f [expr {$wire / double([$block getDbUnitsPerMicron])}]]]
+    if {$worst ne ""} { dict set t gate_enable_wns_ns [format %.3f $worst] }
+    return $t
+}
+
 # Worst setup paths at the loaded (slow) corner, with the SDC's derates and
 # uncertainty, and a one-line summary.
 proc flow_timing_report {file {count 30}} {

@@ -38,5 +38,5 @@ estimate_parasitics -placement
 
 # reports
 set t [flow_stage_reports cts]
-flow_figures cts [dict merge [flow_cell_summary] $t]
+flow_figures cts [dict merge [flow_cell_summary] [flow_clock_figures] $t]
 flow_save cts

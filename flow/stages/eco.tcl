@@ -42,5 +42,5 @@ dict set t wns_before_eco_ns [dict get $before wns_ns]
 dict set t hold_wns_before_eco_ns [dict get $before hold_wns_ns]
 dict set t drc_violations [flow_count_drc $::flow(out)/eco_drc.rpt]
 dict set t antenna_violations $antennas
-flow_figures eco [dict merge [flow_cell_summary] $t]
+flow_figures eco [dict merge [flow_cell_summary] [flow_clock_figures] $t]
 flow_save eco
