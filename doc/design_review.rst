@@ -236,3 +236,23 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - minor
      - Fixed in the RTL. ``ch_agc`` takes the loop enable and both shifts into registers of its own, reset to the values of ``AGC_CTRL``, in the cycle in which the gain load lands after the update of the sample in flight. Every field of ``AGC_CTRL`` then changes between the same two samples, and the plan (AGC and clamp, register writes) gives the cycle. A simulation of ``ch_agc`` alone, with the write that turns the loop on in each cycle from nine before to seven after the sample, moved the clamp in the six cycles before the fix and in none after it (no committed run). Synthesis counts 9 registers and 6 cells more. The model is unchanged.
      - Channel bench test ``agc_write``: six runs a core reset apart, the write's request 12 to 17 edges after the partition samples word 34,331 of a 525 run with the clamp 40 codes high, and a change of both shifts three lines later, compared word for word with the model. It failed on the RTL before the fix at all six edges (clamp 3,677 where the model keeps 3,688) and passes on release 2.0 (run R014).
+   * - DR-33
+     - Release 2.1's clock gating, AGC row. Firmware writes ``AGC_CTRL`` with no input stream (the boot case). The gain load reaches ``ch_agc`` at W+2 and lands at W+3, the first cycle with no sample in flight. A gate opened only on ``v_valid`` and the AGC's stages is closed then, so the load is lost (the request clears ungated) or lands a sample late, and ``AGC_STATE`` keeps 1,024. ``AGC_CLAMP`` fails the same way, and a top read-data register opened on the request instead of the data's arrival would return stale data.
+     - serious
+     - The plan (Clock gating) now makes each enable the OR of every term that changes its registers, write loads, pending loads and clears included, and opens a read-data register in the cycle in which its data arrives.
+     - Channel bench runs ``agc_write`` (six write offsets around a sample, word for word with the model) and ``regmap``, top bench ``regmap``, on the release 2.1 RTL and netlists. No held bench run writes ``AGC_CTRL`` or ``AGC_CLAMP`` with the stream stopped and then reads ``AGC_STATE``. That is a weakness of the held bench, listed for the release after 2.1.
+   * - DR-34
+     - The top's rows add up to 1.5 mW (0.4 + 0.2 + 0.9), short of the 1.65 mW that 15% of its own 11.0 mW asks. The register port's row follows the section's formula only if most of its flops run on ``clk_reg`` at 25 MHz, and the correlator's row only if the workload seldom runs the correlator.
+     - moderate
+     - The plan states the split by clock and the correlator's assumption, and that the top's goal on its total power (134.2 mW) is met through the partitions. The top's own figure is recorded against 9.35 mW in the release record.
+     - Release run's power breakdown (make power-breakdown) against R015, by unit and class.
+   * - DR-35
+     - The delay line's SRAM wrapper reads twice in every 4 cycles, so its capture gate saves half, not three quarters (0.48 mW for the partition's row, not 0.55). At a sample every 4 cycles an AGC sample is in flight from T to T+3 and the next ``v_valid`` comes at T+4, so one gate opened on ``v_valid`` or any stage would be open in every cycle and save nothing.
+     - minor
+     - Row corrected. The plan requires a gate for each stage strobe in the mixer, sync, AGC and line loop.
+     - Release run's power breakdown, by register group.
+   * - DR-36
+     - The requirements' don't-use list covers lowest-drive cells in clock trees, and every gate is sg13g2_slgcp_1, the kit's only clock gate with a test enable, with about 50 more a partition in release 2.1.
+     - minor
+     - The plan gives the reason: no other drive exists, the RTL instantiates it, the tree builder's own list leaves it out, and each gate drives one net that the tree builder buffers close by. Its pins are in the sign-off command's clock slew check like every other clock pin.
+     - Sign-off run's clock slew and timing checks at both levels (release run).

@@ -320,8 +320,8 @@ stays closed, less the gates' own power.
      - read data capture
      - the read two cycles before
      - 94 (partition), 64 (top)
-     - once in 4 cycles or less
-     - 0.55 mW, 0.4 mW (top)
+     - GCR banks and the top's profiles rarely, the delay line twice in 4 cycles
+     - 0.48 mW, 0.4 mW (top)
    * - Equalizer
      - tap delay, reload delay, divider, shadow word
      - the line or field strobe that loads each
@@ -343,14 +343,25 @@ stays closed, less the gates' own power.
      - 0.9 mW
 
 Together the partition's groups should save about 9 mW of its 36.7 mW, and
-the top's about 1.5 mW of its own 11.0 mW. Glitch power is not in these
+the top's about 1.5 mW of its own 11.0 mW. The top's figure counts the
+register port's ``clk_reg`` flops at 25 MHz (about 1.2 uW each, against 6.3
+uW on ``clk_core``), and its correlator rows assume a workload in which the
+correlator runs for a small part of the time. It falls short of the 1.65 mW
+that 15% of the top's own cells asks, so the top's goal on its total power is
+met through the partitions' saving. Glitch power is not in these
 figures, because the activity comes from a zero-delay run.
 
 A gated block keeps its own load condition. The gate opens on that condition
-or on a wider one (one gate for a block whose registers load on several
-strobes of one unit), so a gate removes only clock edges in which its
-registers would hold their value, and opening it more often changes the
-power and nothing else. Each enable is a register output or a small function
+or on a wider one, so a gate removes only clock edges in which its registers
+would hold their value, and opening it more often changes the power and
+nothing else. The enable is the OR of every term that changes the block's
+registers: the sample or stage strobe, and also register-write loads,
+pending loads and clears (the AGC's gain and clamp load, which lands in a
+cycle with no sample in flight, opens the AGC's loop-state gate). A read-data
+register opens in the cycle in which its data arrives, not on the request.
+In a pipeline that takes a sample every 4 cycles its stages overlap, so a
+gate that opened on any stage would be open in every cycle. Each stage
+strobe of the mixer, sync, AGC and line loop gets a gate of its own. Each enable is a register output or a small function
 of registers (the FIFO's entry decode is the write pointer compared with a
 constant, ANDed with the push), because the gate's clock arrives ahead of
 its registers' leaves and the enable path has a little less than a cycle.
@@ -368,8 +379,12 @@ registers below it, and the strip's clock script aims each section at its
 registers' mean without it. Registers of a few bits, whose gate would draw
 more than it saves, also stay as they are.
 
-The tree builder takes each gate as part of the tree and builds a subtree
-below it. The placer puts a gate beside its registers because the gate's
+The kit has one clock gate with a test enable, sg13g2_slgcp_1, in one
+drive strength, and the tree builder's own cell list leaves it out. The RTL
+instantiates it, and each gate drives one net, which the tree builder
+buffers as a subtree of its own, so its small output drives at most a few
+buffers close by. The tree builder takes each gate as part of the tree and
+builds a subtree below it. The placer puts a gate beside its registers because the gate's
 clock output drives nothing else. A group of more than about 60 flops, such
 as a delay line, gets one gate a bank of registers, so that each gated
 subtree stays short.
