@@ -149,12 +149,13 @@ figures of the port registers:
 
 The aim was 0.20 ns after the estimated mean of all registers (2.489 ns).
 The pins of ``u_channel0`` and ``u_channel1`` got one stage each, to
-1.430 and 1.423 ns against 1.365 and 1.370 ns. The builder's own tree,
-before these steps, reported a skew of 133.5 ps with 132.6 ps more for
-routing (CTS-0912, against the bound of 0.2 ns that the top asks), and the
-timer put its registers 490 ps apart over all ways and edges; the flow's
-ECO round read 353.5 ps of skew on the routed tree and undid its own
-balancing round (CTS-0905).
+1.430 and 1.423 ns against 1.365 and 1.370 ns. Before these steps, the
+tree builder reported a skew of 133.5 ps for its own tree and up to
+132.6 ps more from routing, against the bound of 0.2 ns that the top asks,
+and the timer put its registers 490 ps apart over all ways and edges. The
+flow's ECO round read 353.5 ps of skew on the routed tree, and the layout
+tool reported that it undid its first balancing round and made it again
+without ``clk_reg``.
 
 .. list-table:: Port registers across both levels, flat timing on sign-off's extraction
    :header-rows: 1

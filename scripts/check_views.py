@@ -17,6 +17,9 @@ import sys
 
 import klayout.db as kdb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tools"))
+import messages as tool_messages
+
 # Sign-off's RC corners: one extraction, its capacitance scaled by corner
 CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 SUPPLY_USES = {"POWER": "primary_power", "GROUND": "primary_ground"}
@@ -442,13 +445,13 @@ def read_log(path, sdc):
     state = "before"
     for line in open(path):
         text = line.strip()
-        if "[ERROR" in text or text.startswith(("VIEWS: error", "Error")):
+        if tool_messages.ERROR_MARK in text or text.startswith(("VIEWS: error", tool_messages.ERROR_START)):
             problems.append(f"{os.path.basename(path)}: {text[:100]}")
         if text.startswith("VIEWS: reading ") and text.endswith(sdc):
             state = "reading"
         elif text.startswith("VIEWS: read ") and text.endswith(sdc) and state == "reading":
             state = "read"
-        elif state == "reading" and "[WARNING" in text:
+        elif state == "reading" and tool_messages.WARNING_MARK in text:
             problems.append(f"{os.path.basename(path)}: {text[:100]}")
     if state != "read":
         problems.append(f"{os.path.basename(path)} does not show {sdc} read to its end")
@@ -722,8 +725,8 @@ FAULTS = [
     ("SPEF at nominal capacitance", "mapocho_atvd", "{level}_{slow}.spef",
      edit(lambda text: text.replace("*C_UNIT 1.12 PF", "*C_UNIT 1 PF", 1)), "*C_UNIT"),
     ("SDC read with an error", "mapocho_atvd", "../../{level}/views_reading_func.log",
-     edit(lambda text: text.replace("VIEWS: read ", "[ERROR STA-0130] set_input_delay: -reference_pin names "
-                                    "nothing.\nVIEWS: error in ", 1)), "ERROR STA-0130"),
+     edit(lambda text: text.replace("VIEWS: read ", tool_messages.SDC_READ_ERROR + "\nVIEWS: error in ", 1)),
+     tool_messages.SDC_READ_ERROR),
     ("SDC reading log missing", "atvd_channel", "../../{level}/views_reading_shift.log", remove, "is missing"),
     ("partition cell in the top's GDS not the partition's own", "mapocho_atvd", "{level}.gds",
      without_first_shape("atvd_channel"), "differs from its own GDS"),

@@ -38,8 +38,9 @@ set ::setup(scan_chains) 2
 #   Metal5 1.4 um wide every 52.92 um (14 rows), half a pitch (7 rows) between
 #   VDD and VSS, each centred on the middle of a row (offset 1.89 um): over a
 #   rail of the other net it would stop that rail's via stacks up to
-#   TopMetal1 (PDN-0179), and at an offset of 1.2 um the stacks' Metal5 pads
-#   stood 0.19 um from the strap, which broke Metal5 spacing 742 times.
+#   TopMetal1, and the grid builder reported those rails unconnected. At an
+#   offset of 1.2 um the stacks' Metal5 pads stood 0.19 um from the strap,
+#   which broke Metal5 spacing 742 times.
 # Rails alone at 50 um from stack to stack drop well under 1 mV; the straps
 # carry some 0.1 A over 1.6 mm, fed along their whole length from the top.
 set ::setup(pdn) {

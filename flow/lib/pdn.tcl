@@ -42,7 +42,8 @@ proc pdn_build {level cfg} {
 # design. The grids draw no straps of their own: the core grid's straps run
 # over the macros (the SRAMs obstruct Metal1 to Metal4 only), and each macro
 # grid only adds the vias from the crossing layer down to the Metal4 pins.
-# A grid with straps of its own was cut off from the core grid (PSM-9098).
+# A grid with straps of its own was reported cut off from the core grid by
+# the power-grid check.
 proc pdn_macro_grids {cfg} {
     set upright {}; set turned {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -298,9 +298,9 @@ def main():
     # ---- run-time LEF copies. The technology LEF is tightened only: sign-off
     # reads the flow platform's technology LEF, whose generated top-via rules
     # bear other names (viagen56, viagen67) and a wider TopMetal1 and TopMetal2
-    # enclosure. A DEF that names the kit's rules can't be read there
-    # (ODB-0167), so the copy takes the platform's names and, per side, the
-    # larger enclosure of the two.
+    # enclosure. A DEF that names the kit's rules can't be read there, since
+    # the reader knows no via of those names, so the copy takes the
+    # platform's names and, per side, the larger enclosure of the two.
     text = open(tech_lef).read()
     for old, new in TECH_LEF_EDITS:
         if old not in text:
