@@ -144,14 +144,16 @@ runs/layout.png: $(B)/mapocho_atvd/final.gds scripts/layout_picture.py
 CI_OUT ?= $(B)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-bench ci-layout layout-checks signoff $(foreach l,$(LEVELS),ci-bench-$(l))
-# Each step leaves a mark in $(CI_OUT)/passed when it passes, and .ci/run
-# counts them into its closing line.
+# Each step writes its output to $(CI_OUT)/logs/STEP.log and, once it ends,
+# its result and seconds to $(CI_OUT)/results/STEP, which .ci/run prints.
 CI_STEPS := ci-bench-atvd_channel ci-bench-mapocho_atvd ci-layout model-checks
 ci: $(addprefix ci-step-,$(CI_STEPS))
 ci-step-%:
-	@mkdir -p $(CI_OUT)/passed; rm -f $(CI_OUT)/passed/$*
-	$(MAKE) $*
-	@touch $(CI_OUT)/passed/$*
+	@mkdir -p $(CI_OUT)/logs $(CI_OUT)/results; rm -f $(CI_OUT)/results/$*
+	@start=$$(date +%s); $(MAKE) $* > $(CI_OUT)/logs/$*.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
+	  echo "$$result $$seconds" > $(CI_OUT)/results/$*; exit $$status
 
 # the reference model's own checks: the VSB coefficients against their
 # design, demodulation with sound at -10 and -26 dB, and the AGC's settling
