@@ -52,7 +52,12 @@ set_propagated_clock [all_clocks]
 # reset, from the rst_core_n pin through its synchronizer's release gate, at
 # two cycles with no hold check, because a release never passes that gate in
 # the same cycle. The top's constraints end at the partition's pin, so the
-# flat session repeats that exception for every instance.
+# flat session repeats that exception for every instance. The top bounds
+# every path from its own rst_core_n pin at one cycle, and an exception that
+# names a -from takes precedence over one with -through alone, so the
+# partition's bound is given once more from that pin: otherwise the top's
+# one cycle would also cover the partition's interior, which its own
+# constraints give two.
 if {$mode eq "func"} {
     foreach partition $partitions {
         set name [get_full_name $partition]
@@ -66,6 +71,8 @@ if {$mode eq "func"} {
         set_max_delay -ignore_clock_latency 15.384 -through $reset_pin -through $gate_pin
         # partition's reset assertion has no hold check, as in its own constraints (reason above)
         set_false_path -hold -through $reset_pin -through $gate_pin
+        # the same bound from the top's pin (reason above)
+        set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -through $reset_pin -through $gate_pin
     }
 }
 
