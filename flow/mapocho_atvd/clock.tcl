@@ -22,10 +22,15 @@ set ::clock(args) {-sink_clustering_size 8 -sink_clustering_max_diameter 60}
 # thus follows its partition's pin, and its stages stand for the partition's
 # own tree, at every corner.
 set ::clock(strip_centre) {1650.0 100.0}
+# A stage only adds delay and drives the next one 10 um away, so it is the
+# smallest clock buffer; a leaf drives 8 registers. With buf_8 for both, the
+# strip's 79 buf_8 drew 1.09 mW of the top's 4.1 mW clock network on the
+# workload; with buf_2 stages and buf_4 leaves the top's own power fell from
+# 9.92 to 9.14 mW in a trial build, the stages still 0.10 to 0.11 ns each.
 set ::clock(strip_root_cell) sg13g2_buf_16
-set ::clock(strip_stage_cell) sg13g2_buf_8
+set ::clock(strip_stage_cell) sg13g2_buf_2
 set ::clock(strip_branch_cell) sg13g2_buf_16
-set ::clock(strip_leaf_cell) sg13g2_buf_8
+set ::clock(strip_leaf_cell) sg13g2_buf_4
 set ::clock(strip_leaf_size) 8
 set ::clock(strip_branch_size) 4
 set ::clock(strip_stages_max) 16
