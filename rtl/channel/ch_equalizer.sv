@@ -294,15 +294,16 @@ module ch_equalizer #(
   logic        read_valid;
 
   sram_2p_512x32 u_delay_line (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .write  (write_now),
-    .waddr  (write_word),
-    .wdata  ({2'b00, luma, pack1, pack0}),
-    .read   (read_now),
-    .raddr  (read_address),
-    .rdata  (read_data),
-    .rvalid (read_valid)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (gate_test),
+    .write       (write_now),
+    .waddr       (write_word),
+    .wdata       ({2'b00, luma, pack1, pack0}),
+    .read        (read_now),
+    .raddr       (read_address),
+    .rdata       (read_data),
+    .rvalid      (read_valid)
   );
 
   // read requests: taps 0 to 3, then the reload engine

@@ -250,14 +250,15 @@ module ch_gcr (
     end
 
     sram_1p_512x32 u_sram (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .read   (read),
-      .write  (write),
-      .addr   (addr),
-      .wdata  (wdata),
-      .rdata  (bank_rdata[b]),
-      .rvalid (bank_rvalid[b])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (gate_test),
+      .read        (read),
+      .write       (write),
+      .addr        (addr),
+      .wdata       (wdata),
+      .rdata       (bank_rdata[b]),
+      .rvalid      (bank_rvalid[b])
     );
 
     // one user of a bank at a time

@@ -1,9 +1,11 @@
 // Single-port 512x32 kit SRAM. Read data is captured two cycles after the
 // read, so a port is never read in two consecutive cycles (the constraints
-// carry a two-cycle path from the macro clock to rdata_q).
+// carry a two-cycle path from the macro clock to rdata_q). The capture
+// register is clocked through a gate that only that cycle opens.
 module sram_1p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        read,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -15,6 +17,7 @@ module sram_1p_512x32 (
   logic        read_d1;
   logic        rvalid_q;
   logic [31:0] rdata_q;
+  logic        read_clk;
   logic [31:0] dout;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
@@ -48,7 +51,14 @@ module sram_1p_512x32 (
   end
 
   // capture two cycles after the read
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_d1),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_d1) begin
       rdata_q <= dout;
     end

@@ -1,10 +1,12 @@
 // Two-port 512x32 kit SRAM: port A writes, port B reads. Read data is
 // captured two cycles after the read, so port B is never read in two
 // consecutive cycles (the constraints carry a two-cycle path from the macro
-// clock to rdata_q).
+// clock to rdata_q). The capture register is clocked through a gate that
+// only that cycle opens.
 module sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        write,
   input  logic [8:0]  waddr,
   input  logic [31:0] wdata,
@@ -17,6 +19,7 @@ module sram_2p_512x32 (
   logic        read_d1;
   logic        rvalid_q;
   logic [31:0] rdata_q;
+  logic        read_clk;
   logic [31:0] dout;
   logic [31:0] unused_dout;
 
@@ -68,7 +71,14 @@ module sram_2p_512x32 (
   end
 
   // capture two cycles after the read
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_d1),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_d1) begin
       rdata_q <= dout;
     end

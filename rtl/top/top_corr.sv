@@ -358,25 +358,27 @@ module top_corr (
   end
 
   sram_1p_512x32 u_profile0 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .read   (sram_read_q[0]),
-    .write  (sram_write_q[0]),
-    .addr   (sram_addr_q),
-    .wdata  (sram_wdata_q),
-    .rdata  (sram_rdata[0]),
-    .rvalid (sram_rvalid[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .read        (sram_read_q[0]),
+    .write       (sram_write_q[0]),
+    .addr        (sram_addr_q),
+    .wdata       (sram_wdata_q),
+    .rdata       (sram_rdata[0]),
+    .rvalid      (sram_rvalid[0])
   );
 
   sram_1p_512x32 u_profile1 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .read   (sram_read_q[1]),
-    .write  (sram_write_q[1]),
-    .addr   (sram_addr_q),
-    .wdata  (sram_wdata_q),
-    .rdata  (sram_rdata[1]),
-    .rvalid (sram_rvalid[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .read        (sram_read_q[1]),
+    .write       (sram_write_q[1]),
+    .addr        (sram_addr_q),
+    .wdata       (sram_wdata_q),
+    .rdata       (sram_rdata[1]),
+    .rvalid      (sram_rvalid[1])
   );
 
   // ----------------------------------------------------------- peak finder
