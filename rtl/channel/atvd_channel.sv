@@ -372,6 +372,7 @@ module atvd_channel #(
   ch_resampler u_resampler (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sample_valid    (sample_valid),
     .sample_y        (sample_y),
     .sample_hedge    (sample_hedge),

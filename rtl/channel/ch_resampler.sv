@@ -11,6 +11,7 @@
 module ch_resampler (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // samples with flags from ch_sync
   input  logic               sample_valid,
@@ -58,9 +59,15 @@ module ch_resampler (
   localparam int unsigned DEPTH = 16;
   localparam logic [23:0] ONE   = 24'd4194304;
 
+  // The clock gates are open during reset, so that the registers behind them
+  // take their reset values also in a simulation whose reset never falls.
+  logic gate_test;
+
+  assign gate_test = scan_en | !rst_n;
+
   // FIFO, the edge position is held once beside it because two edge samples
   // are always more than the FIFO depth apart
-  logic [28:0] fifo_entry [DEPTH];
+  logic [DEPTH-1:0][28:0] fifo_entry;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  fill;
@@ -71,10 +78,31 @@ module ch_resampler (
 
   assign push = sample_valid && (fill != 5'd16 || pop);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_entry[write_pointer] <= {sample_standard, sample_line, sample_fc, sample_field, sample_vsync, sample_hedge, sample_y};
+  // one clock gate an entry, opened by a push to it
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_push;
+    logic [28:0] entry_q;
+
+    assign entry_push = push && write_pointer == 4'(k);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_push),
+      .test_enable (gate_test),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_push) begin
+        entry_q <= {sample_standard, sample_line, sample_fc, sample_field, sample_vsync, sample_hedge, sample_y};
+      end
     end
+
+    assign fifo_entry[k] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
     if (push && sample_hedge) begin
       hfrac_hold <= sample_hfrac;
     end
@@ -177,7 +205,6 @@ module ch_resampler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mu              <= '0;
-      step            <= ONE[22:0];
       lc              <= '0;
       busy            <= 1'b0;
       slot            <= '0;
@@ -186,19 +213,9 @@ module ch_resampler (
       vsync_pending   <= 1'b0;
       standard_sample <= 1'b0;
       update_taken    <= 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        window[k] <= '0;
-      end
     end else begin
       standard_sample <= active_standard;
       update_taken    <= finish && apply_due;
-
-      if (start) begin
-        window[0] <= window[1];
-        window[1] <= window[2];
-        window[2] <= window[3];
-        window[3] <= head_y;
-      end
 
       if (issue) begin
         mu   <= mu + 24'(step);
@@ -212,9 +229,6 @@ module ch_resampler (
           mu <= mu_tracked[24] ? 24'd0 : (mu_tracked > 25'sd8388607) ? 24'd8388607 : mu_tracked[23:0];
         end else begin
           mu <= mu_end;
-        end
-        if (apply_due) begin
-          step <= update_step;
         end
         lc <= lc_current;
       end else if (busy && slot != 2'd3) begin
@@ -243,8 +257,49 @@ module ch_resampler (
     end
   end
 
-  // flags of the current sample
-  always_ff @(posedge clk) begin
+  // The step is taken with an update, and a sample that takes one has waited
+  // for update_ready, so the gate opens on that alone.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (update_ready),
+    .test_enable (gate_test),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= ONE[22:0];
+    end else if (finish && apply_due) begin
+      step <= update_step;
+    end
+  end
+
+  // window and flags of the current sample
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (gate_test),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        window[k] <= '0;
+      end
+    end else if (start) begin
+      window[0] <= window[1];
+      window[1] <= window[2];
+      window[2] <= window[3];
+      window[3] <= head_y;
+    end
+  end
+
+  always_ff @(posedge start_clk) begin
     if (start) begin
       field_sample <= head_field;
       fc_sample    <= head_fc;
@@ -253,6 +308,8 @@ module ch_resampler (
   end
 
   // edge sample to the line loop
+  logic edge_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_valid <= 1'b0;
@@ -261,7 +318,14 @@ module ch_resampler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (start && edge_now),
+    .test_enable (gate_test),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
     if (start && edge_now) begin
       edge_lc       <= lc_current;
       edge_mu       <= mu[22:12];
