@@ -292,6 +292,7 @@ module atvd_channel #(
   ch_vsb u_vsb (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .mix_valid  (mix_valid),
     .mi         (mi),
     .mq         (mq),

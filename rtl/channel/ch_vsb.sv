@@ -8,6 +8,7 @@
 module ch_vsb (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // mixed samples
   input  logic               mix_valid,
@@ -23,6 +24,12 @@ module ch_vsb (
   output logic               v_standard
 );
 
+  // The clock gates are open during reset, so that the registers behind them
+  // take their reset values also in a simulation whose reset never falls.
+  logic gate_test;
+
+  assign gate_test = scan_en | !rst_n;
+
   // stage valids, stage[k] is high k + 1 cycles after mix_valid
   logic [6:0] stage;
 
@@ -37,22 +44,52 @@ module ch_vsb (
   // delay lines, index k holds sample n - k
   logic signed [11:0] in_phase_line   [17];
   logic signed [11:0] quadrature_line [17];
+  logic signed [11:0] in_phase_next   [17];
+  logic signed [11:0] quadrature_next [17];
   logic               standard_sample;
+
+  assign in_phase_next[0]   = mi;
+  assign quadrature_next[0] = mq;
+
+  for (genvar k = 1; k < 17; k++) begin : g_link
+    assign in_phase_next[k]   = in_phase_line[k - 1];
+    assign quadrature_next[k] = quadrature_line[k - 1];
+  end
+
+  // one clock gate a bank of three taps of both lines
+  logic [5:0] bank_clk;
+
+  for (genvar b = 0; b < 6; b++) begin : g_bank
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mix_valid),
+      .test_enable (gate_test),
+      .gated_clk   (bank_clk[b])
+    );
+  end
+
+  for (genvar k = 0; k < 17; k++) begin : g_tap
+    logic signed [11:0] in_phase_q;
+    logic signed [11:0] quadrature_q;
+
+    always_ff @(posedge bank_clk[k / 3] or negedge rst_n) begin
+      if (!rst_n) begin
+        in_phase_q   <= '0;
+        quadrature_q <= '0;
+      end else if (mix_valid) begin
+        in_phase_q   <= in_phase_next[k];
+        quadrature_q <= quadrature_next[k];
+      end
+    end
+
+    assign in_phase_line[k]   = in_phase_q;
+    assign quadrature_line[k] = quadrature_q;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 17; k++) begin
-        in_phase_line[k]   <= '0;
-        quadrature_line[k] <= '0;
-      end
       standard_sample <= 1'b0;
     end else if (mix_valid) begin
-      in_phase_line[0]   <= mi;
-      quadrature_line[0] <= mq;
-      for (int k = 1; k < 17; k++) begin
-        in_phase_line[k]   <= in_phase_line[k - 1];
-        quadrature_line[k] <= quadrature_line[k - 1];
-      end
       standard_sample <= standard;
     end
   end
