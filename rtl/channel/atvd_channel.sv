@@ -353,6 +353,7 @@ module atvd_channel #(
   ch_linepll u_linepll (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .edge_valid       (edge_valid),
     .edge_lc          (edge_lc),
     .edge_mu          (edge_mu),

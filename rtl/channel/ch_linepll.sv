@@ -9,6 +9,7 @@
 module ch_linepll (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // resampler state at an edge sample, edge_mu is mu >> 12
   input  logic               edge_valid,
@@ -36,6 +37,12 @@ module ch_linepll (
 
   localparam logic [22:0] STEP_NOM = 23'd4194304;
 
+  // The clock gates are open during reset, so that the registers behind them
+  // take their reset values also in a simulation whose reset never falls.
+  logic gate_test;
+
+  assign gate_test = scan_en | !rst_n;
+
   // stage valids, stage[k] is high k + 1 cycles after edge_valid
   logic [4:0] stage;
 
@@ -46,6 +53,51 @@ module ch_linepll (
       stage <= {stage[3:0], edge_valid};
     end
   end
+
+  // Each register group below loads only in the few cycles after an edge
+  // and has its own clock gate, opened in the stages that load it. The
+  // status and update registers both load in stage 1 and take a gate each,
+  // so that no gated subtree grows much past 60 flops.
+  logic edge_clk;
+  logic rate_clk;
+  logic status_clk;
+  logic update_clk;
+  logic integ_clk;
+
+  clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (edge_valid),
+    .test_enable (gate_test),
+    .gated_clk   (edge_clk)
+  );
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (|stage[2:0]),
+    .test_enable (gate_test),
+    .gated_clk   (rate_clk)
+  );
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (gate_test),
+    .gated_clk   (status_clk)
+  );
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (gate_test),
+    .gated_clk   (update_clk)
+  );
+
+  clock_gate u_integ_gate (
+    .clk         (clk),
+    .enable      (stage[3] | stage[4]),
+    .test_enable (gate_test),
+    .gated_clk   (integ_clk)
+  );
 
   // step change per unit of error, (4096 << ki) / N; from ki = 11 up every
   // jump error saturates the integrator, so those factors are not stored
@@ -86,7 +138,7 @@ module ch_linepll (
   logic        [11:0] factor;
   logic               factor_saturates;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     if (edge_valid) begin
       error_raw        <= $signed({1'b0, edge_lc + 11'd1, edge_hfrac}) - $signed({11'd0, edge_mu});
       standard_edge    <= edge_standard;
@@ -105,7 +157,7 @@ module ch_linepll (
   assign half_line  = standard_edge ? 22'sd884736 : 22'sd878592;
   assign whole_line = standard_edge ? 22'sd1769472 : 22'sd1757184;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rate_clk) begin
     if (stage[0]) begin
       error        <= (error_raw >= half_line) ? error_raw - whole_line : error_raw;
       factor_digit <= factor[11:6];
@@ -114,7 +166,7 @@ module ch_linepll (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_state_error <= '0;
       line_state_lc    <= '0;
@@ -139,7 +191,7 @@ module ch_linepll (
   assign mu_shift_wide = error_scaled >>> line_kp;
   assign integ_sum     = 26'(integ) + 26'(error);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (stage[1]) begin
       acquiring       <= !acquired;
       update_jump     <= !acquired || error_large;
@@ -155,7 +207,7 @@ module ch_linepll (
 
   assign rate_partial = error * $signed({1'b0, factor_digit});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rate_clk) begin
     if (stage[1]) begin
       rate_product <= 34'(rate_partial);
     end else if (stage[2]) begin
@@ -181,7 +233,7 @@ module ch_linepll (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge integ_clk or negedge rst_n) begin
     if (!rst_n) begin
       integ    <= '0;
       acquired <= 1'b0;
@@ -200,7 +252,7 @@ module ch_linepll (
   assign integ_shifted = integ >>> line_ki;
   assign step_offset   = (integ_shifted < -25'sd262144) ? -20'sd262144 : (integ_shifted > 25'sd262144) ? 20'sd262144 : integ_shifted[19:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge integ_clk) begin
     if (stage[4]) begin
       update_step <= STEP_NOM + 23'(step_offset);
     end
