@@ -221,6 +221,7 @@ module atvd_channel #(
   ch_mixer u_mixer (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .iq_valid        (iq_valid_q),
     .iq_data         (iq_data_q),
     .carrier_freq    (carrier_freq),

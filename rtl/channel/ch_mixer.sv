@@ -8,6 +8,7 @@
 module ch_mixer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // channelizer samples
   input  logic               iq_valid,
@@ -25,6 +26,12 @@ module ch_mixer (
   output logic signed [11:0] mq
 );
 
+  // The clock gates are open during reset, so that the registers behind them
+  // take their reset values also in a simulation whose reset never falls.
+  logic gate_test;
+
+  assign gate_test = scan_en | !rst_n;
+
   // stage valids, stage[k] is high k + 1 cycles after iq_valid
   logic [5:0] stage;
 
@@ -35,6 +42,57 @@ module ch_mixer (
       stage <= {stage[4:0], iq_valid};
     end
   end
+
+  // Each register group outside the multiplier loads once a sample and has
+  // its own clock gate, opened in the stage that loads it.
+  logic capture_clk;
+  logic hold_clk;
+  logic phase_clk;
+  logic mq_clk;
+  logic loop_clk;
+  logic corr_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (iq_valid),
+    .test_enable (gate_test),
+    .gated_clk   (capture_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (gate_test),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (gate_test),
+    .gated_clk   (phase_clk)
+  );
+
+  clock_gate u_mq_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (gate_test),
+    .gated_clk   (mq_clk)
+  );
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (gate_test),
+    .gated_clk   (loop_clk)
+  );
+
+  clock_gate u_corr_gate (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (gate_test),
+    .gated_clk   (corr_clk)
+  );
 
   // sine table
   logic        [31:0] phase;
@@ -53,11 +111,14 @@ module ch_mixer (
   logic signed [11:0] sample_q;
   logic signed [11:0] sine_hold;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (iq_valid) begin
       sample_i <= iq_data[11:0];
       sample_q <= iq_data[23:12];
     end
+  end
+
+  always_ff @(posedge hold_clk) begin
     if (stage[1]) begin
       sine_hold <= sine;
     end
@@ -102,10 +163,13 @@ module ch_mixer (
   assign mq_next = (quadrature_shifted > 14'sd2047) ? 12'sd2047 : (quadrature_shifted < -14'sd2048) ? -12'sd2048 : quadrature_shifted[11:0];
   assign mi_next = (in_phase_shifted > 14'sd2047) ? 12'sd2047 : (in_phase_shifted < -14'sd2048) ? -12'sd2048 : in_phase_shifted[11:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mq_clk) begin
     if (stage[3]) begin
       mq <= mq_next;
     end
+  end
+
+  always_ff @(posedge corr_clk) begin
     if (stage[5]) begin
       mi <= mi_next;
     end
@@ -128,38 +192,40 @@ module ch_mixer (
 
   assign mq_wide = 32'(mq);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       integ        <= '0;
-      corr         <= '0;
       loop_enabled <= 1'b0;
-    end else begin
-      if (stage[4]) begin
-        loop_enabled <= carrier_loop_en;
-        if (carrier_loop_en) begin
-          integ <= integ + (mq_wide << carrier_ki);
-        end else begin
-          integ <= '0;
-        end
-      end
-      if (stage[5]) begin
-        if (loop_enabled) begin
-          corr <= integ + mq_proportional;
-        end else begin
-          corr <= '0;
-        end
+    end else if (stage[4]) begin
+      loop_enabled <= carrier_loop_en;
+      if (carrier_loop_en) begin
+        integ <= integ + (mq_wide << carrier_ki);
+      end else begin
+        integ <= '0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loop_clk) begin
     if (stage[4]) begin
       mq_proportional <= mq_wide << carrier_kp;
     end
   end
 
+  always_ff @(posedge corr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr <= '0;
+    end else if (stage[5]) begin
+      if (loop_enabled) begin
+        corr <= integ + mq_proportional;
+      end else begin
+        corr <= '0;
+      end
+    end
+  end
+
   // NCO, advanced for the next sample with the previous sample's corr
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (stage[2]) begin
