@@ -330,6 +330,7 @@ module atvd_channel #(
   ch_sync u_sync (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .y_valid         (y_valid),
     .y               (y),
     .y_standard      (y_standard),

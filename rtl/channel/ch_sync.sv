@@ -8,6 +8,7 @@
 module ch_sync (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // scaled video
   input  logic        y_valid,
@@ -39,6 +40,12 @@ module ch_sync (
 
   localparam logic [11:0] THRESHOLD = 12'd512;
 
+  // The clock gates are open during reset, so that the registers behind them
+  // take their reset values also in a simulation whose reset never falls.
+  logic gate_test;
+
+  assign gate_test = scan_en | !rst_n;
+
   // stage valids, stage[k] is high k + 1 cycles after y_valid
   logic [3:0] stage;
 
@@ -49,6 +56,50 @@ module ch_sync (
       stage <= {stage[2:0], y_valid};
     end
   end
+
+  // The sync state and the sample hold load with y and take a gate each,
+  // so that neither gated subtree grows much past 60 flops. The three
+  // stages of the edge position have a gate each.
+  logic state_clk;
+  logic hold_clk;
+  logic normalize_clk;
+  logic lookup_clk;
+  logic multiply_clk;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (gate_test),
+    .gated_clk   (state_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (gate_test),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_normalize_gate (
+    .clk         (clk),
+    .enable      (stage[0]),
+    .test_enable (gate_test),
+    .gated_clk   (normalize_clk)
+  );
+
+  clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (gate_test),
+    .gated_clk   (lookup_clk)
+  );
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (gate_test),
+    .gated_clk   (multiply_clk)
+  );
 
   // line length limits
   logic [12:0] edge_window;
@@ -98,7 +149,7 @@ module ch_sync (
   assign vsync_now       = run_next == vsync_run && vhold == 14'd0;
   assign line_after_edge = (edge_found && line != 10'd1023) ? line + 10'd1 : line;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       y_previous <= '0;
       gap        <= 13'd8191;
@@ -136,7 +187,7 @@ module ch_sync (
   end
 
   // fall_gap is written at the first sample of every run, before any vsync can use it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (y_valid && run_next == 12'd1) begin
       fall_gap <= gap_after_edge;
     end
@@ -169,7 +220,7 @@ module ch_sync (
   logic [11:0] numerator;
   logic [11:0] denominator;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (y_valid) begin
       sample_y_hold   <= y;
       hedge_hold_flag <= edge_found;
@@ -194,7 +245,7 @@ module ch_sync (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge normalize_clk) begin
     if (stage[0]) begin
       reciprocal_index <= 6'((denominator << leading_zeros) >> 5);
       numerator_normal <= numerator << leading_zeros;
@@ -277,7 +328,7 @@ module ch_sync (
   logic [6:0]  reciprocal_value;
   logic [11:0] numerator_product;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     if (stage[1]) begin
       reciprocal_value  <= reciprocal(reciprocal_index);
       numerator_product <= numerator_normal;
@@ -287,7 +338,7 @@ module ch_sync (
   // multiply and limit
   logic [10:0] fraction;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     if (stage[2]) begin
       fraction <= 11'((19'(numerator_product) * 19'(reciprocal_value)) >> 8);
     end
