@@ -306,6 +306,7 @@ module atvd_channel #(
   ch_agc u_agc (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .v_valid         (v_valid),
     .v               (v),
     .v_standard      (v_standard),

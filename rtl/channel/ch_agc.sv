@@ -22,6 +22,7 @@
 module ch_agc (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // video samples
   input  logic               v_valid,
@@ -52,6 +53,12 @@ module ch_agc (
   output logic        [11:0] agc_state_gain,
   output logic signed [15:0] agc_state_clamp
 );
+
+  // The clock gates are open during reset, so that the registers behind them
+  // take their reset values also in a simulation whose reset never falls.
+  logic gate_test;
+
+  assign gate_test = scan_en | !rst_n;
 
   // stage valids, stage[k] is high k + 1 cycles after v_valid
   logic [2:0] stage;
@@ -86,11 +93,41 @@ module ch_agc (
   logic signed [24:0] product;
   logic signed [16:0] clamp_difference;
 
-  always_ff @(posedge clk) begin
+  // Sample capture and the first two stages have a clock gate each, opened
+  // in the cycle that loads them.
+  logic capture_clk;
+  logic scale_clk;
+  logic clamp_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (v_valid),
+    .test_enable (gate_test),
+    .gated_clk   (capture_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (stage[0]),
+    .test_enable (gate_test),
+    .gated_clk   (scale_clk)
+  );
+
+  clock_gate u_clamp_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (gate_test),
+    .gated_clk   (clamp_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (v_valid) begin
       v_sample        <= v;
       standard_sample <= v_standard;
     end
+  end
+
+  always_ff @(posedge scale_clk) begin
     if (stage[0]) begin
       product <= v_sample * $signed({1'b0, gain});
     end
@@ -98,7 +135,7 @@ module ch_agc (
 
   assign clamp_difference = 17'(clamp) - 17'(product >>> 10);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clamp_clk) begin
     if (stage[1]) begin
       y_standard <= standard_sample;
       y          <= (clamp_difference < 17'sd0) ? 12'd0 : (clamp_difference > 17'sd4095) ? 12'd4095 : clamp_difference[11:0];
@@ -126,7 +163,7 @@ module ch_agc (
   assign tip   = tip_sum[16:5];
   assign level = bp_sum[16:5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scale_clk) begin
     if (stage[0]) begin
       gain_error  <= 14'sd896 - (14'($signed({1'b0, level})) - 14'($signed({1'b0, tip})));
       clamp_error <= 13'sd960 - 13'($signed({1'b0, level}));
@@ -136,7 +173,7 @@ module ch_agc (
   assign gain_sum  = 15'($signed({1'b0, gain})) + 15'(gain_error >>> gain_shift);
   assign clamp_sum = 17'(clamp) + 17'(clamp_error >>> clamp_shift);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clamp_clk) begin
     if (stage[1]) begin
       gain_candidate  <= (gain_sum < 15'sd64) ? 12'd64 : (gain_sum > 15'sd4095) ? 12'd4095 : gain_sum[11:0];
       clamp_candidate <= (clamp_sum < -17'sd32768) ? -16'sd32768 : (clamp_sum > 17'sd32767) ? 16'sd32767 : clamp_sum[15:0];
@@ -200,11 +237,31 @@ module ch_agc (
     end
   end
 
+  // The loop state has two clock gates. The gain, clamp and loop settings
+  // load at an accepted edge or a register load, the window sums and the
+  // position in every update.
+  logic loop_clk;
+  logic window_clk;
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      ((stage[2] && hedge_known) || gain_load_now || clamp_load_now),
+    .test_enable (gate_test),
+    .gated_clk   (loop_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (stage[2] || sync_lost || gain_load_now || clamp_load_now),
+    .test_enable (gate_test),
+    .gated_clk   (window_clk)
+  );
+
   // The enable and shifts wait for the gain load. Taken straight from the
   // register, a write that turned the loop on just before an update let it
   // correct from the line measured before the write. The reset values are
   // those of AGC_CTRL.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_enable <= 1'b0;
       gain_shift  <= 4'd3;
@@ -227,10 +284,34 @@ module ch_agc (
   assign in_back_porch = pos[11:5] == 7'd6;
   assign loads_now     = gain_load_now || clamp_load_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain         <= 12'd1024;
-      clamp        <= 16'sd960;
+      gain  <= 12'd1024;
+      clamp <= 16'sd960;
+    end else begin
+      if (stage[2]) begin
+        if (hedge_known) begin
+          if (loop_enable && vquiet_known && bp_count == 6'd32 && level_valid) begin
+            if (tip_valid) begin
+              gain <= gain_candidate;
+            end
+            clamp <= clamp_candidate;
+          end
+        end
+      end
+
+      // a load lands after the update of the same cycle
+      if (gain_load_now) begin
+        gain <= agc_gain;
+      end
+      if (clamp_load_now) begin
+        clamp <= agc_clamp;
+      end
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tip_sum      <= '0;
       tip_valid    <= 1'b0;
       level_valid  <= 1'b0;
@@ -246,12 +327,6 @@ module ch_agc (
 
       if (stage[2]) begin
         if (hedge_known) begin
-          if (loop_enable && vquiet_known && bp_count == 6'd32 && level_valid) begin
-            if (tip_valid) begin
-              gain <= gain_candidate;
-            end
-            clamp <= clamp_candidate;
-          end
           tip_sum      <= '0;
           tip_valid    <= !sync_missing;
           level_valid  <= !sync_missing;
@@ -274,13 +349,6 @@ module ch_agc (
         end
       end
 
-      // a load lands after the update of the same cycle
-      if (gain_load_now) begin
-        gain <= agc_gain;
-      end
-      if (clamp_load_now) begin
-        clamp <= agc_clamp;
-      end
       if (loads_now) begin
         tip_valid   <= 1'b0;
         level_valid <= 1'b0;
