@@ -428,6 +428,17 @@ module ch_equalizer #(
   logic [3:0]  load_a;
   logic [3:0]  load_b;
   logic [10:0] delay_clipped [4];
+  logic [3:0]  delay_changed;
+
+  // tap delays, clocked at a switch
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (reload_switch),
+    .test_enable (gate_test),
+    .gated_clk   (delay_clk)
+  );
 
   for (genvar j = 0; j < 4; j++) begin : g_echo_tap
     logic a_clk;
@@ -435,6 +446,7 @@ module ch_equalizer #(
 
     assign delay_clipped[j] = (echo_delay[j] < 11'd8)    ? 11'd8 :
                               (echo_delay[j] > 11'd1535) ? 11'd1535 : echo_delay[j];
+    assign delay_changed[j] = delay_clipped[j] != tap_delay[j];
 
     assign tap_wanted[j]   = tap_word[j] + 9'd1;
     assign tap_request[j]  = tap_want[j] && !tap_inflight[j] && tap_wanted[j] != write_word;
@@ -486,16 +498,14 @@ module ch_equalizer #(
       if (!rst_n) begin
         tap_word[j]     <= 9'd0;
         tap_slot[j]     <= 2'd1;
-        tap_delay[j]    <= 11'd1535;
         tap_want[j]     <= 1'b0;
         tap_urgent[j]   <= 1'b0;
         tap_inflight[j] <= 1'b0;
         tap_discard[j]  <= 1'b0;
       end else begin
         if (tap_switch[j]) begin
-          tap_word[j]  <= shadow_word + 9'd1;
-          tap_slot[j]  <= 2'd0;
-          tap_delay[j] <= reload_delay;
+          tap_word[j] <= shadow_word + 9'd1;
+          tap_slot[j] <= 2'd0;
         end else if (tap_crossing[j]) begin
           tap_word[j] <= tap_word[j] + 9'd1;
           tap_slot[j] <= 2'd0;
@@ -521,6 +531,14 @@ module ch_equalizer #(
             tap_discard[j] <= 1'b0;
           end
         end
+      end
+    end
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_delay[j] <= 11'd1535;
+      end else if (tap_switch[j]) begin
+        tap_delay[j] <= reload_delay;
       end
     end
   end
@@ -554,11 +572,8 @@ module ch_equalizer #(
     if (!rst_n) begin
       reload_state    <= RELOAD_IDLE;
       reload_tap      <= '0;
-      reload_delay    <= '0;
-      divide_value    <= '0;
       divide_rest     <= '0;
       divide_count    <= '0;
-      shadow_word     <= '0;
       shadow_slot     <= '0;
       reload_want     <= 1'b0;
       reload_inflight <= 1'b0;
@@ -569,10 +584,8 @@ module ch_equalizer #(
       case (reload_state)
         RELOAD_IDLE: begin
           for (int j = 3; j >= 0; j--) begin
-            if (delay_clipped[j] != tap_delay[j]) begin
+            if (delay_changed[j]) begin
               reload_tap   <= 2'(j);
-              reload_delay <= delay_clipped[j];
-              divide_value <= delay_clipped[j];
               divide_rest  <= '0;
               divide_count <= '0;
               reload_state <= RELOAD_DIVIDE;
@@ -583,11 +596,9 @@ module ch_equalizer #(
         // delay / 3 and delay mod 3, one bit a cycle
         RELOAD_DIVIDE: begin
           if (divide_step >= 3'd3) begin
-            divide_rest  <= 2'(divide_step - 3'd3);
-            divide_value <= {divide_value[9:0], 1'b1};
+            divide_rest <= 2'(divide_step - 3'd3);
           end else begin
-            divide_rest  <= divide_step[1:0];
-            divide_value <= {divide_value[9:0], 1'b0};
+            divide_rest <= divide_step[1:0];
           end
           divide_count <= divide_count + 4'd1;
           if (divide_count == 4'd10) begin
@@ -597,7 +608,6 @@ module ch_equalizer #(
 
         // position of the next output at the new delay
         RELOAD_LOCATE: begin
-          shadow_word  <= out_word_next - divide_value[8:0] - 9'(shadow_borrow);
           shadow_slot  <= shadow_slot_start;
           reload_want  <= 1'b1;
           reload_state <= RELOAD_TRACK;
@@ -607,7 +617,6 @@ module ch_equalizer #(
           if (reload_switch) begin
             reload_state <= RELOAD_IDLE;
           end else if (reload_crossing) begin
-            shadow_word    <= shadow_word + 9'd1;
             shadow_slot    <= 2'd0;
             reload_want    <= 1'b1;
             reload_discard <= (reload_inflight && !reload_return) || reload_grant;
@@ -626,6 +635,50 @@ module ch_equalizer #(
 
         default: begin
           reload_state <= RELOAD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The new delay, its quotient and the shadow word load only while a
+  // reload runs or starts, so they share a clock gate.
+  logic engine_clk;
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (reload_state != RELOAD_IDLE || |delay_changed),
+    .test_enable (gate_test),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_delay <= '0;
+      divide_value <= '0;
+      shadow_word  <= '0;
+    end else begin
+      case (reload_state)
+        RELOAD_IDLE: begin
+          for (int j = 3; j >= 0; j--) begin
+            if (delay_changed[j]) begin
+              reload_delay <= delay_clipped[j];
+              divide_value <= delay_clipped[j];
+            end
+          end
+        end
+
+        RELOAD_DIVIDE: begin
+          divide_value <= {divide_value[9:0], divide_step >= 3'd3};
+        end
+
+        RELOAD_LOCATE: begin
+          shadow_word <= out_word_next - divide_value[8:0] - 9'(shadow_borrow);
+        end
+
+        RELOAD_TRACK: begin
+          if (!reload_switch && reload_crossing) begin
+            shadow_word <= shadow_word + 9'd1;
+          end
         end
       endcase
     end
