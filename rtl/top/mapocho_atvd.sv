@@ -76,6 +76,7 @@ module mapocho_atvd (
   logic             io_reset_n;
   logic             reg_reset_n;
   logic             gate_test_enable;
+  logic             reg_gate_test_enable;
 
   logic [3:0][23:0] iq_data_pin;
   logic [3:0]       iq_valid_pin;
@@ -181,7 +182,8 @@ module mapocho_atvd (
 
   // every clock gate is open in scan test, and in reset so that the
   // registers behind a gate see edges while reset is asserted
-  assign gate_test_enable = scan_en | test_mode | !top_reset_n;
+  assign gate_test_enable     = scan_en | test_mode | !top_reset_n;
+  assign reg_gate_test_enable = scan_en | test_mode | !reg_reset_n;
 
   // ------------------------------------------------------------ stream ports
   assign iq_data_pin[0]  = iq0_data;
@@ -389,27 +391,30 @@ module mapocho_atvd (
   // -------------------------------------------------------- register access
 
   top_regport u_regport (
-    .clk_reg   (clk_reg),
-    .rst_reg_n (reg_reset_n),
-    .clk       (clk_core),
-    .rst_n     (top_reset_n),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .bus_req   (bus_req),
-    .bus_we    (bus_we),
-    .bus_addr  (bus_addr),
-    .bus_wdata (bus_wdata),
-    .bus_ack   (bus_ack),
-    .bus_rdata (bus_rdata)
+    .clk_reg         (clk_reg),
+    .rst_reg_n       (reg_reset_n),
+    .reg_test_enable (reg_gate_test_enable),
+    .clk             (clk_core),
+    .rst_n           (top_reset_n),
+    .test_enable     (gate_test_enable),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .bus_req         (bus_req),
+    .bus_we          (bus_we),
+    .bus_addr        (bus_addr),
+    .bus_wdata       (bus_wdata),
+    .bus_ack         (bus_ack),
+    .bus_rdata       (bus_rdata)
   );
 
   top_regbus u_regbus (
     .clk              (clk_core),
     .rst_n            (top_reset_n),
+    .test_enable      (gate_test_enable),
     .bus_req          (bus_req),
     .bus_we           (bus_we),
     .bus_addr         (bus_addr),
@@ -440,6 +445,7 @@ module mapocho_atvd (
   top_irq u_irq (
     .clk              (clk_core),
     .rst_n            (top_reset_n),
+    .test_enable      (gate_test_enable),
     .clk_reg          (clk_reg),
     .rst_reg_n        (reg_reset_n),
     .evt_gcr_done     (evt_gcr_done),

@@ -125,8 +125,6 @@ module top_corr (
       accepted_q     <= 1'b0;
       refused_q      <= 1'b0;
       done_q         <= 1'b0;
-      channel_q      <= '0;
-      guard_q        <= '0;
       cycles_q       <= '0;
       batch_q        <= '0;
       index_q        <= '0;
@@ -146,8 +144,6 @@ module top_corr (
             if (gcr_done[start_channel]) begin
               busy_q     <= 1'b1;
               accepted_q <= 1'b1;
-              channel_q  <= start_channel;
-              guard_q    <= start_guard;
               state_q    <= RUN_INIT;
             end else begin
               refused_q <= 1'b1;
@@ -207,6 +203,26 @@ module top_corr (
           end
         end
       endcase
+    end
+  end
+
+  // channel and peak guard of a run, clocked by a start
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_q <= '0;
+      guard_q   <= '0;
+    end else if (state_q == RUN_IDLE && start && gcr_done[start_channel]) begin
+      channel_q <= start_channel;
+      guard_q   <= start_guard;
     end
   end
 

@@ -2,6 +2,7 @@
 module top_irq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clk_reg,
   input  logic        rst_reg_n,
 
@@ -74,8 +75,17 @@ module top_irq (
     end
   end
 
-  // mask
-  always_ff @(posedge clk or negedge rst_n) begin
+  // mask, clocked by its write
+  logic mask_clk;
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_write),
+    .test_enable (test_enable),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
     if (!rst_n) begin
       gcr_done_mask_q     <= '0;
       overflow_mask_q     <= '0;

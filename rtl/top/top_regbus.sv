@@ -6,6 +6,7 @@
 module top_regbus (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   // register port (held stable for the whole access)
   input  logic             bus_req,
@@ -182,16 +183,30 @@ module top_regbus (
     if (!rst_n) begin
       corr_start_q   <= 1'b0;
       corr_channel_q <= '0;
-      peak_guard_q   <= '0;
     end else begin
       corr_start_q <= 1'b0;
       if (top_write && bus_addr[2:0] == AddrCorrCtrl && !corr_busy) begin
         corr_channel_q <= bus_wdata[1:0];
         corr_start_q   <= bus_wdata[8];
       end
-      if (top_write && bus_addr[2:0] == AddrPeakGuard) begin
-        peak_guard_q <= bus_wdata[9:0];
-      end
+    end
+  end
+
+  // peak guard, clocked by its write
+  logic guard_clk;
+
+  clock_gate u_guard_gate (
+    .clk         (clk),
+    .enable      (top_write && bus_addr[2:0] == AddrPeakGuard),
+    .test_enable (test_enable),
+    .gated_clk   (guard_clk)
+  );
+
+  always_ff @(posedge guard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_guard_q <= '0;
+    end else if (top_write && bus_addr[2:0] == AddrPeakGuard) begin
+      peak_guard_q <= bus_wdata[9:0];
     end
   end
 

@@ -9,8 +9,10 @@
 module top_regport (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        reg_test_enable,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // host side (clk_reg)
   input  logic        reg_req,
@@ -138,8 +140,28 @@ module top_regport (
     end
   end
 
+  // The hold and read data registers each have a clock gate opened by their
+  // own load. The hold gate takes reg_req straight from its pin, which
+  // leaves most of the clk_reg cycle.
+  logic hold_clk;
+  logic reg_read_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk_reg),
+    .enable      (accept),
+    .test_enable (reg_test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_reg_read_gate (
+    .clk         (clk_reg),
+    .enable      (port_state_q == PORT_REQUEST && ack_sync && !hold_we_q),
+    .test_enable (reg_test_enable),
+    .gated_clk   (reg_read_clk)
+  );
+
   // transfer held for the core
-  always_ff @(posedge clk_reg) begin
+  always_ff @(posedge hold_clk) begin
     if (accept) begin
       hold_we_q    <= reg_we;
       hold_addr_q  <= reg_addr;
@@ -148,7 +170,7 @@ module top_regport (
   end
 
   // read data, stable in the core while its acknowledge is high
-  always_ff @(posedge clk_reg) begin
+  always_ff @(posedge reg_read_clk) begin
     if (port_state_q == PORT_REQUEST && ack_sync && !hold_we_q) begin
       reg_rdata_q <= core_rdata_q;
     end
@@ -209,8 +231,27 @@ module top_regport (
     end
   end
 
+  // The bus and read data registers each have a clock gate opened by their
+  // own load.
+  logic bus_clk;
+  logic core_read_clk;
+
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (core_state_q == CORE_IDLE && request_sync),
+    .test_enable (test_enable),
+    .gated_clk   (bus_clk)
+  );
+
+  clock_gate u_core_read_gate (
+    .clk         (clk),
+    .enable      (core_state_q == CORE_ACCESS && bus_ack),
+    .test_enable (test_enable),
+    .gated_clk   (core_read_clk)
+  );
+
   // request sampled once it is seen
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     if (core_state_q == CORE_IDLE && request_sync) begin
       bus_we_q    <= hold_we_q;
       bus_addr_q  <= hold_addr_q;
@@ -220,7 +261,7 @@ module top_regport (
 
   // Not reset: a read acknowledged just before a core reset still returns
   // its value.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_read_clk) begin
     if (core_state_q == CORE_ACCESS && bus_ack) begin
       core_rdata_q <= bus_rdata;
     end
