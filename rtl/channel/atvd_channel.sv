@@ -221,6 +221,7 @@ module atvd_channel #(
   ch_mixer u_mixer (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .iq_valid        (iq_valid_q),
     .iq_data         (iq_data_q),
     .carrier_freq    (carrier_freq),
@@ -292,6 +293,7 @@ module atvd_channel #(
   ch_vsb u_vsb (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .mix_valid  (mix_valid),
     .mi         (mi),
     .mq         (mq),
@@ -304,6 +306,7 @@ module atvd_channel #(
   ch_agc u_agc (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .v_valid         (v_valid),
     .v               (v),
     .v_standard      (v_standard),
@@ -328,6 +331,7 @@ module atvd_channel #(
   ch_sync u_sync (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .y_valid         (y_valid),
     .y               (y),
     .y_standard      (y_standard),
@@ -352,6 +356,7 @@ module atvd_channel #(
   ch_linepll u_linepll (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .edge_valid       (edge_valid),
     .edge_lc          (edge_lc),
     .edge_mu          (edge_mu),
@@ -372,6 +377,7 @@ module atvd_channel #(
   ch_resampler u_resampler (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sample_valid    (sample_valid),
     .sample_y        (sample_y),
     .sample_hedge    (sample_hedge),
