@@ -328,17 +328,11 @@ stays closed, less the gates' own power.
      - about 75
      - a few cycles a line
      - 0.45 mW
-   * - Top: correlator
-     - window read data
-     - its read two cycles before
-     - 32
-     - during a run
-     - 0.2 mW
    * - Top: register port and bus
-     - address, write data, read data and hold registers, interrupt masks,
-       peak guard
-     - the access or write strobe of each
-     - about 230
+     - hold and read data registers on ``clk_reg``, bus and read data
+       registers on ``clk_core``, interrupt masks, peak guards
+     - the access, acknowledge or write strobe of each
+     - 200 (162 of them the port's)
      - on register accesses only
      - 0.9 mW
 
@@ -368,6 +362,11 @@ its registers' leaves and the enable path has a little less than a cycle.
 Registers with an asynchronous reset keep it. The gates' test enable is
 ``scan_en`` or reset as above, so a gated register takes its reset value and
 shifts in scan like any other.
+
+The correlator's window read data and the register bus's read data load in
+nearly every cycle, with no load condition of their own, so a gate would
+change what they hold between reads though not what reaches the ports.
+They stay ungated in release 2.1 (0.44 mW together in R015).
 
 Three kinds of register stay ungated. The datapath's operand, weight and
 product registers load in every cycle of a sample's schedule (the time
