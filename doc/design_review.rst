@@ -256,3 +256,13 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - minor
      - The plan gives the reason: no other drive exists, the RTL instantiates it, the tree builder's own list leaves it out, and each gate drives one net that the tree builder buffers close by. Its pins are in the sign-off command's clock slew check like every other clock pin.
      - Sign-off run's clock slew and timing checks at both levels (release run).
+   * - DR-37
+     - Release 2.1 RTL, partition mutant 104 (control draw): ``clamp_load_now`` stuck at 0 in the enable of the AGC's window gate survives. A clamp-only ``AGC_CLAMP`` load that lands between two samples would then leave ``tip_valid`` and ``level_valid`` set, and the next accepted edge would update from windows measured before the load. No held bench run lands a clamp-only load in such a gap before a full back-porch window, and the same term in ``loads_now`` has the same gap.
+     - minor
+     - None in release 2.1: the testbench and its cases are held, and the gate's enable is as the plan asks (the OR of every load term). A weakness of the held bench, listed for the release after 2.1: a channel bench run with an ``AGC_CLAMP`` write alone between two samples, compared with the model.
+     - Not covered by the held bench (mutant 104 survives in the sign-off command's mutants check; 90% of the control draw caught against the bar of 70%).
+   * - DR-38
+     - Release 2.1 RTL, top mutants 31 (``ch_audio`` ``previous_q`` never reset) and 110 (``ch_gcr`` bank 1 ``capture_read`` inverted) survive. Both are in code that release 2.1 leaves unchanged, and neither was drawn in release 2.0. They were drawn because two new mutants on the gates' test enables were proved equivalent and replaced, which moved the draw on.
+     - minor
+     - None in release 2.1 (held bench). Listed for the release after 2.1: a top bench run that reads bank 1 of a channel's GCR capture through the correlator and compares it with the model, and a reason or a run for the audio path's unreset ``previous_q``.
+     - Not covered by the held bench (26 of 30 caught in the top's draw, at the bar of 85%).
