@@ -4,17 +4,25 @@
 #
 #   gatesyn  synthesis              (tools/synth.tcl)
 #   laypnr   floorplan, placement, abstracts   (flow/stages/*.tcl)
-#   poppy    simulation             (SIM, for benches)
+#   poppy    simulation             (SIM, for benches; activity_sim for power)
 #   eqcheck  equivalence            (EQUIV)
-#   openroad pictures of a layout   (VIEWER; laypnr draws none)
+#   openroad pictures of a layout   (VIEWER; laypnr draws none), power (POWER_STA)
 
 SYNTH  ?= gatesyn
 PNR    ?= laypnr -threads $(THREADS) -no_splash -exit
 SIM    ?= poppy
 # gate-level netlists, four states, no timing: $(call gate_sim,TOP,FILES AND PLUSARGS)
 gate_sim = $(SIM) sim -nospecify --threads $(THREADS) --top $(1) $(2)
+# the same with the nets of one scope counted into SAIF, and the benches' time
+# unit where a file sets none: $(call activity_sim,TOP,SAIF,SCOPE,FILES AND PLUSARGS)
+activity_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --top $(1) \
+  --activity $(2) --activity-scope $(3) $(4)
 EQUIV  ?= eqcheck
 VIEWER ?= openroad -no_splash -exit
+# Power from a run's activity is read in openroad, since laypnr's report_power
+# puts the flops' internal power a third lower on the same activity and SPEF
+# (28.9 against 36.7 mW on release 2.0's workload run)
+POWER_STA ?= openroad -threads $(THREADS) -no_splash -exit
 SYNTH_EFFORT ?= medium
 
 # time a recipe's command into $(B)/LEVEL/STAGE.time (seconds)
