@@ -25,6 +25,7 @@ include tests/gates.mk
 include tests/layout.mk
 include flow/views.mk
 include tests/integration.mk
+include tests/power.mk
 
 # the includes define targets of their own; the default stays the placement
 .DEFAULT_GOAL := all
