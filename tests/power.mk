@@ -23,7 +23,11 @@ POWER_RUNS     ?= paced workload
 POWER_PERIOD   ?= 7.692
 POWER_TIMEOUT  ?= 3600
 POWER_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-POWER_LIB      ?= $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The sign-off command's power figure reads the flow platform's copy of the
+# typical library (revision 0.1.3). The kit's own (0.1.4) gives wider pin
+# capacitance ranges and about 6% more switching power, so the estimate
+# reads the same copy: on release 2.0's workload it then came within 0.04%.
+POWER_LIB      ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TOOL     := python3 scripts/paced_power.py
 
 # what each level's constraints set at its ports
