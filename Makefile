@@ -205,7 +205,8 @@ layout-checks:
 	$(MAKE) equiv
 
 # ---- sign-off: every level rebuilt to GDS, then one whole run of the
-# command a level, the partition first, then the project's own checks
+# command a level, the partition first, then the project's own checks and
+# the power figures (by unit and class, and the paced run's estimate)
 # SIGNOFF_FLAGS passes the command's own options: --record for a release
 # run, which writes runs/signoff.csv. A --release run compares its figures
 # with that record, so it runs on its own afterwards.
@@ -213,7 +214,7 @@ SIGNOFF_FLAGS ?=
 signoff: final abstract-atvd_channel views
 	signoff run signoff/atvd_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-checks signoff-checks
+	$(MAKE) -k layout-checks signoff-checks power-breakdown paced-power top-paced-power
 
 # power by unit, class and register group, from a whole sign-off run's
 # power table and activity (build/signoff/LEVEL), at its typical corner
