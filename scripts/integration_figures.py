@@ -372,6 +372,28 @@ def render(options, reports, flats, pending):
             lines += bullet(f"Power of the {level_name(level)}: {note}.")
     lines.append("")
 
+    # ---- the own estimates on bench runs: the paced run beside the workload
+    rows = []
+    for level, name in ((PARTITION, "figures.txt"), (TOP, "top_figures.txt")):
+        path = os.path.join(options.power, name)
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError:
+            reports[PARTITION].missing.add(f"{path}: cannot read")
+            continue
+        for bench_run in ("paced", "workload"):
+            total = re.search(rf"^{level} {bench_run}: total (\S+) mW", text, re.M)
+            own = re.search(rf"^{level} {bench_run} own cells (\S+)", text, re.M)
+            if not total or (level == TOP and not own):
+                reports[PARTITION].missing.add(f"{path}: no {bench_run} total")
+                continue
+            rows.append([level_name(level), bench_run, total.group(1), own.group(1) if own else total.group(1)])
+            substitutions[f"{level}_{bench_run}_power"] = f"{float(total.group(1)):.1f} mW"
+    lines += table(f"Power on bench runs, own estimate from the routed netlists' activity, mW (run {run})",
+                   ["Level", "Bench run", "Total", "Own cells"], rows)
+    lines.append("")
+
     # ---- slack
     rows = []
     worst_flat_hold = None
@@ -504,6 +526,7 @@ def main():
     parser.add_argument("--run", required=True, help="the run's name in the table of runs")
     parser.add_argument("--commit", required=True, help="the commit whose layouts were signed off")
     parser.add_argument("--out", default="doc/integration_figures.rst")
+    parser.add_argument("--power", default="build/power", help="the own power estimates on bench runs (make paced-power, top-paced-power)")
     parser.add_argument("--supply", type=float, default=1.2, help="supply of sign-off's power and IR corner, V")
     parser.add_argument("--ir-budget-pct", type=float, default=3.0, help="static drop allowed over both levels and the chip")
     parser.add_argument("--faults", help="make faulty copies of the inputs here; each must fail for its own fault")

@@ -15,13 +15,14 @@ INTEGRATION_GOAL := $(.DEFAULT_GOAL)
 INTEGRATION_SIGNOFF ?= $(B)/signoff
 INTEGRATION_FLAT    ?= $(B)/checks/flat
 INTEGRATION_PENDING ?= tb/pending
+INTEGRATION_POWER   ?= $(B)/power
 INTEGRATION_OUT     ?= doc/integration_figures.rst
 INTEGRATION_FAULTS  ?= $(B)/integration_faults
 INTEGRATION_PYTHON  ?= python3
 RUN    ?=
 COMMIT ?=
 
-INTEGRATION_ARGS = --signoff $(INTEGRATION_SIGNOFF) --flat $(INTEGRATION_FLAT) --pending $(INTEGRATION_PENDING) \
+INTEGRATION_ARGS = --signoff $(INTEGRATION_SIGNOFF) --flat $(INTEGRATION_FLAT) --pending $(INTEGRATION_PENDING) --power $(INTEGRATION_POWER) \
                    --run "$(RUN)" --commit "$(COMMIT)"
 
 .PHONY: integration-figures integration-figures-faults
