@@ -202,7 +202,15 @@ different layers outside the block (for example ``VSS`` through TopVia2 onto
 a TopMetal1 bus).
 
 The whole block draws |block_power| on the workload at the typical corner,
-which is |block_current| per rail at 1.2 V.
+which is |block_current| per rail at 1.2 V. The workload offers a sample every
+4 cycles, the block's highest rate. In the analyzer a channel takes 27 MS/s, a
+sample every 4.8 cycles, and the paced bench run gives that rate. An own
+estimate from that run's activity, with the same corner, library and
+extraction, comes to |mapocho_atvd_paced_power| for the block and
+|atvd_channel_paced_power| for one partition alone (table "Power on bench
+runs"), so the workload's figure is the one to size the supply for. Both come
+from zero-delay simulations, so glitch power in the multipliers is not in
+them.
 
 The specification allows a static drop of 3% of 1.2 V (36 mV) per rail,
 added over both levels of the block. The block's two levels take
@@ -459,7 +467,10 @@ Known limits
   "Measured figures".
 - Power and IR drop are computed at the typical corner alone, with the kit's
   typical Liberty for the SRAMs, and the top counts each partition with the
-  power of the partition's own run. They are estimates.
+  power of the partition's own run. They are estimates. The activity comes
+  from zero-delay runs, so glitch power is not counted, and release 2.1's
+  clock gates make the power follow the sample rate more than release 2.0's
+  did.
 - The top's own sign-off times the partitions by their abstract timing
   model, so its slack is an estimate. Flat timing of both levels' netlists
   and parasitics checks it.
