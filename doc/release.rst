@@ -1,6 +1,36 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 is the power release: the same function, timing, outline and
+floorplan as release 2.0, at lower power on the workload. It is a full
+build of both levels from RTL. The testbench and its cases are release
+2.0's, held unchanged, and so are the model and the bench runs.
+
+Run R015 broke release 2.0's power down by unit, class and register group.
+About 2,660 of the partition's 5,017 flops loaded once a sample or less but
+saw every clock edge, and drew 17.3 mW of its 36.7 mW with their clock
+leaves. The RTL now clocks most of them through gates (the plan, "Clock
+gating"): the resampler's FIFO entries, the VSB filter's delay lines, the
+line loop, the mixer, sync and AGC stages, the SRAM wrappers' read data and
+the equalizer's line-rate registers in each partition, and the register
+port and bus, interrupt masks and peak guards at the top. A gated block
+keeps its own load condition, and each gate opens on the OR of every term
+that loads its registers. The review of that change added DR-33 to DR-36 to
+the design review, and the mutant draws DR-37 and DR-38.
+
+The flow changes in three places (R016): the partition's leaf clusters may
+be 100 um across (60 before), the top's south strip uses buf_2 delay stages
+and buf_4 leaves (buf_8 before), and the flat timing check gives the
+partition's bound on its reset assertion from the top's pin as well. Each
+partition's timing view is still written in a session of its own for each
+corner. The power goals stand in the configurations (31.2 mW for the
+partition, 134.2 mW for the top), and the open items moved to tb/pending,
+where the locked list of the held bench stands. The README gives the release
+run's verdicts and figures.
+
 Release 2.0
 -----------
 
