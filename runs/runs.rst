@@ -384,6 +384,28 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 26,830
      - 452,676
 
+   * - R016
+     - 424ff54 on 8d0cbe1
+     - atvd_channel, gated RTL, trial
+     - GDS (flow's ECO stage)
+     - +0.326
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 40,939
+     - 651,732
+   * - R016
+     - 424ff54 on 8d0cbe1, strip buf_2 and buf_4
+     - mapocho_atvd, gated RTL, trial
+     - GDS (flow's ECO stage)
+     - +0.647
+     - 0
+     - +0.142
+     - none
+     - 0
+     - 27,532
+     - 462,411
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
 runs, and the fix of each miss), R005 (whole sign-off of both levels at RTL
@@ -395,7 +417,9 @@ a clean checkout, release 1.0 rebuilt the same and the ECO pair signed
 off), R012 (release 2.0's estimate figures, and a spacing rule on long nets
 that was not kept), R013 (the south strip's clock in sections, reset trees
 and long nets) and R014 (release 2.0: make signoff from a clean
-checkout). R004, R005, R009, R011 and R014 timing is sign-off's, after
+checkout), R015 (release 2.0's power by unit, class and register group)
+and R016 (release 2.1's trial builds: clock gating, leaf clusters, the
+south strip's buffers and the flat reset bound). R004, R005, R009, R011 and R014 timing is sign-off's, after
 extraction, and so are the rows marked so. R006 to R008, R012 and R013
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
