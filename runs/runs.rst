@@ -383,7 +383,6 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 26,830
      - 452,676
-
    * - R016
      - 424ff54 on 8d0cbe1
      - atvd_channel, gated RTL, trial
