@@ -43,7 +43,16 @@ module reset_sync #(
       .X (rst_out_n)
     );
   end else begin : g_plain
-    assign rst_out_n = test_mode ? rst_in_n : stage_q[STAGES];
+    // The bypass is a library mux with test_mode on its select. Written as
+    // a conditional, it was once mapped to NAND gates in which the raw
+    // reset reconverged with the last stage, so the raw reset reached the
+    // whole domain in functional mode, for timing and the crossing check.
+    sg13g2_mux2_1 u_bypass (
+      .A0 (stage_q[STAGES]),
+      .A1 (rst_in_n),
+      .S  (test_mode),
+      .X  (rst_out_n)
+    );
   end
 
   // The input reaches the output only while falling: a rise of the output
