@@ -353,6 +353,15 @@ registers: the sample or stage strobe, and also register-write loads,
 pending loads and clears (the AGC's gain and clamp load, which lands in a
 cycle with no sample in flight, opens the AGC's loop-state gate). A read-data
 register opens in the cycle in which its data arrives, not on the request.
+The resampler's FIFO entries are the one exception: each entry's gate opens
+on exactly a push to that entry, so the entry loads on every edge that the
+gate passes and keeps no hold mux. That takes 464 muxes out of the
+partition, 0.7% of its placed area, and keeps its placed utilization within
+the 62% for which the outline was sized (62.04% with the muxes, in a trial
+build of run R016). An entry has no reset, and the FIFO is empty after
+reset, so the values that it takes while reset holds the gate open are
+never read.
+
 In a pipeline that takes a sample every 4 cycles its stages overlap, so a
 gate that opened on any stage would be open in every cycle. Each stage
 strobe of the mixer, sync, AGC and line loop gets a gate of its own. Each enable is a register output or a small function

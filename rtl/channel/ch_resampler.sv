@@ -93,10 +93,11 @@ module ch_resampler (
       .gated_clk   (entry_clk)
     );
 
+    // The gate opens on exactly this entry's push, so the entry needs no hold
+    // mux of its own: it loads on every edge that passes the gate, which in
+    // reset and scan shift is every edge, and the FIFO is empty after reset.
     always_ff @(posedge entry_clk) begin
-      if (entry_push) begin
-        entry_q <= {sample_standard, sample_line, sample_fc, sample_field, sample_vsync, sample_hedge, sample_y};
-      end
+      entry_q <= {sample_standard, sample_line, sample_fc, sample_field, sample_vsync, sample_hedge, sample_y};
     end
 
     assign fifo_entry[k] = entry_q;
