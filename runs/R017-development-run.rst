@@ -2,7 +2,7 @@ R017: first whole sign-off of release 2.1
 =========================================
 
 One ``make signoff THREADS=8`` in the development checkout at commit
-f2c1df2 (the gated RTL with the flow of R016), without ``--record``, so
+47f0a99 (the gated RTL with the flow of R016), without ``--record``, so
 that the record check compares with release 2.0's figures. The partition
 read SIGNOFF FAIL on its record alone, as it must after a change of power:
 
