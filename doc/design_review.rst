@@ -266,3 +266,13 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - minor
      - None in release 2.1 (held bench). Listed for the release after 2.1: a top bench run that reads bank 1 of a channel's GCR capture through the correlator and compares it with the model, and a reason or a run for the audio path's unreset ``previous_q``.
      - Not covered by the held bench (26 of 30 caught in the top's draw, at the bar of 85%).
+   * - DR-39
+     - The FIFO entries without a hold mux (the exception in the plan's Clock gating). If an entry's gate opened on an arriving sample rather than an accepted write, a sample arriving with the FIFO full and no pop would overwrite the oldest unread word, and the resampler would take the new sample 15 places early, where the model drops it.
+     - moderate
+     - The plan defines the push as the accepted write that advances the write pointer (full drops the sample unless a pop frees its place in the same cycle), and the RTL's ``push`` is that term.
+     - Channel bench ``regmap`` (lines 5% short fed every 4 cycles overflow the FIFO; status and event checked) and top bench ``start`` (overflow on channel 3). Neither compares the video after the overflow with the model, which leaves the extra outputs out, so the head's survival is not checked word for word: a weakness of the held bench, listed for the release after 2.1.
+   * - DR-40
+     - The plan's totals did not add up: the partition's rows come to about 10 mW, not 9, and the top's to 1.3 mW (0.4 + 0.9), not 1.5, with correlator rows that the table no longer has.
+     - minor
+     - Totals corrected in the plan.
+     - Release run's power breakdown against R015.

@@ -336,11 +336,10 @@ stays closed, less the gates' own power.
      - on register accesses only
      - 0.9 mW
 
-Together the partition's groups should save about 9 mW of its 36.7 mW, and
-the top's about 1.5 mW of its own 11.0 mW. The top's figure counts the
+Together the partition's groups should save about 10 mW of its 36.7 mW, and
+the top's about 1.3 mW of its own 11.0 mW. The top's figure counts the
 register port's ``clk_reg`` flops at 25 MHz (about 1.2 uW each, against 6.3
-uW on ``clk_core``), and its correlator rows assume a workload in which the
-correlator runs for a small part of the time. It falls short of the 1.65 mW
+uW on ``clk_core``). It falls short of the 1.65 mW
 that 15% of the top's own cells asks, so the top's goal on its total power is
 met through the partitions' saving. Glitch power is not in these
 figures, because the activity comes from a zero-delay run.
@@ -355,7 +354,11 @@ cycle with no sample in flight, opens the AGC's loop-state gate). A read-data
 register opens in the cycle in which its data arrives, not on the request.
 The resampler's FIFO entries are the one exception: each entry's gate opens
 on exactly a push to that entry, so the entry loads on every edge that the
-gate passes and keeps no hold mux. That takes 464 muxes out of the
+gate passes and keeps no hold mux. A push is an accepted write, the same
+term that advances the write pointer: a sample that arrives with the FIFO
+full is dropped unless a pop leaves its place in the same cycle, and then
+it goes into the entry being popped, whose old word the pop reads in that
+cycle. That takes 464 muxes out of the
 partition, 0.7% of its placed area, and keeps its placed utilization within
 the 62% for which the outline was sized (62.04% with the muxes, in a trial
 build of run R016). An entry has no reset, and the FIFO is empty after
