@@ -297,6 +297,30 @@ stated number of lines. It then runs the same check on the release 1.0
 model, taken from commit 062e23b by ``git archive``, where it must fail: 14
 of its 16 cases do, since that model took the line minimum for the sync tip.
 
+Power figures
+-------------
+
+The sign-off command gives each level's power on the workload. Two scripts
+of the project's own read beside it. ``make power-breakdown`` shares the
+command's per-instance power table out by unit and class (clock network,
+registers, logic, SRAMs, leakage) and by register group, with each group's
+output toggles as a floor on its load rate (run R015 has release 2.0's). Its
+classes must add up to the command's total to the microwatt, and it stops
+when an instance of the netlist is missing from the table, as it did on a
+truncated copy.
+
+``make paced-power`` and ``make top-paced-power`` estimate the power of the
+paced bench run (a sample at 27 MS/s) and of the workload from the routed
+netlists, by the same method as the command: a zero-delay gate-level run of
+the held testbench that writes its activity, and power at the typical
+corner with the library and extraction that the command reads. On release
+2.0's partition the workload estimate came within 0.04% of the command's
+36.73 mW. The estimate stops on a missing file, a failed run, a pin left
+without activity or a report it cannot parse (``make paced-power-check``
+shows it on a netlist cut short). The top's estimate is the top's own cells
+against the partitions' typical abstracts plus each partition from its own
+scope of one flat run, so it is no whole-chip figure.
+
 Continuous integration
 ----------------------
 
