@@ -415,10 +415,13 @@ def main():
 def figures_source(layer_rc):
     """Where the technology setup took the estimates' figures from."""
     try:
-        match = re.search(r"^# Each level's own figures, from (\S+)", open(layer_rc).read(), re.M)
+        text = open(layer_rc).read()
     except OSError:
-        match = None
-    return f"each level's own, from {match.group(1)}" if match else "the platform's, the same at every level"
+        return "not read: the technology setup's figures file is missing"
+    match = re.search(r"^# Each level's own (?:layers )?figures, from (\S+)", text, re.M)
+    if match:
+        return f"each level's own, fitted, from {match.group(1)}"
+    return "the platform's, the same at every level"
 
 
 def extraction_rules(tech):
