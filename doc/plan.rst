@@ -236,10 +236,12 @@ the same reason the flow holds the stream and scan outputs to 0.20 ns more
 hold than the top alone asks: the top alone counts its port budgets from
 its own registers, whose mean lies about 0.13 ns before that of both levels
 at the fast corner. Sign-off's constraints are the same either way. In the
-release layout (run R014) the strip's registers come 15 ps after the mean
-of all registers at the slow corner with 91 ps of spread, and the worst
-port register across both levels lies 105 ps from the mean (435 ps in
-release 1.0).
+release 2.1 layout (run R018) the strip's registers come 28 ps before the
+mean of all registers at the slow corner with 320 ps of spread, and the
+worst port register across both levels lies 229 ps from the mean (105 ps in
+release 2.0, 435 ps in release 1.0). Since release 2.1 the stages are
+buf_2 and the leaves buf_4, which cut the strip's clock power by about a
+third (run R016).
 
 The insertion delay has a price on the boundary paths. With 5% of derate on
 each side of a path whose clocks part near the root, about 2.0 to 2.7 ns of
