@@ -38,7 +38,7 @@ The block is 3,300 x 2,121 um (6.9993 mm2) and is placed in R0 (``N`` in
 DEF), with its origin at the lower left corner. It must not be rotated or
 mirrored, because the pin groups on the south edge face their neighbours in
 the order that those neighbours expect. The table gives the floorplan as
-built at commit ade25ac (run R014), in the block's own coordinates.
+built at commit d71622b (run R018), in the block's own coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ Pins
 All signal pins sit on the die edge, 0.72 um deep. The south and north pins
 are on Metal4, 0.2 um wide, and the west pins on Metal3, 0.2 um high. The
 east edge has no signal pin. Positions are pin centres in the block's
-coordinates, as built at commit ade25ac (run R014).
+coordinates, as built at commit d71622b (run R018).
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ coordinates, as built at commit ade25ac (run R014).
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 22
      - Metal4, 4.8 at least
-     - x 30.24 to 2,996.64, listed below
+     - x 30.24 to 2,997.60, listed below
 
 The three south groups are bit-interleaved in the neighbours' order. Within
 a group the fields follow one another, each field runs from bit 0 upward,
@@ -148,24 +148,29 @@ port.
      - ``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]``, ``scan_out[9]``
    * - 49.44, 54.24
      - ``scan_in[1]``, ``scan_in[0]``
-   * - 538.08, 542.88
+   * - 539.04, 543.84
      - ``scan_out[1]``, ``scan_out[0]``
    * - 858.72, 863.52
      - ``scan_in[3]``, ``scan_in[2]``
-   * - 1,356.00, 1,360.80
+   * - 1,356.96, 1,361.76
      - ``scan_out[3]``, ``scan_out[2]``
-   * - 1,645.92
+   * - 1,595.04
      - ``test_mode``
+   * - 1,661.28
+     - ``scan_en``
    * - 1,676.64, 1,681.44
      - ``scan_in[5]``, ``scan_in[4]``
-   * - 1,698.72
-     - ``scan_en``
-   * - 2,173.92, 2,178.72
+   * - 2,174.88, 2,179.68
      - ``scan_out[5]``, ``scan_out[4]``
    * - 2,494.56, 2,499.36
      - ``scan_in[7]``, ``scan_in[6]``
-   * - 2,991.84, 2,996.64
+   * - 2,992.80, 2,997.60
      - ``scan_out[7]``, ``scan_out[6]``
+
+The partition's own pins are placed by the flow's pin placer in each build,
+so the north test pins, which follow them, can move by some tens of microns
+from one release to the next (``test_mode`` and ``scan_en`` did in release
+2.1). The south and west groups are placed by rule and stay where they are.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -391,7 +396,7 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit ade25ac (run R014), as the flow stitched them.
+commit d71622b (run R018), as the flow stitched them.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +443,7 @@ The tester runs the chains as follows:
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit ade25ac (run R014). Capture was not simulated, and the project has no test
+commit d71622b (run R018). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits
@@ -476,8 +481,8 @@ Known limits
   and parasitics checks it.
 - The kit's only fast view of the SRAMs is characterised at -55 C, and the
   fast corner (1.32 V, -40 C) uses it.
-- The worst port register lies 105 ps from the mean at the slow corner
+- The worst port register lies 229 ps from the mean at the slow corner
   across both levels, against 500 ps; the south strip's sections were
-  designed for 400 ps or less (run records R013 and R014).
+  designed for 400 ps or less (run records R013 and R018).
 
 .. include:: integration_figures.rst
