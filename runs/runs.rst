@@ -405,6 +405,51 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 27,532
      - 462,411
+   * - R017
+     - 47f0a99
+     - atvd_channel, release 2.1 development run
+     - GDS, SIGNOFF FAIL (record only)
+     - +0.365
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 40,936
+     - 651,732
+   * - R017
+     - 47f0a99
+     - mapocho_atvd, release 2.1 development run
+     - GDS, SIGNOFF FAIL (crossings, levels, record)
+     - +0.742
+     - 0
+     - +0.149
+     - none
+     - 0
+     - 27,526
+     - 462,411
+   * - R018
+     - d71622b
+     - atvd_channel, release 2.1
+     - GDS, SIGNOFF PASS
+     - +0.326
+     - 0
+     - +0.144
+     - none
+     - 0
+     - 39,643
+     - 639,576
+   * - R018
+     - d71622b
+     - mapocho_atvd, release 2.1
+     - GDS, SIGNOFF PASS
+     - +0.648
+     - 0
+     - +0.152
+     - none
+     - 0
+     - 27,954
+     - 469,099
+
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
 runs, and the fix of each miss), R005 (whole sign-off of both levels at RTL
@@ -418,7 +463,9 @@ that was not kept), R013 (the south strip's clock in sections, reset trees
 and long nets) and R014 (release 2.0: make signoff from a clean
 checkout), R015 (release 2.0's power by unit, class and register group)
 and R016 (release 2.1's trial builds: clock gating, leaf clusters, the
-south strip's buffers and the flat reset bound). R004, R005, R009, R011 and R014 timing is sign-off's, after
+south strip's buffers and the flat reset bound), R017 (release 2.1's first
+whole sign-off: the reset bypass and the placed utilization) and R018
+(release 2.1: make signoff from a clean checkout). R004, R005, R009, R011, R014, R017 and R018 timing is sign-off's, after
 extraction, and so are the rows marked so. R006 to R008, R012 and R013
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
