@@ -19,7 +19,11 @@ the equalizer's line-rate registers in each partition, and the register
 port and bus, interrupt masks and peak guards at the top. A gated block
 keeps its own load condition, and each gate opens on the OR of every term
 that loads its registers. The review of that change added DR-33 to DR-36 to
-the design review, and the mutant draws DR-37 and DR-38.
+the design review, the mutant draws DR-37 and DR-38, and the review of the
+FIFO entries, which keep no hold mux behind their exact gates, DR-39 and
+DR-40. The reset synchronizer of a raw reset pin now bypasses through the
+library mux ``u_bypass``, since synthesis had once mapped that bypass to
+gates through which the raw reset reached the whole domain (R017).
 
 The flow changes in three places (R016): the partition's leaf clusters may
 be 100 um across (60 before), the top's south strip uses buf_2 delay stages
@@ -29,7 +33,8 @@ partition's timing view is still written in a session of its own for each
 corner. The power goals stand in the configurations (31.2 mW for the
 partition, 134.2 mW for the top), and the open items moved to tb/pending,
 where the locked list of the held bench stands. The README gives the release
-run's verdicts and figures.
+run's verdicts and figures: both levels SIGNOFF PASS in run R018, at
+26.24 mW and 114.42 mW on the workload (36.73 and 158.00 mW in release 2.0).
 
 Release 2.0
 -----------
