@@ -15,6 +15,14 @@ COMMIT=d71622b`` and ``make runs/layout.png`` followed in the same checkout.
     SIGNOFF PASS atvd_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS mapocho_atvd: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
+Both levels then ran again in the development checkout, on a copy of that
+build folder (the same final DEFs, byte for byte), without ``--record``, so
+that the record that the release run wrote and the locked set, the held
+bench among it, were compared::
+
+    SIGNOFF PASS atvd_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mapocho_atvd: 31 passed; not applicable: frozen, rebuilt, faults
+
 Every own check passed but the two correlation rows, which tb/pending lists
 (55.1% and 50.1% of the nets over 100 um within 10%, against 90%). The
 layout-faults run caught all 14 of its faults. The power goals passed at
