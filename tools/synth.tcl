@@ -48,6 +48,18 @@ foreach m $used_macros { read_lef $::tech::macro($m,lef) }
 # ---- cells: the technology setup's synthesis list (delay cells, scan flops,
 # clock gates, three-state cells and cells lacking a view are barred).
 set_dont_use $::tech::dont_use_synth
+
+# A fix made of spare cells is synthesized from their kinds alone: SYNTH_CELLS
+# names every library cell that may be used (logic, registers, ties).
+if {[info exists env(SYNTH_CELLS)] && [string trim $env(SYNTH_CELLS)] ne ""} {
+    set fh [open $::tech::sc_lib(slow)]
+    set barred {}
+    foreach {- cell} [regexp -all -inline {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} "\n[read $fh]"] {
+        if {[lsearch -exact $env(SYNTH_CELLS) $cell] < 0} { lappend barred $cell }
+    }
+    close $fh
+    set_dont_use -quiet $barred
+}
 set_tie_cells -high $::tech::tie_hi -low $::tech::tie_lo
 
 # ---- registers as written: sign-off's rtl check and eqcheck pair registers by
