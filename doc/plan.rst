@@ -517,6 +517,162 @@ in the partition and 1.5% at the top, because the drops of the two levels add.
 TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them
 for over 50 um (the kit's rule TM2.bR).
 
+Spare cells
+-----------
+
+From release 2.2 both levels carry spare cells in their base layers, so that
+a later fix can be made in the metal and via masks alone. A spare is a kit
+cell whose inputs are tied and whose output is left open. An ECO reconnects
+spares by rewiring only: their tie connections are removed, their pins are
+joined to the nets of the fix, and no cell is added, removed, moved or
+resized.
+
+Mix
+^^^
+
+The kinds are those that synthesis maps a small fix to when it is limited to
+two-input gates, the two and-or-invert forms, a 2:1 mux, an inverter and a
+buffer, and a flop: ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``,
+``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``inv_1``,
+``buf_1`` and ``sdfrbpq_1``. The flop is the scan flop with reset that every
+register of the design becomes. The smallest drive of each kind is used,
+because a spare must fit anywhere and a fix is rarely on a critical path. A
+fix that needs more drive takes two spares in parallel or a buffer.
+
+We sized the mix against one real fix, the AGC's tip sum of design review
+DR-30 (the pre-limit value summed in the tip window, section AGC and clamp).
+Synthesis of the patched RTL limited to these kinds, compared net by net with
+release 2.1's routed partition (``eco/spare_patch.py``), leaves 213 cells that
+the routed partition does not already have:
+
+.. list-table:: DR-30's fix in spare kinds, and the spares beside the AGC
+   :header-rows: 1
+
+   * - Kind
+     - Cells of the fix
+     - Spares beside the AGC
+   * - ``nand2_1``
+     - 62
+     - 126
+   * - ``nor2_1``
+     - 35
+     - 72
+   * - ``o21ai_1``
+     - 28
+     - 72
+   * - ``a21oi_1``
+     - 24
+     - 54
+   * - ``inv_1``
+     - 24
+     - 54
+   * - ``or2_1``
+     - 12
+     - 36
+   * - ``xor2_1``, ``xnor2_1``
+     - 9, 9
+     - 18, 18
+   * - ``and2_1``
+     - 5
+     - 18
+   * - ``mux2_1``
+     - 4
+     - 18
+   * - ``sdfrbpq_1``
+     - 1
+     - 3
+   * - total
+     - 213
+     - 489
+
+Most of the fix rebuilds the subtraction of the clamp and the product, because
+synthesis merged it with the limit of y, and an 18-bit adder for the sum. The
+spares beside the AGC cover that count twice for every kind, so that a
+second fix of the same size still finds its cells there.
+
+Clusters and ties
+^^^^^^^^^^^^^^^^^
+
+Spares stand in clusters, each at one point of the layout. A cluster beside
+the AGC holds 27 logic cells (7 ``nand2_1``, 4 ``nor2_1``, 4 ``o21ai_1``, 3
+``a21oi_1``, 3 ``inv_1``, 2 ``or2_1`` and one each of ``xor2_1``, ``xnor2_1``,
+``and2_1`` and ``mux2_1``), and every sixth one a flop. A cluster of the
+regular grid holds one of each kind, two ``nand2_1``, ``nor2_1`` and
+``inv_1``, and a flop. Every logic input is tied low through the cluster's own
+``sg13g2_tielo`` cells, one for at most 8 inputs, because the library's fanout
+limit of 8 binds tie cells too. A spare flop has D tied low and RESET_B tied
+high (``sg13g2_tiehi``), so that scan shifts through it.
+
+Every spare is named ``spare_<cluster>_<kind>_<n>`` and every tie cell
+``spare_<cluster>_tielo_<n>`` or ``spare_<cluster>_tiehi_<n>``. An ECO finds
+them by the query ``spare_*`` with their kind and place, and never by a list
+kept elsewhere.
+
+Density and places
+^^^^^^^^^^^^^^^^^^
+
+The partition's placement is held to 62% (section Partition outline). Release
+2.1 placed 613,042 um2 of standard cells in the 1.007 mm2 beside the SRAMs,
+61.0%, which leaves about 10,000 um2. We keep the spares within 9,000 um2,
+tie cells included, so that repair after placement still has room:
+
+.. list-table:: Spares by level (planned)
+   :header-rows: 1
+
+   * - Level and group
+     - Clusters
+     - Cells (ties in)
+     - Area
+   * - Partition, beside the AGC
+     - 18
+     - 615
+     - 5,340 um2
+   * - Partition, regular grid
+     - 8
+     - 160
+     - 1,844 um2
+   * - Partition, total
+     - 26
+     - 775
+     - 7,184 um2 (utilization 61.0% to about 61.7%)
+   * - Top, north strip grid
+     - 12
+     - 240
+     - 2,765 um2
+
+The regular grid spreads clusters evenly over the partition's standard-cell
+area, outside the SRAM column and its halo, so that a fix anywhere finds
+spares within a few hundred micrometres. The AGC gets its own clusters,
+within 150 um of its cells' centre after the first global placement, because
+its row DR-30 is open in the functional design and its fix is the next one
+known. A hop of 150 um adds under 1 ps of wire delay at the slow corner, so
+the depth of a fix, not its wires, is what costs time. At the top, spares
+stand in the north strip alone: the south strip may hold only port registers,
+their repeaters and physical cells (floorplan check), and the channels between
+partitions are for routing only.
+
+Spare flops
+^^^^^^^^^^^
+
+Spare flops are inserted after the first global placement and before the
+scan chains are stitched, so that they join the chains like every other flop,
+and their clock pins are on ``clk_core`` when the tree is built. An ECO then
+needs no change of a chain or of the tree. A flop that takes part in a fix
+keeps its scan connections. Its D pin, and RESET_B where the register needs a
+reset, move to the fix's nets, and a register behind a clock gate gets its
+enable as a hold mux, because the spare is on the ungated clock.
+
+Cost
+^^^^
+
+The spares add about 7,200 um2 and 0.7 points of utilization to the partition
+and 2,800 um2 to the top's north strip. Their inputs never switch, so they draw
+leakage alone (about 0.1 uW for all of them at the typical corner). Each spare
+flop's clock pin and its share of the clock leaves draw about 6 uW on the
+workload (the figures of section Clock gating), about 0.07 mW for the
+partition's 11 flops and the same for the top's 12. The release 2.2 run
+records the measured figures.
+
 Estimate figures
 ----------------
 
