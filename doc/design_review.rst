@@ -276,3 +276,74 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - minor
      - Totals corrected in the plan.
      - Release run's power breakdown against R015.
+
+The spare cells of release 2.2 (the plan, Spare cells) were read by a reader
+who had no part in them and got only the requirements and the plan. It timed
+a clamp-minus-product subtraction and an 18-bit sum built by synthesis from
+the spare kinds alone (228 cells, slow corner, 5% derate, 0.23 ns
+uncertainty, ideal clock) with a wire load added to every net, and it
+recomputed the plan's areas, ties and counts. The plan now carries the fix of
+each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-41
+     - The plan said a 150 um hop costs under 1 ps, which is the wire's own delay. A spare of the smallest drive charging that wire (about 26 fF) is much slower: the reader's sum met the cycle by +2.48 ns with no wire, +0.48 ns at 6 fF a net, -0.22 ns at 8 fF (about 46 um) and -6.47 ns at 26 fF. With one ``xor2_1`` and one ``xnor2_1`` a cluster, the fix's 18 would come from clusters up to 300 um apart.
+     - serious
+     - The AGC's spares stand in two dense blocks of about 52 x 52 um, each holding the whole fix by kind with some margin, and ``buf_2`` spares drive the few longer nets.
+     - The release 2.3 ECO's route and extraction, timed at the slow corner by the ECO stage and by the sign-off command.
+   * - DR-42
+     - Spares stand in the north strip alone at the top, so a fix of a south-strip port register needs wires of about 1.8 mm (about 1.5 ns and 1.9 ns of slew from an ``inv_1`` at 300 fF), and no spare flop is on ``clk_reg``.
+     - moderate
+     - Accepted and stated in the plan: such fixes are outside what the spares of release 2.2 serve, because the floorplan check admits only port registers, repeaters and physical cells in the south strip.
+     - The plan (Spare cells, Density and places).
+   * - DR-43
+     - Spares that a fix uses keep their names, so a query on ``spare_*`` alone would offer them to the next fix.
+     - moderate
+     - An ECO takes only free spares, whose inputs are all on a tie cell's net and whose output is open.
+     - The ECO's mapping step (``eco/spare_map.py``), which counts the free spares by kind before it maps.
+   * - DR-44
+     - Nothing said what happens to the old logic that a fix no longer reads (the adder that summed y). Left connected it switches with its inputs, and cut loose its inputs would float.
+     - moderate
+     - The plan states that such cells stay connected with their outputs unloaded, and the ECO's power figure counts them.
+     - The release 2.3 ECO's power figure in its sign-off run.
+   * - DR-45
+     - The cluster beside the AGC had 59 tied inputs and seven ``tielo`` cells, so one tie cell would drive 9 inputs against the fanout limit of 8, and the plan's counts and areas were short.
+     - moderate
+     - Tie cells are counted per block and cluster from their inputs (64 a block, 5 a grid cluster), and the areas and utilization recomputed.
+     - The sign-off command's electrical check (fanout) at both levels, and the place stage's spare figures.
+   * - DR-46
+     - No antenna diode can be added in a metal-only ECO, and the plan named no frozen layers.
+     - minor
+     - The plan states that new wires must pass the antenna rule by their routing, and that TopVia1 and TopMetal1 are the ECO's frozen layers.
+     - The ECO's antenna and frozen checks in its sign-off run.
+   * - DR-47
+     - "Two spares in parallel" for more drive joins two outputs on one net.
+     - minor
+     - Removed. ``buf_2`` spares give more drive.
+     - The plan (Spare cells, Mix).
+   * - DR-48
+     - The clusters beside the AGC had no rule that keeps them off the SRAMs' halo, and the logic beside the column is only about 563 um wide.
+     - minor
+     - Every block and cluster stays outside the SRAM column and its halo.
+     - The floorplan check (keep-outs) and the place stage's legality check.
+   * - DR-49
+     - The leakage and clock power were given for one partition, not for the block with its four partitions.
+     - minor
+     - The plan gives both (0.4 uW of leakage and 0.36 mW of clock power for the whole block).
+     - The release 2.2 run's power figures.
+
+The reader also checked and found sound: the fix's total of 213 cells and the
+cover of twice that count by kind in the first draft, the grid cluster's
+area, the room under the 62% bound (10,058 um2 against 1.005 mm2, which also
+corrected the plan's 1.007 mm2), that a spare flop with D low and RESET_B
+high shifts in scan and adds no unknown after reset, the spare flops' clock
+power, and that keeping spares out of the south strip and the channels agrees
+with the floorplan rules.

@@ -534,122 +534,136 @@ The kinds are those that synthesis maps a small fix to when it is limited to
 two-input gates, the two and-or-invert forms, a 2:1 mux, an inverter and a
 buffer, and a flop: ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``,
 ``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``inv_1``,
-``buf_1`` and ``sdfrbpq_1``. The flop is the scan flop with reset that every
-register of the design becomes. The smallest drive of each kind is used,
-because a spare must fit anywhere and a fix is rarely on a critical path. A
-fix that needs more drive takes two spares in parallel or a buffer.
+``buf_1``, ``buf_2`` and ``sdfrbpq_1``. The flop is the scan flop with reset
+that every register of the design becomes. The logic kinds come in their
+smallest drive, so that they fit anywhere, and ``buf_2`` drives the few nets
+of a fix that must go further than a block of spares.
 
 We sized the mix against one real fix, the AGC's tip sum of design review
 DR-30 (the pre-limit value summed in the tip window, section AGC and clamp).
 Synthesis of the patched RTL limited to these kinds, compared net by net with
-release 2.1's routed partition (``eco/spare_patch.py``), leaves 213 cells that
-the routed partition does not already have:
+release 2.1's routed partition (``eco/spare_patch.py``), leaves 214 cells that
+the routed partition does not already have, one flop and a hold mux for it
+among them:
 
-.. list-table:: DR-30's fix in spare kinds, and the spares beside the AGC
+.. list-table:: DR-30's fix in spare kinds, and one spare block beside the AGC
    :header-rows: 1
 
    * - Kind
      - Cells of the fix
-     - Spares beside the AGC
+     - Spares in one block
    * - ``nand2_1``
      - 62
-     - 126
+     - 66
    * - ``nor2_1``
      - 35
-     - 72
+     - 38
    * - ``o21ai_1``
      - 28
-     - 72
+     - 30
    * - ``a21oi_1``
      - 24
-     - 54
+     - 26
    * - ``inv_1``
      - 24
-     - 54
+     - 26
    * - ``or2_1``
      - 12
-     - 36
+     - 13
    * - ``xor2_1``, ``xnor2_1``
      - 9, 9
-     - 18, 18
+     - 10, 10
    * - ``and2_1``
      - 5
-     - 18
+     - 6
    * - ``mux2_1``
-     - 4
-     - 18
+     - 5
+     - 6
+   * - ``buf_1``, ``buf_2``
+     - 0, 0
+     - 3, 3
    * - ``sdfrbpq_1``
      - 1
-     - 3
+     - 2
    * - total
-     - 213
-     - 489
+     - 214
+     - 239
 
 Most of the fix rebuilds the subtraction of the clamp and the product, because
-synthesis merged it with the limit of y, and an 18-bit adder for the sum. The
-spares beside the AGC cover that count twice for every kind, so that a
-second fix of the same size still finds its cells there.
+synthesis merged it with the limit of y, and an 18-bit adder for the sum, 28
+cells deep. The AGC gets two such blocks, so each holds the whole fix on its
+own and a second fix of the same size finds a block of its own.
 
-Clusters and ties
-^^^^^^^^^^^^^^^^^
+Blocks, clusters and ties
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Spares stand in clusters, each at one point of the layout. A cluster beside
-the AGC holds 27 logic cells (7 ``nand2_1``, 4 ``nor2_1``, 4 ``o21ai_1``, 3
-``a21oi_1``, 3 ``inv_1``, 2 ``or2_1`` and one each of ``xor2_1``, ``xnor2_1``,
-``and2_1`` and ``mux2_1``), and every sixth one a flop. A cluster of the
-regular grid holds one of each kind, two ``nand2_1``, ``nor2_1`` and
-``inv_1``, and a flop. Every logic input is tied low through the cluster's own
-``sg13g2_tielo`` cells, one for at most 8 inputs, because the library's fanout
-limit of 8 binds tie cells too. A spare flop has D tied low and RESET_B tied
-high (``sg13g2_tiehi``), so that scan shifts through it.
+A fix that deep must keep its nets short. A spare of the smallest drive
+charging 150 um of wire (about 26 fF) is slower by about 0.4 ns a stage at
+the slow corner, which 28 stages cannot afford, while within a block of 52 x
+52 um a net stays under about 8 fF. The AGC's spares therefore stand in two
+dense blocks of the mix above, packed in neighbouring rows. Elsewhere a
+regular grid of small clusters serves fixes of a few cells: one of each kind,
+two ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``xor2_1`` and ``inv_1``, no
+``buf_2``, and a flop.
+
+Every logic input is tied low through ``sg13g2_tielo`` cells of its own block
+or cluster, one for at most 8 inputs, because the library's fanout limit of 8
+binds tie cells too. A spare flop has D tied low and RESET_B tied high
+(``sg13g2_tiehi``), so that scan shifts through it.
 
 Every spare is named ``spare_<cluster>_<kind>_<n>`` and every tie cell
 ``spare_<cluster>_tielo_<n>`` or ``spare_<cluster>_tiehi_<n>``. An ECO finds
-them by the query ``spare_*`` with their kind and place, and never by a list
-kept elsewhere.
+spares by the query ``spare_*`` with their kind and place, and takes only
+those that are still free: every input on a tie cell's net and the output
+open. Spares used by a fix keep their names, since a name is in no mask.
 
 Density and places
 ^^^^^^^^^^^^^^^^^^
 
 The partition's placement is held to 62% (section Partition outline). Release
-2.1 placed 613,042 um2 of standard cells in the 1.007 mm2 beside the SRAMs,
-61.0%, which leaves about 10,000 um2. We keep the spares within 9,000 um2,
-tie cells included, so that repair after placement still has room:
+2.1 placed 613,042 um2 of standard cells in the 1.005 mm2 beside the SRAMs,
+61.0%, which leaves about 10,000 um2. Placement repair moves the total by up
+to about 2,000 um2 from one build to the next, so we keep the spares near
+7,500 um2, tie cells included:
 
 .. list-table:: Spares by level (planned)
    :header-rows: 1
 
    * - Level and group
-     - Clusters
+     - Places
      - Cells (ties in)
      - Area
    * - Partition, beside the AGC
-     - 18
-     - 615
-     - 5,340 um2
+     - 2 blocks
+     - 2 x 304
+     - 5,447 um2
    * - Partition, regular grid
-     - 8
-     - 160
-     - 1,844 um2
+     - 8 clusters
+     - 8 x 23
+     - 2,090 um2
    * - Partition, total
-     - 26
-     - 775
-     - 7,184 um2 (utilization 61.0% to about 61.7%)
+     -
+     - 792
+     - 7,537 um2 (utilization 61.0% to about 61.8%)
    * - Top, north strip grid
-     - 12
-     - 240
-     - 2,765 um2
+     - 12 clusters
+     - 12 x 23
+     - 3,135 um2
 
-The regular grid spreads clusters evenly over the partition's standard-cell
-area, outside the SRAM column and its halo, so that a fix anywhere finds
-spares within a few hundred micrometres. The AGC gets its own clusters,
-within 150 um of its cells' centre after the first global placement, because
-its row DR-30 is open in the functional design and its fix is the next one
-known. A hop of 150 um adds under 1 ps of wire delay at the slow corner, so
-the depth of a fix, not its wires, is what costs time. At the top, spares
-stand in the north strip alone: the south strip may hold only port registers,
-their repeaters and physical cells (floorplan check), and the channels between
-partitions are for routing only.
+A block holds 239 spares, 64 ``tielo`` and one ``tiehi`` (2,724 um2), and a
+grid cluster 17 spares, 5 ``tielo`` and one ``tiehi`` (261 um2).
+
+The grid spreads clusters evenly over the partition's standard-cell area,
+outside the SRAM column and its halo. The AGC's blocks stand within 100 um of
+its cells' centre after the first global placement, also outside the halo,
+because its row DR-30 is open in the functional design and its fix is the
+next one known. At the top, spares stand in the north strip alone: the south
+strip may hold only port registers, their repeaters and physical cells
+(floorplan check), and the channels between partitions are for routing only.
+A metal-only fix of a south-strip port register would therefore need wires of
+about 1.8 mm to the north strip with ``buf_2`` spares along them, and no spare
+flop is on ``clk_reg``. Such fixes are outside what the spares of release 2.2
+serve.
 
 Spare flops
 ^^^^^^^^^^^
@@ -659,19 +673,32 @@ scan chains are stitched, so that they join the chains like every other flop,
 and their clock pins are on ``clk_core`` when the tree is built. An ECO then
 needs no change of a chain or of the tree. A flop that takes part in a fix
 keeps its scan connections. Its D pin, and RESET_B where the register needs a
-reset, move to the fix's nets, and a register behind a clock gate gets its
-enable as a hold mux, because the spare is on the ungated clock.
+reset, move to the fix's nets, and a register behind a clock gate takes the
+gate's enable as a hold mux, because the spare is on the ungated clock.
+
+What a fix leaves
+^^^^^^^^^^^^^^^^^
+
+Cells of the old logic that a fix no longer reads (the adder that summed y,
+for DR-30) stay where they are with their inputs connected, since cutting
+them loose would leave floating inputs or need tie cells. Their outputs load
+nothing. They still switch with their inputs, which the power figure of the
+ECO's run counts. No antenna diode can be added in a metal-only ECO, so new
+wires must pass the antenna rule by their routing alone. The ECO's frozen
+layers are TopVia1 and TopMetal1, above the partition's signal layers. The
+grid's lower layers carry rails and via stacks that the new wires meet, and
+the grid, IR drop and LVS checks judge them.
 
 Cost
 ^^^^
 
-The spares add about 7,200 um2 and 0.7 points of utilization to the partition
-and 2,800 um2 to the top's north strip. Their inputs never switch, so they draw
-leakage alone (about 0.1 uW for all of them at the typical corner). Each spare
-flop's clock pin and its share of the clock leaves draw about 6 uW on the
-workload (the figures of section Clock gating), about 0.07 mW for the
-partition's 11 flops and the same for the top's 12. The release 2.2 run
-records the measured figures.
+The spares add about 7,500 um2 and 0.75 points of utilization to the
+partition and 3,100 um2 to the top's north strip. Their inputs never switch, so they
+draw leakage alone, about 0.1 uW a partition and 0.4 uW for the whole block
+at the typical corner. Each spare flop's clock pin and its share of the clock
+leaves draw about 6 uW on the workload (the figures of section Clock gating):
+about 0.07 mW for a partition's 12 flops and the same for the top's 12, 0.36
+mW for the whole block. The release 2.2 run records the measured figures.
 
 Estimate figures
 ----------------
