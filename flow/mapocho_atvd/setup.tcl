@@ -58,6 +58,19 @@ set ::setup(scan_chains) 2
 set ::setup(scan_clock_order) {clk_reg clk_core}
 set ::setup(scan_ports) {9 8}
 
+# ---- spare cells
+# The grid takes the rows that no region fences, which leaves the north
+# strip alone: the south strip holds port registers and their repeaters
+# only, and the partition row has no rows. Tiles of about 160 x 120 um give
+# two rows of clusters across the strip, 28 beside the profile SRAMs
+# (6,860 um2).
+set ::setup(spare_mix) {
+    sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_and2_1 1  sg13g2_or2_1 1
+    sg13g2_xor2_1 2  sg13g2_xnor2_1 1  sg13g2_inv_1 2  sg13g2_mux2_1 1
+    sg13g2_a21oi_1 2  sg13g2_buf_1 1  sg13g2_sdfrbpq_1 1
+}
+set ::setup(spare_pitch) {160 120}
+
 # ---- power grid
 # TopMetal2 straps are the supply pins, from the west to the east die edge,
 # fed at both ends. The top's share of the static drop is 1.5% of 1.2 V,

@@ -1,8 +1,9 @@
-# Placement stage (the layout tool of tools.mk): global placement, scan stitch, timing-driven
-# placement, repair, detailed placement; reports at the slow corner.
+# Placement stage (the layout tool of tools.mk): global placement, spare cells, scan stitch,
+# timing-driven placement, repair, detailed placement; reports at the slow corner.
 # Environment: DESIGN, STAGE=place. Restarts from build/DESIGN/floorplan.odb.
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 flow_init
 flow_load floorplan
 
@@ -27,7 +28,14 @@ global_placement -density $::setup(density)
 flow_note "first global placement after [flow_elapsed]"
 flow_hook after_first_placement
 
-# 2. scan chains by location
+# 2. spare cells, FIRM at their grid points from here on. Their flops are
+# placed before the stitch, so they join the chains like every other flop.
+if {[info exists ::setup(spare_mix)]} {
+    spares_insert
+    global_connect
+}
+
+# 3. scan chains by location
 if {[info exists ::setup(scan_chains)] && $::setup(scan_chains) > 0} {
     scan_stitch $::setup(scan_chains) [expr {[info exists ::setup(scan_clock_order)] ? $::setup(scan_clock_order) : {}}] \
         40.0 [expr {[info exists ::setup(scan_ports)] ? $::setup(scan_ports) : {}}]
@@ -36,11 +44,11 @@ if {[info exists ::setup(scan_chains)] && $::setup(scan_chains) > 0} {
     flow_hook new_cells
 }
 
-# 3. timing-driven placement from there
+# 4. timing-driven placement from there
 global_placement -density $::setup(density) -timing_driven -skip_initial_place
 flow_note "second global placement after [flow_elapsed]"
 
-# 4. electrical repair (scan_en's tree too, though held at 0 in func), then setup
+# 5. electrical repair (scan_en's tree too, though held at 0 in func), then setup
 estimate_parasitics -placement
 flow_repair_design
 repair_timing -setup -setup_margin $::tech::setup_margin(place)
@@ -49,9 +57,9 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# 5. reports: slow corner, the SDC's 5% derates and 0.23 ns setup uncertainty
+# 6. reports: slow corner, the SDC's 5% derates and 0.23 ns setup uncertainty
 set t [flow_timing_report $::flow(out)/place_timing.rpt 30]
 flow_worst_paths $::flow(out)/place_worst_paths.txt 40
 report_design_area
-flow_figures place [dict merge [flow_cell_summary] $t]
+flow_figures place [dict merge [flow_cell_summary] $t [spare_figures]]
 flow_save place
