@@ -2,6 +2,7 @@
 # round on extracted wires (timing and electrical limits), routed again in
 # place. Environment: DESIGN, STAGE=eco. Restarts from build/DESIGN/route.odb.
 source flow/lib/flow.tcl
+source flow/lib/spares.tcl
 flow_init
 flow_load route {slow fast}
 flow_routing_layers
@@ -42,5 +43,5 @@ dict set t wns_before_eco_ns [dict get $before wns_ns]
 dict set t hold_wns_before_eco_ns [dict get $before hold_wns_ns]
 dict set t drc_violations [flow_count_drc $::flow(out)/eco_drc.rpt]
 dict set t antenna_violations $antennas
-flow_figures eco [dict merge [flow_cell_summary] [flow_clock_figures] $t]
+flow_figures eco [dict merge [flow_cell_summary] [flow_clock_figures] $t [spare_figures]]
 flow_save eco
