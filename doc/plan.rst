@@ -188,11 +188,17 @@ registers behind a closed gate then never take their reset values.
 
 The top's ``clk_core`` tree is built by the tree builder from the clock pin
 at the centre of the south edge, with leaf clusters of at most 8 sinks (the
-library's fanout limit) and a skew bound of 0.2 ns. Each partition's clock pin
-carries the partition's own insertion delay in its timing view (about 1.0 ns
-at the slow corner), so the builder reaches the partition pins that much
-earlier than the top's own registers, and every ``clk_core`` register of the
-block sees the clock at about the same time.
+library's fanout limit) and a skew bound of 0.2 ns. It clocks the top's own
+registers and gates. The partitions' clock pins are fed by the clock stage
+itself, each from a root beside the clock pin along the south strip, so
+that every ``clk_core`` register of the block sees the clock at about the
+same time. Each partition's clock pin carries the partition's own insertion
+delay in its timing view (1.35 ns at the slow corner in release 2.1), and a
+builder that balanced the pins against it had to reach them that much
+before the top's registers. In release 2.1 it did so by hanging two pins and
+the whole north strip below one buffer in the north strip and delaying the
+north with long wires round the profile SRAMs, and the routed tree put the
+top's registers 0.3 ns later than its estimates (run R019).
 
 The south strip's port registers need care. They stand next to the clock pin,
 yet they must be clocked with the partitions' registers, because the port
@@ -208,9 +214,11 @@ is a placement group of its own, which in one trial build left two
 partitions' clock pins 0.5 ns before the other two.
 
 So the clock stage goes on in two steps once the tree's cells are legal.
-First the partitions' clock pins are evened out: a pin that the clock
-reaches earlier than the latest one gets a chain of sg13g2_buf_8 stages
-beside it, in the strip's top row, as many as bring it nearest. Then the
+First each partition's clock pin gets a chain of stages beside it, in the
+strip's top row, fed from its root at the clock pin, as many as bring the
+pin's arrival plus the partition's own mean register latency nearest the
+mean of the top's own registers. The chains are also fitted once right
+after the tree, so that the repairs see the partitions clocked. Then the
 strip's registers, which the builder clocked below one root (so that the
 rest of the tree is built as in release 1.x), are taken off that branch,
 whose buffers are removed, and clocked in four sections, each register in
@@ -239,7 +247,9 @@ at the fast corner. Sign-off's constraints are the same either way. In the
 release 2.1 layout (run R018) the strip's registers come 28 ps before the
 mean of all registers at the slow corner with 320 ps of spread, and the
 worst port register across both levels lies 229 ps from the mean (105 ps in
-release 2.0, 435 ps in release 1.0). Since release 2.1 the stages are
+release 2.0, 435 ps in release 1.0). With the partitions fed by the clock
+stage (run R019) the strip comes 7 ps before the mean with 190 ps of
+spread, and the worst port register lies 98 ps from it. Since release 2.1 the stages are
 buf_2 and the leaves buf_4, which cut the strip's clock power by about a
 third (run R016).
 

@@ -1,8 +1,7 @@
 # mapocho_atvd clock tree settings
 
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold 8
-# sinks at most. The partitions' clock pins carry their own trees' insertion
-# delay in their timing views, which the tree builder balances against.
+# sinks at most.
 set ::clock(args) {-sink_clustering_size 8 -sink_clustering_max_diameter 60}
 
 # ---- south strip clock
@@ -96,6 +95,18 @@ proc level_before_tree {} {
     # The tree builder copies a gate that drives far-apart sinks.
     set_dont_touch [get_cells strip_clock_root]
     flow_note "south strip clock: $moved sinks below strip_clock_root"
+
+    # The partitions' clock pins stay off the builder's tree too. It balanced
+    # each against its partition's own latency (1.35 ns in release 2.1, 1.08
+    # in 2.0), so it hung two pins and the whole north strip below one
+    # level-one buffer and delayed the north with long wires round the
+    # profile SRAMs. Routed, those came out 0.3 ns slower than estimated, and
+    # the top's registers 0.27 ns later than in release 2.0 (R019).
+    set waiting [strip_net clk_core_partitions]
+    foreach pin [partition_pins] {
+        $pin disconnect
+        $pin connect $waiting
+    }
 }
 
 # The builder's strip branch comes out: the buffers below the root, the root,
@@ -192,34 +203,52 @@ proc strip_section_tree {section sinks source} {
     return [list $buffers [expr {$level + 1}]]
 }
 
-# The mean arrival of all registers of both levels, as flat timing sees it:
-# the top's own registers but the strip's, and each partition's registers
-# at its clock pin's arrival plus the partition's own mean latency, from its
+# The partition's own mean register latency and register count, from its
 # timing figures.
-proc strip_target {} {
+proc partition_latency {} {
     set figures build/[lindex $::setup(partitions) 0]/abstract_slow.figures
     set fh [open $figures]; set text [read $fh]; close $fh
     if {![regexp {clock_mean_ns (\S+)} $text -> latency] || ![regexp {clock_registers (\d+)} $text -> count]} {
         error "south strip clock: $figures gives no clock_mean_ns and clock_registers"
     }
-    set sum 0.0
-    set n 0
+    return [list $latency $count]
+}
+
+proc partition_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::setup(partitions)} { lappend pins [$inst findITerm clk_core] }
+    }
+    return $pins
+}
+
+# Arrivals at the top's own registers, the strip's, macros and gates left out.
+proc top_arrivals {} {
+    set times {}
     foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
         set inst [$pin instance]
         if {[get_property $inst is_macro] || [strip_sink [get_full_name $inst]]} continue
         if {[llength [get_pins -of_objects $inst -filter "direction == output && is_clock"]]} continue
-        set sum [expr {$sum + [strip_arrival [get_full_name $pin]]}]
-        incr n
+        lappend times [strip_arrival [get_full_name $pin]]
     }
-    set top_count $n
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $::setup(partitions)} continue
-        set sum [expr {$sum + $count * ([strip_arrival [$inst getName]/clk_core] + $latency)}]
+    return $times
+}
+
+# The mean arrival of all registers of both levels, as flat timing sees it:
+# the top's own registers but the strip's, and each partition's registers
+# at its clock pin's arrival plus the partition's own mean latency.
+proc strip_target {} {
+    lassign [partition_latency] latency count
+    set times [top_arrivals]
+    set sum [tcl::mathop::+ 0.0 {*}$times]
+    set n [llength $times]
+    foreach pin [partition_pins] {
+        set sum [expr {$sum + $count * ([strip_pin_arrival $pin] + $latency)}]
         incr n $count
     }
     set target [expr {$sum / $n}]
     flow_note [format "south strip clock: mean of all registers %.3f ns, of %d top and %d partition registers (own latency %.3f ns); the strip aims %.3f ns later" \
-        $target $top_count [expr {$n - $top_count}] $latency $::clock(strip_aim)]
+        $target [llength $times] [expr {$n - [llength $times]}] $latency $::clock(strip_aim)]
     return $target
 }
 
@@ -280,9 +309,55 @@ proc strip_section_mean {sinks} {
     strip_mean [lmap iterm $sinks {strip_pin_arrival $iterm}]
 }
 
+# The strip's top row, where stages stand.
+proc strip_row_y {} {
+    set strip_top 0
+    foreach inst [[[ord::get_db_block] findGroup south_strip] getInsts] {
+        set strip_top [expr {max($strip_top, [[$inst getBBox] yMax])}]
+    }
+    return [expr {$strip_top - [um 3.78]}]
+}
+
+# Each partition's clock pin is fed from a root of its own beside the clock
+# pin, along the south strip, through as many stages as bring the
+# partition's registers nearest the mean of the top's own.
+proc partition_feed {} {
+    set block [ord::get_db_block]
+    set feed [$block findNet partition_clock_feed]
+    if {$feed eq "NULL"} {
+        lassign $::clock(strip_centre) x y
+        set root [strip_buffer strip_root_cell partition_clock_root [um $x] [um $y]]
+        [$root findITerm A] connect [[$block findBTerm clk_core] getNet]
+        set feed [strip_net partition_clock_feed]
+        [$root findITerm X] connect $feed
+        odb::dbNet_destroy [$block findNet clk_core_partitions]
+    }
+    estimate_parasitics -placement
+    lassign [partition_latency] latency count
+    set top [strip_mean [top_arrivals]]
+    set target [expr {$top - $latency}]
+    set row_y [strip_row_y]
+    foreach pin [partition_pins] {
+        set name [[$pin getInst] getName]
+        lassign [$pin getAvgXY] ok px py
+        lassign [strip_fit partition_clock_${name} $feed $pin [expr {$px - [um 40]}] $row_y 0 \
+            [list strip_pin_arrival $pin] $target] stages after
+        flow_note [format "partition clock: %s with %d stages at %.3f ns, %+.0f ps from the top's registers (%.3f ns) less the partition's latency (%.3f ns)" \
+            $name $stages $after [expr {($after - $target) * 1000}] $top $latency]
+    }
+}
+
+# The repairs after the tree need the partitions clocked, and legalisation
+# then moves cells, so the feed is fitted twice.
+proc level_after_tree {} {
+    flow_tool_hook after_load
+    partition_feed
+    source $::tech::rc
+}
+
 # Once the tree's cells are legal (legalisation moves some of them by up to
-# 1.8 mm, between the strips), the partitions' clock pins are evened out and
-# the strip is rebuilt in sections, each fed at its partition's clock pin.
+# 1.8 mm, between the strips), the partitions' feed is fitted again and the
+# strip is rebuilt in sections, each fed at its partition's clock pin.
 proc level_tree_placed {} {
     set block [ord::get_db_block]
     # Arrivals are judged on the estimates that foretell extraction, as the
@@ -293,31 +368,9 @@ proc level_tree_placed {} {
     set sinks [strip_remove_branch]
     set copies [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *strip_clock_root?*]
     if {[llength $copies]} { error "south strip clock: the tree builder copied the root ($copies)" }
-    set strip_top 0
-    foreach inst [[$block findGroup south_strip] getInsts] {
-        set strip_top [expr {max($strip_top, [[$inst getBBox] yMax])}]
-    }
-    set row_y [expr {$strip_top - [um 3.78]}]
-
-
-    # The tree builder left the partitions' clock pins up to 0.8 ns apart in
-    # trial builds, though it reported the tree balanced. Each early pin gets
-    # stages up to the latest.
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $::setup(partitions)} continue
-        lappend pins [$inst findITerm clk_core]
-    }
-    estimate_parasitics -placement
-    set latest [tcl::mathfunc::max {*}[lmap pin $pins {strip_pin_arrival $pin}]]
-    foreach pin $pins {
-        set name [[$pin getInst] getName]
-        set before [strip_pin_arrival $pin]
-        lassign [$pin getAvgXY] ok px py
-        lassign [strip_fit partition_clock_${name} [$pin getNet] $pin [expr {$px - [um 40]}] $row_y 0 \
-            [list strip_pin_arrival $pin] $latest] stages after
-        flow_note [format "partition clock: %s at %.3f ns, %d stages, then %.3f ns" $name $before $stages $after]
-    }
+    set row_y [strip_row_y]
+    partition_feed
+    set pins [partition_pins]
 
     # sections: each register goes to the partition whose clock pin is nearest along x
     set sections {}
