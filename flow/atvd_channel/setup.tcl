@@ -32,21 +32,26 @@ set ::setup(pins_north) {cfg_* gcr_* evt_* scan_* test_mode}
 set ::setup(density) 0.62
 set ::setup(scan_chains) 2
 
-# ---- spare cells
-# A cluster of this mix takes 245 um2 with its four tielo and one tiehi. The
-# grid's tiles of about 260 x 165 um hold 21 clusters beside the SRAMs, and 8
-# more ring the AGC: 7,100 um2 in all. Placement's repairs moved by up to
-# 2,300 um2 from one trial to the next, and the 62% bound leaves 10,340 um2
-# above release 2.1's placement.
+# ---- spare cells (the plan, Spare cells)
+# A grid cluster is 17 spares with five tielo and one tiehi, 261 um2. Tiles
+# of about 258 x 425 um give three columns by four, and the four on the SRAM
+# column have no room: 8 clusters, 2,090 um2.
 set ::setup(spare_mix) {
     sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_and2_1 1  sg13g2_or2_1 1
-    sg13g2_xor2_1 2  sg13g2_xnor2_1 1  sg13g2_inv_1 2  sg13g2_mux2_1 1
-    sg13g2_a21oi_1 2  sg13g2_buf_1 1  sg13g2_sdfrbpq_1 1
+    sg13g2_xor2_1 2  sg13g2_xnor2_1 1  sg13g2_a21oi_1 2  sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1  sg13g2_inv_1 2  sg13g2_buf_1 1  sg13g2_sdfrbpq_1 1
 }
-set ::setup(spare_pitch) {260 165}
-# clusters of their own mix, within the reach (um) of the AGC's centroid
-set ::setup(spare_extra) {name agc cells u_agc.* clusters 8 reach 100.0}
-set ::setup(spare_extra_mix) $::setup(spare_mix)
+set ::setup(spare_pitch) {258 425}
+# Two blocks beside the AGC, each holding the whole tip-sum fix of DR-30
+# (214 cells) by kind with some margin: 239 spares, 64 tielo and one tiehi,
+# 2,724 um2, about 52 um square.
+set ::setup(spare_extra) {name agc cells u_agc.* clusters 2 reach 100.0}
+set ::setup(spare_extra_mix) {
+    sg13g2_nand2_1 66  sg13g2_nor2_1 38  sg13g2_o21ai_1 30  sg13g2_a21oi_1 26
+    sg13g2_inv_1 26  sg13g2_or2_1 13  sg13g2_xor2_1 10  sg13g2_xnor2_1 10
+    sg13g2_and2_1 6  sg13g2_mux2_1 6  sg13g2_buf_1 3  sg13g2_buf_2 3
+    sg13g2_sdfrbpq_1 2
+}
 
 # ---- power grid (partition: Metal1 rails, Metal5 and TopMetal1 straps)
 # Static IR drop share 1.5% of 1.2 V = 18 mV. The straps, VDD and VSS each:

@@ -58,20 +58,17 @@ set ::setup(scan_chains) 2
 set ::setup(scan_clock_order) {clk_reg clk_core}
 set ::setup(scan_ports) {9 8}
 
-# ---- spare cells
+# ---- spare cells (the plan, Spare cells)
 # The grid takes the rows that no region fences, which leaves the north
 # strip alone: the south strip holds port registers and their repeaters
-# only, and the partition row has no rows. Tiles of about 170 x 120 um give
-# two rows of clusters across the strip, 28 beside the profile SRAMs
-# (6,860 um2). The top's setup slack moved by up to 0.6 ns with the pitch
-# (0.435 ns after the ECO stage at 160 um, 1.035 ns at 170), placement
-# noise rather than the spares: without them it came to 0.609 ns.
+# only, and the partition row has no rows. Tiles of about 230 x 238 um give
+# one row of clusters across the strip, beside the profile SRAMs.
 set ::setup(spare_mix) {
     sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_and2_1 1  sg13g2_or2_1 1
-    sg13g2_xor2_1 2  sg13g2_xnor2_1 1  sg13g2_inv_1 2  sg13g2_mux2_1 1
-    sg13g2_a21oi_1 2  sg13g2_buf_1 1  sg13g2_sdfrbpq_1 1
+    sg13g2_xor2_1 2  sg13g2_xnor2_1 1  sg13g2_a21oi_1 2  sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1  sg13g2_inv_1 2  sg13g2_buf_1 1  sg13g2_sdfrbpq_1 1
 }
-set ::setup(spare_pitch) {170 120}
+set ::setup(spare_pitch) {230 238}
 
 # ---- power grid
 # TopMetal2 straps are the supply pins, from the west to the east die edge,
