@@ -90,6 +90,8 @@ proc flow_constraints {{mode ""}} {
     if {$mode eq ""} { set mode $::flow(mode) }
     if {![info exists ::sdc_layout]} { set ::sdc_layout 1 }
     read_sdc constraints/$::flow(design)/$mode.sdc
+    # an ECO's own exceptions of the mode, where its stage names them
+    if {[info exists ::env(ECO_SDC_$mode)]} { read_sdc $::env(ECO_SDC_$mode) }
     flow_hook after_constraints
     source $::tech::rc
     set_dont_use $::tech::dont_use_pnr
