@@ -53,6 +53,9 @@ module channel_bench (
   localparam int OP_WRITE_AFTER = 20;
   localparam int OP_READ_AFTER  = 21;
 
+  localparam int PACE_27MHZ    = 1;
+  localparam int PACE_OVERFLOW = 2;
+
   localparam int TIMEOUT = 4_000_000;
   localparam int DRAIN   = 100_000;
 
@@ -156,6 +159,10 @@ module channel_bench (
       end
       if (evt_overflow) begin
         events[1] = events[1] + 1;
+        // the feed goes on at 27 MS/s, so that the FIFO drains after one drop
+        if (source.pace == PACE_OVERFLOW) begin
+          source.pace = PACE_27MHZ;
+        end
       end
       if (evt_sync_lost) begin
         events[2] = events[2] + 1;

@@ -8,8 +8,9 @@ module stream_source #(
   output logic        valid
 );
 
-  localparam int PACE_FOUR  = 0;
-  localparam int PACE_27MHZ = 1;
+  localparam int PACE_FOUR     = 0;
+  localparam int PACE_27MHZ    = 1;
+  localparam int PACE_OVERFLOW = 2;
 
   stream_store #(.BENCH(BENCH), .NAME(NAME)) store ();
 
@@ -51,6 +52,7 @@ module stream_source #(
     end else if (pace >= 4) begin
       cycles = pace;
     end else begin
+      // PACE_OVERFLOW too, until the bench sees the FIFO drop a sample
       cycles = 4;
     end
     return cycles;
