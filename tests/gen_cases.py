@@ -783,6 +783,16 @@ def channel_regmap():
             case.read(reg.EQ_COEF + k)
         case.write(reg.EQ_COEF + k, 1024 if k == 0 else 0)
 
+    # Gain and clamp loads with no samples, each seen in AGC_STATE. A load is
+    # taken two cycles after the write's acknowledge, so the read waits for
+    # it, as a read through the top's register port always does.
+    for address, value in ((reg.AGC_CTRL, 0x01230ABC), (reg.AGC_CLAMP, 0x0000F123),
+                           (reg.AGC_CTRL, reg.WRITABLE[reg.AGC_CTRL][1]),
+                           (reg.AGC_CLAMP, reg.WRITABLE[reg.AGC_CLAMP][1])):
+        case.write(address, value)
+        case.idle(AGC_LOAD_EDGES)
+        case.read(reg.AGC_STATE)
+
     # read-only registers ignore writes
     for address in (reg.CH_ID, reg.CH_STATE, reg.AGC_STATE, reg.LINE_STATE, reg.GCR_STATUS) + tuple(unnamed):
         case.write(address, 0xFFFFFFFF)
