@@ -1037,6 +1037,8 @@ def channel_agc_write():
 
     case.core_reset(delay=0)
     agc_gain_limits(case, preset)
+    case.core_reset(delay=0)
+    agc_clamp_alone(case)
     return case
 
 
@@ -1078,6 +1080,58 @@ def agc_gain_limits(case, preset):
         case.wait_fed()
         case.wait_out()
         case.read(reg.AGC_STATE)
+
+
+# A clamp written alone while the stream stands, after the tip window of a
+# line with the loop running and before its back-porch window. The load
+# clears both valid bits, so the next edge gives no update though its windows
+# are full, and the loop goes on from the written clamp an edge later.
+AGC_ALONE_EDGE = 2
+AGC_ALONE_POSITION = 150
+AGC_ALONE_OFFSET = 40
+AGC_ALONE_READ = 300
+
+
+def agc_clamp_alone(case):
+    model = case.models[0]
+    words = synthesize(lines=5, start_line=100, content='bars', sound_db=SOUND_DB, seed=63).words
+    writes = signals.recommended_registers(sound_db=SOUND_DB)
+    traced = Channel(SMALLEST_TAPS, trace=True)
+    signals.run(traced, words, writes)
+    edges = [n for n, hedge in enumerate(traced.trace['hedge']) if hedge]
+    if len(edges) < AGC_ALONE_EDGE + 2 or edges[AGC_ALONE_EDGE + 1] + AGC_ALONE_READ > len(words):
+        raise ValueError('the run no longer holds two edges after the clamp write')
+    pause = edges[AGC_ALONE_EDGE] + AGC_ALONE_POSITION
+    read = edges[AGC_ALONE_EDGE + 1] + AGC_ALONE_READ
+
+    for _, address, value in writes:
+        case.write(address, value)
+    case.feed(0, words[:pause])
+    case.wait_fed()
+    case.wait_out()
+    agc = model.agc
+    if not (agc.enable and agc.tip_valid and agc.level_valid and 96 <= agc.position < 192):
+        raise ValueError('the clamp write no longer falls between the windows of a measured line')
+    clamp = agc.clamp + AGC_ALONE_OFFSET
+
+    # the windows must move the clamp if the load left the valid bits set
+    stale = copy.deepcopy(model)
+    stale.agc.clamp = clamp
+    stale.feed(words[pause:read])
+    case.write(reg.AGC_CLAMP, clamp & 0xFFFF)
+    plain = copy.deepcopy(model)
+    plain.feed(words[pause:read])
+    if stale.agc.clamp == plain.agc.clamp:
+        raise ValueError('the next edge no longer updates from the windows around the clamp write')
+
+    case.feed(0, words[pause:read])
+    case.wait_fed()
+    case.wait_out()
+    case.read(reg.AGC_STATE)
+    case.feed(0, words[read:])
+    case.wait_fed()
+    case.wait_out()
+    case.read(reg.AGC_STATE)
 
 
 def channel_taps(taps):
