@@ -240,7 +240,7 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - Release 2.1's clock gating, AGC row. Firmware writes ``AGC_CTRL`` with no input stream (the boot case). The gain load reaches ``ch_agc`` at W+2 and lands at W+3, the first cycle with no sample in flight. A gate opened only on ``v_valid`` and the AGC's stages is closed then, so the load is lost (the request clears ungated) or lands a sample late, and ``AGC_STATE`` keeps 1,024. ``AGC_CLAMP`` fails the same way, and a top read-data register opened on the request instead of the data's arrival would return stale data.
      - serious
      - The plan (Clock gating) now makes each enable the OR of every term that changes its registers, write loads, pending loads and clears included, and opens a read-data register in the cycle in which its data arrives.
-     - Channel bench runs ``agc_write`` (six write offsets around a sample, word for word with the model) and ``regmap``, top bench ``regmap``, on the release 2.1 RTL and netlists. No held bench run writes ``AGC_CTRL`` or ``AGC_CLAMP`` with the stream stopped and then reads ``AGC_STATE``. That is a weakness of the held bench, listed for the release after 2.1.
+     - Channel bench runs ``agc_write`` (six write offsets around a sample, word for word with the model) and ``regmap``, top bench ``regmap``, on the release 2.1 RTL and netlists. Since release 2.1 the channel bench's ``regmap`` also writes ``AGC_CTRL`` and ``AGC_CLAMP`` before any sample and reads ``AGC_STATE`` after each write, against the model. A trial copy of the RTL with the gain load left out of the loop gate's enable fails there (``AGC_STATE`` keeps gain 1,024 where the model has 2,748).
    * - DR-34
      - The top's rows add up to 1.5 mW (0.4 + 0.2 + 0.9), short of the 1.65 mW that 15% of its own 11.0 mW asks. The register port's row follows the section's formula only if most of its flops run on ``clk_reg`` at 25 MHz, and the correlator's row only if the workload seldom runs the correlator.
      - moderate
@@ -260,17 +260,17 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - Release 2.1 RTL, partition mutant 104 (control draw): ``clamp_load_now`` stuck at 0 in the enable of the AGC's window gate survives. A clamp-only ``AGC_CLAMP`` load that lands between two samples would then leave ``tip_valid`` and ``level_valid`` set, and the next accepted edge would update from windows measured before the load. No held bench run lands a clamp-only load in such a gap before a full back-porch window, and the same term in ``loads_now`` has the same gap.
      - minor
      - None in release 2.1: the testbench and its cases are held, and the gate's enable is as the plan asks (the OR of every load term). A weakness of the held bench, listed for the release after 2.1: a channel bench run with an ``AGC_CLAMP`` write alone between two samples, compared with the model.
-     - Not covered by the held bench (mutant 104 survives in the sign-off command's mutants check; 90% of the control draw caught against the bar of 70%).
+     - Channel bench ``agc_write``, eighth run: with the loop on, the stream stops between the tip and back-porch windows of a line, ``AGC_CLAMP`` alone is written 40 codes high, and the video is compared with the model word for word, with ``AGC_STATE`` read after the next edge. Mutant 104 now fails there (partition control draw 18 of 20 caught, 17 with the held bench).
    * - DR-38
      - Release 2.1 RTL, top mutants 31 (``ch_audio`` ``previous_q`` never reset) and 110 (``ch_gcr`` bank 1 ``capture_read`` inverted) survive. Both are in code that release 2.1 leaves unchanged, and neither was drawn in release 2.0. They were drawn because two new mutants on the gates' test enables were proved equivalent and replaced, which moved the draw on.
      - minor
      - None in release 2.1 (held bench). Listed for the release after 2.1: a top bench run that reads bank 1 of a channel's GCR capture through the correlator and compares it with the model, and a reason or a run for the audio path's unreset ``previous_q``.
-     - Not covered by the held bench (26 of 30 caught in the top's draw, at the bar of 85%).
+     - Neither mutant changes the ports in functional operation, so no run catches it (Testbench cases, "Surviving mutants"). In a trial copy, mutant 31 passes every run of both benches and fails only after a core reset of 2 cycles, below the minimum of 16, because the gate of ``previous_q`` opens during reset and loads the zero that the audio path holds then. Mutant 110 only reads bank 1 in cycles whose data no output uses, and a trial copy passes every run, among them ``echoes`` (two-field captures correlated) and the channel bench's ``gcr_a`` and ``gcr_b`` (every sum of eight-field captures read through the correlator port). Its back-to-back reads break the SRAM wrapper's access rule, which the wrapper's assertion reports in simulation.
    * - DR-39
      - The FIFO entries without a hold mux (the exception in the plan's Clock gating). If an entry's gate opened on an arriving sample rather than an accepted write, a sample arriving with the FIFO full and no pop would overwrite the oldest unread word, and the resampler would take the new sample 15 places early, where the model drops it.
      - moderate
      - The plan defines the push as the accepted write that advances the write pointer (full drops the sample unless a pop frees its place in the same cycle), and the RTL's ``push`` is that term.
-     - Channel bench ``regmap`` (lines 5% short fed every 4 cycles overflow the FIFO; status and event checked) and top bench ``start`` (overflow on channel 3). Neither compares the video after the overflow with the model, which leaves the extra outputs out, so the head's survival is not checked word for word: a weakness of the held bench, listed for the release after 2.1.
+     - Channel bench ``regmap``: lines 5% short are fed every 4 cycles until the first overflow event, so that the FIFO drops exactly one sample, and the video is compared word for word with the model's for each sample that the FIFO may drop first (Testbench cases). A trial copy of the RTL whose entry gates open on an arriving sample fails there (luma 0x12C where the model gives 0x124), and passed the held bench. The top bench's ``regmap`` checks the overflow on channel 3 by its status and interrupt bits only.
    * - DR-40
      - The plan's totals did not add up: the partition's rows come to about 10 mW, not 9, and the top's to 1.3 mW (0.4 + 0.9), not 1.5, with correlator rows that the table no longer has.
      - minor
