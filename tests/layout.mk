@@ -49,10 +49,11 @@ CORRELATION_AFTER    ?= $(CORRELATION_DIR)/{level}.route_extracted.figures
 CORRELATION_TABLE    := $(if $(RECORD),runs/correlation.rst,$(CORRELATION_DIR)/correlation.rst)
 
 # The design's own aims, inside the specification's limits: flat setup and
-# hold slack in the release run, and port-register skew at the slow corner
-# (100 ps inside the 500 ps limit)
+# hold slack in the release run (hold raised from 0.05 to 0.10 ns in release
+# 2.2, once the top's registers came back to the partitions' arrival), and
+# port-register skew at the slow corner (100 ps inside the 500 ps limit)
 FLAT_SETUP_FLOOR ?= 0.20
-FLAT_HOLD_FLOOR  ?= 0.05
+FLAT_HOLD_FLOOR  ?= 0.10
 PORT_SKEW_AIM    ?= 0.400
 
 TARGETS_ARGS = --lef $(LAYOUT_LEFS) --partition-def $(TARGETS_PARTITION_DEF) --top-def $(TARGETS_TOP_DEF) \
