@@ -462,7 +462,10 @@ writes"). A write of ``AGC_CTRL`` always loads its gain field, so to turn the
 loop on or off without moving the gain, firmware reads the gain in use from
 ``AGC_STATE`` bits 11:0 and writes it back with the new bit 24. A loop update
 that falls between the read and the write is lost, which is one line's
-correction at most.
+correction at most. With no sample in flight a load lands two cycles after
+the partition acknowledges the write, so an ``AGC_STATE`` read at the
+partition's port in the next cycle still returns the values before it. Reads
+through the top's register port come later than that.
 
 In two cases the windows measure a wrong sync depth, and firmware holds the loop at
 values of its own (design review rows DR-29 and DR-30). While neither case
