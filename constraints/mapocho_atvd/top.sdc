@@ -93,6 +93,15 @@ if {$shift} {
         # 14 ns inside, so that its hold padding leaves setup met.
         set_multicycle_path 2 -setup -from [get_ports scan_en]
         set_multicycle_path 1 -hold -from [get_ports scan_en]
+        # The partitions' timing views carry no scan_en arc (held at 0 when
+        # they are written), so the route to their scan_en pins is bounded
+        # here: the shift mode gives it about 4 ns between the 6 ns outside
+        # and the partition's own 10. The port's delay counts from the mean
+        # clock arrival (about 2.4 ns at the slow corner), so 6.4 ns leaves
+        # the 1 ns outside and 3 ns for the route. Release 2.2's first build
+        # took 4.7 ns there, and flat timing missed shift-mode setup by
+        # 0.34 ns at a partition's clock gate.
+        set_max_delay -ignore_clock_latency 6.4 -from [get_ports scan_en] -to [get_pins -quiet {u_channel*/scan_en}]
     }
 }
 set_input_delay  {*}$at_core -max $scan_in_max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
