@@ -162,6 +162,8 @@ def summary(args):
             counts[match.group(1).strip().lower()] = int(match.group(2))
     if 'saif' not in counts or 'unannotated' not in counts:
         raise CheckError(f'{args.activity}: no saif and unannotated counts')
+    if 'open outputs' not in counts:
+        raise CheckError(f'{args.activity}: no count of open outputs')
     try:
         report = json.loads(read(args.json))
     except json.JSONDecodeError as error:
@@ -177,10 +179,14 @@ def summary(args):
         raise CheckError(f'{args.parasitics}: no count of drivers without parasitics')
     bare = int(match.group(1))
     annotated = counts['saif']
-    left = counts['unannotated']
+    open_outputs = counts['open outputs']
+    left = counts['unannotated'] - open_outputs
+    if left < 0:
+        raise CheckError(f'{args.activity}: more open outputs ({open_outputs}) than pins without activity')
     limit = args.max_unannotated
     line = (f'{args.name}: total {power * 1e3:.3f} mW (internal {internal * 1e3:.3f}, switching {switching * 1e3:.3f},'
             f' leakage {leakage * 1e3:.4f}); pins from the run {annotated}, without activity {left}'
+            f' and {open_outputs} open outputs'
             f'; drivers without parasitics {bare}')
     print(line)
     if args.out:

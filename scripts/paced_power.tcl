@@ -88,6 +88,16 @@ if {[catch { read_saif -scope $scope $saif } message]} {
 # nets without parasitics, pins without activity of their own, then the power
 report_parasitic_annotation > $report.parasitics
 report_activity_annotation > $report.activity
+# Outputs left open (spare cells) have no net, so no activity: they are
+# counted apart, and only the other pins must all come from the run.
+set open_outputs 0
+foreach pin [get_pins -hierarchical -quiet -filter "direction == output" *] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} { incr open_outputs }
+}
+set fh [open $report.activity a]
+puts $fh "open outputs $open_outputs"
+close $fh
 report_power -digits 4 > $report.txt
 report_power -digits 6 -format json > $report.json
 puts "POWER REPORT $report"
