@@ -656,11 +656,15 @@ to about 2,000 um2 from one build to the next, so we keep the spares near
      - 792
      - 7,537 um2 (utilization 61.0% to about 61.8%)
    * - Top, north strip grid
-     - 12 clusters
-     - 12 x 23
-     - 3,135 um2
+     - 10 clusters
+     - 10 x 23
+     - 2,613 um2
 
-A block holds 239 spares, 64 ``tielo`` and one ``tiehi`` (2,724 um2), and a
+The areas are the kit's cell areas. Measured on the layout the partition's
+spares take 7,337 um2 and place it at 61.9%, and the top's 2,613 um2 (run
+R020). The top's grid has tiles of about 230 x 238 um across the north strip,
+and the four that fall on the profile SRAMs hold no cluster. A block holds
+239 spares, 64 ``tielo`` and one ``tiehi`` (2,724 um2), and a
 grid cluster 17 spares, 5 ``tielo`` and one ``tiehi`` (261 um2).
 
 The grid spreads clusters evenly over the partition's standard-cell area,
@@ -702,13 +706,14 @@ the grid, IR drop and LVS checks judge them.
 Cost
 ^^^^
 
-The spares add about 7,500 um2 and 0.75 points of utilization to the
-partition and 3,100 um2 to the top's north strip. Their inputs never switch, so they
-draw leakage alone, about 0.1 uW a partition and 0.4 uW for the whole block
-at the typical corner. Each spare flop's clock pin and its share of the clock
-leaves draw about 6 uW on the workload (the figures of section Clock gating):
-about 0.07 mW for a partition's 12 flops and the same for the top's 12, 0.36
-mW for the whole block. The release 2.2 run records the measured figures.
+The spares add about 7,300 um2 to the partition, which placement repair took
+from 61.0% to 61.9% utilization, and 2,600 um2 to the top's north strip.
+Their inputs never switch, so they draw leakage alone, about 0.1 uW a
+partition and 0.4 uW for the whole block at the typical corner. Each spare
+flop's clock pin and its share of the clock leaves draw about 6 uW on the
+workload (the figures of section Clock gating): about 0.07 mW for a
+partition's 12 flops and 0.06 mW for the top's 10, 0.35 mW for the whole
+block. Run R020 has the measured figures.
 
 Estimate figures
 ----------------
