@@ -396,7 +396,8 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit d71622b (run R018), as the flow stitched them.
+commit 13e889e (run R021), as the flow stitched them. The spare flops of
+release 2.2 are on them.
 
 .. list-table::
    :header-rows: 1
@@ -407,27 +408,27 @@ commit d71622b (run R018), as the flow stitched them.
      - Clock
    * - 0 and 1
      - ``u_channel0``
-     - 2,509 and 2,508
+     - 2,515 and 2,514
      - ``clk_core``
    * - 2 and 3
      - ``u_channel1``
-     - 2,509 and 2,508
+     - 2,515 and 2,514
      - ``clk_core``
    * - 4 and 5
      - ``u_channel2``
-     - 2,509 and 2,508
+     - 2,515 and 2,514
      - ``clk_core``
    * - 6 and 7
      - ``u_channel3``
-     - 2,509 and 2,508
+     - 2,515 and 2,514
      - ``clk_core``
    * - 8
      - top
-     - 1,848
+     - 1,853
      - ``clk_core``
    * - 9
      - top
-     - 1,848
+     - 1,853
      - the register port's ``clk_reg`` flops first, then the lockup latch
        ``scan_lockup_9_1`` (open while ``clk_reg`` is low), then ``clk_core`` flops
 
@@ -438,12 +439,12 @@ The tester runs the chains as follows:
 #. ``clk_core`` and ``clk_reg`` carry the same 50 MHz tester clock (20 ns),
    with their edges aligned at the block's pins, as the shift timing assumes.
 #. ``rst_core_n`` and ``rst_reg_n`` are held high.
-#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,509
-   shift cycles, 50.18 us at 50 MHz.
+#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,515
+   shift cycles, 50.30 us at 50 MHz.
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit d71622b (run R018). Capture was not simulated, and the project has no test
+commit 13e889e (run R021). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits

@@ -449,6 +449,61 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 27,954
      - 469,099
+   * - R019
+     - 21d97e5
+     - mapocho_atvd, top clock trial
+     - GDS, flow's ECO stage
+     - +0.374 (top alone)
+     - 0
+     - +0.144
+     - none
+     - 0
+     - not recorded
+     - not recorded
+   * - R020
+     - 26fb052
+     - atvd_channel, release 2.2 first run
+     - GDS, SIGNOFF PASS
+     - +0.332
+     - 0
+     - +0.139
+     - none
+     - 0
+     - 40,986
+     - 649,105
+   * - R020
+     - 26fb052
+     - mapocho_atvd, release 2.2 first run
+     - GDS, SIGNOFF PASS; flat shift setup -0.339
+     - +0.649
+     - 0
+     - +0.133
+     - none
+     - 0
+     - 28,648
+     - 468,641
+   * - R021
+     - 13e889e
+     - atvd_channel, release 2.2
+     - GDS, SIGNOFF PASS
+     - +0.332
+     - 0
+     - +0.139
+     - none
+     - 0
+     - 40,986
+     - 649,105
+   * - R021
+     - 13e889e
+     - mapocho_atvd, release 2.2
+     - GDS, SIGNOFF PASS
+     - +0.529
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 29,132
+     - 471,238
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -465,7 +520,9 @@ checkout), R015 (release 2.0's power by unit, class and register group)
 and R016 (release 2.1's trial builds: clock gating, leaf clusters, the
 south strip's buffers and the flat reset bound), R017 (release 2.1's first
 whole sign-off: the reset bypass and the placed utilization) and R018
-(release 2.1: make signoff from a clean checkout). R004, R005, R009, R011, R014, R017 and R018 timing is sign-off's, after
+(release 2.1: make signoff from a clean checkout), R019 (the top's own clock
+arrivals), R020 (the first release 2.2 run) and R021 (release 2.2: make
+signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018, R020 and R021 timing is sign-off's, after
 extraction, and so are the rows marked so. R006 to R008, R012 and R013
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route

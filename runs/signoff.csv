@@ -1,19 +1,19 @@
 name,figure,value
 atvd_channel,bench_cycles_per_sample,4
-atvd_channel,cell_area_um2,639576
+atvd_channel,cell_area_um2,649105
 atvd_channel,core_area_um2,1.31698e+06
 atvd_channel,die_area_um2,1.34206e+06
 atvd_channel,excepted_endpoints,4838
 atvd_channel,exceptions,8
-atvd_channel,hold_slack_ns,0.143545
+atvd_channel,hold_slack_ns,0.13924
 atvd_channel,max_delays_ns,15.384
 atvd_channel,multicycles,3
 atvd_channel,period_ns,7.692
-atvd_channel,power_mw,26.241
-atvd_channel,setup_slack_ns,0.325746
+atvd_channel,power_mw,26.6092
+atvd_channel,setup_slack_ns,0.332459
 atvd_channel,synth_cells,34122
-atvd_channel,timed_endpoints,30295
-atvd_channel,wire_length_um,1.56326e+06
+atvd_channel,timed_endpoints,30331
+atvd_channel,wire_length_um,1.64879e+06
 atvd_channel_agc,bench_cycles_per_sample,4
 atvd_channel_agc,cell_area_um2,645810
 atvd_channel_agc,core_area_um2,1.31698e+06
@@ -31,20 +31,20 @@ atvd_channel_agc,timed_endpoints,30028
 atvd_channel_agc,wire_length_um,1.59386e+06
 mapocho_atvd,bench_correlator_cycles,20199
 mapocho_atvd,bench_cycles_per_sample,4
-mapocho_atvd,cell_area_um2,469099
+mapocho_atvd,cell_area_um2,471238
 mapocho_atvd,core_area_um2,6.67374e+06
 mapocho_atvd,die_area_um2,6.9993e+06
 mapocho_atvd,excepted_endpoints,5828
 mapocho_atvd,exceptions,16
-mapocho_atvd,hold_slack_ns,0.152006
+mapocho_atvd,hold_slack_ns,0.13506
 mapocho_atvd,max_delays_ns,43.076
 mapocho_atvd,multicycles,3
 mapocho_atvd,period_ns,7.692
-mapocho_atvd,power_mw,114.421
-mapocho_atvd,setup_slack_ns,0.647521
-mapocho_atvd,synth_cells,19118
-mapocho_atvd,timed_endpoints,22574
-mapocho_atvd,wire_length_um,2.17926e+06
+mapocho_atvd,power_mw,115.718
+mapocho_atvd,setup_slack_ns,0.529005
+mapocho_atvd,synth_cells,19151
+mapocho_atvd,timed_endpoints,22604
+mapocho_atvd,wire_length_um,2.25395e+06
 mapocho_atvd_agc,bench_correlator_cycles,20199
 mapocho_atvd_agc,bench_cycles_per_sample,4
 mapocho_atvd_agc,cell_area_um2,473020
