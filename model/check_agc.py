@@ -31,6 +31,14 @@ DROPOUT_END = 400
 DROPOUT_RUN_LINES = 120
 DROPOUT_LEAD_LINES = 25
 
+# Gaussian noise in each component against the tip of 1,200 codes, about 35
+# and 31 dB carrier to noise in 4 MHz. The noise in the windows makes the gain
+# wander by 1% to 2% around its settled level over tens of lines at the
+# recommended shifts, whatever the tip estimator, so a noise case is judged by
+# the mean of the gain at the accepted edges from the line limit to the end.
+NOISE_LEVELS = (40.0, 60.0)
+NOISE_SOUND_DB = -26.0
+
 # 260 lines from frame line 100 hold the vertical interval of field B in both
 # standards (about lines 165 and 215 of the run).
 START_LINE = 100
@@ -48,7 +56,8 @@ TIMEOUT = 900
 
 
 def cases():
-    common = dict(tip=TIP, preset_tip=TIP, dropout=False, lines=LINES, entry_lines=ENTRY_LINES, missed_edges=0)
+    common = dict(tip=TIP, preset_tip=TIP, dropout=False, noise=0.0, lines=LINES, entry_lines=ENTRY_LINES,
+                  missed_edges=0)
     for standard in (525, 625):
         for sound_db in SOUND_LEVELS:
             for factor in START_FACTORS:
@@ -61,6 +70,10 @@ def cases():
     for standard in (525, 625):
         yield dict(common, standard=standard, sound_db=-26.0, echoes=(), factor=1.0, dropout=True,
                    lines=DROPOUT_RUN_LINES, entry_lines=0, missed_edges=DROPOUT_LINES + 1)
+    for standard in (525, 625):
+        for noise in NOISE_LEVELS:
+            for factor in START_FACTORS:
+                yield dict(common, standard=standard, sound_db=NOISE_SOUND_DB, echoes=(), factor=factor, noise=noise)
 
 
 def add_dropout(signals, synthesis, standard):
@@ -116,7 +129,7 @@ def run_case(root, case):
             start_line = START_LINE
         synthesis = signals.synthesize(standard=standard, lines=lines, start_line=start_line, content='bars',
                                        tip_amplitude=case['tip'], sound_db=case['sound_db'],
-                                       echoes=case['echoes'], seed=2)
+                                       echoes=case['echoes'], noise_rms=case['noise'], seed=2)
         words = synthesis.words
         if case['dropout']:
             words = add_dropout(signals, synthesis, standard)
@@ -143,6 +156,13 @@ def run_case(root, case):
             raise RuntimeError('the dropout should lose sync and leave no vertical sync in the run')
         _, bound = limits(signals)
 
+        if case['noise']:
+            settled_gains = [gains[n] for n in edges[case['entry_lines']:]]
+            settled = sum(settled_gains) / len(settled_gains)
+            return dict(case, nominal=nominal, start=gain, settled=settled, entry=None, edges=len(edges),
+                        lowest=min(settled_gains), highest=max(settled_gains),
+                        passed=abs(settled / nominal - 1) <= bound, error=None)
+
         # entry: the accepted edges before the gain came into the band for good
         outside = [n for n, value in enumerate(gains) if abs(value / nominal - 1) > bound]
         first_inside = outside[-1] + 1 if outside else 0
@@ -157,6 +177,8 @@ def run_case(root, case):
 def describe(result):
     if result['dropout']:
         kind = 'dropout'
+    elif result['noise']:
+        kind = 'noise %.0f' % result['noise']
     elif result['echoes']:
         kind = 'echo'
     elif result['tip'] != result['preset_tip']:
@@ -168,11 +190,16 @@ def describe(result):
         100 * (result['factor'] * result['tip'] / result['preset_tip'] - 1))
     if result['error']:
         return '%s  cannot run (%s)  FAIL' % (name, result['error'])
+    verdict = 'PASS' if result['passed'] else 'FAIL'
+    if result['noise']:
+        return '%s  gain %5d -> mean %7.1f of %5d (%+6.2f%%) from edge %d of %d, %d to %d  %s' % (
+            name, result['start'], result['settled'], result['nominal'],
+            100 * (result['settled'] / result['nominal'] - 1), result['entry_lines'], result['edges'],
+            result['lowest'], result['highest'], verdict)
     entry = '-' if result['entry'] is None else '%d' % result['entry']
     return '%s  gain %5d -> %5d of %5d (%+6.2f%%)  in band from line %3s of %d (limit %d)  %s' % (
         name, result['start'], result['settled'], result['nominal'],
-        100 * (result['settled'] / result['nominal'] - 1), entry, result['edges'], result['entry_lines'],
-        'PASS' if result['passed'] else 'FAIL')
+        100 * (result['settled'] / result['nominal'] - 1), entry, result['edges'], result['entry_lines'], verdict)
 
 
 def main():
@@ -192,7 +219,7 @@ def main():
         return 1
     print('model %s' % pathlib.Path(arguments.model).resolve())
     print('bound: settled gain within %.2f%% of the nominal gain (dead band %.2f%% + %.1f%%), '
-          'in band by the line limit and to the end'
+          'in band by the line limit and to the end, or with noise its mean from the line limit to the end'
           % (100 * bound, 100 * dead_band, 100 * ESTIMATOR_SHARE))
 
     todo = list(cases())
