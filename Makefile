@@ -26,6 +26,7 @@ include tests/layout.mk
 include flow/views.mk
 include tests/integration.mk
 include tests/power.mk
+include eco/eco.mk
 
 # the includes define targets of their own; the default stays the placement
 .DEFAULT_GOAL := all
@@ -158,16 +159,30 @@ ci-step-%:
 
 # the reference model's own checks: the VSB coefficients against their
 # design, demodulation with sound at -10 and -26 dB, and the AGC's settling
+# on the patched copy of ECO noise
 .PHONY: model-checks model-check-agc
 model-checks: model-check-agc
 	python3 model/vsb_design.py --check
 	python3 model/check_sound.py
 
-# The settling check must also fail on the release 1.0 model (062e23b),
-# whose tip was the line minimum, or it would not see the fault it is for.
+# The settling check passes on the patched copy. It must fail on release
+# 2.2's model, which is main's, in every case with 60 codes of noise (the tip
+# window summed y after its limit at 0), and on the release 1.0 model
+# (062e23b), whose tip was the line minimum, or it would not see the faults
+# it is for.
+AGC_MAIN_LOG  := $(B)/model_check_agc_main.log
 AGC_OLD_MODEL := $(B)/model_062e23b
-model-check-agc:
-	python3 model/check_agc.py --model .
+model-check-agc: $(ECO_SRC)/done
+	python3 model/check_agc.py --model $(ECO_SRC)
+	@mkdir -p $(B)
+	@if python3 model/check_agc.py --model . > $(AGC_MAIN_LOG) 2>&1; then \
+	  echo "FAIL the AGC settling check passed on the release 2.2 model"; exit 1; fi; \
+	grep -q ' runs in ' $(AGC_MAIN_LOG) || { tail -5 $(AGC_MAIN_LOG); \
+	  echo "FAIL the AGC settling check did not finish on the release 2.2 model"; exit 1; }; \
+	cases=$$(grep -c ' dB noise 60 ' $(AGC_MAIN_LOG)); failed=$$(grep -c ' dB noise 60 .* mean .* FAIL$$' $(AGC_MAIN_LOG)); \
+	if [ $$cases -eq 0 ] || [ $$failed -ne $$cases ]; then grep ' dB noise ' $(AGC_MAIN_LOG); \
+	  echo "FAIL $$failed of $$cases cases with 60 codes of noise failed on the release 2.2 model, where all must"; exit 1; fi; \
+	echo "release 2.2 model: $$(grep -c ' dB noise .* FAIL$$' $(AGC_MAIN_LOG)) of $$(grep -c ' dB noise ' $(AGC_MAIN_LOG)) noise cases fail, all $$cases at 60 codes among them, as they must"
 	@rm -rf $(AGC_OLD_MODEL); mkdir -p $(AGC_OLD_MODEL)
 	git archive 062e23b model | tar -x -C $(AGC_OLD_MODEL)
 	@if python3 model/check_agc.py --model $(AGC_OLD_MODEL) > $(AGC_OLD_MODEL)/check_agc.log 2>&1; then \
