@@ -464,10 +464,11 @@ loop on or off without moving the gain, firmware reads the gain in use from
 that falls between the read and the write is lost, which is one line's
 correction at most.
 
-In two cases the windows measure a wrong sync depth, and firmware holds the loop at
-values of its own (design review rows DR-29 and DR-30). While neither case
-stands, firmware reads ``AGC_STATE`` after each of its measurements below and
-keeps the gain (bits 11:0) and clamp (bits 31:16) as the last good values. If
+Strong echoes make the windows measure a wrong sync depth, and in release
+2.2 so does noise. Firmware then holds the loop at values of its own (design
+review rows DR-29 and DR-30). While neither case stands, firmware reads
+``AGC_STATE`` after each of its measurements below and keeps the gain (bits
+11:0) and clamp (bits 31:16) as the last good values. If
 a case stands from the start, the preset serves instead. The loop runs only
 while neither case stands.
 
@@ -498,11 +499,20 @@ A weaker echo needs no hold, because at -36 dB the settled gain stays within
 Noise
 """""
 
-The tip window sums y after its limit at code 0, and the tip sits only 64
-codes above that limit, so noise lifts the tip mean and the loop settles
-high. With 40 input codes rms in each component (about 35 dB carrier to noise
-in 4 MHz) the gain settles 2.0% high, outside the band of 1.49%, and with 60
-codes 5.1% to 5.6% high. No register gives the noise, so firmware measures it
+From release 2.3 the tip window sums the scaled sample before its limit at
+code 0, so noise no longer lifts the tip mean, and firmware holds the loop
+for echoes only. With 40 and 60 input codes rms in each component (about 35
+and 31 dB carrier to noise in 4 MHz) the gain's mean then stays within 0.5%
+of the nominal gain in the model. The gain still wanders around that mean
+from line to line, by up to 2.3% at 60 codes. No register changes with
+release 2.3. ``AGC_STATE`` shows the gain and clamp as before, and no
+register shows the tip.
+
+In release 2.2 the tip window sums y after its limit at code 0, and the tip
+sits only 64 codes above that limit, so noise lifts the tip mean and the loop
+settles high. With 40 input codes rms in each component the gain settles
+1.2% to 2.0% high, about at the edge of the band of 1.49%, and with 60 codes
+4.1% to 5.6% high. No register gives the noise, so firmware measures it
 with a GCR capture of a line whose picture is the same in both fields, such as
 a line of the vertical interval that carries no test signal. Adding one field
 and subtracting the next cancels the picture and leaves the noise of both

@@ -722,12 +722,18 @@ Negative modulation puts the sync tip at the largest carrier amplitude. The
 AGC scales and inverts it, so that the sync tip sits at code 64 and blanking
 at 960 of the 12-bit video (16 and 240 of the 10-bit output).
 
-Once a line the loop measures the tip and the back-porch level as means of y
+Once a line the loop measures the tip and the back-porch level as means
 over two windows of 32 samples, counted from the sample at which the sync
 unit accepted the edge. It then moves the gain towards a sync depth (level
 minus tip) of 896 and the clamp towards a level of 960. The gain needs a tip
 window that lay wholly below the slicer level, but the clamp only needs a
 full back-porch window.
+
+The back-porch level is the mean of y. From release 2.3 the tip is the mean
+of the scaled sample before its limit at code 0 (clamp - p, limited to
+-2,048 to 4,095). The tip sits only 64 codes above that limit, and noise cut
+off at 0 would lift a mean of y, so that the loop settled high (design
+review, DR-30). Release 2.2 took the mean of y for the tip as well.
 
 .. list-table:: Averaging windows
    :header-rows: 1
@@ -761,9 +767,10 @@ full back-porch window.
      - 960
      - output code for v = 0
    * - ``tip_sum``
-     - 17
+     - 18, signed (17 in release 2.2)
      - 0
-     - sum of y over the tip window
+     - sum of clamp - p, limited to -2,048 to 4,095, over the tip window (of y
+       in release 2.2)
    * - ``tip_valid``
      - 1
      - 0
@@ -812,11 +819,15 @@ the sync unit (512).
        tip_sum = 0; bp_sum = 0; bp_count = 0; pos = 3
    else:
        if pos >> 5 == 2:
-           tip_sum = tip_sum + y[n]
+           tip_sum = tip_sum + clip(clamp - p, -2048, 4095)
            if y[n] >= THR: tip_valid = 0
        if pos >> 5 == 6: bp_sum = bp_sum + y[n]; bp_count = bp_count + 1
        pos = min(pos + 1, 4095)
    if sync_lost[n]: sync_missing = 1
+
+Note that ``tip`` can be negative (13 bits, signed) and that ``>>`` rounds
+towards minus infinity. Release 2.2 added y[n] to ``tip_sum`` and had an
+unsigned ``tip`` of 12 bits.
 
 The updates are used from sample n + 1. A write of ``AGC_CTRL`` sets
 ``gain`` to its gain field, and a write of ``AGC_CLAMP`` sets ``clamp``.
@@ -940,16 +951,63 @@ both means). Verification requires:
   most 160 accepted edges and to the end of the same run, in both standards;
 * from the nominal preset, with sound at -26 dB and the carrier off for 10
   lines up to 400 samples into the last broad pulse of field A, the gain
-  inside the band at every sample of a run of 120 lines, in both standards.
+  inside the band at every sample of a run of 120 lines, in both standards;
+* from release 2.3, with Gaussian noise of 40 and 60 codes rms in each input
+  component, sound at -26 dB and a start 20% above and below, the mean of
+  the gain at the accepted edges from the 100th to the end of the same run
+  inside the band, in both standards.
 
-The model settles at 3,037 to 3,055 (-0.75% to -0.16%) and enters the band
-after 71 to 82 edges. A white bar then reads 799 at the luma output against
-800 nominal, where release 1.0 read about 740 once settled. With the tip of
-1,560 it ends at 2,350 and 2,351 and enters the band after 130 edges, and the
-dropout never takes it out of the band. The AGC check (``python3
-model/check_agc.py --model .``, part of ``make model-checks``) runs these
-sixteen cases in about 35 s with 4 processes and fails on the release 1.0
-model.
+With noise we judge the mean, because the noise in the windows makes the gain
+wander around it from line to line at the recommended gain shift, whatever
+the estimator. In the release 2.3 model the gain spans 2,989 to 3,093 after
+the 100th edge at 60 codes (-2.3% to +1.1%), and 2,926 to 3,212 at 90 codes.
+
+The release 2.3 model settles at 3,037 to 3,055 (-0.75% to -0.16%) and
+enters the band after 66 to 82 edges (71 to 82 in release 2.2). A white bar
+then reads 799 at the luma output against 800 nominal, where release 1.0 read
+about 740 once settled. With the tip of 1,560 it ends at 2,350 and 2,351 and
+enters the band after 80 edges (130 in release 2.2), and the dropout never
+takes it out of the band. With noise its mean lies 0.12% to 0.47% below the
+nominal gain, where the release 2.2 model lies 4.05% to 5.09% above at 60
+codes and 1.19% to 1.76% above at 40 codes.
+
+.. list-table:: Mean gain with noise, from the 100th accepted edge (nominal 3,060)
+   :header-rows: 1
+
+   * - Noise, start
+     - 525, release 2.3
+     - 625, release 2.3
+     - 525, release 2.2
+     - 625, release 2.2
+   * - 40 codes, +20%
+     - 3,055.3
+     - 3,052.4
+     - 3,112.1
+     - 3,113.9
+   * - 40 codes, -20%
+     - 3,050.3
+     - 3,046.6
+     - 3,096.5
+     - 3,097.6
+   * - 60 codes, +20%
+     - 3,056.2
+     - 3,051.5
+     - 3,210.2
+     - 3,215.8
+   * - 60 codes, -20%
+     - 3,050.8
+     - 3,045.5
+     - 3,183.8
+     - 3,186.6
+
+The release 2.2 model thus fails every case at 60 codes and the cases at 40
+codes that start high, while those that start low pass at +1.19% and +1.23%.
+Its bias at 40 codes lies close to the band's edge, so only the cases at 60
+codes are required to fail on it. The AGC check (``python3 model/check_agc.py
+--model TREE``) runs these 24 cases in about 50 s with 4 processes. ``make
+model-checks`` runs it on the patched copy of the release 2.3 sources, where
+it must pass, and on the release 2.2 and release 1.0 models, where it must
+fail.
 
 Special cases
 """""""""""""
@@ -985,7 +1043,9 @@ lines:
   lies wholly below ``THR``, so the gain is first driven the wrong way (to
   about 3,630 by line 30). The clamp follows the back-porch windows and lifts
   blanking back above ``THR``, the edges return to the sync pulses, and the
-  gain comes back down at the recommended shifts in about 130 lines.
+  gain comes back down at the recommended shifts in about 80 lines. Release
+  2.2 took about 130, because its tip window read that tip, which lies below
+  code 0, as 0.
 * When one sync pulse is missing, the next accepted edge comes about a line
   later and updates from the windows of the line before the gap.
 * A change of standard restarts nothing, because the windows are the same in
