@@ -1,18 +1,21 @@
---- a/rtl/channel/ch_agc.sv	2026-12-25 17:34:00.186398378 +0000
-+++ b/rtl/channel/ch_agc.sv	2026-12-25 17:34:00.308481479 +0000
-@@ -1,7 +1,9 @@
+--- a/rtl/channel/ch_agc.sv
++++ b/rtl/channel/ch_agc.sv
+@@ -1,9 +1,10 @@
  // Sync-tip AGC with back-porch clamp
  //
 -// The sync tip is the mean of y over samples 64 to 95 after the accepted
 -// edge and the back-porch level the mean over samples 192 to 223. pos holds
+-// the position of the sample being updated, so each window is one value of
+-// pos[11:5] and needs no comparator. The gain moves only when every sample of
 +// The sync tip is the mean over samples 64 to 95 after the accepted edge of
 +// the scaled sample before its limit at 0, held to -2,048 to 4,095, so that
 +// noise on the tip does not lift the mean. The back-porch level is the mean
-+// of y over samples 192 to 223. pos holds
- // the position of the sample being updated, so each window is one value of
- // pos[11:5] and needs no comparator. The gain moves only when every sample of
++// of y over samples 192 to 223. pos holds the position of the sample being
++// updated, so each window is one value of pos[11:5] and needs no comparator. The gain moves only when every sample of
  // the tip window was below the slicer level, while the clamp follows any full
-@@ -74,7 +76,7 @@
+ // back-porch window, which brings blanking back above the slicer level when a
+ // strong signal has pushed it below. The windows of the first edge and of an
+@@ -74,7 +75,7 @@
    // loop state
    logic        [11:0] gain;
    logic signed [15:0] clamp;
@@ -21,7 +24,7 @@
    logic               tip_valid;
    logic               level_valid;
    logic               sync_missing;
-@@ -151,7 +153,7 @@
+@@ -151,7 +152,7 @@
    end
  
    // corrections from the back-porch level and the sync tip
@@ -30,7 +33,7 @@
    logic        [11:0] level;
    logic signed [13:0] gain_error;
    logic signed [12:0] clamp_error;
-@@ -160,12 +162,12 @@
+@@ -160,12 +161,12 @@
    logic        [11:0] gain_candidate;
    logic signed [15:0] clamp_candidate;
  
@@ -45,7 +48,7 @@
        clamp_error <= 13'sd960 - 13'($signed({1'b0, level}));
      end
    end
-@@ -273,6 +275,13 @@
+@@ -273,6 +274,13 @@
      end
    end
  
@@ -59,7 +62,7 @@
    // loop update
    logic [11:0] pos_next;
    logic        in_tip_window;
-@@ -337,7 +346,7 @@
+@@ -337,7 +345,7 @@
          end else begin
            pos <= pos_next;
            if (in_tip_window) begin
@@ -68,9 +71,21 @@
              if (y >= 12'd512) begin
                tip_valid <= 1'b0;
              end
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/atvd/agc.py b/model/atvd/agc.py
---- a/model/atvd/agc.py	2026-12-25 17:34:23.000000000 +0000
-+++ b/model/atvd/agc.py	2026-12-25 17:35:52.883253140 +0000
+@@ -379,4 +387,12 @@
+     end
+   end
+ 
++  // The tip sum's paths from the clamp and the product are timed as two
++  // cycles: neither loads in the cycle before an update.
++  always_ff @(posedge clk) begin
++    if (rst_n && stage[2]) begin
++      assert (product == $past(product) && clamp == $past(clamp));
++    end
++  end
++
+ endmodule
+--- a/model/atvd/agc.py
++++ b/model/atvd/agc.py
 @@ -43,7 +43,8 @@
  
      def step(self, v, hedge_known, vquiet):
