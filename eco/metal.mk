@@ -170,7 +170,7 @@ $(METAL_VIEWS)/$(1)/done: $(2) $(METAL_RUN)/done $(LIB_TCL) flow/stages/views.tc
 	cp $(3)/final.gds $(METAL_VIEWS)/$(1)/$(1).gds
 	@session() { \
 	  log=$(3)/views_$$$$1.log; echo "== views $(1), ECO, $$$$1 (log $$$$log)"; \
-	  (cd $(METAL_RUN) && env DESIGN=$(1) STAGE=views VIEWS=build/views PART=$$$$2 $$$$3 $(PNR) -log build/$(1)/views_$$$$1.log \
+	  (cd $(METAL_RUN) && env DESIGN=$(1) STAGE=views VIEWS=build/views PART=$$$$2 $$$$3 $(4) $(PNR) -log build/$(1)/views_$$$$1.log \
 	    flow/stages/views.tcl > /dev/null 2>&1) || { tail -30 $$$$log; exit 1; }; \
 	}; \
 	session layout layout && \
@@ -179,7 +179,7 @@ $(METAL_VIEWS)/$(1)/done: $(2) $(METAL_RUN)/done $(LIB_TCL) flow/stages/views.tc
 	for mode in $(VIEWS_MODES); do session reading_$$$$mode reading MODE=$$$$mode || exit 1; done
 	@touch $$@
 endef
-$(eval $(call metal_views_level,atvd_channel,$(METAL_PARTITION)/final.gds,$(METAL_PARTITION)))
+$(eval $(call metal_views_level,atvd_channel,$(METAL_PARTITION)/final.gds,$(METAL_PARTITION),ECO_SDC_func=$(METAL_SDC)))
 $(eval $(call metal_views_level,mapocho_atvd,$(METAL_TOP)/final.gds $(METAL_VIEWS)/atvd_channel/done,$(METAL_TOP)))
 
 metal-views: $(METAL_VIEWS)/atvd_channel/done $(METAL_VIEWS)/mapocho_atvd/done
@@ -201,7 +201,7 @@ metal-layout-checks: metal $(METAL_RUN)/done metal-top-frozen
 	$(METAL_TREE_MAKE) equiv
 
 metal-signoff-checks: $(METAL_RUN)/done
-	$(METAL_TREE_MAKE) layout-targets flat-timing
+	$(METAL_TREE_MAKE) layout-targets flat-timing FLAT_PARTITION_ECO_SDC=$(METAL_SDC)
 
 metal-checks: metal-layout-checks metal-signoff-checks
 

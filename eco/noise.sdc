@@ -6,9 +6,13 @@
 # simulation), so the paths from both into the tip sum have two cycles. Hold
 # stays on the launching edge. The sum's top bit is a spare flop on the
 # ungated clock; its path ends at the hold mux's output net.
-set tip_sources [get_cells -regexp {u_agc\.(product|clamp)\[[0-9]+\].*}]
-set tip_sum [get_cells -regexp {u_agc\.tip_sum\[[0-9]+\].*}]
-set tip_sum_top [get_nets eco_noise_hold_u_agc_tip_sum_17_]
+# Flat timing of the top names each partition instance in eco_prefix.
+set eco_prefix [expr {[info exists ::eco_prefix] ? $::eco_prefix : ""}]
+set source_pattern {u_agc\.(product|clamp)\[[0-9]+\].*}
+set sum_pattern {u_agc\.tip_sum\[[0-9]+\].*}
+set tip_sources [get_cells -regexp $eco_prefix$source_pattern]
+set tip_sum [get_cells -regexp $eco_prefix$sum_pattern]
+set tip_sum_top [get_nets ${eco_prefix}eco_noise_hold_u_agc_tip_sum_17_]
 # two-cycle paths from the clamp and the product into the tip sum (reason above)
 set_multicycle_path 2 -setup -from $tip_sources -to $tip_sum
 # hold of the two-cycle paths on the launching edge (reason above)

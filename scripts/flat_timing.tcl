@@ -76,6 +76,16 @@ if {$mode eq "func"} {
     }
 }
 
+# An ECO's own exceptions inside the partition, given once for each instance
+# (the ECO's constraints name its cells after eco_prefix)
+if {[info exists ::env(PARTITION_ECO_SDC_$mode)]} {
+    foreach partition $partitions {
+        set ::eco_prefix "[get_full_name $partition]/"
+        read_sdc $::env(PARTITION_ECO_SDC_$mode)
+    }
+    unset ::eco_prefix
+}
+
 # ---- slack
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

@@ -30,6 +30,8 @@ FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(LAYOUT_PARTITION)/layout/final.v
 FLAT_TOP_SPEF          ?= $(SIGNOFF_OUT)/$(LAYOUT_TOP)/parasitics/{corner}.spef
 FLAT_PARTITION_SPEF    ?= $(SIGNOFF_OUT)/$(LAYOUT_PARTITION)/parasitics/{corner}.spef
 FLAT_DIR               := $(LAYOUT_CHECKS_DIR)/flat
+# an ECO's own exceptions inside each partition instance (functional mode)
+FLAT_PARTITION_ECO_SDC ?=
 
 # ---- targets: the routed DEFs and sign-off's ir folders
 TARGETS_PARTITION_DEF ?= $(B)/$(LAYOUT_PARTITION)/$(LAYOUT_STAGE).def
@@ -76,6 +78,7 @@ flat-sessions:
 	  echo "== flat timing $$mode $$corner (log $$out.log)"; \
 	  CORNER=$$corner MODE=$$mode OUT=$$out TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	    TOP_SPEF='$(FLAT_TOP_SPEF)' PARTITION_SPEF='$(FLAT_PARTITION_SPEF)' \
+	    $(if $(FLAT_PARTITION_ECO_SDC),PARTITION_ECO_SDC_func=$(CURDIR)/$(FLAT_PARTITION_ECO_SDC)) \
 	    $(PNR) scripts/flat_timing.tcl > $$out.log 2>&1 \
 	    || { grep -m3 -i 'error' $$out.log; rm -f $$out/summary.txt; }; \
 	done; done
