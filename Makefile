@@ -43,8 +43,8 @@ FILES_mapocho_atvd ?= $(or $(call json_files,designs/mapocho_atvd.json),$(call j
 # ---- content stamps: $(call stamp,SUMFILE,FILES,WORDS) rewrites SUMFILE only
 # when the md5 sums of FILES (or the words) change.
 define stamp
-	@mkdir -p $(dir $(1)); { md5sum $(2); echo "$(3)"; } > $(1).tmp; \
-	  if cmp -s $(1).tmp $(1); then rm -f $(1).tmp; else mv $(1).tmp $(1); echo "   inputs of $(notdir $(basename $(1))) changed"; fi
+	@mkdir -p $(dir $(1)); { md5sum $(2); echo "$(3)"; } > $(1).tmp$$$$; \
+	  if cmp -s $(1).tmp$$$$ $(1); then rm -f $(1).tmp$$$$; else mv $(1).tmp$$$$ $(1); echo "   inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -149,7 +149,8 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-bench ci-layout layout-checks signoff $(foreach l,$(LEVELS),ci-bench-$(l))
 # Each step writes its output to $(CI_OUT)/logs/STEP.log and, once it ends,
 # its result and seconds to $(CI_OUT)/results/STEP, which .ci/run prints.
-CI_STEPS := ci-bench-atvd_channel ci-bench-mapocho_atvd ci-layout model-checks
+CI_STEPS := ci-bench-atvd_channel ci-bench-mapocho_atvd ci-layout model-checks \
+            ci-bench-atvd_channel_noise ci-bench-mapocho_atvd_noise ci-metal
 ci: $(addprefix ci-step-,$(CI_STEPS))
 ci-step-%:
 	@mkdir -p $(CI_OUT)/logs $(CI_OUT)/results; rm -f $(CI_OUT)/results/$*
@@ -201,6 +202,25 @@ ci-bench-$(1):
 	signoff run signoff/$(1).toml --only $(CI_CHECKS) --out $(CI_OUT)/$(1) -j $(THREADS)
 endef
 $(foreach l,$(LEVELS),$(eval $(call ci_bench_rule,$(l))))
+
+# Release 2.3's ECO pair: the bench checks of its configurations on the
+# patched copy, and the metal-only ECO on the base's routed partition with
+# its frozen check and the pair's own layout checks
+# The steps of the ECO pair start once the model's checks have built the
+# patched copy, and the ECO's layout once the base is routed, since the
+# steps run as makes of their own side by side.
+ci-step-ci-bench-atvd_channel_noise ci-step-ci-bench-mapocho_atvd_noise: ci-step-model-checks
+ci-step-ci-metal: ci-step-ci-layout ci-step-model-checks
+ci-bench-atvd_channel_noise: $(METAL_PARTITION)/design.json
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/atvd_channel_noise.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel_noise -j $(THREADS)
+ci-bench-mapocho_atvd_noise: $(METAL_TOP)/design.json
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/mapocho_atvd_noise.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd_noise -j $(THREADS)
+ci-metal:
+	$(MAKE) metal
+	signoff run signoff/atvd_channel_noise.toml --only frozen --out $(CI_OUT)/frozen-atvd_channel_noise
+	$(MAKE) metal-layout-checks
 
 ci-layout: final abstract-atvd_channel
 	@mkdir -p $(CI_OUT)
