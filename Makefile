@@ -247,10 +247,16 @@ layout-checks:
 # run, which writes runs/signoff.csv. A --release run compares its figures
 # with that record, so it runs on its own afterwards.
 SIGNOFF_FLAGS ?=
-signoff: final abstract-atvd_channel views
+#
+# Release 2.3 adds the ECO pair (eco/metal.mk): its two configurations run
+# after the base's, on the ECO partition and the top merged with it, then
+# the pair's own checks.
+signoff: final abstract-atvd_channel views metal
 	signoff run signoff/atvd_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-checks signoff-checks power-breakdown paced-power top-paced-power
+	signoff run signoff/atvd_channel_noise.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/mapocho_atvd_noise.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k layout-checks signoff-checks power-breakdown paced-power top-paced-power metal-checks
 
 # power by unit, class and register group, from a whole sign-off run's
 # power table and activity (build/signoff/LEVEL), at its typical corner

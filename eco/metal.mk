@@ -185,6 +185,9 @@ $(eval $(call metal_views_level,mapocho_atvd,$(METAL_TOP)/final.gds $(METAL_VIEW
 metal-views: $(METAL_VIEWS)/atvd_channel/done $(METAL_VIEWS)/mapocho_atvd/done
 	cd $(METAL_RUN) && $(VIEWS_PYTHON) scripts/check_views.py --build build --levels "$(LEVELS)" --modes "$(VIEWS_MODES)"
 
+# make views builds the ECO pair's views as well
+views: metal-views
+
 # ---- the project's own checks of the ECO pair, in the tree: scan shift
 # through all ten chains and the four-state reset, equivalence with the
 # patched RTL, the floorplan and scan targets, the top's frozen layout, and,
