@@ -122,6 +122,11 @@ def main():
     for r in patch['registers']:
         if not r.get('new') and 'const' not in r['source']:
             moved_pins.add((netlist.registers[r['register']], r['pin']))
+    # nets that the patch reads stay live, whatever their old loads
+    read_by_patch = set()
+    for entry in [g['pins'] for g in cells.values()] + [{'D': r['source']} for r in patch['registers']]:
+        for source in entry.values():
+            read_by_patch.update(source.get('nets', [source['net']] if 'net' in source else []))
     dead = set()
     changed_nets = True
     while changed_nets:
@@ -132,7 +137,7 @@ def main():
             outputs = [n for p, n in pins.items() if netlist.direction(master, p) == 'output']
             if not outputs:
                 continue
-            if all(netlist.ports.get(n) != 'output' and all(
+            if all(netlist.ports.get(n) != 'output' and n not in read_by_patch and all(
                     (i, p) in moved_pins or i in dead for i, p in netlist.loads.get(n, ())) for n in outputs):
                 dead.add(name)
                 changed_nets = True

@@ -575,15 +575,16 @@ def main():
                 cost[current], choice[current] = min(options, key=lambda option: option[0])
                 stack.pop()
 
-        # every pin of a new register, and the pins of a changed one whose
-        # function changed
+        # every pin of a new register, the D pin of a changed one (equal
+        # values on random patterns do not show that it kept its function),
+        # and its other pins where their values differ
         targets = []
         for base in changed:
             old_pins = data_pins(old, base) if base in old.registers else {}
             for pin, net in data_pins(new, base).items():
                 if net is None:
                     continue
-                if old_pins.get(pin) is not None and old_values[old_pins[pin]] == new_values[net]:
+                if pin != 'D' and old_pins.get(pin) is not None and old_values[old_pins[pin]] == new_values[net]:
                     continue
                 targets.append((base, pin, net))
                 build(net)
