@@ -30,16 +30,26 @@ METAL_ENV        = DESIGN=atvd_channel OUT=$(METAL_PARTITION) PNR_HOOKS=$(PNR_HO
 
 metal: metal-partition metal-top
 
-# ---- synthesis of the patched RTL from the spares' kinds alone
+# ---- synthesis of the patched RTL: with the base's script and settings, the
+# netlist that the ECO's equivalence check compares with (unchanged logic
+# keeps the base's structure), and from the spares' kinds alone, the netlist
+# that the patch is taken from
 $(METAL_PARTITION)/synth.sum: FORCE $(METAL_SRC)/done $(TECH)
 	@printf '$(METAL_SRC)/%s\n' $(FILES_atvd_channel) > $(METAL_PARTITION)/files.f
 	$(call stamp,$@,$(addprefix $(METAL_SRC)/,$(FILES_atvd_channel)) $(wildcard constraints/atvd_channel/*.sdc) \
-	  tools/synth.tcl $(TECH),effort=$(SYNTH_EFFORT) cells=$(METAL_CELLS))
+	  tools/synth.tcl $(TECH),effort=$(SYNTH_EFFORT))
 $(METAL_PARTITION)/synth.v: $(METAL_PARTITION)/synth.sum
-	@echo "== synth atvd_channel, patched, spare kinds (log $(METAL_PARTITION)/synth.log)"
+	@echo "== synth atvd_channel, patched (log $(METAL_PARTITION)/synth.log)"
 	$(call timed,$(METAL_PARTITION)/synth.time,THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PARTITIONS= \
-	  SYNTH_CELLS="$(METAL_CELLS)" $(SYNTH) tools/synth.tcl atvd_channel $(METAL_PARTITION) $(METAL_PARTITION)/files.f \
+	  $(SYNTH) tools/synth.tcl atvd_channel $(METAL_PARTITION) $(METAL_PARTITION)/files.f \
 	  > $(METAL_PARTITION)/synth.log 2>&1 || { tail -30 $(METAL_PARTITION)/synth.log; false; })
+$(METAL_PARTITION)/spare/synth.sum: FORCE $(METAL_PARTITION)/synth.sum
+	$(call stamp,$@,$(METAL_PARTITION)/synth.sum,cells=$(METAL_CELLS))
+$(METAL_PARTITION)/spare/synth.v: $(METAL_PARTITION)/spare/synth.sum
+	@echo "== synth atvd_channel, patched, spare kinds (log $(METAL_PARTITION)/spare/synth.log)"
+	$(call timed,$(METAL_PARTITION)/spare/synth.time,THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PARTITIONS= \
+	  SYNTH_CELLS="$(METAL_CELLS)" $(SYNTH) tools/synth.tcl atvd_channel $(METAL_PARTITION)/spare $(METAL_PARTITION)/files.f \
+	  > $(METAL_PARTITION)/spare/synth.log 2>&1 || { tail -30 $(METAL_PARTITION)/spare/synth.log; false; })
 
 # ---- the start: release 2.2's routed and repaired partition, copied once it is built
 METAL_START_FILES := eco.odb eco.def eco.v eco.macros eco.spef scan_chains.txt
@@ -53,11 +63,11 @@ $(METAL_PARTITION)/start.odb: $(METAL_PARTITION)/start.sum
 
 # ---- the patch: the patched netlist's cells that the start has no net for,
 # then each mapped onto a spare of its kind
-$(METAL_PARTITION)/patch.sum: FORCE $(METAL_PARTITION)/synth.v $(METAL_PARTITION)/start.odb
-	$(call stamp,$@,eco/spare_patch.py eco/spare_map.py $(METAL_PARTITION)/synth.v $(METAL_PARTITION)/start.v \
+$(METAL_PARTITION)/patch.sum: FORCE $(METAL_PARTITION)/spare/synth.v $(METAL_PARTITION)/start.odb
+	$(call stamp,$@,eco/spare_patch.py eco/spare_map.py $(METAL_PARTITION)/spare/synth.v $(METAL_PARTITION)/start.v \
 	  $(METAL_PARTITION)/start.def,$(METAL_SCOPE) $(METAL_PREFIX))
 $(METAL_PARTITION)/edits.tcl: $(METAL_PARTITION)/patch.sum
-	python3 eco/spare_patch.py --base $(METAL_PARTITION)/start.v --new $(METAL_PARTITION)/synth.v \
+	python3 eco/spare_patch.py --base $(METAL_PARTITION)/start.v --new $(METAL_PARTITION)/spare/synth.v \
 	  --liberty $(METAL_SLOW_LIB) --scope $(METAL_SCOPE) --hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*' \
 	  --out $(METAL_PARTITION)/patch.json --report $(METAL_PARTITION)/patch.txt
 	python3 eco/spare_map.py --patch $(METAL_PARTITION)/patch.json --def $(METAL_PARTITION)/start.def \
@@ -129,7 +139,8 @@ $(METAL_PARTITION)/abstract/done: $(METAL_PARTITION)/abstract.sum $(METAL_RUN)/d
 	done
 	@touch $@
 
-metal-partition: $(METAL_PARTITION)/final.gds $(METAL_PARTITION)/abstract/done $(METAL_PARTITION)/design.json
+metal-partition: $(METAL_PARTITION)/final.gds $(METAL_PARTITION)/abstract/done $(METAL_PARTITION)/design.json \
+  $(METAL_PARTITION)/synth.v
 
 # ---- the top: its release 2.2 database unchanged, its GDS merged with the
 # ECO partition's
