@@ -1,20 +1,30 @@
 --- a/rtl/channel/ch_agc.sv
 +++ b/rtl/channel/ch_agc.sv
-@@ -1,9 +1,10 @@
+@@ -1,14 +1,15 @@
  // Sync-tip AGC with back-porch clamp
  //
 -// The sync tip is the mean of y over samples 64 to 95 after the accepted
 -// edge and the back-porch level the mean over samples 192 to 223. pos holds
 -// the position of the sample being updated, so each window is one value of
 -// pos[11:5] and needs no comparator. The gain moves only when every sample of
+-// the tip window was below the slicer level, while the clamp follows any full
+-// back-porch window, which brings blanking back above the slicer level when a
+-// strong signal has pushed it below. The windows of the first edge and of an
+-// edge found while sync was lost are not used, and a gain or clamp load
+-// discards the line in progress.
 +// The sync tip is the mean over samples 64 to 95 after the accepted edge of
 +// the scaled sample before its limit at 0, held to -2,048 to 4,095, so that
 +// noise on the tip does not lift the mean. The back-porch level is the mean
 +// of y over samples 192 to 223. pos holds the position of the sample being
-+// updated, so each window is one value of pos[11:5] and needs no comparator. The gain moves only when every sample of
- // the tip window was below the slicer level, while the clamp follows any full
- // back-porch window, which brings blanking back above the slicer level when a
- // strong signal has pushed it below. The windows of the first edge and of an
++// updated, so each window is one value of pos[11:5] and needs no comparator.
++// The gain moves only when every sample of the tip window was below the
++// slicer level, while the clamp follows any full back-porch window, which
++// brings blanking back above the slicer level when a strong signal has pushed
++// it below. The windows of the first edge and of an edge found while sync was
++// lost are not used, and a gain or clamp load discards the line in progress.
+ //
+ // The video sample is scaled by the gain in the cycle after it arrives and
+ // clamped and inverted in the next one. The loop state is updated in the
 @@ -74,7 +75,7 @@
    // loop state
    logic        [11:0] gain;
@@ -71,19 +81,17 @@
              if (y >= 12'd512) begin
                tip_valid <= 1'b0;
              end
-@@ -379,4 +387,12 @@
+@@ -376,6 +384,10 @@
+       assert (!(stage[2] && decision_due));
+       assert (!(hedge_valid && !decision_due));
+       assert (!(hedge_valid && stage[2]));
++
++      // The tip sum's paths from the clamp and the product are timed as two
++      // cycles: neither loads in the cycle before an update.
++      assert (!stage[2] || (product == $past(product) && clamp == $past(clamp)));
      end
    end
  
-+  // The tip sum's paths from the clamp and the product are timed as two
-+  // cycles: neither loads in the cycle before an update.
-+  always_ff @(posedge clk) begin
-+    if (rst_n && stage[2]) begin
-+      assert (product == $past(product) && clamp == $past(clamp));
-+    end
-+  end
-+
- endmodule
 --- a/model/atvd/agc.py
 +++ b/model/atvd/agc.py
 @@ -43,7 +43,8 @@
