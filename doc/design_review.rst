@@ -347,3 +347,40 @@ corrected the plan's 1.007 mm2), that a spare flop with D low and RESET_B
 high shifts in scan and adds no unknown after reset, the spare flops' clock
 power, and that keeping spares out of the south strip and the channels agrees
 with the floorplan rules.
+
+The patch of release 2.3 (DR-30's fix in the AGC and the model, with its
+two-cycle exception) was read by a reader who had no part in it, against the
+requirements, the plan, the unit and model before the change, the patch and
+the exception. It simulated ``ch_agc`` against the patched model (54 runs of
+60,000 samples at sample spacings of 3 to 7 cycles with random register
+writes, ``sync_lost`` pulses and values at both limits, no mismatch), proved
+with a solver that the new assertion holds for samples at least two cycles
+apart and fails for back-to-back samples, and linted and synthesized the
+unit. It found the widths, the signed floor of a negative mean, the 18-bit
+sum at both limits (-65,536 and 131,040), the gain error with a tip of
+-2,048, the exception's object lists and the assertion's strength sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-50
+     - Nothing checked the RTL side of the change: DR-30's check runs on the model alone, and at the nominal preset the pre-limit tip is about +64, so it seldom goes negative. Four faults of the new datapath (the tip zero-extended in the gain error, an unsigned tip, a sum that wraps at 17 bits, a lower limit of -2,047) passed every check that DR-30 named.
+     - moderate
+     - Channel bench cases in the patch that drive the pre-limit tip negative, compared word for word with the patched model, which must fail on the release 2.2 RTL.
+     - The channel bench's release 2.3 cases (tests/README.rst), in the ECO's sign-off runs and in CI.
+   * - DR-51
+     - The new assertion stood in a block without the asynchronous reset and tested ``rst_n`` there, so lint flagged ``rst_n`` as both synchronous and asynchronous.
+     - minor
+     - The assertion moved into the block with the asynchronous reset.
+     - Lint of the patched unit; every bench run of the ECO configurations.
+   * - DR-52
+     - One line of the patched header comment was not wrapped.
+     - minor
+     - Rewrapped.
+     - None needed.
