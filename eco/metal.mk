@@ -121,8 +121,8 @@ $(METAL_RUN)/done: $(METAL_SRC)/done
 	ln -s $(CURDIR)/$(METAL_TOP) $(METAL_RUN)/build/mapocho_atvd
 	ln -s $(CURDIR)/$(METAL_VIEWS) $(METAL_RUN)/build/views
 	ln -s $(CURDIR)/$(METAL_SIGNOFF) $(METAL_RUN)/build/signoff
-	ln -s $(CURDIR)/$(B)/signoff/atvd_channel_$(METAL_NAME) $(METAL_SIGNOFF)/atvd_channel
-	ln -s $(CURDIR)/$(B)/signoff/mapocho_atvd_$(METAL_NAME) $(METAL_SIGNOFF)/mapocho_atvd
+	ln -sfn $(CURDIR)/$(B)/signoff/atvd_channel_$(METAL_NAME) $(METAL_SIGNOFF)/atvd_channel
+	ln -sfn $(CURDIR)/$(B)/signoff/mapocho_atvd_$(METAL_NAME) $(METAL_SIGNOFF)/mapocho_atvd
 	@touch $@
 
 # ---- the ECO partition's abstract for the top, by the release's script, one
