@@ -193,7 +193,7 @@
 +# off the limit. The stream starts inside the picture, so that the first
 +# edge already lies at its end. A first edge at a sync pulse would step the
 +# line loop by 40 samples at the second edge, where the partition's video
-+# parts from the model's by one code (Testbench cases, release 2.3).
++# parts from the model's by one code (Testbench cases, "Release 2.3 cases").
 +AGC_DEEP_OFFSET = 2400
 +AGC_DEEP_START = 900
 +AGC_DEEP_LINES = 4.3
