@@ -214,6 +214,7 @@ ci-step-ci-metal: ci-step-ci-layout ci-step-model-checks
 ci-bench-atvd_channel_noise: $(METAL_PARTITION)/design.json
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/atvd_channel_noise.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel_noise -j $(THREADS)
+	$(MAKE) eco-bench-check
 ci-bench-mapocho_atvd_noise: $(METAL_TOP)/design.json
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/mapocho_atvd_noise.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd_noise -j $(THREADS)
