@@ -129,12 +129,13 @@ $(METAL_RUN)/done: $(METAL_SRC)/done
 # session a corner
 $(METAL_PARTITION)/abstract.sum: FORCE $(METAL_PARTITION)/final.def
 	$(call stamp,$@,$(METAL_PARTITION)/eco.def $(METAL_PARTITION)/eco.spef $(LIB_TCL) flow/stages/abstract.tcl \
-	  $(wildcard constraints/atvd_channel/*.sdc) $(TECH))
+	  $(wildcard constraints/atvd_channel/*.sdc) $(METAL_SDC) $(TECH))
 $(METAL_PARTITION)/abstract/done: $(METAL_PARTITION)/abstract.sum $(METAL_RUN)/done
 	@mkdir -p $(METAL_PARTITION)/abstract
 	@for role in slow typ fast; do \
 	  echo "== abstract atvd_channel, ECO, $$role (log $(METAL_PARTITION)/abstract_$$role.log)"; \
-	  (cd $(METAL_RUN) && DESIGN=atvd_channel STAGE=abstract CORNER=$$role $(PNR) -log build/atvd_channel/abstract_$$role.log \
+	  (cd $(METAL_RUN) && DESIGN=atvd_channel STAGE=abstract CORNER=$$role ECO_SDC_func=$(METAL_SDC) \
+	    $(PNR) -log build/atvd_channel/abstract_$$role.log \
 	    flow/stages/abstract.tcl > /dev/null 2>&1) || { tail -30 $(METAL_PARTITION)/abstract_$$role.log; exit 1; }; \
 	done
 	@touch $@
