@@ -192,8 +192,8 @@
 +# The gain shift is 0, because a shift of 3 would round away a tip one code
 +# off the limit. The stream starts inside the picture, so that the first
 +# edge already lies at its end. A first edge at a sync pulse would step the
-+# line loop by 40 samples at the second edge, where the partition's video
-+# parts from the model's by one code (Testbench cases, "Release 2.3 cases").
++# line loop by 40 samples at the second edge, and at a word every four cycles
++# the FIFO would then drop samples that the expected video does not leave out.
 +AGC_DEEP_OFFSET = 2400
 +AGC_DEEP_START = 900
 +AGC_DEEP_LINES = 4.3
