@@ -221,3 +221,11 @@ metal-signoff-checks: $(METAL_RUN)/done
 metal-checks: metal-layout-checks metal-signoff-checks
 
 .DEFAULT_GOAL := $(METAL_GOAL)
+
+# ---- the ECO's wiring beside the AGC: the routing that differs from the
+# base's partition, over its cells
+METAL_PICTURE_GOAL := $(.DEFAULT_GOAL)
+runs/eco-wiring.png: $(METAL_PARTITION)/final.gds $(B)/atvd_channel/final.gds scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --before $(B)/atvd_channel/final.gds --after $(METAL_PARTITION)/final.gds \
+	  --top atvd_channel --out $@ --width 640
+.DEFAULT_GOAL := $(METAL_PICTURE_GOAL)
