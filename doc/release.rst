@@ -1,6 +1,40 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 2.3
+-----------
+
+Release 2.3 fixes design review DR-30 as a metal-only ECO on the release 2.2
+partition: the AGC's tip window sums the scaled sample before its limit at 0,
+held to -2,048 to 4,095, so noise on the sync tip no longer lifts the loop's
+gain (the plan, "AGC and clamp"). Every RTL, model and bench change is a
+patch (``eco/noise.patch``) that make applies to a copy of the sources, and
+rtl/ stays release 2.2's.
+
+The fix is built from the partition's spare cells alone and changes wires
+and vias only: no cell is added, removed, moved or resized, and the masks
+that change are Via1 to Metal5 (R022). The paths from the clamp and the
+product into the tip sum are two-cycle paths, with an assertion in the RTL
+and a written reason (``eco/noise.sdc``). The top's own layout is release
+2.2's, byte for byte; its GDS holds the ECO partition, and its timing reads
+the ECO partition's views. Chip integration receives the same outline, pins,
+pin order, supply pins, port budgets and scan chains as for release 2.2.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's RTL with spare cells in both levels' base
+layers (the plan, "Spare cells"): two dense blocks beside the AGC that each
+hold DR-30's fix by kind, a grid of 8 clusters over the rest of the
+partition and 10 in the top's north strip. The spare flops are on the scan
+chains, so each partition's chains grew by six flops and the top's by five
+(section "Scan" of the integration notes). The top's clock now reaches the
+partitions through the clock stage's own buffers along the south strip
+(R019), and the top bounds the route of ``scan_en`` to the partitions, which
+their timing views do not time (R020). The bench gained the cases that the
+held bench of release 2.1 lacked (DR-33, DR-37, DR-39). Outline, floorplan,
+pin order, supply grid and port budgets are release 2.1's.
+
 Release 2.1
 -----------
 
@@ -140,19 +174,22 @@ generated from the release run.
 Rebuilding
 ----------
 
-Every result of release 2.0 rebuilds from the committed files with one
+Every result of release 2.3 rebuilds from the committed files with one
 command, from a clean checkout with an empty build folder::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-It builds both levels to GDS and their views, and runs the sign-off command
-at both levels and every own check. It needs the sign-off command and the
-tools named in tools/README.rst, and took 48 min on 15 cores (R014).
+It builds both levels of the release 2.2 base to GDS and their views, makes
+the ECO on the base's partition and the top merged with it, and runs the
+sign-off command on all four configurations (the base's and the ECO's) and
+every own check. It needs the sign-off command, the tools named in
+tools/README.rst, Z3 and ``patch`` (R023 gives the time).
 The layout is the same at the same thread count. ``make final`` builds both
 levels to GDS alone (about eight minutes), and ``make views`` the views
 from it.
 
-The earlier releases rebuild from their own commits. Release 1.0 from a
+The earlier releases rebuild from their own commits with the same command:
+release 2.2 from 13e889e, 2.1 from d71622b and 2.0 from ade25ac. Release 1.0 from a
 clean checkout of 062e23b with ``make signoff``. Release 1.1 from a clean
 checkout of 5ae11f6 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
 run serially, as in R011 (its ECO make rules break under ``make -j``, which
@@ -163,7 +200,9 @@ Known limits
 ------------
 
 - Estimated wire capacitance is within 10% of extraction for about half of
-  the nets over 100 um, against the 90% asked (signoff/pending). Four
+  the nets over 100 um, against the 90% asked (tb/pending), and from release
+  2.2 the top's extracted setup WNS falls 152 ps below the post-CTS estimate
+  against at most 150 ps. Four
   attempts reached about half (run records R006 to R008 and R012); one
   capacitance a layer cannot follow each net's coupling, and a wider
   spacing on long nets raised the partition by about five points but does
@@ -175,9 +214,9 @@ Known limits
   sync depth on the filter's ringing (DR-23). Releases 1.1 and 2.0 settle
   within 0.8% of it.
 - Echoes of about 65 to 230 samples above -36 dB move the settled gain by up
-  to 29% (DR-29), and noise of 40 codes rms and more lifts it by 2% and more
-  (DR-30); firmware holds the loop in both cases ("MAPOCHO-ATVD interface",
-  section "AGC control"). After a signal 2.3 dB or more above the preset,
+  to 29% (DR-29), and up to release 2.2 noise of 40 codes rms and more
+  lifts it by 2% and more (DR-30, fixed in release 2.3); firmware holds the
+  loop in those cases ("MAPOCHO-ATVD interface", section "AGC control"). After a signal 2.3 dB or more above the preset,
   the loop takes up to 200 lines to return (DR-28). Release 1.1 only: a
   write that turns the loop on within a few cycles of an update can use the
   line before the write (DR-32, fixed in release 2.0).
@@ -193,3 +232,6 @@ Known limits
   project's own check, on sign-off's extraction.
 - The hand-off SPEF is the router's extraction, which reads about 8% more
   capacitance per net than sign-off's extraction on the same rules.
+- Metal-only fixes can use the spares of release 2.2 only within reach of
+  their blocks and clusters. A fix of a south-strip port register would need
+  wires of about 1.8 mm, and no spare flop is on ``clk_reg`` (DR-42).
