@@ -293,9 +293,20 @@ the model from gains 20% above and below the nominal one, with sound at -10
 and -26 dB, the workload's echo, a tip 30% stronger than the preset's and a
 dropout that ends inside a broad pulse, in both standards, and holds the
 settled gain to 1.49% of the nominal one and its entry into that band to the
-stated number of lines. It then runs the same check on the release 1.0
-model, taken from commit 062e23b by ``git archive``, where it must fail: 14
-of its 16 cases do, since that model took the line minimum for the sync tip.
+stated number of lines. From release 2.3 it also adds Gaussian noise of 40
+and 60 codes rms in each input component, in both standards, started 20%
+above and below, and holds the mean gain from the 100th accepted edge on to
+the same band, because noise makes the gain wander round its mean. The check
+runs on the patched copy of release 2.3 (``make eco-src``), where all 24
+cases pass, and on release 2.2's model, where every 60-code case must fail
+(it settles 4.05% to 5.09% high). It then runs on the release 1.0 model,
+taken from commit 062e23b by ``git archive``, where it must fail: that model
+took the line minimum for the sync tip.
+
+``make eco-bench-check`` runs the patched bench's ``agc_write`` run, whose
+release 2.3 phases drive the pre-limit tip below 0 with noise and with a
+deep tip, on the patched RTL, where it must pass, and on release 2.2's,
+where it must fail in those phases alone.
 
 Power figures
 -------------
@@ -330,6 +341,20 @@ GDS, runs the early checks on both placements, and then ``make
 layout-checks``: the stage figures
 (setup and hold slack, router and antenna violations) against
 tb/pending, the floorplan and scan targets on the placed and final DEF,
-the gate-level checks and the equivalence proofs. ``make signoff`` rebuilds
-everything, runs the command whole at both levels (the partition first) and
-then all the checks above.
+the gate-level checks and the equivalence proofs. For release 2.3 it also
+runs the bench checks of the ECO configurations on the patched copy with
+``make eco-bench-check``, and the metal-only ECO on the base's routed
+partition with the command's frozen check and the ECO pair's floorplan, scan
+shift, equivalence and frozen-top checks. ``make signoff`` rebuilds
+everything, runs the command whole on the base's two levels and the ECO's
+two configurations (each partition before its top) and then all the checks
+above, the ECO pair's in a tree where the release's scripts find its
+databases under the release's names.
+
+A metal-only ECO is held by the command's frozen check (the base layers,
+pins, pin order and outline of the start database, and every shape of
+TopVia1 and TopMetal1) and by its goals of no cell added, removed, resized
+or moved. The top's own layout is compared with release 2.2's byte for byte
+(``make metal-top-frozen``), which a copy with one component moved must
+fail, since the command's frozen check refuses a start that equals the
+final layout.
