@@ -17,6 +17,23 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
+Releases 2.2 and 2.3
+--------------------
+
+Release 2.2 keeps release 2.1's outline, orientation, pins, pin order,
+supply pins, port budgets, resets and scan ports. Spare cells stand in its
+base layers, and its spare flops lengthen each partition's chains by six
+and the top's by five (section "Scan"). The top's clock now reaches the
+partitions' clock pins through buffers of its own along the south strip.
+
+Release 2.3 changes the partition's wiring alone, on the masks Via1 to
+Metal5, to fix the AGC's tip window (design review DR-30). The block's
+outline, pins, pin order, supply pins, chains and every view's interface
+are release 2.2's; the GDS, the partition's netlist, SPEF and timing views
+and the top's merged GDS are the ECO's (build/views_noise). Firmware sees
+the change only as an AGC that settles within its band with noise on the
+input ("MAPOCHO-ATVD interface", section "AGC control").
+
 Release 2.0
 -----------
 
