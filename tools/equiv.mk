@@ -14,6 +14,8 @@ equiv_design   = $(firstword $(wildcard designs/$(1).json) design.json)
 # comparison and scan_en is held low. test_mode stays free.
 EQUIV_SCAN_OUTPUTS := scan_out
 EQUIV_HOLD         := scan_en=0
+# a reset that both designs start from (PORT=VALUE), where a level needs one
+EQUIV_RESET        ?=
 
 .PHONY: equiv equiv-check $(addprefix equiv-,$(EQUIV_LEVELS)) $(addprefix equiv-check-,$(EQUIV_LEVELS))
 
@@ -24,7 +26,7 @@ equiv-check: $(addprefix equiv-check-,$(EQUIV_LEVELS))
 define equiv_job
 	@$(EQUIV_TOOL) job --design $(call equiv_design,$(1)) --tech $(B)/tech/tech.tcl --top $(1) \
 	  --partitions $(PARTITIONS_$(1)) --golden in/ref.v --boxes in/ref.v.boxes --candidate $(2) \
-	  --hold $(EQUIV_HOLD) --name $(3) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
+	  --hold $(EQUIV_HOLD) $(if $(EQUIV_RESET),--reset $(EQUIV_RESET)) --name $(3) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
 	  --libs $(B)/$(1)/equiv/in/libs.f --out $(B)/$(1)/equiv/$(3).yaml
 endef
 

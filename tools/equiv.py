@@ -114,6 +114,14 @@ def command_job(args):
         'control_rule: off',
         f'clock: {quoted(clocks)}',
         'constants: {' + ', '.join(f'{port}: {value}' for port, value in holds.items()) + '}',
+    ]
+    # A run that starts from a reset: after a metal-only ECO the search found
+    # no pairing of the registers from any power-up state (a spare flop holds
+    # a new register), and found one once both designs start from the reset.
+    if args.reset:
+        port, value = args.reset.split('=')
+        lines += ['reset: {%s: %s}' % (port, value), f'reset_cycles: {args.reset_cycles}']
+    lines += [
         f"report_json: '{args.name}.json'",
         f"log_file: '{args.name}_detail.log'",
         f'threads: {args.threads}',
@@ -143,6 +151,8 @@ def main():
     job.add_argument('--boxes', required=True)
     job.add_argument('--candidate', required=True)
     job.add_argument('--hold', nargs='*', default=[], help='PORT=VALUE')
+    job.add_argument('--reset', default='', help='PORT=VALUE held at the start of the run')
+    job.add_argument('--reset-cycles', type=int, default=4)
     job.add_argument('--name', required=True, help='stem of the report and the detail log')
     job.add_argument('--threads', type=int, default=4)
     job.add_argument('--budget', type=int, default=600, help='seconds')
