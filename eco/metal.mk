@@ -213,7 +213,8 @@ metal-layout-checks: metal $(METAL_RUN)/done metal-top-frozen
 	cd $(METAL_RUN) && python3 scripts/check_floorplan.py mapocho_atvd build/mapocho_atvd/final.def $(SC_LEFS) \
 	  build/atvd_channel/abstract/atvd_channel.lef
 	$(METAL_TREE_MAKE) gates GATES_STAGE=final
-	$(METAL_TREE_MAKE) equiv
+	$(METAL_TREE_MAKE) equiv-atvd_channel EQUIV_RESET=rst_core_n=0
+	$(METAL_TREE_MAKE) equiv-mapocho_atvd
 
 metal-signoff-checks: $(METAL_RUN)/done
 	$(METAL_TREE_MAKE) layout-targets flat-timing FLAT_PARTITION_ECO_SDC=$(METAL_SDC)
