@@ -55,7 +55,7 @@ The block is 3,300 x 2,121 um (6.9993 mm2) and is placed in R0 (``N`` in
 DEF), with its origin at the lower left corner. It must not be rotated or
 mirrored, because the pin groups on the south edge face their neighbours in
 the order that those neighbours expect. The table gives the floorplan as
-built at commit d71622b (run R018), in the block's own coordinates.
+built at commit 13e889e (run R021), in the block's own coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ Pins
 All signal pins sit on the die edge, 0.72 um deep. The south and north pins
 are on Metal4, 0.2 um wide, and the west pins on Metal3, 0.2 um high. The
 east edge has no signal pin. Positions are pin centres in the block's
-coordinates, as built at commit d71622b (run R018).
+coordinates, as built at commit 13e889e (run R021).
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,14 @@ bench cases for the held bench's weaknesses.
    SIGNOFF PASS atvd_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF PASS mapocho_atvd: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
+Both levels then ran again in the same checkout without ``--record``, held
+to the record that the release run wrote:
+
+.. code-block:: text
+
+   SIGNOFF PASS atvd_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS mapocho_atvd: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 Every own check passed but the correlation rows, listed in tb/pending: the
 two capacitance rows (52.8% and 49.8% of the nets over 100 um within 10%,
 against 90%) and, new in this release, the top's extracted setup WNS, 0.556
