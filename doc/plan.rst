@@ -690,6 +690,17 @@ keeps its scan connections. Its D pin, and RESET_B where the register needs a
 reset, move to the fix's nets, and a register behind a clock gate takes the
 gate's enable as a hold mux, because the spare is on the ungated clock.
 
+The fix of release 2.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.3 made DR-30's fix from these spares (R022). It took the 214
+cells of the table, 7 buffers that keep the reused nets within the fanout
+limit, and 17 pins of the old logic moved onto tie nets that the used
+spares had left. A block holds 6 buffers, so the mapping took the seventh
+from the other block. The paths from the clamp and the product into the tip
+sum are timed as two cycles (section AGC and clamp), since the old logic
+that the fix reads already ends late in the cycle.
+
 What a fix leaves
 ^^^^^^^^^^^^^^^^^
 
@@ -932,6 +943,14 @@ of the scaled sample before its limit at code 0 (clamp - p, limited to
 -2,048 to 4,095). The tip sits only 64 codes above that limit, and noise cut
 off at 0 would lift a mean of y, so that the loop settled high (design
 review, DR-30). Release 2.2 took the mean of y for the tip as well.
+
+The AGC forms the pre-limit value again in the sample's update cycle, from
+the clamp and the product, which still hold that sample's values because no
+two samples come in consecutive cycles. The product loads two cycles before
+the update and the clamp at least two, so the constraints of release 2.3
+time those paths into the tip sum as two cycles, and an assertion in the
+unit checks in every simulation that neither loads in the cycle before an
+update.
 
 .. list-table:: Averaging windows
    :header-rows: 1
