@@ -49,6 +49,12 @@ Release 2.1 against release 2.2
    * - partition utilization, placed and routed
      - 61.0%, 63.5%
      - 61.9%, 64.5%
+   * - clock buffers, gates, routed clock wire: partition
+     - 1,153, 115, 141.1 mm
+     - 1,289, 115, 146.9 mm
+   * - clock buffers, gates, routed clock wire: top
+     - 1,465, 74, 139.7 mm
+     - 1,457, 74, 141.2 mm
    * - partition setup, hold (sign-off)
      - +0.326 ns, +0.144 ns
      - +0.332 ns, +0.139 ns
@@ -83,9 +89,11 @@ Release 2.1 against release 2.2
      - 26 of 30, 18 of 20
      - 26 of 30, 18 of 20
 
-The spares cost 0.37 mW in the partition (26.24 to 26.61 mW), most of it the
-12 spare flops' clock pins and the leaves that feed them, and 1.3 mW for the
-whole block. Both power goals hold (31.2 and 134.2 mW).
+The spares cost 0.37 mW in the partition (26.24 to 26.61 mW), and 1.3 mW for
+the whole block. Most of it is clock: the partition's tree grew by 136
+buffers and 5.8 mm of wire, more than its 12 spare flops alone ask, since
+the two spare blocks beside the AGC moved its logic and the tree's clusters
+with it (not studied further). Both power goals hold (31.2 and 134.2 mW).
 
 Also passed: the floorplan checks of both levels, scan shift through all ten
 chains at gate level and the four-state reset check, equivalence of both
