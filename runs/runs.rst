@@ -504,6 +504,39 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 29,132
      - 471,238
+   * - R022
+     - 86a452a
+     - atvd_channel, ECO trials (three attempts)
+     - GDS, sign-off's checks in parts
+     - -3.192, +0.252, +0.332
+     - -30.434, 0, 0
+     - +0.139
+     - none
+     - 0
+     - 40,986
+     - 649,105
+   * - R023
+     - d7b5ad5
+     - atvd_channel_noise, release 2.3
+     - GDS, SIGNOFF PASS
+     - +0.332
+     - 0
+     - +0.139
+     - none
+     - 0
+     - 40,986
+     - 649,105
+   * - R023
+     - d7b5ad5
+     - mapocho_atvd_noise, release 2.3
+     - GDS, SIGNOFF PASS
+     - +0.529
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 29,132
+     - 471,238
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -521,8 +554,10 @@ and R016 (release 2.1's trial builds: clock gating, leaf clusters, the
 south strip's buffers and the flat reset bound), R017 (release 2.1's first
 whole sign-off: the reset bypass and the placed utilization) and R018
 (release 2.1: make signoff from a clean checkout), R019 (the top's own clock
-arrivals), R020 (the first release 2.2 run) and R021 (release 2.2: make
-signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018, R020 and R021 timing is sign-off's, after
+arrivals), R020 (the first release 2.2 run), R021 (release 2.2: make
+signoff from a clean checkout), R022 (the metal-only ECO's attempts) and R023
+(release 2.3: make signoff from a clean checkout, the base and the ECO
+pair). R004, R005, R009, R011, R014, R017, R018, R020, R021 and R023 timing is sign-off's, after
 extraction, and so are the rows marked so. R006 to R008, R012 and R013
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route

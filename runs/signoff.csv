@@ -29,6 +29,21 @@ atvd_channel_agc,setup_slack_ns,0.195733
 atvd_channel_agc,synth_cells,35358
 atvd_channel_agc,timed_endpoints,30028
 atvd_channel_agc,wire_length_um,1.59386e+06
+atvd_channel_noise,bench_cycles_per_sample,4
+atvd_channel_noise,cell_area_um2,649105
+atvd_channel_noise,core_area_um2,1.31698e+06
+atvd_channel_noise,die_area_um2,1.34206e+06
+atvd_channel_noise,excepted_endpoints,4876
+atvd_channel_noise,exceptions,12
+atvd_channel_noise,hold_slack_ns,0.13924
+atvd_channel_noise,max_delays_ns,15.384
+atvd_channel_noise,multicycles,3
+atvd_channel_noise,period_ns,7.692
+atvd_channel_noise,power_mw,26.6244
+atvd_channel_noise,setup_slack_ns,0.332063
+atvd_channel_noise,synth_cells,34385
+atvd_channel_noise,timed_endpoints,30335
+atvd_channel_noise,wire_length_um,1.66014e+06
 mapocho_atvd,bench_correlator_cycles,20199
 mapocho_atvd,bench_cycles_per_sample,4
 mapocho_atvd,cell_area_um2,471238
@@ -61,3 +76,19 @@ mapocho_atvd_agc,setup_slack_ns,0.617105
 mapocho_atvd_agc,synth_cells,19228
 mapocho_atvd_agc,timed_endpoints,22546
 mapocho_atvd_agc,wire_length_um,2.83312e+06
+mapocho_atvd_noise,bench_correlator_cycles,20199
+mapocho_atvd_noise,bench_cycles_per_sample,4
+mapocho_atvd_noise,cell_area_um2,471238
+mapocho_atvd_noise,core_area_um2,6.67374e+06
+mapocho_atvd_noise,die_area_um2,6.9993e+06
+mapocho_atvd_noise,excepted_endpoints,5828
+mapocho_atvd_noise,exceptions,16
+mapocho_atvd_noise,hold_slack_ns,0.13506
+mapocho_atvd_noise,max_delays_ns,43.076
+mapocho_atvd_noise,multicycles,3
+mapocho_atvd_noise,period_ns,7.692
+mapocho_atvd_noise,power_mw,115.779
+mapocho_atvd_noise,setup_slack_ns,0.529005
+mapocho_atvd_noise,synth_cells,19151
+mapocho_atvd_noise,timed_endpoints,22604
+mapocho_atvd_noise,wire_length_um,2.25395e+06
