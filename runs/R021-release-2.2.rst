@@ -46,6 +46,9 @@ Release 2.1 against release 2.2
    * - spares by kind, partition
      - 
      - nand2 148, nor2 92, o21ai 68, a21oi 68, inv 68, or2 34, xor2 36, xnor2 28, and2 20, mux2 20, buf_1 14, buf_2 6, sdfrbpq 12, tielo 168, tiehi 10
+   * - spares by kind, top
+     - 
+     - nand2 20, nor2 20, o21ai 10, a21oi 20, inv 20, or2 10, xor2 20, xnor2 10, and2 10, mux2 10, buf_1 10, sdfrbpq 10, tielo 50, tiehi 10
    * - partition utilization, placed and routed
      - 61.0%, 63.5%
      - 61.9%, 64.5%
