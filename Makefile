@@ -26,8 +26,6 @@ include tests/layout.mk
 include flow/views.mk
 include tests/integration.mk
 include tests/power.mk
-include eco/eco.mk
-include eco/metal.mk
 
 # the includes define targets of their own; the default stays the placement
 .DEFAULT_GOAL := all
@@ -149,8 +147,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-bench ci-layout layout-checks signoff $(foreach l,$(LEVELS),ci-bench-$(l))
 # Each step writes its output to $(CI_OUT)/logs/STEP.log and, once it ends,
 # its result and seconds to $(CI_OUT)/results/STEP, which .ci/run prints.
-CI_STEPS := ci-bench-atvd_channel ci-bench-mapocho_atvd ci-layout model-checks \
-            ci-bench-atvd_channel_noise ci-bench-mapocho_atvd_noise ci-metal
+CI_STEPS := ci-bench-atvd_channel ci-bench-mapocho_atvd ci-layout model-checks agc-faults
 ci: $(addprefix ci-step-,$(CI_STEPS))
 ci-step-%:
 	@mkdir -p $(CI_OUT)/logs $(CI_OUT)/results; rm -f $(CI_OUT)/results/$*
@@ -161,30 +158,31 @@ ci-step-%:
 
 # the reference model's own checks: the VSB coefficients against their
 # design, demodulation with sound at -10 and -26 dB, and the AGC's settling
-# on the patched copy of ECO noise
 .PHONY: model-checks model-check-agc
 model-checks: model-check-agc
 	python3 model/vsb_design.py --check
 	python3 model/check_sound.py
 
-# The settling check passes on the patched copy. It must fail on release
-# 2.2's model, which is main's, in every case with 60 codes of noise (the tip
-# window summed y after its limit at 0), and on the release 1.0 model
-# (062e23b), whose tip was the line minimum, or it would not see the faults
-# it is for.
-AGC_MAIN_LOG  := $(B)/model_check_agc_main.log
+# The settling check passes on this model. It must fail on release 2.2's
+# model (13e889e) in every case with 60 codes of noise (the tip window summed
+# y after its limit at 0), and on the release 1.0 model (062e23b), whose tip
+# was the line minimum, or it would not see the faults it is for. Both are
+# taken from their commits.
+AGC_R22_MODEL := $(B)/model_13e889e
 AGC_OLD_MODEL := $(B)/model_062e23b
-model-check-agc: $(ECO_SRC)/done
-	python3 model/check_agc.py --model $(ECO_SRC)
-	@mkdir -p $(B)
-	@if python3 model/check_agc.py --model . > $(AGC_MAIN_LOG) 2>&1; then \
+model-check-agc:
+	python3 model/check_agc.py --model .
+	@rm -rf $(AGC_R22_MODEL); mkdir -p $(AGC_R22_MODEL)
+	git archive 13e889e model | tar -x -C $(AGC_R22_MODEL)
+	@log=$(AGC_R22_MODEL)/check_agc.log; \
+	if python3 model/check_agc.py --model $(AGC_R22_MODEL) > $$log 2>&1; then \
 	  echo "FAIL the AGC settling check passed on the release 2.2 model"; exit 1; fi; \
-	grep -q ' runs in ' $(AGC_MAIN_LOG) || { tail -5 $(AGC_MAIN_LOG); \
+	grep -q ' runs in ' $$log || { tail -5 $$log; \
 	  echo "FAIL the AGC settling check did not finish on the release 2.2 model"; exit 1; }; \
-	cases=$$(grep -c ' dB noise 60 ' $(AGC_MAIN_LOG)); failed=$$(grep -c ' dB noise 60 .* mean .* FAIL$$' $(AGC_MAIN_LOG)); \
-	if [ $$cases -eq 0 ] || [ $$failed -ne $$cases ]; then grep ' dB noise ' $(AGC_MAIN_LOG); \
+	cases=$$(grep -c ' dB noise 60 ' $$log); failed=$$(grep -c ' dB noise 60 .* mean .* FAIL$$' $$log); \
+	if [ $$cases -eq 0 ] || [ $$failed -ne $$cases ]; then grep ' dB noise ' $$log; \
 	  echo "FAIL $$failed of $$cases cases with 60 codes of noise failed on the release 2.2 model, where all must"; exit 1; fi; \
-	echo "release 2.2 model: $$(grep -c ' dB noise .* FAIL$$' $(AGC_MAIN_LOG)) of $$(grep -c ' dB noise ' $(AGC_MAIN_LOG)) noise cases fail, all $$cases at 60 codes among them, as they must"
+	echo "release 2.2 model: $$(grep -c ' dB noise .* FAIL$$' $$log) of $$(grep -c ' dB noise ' $$log) noise cases fail, all $$cases at 60 codes among them, as they must"
 	@rm -rf $(AGC_OLD_MODEL); mkdir -p $(AGC_OLD_MODEL)
 	git archive 062e23b model | tar -x -C $(AGC_OLD_MODEL)
 	@if python3 model/check_agc.py --model $(AGC_OLD_MODEL) > $(AGC_OLD_MODEL)/check_agc.log 2>&1; then \
@@ -202,26 +200,6 @@ ci-bench-$(1):
 	signoff run signoff/$(1).toml --only $(CI_CHECKS) --out $(CI_OUT)/$(1) -j $(THREADS)
 endef
 $(foreach l,$(LEVELS),$(eval $(call ci_bench_rule,$(l))))
-
-# Release 2.3's ECO pair: the bench checks of its configurations on the
-# patched copy, and the metal-only ECO on the base's routed partition with
-# its frozen check and the pair's own layout checks
-# The steps of the ECO pair start once the model's checks have built the
-# patched copy, and the ECO's layout once the base is routed, since the
-# steps run as makes of their own side by side.
-ci-step-ci-bench-atvd_channel_noise ci-step-ci-bench-mapocho_atvd_noise: ci-step-model-checks
-ci-step-ci-metal: ci-step-ci-layout ci-step-model-checks
-ci-bench-atvd_channel_noise: $(METAL_PARTITION)/design.json
-	@mkdir -p $(CI_OUT)
-	signoff run signoff/atvd_channel_noise.toml --only $(CI_CHECKS) --out $(CI_OUT)/atvd_channel_noise -j $(THREADS)
-	$(MAKE) eco-bench-check
-ci-bench-mapocho_atvd_noise: $(METAL_TOP)/design.json
-	@mkdir -p $(CI_OUT)
-	signoff run signoff/mapocho_atvd_noise.toml --only $(CI_CHECKS) --out $(CI_OUT)/mapocho_atvd_noise -j $(THREADS)
-ci-metal:
-	$(MAKE) metal
-	signoff run signoff/atvd_channel_noise.toml --only frozen --out $(CI_OUT)/frozen-atvd_channel_noise
-	$(MAKE) metal-layout-checks
 
 ci-layout: final abstract-atvd_channel
 	@mkdir -p $(CI_OUT)
@@ -248,16 +226,10 @@ layout-checks:
 # run, which writes runs/signoff.csv. A --release run compares its figures
 # with that record, so it runs on its own afterwards.
 SIGNOFF_FLAGS ?=
-#
-# Release 2.3 adds the ECO pair (eco/metal.mk): its two configurations run
-# after the base's, on the ECO partition and the top merged with it, then
-# the pair's own checks.
-signoff: final abstract-atvd_channel views metal
+signoff: final abstract-atvd_channel views
 	signoff run signoff/atvd_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/mapocho_atvd.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/atvd_channel_noise.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/mapocho_atvd_noise.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-checks signoff-checks power-breakdown paced-power top-paced-power metal-checks
+	$(MAKE) -k layout-checks signoff-checks power-breakdown paced-power top-paced-power
 
 # power by unit, class and register group, from a whole sign-off run's
 # power table and activity (build/signoff/LEVEL), at its typical corner

@@ -116,4 +116,40 @@ bench-check: $(BENCH_DIR)/channel/obj/bench $(BENCH_DIR)/top/obj/bench
 	  echo "$$bench bench: $$(grep -m1 mismatch $(BENCH_DIR)/check/$$bench.log)"; \
 	done
 
+# The tip sum's datapath (design review, DR-30 and DR-50): the channel bench's
+# agc_write run must fail on each of four faulty copies of the AGC unit
+# (tests/agc_faults.py) and on release 2.2's unit (commit 13e889e), which
+# summed y, with video mismatches in its phases 8 and 9 alone, since the
+# earlier phases do not drive the tip below 0.
+#
+#   make agc-faults
+AGC_FAULTS    := tip_zero_extended tip_unsigned sum_wraps_17 lower_limit_2047 release_2_2
+AGC_FAULT_DIR := $(BENCH_DIR)/agc_faults
+AGC_UNIT      := rtl/channel/ch_agc.sv
+
+$(AGC_FAULT_DIR)/release_2_2/ch_agc.sv:
+	@rm -rf $(@D); mkdir -p $(@D)/tree
+	git archive 13e889e $(AGC_UNIT) | tar -x -C $(@D)/tree
+	@if cmp -s $(@D)/tree/$(AGC_UNIT) $(AGC_UNIT); then echo "FAIL release 2.2's AGC unit equals this one"; exit 1; fi
+	cp $(@D)/tree/$(AGC_UNIT) $@
+$(AGC_FAULT_DIR)/%/ch_agc.sv: $(AGC_UNIT) tests/agc_faults.py
+	@mkdir -p $(@D)
+	python3 tests/agc_faults.py --fault $* --rtl $(AGC_UNIT) --out $@
+
+$(foreach f,$(AGC_FAULTS),$(eval $(call bench_build,agc_faults/$(f),atvd_channel_tb,$(filter-out $(AGC_UNIT),$(BENCH_RTL_channel)) $(AGC_FAULT_DIR)/$(f)/ch_agc.sv $(BENCH_TB_channel),)))
+
+.PHONY: agc-faults
+agc-faults: $(foreach f,$(AGC_FAULTS),$(AGC_FAULT_DIR)/$(f)/obj/bench)
+	@failed=0; for fault in $(AGC_FAULTS); do \
+	  log=$(AGC_FAULT_DIR)/$$fault/run.agc_write.log; \
+	  $(AGC_FAULT_DIR)/$$fault/obj/bench +test=agc_write +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  first=$$(grep -m1 'phase [0-9]*: output .* mismatch' $$log); \
+	  if grep -q 'BENCH PASS' $$log; then echo "FAIL $$fault: agc_write passes"; failed=1; \
+	  elif ! grep -q 'phase [89]: output .* mismatch' $$log; then \
+	    grep -m3 -e ERROR -e 'BENCH FAIL' -e '%Error' $$log; echo "FAIL $$fault: no video mismatch in phase 8 or 9"; failed=1; \
+	  elif grep -q 'phase [0-7]: output .* mismatch' $$log; then \
+	    echo "FAIL $$fault: mismatch before phase 8: $$(grep -m1 'phase [0-7]: output' $$log)"; failed=1; \
+	  else echo "caught $$fault: $$first"; fi; \
+	done; test $$failed = 0
+
 .DEFAULT_GOAL := $(BENCH_GOAL)

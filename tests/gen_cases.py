@@ -1159,6 +1159,10 @@ def channel_agc_write():
     agc_gain_limits(case, preset)
     case.core_reset(delay=0)
     agc_clamp_alone(case)
+    case.core_reset(delay=0)
+    agc_noise(case)
+    case.core_reset(delay=0)
+    agc_deep_tip(case)
     return case
 
 
@@ -1252,6 +1256,83 @@ def agc_clamp_alone(case):
     case.wait_fed()
     case.wait_out()
     case.read(reg.AGC_STATE)
+
+
+def tip_updates(model, words):
+    """(word, tip_sum) of every gain update that words give, on a copy of model."""
+    model = copy.deepcopy(model)
+    updates = []
+    for index, word in enumerate(words):
+        agc = model.agc
+        hedge_known, vquiet = model.hedge_delay[0]
+        if hedge_known and vquiet and agc.enable and agc.level_valid and agc.tip_valid and agc.bp_count == 32:
+            updates.append((index, agc.tip_sum))
+        model.feed([word])
+    return updates
+
+
+def agc_tip_run(case, words, gain_word, clamp, minimum):
+    """Feed words with the loop on from gain_word and clamp, and read
+    AGC_STATE half a line after each gain update and at the end."""
+    model = case.models[0]
+    for _, address, value in signals.recommended_registers(sound_db=SOUND_DB):
+        if address == reg.AGC_CTRL:
+            value = gain_word
+        elif address == reg.AGC_CLAMP:
+            value = clamp & 0xFFFF
+        case.write(address, value)
+    updates = tip_updates(model, words)
+    if len(updates) < minimum:
+        raise ValueError('%d gain updates where the run needs %d' % (len(updates), minimum))
+    half = line_samples() // 2
+    reads = [(word + half, reg.AGC_STATE, None) for word, _ in updates if word + half < len(words)]
+    timed_accesses(case, words, AGC_EDGES, reads)
+    case.read(reg.AGC_STATE)
+    return updates
+
+
+# Noise of 60 codes rms in each component, with the loop started 20% above
+# the preset gain. The tip then sits below 0 before the limit, so that y
+# clips much of the window and every update here sums to a negative tip.
+AGC_NOISE_RMS = 60.0
+AGC_NOISE_FACTOR = 1.2
+AGC_NOISE_LINES = 4.2
+AGC_NOISE_UPDATES = 3
+
+
+def agc_noise(case):
+    gain, clamp = signals.agc_settings()
+    start = int(round(gain * AGC_NOISE_FACTOR))
+    start_clamp = int(round(960 + (clamp - 960) * start / gain))
+    words = synthesize(lines=AGC_NOISE_LINES, start_line=100, content='bars', sound_db=SOUND_DB,
+                       noise_rms=AGC_NOISE_RMS, seed=64).words
+    updates = agc_tip_run(case, words, signals.RECOMMENDED_AGC_LOOP | start, start_clamp, AGC_NOISE_UPDATES)
+    if any(tip_sum >= 0 for _, tip_sum in updates):
+        raise ValueError('a tip window with noise no longer sums below 0')
+
+
+# A flat white picture with the clamp 2,400 codes below the preset. Blanking
+# and the sync tip fall below 0 and only the picture crosses the slicer
+# level, so each edge is accepted where the picture ends and its tip window
+# lies in the next sync pulse, about 2,340 codes below 0 before the limit.
+# The gain shift is 0, because a shift of 3 would round away a tip one code
+# off the limit. The stream starts inside the picture, so that the first
+# edge already lies at its end. A first edge at a sync pulse would step the
+# line loop by 40 samples at the second edge, and at a word every four cycles
+# the FIFO would then drop samples that the expected video does not leave out.
+AGC_DEEP_OFFSET = 2400
+AGC_DEEP_START = 900
+AGC_DEEP_LINES = 4.3
+AGC_DEEP_LOOP = (1 << 24) | (2 << 20) | (0 << 16)
+
+
+def agc_deep_tip(case):
+    gain, clamp = signals.agc_settings()
+    words = synthesize(lines=AGC_DEEP_LINES, start_line=100, content='flat', flat_level=100.0, sound_db=SOUND_DB,
+                       seed=65).words[AGC_DEEP_START:]
+    updates = agc_tip_run(case, words, AGC_DEEP_LOOP | gain, clamp - AGC_DEEP_OFFSET, 2)
+    if updates[0][1] != -2048 << 5:
+        raise ValueError('the first tip window no longer sits at the lower limit (sum %d)' % updates[0][1])
 
 
 def channel_taps(taps):

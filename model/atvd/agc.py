@@ -43,7 +43,8 @@ class Agc:
 
     def step(self, v, hedge_known, vquiet):
         p = (v * self.gain) >> 10
-        y = usat(self.clamp - p, 12)
+        difference = self.clamp - p
+        y = usat(difference, 12)
 
         if hedge_known:
             full = self.bp_count == 1 << WINDOW_SHIFT
@@ -67,7 +68,9 @@ class Agc:
         else:
             window = self.position >> WINDOW_SHIFT
             if window == TIP_WINDOW:
-                self.tip_sum += y
+                # Sum the value before the limit of y at 0, because the tip
+                # sits only 64 codes above it and clipped noise lifts the mean.
+                self.tip_sum += clip(difference, -2048, 4095)
                 if y >= THR:
                     self.tip_valid = False
             elif window == BACK_PORCH_WINDOW:
