@@ -224,8 +224,8 @@ gain by 0.2%, as the plan expects. It found the rows below.
    * - DR-30
      - The tip window sums y after its limit at 0, and the tip sits only 64 codes above that limit, so noise lifts the tip mean and the loop settles high. With Gaussian noise of 40 input codes rms in each component against a tip of 1,200 (about 35 dB carrier to noise in 4 MHz) the gain settles 2.0% high in both standards, outside the band of 1.49%. At 60 codes (31 dB) it settles 5.1% (525) and 5.6% (625) high. There the tip carries 119 codes rms of noise on y, 42% of the window reads 0, and the window mean is 67 where the mean before the limit is 28.
      - moderate
-     - Sum the value before the limit (clamp - p, limited to -2,048 to 4,095, which makes ``tip_sum`` 18 bits signed) and keep the test against the slicer level on y. Fixed in release 2.3 as a metal-only ECO of spare cells (R022, R023). In the model the mean gain then lies within 0.5% of the nominal at 40 and 60 codes rms in both standards. At 90 codes (28 dB) the means lie within 1.1%, but the gain wanders by -4.4% to +5.0% from line to line, so the first reading of 0.8% holds for the mean alone.
-     - AGC settling check, eight noise cases (40 and 60 codes rms in each component, both standards, started 20% high and low, the mean gain from the 100th accepted edge in the band), in CI on the patched copy of ECO noise (release 2.3), where the means lie 0.12% to 0.47% low. On the release 2.2 model the cases at 60 codes fail (+4.05% to +5.09%), as do those at 40 codes started high (+1.70% and +1.76%), while those started low pass (+1.19% and +1.23%). Channel bench ``agc_write`` in the patched copy, phases 8 and 9: noise of 60 codes rms from a gain 20% above the preset (three updates with negative tip sums) and a tip window held at -2,048 with gain shift 0, compared word for word with the model and with ``AGC_STATE`` read after each update. The run fails on the release 2.2 RTL (make eco-bench-check) and on trial copies with the tip zero-extended or unsigned, the tip sum wrapping at 17 bits, or a lower limit of -2,047 (Testbench cases, "Release 2.3 cases").
+     - Sum the value before the limit (clamp - p, limited to -2,048 to 4,095, which makes ``tip_sum`` 18 bits signed) and keep the test against the slicer level on y. Fixed in release 2.3 as a metal-only ECO of spare cells (R022, R023), and in the RTL from release 2.4. In the model the mean gain then lies within 0.5% of the nominal at 40 and 60 codes rms in both standards. At 90 codes (28 dB) the means lie within 1.1%, but the gain wanders by -4.4% to +5.0% from line to line, so the first reading of 0.8% holds for the mean alone.
+     - AGC settling check, eight noise cases (40 and 60 codes rms in each component, both standards, started 20% high and low, the mean gain from the 100th accepted edge in the band), in CI (make model-checks), where the means lie 0.12% to 0.47% low. The same check runs on the release 2.2 model taken from commit 13e889e, where the cases at 60 codes must fail (+4.05% to +5.09%), as do those at 40 codes started high (+1.70% and +1.76%), while those started low pass (+1.19% and +1.23%). Channel bench ``agc_write``, phases 8 and 9, in every bench run and in CI: noise of 60 codes rms from a gain 20% above the preset (three updates with negative tip sums) and a tip window held at -2,048 with gain shift 0, compared word for word with the model and with ``AGC_STATE`` read after each update. make agc-faults, in CI, runs it on release 2.2's unit and on copies with the tip zero-extended or unsigned, the tip sum wrapping at 17 bits, or a lower limit of -2,047, and each must fail (Testbench cases, "Tip sum cases").
    * - DR-31
      - A dropout of 10 lines (carrier off) ends 400 samples into the last broad pulse of a field. The sync unit accepts the fall at the return, but the run below the slicer level is then only 331 samples long, so no vertical sync is found and ``vquiet`` stays high. Both windows of that edge lie in the broad pulse, and the next edge updates from a depth of about 0. The gain steps from 3,058 to 3,170 and the clamp from 3,643 to 3,866, which puts blanking at 1,085. The gain is back in its band after 24 lines and the clamp after 56 (within 8 codes), in both standards. Any return from 303 to 507 samples into that pulse does the same. Release 1.0 took the same step, but the plan (AGC and clamp, special cases) now states that the vertical sync keeps the loop out of the broad pulses.
      - moderate
@@ -373,7 +373,7 @@ sum at both limits (-65,536 and 131,040), the gain error with a tip of
      - Nothing checked the RTL side of the change: DR-30's check runs on the model alone, and at the nominal preset the pre-limit tip is about +64, so it seldom goes negative. Four faults of the new datapath (the tip zero-extended in the gain error, an unsigned tip, a sum that wraps at 17 bits, a lower limit of -2,047) passed every check that DR-30 named.
      - moderate
      - Channel bench cases in the patch that drive the pre-limit tip negative, compared word for word with the patched model, which must fail on the release 2.2 RTL.
-     - The channel bench's release 2.3 cases (tests/README.rst), in the ECO's sign-off runs and in CI.
+     - The channel bench's tip sum cases (Testbench cases, "Tip sum cases"), in every bench run, and make agc-faults in CI, which runs them on the four faults.
    * - DR-51
      - The new assertion stood in a block without the asynchronous reset and tested ``rst_n`` there, so lint flagged ``rst_n`` as both synchronous and asynchronous.
      - minor

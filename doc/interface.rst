@@ -504,12 +504,17 @@ Noise
 
 From release 2.3 the tip window sums the scaled sample before its limit at
 code 0, so noise no longer lifts the tip mean, and firmware holds the loop
-for echoes only. With 40 and 60 input codes rms in each component (about 35
-and 31 dB carrier to noise in 4 MHz) the gain's mean then stays within 0.5%
-of the nominal gain in the model. The gain still wanders around that mean
-from line to line, by up to 2.3% at 60 codes. No register changes with
-release 2.3. ``AGC_STATE`` shows the gain and clamp as before, and no
-register shows the tip.
+for echoes only. Release 2.3 made this change by a metal-only fix, and
+release 2.4 carries the same function in its RTL. With 40 and 60 input codes
+rms in each component (about 35 and 31 dB carrier to noise in 4 MHz) the
+gain's mean then stays within 0.5% of the nominal gain in the model. The
+gain still wanders around that mean from line to line, by up to 2.3% at 60
+codes. No register changes with either release. ``AGC_STATE`` shows the gain
+and clamp as before, and no register shows the tip. Inside the unit each
+summed value lies from -2,048 to 4,095, so the tip can now be negative (from
+-2,048 up), where it was 0 to 4,095 before. A deep tip below code 0 (a clamp
+far too low, for example) therefore moves the gain by its full error, where
+release 2.2 saw a tip of 0.
 
 In release 2.2 the tip window sums y after its limit at code 0, and the tip
 sits only 64 codes above that limit, so noise lifts the tip mean and the loop

@@ -938,19 +938,21 @@ minus tip) of 896 and the clamp towards a level of 960. The gain needs a tip
 window that lay wholly below the slicer level, but the clamp only needs a
 full back-porch window.
 
-The back-porch level is the mean of y. From release 2.3 the tip is the mean
-of the scaled sample before its limit at code 0 (clamp - p, limited to
--2,048 to 4,095). The tip sits only 64 codes above that limit, and noise cut
-off at 0 would lift a mean of y, so that the loop settled high (design
-review, DR-30). Release 2.2 took the mean of y for the tip as well.
+The back-porch level is the mean of y. The tip is the mean of the scaled
+sample before its limit at code 0 (clamp - p, limited to -2,048 to 4,095).
+The tip sits only 64 codes above that limit, and noise cut off at 0 would
+lift a mean of y, so that the loop settled high (design review, DR-30).
+Release 2.2 took the mean of y for the tip as well, release 2.3 changed it
+by a metal-only fix, and from release 2.4 the change is in the RTL.
 
 The AGC forms the pre-limit value again in the sample's update cycle, from
-the clamp and the product, which still hold that sample's values because no
-two samples come in consecutive cycles. The product loads two cycles before
-the update and the clamp at least two, so the constraints of release 2.3
-time those paths into the tip sum as two cycles, and an assertion in the
-unit checks in every simulation that neither loads in the cycle before an
-update.
+the clamp and the product. Both still hold that sample's values then,
+because no two samples come in consecutive cycles: the product loads two
+cycles before the update and the clamp at least two. An assertion in the
+unit checks this premise in every simulation. A build from the RTL places
+the limit and the sum beside the subtraction that makes y, so the path into
+the tip sum is timed as one cycle. Release 2.3's fix reused old logic that
+ended late in the cycle and needed a two-cycle exception on these paths.
 
 .. list-table:: Averaging windows
    :header-rows: 1
