@@ -39,6 +39,29 @@ DROPOUT_LEAD_LINES = 25
 NOISE_LEVELS = (40.0, 60.0)
 NOISE_SOUND_DB = -26.0
 
+# Echoes of 65 to 230 samples put the delayed sync pulse into the back-porch
+# window, and from about 100 samples the delayed blanking into the tip window.
+# Each echo run is judged against the preset for its echo, from the mean gain
+# at the accepted edges from the line limit to the end.
+ECHO_DELAYS = (70, 100, 150, 215)
+ECHO_SOUND_DB = -26.0
+GAIN_LIMIT = 4095
+
+# Firmware holds the loop while an echo stands at 1/128 of the main path or
+# more (-42.14 dB), so the strongest echo the loop must handle lies just under
+# that. The error grows with the echo's level, so this level bounds every
+# weaker echo. The mean must stay within the interface's figure, and the gain
+# in the band from the line limit to the end.
+WEAK_ECHO_DB = -42.2
+WEAK_ECHO_SHARE = 0.0135
+
+# At -16 dB firmware holds the loop. These runs show what the loop would do,
+# and each mean must lie in the range that the design review (DR-29) gives
+# for its delay, as a share of the preset. At 100 and 150 samples the gain
+# runs to its limit.
+STRONG_ECHO_DB = -16.0
+STRONG_ECHO_RANGES = {70: (-0.11, -0.09), 100: (0.15, 0.16), 150: (0.15, 0.16), 215: (0.07, 0.09)}
+
 # 260 lines from frame line 100 hold the vertical interval of field B in both
 # standards (about lines 165 and 215 of the run).
 START_LINE = 100
@@ -57,7 +80,7 @@ TIMEOUT = 900
 
 def cases():
     common = dict(tip=TIP, preset_tip=TIP, dropout=False, noise=0.0, lines=LINES, entry_lines=ENTRY_LINES,
-                  missed_edges=0)
+                  missed_edges=0, echo_level=None)
     for standard in (525, 625):
         for sound_db in SOUND_LEVELS:
             for factor in START_FACTORS:
@@ -74,6 +97,12 @@ def cases():
         for noise in NOISE_LEVELS:
             for factor in START_FACTORS:
                 yield dict(common, standard=standard, sound_db=NOISE_SOUND_DB, echoes=(), factor=factor, noise=noise)
+    for standard in (525, 625):
+        for level in (WEAK_ECHO_DB, STRONG_ECHO_DB):
+            for delay in ECHO_DELAYS:
+                for factor in START_FACTORS:
+                    yield dict(common, standard=standard, sound_db=ECHO_SOUND_DB, echoes=((delay, level),),
+                               factor=factor, echo_level=level)
 
 
 def add_dropout(signals, synthesis, standard):
@@ -120,7 +149,13 @@ def run_case(root, case):
         # gain is the one without echo.
         nominal, _ = signals.agc_settings(standard, tip_amplitude=case['tip'])
         preset, preset_clamp = signals.agc_settings(standard, tip_amplitude=case['preset_tip'])
-        gain = int(round(preset * case['factor']))
+        if case['echo_level'] is not None:
+            preset, preset_clamp = signals.agc_settings(standard, tip_amplitude=case['tip'], echoes=case['echoes'])
+            nominal = preset
+
+        # 20% above the -16 dB preset is past the gain's 12 bits, so that run
+        # starts at the limit (15.5% above).
+        gain = min(GAIN_LIMIT, int(round(preset * case['factor'])))
         clamp = int(round(960 + (preset_clamp - 960) * gain / preset))
 
         if case['dropout']:
@@ -156,6 +191,20 @@ def run_case(root, case):
             raise RuntimeError('the dropout should lose sync and leave no vertical sync in the run')
         _, bound = limits(signals)
 
+        if case['echo_level'] is not None:
+            settled_gains = [gains[n] for n in edges[case['entry_lines']:]]
+            settled = sum(settled_gains) / len(settled_gains)
+            error = settled / nominal - 1
+            if case['echo_level'] == WEAK_ECHO_DB:
+                lower, upper = -WEAK_ECHO_SHARE, WEAK_ECHO_SHARE
+                in_band = all(abs(value / nominal - 1) <= bound for value in settled_gains)
+            else:
+                lower, upper = STRONG_ECHO_RANGES[case['echoes'][0][0]]
+                in_band = True
+            return dict(case, nominal=nominal, start=gain, settled=settled, entry=None, edges=len(edges),
+                        lowest=min(settled_gains), highest=max(settled_gains), lower=lower, upper=upper,
+                        passed=lower <= error <= upper and in_band, error=None)
+
         if case['noise']:
             settled_gains = [gains[n] for n in edges[case['entry_lines']:]]
             settled = sum(settled_gains) / len(settled_gains)
@@ -179,6 +228,8 @@ def describe(result):
         kind = 'dropout'
     elif result['noise']:
         kind = 'noise %.0f' % result['noise']
+    elif result['echo_level'] is not None:
+        kind = 'echo %d at %.1f dB' % result['echoes'][0][:2]
     elif result['echoes']:
         kind = 'echo'
     elif result['tip'] != result['preset_tip']:
@@ -191,6 +242,12 @@ def describe(result):
     if result['error']:
         return '%s  cannot run (%s)  FAIL' % (name, result['error'])
     verdict = 'PASS' if result['passed'] else 'FAIL'
+    if result['echo_level'] is not None:
+        return '%s  gain %5d -> mean %7.1f of preset %5d (%+6.2f%%, bound %+.2f%% to %+.2f%%) from edge %d of %d, ' \
+            '%d to %d  %s' % (
+                name, result['start'], result['settled'], result['nominal'],
+                100 * (result['settled'] / result['nominal'] - 1), 100 * result['lower'], 100 * result['upper'],
+                result['entry_lines'], result['edges'], result['lowest'], result['highest'], verdict)
     if result['noise']:
         return '%s  gain %5d -> mean %7.1f of %5d (%+6.2f%%) from edge %d of %d, %d to %d  %s' % (
             name, result['start'], result['settled'], result['nominal'],
@@ -221,6 +278,9 @@ def main():
     print('bound: settled gain within %.2f%% of the nominal gain (dead band %.2f%% + %.1f%%), '
           'in band by the line limit and to the end, or with noise its mean from the line limit to the end'
           % (100 * bound, 100 * dead_band, 100 * ESTIMATOR_SHARE))
+    print('echoes at %.1f dB: mean gain within %.2f%% of the preset for the echo and the gain in its band '
+          'from the line limit, at %.1f dB: mean gain in the range given for the delay'
+          % (WEAK_ECHO_DB, 100 * WEAK_ECHO_SHARE, STRONG_ECHO_DB))
 
     todo = list(cases())
     failed = False
