@@ -217,10 +217,10 @@ gain by 0.2%, as the plan expects. It found the rows below.
      - Fixed in the patch. A second valid bit, ``level_valid``, is set at an accepted edge and cleared by a gain or clamp load like ``tip_valid``. The clamp follows every full back-porch window under ``level_valid``, and the gain also needs ``tip_valid``. Blanking then rises above the slicer level and the edges return to the sync pulses. With a tip of 1,560 at the preset for 1,200 the gain first rises to 3,634 (525) and 3,636 (625), enters the band after 130 edges and ends at 2,350 and 2,351 against 2,354. A simulation of the AGC and sync units fed from the model matches it bit for bit in this case (no committed run). As a step at line 40 the gain is in the band again from line 179 (525) and 174 (625). Tips of 1,800 and 1,920 from reset first drive the gain to 4,095 and enter the band from lines 192 to 208, ending within 0.16% of 2,040 and 1,912 (model, 300 lines).
      - AGC settling check, case "tip 1560" in both standards (in band within 160 edges and to the end of 260 lines), in CI since release 2.0.
    * - DR-29
-     - Echoes of about 65 to 230 samples put the delayed sync pulse into the back-porch window, and beyond about 100 samples the tip window holds the delayed front porch or picture, so both windows lose depth. With one echo at -16 dB the loop settles 4.4% (70 samples) to 29% (90 samples) above the gain without echo. From 100 to 200 samples it runs to the gain limit of 4,095, which is 15.5% above the preset of 3,545 for a long echo, and at 215 and 230 samples it ends 7.4% and 2.4% above that preset. At -26 dB it ends 4.3% to 5.7% above its preset from 100 to 200 samples. The two standards agree within 0.5%. Release 1.0, whose tip was the line minimum, settled at 3,156 to 3,587 for 100 to 200 samples at -16 dB. The plan (AGC and clamp) names only 55 to 98 samples and says that the preset serves longer echoes.
+     - Echoes of about 65 to 230 samples put the delayed sync pulse into the back-porch window, and beyond about 100 samples the tip window holds the delayed front porch or picture, so both windows lose depth. We compare the mean gain from the 100th accepted edge, with sound at -26 dB and started 20% high and low, with the preset for the echo (3,545 at -16 dB, where the gain without echo is 3,060). With one echo at -16 dB the loop ends 9.7% to 10.5% below that preset at 70 samples (3.7% to 4.7% above the gain without echo), runs to the gain limit of 4,095 (15.5% above) at 100 and 150 samples, and ends 7.2% to 8.0% above it at 215 samples (AGC settling check, ``make model-checks``). With no committed run, 90 samples ended 26.3% to 27.4% above the gain without echo, 200 samples at the gain limit and 230 samples 2.2% to 3.0% above the preset, and at -26 dB the loop ended 4.2% to 6.2% above its preset of 3,213 from 100 to 200 samples. The two standards agree within 0.3%. Release 1.0, whose tip was the line minimum, settled at 3,156 to 3,587 for 100 to 200 samples at -16 dB. The plan (AGC and clamp) names only 55 to 98 samples and says that the preset serves longer echoes.
      - moderate
-     - No window placement avoids it, because a delayed sync pulse passes through any window after the sync pulse. The plan should give the range of delays with these figures. Firmware, which reads the echoes from the correlator, holds the loop and sets the gain itself while an echo of 65 to 230 samples stands above -36 dB. At -36 dB the error stays within 1.35% of the preset, and at -32 dB it reaches 2.5%.
-     - None yet. The AGC settling check should add echoes of 70, 100, 150 and 215 samples at -16 and -36 dB.
+     - No window placement avoids it, because a delayed sync pulse passes through any window after the sync pulse. The plan should give the range of delays with these figures. Firmware, which reads the echoes from the correlator, holds the loop and sets the gain itself while an echo of 65 to 230 samples stands at 1/128 of the main path or more (-42.1 dB). The threshold was 1/64 (-36.1 dB), but just under it, at -36.2 dB, the mean gain lies from 1.78% below (70 samples, started low) to 1.77% above (150 samples, started high) the preset, outside the band of 1.49% (the settling check with its weak echoes set to -36.2 dB). Under 1/80 (-38.2 dB) the 70-sample echo started low still ends 1.56% below, and at -32 dB the error reaches 3.0% (no committed run). At -42.2 dB the mean stays within 1.30% of the preset. Note that the correlation of a GCR without any echo already lists side lobes inside that range and above either threshold: 3.2% of the main peak at lag 69 in the second example of Reference model, "Running a case", run without its echo and with ``--guard 8``, and 2.9% and 3.3% at lags 72 and 179 with the same capture in 525. Firmware therefore cannot yet tell a weak echo from the GCR's own side lobes, and that part is open.
+     - AGC settling check, 32 echo cases in ``make model-checks`` and CI: echoes of 70, 100, 150 and 215 samples at -42.2 and -16 dB, both standards, started 20% high and low (at -16 dB the high start is the gain limit), with the mean gain from the 100th accepted edge against the preset for the echo. At -42.2 dB the mean must lie within 1.35% of the preset and the gain in the band from the 100th edge (-1.30% to +0.83%). At -16 dB the mean must lie from -11% to -9% at 70 samples, +15% to +16% at 100 and 150, and +7% to +9% at 215. With the weak level set to -36.2 dB, 6 of the 16 weak cases fail, and a model copy with the tip window at samples 32 to 63 fails the four 70-sample cases at -16 dB.
    * - DR-30
      - The tip window sums y after its limit at 0, and the tip sits only 64 codes above that limit, so noise lifts the tip mean and the loop settles high. With Gaussian noise of 40 input codes rms in each component against a tip of 1,200 (about 35 dB carrier to noise in 4 MHz) the gain settles 2.0% high in both standards, outside the band of 1.49%. At 60 codes (31 dB) it settles 5.1% (525) and 5.6% (625) high. There the tip carries 119 codes rms of noise on y, 42% of the window reads 0, and the window mean is 67 where the mean before the limit is 28.
      - moderate
