@@ -480,24 +480,31 @@ Echoes
 
 Echoes of about 65 to 230 samples put the delayed sync pulse into the
 back-porch window, and beyond about 100 samples the delayed front porch or
-picture into the tip window. Above -36 dB they move the settled gain by up to
-29%. Firmware finds them in the correlator's peak table, whose lags are
-samples at the line-locked rate and for these bounds equal input samples.
+picture into the tip window. With an echo of -16 dB the loop would settle
+from 10.5% below to 15.5% above the preset for that echo, the upper end being
+the gain limit of 4,095 (AGC settling check, ``make model-checks``). Firmware
+finds them in the correlator's peak table, whose lags are samples at the
+line-locked rate and for these bounds equal input samples.
 
 #. After each correlator run on the channel (``CORR_STATUS`` bit 1), read
    ``PEAK_COUNT`` bits 3:0, and ``PEAK_LAG[i]`` bits 9:0 and ``PEAK_VAL[i]``
    for i from 0 to ``PEAK_COUNT`` - 1. Entry 0 is the main path.
 #. An echo stands when an entry i of 1 or more has a delay of 65 to 230
    (``PEAK_LAG[i]`` less ``PEAK_LAG[0]``) and a magnitude ``PEAK_VAL[i]`` of
-   at least 1/64 of that of ``PEAK_VAL[0]`` (-36 dB).
+   at least 1/128 of that of ``PEAK_VAL[0]`` (-42.1 dB).
 #. When an echo first stands, write ``AGC_CTRL`` with the kept gain in bits
    11:0, the shifts in use in bits 19:16 and 23:20, and bit 24 clear. Then
    write ``AGC_CLAMP`` with the kept clamp in bits 15:0.
 #. When a later run shows no such echo, read ``AGC_STATE`` bits 11:0 and
    write ``AGC_CTRL`` with that gain, the same shifts and bit 24 set.
 
-A weaker echo needs no hold, because at -36 dB the settled gain stays within
-1.35% of the preset.
+A weaker echo needs no hold, because just below that threshold (-42.2 dB)
+the mean settled gain stays within 1.35% of the preset for the echo (at most
+1.30%) and the gain within the band of 1.49% (AGC settling check). Just
+below 1/64 (-36.2 dB) the mean lies up to 1.8% from that preset, outside the
+band, so the threshold is 1/128. Note that the GCR's own correlation side
+lobes reach about 3% of the main peak in this range of lags (design review
+row DR-29), so the comparison cannot yet tell a weak echo from them.
 
 Noise
 """""
