@@ -293,15 +293,26 @@ the model from gains 20% above and below the nominal one, with sound at -10
 and -26 dB, the workload's echo, a tip 30% stronger than the preset's and a
 dropout that ends inside a broad pulse, in both standards, and holds the
 settled gain to 1.49% of the nominal one and its entry into that band to the
-stated number of lines. From release 2.3 it also adds Gaussian noise of 40
-and 60 codes rms in each input component, in both standards, started 20%
-above and below, and holds the mean gain from the 100th accepted edge on to
-the same band, because noise makes the gain wander round its mean. The check
-runs on the patched copy of release 2.3 (``make eco-src``), where all 24
-cases pass, and on release 2.2's model, where every 60-code case must fail
-(it settles 4.05% to 5.09% high). It then runs on the release 1.0 model,
-taken from commit 062e23b by ``git archive``, where it must fail: that model
-took the line minimum for the sync tip.
+stated number of lines. It also adds Gaussian noise of 40 and 60 codes rms
+in each input component, in both standards, started 20% above and below, and
+holds the mean gain from the 100th accepted edge on to the same band,
+because noise makes the gain wander round its mean.
+
+Echoes of 70, 100, 150 and 215 samples are run at -42.2 and -16 dB, in both
+standards and from both starts, and judged by the mean gain from the 100th
+accepted edge against the preset for the echo. At -42.2 dB, just under the
+level at which firmware holds the loop, the mean must lie within 1.35% of
+that preset and the gain in the band. At -16 dB firmware holds the loop, and
+the mean must lie in the range that design review row DR-29 gives for each
+delay, so that the check fails when the loop no longer behaves as the
+interface states. All 56 cases pass on this tree, in about 110 s with four
+processes. The check then runs on release 2.2's model, taken from commit
+13e889e by ``git archive``, where every 60-code case must fail (it settles
+4.05% to 5.09% high) while its 32 echo cases pass, and on the release 1.0
+model (062e23b), where it must fail: that model took the line minimum for the
+sync tip, and 54 of the 56 cases fail there, every echo case among them.
+With the echo cases the three runs of ``make model-check-agc`` take about 5.7
+minutes.
 
 ``make eco-bench-check`` runs the patched bench's ``agc_write`` run, whose
 release 2.3 phases drive the pre-limit tip below 0 with noise and with a
