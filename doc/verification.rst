@@ -314,10 +314,11 @@ sync tip, and 54 of the 56 cases fail there, every echo case among them.
 With the echo cases the three runs of ``make model-check-agc`` take about 5.7
 minutes.
 
-``make eco-bench-check`` runs the patched bench's ``agc_write`` run, whose
-release 2.3 phases drive the pre-limit tip below 0 with noise and with a
-deep tip, on the patched RTL, where it must pass, and on release 2.2's,
-where it must fail in those phases alone.
+The channel bench's ``agc_write`` run has two phases (8 and 9) that drive
+the pre-limit tip below 0 with noise and with a deep tip. ``make
+agc-faults`` runs it on four faulty copies of the AGC unit and on release
+2.2's unit, and each must fail in those phases alone (Testbench cases, "Tip
+sum cases").
 
 Power figures
 -------------
@@ -352,20 +353,12 @@ GDS, runs the early checks on both placements, and then ``make
 layout-checks``: the stage figures
 (setup and hold slack, router and antenna violations) against
 tb/pending, the floorplan and scan targets on the placed and final DEF,
-the gate-level checks and the equivalence proofs. For release 2.3 it also
-runs the bench checks of the ECO configurations on the patched copy with
-``make eco-bench-check``, and the metal-only ECO on the base's routed
-partition with the command's frozen check and the ECO pair's floorplan, scan
-shift, equivalence and frozen-top checks. ``make signoff`` rebuilds
-everything, runs the command whole on the base's two levels and the ECO's
-two configurations (each partition before its top) and then all the checks
-above, the ECO pair's in a tree where the release's scripts find its
-databases under the release's names.
+the gate-level checks and the equivalence proofs. It also runs ``make
+agc-faults``. ``make signoff`` rebuilds everything, runs the command whole
+on both levels (the partition before the top) and then all the checks
+above.
 
-A metal-only ECO is held by the command's frozen check (the base layers,
-pins, pin order and outline of the start database, and every shape of
-TopVia1 and TopMetal1) and by its goals of no cell added, removed, resized
-or moved. The top's own layout is compared with release 2.2's byte for byte
-(``make metal-top-frozen``), which a copy with one component moved must
-fail, since the command's frozen check refuses a start that equals the
-final layout.
+Release 2.3 was a metal-only ECO, with two sign-off configurations of its
+own and checks that held the base layers and the top's layout (its tree at
+commit d7b5ad5). Release 2.4 builds the same function from the RTL, so those
+configurations and checks are not in this tree.
