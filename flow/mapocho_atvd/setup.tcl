@@ -120,7 +120,48 @@ proc level_after_first_placement {} {
     if {$gate eq "NULL"} { error "reset tree: u_top_reset.g_gate.u_release_gate is missing" }
     top_reset_tree [[$gate findITerm X] getNet] top_reset_tree sg13g2_buf_16 sg13g2_buf_8 6
     top_long_net_drivers sg13g2_buf_8 1000.0 600.0
+    top_scan_en_branch sg13g2_buf_16
     global_connect
+}
+
+# ---- scan_en to the partitions: a branch of its own
+# Behind its port buffer scan_en splits at once: one fixed buffer drives the
+# partitions' scan_en pins, another the tree to the top's scan flops and
+# clock gates. Both are kept from the repairs, which otherwise fold the four
+# pins into that tree: the route then ran through 15 buf_2 stages, built
+# against the 5.4 ns that the bound leaves before the tree, and the tree
+# stage's setup repair opened on it at -0.92 ns, with the correlator's lanes
+# left deep (release 2.2 and trial builds).
+proc top_scan_en_branch {cell} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::setup(partitions)} { lappend pins [$inst findITerm scan_en] }
+    }
+    set net [[lindex $pins 0] getNet]
+    foreach pin $pins {
+        if {[$pin getNet] ne $net} { error "scan_en branch: the partitions' scan_en pins are on different nets" }
+    }
+    if {[llength [$net getBTerms]]} { error "scan_en branch: [$net getName] has no port buffer" }
+    set driver [top_driver $net]
+    if {$driver eq ""} { error "scan_en branch: [$net getName] has no driver" }
+    lassign [$driver getAvgXY] ok x y
+    set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+
+    set partitions [top_buffer $cell scan_en_partitions $x $y]
+    set partitions_net [odb::dbNet_create $block scan_en_partitions_net]
+    set flops [top_buffer $cell scan_en_flops $x $y]
+    set flops_net [odb::dbNet_create $block scan_en_flops_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect [expr {$iterm in $pins ? $partitions_net : $flops_net}]
+    }
+    foreach {buffer out} [list $partitions $partitions_net $flops $flops_net] {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+    }
+    set_dont_touch [get_cells {scan_en_partitions scan_en_flops}]
+    flow_note "scan_en branch: [llength $pins] partition pins and [expr {[llength $loads] - [llength $pins]}] other loads split behind [$net getName]"
 }
 
 # ---- antenna diodes at the partitions' edges
