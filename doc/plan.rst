@@ -186,6 +186,18 @@ every gated register sees clock edges while its reset is asserted. A
 simulator that starts with the reset already low sees no reset edge, and
 registers behind a closed gate then never take their reset values.
 
+A partition's ``clk_core`` tree is built by the tree builder from its clock
+pin, with leaf clusters of at most 8 sinks and 100 um across, and leaves
+that aim at 0.125 ns of slew at the slow corner. At the libraries' own aim
+of 0.104 ns the builder eased the aim only where the rows lacked room, so
+the number of leaves followed the placement rather than the design: five
+placements of one netlist that differ only in the placer's seed took 1,121
+to 1,325 tree buffers, and release 2.2's tree had 136 more than release
+2.1's. At 0.125 ns five such placements of the present netlist take 1,102
+to 1,206, the tree's power estimate at the clock stage falls by 0.4 to 0.5
+mW, and the clock pins' slew at the typical corner stays near 85 ps, against
+sign-off's 150 ps (run R025).
+
 The top's ``clk_core`` tree is built by the tree builder from the clock pin
 at the centre of the south edge, with leaf clusters of at most 8 sinks (the
 library's fanout limit) and a skew bound of 0.2 ns. It clocks the top's own
@@ -561,57 +573,83 @@ among them:
 
    * - Kind
      - Cells of the fix
-     - Spares in one block
+     - Spares in one block, release 2.2
+     - Spares in one block, now
    * - ``nand2_1``
      - 62
      - 66
+     - 34
    * - ``nor2_1``
      - 35
      - 38
+     - 19
    * - ``o21ai_1``
      - 28
      - 30
+     - 15
    * - ``a21oi_1``
      - 24
      - 26
+     - 13
    * - ``inv_1``
      - 24
      - 26
+     - 13
    * - ``or2_1``
      - 12
      - 13
+     - 7
    * - ``xor2_1``, ``xnor2_1``
      - 9, 9
      - 10, 10
+     - 5, 5
    * - ``and2_1``
      - 5
      - 6
+     - 3
    * - ``mux2_1``
      - 5
      - 6
+     - 3
    * - ``buf_1``, ``buf_2``
      - 0, 0
+     - 3, 3
      - 3, 3
    * - ``sdfrbpq_1``
      - 1
      - 2
+     - 2
    * - total
      - 214
      - 239
+     - 125
 
 Most of the fix rebuilds the subtraction of the clamp and the product, because
 synthesis merged it with the limit of y, and an 18-bit adder for the sum, 28
-cells deep. The AGC gets two such blocks, so each holds the whole fix on its
-own and a second fix of the same size finds a block of its own.
+cells deep. In release 2.2 the AGC got two such blocks, so that each held the
+whole fix on its own and a second fix of the same size found a block of its
+own.
+
+DR-30's fix is now in the RTL, so the blocks serve the AGC's next fixes, whose
+size is not known. Each block now holds about half of DR-30's fix by kind, with
+a few cells of margin, which is one adder of the sum's width with its
+selection logic. Both blocks together hold a fix of DR-30's size. The buffers
+stay at three of each drive, because release 2.3's fix needed seven to keep
+the reused nets within the fanout limit, whatever its size, and each block
+keeps its two flops, so that the scan chains and the tree are those of
+release 2.2.
 
 Blocks, clusters and ties
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A fix that deep must keep its nets short. A spare of the smallest drive
 charging 150 um of wire (about 26 fF) is slower by about 0.4 ns a stage at
-the slow corner, which 28 stages cannot afford, while within a block of 52 x
-52 um a net stays under about 8 fF. The AGC's spares therefore stand in two
-dense blocks of the mix above, packed in neighbouring rows. Elsewhere a
+the slow corner, which 28 stages cannot afford, while within a block of 38 x
+38 um a net stays under about 6 fF. The AGC's spares therefore stand in two
+dense blocks of the mix above, packed in neighbouring rows. The blocks stand
+about 100 um apart, centre to centre. A fix that needs both keeps each deep
+chain within one block, and the few nets between the blocks (about 17 fF each)
+take a ``buf_2``. Elsewhere a
 regular grid of small clusters serves fixes of a few cells: one of each kind,
 two ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``xor2_1`` and ``inv_1``, no
 ``buf_2``, and a flop.
@@ -632,11 +670,18 @@ Density and places
 
 The partition's placement is held to 62% (section Partition outline). Release
 2.1 placed 613,042 um2 of standard cells in the 1.005 mm2 beside the SRAMs,
-61.0%, which leaves about 10,000 um2. Placement repair moves the total by up
-to about 2,000 um2 from one build to the next, so we keep the spares near
-7,500 um2, tie cells included:
+61.0%, which left about 10,000 um2. Placement repair moves the total by up
+to about 2,000 um2 from one build to the next, so release 2.2 kept the spares
+near 7,500 um2, tie cells included, and placed at 61.9%.
 
-.. list-table:: Spares by level (planned)
+With DR-30's fix in the RTL, synthesis gives 263 cells and 1,959 um2 more.
+With release 2.2's spares the folded RTL then placed 619,893 to 624,032 um2
+over five placements that differ only in the placer's seed (61.7% to 62.1%),
+so the AGC's blocks give up more than the fold takes. They shrink from 2,624
+to 1,423 um2 each, 2,402 um2 in all, and the same five placements then hold
+619,233 to 622,853 um2 (61.6% to 61.9%, the flow's own build 61.6%):
+
+.. list-table:: Spares by level
    :header-rows: 1
 
    * - Level and group
@@ -645,33 +690,37 @@ to about 2,000 um2 from one build to the next, so we keep the spares near
      - Area
    * - Partition, beside the AGC
      - 2 blocks
-     - 2 x 304
-     - 5,447 um2
+     - 2 x 159
+     - 2,846 um2
    * - Partition, regular grid
      - 8 clusters
      - 8 x 23
-     - 2,090 um2
+     - 2,088 um2
    * - Partition, total
      -
-     - 792
-     - 7,537 um2 (utilization 61.0% to about 61.8%)
+     - 502
+     - 4,935 um2
    * - Top, north strip grid
      - 10 clusters
      - 10 x 23
      - 2,613 um2
 
-The areas are the kit's cell areas. Measured on the layout the partition's
-spares take 7,337 um2 and place it at 61.9%, and the top's 2,613 um2 (run
-R020). The top's grid has tiles of about 230 x 238 um across the north strip,
-and the four that fall on the profile SRAMs hold no cluster. A block holds
-239 spares, 64 ``tielo`` and one ``tiehi`` (2,724 um2), and a
-grid cluster 17 spares, 5 ``tielo`` and one ``tiehi`` (261 um2).
+The areas are the kit's cell areas, as the layout measures them. The top's
+grid has tiles of about 230 x 238 um across the north strip, and the four
+that fall on the profile SRAMs hold no cluster. A block holds 125 spares, 33
+``tielo`` for its 260 tied-low inputs and one ``tiehi`` for its two flops'
+resets (1,423 um2), and a grid cluster 17 spares, 5 ``tielo`` and one
+``tiehi`` (261 um2).
 
 The grid spreads clusters evenly over the partition's standard-cell area,
-outside the SRAM column and its halo. The AGC's blocks stand within 100 um of
-its cells' centre after the first global placement, also outside the halo,
-because its row DR-30 is open in the functional design and its fix is the
-next one known. At the top, spares stand in the north strip alone: the south
+outside the SRAM column and its halo. The AGC's blocks stand 50 um east and
+west of its cells' centre after the first global placement, against the west
+edge and some 390 um from the SRAM column's halo (x 18 to 57 and 118 to 157
+um, y 1,100 to 1,138 um in the present layout). They cover the places of
+In release 2.2 the larger blocks covered the places of about 36 registers of
+release 2.1's placement, which the clock tree served with about four more
+leaves. The tree did not grow with the blocks otherwise (section Clocks,
+resets and modes). At the top, spares stand in the north strip alone: the south
 strip may hold only port registers, their repeaters and physical cells
 (floorplan check), and the channels between partitions are for routing only.
 A metal-only fix of a south-strip port register would therefore need wires of
@@ -717,8 +766,8 @@ the grid, IR drop and LVS checks judge them.
 Cost
 ^^^^
 
-The spares add about 7,300 um2 to the partition, which placement repair took
-from 61.0% to 61.9% utilization, and 2,600 um2 to the top's north strip.
+The spares add about 4,900 um2 to the partition (7,300 um2 in release 2.2),
+and 2,600 um2 to the top's north strip.
 Their inputs never switch, so they draw leakage alone, about 0.1 uW a
 partition and 0.4 uW for the whole block at the typical corner. Each spare
 flop's clock pin and its share of the clock leaves draw about 6 uW on the
