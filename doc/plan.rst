@@ -631,10 +631,10 @@ whole fix on its own and a second fix of the same size found a block of its
 own.
 
 DR-30's fix is now in the RTL, so the blocks serve the AGC's next fixes, whose
-size is not known. Each block now holds about half of DR-30's fix by kind, with
-a few cells of margin, which is one adder of the sum's width with its
-selection logic. Both blocks together hold a fix of DR-30's size. The buffers
-stay at three of each drive, because release 2.3's fix needed seven to keep
+size is not known. Each block now holds about half of DR-30's fix by kind,
+with a few cells of margin, so that a fix of half that size fits in one
+block and one of its full size in the two together. The buffers stay at
+three of each drive, because release 2.3's fix needed seven to keep
 the reused nets within the fanout limit, whatever its size, and each block
 keeps its two flops, so that the scan chains and the tree are those of
 release 2.2.
@@ -648,11 +648,10 @@ the slow corner, which 28 stages cannot afford, while within a block of 38 x
 38 um a net stays under about 6 fF. The AGC's spares therefore stand in two
 dense blocks of the mix above, packed in neighbouring rows. The blocks stand
 about 100 um apart, centre to centre. A fix that needs both keeps each deep
-chain within one block, and the few nets between the blocks (about 17 fF each)
-take a ``buf_2``. Elsewhere a
-regular grid of small clusters serves fixes of a few cells: one of each kind,
-two ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``xor2_1`` and ``inv_1``, no
-``buf_2``, and a flop.
+chain within one block, and the few nets between the blocks (about 17 fF
+each) take a ``buf_2``. Elsewhere a regular grid of small clusters serves
+fixes of a few cells: one of each kind, two ``nand2_1``, ``nor2_1``,
+``a21oi_1``, ``xor2_1`` and ``inv_1``, no ``buf_2``, and a flop.
 
 Every logic input is tied low through ``sg13g2_tielo`` cells of its own block
 or cluster, one for at most 8 inputs, because the library's fanout limit of 8
@@ -716,11 +715,12 @@ The grid spreads clusters evenly over the partition's standard-cell area,
 outside the SRAM column and its halo. The AGC's blocks stand 50 um east and
 west of its cells' centre after the first global placement, against the west
 edge and some 390 um from the SRAM column's halo (x 18 to 57 and 118 to 157
-um, y 1,100 to 1,138 um in the present layout). They cover the places of
-In release 2.2 the larger blocks covered the places of about 36 registers of
-release 2.1's placement, which the clock tree served with about four more
-leaves. The tree did not grow with the blocks otherwise (section Clocks,
-resets and modes). At the top, spares stand in the north strip alone: the south
+um, y 1,100 to 1,138 um in the present layout). In release 2.2 the larger
+blocks covered the places of about 36 registers of release 2.1's placement,
+which the clock tree served with about four more leaves. The tree did not
+grow with the blocks otherwise (section Clocks, resets and modes).
+
+At the top, spares stand in the north strip alone: the south
 strip may hold only port registers, their repeaters and physical cells
 (floorplan check), and the channels between partitions are for routing only.
 A metal-only fix of a south-strip port register would therefore need wires of
