@@ -17,9 +17,10 @@ Cause
 The tree grew almost everywhere, not at the AGC. Split into tiles of 130 x
 143 um, 22 tiles gained 4 to 11 buffers and two lost 5 to 7, while the four
 tiles under the blocks (261 x 286 um) held 87 buffers in R018 and 88 in
-R021. Within 150 um of the blocks the leaves even fell from 74 to 65. The blocks stood on the places of 36 registers of R018's
-placement, which 11 leaves served there and 15 in R021. So the blocks cost
-about four leaves locally. The growth came from the leaves themselves:
+R021. Within 150 um of the blocks the leaves even fell from 74 to 65. The
+blocks stood on the places of 36 registers of R018's placement, which 11
+leaves served there and 15 in R021. So the blocks cost about four leaves
+locally. The growth came from the leaves themselves:
 
 .. code-block:: text
 
@@ -31,8 +32,8 @@ about four leaves locally. The growth came from the leaves themselves:
          (the libraries' pace and -load_ratio; -max_slew sets another) and drive 8 pin(s) at most
 
 R018's tree had 272 ``buf_2`` leaves above the 103.6 ps aim (up to 135 ps),
-where the builder had eased the aim for lack of room in the rows, and those
-leaves held more sinks. R021's tree had 9 such leaves. Its leaves held 5.0
+which the builder's message puts down to rows without room for more leaf
+buffers there, and those leaves held more sinks. R021's tree had 9 such leaves. Its leaves held 5.0
 sinks on average against 5.5, so it needed 85 more leaf buffers, one more
 level, and the buffers above them. The 12 spare flops ask for about two
 leaves.
@@ -40,8 +41,8 @@ leaves.
 Whether the builder eases the aim depends on the placement, and that
 changes with any change of the netlist or the spares. R021's sources rebuilt
 gave the same tree again (1,289 buffers), without any spares R018's tree
-(1,153), and without the two AGC blocks alone 1,177 buffers. On main's
-head (febb8eb, DR-30 in the RTL) the spares made no steady difference:
+(1,153), and without the two AGC blocks alone 1,177 buffers. On febb8eb
+(DR-30 in the RTL) the spares made no steady difference:
 
 .. list-table:: Tree buffers on febb8eb over the placer's seeds 1 to 5
    :header-rows: 1
@@ -106,7 +107,8 @@ activity):
 
 At 0.140 ns the estimate rises again although the tree has fewer buffers,
 and ``buf_4`` leaves hold their clusters steadier but cost more, so the
-leaves aim at 0.125 ns. The fanout limit of 8 and the 100 um cluster span stay.
+leaves aim at 0.125 ns. The fanout limit of 8 and the 100 um cluster span
+stay.
 
 The AGC's two blocks shrink to 125 spares, 33 ``tielo`` and one ``tiehi``
 each (1,423 um2, 38 x 38 um), about half of DR-30's fix by kind, since that
@@ -115,8 +117,8 @@ The buffers (three of each drive) and the two flops a block stay, so the
 scan chains keep their lengths (2,515 and 2,515). The spares fall from 792
 cells and 7,337 um2 to 502 cells and 4,935 um2. With DR-30 in the RTL
 synthesis gives 263 cells and 1,959 um2 more than release 2.2's, and with
-release 2.2's spares one of the five seeds placed at 62.1% (624,032 um2),
-over the floorplan check's 62%. With the smaller blocks the five range from
+release 2.2's spares two of the five seeds placed at 62.1% (624,008 and
+624,032 um2), over the floorplan check's 62%. With the smaller blocks the five range from
 61.6% to 61.9% (619,233 to 622,853 um2). Over the five seeds with both
 changes the tree takes 1,102 to 1,206 buffers (mean 1,156) and its estimate
 7.28 mW, against 1,133 to 1,289 (mean 1,227) and 7.70 mW with the smaller
@@ -125,8 +127,8 @@ blocks alone.
 Before and after
 ----------------
 
-Before is main's head, febb8eb, built by the flow as it stands. After is
-the branch's head. Both ran to the final views with the default seed. Clock
+Before is commit febb8eb, built by its flow. After is the flow of commit
+37da9ad (both changes). Both ran to the final views with the default seed. Clock
 and total power are the sign-off command's power check alone (``--only
 power``) on the workload at the typical corner, split by
 ``scripts/power_breakdown.py``. Sign-off's setup, hold, clock slew and
@@ -139,7 +141,7 @@ latency come from ``--only slack,electrical,clocks``, which passed.
      - R018 (d71622b)
      - R021 (13e889e)
      - Before (febb8eb)
-     - After (this branch)
+     - After (37da9ad)
    * - tree buffers, leaf buffers, levels
      - 1,153, 949, 8
      - 1,289, 1,034, 9
