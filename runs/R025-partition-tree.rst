@@ -247,11 +247,25 @@ What failed or went unchecked
 -----------------------------
 
 Leaves of ``buf_4`` alone, and aims of 0.115 and 0.140 ns, are in the table
-above. Clock power is from the power check alone, not a whole sign-off run,
-and the tree's estimates at the clock stage count the clock cells only. The
-flow's own extracted clock-group figure at the ECO stage did not follow
-sign-off's (it put R021 0.13 mW below R018) and is not used here. The
-five-seed figures stop at the clock stage. The top was not signed off
-against the new partition, nor was flat timing across both levels run, and
-the full sign-off of the partition, its gate-level and equivalence checks
-were not run.
+above. The clock power figures are the power check's, and the tree's
+estimates at the clock stage count the clock cells only. The flow's own
+extracted clock-group figure at the ECO stage did not follow sign-off's (it
+put R021 0.13 mW below R018) and is not used here. The five-seed figures
+stop at the clock stage, so their routed wire and power are not known.
+
+A whole sign-off run of the partition after the change passed 29 checks
+and failed one:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail excepted_endpoints: 4840, recorded as 4838 (within 0.02)
+   SIGNOFF FAIL atvd_channel (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+febb8eb's build fails the record the same way (``--only
+exceptions,record``, 4,840 against 4,838), so the two endpoints come with
+DR-30's fold, not with this change. The record was not written again here.
+The partition's gate-level scan shift and reset checks and its equivalence
+check passed on their own as well. The top was built against the new
+partition but not signed off, and flat timing across both levels was not
+run.
