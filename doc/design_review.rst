@@ -384,3 +384,62 @@ sum at both limits (-65,536 and 131,040), the gain error with a tip of
      - minor
      - Rewrapped.
      - None needed.
+
+The spare plan of release 2.4 (the AGC's blocks halved once DR-30's fix was
+in the RTL, and the partition's leaf slew aim) was read by a reader who had
+only the requirements and the plan, in the version that placed the two
+blocks 100 um apart with three buffers of each drive. The reader worked the
+blocks' cell, tie and area counts from the kit's LEF, the delay of a 28-stage
+chain of the smallest spares from the kit's slow Liberty, scaled to DR-41's
+figures, and the keep-outs against the floorplan. It found sound: every
+per-kind row and total, 260 tied-low inputs on 33 ``tielo`` and two resets
+on one ``tiehi`` (fanout 8 at most, DR-45), the block's area and its fit in
+10 rows, the distance from the SRAM column's halo (DR-48), DR-41's figures,
+the mean net inside one block (25 um, 4.4 fF), and the utilization
+arithmetic. The plan was then changed as the table says, before the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-53
+     - A fix of DR-30's size across two blocks 100 um apart cannot keep every deep chain in one block and buffer the few nets between them. Split by function, all 13 clipped bits cross and need 13 ``buf_2`` against 6. Split by bit, the critical path crosses three times at 61 to 177 um (10.6 to 30.7 fF, 19.6 fF on average, not the 17 fF stated): the cycle is then met by +0.03 ns at 17 fF, missed by 0.09 ns at 26 fF and by 0.16 ns at 31 fF, and by 0.39 ns with no buffer.
+     - serious
+     - The two blocks stand side by side, 44 um centre to centre, so that a fix of that size lies in one region of about 84 x 38 um, where a net between the blocks is about 7 fF on average and 21 fF corner to corner.
+     - The place stage's spare figures and the block positions of release 2.4's layout (x 46 to 85 and 90 to 129 um). No fix was built in the blocks, so the timing of one rests on the plan's figures.
+   * - DR-54
+     - A block held three buffers of each drive, while the plan said a fix needs seven for fanout: a half-size fix could not be built in one block, and two would need 14 against 12. The margin over half of DR-30's fix is one cell or none by kind, not "a few cells".
+     - moderate
+     - Four ``buf_1`` and four ``buf_2`` a block (33 um2 more in all), and the margin stated by kind.
+     - The place stage's spare figures (``spare_buf`` 24).
+   * - DR-55
+     - The worst of the five seeds with the halved blocks placed at 61.975% (622,853 um2), 247 um2 under the bound, which the plan rounded to 61.9%. The plan's spread of about 2,000 um2 from build to build is below its own seeds' 3,600 to 4,100 um2.
+     - moderate
+     - Five seeds of the final blocks were placed and are quoted with the flow's own: 618,467 to 621,944 um2 (61.5% to 61.9%), the worst 1,156 um2 under the bound.
+     - The floorplan check's placed utilization (at most 62%) in CI and make signoff; the seeds in run R026.
+   * - DR-56
+     - The plan gave the clock pins' slew at the typical corner alone (about 85 ps). The kit's slow to typical transition ratio of about 1.5 puts the slow corner near 130 ps, above the leaves' aim of 125 ps.
+     - moderate
+     - Sign-off's clock-pin slew limit of 150 ps is at the typical corner, and at the slow corner each clock pin is held to the library's maximum transition by the electrical check. The plan now quotes the builder's largest slew at a register at the slow corner (127 ps), and the aim stays.
+     - The command's clocks check (typical) and electrical check (every corner and mode).
+   * - DR-57
+     - The blocks stood at y 1,100 to 1,138 um, above the middle of the partition, while the floorplan puts the front end, the AGC among it, in the south part. The rule "50 um east and west of the centre" had no bound, and the west block stood 18 um from the core's edge.
+     - minor
+     - The plan says where the placer puts the AGC and that the blocks follow it, and that a block is placed only where its rows lie inside the core and clear of fixed cells, blockages and regions, the stage stopping if none fits.
+     - The place stage (it stops when a block finds no room) and its legality check.
+   * - DR-58
+     - The grid's area read 2,088 um2 where eight clusters of 261.3 um2 give 2,090, the total was off by one, release 2.2's spares were near 7,500 um2 in one section and 7,300 in another (7,337 measured), and the spares' leakage was release 2.2's.
+     - minor
+     - Corrected.
+     - None needed.
+   * - DR-59
+     - The plan said that the scan chains and the tree stay those of release 2.2, but the folded fix adds a register to a chain and the tree is rebuilt at the new leaf aim.
+     - minor
+     - The plan now says that the partition keeps 12 spare flops on its chains and tree.
+     - The floorplan check's scan figures and the scan shift check.

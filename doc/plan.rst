@@ -196,7 +196,10 @@ to 1,325 tree buffers, and release 2.2's tree had 136 more than release
 2.1's. At 0.125 ns five such placements of the present netlist take 1,102
 to 1,206, the tree's power estimate at the clock stage falls by 0.4 to 0.5
 mW, and the clock pins' slew at the typical corner stays near 85 ps, against
-sign-off's 150 ps (run R025).
+sign-off's 150 ps (run R025). At the slow corner the builder's largest slew
+at a register is 127 ps in release 2.4's build. The slow corner's own limit
+is the library's maximum transition, which sign-off's electrical check holds
+at every pin (design review, DR-56).
 
 The top's ``clk_core`` tree is built by the tree builder from the clock pin
 at the centre of the south edge, with leaf clusters of at most 8 sinks (the
@@ -614,7 +617,7 @@ among them:
    * - ``buf_1``, ``buf_2``
      - 0, 0
      - 3, 3
-     - 3, 3
+     - 4, 4
    * - ``sdfrbpq_1``
      - 1
      - 2
@@ -622,7 +625,7 @@ among them:
    * - total
      - 214
      - 239
-     - 125
+     - 127
 
 Most of the fix rebuilds the subtraction of the clamp and the product, because
 synthesis merged it with the limit of y, and an 18-bit adder for the sum, 28
@@ -631,25 +634,30 @@ whole fix on its own and a second fix of the same size found a block of its
 own.
 
 DR-30's fix is now in the RTL, so the blocks serve the AGC's next fixes, whose
-size is not known. Each block now holds about half of DR-30's fix by kind,
-with a few cells of margin, so that a fix of half that size fits in one
-block and one of its full size in the two together. The buffers stay at
-three of each drive, because release 2.3's fix needed seven to keep
-the reused nets within the fanout limit, whatever its size, and each block
-keeps its two flops, so that the scan chains and the tree are those of
-release 2.2.
+size is not known. Each block now holds half of DR-30's fix by kind, rounded
+up, which leaves one cell of margin in the larger kinds and none in
+``xor2_1``, ``xnor2_1``, ``and2_1`` and ``mux2_1``. A fix of half that size
+fits in one block and one of its full size in the two together. Release
+2.3's fix needed seven buffers to keep the reused nets within the fanout
+limit, and a fix that spans both blocks needs a few more for the nets
+between them, so a block holds four of each drive. Each block keeps its two
+flops, so the partition still has 12 spare flops on its chains and its tree.
 
 Blocks, clusters and ties
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A fix that deep must keep its nets short. A spare of the smallest drive
 charging 150 um of wire (about 26 fF) is slower by about 0.4 ns a stage at
-the slow corner, which 28 stages cannot afford, while within a block of 38 x
-38 um a net stays under about 6 fF. The AGC's spares therefore stand in two
-dense blocks of the mix above, packed in neighbouring rows. The blocks stand
-about 100 um apart, centre to centre. A fix that needs both keeps each deep
-chain within one block, and the few nets between the blocks (about 17 fF
-each) take a ``buf_2``. Elsewhere a regular grid of small clusters serves
+the slow corner, which 28 stages cannot afford, while within a block of 39 x
+38 um a net averages about 25 um (4.4 fF). The AGC's spares therefore stand
+in two dense blocks of the mix above, packed in neighbouring rows, and the
+two blocks stand side by side with a gap of a few microns, 44 um centre to
+centre. A fix of DR-30's size then lies in one region of about 84 x 38 um,
+where a net between the blocks is about 40 um (7 fF) on average and 120 um
+(21 fF) at most, corner to corner. With 100 um between the blocks the
+critical path of a fix split by bit would cross three times at 17 to 31 fF,
+which leaves the cycle met by 0.03 ns at best (design review, DR-53).
+Elsewhere a regular grid of small clusters serves
 fixes of a few cells: one of each kind, two ``nand2_1``, ``nor2_1``,
 ``a21oi_1``, ``xor2_1`` and ``inv_1``, no ``buf_2``, and a flop.
 
@@ -677,8 +685,9 @@ With DR-30's fix in the RTL, synthesis gives 263 cells and 1,959 um2 more.
 With release 2.2's spares the folded RTL then placed 619,893 to 624,032 um2
 over five placements that differ only in the placer's seed (61.7% to 62.1%),
 so the AGC's blocks give up more than the fold takes. They shrink from 2,624
-to 1,423 um2 each, 2,402 um2 in all, and the same five placements then hold
-619,233 to 622,853 um2 (61.6% to 61.9%, the flow's own build 61.6%):
+to 1,439 um2 each, 2,370 um2 in all. The flow's own placement then holds
+618,979 um2 (61.6%), and four more seeds 618,467 to 621,944 um2, so the worst
+of the five is 61.9%, 1,156 um2 under the bound (run R026):
 
 .. list-table:: Spares by level
    :header-rows: 1
@@ -689,16 +698,16 @@ to 1,423 um2 each, 2,402 um2 in all, and the same five placements then hold
      - Area
    * - Partition, beside the AGC
      - 2 blocks
-     - 2 x 159
-     - 2,846 um2
+     - 2 x 161
+     - 2,878 um2
    * - Partition, regular grid
      - 8 clusters
      - 8 x 23
-     - 2,088 um2
+     - 2,090 um2
    * - Partition, total
      -
-     - 502
-     - 4,935 um2
+     - 506
+     - 4,968 um2
    * - Top, north strip grid
      - 10 clusters
      - 10 x 23
@@ -706,16 +715,22 @@ to 1,423 um2 each, 2,402 um2 in all, and the same five placements then hold
 
 The areas are the kit's cell areas, as the layout measures them. The top's
 grid has tiles of about 230 x 238 um across the north strip, and the four
-that fall on the profile SRAMs hold no cluster. A block holds 125 spares, 33
-``tielo`` for its 260 tied-low inputs and one ``tiehi`` for its two flops'
-resets (1,423 um2), and a grid cluster 17 spares, 5 ``tielo`` and one
+that fall on the profile SRAMs hold no cluster. A block holds 127 spares, 33
+``tielo`` for its 262 tied-low inputs and one ``tiehi`` for its two flops'
+resets (1,439 um2), and a grid cluster 17 spares, 5 ``tielo`` and one
 ``tiehi`` (261 um2).
 
 The grid spreads clusters evenly over the partition's standard-cell area,
-outside the SRAM column and its halo. The AGC's blocks stand 50 um east and
-west of its cells' centre after the first global placement, against the west
-edge and some 390 um from the SRAM column's halo (x 18 to 57 and 118 to 157
-um, y 1,100 to 1,138 um in the present layout). In release 2.2 the larger
+outside the SRAM column and its halo. The AGC's blocks stand 22 um east and
+west of its cells' centre after the first global placement. The placer puts
+the AGC near the west edge at about y 1,120 um (centre x 87.5 um), above the
+middle of the partition rather than in the south part with the rest of the
+front end, and the blocks follow it there, at x 46 to 85 and 90 to 129 um and
+y 1,100 to 1,138 um in the present layout, some 430 um from the SRAM
+column's halo. A block is placed only where all its rows lie inside the
+core and clear of every fixed cell, blockage and region. Where it does not
+fit, the flow tries nearer, farther and turned places, and stops with an
+error if none fits. In release 2.2 the larger
 blocks covered the places of about 36 registers of release 2.1's placement,
 which the clock tree served with about four more leaves. The tree did not
 grow with the blocks otherwise (section Clocks, resets and modes).
@@ -766,10 +781,12 @@ the grid, IR drop and LVS checks judge them.
 Cost
 ^^^^
 
-The spares add about 4,900 um2 to the partition (7,300 um2 in release 2.2),
+The spares add about 5,000 um2 to the partition (7,337 um2 in release 2.2),
 and 2,600 um2 to the top's north strip.
-Their inputs never switch, so they draw leakage alone, about 0.1 uW a
-partition and 0.4 uW for the whole block at the typical corner. Each spare
+Their inputs never switch, so they draw leakage alone, about 0.06 uW a
+partition and 0.3 uW for the whole block at the typical corner by the
+library's average leakage of each kind (0.1 and 0.4 uW with release 2.2's
+larger blocks). Each spare
 flop's clock pin and its share of the clock leaves draw about 6 uW on the
 workload (the figures of section Clock gating): about 0.07 mW for a
 partition's 12 flops and 0.06 mW for the top's 10, 0.35 mW for the whole

@@ -43,13 +43,16 @@ set ::setup(spare_mix) {
 }
 set ::setup(spare_pitch) {258 425}
 # Two blocks beside the AGC for its next fixes, each about half of DR-30's
-# (214 cells, now in the RTL): 125 spares, 33 tielo and one tiehi, 1,423 um2,
-# about 38 um square. Together they hold a fix of DR-30's size.
-set ::setup(spare_extra) {name agc cells u_agc.* clusters 2 reach 100.0}
+# (214 cells, now in the RTL): 127 spares, 33 tielo and one tiehi, about 39
+# um square. They stand side by side, 22 um east and west of the AGC's
+# centre, so that a fix of DR-30's size can use both and still keep its
+# deep chains short. Four buffers of each drive, since release 2.3's fix
+# needed seven for fanout alone.
+set ::setup(spare_extra) {name agc cells u_agc.* clusters 2 reach 44.0}
 set ::setup(spare_extra_mix) {
     sg13g2_nand2_1 34  sg13g2_nor2_1 19  sg13g2_o21ai_1 15  sg13g2_a21oi_1 13
     sg13g2_inv_1 13  sg13g2_or2_1 7  sg13g2_xor2_1 5  sg13g2_xnor2_1 5
-    sg13g2_and2_1 3  sg13g2_mux2_1 3  sg13g2_buf_1 3  sg13g2_buf_2 3
+    sg13g2_and2_1 3  sg13g2_mux2_1 3  sg13g2_buf_1 4  sg13g2_buf_2 4
     sg13g2_sdfrbpq_1 2
 }
 
