@@ -17,6 +17,20 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
+Release 2.4
+-----------
+
+Release 2.4 is built from RTL at both levels and carries release 2.3's AGC
+fix in the RTL (design review DR-30). For the chip team it keeps release
+2.2's outline, orientation, pins, pin order, supply pins, port budgets,
+resets and scan ports, with the ten chains and the spare flops on them.
+Every view is rebuilt. Inside, the partition's two spare blocks beside the
+AGC are smaller and stand side by side, its clock tree aims at a slower leaf
+slew, and the top's ``scan_en`` reaches the partitions through a branch of
+its own. Firmware holds the AGC loop for echoes at a lower threshold than
+before, 1/128 of the main path ("MAPOCHO-ATVD interface", section "AGC
+control").
+
 Releases 2.2 and 2.3
 --------------------
 

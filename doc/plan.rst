@@ -567,7 +567,7 @@ of a fix that must go further than a block of spares.
 We sized the mix against one real fix, the AGC's tip sum of design review
 DR-30 (the pre-limit value summed in the tip window, section AGC and clamp).
 Synthesis of the patched RTL limited to these kinds, compared net by net with
-release 2.1's routed partition (``eco/spare_patch.py``), leaves 214 cells that
+release 2.1's routed partition (``eco/spare_patch.py`` at d7b5ad5), leaves 214 cells that
 the routed partition does not already have, one flop and a hold mux for it
 among them:
 

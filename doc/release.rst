@@ -1,6 +1,30 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 2.4
+-----------
+
+Release 2.4 is a full build of both levels from RTL that carries release
+2.3's AGC fix (design review DR-30) in the RTL, the model and the bench. The
+tip window sums the scaled sample before its limit at 0, as in release 2.3,
+and a build from RTL times that path as one cycle, so release 2.3's
+two-cycle exception is gone. The channel bench's tip sum phases run in every
+bench run, and ``make agc-faults`` shows the bench failing on four faults of
+that datapath and on release 2.2's unit.
+
+Three layout changes come with it. The partition's two spare blocks beside
+the AGC hold about half of DR-30's fix each and stand side by side, since
+that fix no longer needs them and the folded RTL needs their room (the plan,
+"Spare cells", and DR-53 to DR-59). The partition's clock tree aims its
+leaves at 0.125 ns of slew, which ends a swing of up to 240 buffers from one
+placement to the next (R025). The top's ``scan_en`` reaches the partitions
+through a branch of its own, which brought the top's extracted setup WNS
+back within 150 ps of its estimate (R024). The AGC settling check gained the
+echo cases of DR-29, and with them firmware's hold threshold for echoes
+moved from 1/64 to 1/128 of the main path ("MAPOCHO-ATVD interface", section
+"AGC control"). Outline, floorplan, pin order, supply grid, chains and port
+budgets are release 2.2's.
+
 Release 2.3
 -----------
 
@@ -8,14 +32,14 @@ Release 2.3 fixes design review DR-30 as a metal-only ECO on the release 2.2
 partition: the AGC's tip window sums the scaled sample before its limit at 0,
 held to -2,048 to 4,095, so noise on the sync tip no longer lifts the loop's
 gain (the plan, "AGC and clamp"). Every RTL, model and bench change is a
-patch (``eco/noise.patch``) that make applies to a copy of the sources, and
-rtl/ stays release 2.2's.
+patch (``eco/noise.patch`` in its tree, d7b5ad5) that make applied to a copy
+of the sources, and rtl/ stayed release 2.2's.
 
 The fix is built from the partition's spare cells alone and changes wires
 and vias only: no cell is added, removed, moved or resized, and the masks
 that change are Via1 to Metal5 (R022). The paths from the clamp and the
 product into the tip sum are two-cycle paths, with an assertion in the RTL
-and a written reason (``eco/noise.sdc``). The top's own layout is release
+and a written reason (``eco/noise.sdc`` in its tree). The top's own layout is release
 2.2's, byte for byte; its GDS holds the ECO partition, and its timing reads
 the ECO partition's views. Chip integration receives the same outline, pins,
 pin order, supply pins, port budgets and scan chains as for release 2.2.
@@ -174,35 +198,34 @@ generated from the release run.
 Rebuilding
 ----------
 
-Every result of release 2.3 rebuilds from the committed files with one
-command, from a clean checkout with an empty build folder::
+Every result of release 2.4 rebuilds from the committed files with one
+command from a clean checkout of the release commit with an empty build
+folder::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-It builds both levels of the release 2.2 base to GDS and their views, makes
-the ECO on the base's partition and the top merged with it, and runs the
-sign-off command on all four configurations (the base's and the ECO's) and
-every own check. It needs the sign-off command, the tools named in
-tools/README.rst, Z3 and ``patch`` (R023 gives the time).
-The layout is the same at the same thread count. ``make final`` builds both
-levels to GDS alone (about eight minutes), and ``make views`` the views
-from it.
+It builds both levels to GDS and their views, runs the sign-off command on
+both levels and every own check. It needs the sign-off command and the
+tools named in tools/README.rst (R026 gives the time). The layout is the
+same at the same thread count. ``make final`` builds both levels to GDS
+alone (about ten minutes), and ``make views`` the views from it.
 
 The earlier releases rebuild from their own commits with the same command:
-release 2.2 from 13e889e, 2.1 from d71622b and 2.0 from ade25ac. Release 1.0 from a
-clean checkout of 062e23b with ``make signoff``. Release 1.1 from a clean
-checkout of 5ae11f6 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
-run serially, as in R011 (its ECO make rules break under ``make -j``, which
-a9781b6 fixes and which differs from it only there); that run also needs Z3
-and ``patch``.
+release 2.3 from d7b5ad5 (the release 2.2 base and its metal-only ECO, which
+also needs Z3 and ``patch``), 2.2 from 13e889e, 2.1 from d71622b and 2.0
+from ade25ac. Release 1.0 from a clean checkout of 062e23b with ``make
+signoff``. Release 1.1 from a clean checkout of 5ae11f6 with ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` run serially, as in R011 (its ECO make
+rules break under ``make -j``, which a9781b6 fixes and which differs from it
+only there); that run also needs Z3 and ``patch``.
 
 Known limits
 ------------
 
 - Estimated wire capacitance is within 10% of extraction for about half of
-  the nets over 100 um, against the 90% asked (tb/pending), and from release
-  2.2 the top's extracted setup WNS falls 152 ps below the post-CTS estimate
-  against at most 150 ps. Four
+  the nets over 100 um, against the 90% asked (tb/pending). In releases 2.2
+  and 2.3 the top's extracted setup WNS also fell 152 ps below the post-CTS
+  estimate against at most 150 ps, which release 2.4 mends (R024). Four
   attempts reached about half (run records R006 to R008 and R012); one
   capacitance a layer cannot follow each net's coupling, and a wider
   spacing on long nets raised the partition by about five points but does
@@ -213,10 +236,14 @@ Known limits
 - Release 1.0 only: the AGC settles 11% (525) and 6% (625) below its target
   sync depth on the filter's ringing (DR-23). Releases 1.1 and 2.0 settle
   within 0.8% of it.
-- Echoes of about 65 to 230 samples above -36 dB move the settled gain by up
-  to 29% (DR-29), and up to release 2.2 noise of 40 codes rms and more
-  lifts it by 2% and more (DR-30, fixed in release 2.3); firmware holds the
-  loop in those cases ("MAPOCHO-ATVD interface", section "AGC control"). After a signal 2.3 dB or more above the preset,
+- Echoes of about 65 to 230 samples at -16 dB move the settled gain from
+  10.5% below to 15.5% above the preset for the echo, and just under 1/64
+  of the main path by up to 1.8% (DR-29). Firmware holds the loop from 1/128
+  on, but the GCR's own correlation side lobes reach about 3% at those lags,
+  so the rule cannot yet tell a weak echo from them. Up to release 2.2 noise
+  of 40 codes rms and more lifts the gain by 2% and more (DR-30, fixed in
+  release 2.3), and firmware holds the loop then ("MAPOCHO-ATVD interface",
+  section "AGC control"). After a signal 2.3 dB or more above the preset,
   the loop takes up to 200 lines to return (DR-28). Release 1.1 only: a
   write that turns the loop on within a few cycles of an update can use the
   line before the write (DR-32, fixed in release 2.0).
