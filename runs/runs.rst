@@ -537,6 +537,28 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 29,132
      - 471,238
+   * - R024
+     - 2806e67
+     - mapocho_atvd, scan_en branch to the partitions
+     - GDS, sign-off's slack and electrical checks
+     - +0.787 (route +0.262)
+     - 0
+     - +0.121
+     - none
+     - 0
+     - 28,458
+     - 465,582
+   * - R025
+     - 37da9ad
+     - atvd_channel, halved AGC blocks and leaf slew aim
+     - GDS, SIGNOFF FAIL on record alone
+     - +0.320
+     - 0
+     - +0.132
+     - none
+     - 0
+     - 40,794
+     - 649,528
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -555,10 +577,11 @@ south strip's buffers and the flat reset bound), R017 (release 2.1's first
 whole sign-off: the reset bypass and the placed utilization) and R018
 (release 2.1: make signoff from a clean checkout), R019 (the top's own clock
 arrivals), R020 (the first release 2.2 run), R021 (release 2.2: make
-signoff from a clean checkout), R022 (the metal-only ECO's attempts) and R023
+signoff from a clean checkout), R022 (the metal-only ECO's attempts), R023
 (release 2.3: make signoff from a clean checkout, the base and the ECO
-pair). R004, R005, R009, R011, R014, R017, R018, R020, R021 and R023 timing is sign-off's, after
-extraction, and so are the rows marked so. R006 to R008, R012 and R013
-timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
+pair), R024 (the top's setup WNS against its estimate, and the scan_en
+branch) and R025 (the partition's clock tree and the AGC's spare blocks). R004, R005, R009, R011, R014, R017, R018, R020, R021 and R023 timing is sign-off's, after
+extraction, and so are the rows marked so. R006 to R008, R012, R013, R024
+and R025 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
 stage's setup in brackets.
