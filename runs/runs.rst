@@ -559,6 +559,28 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 40,794
      - 649,528
+   * - R026
+     - d379951
+     - atvd_channel, release 2.4
+     - GDS, SIGNOFF PASS
+     - +0.314
+     - 0
+     - +0.144
+     - none
+     - 0
+     - 40,689
+     - 647,772
+   * - R026
+     - d379951
+     - mapocho_atvd, release 2.4
+     - GDS, SIGNOFF PASS
+     - +0.679
+     - 0
+     - +0.144
+     - none
+     - 0
+     - 28,161
+     - 463,062
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -580,7 +602,9 @@ arrivals), R020 (the first release 2.2 run), R021 (release 2.2: make
 signoff from a clean checkout), R022 (the metal-only ECO's attempts), R023
 (release 2.3: make signoff from a clean checkout, the base and the ECO
 pair), R024 (the top's setup WNS against its estimate, and the scan_en
-branch) and R025 (the partition's clock tree and the AGC's spare blocks). R004, R005, R009, R011, R014, R017, R018, R020, R021 and R023 timing is sign-off's, after
+branch), R025 (the partition's clock tree and the AGC's spare blocks) and
+R026 (release 2.4: make signoff from a clean checkout). R004, R005, R009,
+R011, R014, R017, R018, R020, R021, R023 and R026 timing is sign-off's, after
 extraction, and so are the rows marked so. R006 to R008, R012, R013, R024
 and R025 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
