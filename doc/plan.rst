@@ -138,7 +138,12 @@ Clocks, resets and modes
 Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock. In
 ``func``, ``scan_en`` and ``test_mode`` are held at 0. In ``shift``,
 ``test_mode`` is held at 1 and ``scan_en`` is free with an input delay against
-the tester clock, so that its buffer tree is timed. The two clocks are timed
+the tester clock, so that its buffer tree is timed. At the top, ``scan_en``
+splits right behind its port buffer into a branch to the four partitions'
+``scan_en`` pins and a tree to the top's own scan flops and clock gates.
+Inside one shared tree the route to the partitions had grown to 15 buffer
+stages and drew the clock stage's repair away from the correlator's lanes
+(run R024). The two clocks are timed
 together in ``shift`` only on the scan step through the lockup latch. The
 functional crossings between them keep their ``func`` bounds (a maximum delay
 without a hold check) in ``shift`` too, because the scan flops' data-pin
