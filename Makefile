@@ -20,6 +20,7 @@ LEVELS  := atvd_channel mapocho_atvd
 PARTITIONS_mapocho_atvd := atvd_channel
 
 include tools/tools.mk
+include tools/unit_equiv.mk
 include tests/bench.mk
 include tests/gates.mk
 include tests/layout.mk
