@@ -17,6 +17,8 @@ gate_sim = $(SIM) sim -nospecify --threads $(THREADS) --top $(1) $(2)
 # unit where a file sets none: $(call activity_sim,TOP,SAIF,SCOPE,FILES AND PLUSARGS)
 activity_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --top $(1) \
   --activity $(2) --activity-scope $(3) $(4)
+# RTL harnesses, four states, from a file list: $(call rtl_sim,TOP,FILELIST,SEED,PLUSARGS)
+rtl_sim = $(SIM) sim --threads $(or $(THREADS),4) --top $(1) -f $(2) --seed $(3) $(4)
 EQUIV  ?= eqcheck
 VIEWER ?= openroad -no_splash -exit
 # Power from a run's activity is read in openroad, since laypnr's report_power
