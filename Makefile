@@ -27,6 +27,7 @@ include tests/layout.mk
 include flow/views.mk
 include tests/integration.mk
 include tests/power.mk
+include tests/compare.mk
 
 # the includes define targets of their own; the default stays the placement
 .DEFAULT_GOAL := all
