@@ -244,6 +244,16 @@ $(B)/power/%.txt: scripts/power_breakdown.py $(B)/signoff/%/report.json $(B)/%/f
 	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wildcard $(B)/signoff/$*/power/macro*.lib) \
 	  --groups $(B)/power/$*.groups.tsv > $@.tmp && mv $@.tmp $@
 
+# standard-cell area by unit and kind at synthesis, placement and routing,
+# and the flops of each register, from the build's netlists
+.PHONY: area-breakdown
+area-breakdown: $(foreach l,$(LEVELS),$(B)/breakdown/$(l)_units.csv)
+$(B)/breakdown/%_units.csv: scripts/area_breakdown.py $(B)/%/synth.v $(B)/%/place.v $(B)/%/final.v
+	python3 scripts/area_breakdown.py --level $* $(addprefix --lef ,$(SC_LEFS)) \
+	  $(addprefix --macro ,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist $(PARTITIONS_$*)) \
+	  $(foreach p,$(PARTITIONS_$*),--lef $(B)/$(p)/abstract/$(p).lef) \
+	  --stage synth=$(B)/$*/synth.v --stage place=$(B)/$*/place.v --stage route=$(B)/$*/final.v --out $(B)/breakdown
+
 .PHONY: print-ci-steps
 print-ci-steps:
 	@echo $(CI_STEPS)
