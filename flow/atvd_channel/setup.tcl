@@ -31,6 +31,9 @@ set ::setup(pins_north) {cfg_* gcr_* evt_* scan_* test_mode}
 # ---- placement
 set ::setup(density) 0.62
 set ::setup(scan_chains) 2
+# Tied inputs share a tie cell, eight loads at most (the library's fanout
+# limit) within 30 um.
+set ::setup(tie_share) {8 60.0}
 
 # ---- spare cells (the plan, Spare cells)
 # A grid cluster is 17 spares with five tielo and one tiehi, 261 um2. Tiles

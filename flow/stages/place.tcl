@@ -4,6 +4,7 @@
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
+source flow/lib/ties.tcl
 flow_init
 flow_load floorplan
 
@@ -53,6 +54,7 @@ estimate_parasitics -placement
 flow_repair_design
 repair_timing -setup -setup_margin $::tech::setup_margin(place)
 flow_hook new_cells
+if {[info exists ::setup(tie_share)]} { ties_share {*}$::setup(tie_share) }
 detailed_placement
 check_placement
 estimate_parasitics -placement
