@@ -215,7 +215,7 @@ layout-checks:
 	python3 scripts/check_figures.py mapocho_atvd place --setup-floor -0.385
 	python3 scripts/check_figures.py atvd_channel eco
 	python3 scripts/check_figures.py mapocho_atvd eco
-	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS)
+	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS) --min-utilization 0.615
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/final.def $(SC_LEFS) --max-utilization 0.68
 	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/final.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
 	$(MAKE) gates GATES_STAGE=final

@@ -21,6 +21,9 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate|antennanp)")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|tielo|tiehi|antennanp)")
 LATCH = re.compile(r"^sg13g2_dl")
 
+# die of release 2.4 (um), which every later outline must undercut
+RELEASE_24_DIE = (3300.0, 2121.0)
+
 # DEF orientation -> transform of a point (x, y) in a w x h cell
 ORIENT = {
     "N": lambda x, y, w, h: (x, y),
@@ -282,7 +285,7 @@ def setup_die(level):
     return [float(v) for v in found.group(1).split()]
 
 
-def check_partition(design, lefs, report, tech, max_utilization):
+def check_partition(design, lefs, report, tech, max_utilization, min_utilization=None):
     x0, y0, x1, y1 = design["die"]
     want = setup_die("atvd_channel")
     width, height = want[2] - want[0], want[3] - want[1]
@@ -324,12 +327,12 @@ def check_partition(design, lefs, report, tech, max_utilization):
             wrong.append(f"{pin} on {edge}")
     report.check("pin sides", not wrong, f"{len(wrong)} misplaced" + (f" ({', '.join(wrong[:4])})" if wrong else ""))
 
-    utilization(design, lefs, report, srams, limit=max_utilization)
+    utilization(design, lefs, report, srams, limit=max_utilization, floor=min_utilization)
     scan(design, lefs, report, 2, None)
     layers(report, tech, "partition", "Metal5", design)
 
 
-def utilization(design, lefs, report, macros, limit):
+def utilization(design, lefs, report, macros, limit, floor=None):
     x0, y0, x1, y1 = design["die"]
     if not design["rows"]:
         report.check("utilization", False, "no rows in the DEF")
@@ -348,7 +351,11 @@ def utilization(design, lefs, report, macros, limit):
             continue
         cells += lef["size"][0] * lef["size"][1]
     value = cells / (core - macro_area)
-    report.check("utilization", value <= limit, f"{100 * value:.1f}% of {(core - macro_area) / 1e6:.3f} mm2 (target {100 * limit:.0f}%)")
+    if floor is None:
+        report.check("utilization", value <= limit, f"{100 * value:.1f}% of {(core - macro_area) / 1e6:.3f} mm2 (target {100 * limit:.0f}%)")
+    else:
+        report.check("utilization", floor <= value <= limit,
+                     f"{100 * value:.2f}% of {(core - macro_area) / 1e6:.3f} mm2 (window {100 * floor:.1f}% to {100 * limit:.1f}%)")
 
 
 def scan(design, lefs, report, count, partition_master, own_chains=None):
@@ -380,6 +387,8 @@ def check_top(design, lefs, report, tech):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     report.check("die area", width * height < 7.0e6, f"{width:.0f} x {height:.0f} um = {width * height / 1e6:.3f} mm2")
+    report.check("die below release 2.4", width * height < RELEASE_24_DIE[0] * RELEASE_24_DIE[1],
+                 f"{width * height / 1e6:.4f} mm2 against {RELEASE_24_DIE[0] * RELEASE_24_DIE[1] / 1e6:.4f} mm2")
     report.check("aspect ratio", 1.55 <= width / height <= 1.65, f"{width / height:.3f}")
 
     parts = sorted(
@@ -491,6 +500,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--tech", default="build/tech/tech.tcl")
     parser.add_argument("--max-utilization", type=float, default=0.62)
+    parser.add_argument("--min-utilization", type=float, default=None)
     args = parser.parse_args()
 
     report = Report()
@@ -500,7 +510,7 @@ def main():
         if design["die"] is None or not design["components"]:
             raise ValueError("no die area or no components in the DEF")
         if args.level == "atvd_channel":
-            check_partition(design, lefs, report, args.tech, args.max_utilization)
+            check_partition(design, lefs, report, args.tech, args.max_utilization, args.min_utilization)
         else:
             check_top(design, lefs, report, args.tech)
     except Exception as error:  # a check that cannot run fails
