@@ -838,7 +838,9 @@ Sine table
 
 ``SIN[a] = floor(2047 * sin(2 pi (a + 0.5) / 1024) + 0.5)`` for a = 0 to
 1,023, and ``COS[a] = SIN[(a + 256) mod 1024]``. The half-step offset gives
-exact quarter-wave symmetry, so the RTL stores 256 words.
+exact quarter-wave symmetry, so the RTL stores one quarter of 256 words. It
+keeps them as 64 coarse words (every fourth angle) and a 6-bit step for each
+of the 256 angles, which is smaller than the whole table.
 
 Mixer
 ^^^^^
