@@ -214,9 +214,6 @@ module atvd_channel #(
   logic               mix_valid;
   logic signed [11:0] mi;
   logic signed [11:0] mq;
-  logic               aud_valid_d;
-  logic signed [15:0] aud_left_d;
-  logic signed [15:0] aud_right_d;
 
   ch_mixer u_mixer (
     .clk             (clk_core),
@@ -233,6 +230,7 @@ module atvd_channel #(
     .mq              (mq)
   );
 
+  // The audio ports come straight from the sound unit's output registers.
   ch_audio u_audio (
     .clk           (clk_core),
     .rst_n         (rst_n),
@@ -246,9 +244,9 @@ module atvd_channel #(
     .pilot_kp      (pilot_kp),
     .pilot_ki      (pilot_ki),
     .pilot_loop_en (pilot_loop_en),
-    .aud_valid     (aud_valid_d),
-    .aud_left      (aud_left_d),
-    .aud_right     (aud_right_d)
+    .aud_valid     (aud_valid),
+    .aud_left      (aud_left),
+    .aud_right     (aud_right)
   );
 
   // video front end
@@ -410,13 +408,7 @@ module atvd_channel #(
     .overflow        (overflow)
   );
 
-  // equalizer
-  logic       luma_valid;
-  logic [9:0] luma;
-  logic       luma_hsync;
-  logic       luma_vsync;
-  logic       luma_field;
-
+  // equalizer, whose output registers drive the video ports
   ch_equalizer #(.DENSE_TAPS(DENSE_TAPS)) u_equalizer (
     .clk        (clk_core),
     .rst_n      (rst_n),
@@ -429,11 +421,11 @@ module atvd_channel #(
     .eq_coef    (eq_coef),
     .echo_delay (echo_delay),
     .echo_gain  (echo_gain),
-    .luma_valid (luma_valid),
-    .luma       (luma),
-    .luma_hsync (luma_hsync),
-    .luma_vsync (luma_vsync),
-    .luma_field (luma_field)
+    .luma_valid (vid_valid),
+    .luma       (vid_luma),
+    .luma_hsync (vid_hsync),
+    .luma_vsync (vid_vsync),
+    .luma_field (vid_field)
   );
 
   // GCR capture
@@ -476,8 +468,6 @@ module atvd_channel #(
   // output port registers
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      vid_valid     <= 1'b0;
-      aud_valid     <= 1'b0;
       cfg_ack       <= 1'b0;
       gcr_rd_valid  <= 1'b0;
       gcr_done      <= 1'b0;
@@ -485,8 +475,6 @@ module atvd_channel #(
       evt_overflow  <= 1'b0;
       evt_sync_lost <= 1'b0;
     end else begin
-      vid_valid     <= luma_valid;
-      aud_valid     <= aud_valid_d;
       cfg_ack       <= cfg_ack_d;
       gcr_rd_valid  <= gcr_rd_valid_d;
       gcr_done      <= gcr_done_state;
@@ -497,12 +485,6 @@ module atvd_channel #(
   end
 
   always_ff @(posedge clk_core) begin
-    vid_luma    <= luma;
-    vid_hsync   <= luma_hsync;
-    vid_vsync   <= luma_vsync;
-    vid_field   <= luma_field;
-    aud_left    <= aud_left_d;
-    aud_right   <= aud_right_d;
     cfg_rdata   <= cfg_rdata_d;
     gcr_rd_data <= gcr_rd_data_d;
   end

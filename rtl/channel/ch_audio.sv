@@ -558,31 +558,55 @@ module ch_audio (
 
   // de-emphasis and anti-alias filters and the 48 kHz rate accumulator, from
   // the stereo product; the differences take 25 bits, the filters wrap at 24
-  logic               filter_clk;
-  logic signed [24:0] sum_f_step;
-  logic signed [24:0] diff_f_step;
+  //
+  // Both filters share one datapath. diff_f is updated in RATE_FILTER, while
+  // acc still holds the stereo product, and sum_f in RATE_PHASE_FREQ from mpx.
+  // Neither is read before RATE_OUTPUT.
+  logic               filter_diff;
+  logic               diff_clk;
+  logic               sum_clk;
+  logic signed [15:0] filter_input;
+  logic signed [23:0] filter_value;
+  logic signed [24:0] filter_step;
+  logic signed [23:0] filter_next;
   logic        [10:0] racc_step;
 
-  assign sum_f_step  = (25'(mpx) <<< 8) - 25'(sum_f);
-  assign diff_f_step = (25'(diff) <<< 8) - 25'(diff_f);
-  assign racc_step   = racc + 11'd128;
+  assign filter_diff  = rate_state == RATE_FILTER;
+  assign filter_input = filter_diff ? diff : mpx;
+  assign filter_value = filter_diff ? diff_f : sum_f;
+  assign filter_step  = (25'(filter_input) <<< 8) - 25'(filter_value);
+  assign filter_next  = filter_value + 24'(filter_step >>> 5);
+  assign racc_step    = racc + 11'd128;
 
   clock_gate u_filter_gate (
     .clk         (clk),
-    .enable      (rate_state == RATE_FILTER),
+    .enable      (filter_diff),
     .test_enable (gate_test),
-    .gated_clk   (filter_clk)
+    .gated_clk   (diff_clk)
   );
 
-  always_ff @(posedge filter_clk or negedge rst_n) begin
+  clock_gate u_sum_filter_gate (
+    .clk         (clk),
+    .enable      (rate_state == RATE_PHASE_FREQ),
+    .test_enable (gate_test),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge diff_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_f  <= '0;
       diff_f <= '0;
       racc   <= '0;
     end else begin
-      sum_f  <= sum_f + 24'(sum_f_step >>> 5);
-      diff_f <= diff_f + 24'(diff_f_step >>> 5);
+      diff_f <= filter_next;
       racc   <= (racc_step >= 11'd1125) ? racc_step - 11'd1125 : racc_step;
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_f <= '0;
+    end else begin
+      sum_f <= filter_next;
     end
   end
 
@@ -639,11 +663,14 @@ module ch_audio (
   end
 
   // 48 kHz pick: left and right share one adder in two cycles
+  //
+  // The pair is loaded one cycle after the sequencer's last state, so that
+  // aud_left, aud_right and aud_valid can drive the partition's ports with no
+  // copy. The filters and racc only change in RATE_FILTER, so they still hold
+  // the sample's values in that cycle.
   logic               emit;
   logic               emit_left;
   logic               emit_right;
-  logic               left_clk;
-  logic               right_clk;
   logic signed [16:0] stereo_shifted;
   logic signed [15:0] stereo_saturated;
 
@@ -652,42 +679,33 @@ module ch_audio (
   logic signed [24:0] stereo_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign emit       = racc < 11'd128;
-  assign emit_left  = rate_state == RATE_CORR_ADD && emit;
-  assign emit_right = rate_state == RATE_OUTPUT && emit;
+  assign emit      = racc < 11'd128;
+  assign emit_left = rate_state == RATE_OUTPUT && emit;
 
   assign stereo_sum       = emit_right ? 25'(sum_f) - 25'(diff_f) : 25'(sum_f) + 25'(diff_f);
   assign stereo_shifted   = stereo_sum[24:8];
   assign stereo_saturated = (stereo_shifted[16] == stereo_shifted[15]) ? stereo_shifted[15:0] :
                             {stereo_shifted[16], {15{!stereo_shifted[16]}}};
 
-  clock_gate u_left_gate (
-    .clk         (clk),
-    .enable      (emit_left),
-    .test_enable (gate_test),
-    .gated_clk   (left_clk)
-  );
-
-  clock_gate u_right_gate (
-    .clk         (clk),
-    .enable      (emit_right),
-    .test_enable (gate_test),
-    .gated_clk   (right_clk)
-  );
-
-  always_ff @(posedge left_clk) begin
-    aud_left <= stereo_saturated;
-  end
-
-  always_ff @(posedge right_clk) begin
-    aud_right <= stereo_saturated;
+  // The pair drives the partition's ports, so it stays on the plain clock
+  // like every port register, whose budgets count from the mean arrival. It
+  // loads whenever its gate would have opened, in reset and scan as well.
+  always_ff @(posedge clk) begin
+    if (emit_left || gate_test) begin
+      aud_left <= stereo_saturated;
+    end
+    if (emit_right || gate_test) begin
+      aud_right <= stereo_saturated;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aud_valid <= 1'b0;
+      emit_right <= 1'b0;
+      aud_valid  <= 1'b0;
     end else begin
-      aud_valid <= emit_right;
+      emit_right <= emit_left;
+      aud_valid  <= emit_right;
     end
   end
 
@@ -696,6 +714,16 @@ module ch_audio (
     @(posedge clk) disable iff (!rst_n) d2_valid |-> rate_state == RATE_IDLE;
   endproperty
   assert property (rate_done_in_time) else $error("ch_audio: audio-rate sample before the last one was done");
+
+  property right_after_left;
+    @(posedge clk) disable iff (!rst_n) emit_right |-> rate_state == RATE_IDLE;
+  endproperty
+  assert property (right_after_left) else $error("ch_audio: filters moved before the right sample was taken");
+
+  property sum_filter_follows;
+    @(posedge clk) disable iff (!rst_n) filter_diff |=> rate_state == RATE_PHASE_FREQ;
+  endproperty
+  assert property (sum_filter_follows) else $error("ch_audio: sum filter not updated right after the difference filter");
 
   property sample_spacing;
     @(posedge clk) disable iff (!rst_n) mix_valid |-> !(|stage[3:1]);
