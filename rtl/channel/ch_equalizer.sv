@@ -80,8 +80,9 @@ module ch_equalizer #(
   localparam int ACC_WIDTH     = sum_width(DENSE_TAPS);
   localparam int TOTAL_WIDTH   = ACC_WIDTH + 1;
 
-  // Cycles after r_valid: the FIR sum is complete in ACC_DONE, and the echo
-  // phases run from ECHO_START so that their sum is complete in the same cycle.
+  // Cycles after r_valid: the output is written in ACC_DONE, its sum is
+  // complete one cycle earlier, and the echo phases run from ECHO_START so
+  // that each echo product meets the FIR sum of the same phase.
   localparam int ACC_DONE   = 7 + LEVELS;
   localparam int ECHO_START = ACC_DONE - 6;
   localparam int FLAG_LAST  = (ACC_DONE - 1) / 4;
@@ -103,9 +104,9 @@ module ch_equalizer #(
     end
   end
 
-  // tap line, clocked only when a sample arrives
+  // tap line of raw samples, clocked only when a sample arrives
   logic                     line_clk;
-  logic signed [12:0]       x_line [DENSE_TAPS];
+  logic [11:0]              x_line [DENSE_TAPS];
 
   clock_gate u_line_gate (
     .clk         (clk),
@@ -117,22 +118,22 @@ module ch_equalizer #(
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < DENSE_TAPS; k++) begin
-        x_line[k] <= '0;
+        x_line[k] <= 12'd960;
       end
     end else begin
-      x_line[0] <= $signed({1'b0, r}) - 13'sd960;
+      x_line[0] <= r;
       for (int k = 1; k < DENSE_TAPS; k++) begin
         x_line[k] <= x_line[k-1];
       end
     end
   end
 
-  // operand muxes, phase p in cycle 1 + p
+  // operand muxes straight into the multipliers, phase p in cycle 1 + p
   logic [1:0] fir_phase;
 
   assign fir_phase = {stage[3] | stage[4], stage[2] | stage[4]};
 
-  logic signed [12:0]                x_slot    [SLOTS];
+  logic [11:0]                       x_slot    [SLOTS];
   logic signed [11:0]                coef_slot [SLOTS];
   logic signed [12:0]                fir_x     [MULTIPLIERS];
   logic signed [11:0]                fir_coef  [MULTIPLIERS];
@@ -143,15 +144,16 @@ module ch_equalizer #(
       assign x_slot[k]    = x_line[k];
       assign coef_slot[k] = $signed(eq_coef[k]);
     end else begin : g_unused
-      assign x_slot[k]    = '0;
+      assign x_slot[k]    = 12'd960;
       assign coef_slot[k] = '0;
     end
   end
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : g_multiplier
+    assign fir_x[i]    = $signed({1'b0, x_slot[4*i + 32'(fir_phase)]}) - 13'sd960;
+    assign fir_coef[i] = coef_slot[4*i + 32'(fir_phase)];
+
     always_ff @(posedge clk) begin
-      fir_x[i]       <= x_slot[4*i + 32'(fir_phase)];
-      fir_coef[i]    <= coef_slot[4*i + 32'(fir_phase)];
       fir_product[i] <= PRODUCT_WIDTH'(fir_x[i] * fir_coef[i]);
     end
   end
@@ -192,24 +194,6 @@ module ch_equalizer #(
         assign level_sum[l][i] = '0;
       end
     end
-  end
-
-  // accumulator over the four phases, loaded by phase 0
-  logic                        acc_first;
-  logic signed [ACC_WIDTH-1:0] acc_d;
-  logic signed [ACC_WIDTH-1:0] acc;
-
-  assign acc_first = stage[3 + LEVELS];
-
-  always_comb begin
-    acc_d = acc_first ? '0 : acc;
-    for (int i = 0; i < LAST_COUNT; i++) begin
-      acc_d = acc_d + level_sum[LEVELS][i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    acc <= acc_d;
   end
 
   // output counter at the echo stage, and the delay line's first lap
@@ -256,6 +240,7 @@ module ch_equalizer #(
   logic [9:0]  pack0;
   logic [9:0]  pack1;
   logic [9:0]  luma_next;
+  logic [9:0]  luma_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,10 +265,10 @@ module ch_equalizer #(
 
   always_ff @(posedge clk) begin
     if (stage[ACC_DONE] && write_slot == 2'd0) begin
-      pack0 <= luma_next;
+      pack0 <= luma_held;
     end
     if (stage[ACC_DONE] && write_slot == 2'd1) begin
-      pack1 <= luma_next;
+      pack1 <= luma_held;
     end
   end
 
@@ -690,8 +675,6 @@ module ch_equalizer #(
   logic signed [10:0]  echo_x;
   logic signed [11:0]  echo_g;
   logic signed [21:0]  echo_product;
-  logic signed [23:0]  echo_sum;
-  logic                echo_first;
 
   assign echo_phase = {stage[ECHO_START+2] | stage[ECHO_START+3], stage[ECHO_START+1] | stage[ECHO_START+3]};
   always_comb begin
@@ -701,15 +684,38 @@ module ch_equalizer #(
       default: echo_code = word_a[echo_phase][29:20];
     endcase
   end
-  assign echo_first = stage[ECHO_START+2];
 
   // The feedback stays zero until the delay line has been written once,
   // because the words read before that are unknown.
+  assign echo_x = line_full ? $signed({1'b0, echo_code}) - 11'sd240 : 11'sd0;
+  assign echo_g = $signed(echo_gain[echo_phase]);
+
   always_ff @(posedge clk) begin
-    echo_x       <= line_full ? $signed({1'b0, echo_code}) - 11'sd240 : 11'sd0;
-    echo_g       <= $signed(echo_gain[echo_phase]);
     echo_product <= echo_x * echo_g;
-    echo_sum     <= (echo_first ? 24'sd0 : echo_sum) + 24'(echo_product);
+  end
+
+  // accumulator of acc - 4 fb over the four phases, loaded by phase 0
+  //
+  // The FIR and echo products of a phase arrive in the same cycle, so one
+  // register sums both. Its width holds |acc| + 4 |fb| <= T * 2048 * 3135 +
+  // 16 * 2048 * 783.
+  localparam int SUM_WIDTH = sum_width(DENSE_TAPS + 4);
+
+  logic                        acc_first;
+  logic signed [SUM_WIDTH-1:0] acc_d;
+  logic signed [SUM_WIDTH-1:0] acc;
+
+  assign acc_first = stage[2 + LEVELS];
+
+  always_comb begin
+    acc_d = (acc_first ? '0 : acc) - (SUM_WIDTH'(echo_product) <<< 2);
+    for (int i = 0; i < LAST_COUNT; i++) begin
+      acc_d = acc_d + SUM_WIDTH'(level_sum[LEVELS][i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc <= acc_d;
   end
 
   // output: usat(((acc - 4 fb + 2048) >> 12) + 240, 10)
@@ -721,14 +727,18 @@ module ch_equalizer #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [TOTAL_WIDTH-13:0]   total_shifted;
 
-  assign total         = TOTAL_WIDTH'(acc) - (TOTAL_WIDTH'(echo_sum) <<< 2) + ROUND_AND_BLANK;
+  assign total         = TOTAL_WIDTH'(acc) + ROUND_AND_BLANK;
   assign total_shifted = total[TOTAL_WIDTH-1:12];
   assign luma_next     = (total_shifted < 0) ? 10'd0 :
                          (total_shifted > 1023) ? 10'd1023 : total_shifted[9:0];
 
+  // The sum is complete a cycle before the output, so the code waits there.
   always_ff @(posedge clk) begin
+    if (stage[ACC_DONE-1]) begin
+      luma_held <= luma_next;
+    end
     if (stage[ACC_DONE]) begin
-      luma <= luma_next;
+      luma <= luma_held;
     end
   end
 
