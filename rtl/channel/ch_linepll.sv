@@ -1,7 +1,7 @@
 // Line-locked loop: phase error, loop filter and update for the resampler
 //
 // The resampler hands over its line counter and phase at an edge sample. We
-// form the phase error in two cycles, and a jump scales it by the step change
+// form and wrap the phase error as the edge arrives, and a jump scales it by the step change
 // per unit of error in two more, one multiplier taking the upper and then the
 // lower six bits of that factor. The integrator and then the step follow, and
 // the update is held until the resampler takes it at the end of the sample
@@ -131,35 +131,33 @@ module ch_linepll (
     return value;
   endfunction
 
-  // line counter position at the edge in 1/1024 samples
+  // line counter position at the edge in 1/1024 samples, wrapped into half
+  // a line either side
   logic signed [21:0] error_raw;
-  logic               standard_edge;
+  logic signed [21:0] half_line;
+  logic signed [21:0] whole_line;
+  logic signed [21:0] error;
   logic        [10:0] lc_edge;
   logic        [11:0] factor;
   logic               factor_saturates;
 
+  assign error_raw  = $signed({1'b0, edge_lc + 11'd1, edge_hfrac}) - $signed({11'd0, edge_mu});
+  assign half_line  = edge_standard ? 22'sd884736 : 22'sd878592;
+  assign whole_line = edge_standard ? 22'sd1769472 : 22'sd1757184;
+
   always_ff @(posedge edge_clk) begin
     if (edge_valid) begin
-      error_raw        <= $signed({1'b0, edge_lc + 11'd1, edge_hfrac}) - $signed({11'd0, edge_mu});
-      standard_edge    <= edge_standard;
+      error            <= (error_raw >= half_line) ? error_raw - whole_line : error_raw;
       lc_edge          <= edge_lc;
       factor           <= rate_factor(edge_standard, line_ki);
       factor_saturates <= line_ki > 4'd10;
     end
   end
 
-  // wrap into half a line either side
-  logic signed [21:0] half_line;
-  logic signed [21:0] whole_line;
-  logic signed [21:0] error;
-  logic        [5:0]  factor_digit;
-
-  assign half_line  = standard_edge ? 22'sd884736 : 22'sd878592;
-  assign whole_line = standard_edge ? 22'sd1769472 : 22'sd1757184;
+  logic [5:0] factor_digit;
 
   always_ff @(posedge rate_clk) begin
     if (stage[0]) begin
-      error        <= (error_raw >= half_line) ? error_raw - whole_line : error_raw;
       factor_digit <= factor[11:6];
     end else if (stage[1]) begin
       factor_digit <= factor[5:0];
@@ -197,9 +195,12 @@ module ch_linepll (
       update_jump     <= !acquired || error_large;
       update_lc_shift <= 11'(error >>> 10);
       update_mu_shift <= (mu_shift_wide < -26'sd8388608) ? -24'sd8388608 : (mu_shift_wide > 26'sd8388607) ? 24'sd8388607 : mu_shift_wide[23:0];
-      integ_track     <= (integ_sum < -26'sd16777216) ? -25'sd16777216 : (integ_sum > 26'sd16777215) ? 25'sd16777215 : integ_sum[24:0];
     end
   end
+
+  // The tracking sum is formed as the integrator loads, because neither the
+  // integrator nor the error changes between stage 1 and stage 3.
+  assign integ_track = (integ_sum < -26'sd16777216) ? -25'sd16777216 : (integ_sum > 26'sd16777215) ? 25'sd16777215 : integ_sum[24:0];
 
   // rate error of a jump, error * factor over two cycles
   logic signed [33:0] rate_product;
@@ -267,5 +268,12 @@ module ch_linepll (
       update_ready <= 1'b0;
     end
   end
+
+  // The error and the integrator are read until stage 3, so the next edge
+  // must not come before an edge has passed stage 3. Edges are a line apart.
+  property edge_spacing;
+    @(posedge clk) disable iff (!rst_n) edge_valid |-> !(|stage[3:0]);
+  endproperty
+  assert property (edge_spacing) else $error("ch_linepll: edges closer than five cycles");
 
 endmodule
