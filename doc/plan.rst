@@ -1483,6 +1483,16 @@ front end's own runs, and a noisy input 259, both of which overflow at four
 cycles and drain at 27 MS/s. Dropped samples are not counted, so the samples
 after a drop are processed as the model processes the input without them.
 
+An entry holds the luma word, the edge and vsync flags, the standard and a
+change flag (16 bits). The line, frame count and field change only at an edge
+or a vsync sample, and the FIFO never holds two edge samples, so they are not
+stored in every entry. A pushed sample whose line, frame count or field differ
+from those of the sample pushed before it sets the change flag and puts the
+new values into a queue of two records beside the FIFO. When a flagged entry
+starts, the record at the head of the queue becomes the output record's line,
+frame count and field, and an unflagged entry keeps those of the sample
+before it. An assertion checks that the queue never overflows.
+
 Equalizer
 ^^^^^^^^^
 

@@ -6,8 +6,8 @@
 // whether the sample gives another output or ends. A line loop update is due
 // two samples after its edge sample. We apply its phase and step as the sample
 // before that ends, which waits for ch_linepll if the update is not ready, and
-// a line counter jump as the due sample starts. The Farrow products run eight
-// cycles behind the issue on two multipliers.
+// a line counter jump as the due sample starts. The Farrow products run on two
+// multipliers, and the output leaves seven cycles after the issue.
 module ch_resampler (
   input  logic               clk,
   input  logic               rst_n,
@@ -67,7 +67,7 @@ module ch_resampler (
 
   // FIFO, the edge position is held once beside it because two edge samples
   // are always more than the FIFO depth apart
-  logic [DEPTH-1:0][28:0] fifo_entry;
+  logic [DEPTH-1:0][15:0] fifo_entry;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  fill;
@@ -78,11 +78,40 @@ module ch_resampler (
 
   assign push = sample_valid && (fill != 5'd16 || pop);
 
+  // Line, frame count and field change only at edge and vsync samples, so an
+  // entry keeps a flag where they differ from the sample pushed before it, and
+  // the new values wait in a queue of two records beside the FIFO.
+  logic [13:0] record_in;
+  logic [13:0] record_last;
+  logic        record_known;
+  logic        record_changed;
+  logic [13:0] record_queue [2];
+  logic        record_write;
+  logic        record_read;
+  logic        record_clk;
+
+  assign record_in      = {sample_line, sample_fc, sample_field};
+  assign record_changed = !record_known || record_in != record_last;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (gate_test),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_last <= record_in;
+    if (push && record_changed) begin
+      record_queue[record_write] <= record_in;
+    end
+  end
+
   // one clock gate an entry, opened by a push to it
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clk;
     logic        entry_push;
-    logic [28:0] entry_q;
+    logic [15:0] entry_q;
 
     assign entry_push = push && write_pointer == 4'(k);
 
@@ -97,7 +126,7 @@ module ch_resampler (
     // mux of its own: it loads on every edge that passes the gate, which in
     // reset and scan shift is every edge, and the FIFO is empty after reset.
     always_ff @(posedge entry_clk) begin
-      entry_q <= {sample_standard, sample_line, sample_fc, sample_field, sample_vsync, sample_hedge, sample_y};
+      entry_q <= {sample_standard, record_changed, sample_vsync, sample_hedge, sample_y};
     end
 
     assign fifo_entry[k] = entry_q;
@@ -135,12 +164,28 @@ module ch_resampler (
   logic [11:0] head_y;
   logic        head_hedge;
   logic        head_vsync;
-  logic        head_field;
-  logic [2:0]  head_fc;
-  logic [9:0]  head_line;
+  logic        head_changed;
   logic        head_standard;
 
-  assign {head_standard, head_line, head_fc, head_field, head_vsync, head_hedge, head_y} = fifo_entry[read_pointer];
+  assign {head_standard, head_changed, head_vsync, head_hedge, head_y} = fifo_entry[read_pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_known <= 1'b0;
+      record_write <= 1'b0;
+      record_read  <= 1'b0;
+    end else begin
+      if (push) begin
+        record_known <= 1'b1;
+      end
+      if (push && record_changed) begin
+        record_write <= !record_write;
+      end
+      if (pop && head_changed) begin
+        record_read <= !record_read;
+      end
+    end
+  end
 
   // resampler state
   logic [23:0] mu;
@@ -301,10 +346,8 @@ module ch_resampler (
   end
 
   always_ff @(posedge start_clk) begin
-    if (start) begin
-      field_sample <= head_field;
-      fc_sample    <= head_fc;
-      line_sample  <= head_line;
+    if (start && head_changed) begin
+      {line_sample, fc_sample, field_sample} <= record_queue[record_read];
     end
   end
 
@@ -388,6 +431,11 @@ module ch_resampler (
   assign w2_wide = $signed({4'd0, window[2]});
   assign w3_wide = $signed({4'd0, window[3]});
 
+  // c2 is formed from the window as the second Horner step needs it. The
+  // window only shifts at a start, and no start can come until the cycle
+  // after farrow[2], so it still holds the issue's samples there.
+  assign c2 = 16'((w0_wide <<< 1) - (w1_wide <<< 2) - w1_wide + (w2_wide <<< 2) - w3_wide);
+
   // Horner steps, the first two on one multiplier and the third on another.
   // c3 goes straight into the first multiplier operand.
   logic signed [16:0] horner_a;
@@ -398,7 +446,6 @@ module ch_resampler (
   always_ff @(posedge clk) begin
     if (farrow[0]) begin
       c1       <= 13'(w2_wide - w0_wide);
-      c2       <= 16'((w0_wide <<< 1) - (w1_wide <<< 2) - w1_wide + (w2_wide <<< 2) - w3_wide);
       horner_a <= 17'(w3_wide - w0_wide + (w1_wide <<< 1) + w1_wide - (w2_wide <<< 1) - w2_wide);
     end else if (farrow[2]) begin
       horner_a <= 17'(horner_product_a >>> 12) + 17'(c2);
@@ -421,29 +468,23 @@ module ch_resampler (
   assign horner_result = 18'(horner_product_b >>> 12);
   assign output_sum    = $signed({6'd0, w1_late}) + (horner_result >>> 1);
 
-  always_ff @(posedge clk) begin
-    if (farrow[6]) begin
-      r       <= output_sum[17] ? 12'd0 : (output_sum > 18'sd4095) ? 12'd4095 : output_sum[11:0];
-      r_lc    <= lc_late;
-      r_hsync <= lc_late == 11'd0;
-      r_vsync <= vsync_late;
-      r_field <= field_late;
-      r_fc    <= fc_late;
-      r_line  <= line_late;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      r_valid <= 1'b0;
-    end else begin
-      r_valid <= farrow[6];
-    end
-  end
+  // The output leaves in farrow[6] straight from the last product and the
+  // late record. The next issue's late record loads at the end of that cycle.
+  assign r_valid = farrow[6];
+  assign r       = output_sum[17] ? 12'd0 : (output_sum > 18'sd4095) ? 12'd4095 : output_sum[11:0];
+  assign r_lc    = lc_late;
+  assign r_hsync = lc_late == 11'd0;
+  assign r_vsync = vsync_late;
+  assign r_field = field_late;
+  assign r_fc    = fc_late;
+  assign r_line  = line_late;
 
   // Two edge samples never share the FIFO, and no edge sample starts while an
   // update is pending, because ch_sync accepts edges at least 1,502 samples
-  // apart. The register below is read by the checks alone.
+  // apart. The register below is read by the checks alone. No start comes
+  // in the two cycles after an issue, so the window still holds the issue's
+  // samples when c2 is formed, and issues are four cycles apart, so the late
+  // record holds until its output leaves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hedge_held <= 1'b0;
@@ -455,7 +496,32 @@ module ch_resampler (
       end
       assert (!(push && sample_hedge && hedge_held && !(pop && head_hedge)));
       assert (!(start && edge_now && update_wait != 2'd0));
+      assert (!(start && (farrow[0] || farrow[1])));
+      assert (!(issue && (farrow[0] || farrow[1] || farrow[2])));
     end
   end
+
+  // The record queue never holds more than two changes, because the FIFO
+  // never holds two edge samples and vsync samples are a field apart.
+  logic [1:0] record_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_fill <= '0;
+    end else begin
+      record_fill <= record_fill + 2'(push && record_changed) - 2'(pop && head_changed);
+    end
+  end
+
+  property record_room;
+    @(posedge clk) disable iff (!rst_n) push && record_changed && !(pop && head_changed) |-> record_fill != 2'd2;
+  endproperty
+  assert property (record_room) else $error("ch_resampler: line record queue overflow");
+
+  // samples arrive at most once in four cycles
+  property sample_spacing;
+    @(posedge clk) disable iff (!rst_n) sample_valid |-> !$past(sample_valid, 1) && !$past(sample_valid, 2) && !$past(sample_valid, 3);
+  endproperty
+  assert property (sample_spacing) else $error("ch_resampler: samples closer than four cycles");
 
 endmodule

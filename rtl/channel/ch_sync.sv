@@ -2,9 +2,10 @@
 //
 // Every sample is sliced and the sync state updated in the cycle in which y
 // arrives, and the edge decision and vhold state go back to ch_agc one cycle
-// later. The sub-sample position of an edge is found in four more cycles
-// (normalize, reciprocal lookup, multiply, limit), and the sample leaves with
-// its flags five cycles after it arrived.
+// later. The crossing is normalized as y arrives, and its sub-sample position
+// (reciprocal lookup, multiply, limit) is formed as the sample leaves with its
+// flags, four cycles after it arrived, straight from the registers that hold
+// them until the next sample.
 module ch_sync (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,13 +59,9 @@ module ch_sync (
   end
 
   // The sync state and the sample hold load with y and take a gate each,
-  // so that neither gated subtree grows much past 60 flops. The three
-  // stages of the edge position have a gate each.
+  // so that neither gated subtree grows much past 60 flops.
   logic state_clk;
   logic hold_clk;
-  logic normalize_clk;
-  logic lookup_clk;
-  logic multiply_clk;
 
   clock_gate u_state_gate (
     .clk         (clk),
@@ -78,27 +75,6 @@ module ch_sync (
     .enable      (y_valid),
     .test_enable (gate_test),
     .gated_clk   (hold_clk)
-  );
-
-  clock_gate u_normalize_gate (
-    .clk         (clk),
-    .enable      (stage[0]),
-    .test_enable (gate_test),
-    .gated_clk   (normalize_clk)
-  );
-
-  clock_gate u_lookup_gate (
-    .clk         (clk),
-    .enable      (stage[1]),
-    .test_enable (gate_test),
-    .gated_clk   (lookup_clk)
-  );
-
-  clock_gate u_multiply_gate (
-    .clk         (clk),
-    .enable      (stage[2]),
-    .test_enable (gate_test),
-    .gated_clk   (multiply_clk)
   );
 
   // line length limits
@@ -212,46 +188,6 @@ module ch_sync (
     end
   end
 
-  // flags of the sample, read again four cycles later
-  logic [11:0] sample_y_hold;
-  logic        hedge_hold_flag;
-  logic        vsync_hold_flag;
-  logic        standard_hold;
-  logic [11:0] numerator;
-  logic [11:0] denominator;
-
-  always_ff @(posedge hold_clk) begin
-    if (y_valid) begin
-      sample_y_hold   <= y;
-      hedge_hold_flag <= edge_found;
-      vsync_hold_flag <= vsync_now;
-      standard_hold   <= y_standard;
-      numerator       <= y_previous - THRESHOLD;
-      denominator     <= y_previous - y;
-    end
-  end
-
-  // normalize
-  logic [3:0]  leading_zeros;
-  logic [5:0]  reciprocal_index;
-  logic [11:0] numerator_normal;
-
-  always_comb begin
-    leading_zeros = 4'd12;
-    for (int b = 0; b < 12; b++) begin
-      if (denominator[b]) begin
-        leading_zeros = 4'(11 - b);
-      end
-    end
-  end
-
-  always_ff @(posedge normalize_clk) begin
-    if (stage[0]) begin
-      reciprocal_index <= 6'((denominator << leading_zeros) >> 5);
-      numerator_normal <= numerator << leading_zeros;
-    end
-  end
-
   // reciprocal lookup
   function automatic logic [6:0] reciprocal(input logic [5:0] index);
     logic [6:0] value;
@@ -325,44 +261,64 @@ module ch_sync (
     return value;
   endfunction
 
-  logic [6:0]  reciprocal_value;
-  logic [11:0] numerator_product;
+  // Flags of the sample, read again four cycles later. The luma word is
+  // y_previous, which loads with every sample as well.
+  logic        hedge_hold_flag;
+  logic        vsync_hold_flag;
+  logic        standard_hold;
+  logic [11:0] numerator;
+  logic [11:0] denominator;
 
-  always_ff @(posedge lookup_clk) begin
-    if (stage[1]) begin
-      reciprocal_value  <= reciprocal(reciprocal_index);
-      numerator_product <= numerator_normal;
+  assign numerator   = y_previous - THRESHOLD;
+  assign denominator = y_previous - y;
+
+  // normalize
+  logic [3:0]  leading_zeros;
+  logic [5:0]  reciprocal_index;
+  logic [6:0]  reciprocal_value;
+  logic [11:0] numerator_normal;
+
+  always_comb begin
+    leading_zeros = 4'd12;
+    for (int b = 0; b < 12; b++) begin
+      if (denominator[b]) begin
+        leading_zeros = 4'(11 - b);
+      end
     end
   end
 
-  // multiply and limit
+  always_ff @(posedge hold_clk) begin
+    if (y_valid) begin
+      hedge_hold_flag  <= edge_found;
+      vsync_hold_flag  <= vsync_now;
+      standard_hold    <= y_standard;
+      reciprocal_index <= 6'((denominator << leading_zeros) >> 5);
+      numerator_normal <= numerator << leading_zeros;
+    end
+  end
+
+  // multiply and limit, from the normalized pair that holds until the next sample
   logic [10:0] fraction;
 
-  always_ff @(posedge multiply_clk) begin
-    if (stage[2]) begin
-      fraction <= 11'((19'(numerator_product) * 19'(reciprocal_value)) >> 8);
-    end
-  end
+  assign reciprocal_value = reciprocal(reciprocal_index);
+  assign fraction         = 11'((19'(numerator_normal) * 19'(reciprocal_value)) >> 8);
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      sample_y        <= sample_y_hold;
-      sample_hedge    <= hedge_hold_flag;
-      sample_hfrac    <= fraction[10] ? 10'd1023 : fraction[9:0];
-      sample_vsync    <= vsync_hold_flag;
-      sample_field    <= field;
-      sample_fc       <= fc;
-      sample_line     <= line;
-      sample_standard <= standard_hold;
-    end
-  end
+  // sample to the resampler
+  assign sample_valid    = stage[3];
+  assign sample_y        = y_previous;
+  assign sample_hedge    = hedge_hold_flag;
+  assign sample_hfrac    = fraction[10] ? 10'd1023 : fraction[9:0];
+  assign sample_vsync    = vsync_hold_flag;
+  assign sample_field    = field;
+  assign sample_fc       = fc;
+  assign sample_line     = line;
+  assign sample_standard = standard_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_valid <= 1'b0;
-    end else begin
-      sample_valid <= stage[3];
-    end
-  end
+  // The sample is read from the state and hold registers four cycles after
+  // they load, so samples must come at most once in four cycles.
+  property sample_spacing;
+    @(posedge clk) disable iff (!rst_n) y_valid |-> !(|stage[2:0]);
+  endproperty
+  assert property (sample_spacing) else $error("ch_sync: samples closer than four cycles");
 
 endmodule
