@@ -174,33 +174,42 @@ module ch_vsb (
   // operand registers
   logic signed [12:0] operand [4];
   logic signed [9:0]  weight  [4];
-  logic signed [11:0] centre;
+  logic        [1:0]  weight_slot;
+  logic               weight_set;
 
+  // The weights are constants of the set and slot, so we register those three
+  // bits and decode the weights behind them.
   always_ff @(posedge clk) begin
     if (|stage[3:0]) begin
-      operand[0] <= in_phase_pair_low;
-      operand[1] <= in_phase_pair_high;
-      operand[2] <= quadrature_pair_low;
-      operand[3] <= quadrature_pair_high;
-      for (int j = 0; j < 4; j++) begin
-        weight[j] <= coefficient(standard_sample, 2'(j), slot);
-      end
-    end
-    if (stage[0]) begin
-      centre <= in_phase_line[8];
+      operand[0]  <= in_phase_pair_low;
+      operand[1]  <= in_phase_pair_high;
+      operand[2]  <= quadrature_pair_low;
+      operand[3]  <= quadrature_pair_high;
+      weight_slot <= slot;
+      weight_set  <= standard_sample;
     end
   end
 
-  // products
-  logic signed [22:0] product [4];
+  for (genvar j = 0; j < 4; j++) begin : g_weight
+    assign weight[j] = coefficient(weight_set, 2'(j), weight_slot);
+  end
+
+  // The accumulator takes the slot's four products as they are formed, and
+  // the centre product joins the slot-0 sum. The centre tap is read from the
+  // delay line, which holds still until the next sample, four or more cycles
+  // after this one.
   logic signed [21:0] centre_product;
+  logic signed [24:0] product_sum;
+  logic signed [24:0] accumulator;
+  logic signed [14:0] accumulator_shifted;
+
+  assign centre_product = standard_sample ? 22'(in_phase_line[8]) * 22'sd342 : 22'(in_phase_line[8]) * 22'sd278;
+  assign product_sum    = 25'(operand[0] * weight[0]) + 25'(operand[1] * weight[1])
+                        + 25'(operand[2] * weight[2]) + 25'(operand[3] * weight[3]);
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      product[j] <= operand[j] * weight[j];
-    end
-    if (stage[1]) begin
-      centre_product <= standard_sample ? 22'(centre) * 22'sd342 : 22'(centre) * 22'sd278;
+    if (|stage[4:1]) begin
+      accumulator <= (stage[1] ? 25'(centre_product) : accumulator) + product_sum;
     end
   end
 
@@ -213,26 +222,13 @@ module ch_vsb (
     end
   end
 
-  // accumulator, loaded by the first products of a sample
-  logic signed [24:0] product_sum;
-  logic signed [24:0] accumulator;
-  logic signed [14:0] accumulator_shifted;
-
-  assign product_sum = 25'(product[0]) + 25'(product[1]) + 25'(product[2]) + 25'(product[3]);
-
-  always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      accumulator <= product_sum + 25'(centre_product);
-    end else if (|stage[5:3]) begin
-      accumulator <= accumulator + product_sum;
-    end
-  end
-
   // shift and saturation
   assign accumulator_shifted = 15'(accumulator >>> 10);
 
+  // The sum is complete a cycle before v_valid is raised. v loads then,
+  // because the next sample may start a new sum in the cycle after.
   always_ff @(posedge clk) begin
-    if (stage[6]) begin
+    if (stage[5]) begin
       v_standard <= standard_output;
       v          <= (accumulator_shifted > 15'sd2047) ? 12'sd2047 : (accumulator_shifted < -15'sd2048) ? -12'sd2048 : accumulator_shifted[11:0];
     end
@@ -245,5 +241,11 @@ module ch_vsb (
       v_valid <= stage[6];
     end
   end
+
+  // rules the design relies on
+  property sample_spacing;
+    @(posedge clk) disable iff (!rst_n) mix_valid |-> !(|stage[2:0]);
+  endproperty
+  assert property (sample_spacing) else $error("ch_vsb: samples closer than four cycles");
 
 endmodule
