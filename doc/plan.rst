@@ -1121,6 +1121,10 @@ Note that ``tip`` can be negative (13 bits, signed) and that ``>>`` rounds
 towards minus infinity. Release 2.2 added y[n] to ``tip_sum`` and had an
 unsigned ``tip`` of 12 bits.
 
+From release 3.0 the RTL keeps no register for ``bp_count``. After an edge it
+always equals pos - 192, held to 0 to 32, and ``level_valid`` is low until the
+first edge, so the unit tests ``pos >> 5 >= 7`` in its place.
+
 The updates are used from sample n + 1. A write of ``AGC_CTRL`` sets
 ``gain`` to its gain field, and a write of ``AGC_CLAMP`` sets ``clamp``.
 Either write also clears ``tip_valid`` and ``level_valid``. The line in

@@ -14,9 +14,9 @@
 // The video sample is scaled by the gain in the cycle after it arrives and
 // clamped and inverted in the next one. The loop state is updated in the
 // following cycle from y and from the sync decisions of two samples earlier,
-// and the gain and clamp corrections are prepared from the previous state
-// while the sample is scaled, so the new values are in use from the next
-// sample. A register write that loads the gain or clamp while a sample is in
+// and the gain and clamp corrections are formed in that cycle from the
+// previous state, so the new values are in use from the next sample. A
+// register write that loads the gain or clamp while a sample is in
 // flight waits for that sample's update. The loop enable and both shifts of
 // AGC_CTRL are taken together with the gain, so every field of a write lands
 // between the same two samples.
@@ -80,7 +80,6 @@ module ch_agc (
   logic               level_valid;
   logic               sync_missing;
   logic        [16:0] bp_sum;
-  logic        [5:0]  bp_count;
   logic        [11:0] pos;
 
   // loop settings, taken from AGC_CTRL with the gain
@@ -164,22 +163,17 @@ module ch_agc (
   assign tip   = tip_sum[17:5];
   assign level = bp_sum[16:5];
 
-  always_ff @(posedge scale_clk) begin
-    if (stage[0]) begin
-      gain_error  <= 14'sd896 - (14'($signed({1'b0, level})) - 14'(tip));
-      clamp_error <= 13'sd960 - 13'($signed({1'b0, level}));
-    end
-  end
+  // The candidates are formed in the update cycle itself. The window sums,
+  // gain, clamp and shifts change only in an update or a load, so they still
+  // hold the values that the sample's earlier stages saw.
+  assign gain_error  = 14'sd896 - (14'($signed({1'b0, level})) - 14'(tip));
+  assign clamp_error = 13'sd960 - 13'($signed({1'b0, level}));
 
   assign gain_sum  = 15'($signed({1'b0, gain})) + 15'(gain_error >>> gain_shift);
   assign clamp_sum = 17'(clamp) + 17'(clamp_error >>> clamp_shift);
 
-  always_ff @(posedge clamp_clk) begin
-    if (stage[1]) begin
-      gain_candidate  <= (gain_sum < 15'sd64) ? 12'd64 : (gain_sum > 15'sd4095) ? 12'd4095 : gain_sum[11:0];
-      clamp_candidate <= (clamp_sum < -17'sd32768) ? -16'sd32768 : (clamp_sum > 17'sd32767) ? 16'sd32767 : clamp_sum[15:0];
-    end
-  end
+  assign gain_candidate  = (gain_sum < 15'sd64) ? 12'd64 : (gain_sum > 15'sd4095) ? 12'd4095 : gain_sum[11:0];
+  assign clamp_candidate = (clamp_sum < -17'sd32768) ? -16'sd32768 : (clamp_sum > 17'sd32767) ? 16'sd32767 : clamp_sum[15:0];
 
   // sync decisions of the last two samples
   logic hedge_previous;
@@ -281,16 +275,20 @@ module ch_agc (
 
   assign tip_value = (clamp_difference < -17'sd2048) ? -13'sd2048 : (clamp_difference > 17'sd4095) ? 13'sd4095 : clamp_difference[12:0];
 
-  // loop update
+  // Loop update. We keep no back-porch count, because after an edge it is pos
+  // minus 192, held to 0 to 32. The window is therefore full once pos[11:5]
+  // reaches 7, and level_valid stays low until the first edge.
   logic [11:0] pos_next;
   logic        in_tip_window;
   logic        in_back_porch;
+  logic        back_porch_full;
   logic        loads_now;
 
-  assign pos_next      = (pos == 12'd4095) ? 12'd4095 : pos + 12'd1;
-  assign in_tip_window = pos[11:5] == 7'd2;
-  assign in_back_porch = pos[11:5] == 7'd6;
-  assign loads_now     = gain_load_now || clamp_load_now;
+  assign pos_next        = (pos == 12'd4095) ? 12'd4095 : pos + 12'd1;
+  assign in_tip_window   = pos[11:5] == 7'd2;
+  assign in_back_porch   = pos[11:5] == 7'd6;
+  assign back_porch_full = pos[11:5] >= 7'd7;
+  assign loads_now       = gain_load_now || clamp_load_now;
 
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,7 +297,7 @@ module ch_agc (
     end else begin
       if (stage[2]) begin
         if (hedge_known) begin
-          if (loop_enable && vquiet_known && bp_count == 6'd32 && level_valid) begin
+          if (loop_enable && vquiet_known && back_porch_full && level_valid) begin
             if (tip_valid) begin
               gain <= gain_candidate;
             end
@@ -325,7 +323,6 @@ module ch_agc (
       level_valid  <= 1'b0;
       sync_missing <= 1'b1;
       bp_sum       <= '0;
-      bp_count     <= '0;
       pos          <= 12'd4095;
     end else begin
       // sync_lost comes with hedge_valid, so never in an update cycle
@@ -340,7 +337,6 @@ module ch_agc (
           level_valid  <= !sync_missing;
           sync_missing <= 1'b0;
           bp_sum       <= '0;
-          bp_count     <= '0;
           pos          <= 12'd3;
         end else begin
           pos <= pos_next;
@@ -352,7 +348,6 @@ module ch_agc (
           end
           if (in_back_porch) begin
             bp_sum   <= bp_sum + 17'(y);
-            bp_count <= bp_count + 6'd1;
           end
         end
       end
@@ -392,5 +387,11 @@ module ch_agc (
       assert (!stage[2] || (product == $past(product) && clamp == $past(clamp)));
     end
   end
+
+  // rules the design relies on
+  property sample_spacing;
+    @(posedge clk) disable iff (!rst_n) v_valid |-> !(|stage);
+  endproperty
+  assert property (sample_spacing) else $error("ch_agc: samples closer than four cycles");
 
 endmodule

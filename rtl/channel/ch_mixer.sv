@@ -1,10 +1,11 @@
 // Picture-carrier NCO, complex mixer and carrier loop
 //
-// A sample arriving in cycle T looks up its phase in the sine table, and one
-// multiplier forms Q*COS, I*SIN, I*COS and Q*SIN in cycles T+2 to T+5. The
-// carrier loop turns mq into corr by T+6, and the phase for the next sample is
-// advanced in cycle T+3 with the corr of the previous sample, which gives the
-// loop its two-sample latency at any input pacing.
+// A sample arriving in cycle T looks up its phase in the sine table, one
+// factor a cycle, and one multiplier forms Q*COS, -I*SIN, I*COS and Q*SIN in
+// cycles T+2 to T+5. The carrier loop takes mq into integ in T+5, and the
+// phase for the next sample is advanced in its cycle T+3 by the previous
+// sample's corr, formed then from integ and mq, which gives the loop its
+// two-sample latency at any input pacing.
 module ch_mixer (
   input  logic               clk,
   input  logic               rst_n,
@@ -46,24 +47,16 @@ module ch_mixer (
   // Each register group outside the multiplier loads once a sample and has
   // its own clock gate, opened in the stage that loads it.
   logic capture_clk;
-  logic hold_clk;
   logic phase_clk;
   logic mq_clk;
   logic loop_clk;
-  logic corr_clk;
+  logic mi_clk;
 
   clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (iq_valid),
     .test_enable (gate_test),
     .gated_clk   (capture_clk)
-  );
-
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (stage[1]),
-    .test_enable (gate_test),
-    .gated_clk   (hold_clk)
   );
 
   clock_gate u_phase_gate (
@@ -87,40 +80,42 @@ module ch_mixer (
     .gated_clk   (loop_clk)
   );
 
-  clock_gate u_corr_gate (
+  clock_gate u_mi_gate (
     .clk         (clk),
     .enable      (stage[5]),
     .test_enable (gate_test),
-    .gated_clk   (corr_clk)
+    .gated_clk   (mi_clk)
   );
 
-  // sine table
+  // One table lookup serves both factors. The angle is a quarter turn ahead
+  // (COS[a] = SIN[a + 256]) in the cycles that fetch the cosine for the next
+  // cycle's operand, and the phase holds still until the sample's last lookup.
+  // The sine for I*SIN is fetched a half turn ahead, as -SIN, so that mq and mi
+  // are both sums of two products.
   logic        [31:0] phase;
-  logic signed [11:0] sine;
-  logic signed [11:0] cosine;
+  logic        [1:0]  quadrant_offset;
+  logic        [9:0]  angle;
+  logic signed [11:0] table_value;
+  logic signed [11:0] unused_cosine;
+
+  assign quadrant_offset = stage[0] ? 2'd2 : stage[2] ? 2'd0 : 2'd1;
+  assign angle           = {phase[31:30] + quadrant_offset, phase[29:22]};
 
   ch_sine_rom u_sine_rom (
     .clk    (clk),
-    .angle  (phase[31:22]),
-    .sine   (sine),
-    .cosine (cosine)
+    .angle  (angle),
+    .sine   (table_value),
+    .cosine (unused_cosine)
   );
 
   // sample capture
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
-  logic signed [11:0] sine_hold;
 
   always_ff @(posedge capture_clk) begin
     if (iq_valid) begin
       sample_i <= iq_data[11:0];
       sample_q <= iq_data[23:12];
-    end
-  end
-
-  always_ff @(posedge hold_clk) begin
-    if (stage[1]) begin
-      sine_hold <= sine;
     end
   end
 
@@ -131,47 +126,33 @@ module ch_mixer (
   logic signed [23:0] product_previous;
 
   always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      operand_a <= sample_q;
-      operand_b <= cosine;
-    end else if (stage[1]) begin
-      operand_a <= sample_i;
-      operand_b <= sine;
-    end else if (stage[2]) begin
-      operand_a <= sample_i;
-      operand_b <= cosine;
-    end else if (stage[3]) begin
-      operand_a <= sample_q;
-      operand_b <= sine_hold;
+    if (|stage[3:0]) begin
+      operand_a <= (stage[1] || stage[2]) ? sample_i : sample_q;
+      operand_b <= table_value;
     end
     product          <= operand_a * operand_b;
     product_previous <= product;
   end
 
-  // sums, shift and saturation
-  logic signed [24:0] quadrature_sum;
-  logic signed [24:0] in_phase_sum;
-  logic signed [13:0] quadrature_shifted;
-  logic signed [13:0] in_phase_shifted;
-  logic signed [11:0] mq_next;
-  logic signed [11:0] mi_next;
+  // sum, shift and saturation, taken as mq after Q*COS - I*SIN and as mi
+  // after I*COS + Q*SIN
+  logic signed [24:0] product_sum;
+  logic signed [13:0] sum_shifted;
+  logic signed [11:0] mix_next;
 
-  assign quadrature_sum     = 25'(product_previous) - 25'(product);
-  assign in_phase_sum       = 25'(product_previous) + 25'(product);
-  assign quadrature_shifted = 14'(quadrature_sum >>> 11);
-  assign in_phase_shifted   = 14'(in_phase_sum >>> 11);
-  assign mq_next = (quadrature_shifted > 14'sd2047) ? 12'sd2047 : (quadrature_shifted < -14'sd2048) ? -12'sd2048 : quadrature_shifted[11:0];
-  assign mi_next = (in_phase_shifted > 14'sd2047) ? 12'sd2047 : (in_phase_shifted < -14'sd2048) ? -12'sd2048 : in_phase_shifted[11:0];
+  assign product_sum = 25'(product_previous) + 25'(product);
+  assign sum_shifted = 14'(product_sum >>> 11);
+  assign mix_next    = (sum_shifted > 14'sd2047) ? 12'sd2047 : (sum_shifted < -14'sd2048) ? -12'sd2048 : sum_shifted[11:0];
 
   always_ff @(posedge mq_clk) begin
     if (stage[3]) begin
-      mq <= mq_next;
+      mq <= mix_next;
     end
   end
 
-  always_ff @(posedge corr_clk) begin
+  always_ff @(posedge mi_clk) begin
     if (stage[5]) begin
-      mi <= mi_next;
+      mi <= mix_next;
     end
   end
 
@@ -186,8 +167,8 @@ module ch_mixer (
   // carrier loop
   logic [31:0] integ;
   logic [31:0] corr;
-  logic [31:0] mq_proportional;
   logic        loop_enabled;
+  logic [4:0]  proportional_shift;
   logic [31:0] mq_wide;
 
   assign mq_wide = 32'(mq);
@@ -208,21 +189,14 @@ module ch_mixer (
 
   always_ff @(posedge loop_clk) begin
     if (stage[4]) begin
-      mq_proportional <= mq_wide << carrier_kp;
+      proportional_shift <= carrier_kp;
     end
   end
 
-  always_ff @(posedge corr_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      corr <= '0;
-    end else if (stage[5]) begin
-      if (loop_enabled) begin
-        corr <= integ + mq_proportional;
-      end else begin
-        corr <= '0;
-      end
-    end
-  end
+  // corr is formed only when the next sample's phase step reads it. integ, mq
+  // and the shift still hold this sample's values then, because the next
+  // sample loads its own after that step.
+  assign corr = loop_enabled ? integ + (mq_wide << proportional_shift) : '0;
 
   // NCO, advanced for the next sample with the previous sample's corr
   always_ff @(posedge phase_clk or negedge rst_n) begin
@@ -232,5 +206,11 @@ module ch_mixer (
       phase <= phase + carrier_freq + corr;
     end
   end
+
+  // rules the design relies on
+  property sample_spacing;
+    @(posedge clk) disable iff (!rst_n) iq_valid |-> !(|stage[2:0]);
+  endproperty
+  assert property (sample_spacing) else $error("ch_mixer: samples closer than four cycles");
 
 endmodule

@@ -116,9 +116,9 @@ module ch_vsb_compare;
 
   initial begin
     fault = $test$plusargs("fault");
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
 
     while (samples < SAMPLES) begin
       if (samples % SEGMENT == 0) begin
@@ -142,14 +142,14 @@ module ch_vsb_compare;
       mi        <= sample_value(0);
       mq        <= sample_value(1);
       samples++;
-      @(posedge clk);
+      @(negedge clk);
       mix_valid <= 1'b0;
       mi        <= 12'($urandom);
       mq        <= 12'($urandom);
-      repeat (gap - 1) @(posedge clk);
+      repeat (gap - 1) @(negedge clk);
     end
 
-    repeat (40) @(posedge clk);
+    repeat (40) @(negedge clk);
 
     $display("%0d samples (%0d at four cycles), %0d outputs compared (set 525 %0d, set 625 %0d, %0d saturated), %0d mismatches",
              samples, spaced_four, compared, per_set[0], per_set[1], saturated, mismatches);
