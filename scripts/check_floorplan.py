@@ -21,6 +21,9 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate|antennanp)")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|tielo|tiehi|antennanp)")
 LATCH = re.compile(r"^sg13g2_dl")
 
+# partition width of the plan (section Partition outline), um
+PLAN_WIDTH = 757.0
+
 # die of release 2.4 (um), which every later outline must undercut
 RELEASE_24_DIE = (3300.0, 2121.0)
 
@@ -289,7 +292,7 @@ def check_partition(design, lefs, report, tech, max_utilization, min_utilization
     x0, y0, x1, y1 = design["die"]
     want = setup_die("atvd_channel")
     width, height = want[2] - want[0], want[3] - want[1]
-    report.check("outline", (x1 - x0, y1 - y0) == (width, height) and width == 783.0, f"{x1 - x0:.2f} x {y1 - y0:.2f} um (flow {width:.0f} x {height:.0f}, plan width 783)")
+    report.check("outline", (x1 - x0, y1 - y0) == (width, height) and width == PLAN_WIDTH, f"{x1 - x0:.2f} x {y1 - y0:.2f} um (flow {width:.0f} x {height:.0f}, plan width {PLAN_WIDTH:.0f})")
 
     srams = sorted(
         (n for n, c in design["components"].items() if c["master"].startswith("RM_IHPSG13")),

@@ -2,13 +2,14 @@
 
 set ::setup(level) partition
 
-# ---- outline (fixed at RTL freeze from the measured area; one variable)
-# At freeze the placed partition holds 621,290 um2 of standard cells (scan
-# flops and placement repair in). At 62% that needs 1,002,100 um2 beside the
-# SRAMs' 310,090, a core of 1,312,200 um2: 774.2 um wide (783 less the
-# margins) by 1,695 um. Rows come in steps of 3.78 um, so the die is made
-# 783 x 1,714 um (450 rows), which puts the placement at 61.9%.
-set ::setup(die) {0 0 783 1714}
+# ---- outline (fixed at the RTL freeze from the measured area)
+# At the freeze of release 3.0 the placed partition holds 534,228 um2 of
+# standard cells (scan flops, shared ties and placement repair in). At 61.75%
+# that needs 865,100 um2 beside the SRAMs' 310,090, a core of 1,175,200 um2.
+# The SRAM column (1,542.8 um) needs a core of about 1,560 um, and a die
+# ratio near 1.6 sets 416 rows (1,572.48 um of core), so the core is 748.4
+# um wide: a die of 757 x 1,587 um.
+set ::setup(die) {0 0 757 1587}
 # Core margin: no ring in a partition (its grid is straps only), so a few um
 # for the pins' keep-out and the outer rails' vias. Rows snap to 3.78 um.
 set ::setup(core_space) 4.0
