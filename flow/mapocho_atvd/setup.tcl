@@ -4,17 +4,17 @@ set ::setup(level) top
 set ::setup(partitions) {atvd_channel}
 
 # ---- outline
-# Width 2 x 30 + 4 x 757 + 3 x 35 = 3,193 um, rounded to 3,200. Height
-# 2 x 30 + 79.38 (south strip) + 18.90 + 1,587 (partitions) + about 10 +
-# 238.14 (north strip) = 1,993.4 um, rounded to 1,994. 6.3808 mm2 at 1.60:1.
+# Width 2 x 30 + 4 x 757.5 + 3 x 35 = 3,195 um, rounded to 3,200. Height
+# 2 x 30 + 79.38 (south strip) + 18.90 + 1,583 (partitions) + about 10 +
+# 238.14 (north strip) = 1,989.4 um, rounded to 1,990. 6.368 mm2 at 1.61:1.
 # The 30 um margin keeps the pins' and supply straps' ends clear of the core.
-set ::setup(die) {0 0 3200 1994}
+set ::setup(die) {0 0 3200 1990}
 set ::setup(core_space) 30.0
 
 # ---- strips and partition row, in rows of 3.78 um from the core's edges
 # South strip 80 um: 21 rows (79.38 um). North strip 63 rows (238.14 um).
-# The 1,614.06 um between them hold the 1,587 um partitions with 5 rows
-# (18.90 um) below and 8.16 um above, both for routing only.
+# The 1,610.28 um between them hold the 1,583 um partitions with 5 rows
+# (18.90 um) below and 8.38 um above, both for routing only.
 set ::setup(south_rows) 21
 set ::setup(north_rows) 63
 set ::setup(south_gap_rows) 5
