@@ -14,6 +14,8 @@ COMPARE_GOAL := $(.DEFAULT_GOAL)
 
 COMPARE_BASE ?= d379951
 COMPARE_SEED ?= 1
+# plusargs of the harness for one run, such as +reads_only
+COMPARE_ARGS ?=
 COMPARE_DIR  := $(B)/compare
 COMPARE_RTL  := $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv rtl/top/*.sv))
 COMPARE_UNITS := $(patsubst tests/compare/%_compare.sv,%,$(wildcard tests/compare/*_compare.sv))
@@ -37,7 +39,7 @@ endef
 
 define compare_rules
 compare-$(1):
-	$(call compare_run,$(1),,run)
+	$(call compare_run,$(1),$(COMPARE_ARGS),run)
 	@tail -1 $(COMPARE_DIR)/$(1)/run.log
 	@test "$$$$(cat $(COMPARE_DIR)/$(1)/run.status)" = 0 && tail -1 $(COMPARE_DIR)/$(1)/run.log | grep -q '^COMPARE PASS' \
 	  || { echo "FAIL compare-$(1)"; exit 1; }

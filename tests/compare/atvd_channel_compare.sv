@@ -114,11 +114,17 @@ module atvd_channel_compare;
   int          reads = 0;
   int          gcr_words = 0;
   bit          fault = 1'b0;
+  // After the first settings, +reads_only turns the random writes into reads.
+  // A write that lands while video flows may reach another sample than in
+  // release 2.4, since the resampled stream now reaches the equalizer two
+  // cycles earlier, and the interface leaves that sample free.
+  bit          reads_only = 1'b0;
   bit          running = 1'b0;
   bit          standards_seen [2];
 
   initial begin
     fault = $test$plusargs("fault");
+    reads_only = $test$plusargs("reads_only");
     void'($value$plusargs("cycles=%d", cycles_needed));
   end
 
@@ -253,6 +259,8 @@ module atvd_channel_compare;
       while (cycles < (standard + 1) * cycles_needed / 2) begin
         repeat ($urandom_range(0, 2000)) @(negedge clk);
         if ($urandom_range(0, 1) == 0) begin
+          cfg_access(1'b0, random_address(), '0);
+        end else if (reads_only) begin
           cfg_access(1'b0, random_address(), '0);
         end else if ($urandom_range(0, 7) == 0) begin
           cfg_access(1'b1, 12'h010, $urandom() | ($urandom_range(0, 1) << 31));
