@@ -474,65 +474,81 @@ Floorplan
    * - Item
      - Width x height (um)
    * - Die
-     - 3,300 x 2,121 (6.9993 mm2, ratio 1.56)
+     - 3,200 x 1,990 (6.368 mm2, ratio 1.61)
    * - South I/O strip
-     - 3,240 x 79.38 (21 rows), port registers, their reset retiming register, the ``clk_core`` reset synchronizer and repeaters
+     - 3,140 x 79.38 (21 rows), port registers, their reset retiming register, the ``clk_core`` reset synchronizer and repeaters
    * - Partition row
-     - four partitions of 783 x 1,714 with 34.92 um channels, 18.90 um above the south strip
+     - four partitions of 757.5 x 1,583 with 35 um channels, 18.90 um above the south strip
    * - North strip
-     - 3,240 x 238.14 (63 rows), top logic and the two profile SRAMs
+     - 3,140 x 238.14 (63 rows), top logic and the two profile SRAMs
    * - Margins
      - 30 on every side for pin access and the supply straps' ends
 
-The width is 2 x 30 + 4 x 783 + 3 x 35 = 3,297 um, rounded to 3,300, and
-each partition's x is rounded down to the 0.48 um track pitch, which makes
-each channel 34.92 um. The height is 2 x 30 + 79.38 + 18.90 + 1,714 + about
-10 + 238.14 = 2,120.4 um, rounded to 2,121. The die stays under 7 mm2 only
-up to that height.
+The width is 2 x 30 + 4 x 757.5 + 3 x 35 = 3,195 um, rounded to 3,200, and
+each partition's x is rounded down to the 0.48 um track pitch. The height is
+2 x 30 + 79.38 + 18.90 + 1,583 + about 10 + 238.14 = 1,989.4 um, rounded to
+1,990. Release 2.4's die was 3,300 x 2,121 um (6.9993 mm2, ratio 1.56), set
+by partitions of 783 x 1,714 um. Release 3.0's partitions hold 13.8% less
+standard-cell area, which at the old width would have lowered them below
+the SRAM column and put the die ratio over 1.65, so the partitions and the
+die narrow as well as lower, to a ratio close to 1.6.
+
+The north strip is sized by the top's own cells, which release 3.0 leaves
+as they were. The die is 100 um narrower, so the strip's 63 rows hold 3%
+less area. The top still places at its density of 0.70 and routes with no
+overflow and no violations, so the strip keeps its 63 rows.
 
 The south edge holds three pin groups in the neighbours' bit-interleaved order
 (bit b of channels 0, 1, 2 and 3 side by side). The video group faces the
 adjacent measurement engine, the channelizer group sits around the clock pin at
-the centre, and the audio group faces the audio processor. The interleaved
-pins cannot reach their partitions through the partitions, which block Metal1
-to Metal5, so the south strip is the top channel where the four channels'
-buses cross, on Metal3 and Metal5 (about 150 horizontal routes at the centre
-cut against about 380 tracks). The port registers stand at their pins, so a
-crossing of up to 3 mm is a whole register-to-register cycle. This strip is
-the one exception to "top logic in a north strip" and holds only stream port
-registers, their repeaters and the ``clk_core`` reset synchronizer. The
-synchronizer stands there between ``rst_core_n`` at the south edge and the
-partitions' reset pins, which are on their south edges, so that its release
-reaches all four partitions within the cycle. The channels between partitions are for routing
+the centre, and the audio group faces the audio processor. The pins keep their
+4.8 um pitch, so the groups take 269, 490 and 634 um of the 3,140 um edge
+as before, and the centre group stays on the die's centre line. The
+interleaved pins cannot reach their partitions through the partitions,
+which block Metal1 to Metal5, so the south strip is the top channel where the
+four channels' buses cross, on Metal3 and Metal5 (about 150 horizontal routes
+at the centre cut against about 380 tracks, unchanged by the narrower die).
+The port registers stand at their pins, so a crossing of up to 3 mm is a
+whole register-to-register cycle. This strip is the one exception to "top
+logic in a north strip" and holds only stream port registers, their
+repeaters and the ``clk_core`` reset synchronizer. The synchronizer stands
+there between ``rst_core_n`` at the south edge and the partitions' reset
+pins, which are on their south edges, so that its release reaches all four
+partitions within the cycle. The channels between partitions are for routing
 only. The register port and ``reg_irq`` are on the west edge, the scan ports
 on the north edge.
 
 In each partition the three SRAMs form one column along the east edge,
 rotated so that their pins face west into the logic: the delay line at the
 south next to the front end and the equalizer, the two GCR SRAMs at the north
-next to the GCR capture and the north-edge ports. The front end and the audio
-path fill the south part next to the stream ports, the equalizer the middle,
-and the GCR capture and register decode the north part. The two profile SRAMs
-sit unrotated against the north core edge of the top with their pins facing
+next to the GCR capture and the north-edge ports. The data flow did not
+change with release 3.0 (the same units in the same order, and the same
+SRAMs on the same sides of them), so the column keeps its place and order.
+It is 1,542.8 um tall with its gaps, which fits the 1,568.7 um core of the
+new outline with 26 um of rows above it. The front end and the audio path
+fill the south part next to the stream ports, the equalizer the middle, and
+the GCR capture and register decode the north part. The stream pins stay on
+the south edge and the register, GCR and test pins on the north edge, over
+the 526 um of logic west of the column's halo. The two profile SRAMs sit
+unrotated against the north core edge of the top with their pins facing
 south.
 
 Partition outline
 ^^^^^^^^^^^^^^^^^
 
 A partition's SRAMs take 0.150 mm2 (two-port, 685.49 x 219.77) plus 2 x
-0.080 mm2 (single-port, 416.64 x 191.34), 0.310 mm2 in all. The first
-synthesis at 64 dense taps gave 47,990 cells, so the taps were set to 16
-(35,231 cells) and the outline was fixed from the measured area.
+0.080 mm2 (single-port, 416.64 x 191.34), 0.310 mm2 in all. The outline is
+fixed at each RTL freeze from the measured placed standard-cell area at 62%.
 
-At RTL freeze the placed partition held 621,290 um2 of standard cells (scan
-flops and placement repair in), 62.4% of the 0.996 mm2 that a 783 x 1,702 um
-outline leaves beside the SRAMs. At 62% that area needs 1.002 mm2, so the
-outline was grown by three rows to 783 x 1,714 um (450 rows), which leaves
-1.005 mm2. The frozen layout places 620,209 um2 there (61.7%) and routes
-644,437 um2 (64.1%, with the clock tree, hold buffers and antenna diodes, fill
-out). The routed partition is held to 68% utilization, which leaves the
-router room (0 violations at 64.1%). The die grows with it to 3,300 x 2,121
-um, 6.9993 mm2, which is the tallest die under the specification's 7 mm2.
+At the freeze of release 3.0 the placed partition holds about 533,600 um2
+(scan flops, shared ties and placement repair in; run R027 gives release
+2.4's 618,979 um2 by unit and kind). Placements of outlines 756.5 to 760 um
+wide differ by up to 2,400 um2 among themselves, so the outline aims at the
+middle of the window of 61.5% to 62.0%: 533,600 um2 at 61.75% needs 864,100
+um2 beside the SRAMs, a core of 1.174 mm2. The core must stay taller than
+the SRAM column, about 1,560 um, and a die ratio near 1.6 leaves 415 rows
+(1,568.7 um), so the core is 748.8 um wide and the outline 757.5 x 1,583 um.
+The floorplan check holds the placement to the window in CI.
 
 Power and layers
 ----------------
@@ -546,6 +562,21 @@ the partitions' TopMetal1. The static IR drop of 3% per rail is shared as 1.5%
 in the partition and 1.5% at the top, because the drops of the two levels add.
 TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them
 for over 50 um (the kit's rule TM2.bR).
+
+The grids keep their pitches in the new outline. The partition has 15
+TopMetal1 straps of each net across its 757.5 um (50 um pitch) and Metal5
+straps every 52.92 um up its 1,583 um. The top's TopMetal2 straps stay 10 um
+wide every 100 um, VSS at y = 40 and VDD at y = 90 um and then every 100 um,
+so the 1,990 um die holds 20 VSS straps (up to y = 1,940 um) and 19 VDD
+straps (up to y = 1,890 um), each now 3,200 um long. A strap fed at both
+ends drops I R / 8 at its middle: with 0.25 A shared by 19 straps, 13.2 mA
+x 4.7 ohm / 8 = 7.7 mV, under the 18 mV share.
+
+The specification's feed points for the block's own sign-off are those of
+release 2.4's die: the ends of the TopMetal2 straps at x = 1 and 3,299 um,
+up to y = 2,090 um. The new die ends at x = 3,200 and y = 1,990 um, so the
+east points and the northmost ones lie off its straps (section "Open
+items" of the README).
 
 Spare cells
 -----------
@@ -680,19 +711,14 @@ open. Spares used by a fix keep their names, since a name is in no mask.
 Density and places
 ^^^^^^^^^^^^^^^^^^
 
-The partition's placement is held to 62% (section Partition outline). Release
-2.1 placed 613,042 um2 of standard cells in the 1.005 mm2 beside the SRAMs,
-61.0%, which left about 10,000 um2. Placement repair moves the total by up
-to about 2,000 um2 from one build to the next, so release 2.2 kept the spares
-near 7,500 um2, tie cells included, and placed at 61.9%.
-
-With DR-30's fix in the RTL, synthesis gives 263 cells and 1,959 um2 more.
-With release 2.2's spares the folded RTL then placed 619,893 to 624,032 um2
-over five placements that differ only in the placer's seed (61.7% to 62.1%),
-so the AGC's blocks give up more than the fold takes. They shrink from 2,624
-to 1,439 um2 each, 2,370 um2 in all. The flow's own placement then holds
-618,979 um2 (61.6%), and four more seeds 618,467 to 621,944 um2, so the worst
-of the five is 61.9%, 1,156 um2 under the bound (run R026):
+The partition's placement is held to 61.5% to 62.0% (section Partition
+outline). The grid's rule is one cluster a tile of about 258 x 425 um over
+the partition's rows, none on the SRAM column, and two AGC blocks. Release
+2.4's spares (4,968 um2) were placed at 61.6% to 61.9% over five of the
+placer's seeds (run R026). The outline of release 3.0 gives the same 3 x 4
+tiles, now 249.6 x 392.2 um, of which the four on the SRAM column have no
+room, so the count stays at 8 clusters and 2 blocks. They are 0.93% of the
+533,639 um2 placed (0.80% in release 2.4), and the placement holds 61.76%.
 
 .. list-table:: Spares by level
    :header-rows: 1
@@ -719,7 +745,7 @@ of the five is 61.9%, 1,156 um2 under the bound (run R026):
      - 2,613 um2
 
 The areas are the kit's cell areas, as the layout measures them. The top's
-grid has tiles of about 230 x 238 um across the north strip, and the four
+grid has 14 tiles of 224.3 x 238.1 um across the north strip, and the four
 that fall on the profile SRAMs hold no cluster. A block holds 127 spares, 33
 ``tielo`` for its 262 tied-low inputs and one ``tiehi`` for its two flops'
 resets (1,439 um2), and a grid cluster 17 spares, 5 ``tielo`` and one
@@ -728,11 +754,9 @@ resets (1,439 um2), and a grid cluster 17 spares, 5 ``tielo`` and one
 The grid spreads clusters evenly over the partition's standard-cell area,
 outside the SRAM column and its halo. The AGC's blocks stand 22 um east and
 west of its cells' centre after the first global placement. The placer puts
-the AGC near the west edge at about y 1,120 um (centre x 87.5 um), above the
+the AGC near the west edge at about y 960 um (centre x 63 um), above the
 middle of the partition rather than in the south part with the rest of the
-front end, and the blocks follow it there, at x 46 to 85 and 90 to 129 um and
-y 1,100 to 1,138 um in the present layout, some 430 um from the SRAM
-column's halo. A block is placed only where all its rows lie inside the
+front end, and the blocks follow it there. A block is placed only where all its rows lie inside the
 core and clear of every fixed cell, blockage and region. Where it does not
 fit, the flow tries nearer, farther and turned places, and stops with an
 error if none fits. In release 2.2 the larger
