@@ -443,3 +443,63 @@ release run.
      - minor
      - The plan now says that the partition keeps 12 spare flops on its chains and tree.
      - The floorplan check's scan figures and the scan shift check.
+   * - DR-60
+     - The TopMetal2 straps' drop of 7.7 mV assumed both ends fed, while the specification's feed points (x = 1 and 3,299 um, up to y = 2,090 um) lie off the new 3,200 x 1,990 um die at the east and north. Fed at the west alone a strap drops I R / 2, 31 mV, over the 18 mV share, and the sign-off command's drop check cannot run with feed points off the straps.
+     - serious
+     - The plan states that the chip's grid must join both ends of every strap (x = 1 and 3,199 um) and gives the one-end figure. The feed points are the specification's and are not edited, so the top's drop check stays an open item in tb/pending, which the README names.
+     - The sign-off command's ir check (open); the release record gives the drop of the top's own figure where one was run.
+   * - DR-61
+     - The plan's list of what may stand in the south strip (port registers, repeaters, physical cells) left out the reset synchronizer, the retiming register and the clock stages that other sections put there.
+     - moderate
+     - One list, as the floorplan check holds it: the cells of u_io, u_io_reset and u_core_reset, buffers and inverters, and physical cells.
+     - The floorplan check's south strip item, in CI.
+   * - DR-62
+     - The north strip's 63 rows were kept without the top's area or utilization behind them, and its area loss was given as 3% with the profile SRAMs counted as cell area (3.9% without them).
+     - moderate
+     - The plan gives the top's placed area (413,438 um2), the strip's area beside the SRAMs and its loss (3.9%), the routing result, and what 62 rows would give.
+     - Run R028; the top's flow stages and the floorplan check.
+   * - DR-63
+     - The outline's utilization was quoted as 61.76% while the plan's own numbers give 61.72%, and one placement was quoted as if it were the mean, 1,939 um2 above the floor.
+     - moderate
+     - The figure is the floorplan check's (its core spans the rows as placed, tie cells in). The plan quotes the spread of placements of nearby outlines (532,300 to 534,700 um2, 61.44% to 61.94%) and centres the outline on their mean.
+     - The floorplan check's placed utilization window in CI and make signoff; the outline trials in run R028.
+   * - DR-64
+     - Only the TopMetal2 straps' drop was estimated, without a sheet resistance or the partition's own drop.
+     - moderate
+     - The plan gives the sheet resistance (0.0146 ohm a square, 4.7 ohm a strap) and release 2.4's measured partition drop (0.5 mV) with the same grid pitches.
+     - The sign-off command's ir check at the partition; the top's is open (DR-60).
+   * - DR-65
+     - The AGC's place (y about 960 um) read as a release 2.4 figure, and the units' places were not derived again for the new outline.
+     - moderate
+     - No unit is fenced: the placer puts each by its connections, and the plan now says so and quotes the AGC's place in the release 3.0 placement (run R028).
+     - The place stage's spare block report (the blocks follow the AGC's cells).
+   * - DR-66
+     - An integrator could not find the partitions' origins, the channels' width or the pin groups' spans in the plan.
+     - moderate
+     - Added: partitions at x = 30.24, 822.72, 1,615.20 and 2,407.68 um, channels of 34.98 um, and the spans of the video, channelizer and audio groups.
+     - The floorplan check (channels at most 35 um, pin order and groups) in CI.
+   * - DR-67
+     - The outline 757.5 x 1,583 um is on neither the 0.48 um track grid nor the 3.78 um row grid.
+     - minor
+     - The core is whole rows (415) and sites; the die's edges carry margins of 4.32, 7.56, 4.38 and 6.74 um at the west, south, east and north for the pins' keep-out and the rails' vias. Each partition's x at the top is rounded to the track pitch.
+     - The floorplan check's outline item.
+   * - DR-68
+     - The south strip's 380 crossing tracks had no derivation.
+     - minor
+     - 378 tracks: 189 each on Metal3 and Metal5 at the 0.42 um pitch over 79.38 um.
+     - None needed.
+   * - DR-69
+     - A fix of a south-strip port register was said to need 1.8 mm of wire to the north strip, release 2.4's distance.
+     - minor
+     - About 1.6 mm in the new die.
+     - None needed.
+   * - DR-70
+     - The AGC blocks were said to keep one cell of margin in the larger kinds, but nand2_1 keeps three (34 against 31).
+     - minor
+     - Corrected in the text; the mix is release 2.4's (DR-54).
+     - None needed.
+   * - DR-71
+     - The gap above the partitions was 'about 10 um', which the row grid does not give.
+     - minor
+     - 8.38 um, with the north strip on the core's top 63 rows.
+     - None needed.

@@ -485,29 +485,38 @@ Floorplan
      - 30 on every side for pin access and the supply straps' ends
 
 The width is 2 x 30 + 4 x 757.5 + 3 x 35 = 3,195 um, rounded to 3,200, and
-each partition's x is rounded down to the 0.48 um track pitch. The height is
-2 x 30 + 79.38 + 18.90 + 1,583 + about 10 + 238.14 = 1,989.4 um, rounded to
-1,990. Release 2.4's die was 3,300 x 2,121 um (6.9993 mm2, ratio 1.56), set
+each partition's x is rounded down to the 0.48 um track pitch, which puts
+them at x = 30.24, 822.72, 1,615.20 and 2,407.68 um with channels of 34.98
+um. The core starts 30.24 um in and ends 30.08 um from the east edge. The
+height is 2 x 30 + 79.38 + 18.90 + 1,583 + 8.38 + 238.14 = 1,987.8 um, with
+the north strip on the core's top 63 rows, rounded to 1,990. Release 2.4's die was 3,300 x 2,121 um (6.9993 mm2, ratio 1.56), set
 by partitions of 783 x 1,714 um. Release 3.0's partitions hold 13.8% less
 standard-cell area, which at the old width would have lowered them below
 the SRAM column and put the die ratio over 1.65, so the partitions and the
 die narrow as well as lower, to a ratio close to 1.6.
 
 The north strip is sized by the top's own cells, which release 3.0 leaves
-as they were. The die is 100 um narrower, so the strip's 63 rows hold 3%
-less area. The top still places at its density of 0.70 and routes with no
-overflow and no violations, so the strip keeps its 63 rows.
+as they were (413,438 um2 placed, of which 293 cells stand in the south
+strip, against 414,240 um2 in release 2.4). The die is 100 um narrower, so
+the strip's rows beside the profile SRAMs and their halos hold 3.9% less
+area (about 588,000 um2). The top still places at its density of 0.70,
+routes with no overflow and no router violations and meets setup by 0.36 ns
+at global routing (development build of 25db7e1, run R028), so the strip
+keeps its 63 rows; at 62 rows it would hold 9,300 um2 less.
 
 The south edge holds three pin groups in the neighbours' bit-interleaved order
 (bit b of channels 0, 1, 2 and 3 side by side). The video group faces the
 adjacent measurement engine, the channelizer group sits around the clock pin at
 the centre, and the audio group faces the audio processor. The pins keep their
 4.8 um pitch, so the groups take 269, 490 and 634 um of the 3,140 um edge
-as before, and the centre group stays on the die's centre line. The
+as before (video at x = 40 to 304 um, the channelizer group at 1,360 to
+1,845 um around the clock pin at 1,599.84 um, audio at 2,532 to 3,160 um),
+and the centre group stays on the die's centre line. The
 interleaved pins cannot reach their partitions through the partitions,
 which block Metal1 to Metal5, so the south strip is the top channel where the
 four channels' buses cross, on Metal3 and Metal5 (about 150 horizontal routes
-at the centre cut against about 380 tracks, unchanged by the narrower die).
+at the centre cut against 378 tracks, 189 each on Metal3 and Metal5 at the
+0.42 um pitch over the strip's 79.38 um, unchanged by the narrower die).
 The port registers stand at their pins, so a crossing of up to 3 mm is a
 whole register-to-register cycle. This strip is the one exception to "top
 logic in a north strip" and holds only stream port registers, their
@@ -527,7 +536,10 @@ SRAMs on the same sides of them), so the column keeps its place and order.
 It is 1,542.8 um tall with its gaps, which fits the 1,568.7 um core of the
 new outline with 26 um of rows above it. The front end and the audio path
 fill the south part next to the stream ports, the equalizer the middle, and
-the GCR capture and register decode the north part. The stream pins stay on
+the GCR capture and register decode the north part. No unit is fenced: the
+placer puts each unit by its connections, and in the release 3.0 placement
+the AGC lies near the west edge at about y = 960 um of the 1,568.7 um core
+(run R028), as in release 2.4. The stream pins stay on
 the south edge and the register, GCR and test pins on the north edge, over
 the 526 um of logic west of the column's halo. The two profile SRAMs sit
 unrotated against the north core edge of the top with their pins facing
@@ -568,15 +580,21 @@ TopMetal1 straps of each net across its 757.5 um (50 um pitch) and Metal5
 straps every 52.92 um up its 1,583 um. The top's TopMetal2 straps stay 10 um
 wide every 100 um, VSS at y = 40 and VDD at y = 90 um and then every 100 um,
 so the 1,990 um die holds 20 VSS straps (up to y = 1,940 um) and 19 VDD
-straps (up to y = 1,890 um), each now 3,200 um long. A strap fed at both
-ends drops I R / 8 at its middle: with 0.25 A shared by 19 straps, 13.2 mA
-x 4.7 ohm / 8 = 7.7 mV, under the 18 mV share.
+straps (up to y = 1,890 um), each now 3,200 um long, 320 squares of 0.0146
+ohm (4.7 ohm). A strap fed at both ends drops I R / 8 at its middle: with
+0.25 A shared by 19 straps, 13.2 mA x 4.7 ohm / 8 = 7.7 mV, under the 18 mV
+share. Fed at one end alone it would drop I R / 2, 31 mV, so the chip's
+grid must join both ends of every strap. The partition's grid is release
+2.4's at the same pitches over a smaller area, where the partition's own
+drop was 0.5 mV (run R026); the release run measures both levels.
 
 The specification's feed points for the block's own sign-off are those of
 release 2.4's die: the ends of the TopMetal2 straps at x = 1 and 3,299 um,
 up to y = 2,090 um. The new die ends at x = 3,200 and y = 1,990 um, so the
-east points and the northmost ones lie off its straps (section "Open
-items" of the README).
+east points and the northmost ones lie off its straps, and the sign-off
+command's drop check cannot run on the new die. The chip's grid joins the
+new die at x = 1 and 3,199 um on every strap; the README lists the item as
+open.
 
 Spare cells
 -----------
@@ -671,7 +689,8 @@ own.
 
 DR-30's fix is now in the RTL, so the blocks serve the AGC's next fixes, whose
 size is not known. Each block now holds half of DR-30's fix by kind, rounded
-up, which leaves one cell of margin in the larger kinds and none in
+up, which leaves one cell of margin in the larger kinds (three in
+``nand2_1``) and none in
 ``xor2_1``, ``xnor2_1``, ``and2_1`` and ``mux2_1``. A fix of half that size
 fits in one block and one of its full size in the two together. Release
 2.3's fix needed seven buffers to keep the reused nets within the fanout
@@ -765,10 +784,13 @@ which the clock tree served with about four more leaves. The tree did not
 grow with the blocks otherwise (section Clocks, resets and modes).
 
 At the top, spares stand in the north strip alone: the south
-strip may hold only port registers, their repeaters and physical cells
+strip may hold only the cells of ``u_io``, ``u_io_reset`` and
+``u_core_reset`` (port registers, their reset retiming register and the
+``clk_core`` reset synchronizer), buffers and inverters (repeaters and the
+clock stages) and physical cells
 (floorplan check), and the channels between partitions are for routing only.
 A metal-only fix of a south-strip port register would therefore need wires of
-about 1.8 mm to the north strip with ``buf_2`` spares along them, and no spare
+about 1.6 mm to the north strip with ``buf_2`` spares along them, and no spare
 flop is on ``clk_reg``. Such fixes are outside what the spares of release 2.2
 serve.
 
