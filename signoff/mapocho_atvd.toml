@@ -113,50 +113,47 @@ reason = "held stable from before the request (read data: acknowledge) level ris
 # Feeding every strap along its length would hide the straps' own drop.
 [power]
 sources.VDD = [
-    ["TopMetal2", 1.0, 2090.24], ["TopMetal2", 3299.0, 2090.24],
-    ["TopMetal2", 1.0, 1990.24], ["TopMetal2", 3299.0, 1990.24],
-    ["TopMetal2", 1.0, 1890.24], ["TopMetal2", 3299.0, 1890.24],
-    ["TopMetal2", 1.0, 1790.24], ["TopMetal2", 3299.0, 1790.24],
-    ["TopMetal2", 1.0, 1690.24], ["TopMetal2", 3299.0, 1690.24],
-    ["TopMetal2", 1.0, 1590.24], ["TopMetal2", 3299.0, 1590.24],
-    ["TopMetal2", 1.0, 1490.24], ["TopMetal2", 3299.0, 1490.24],
-    ["TopMetal2", 1.0, 1390.24], ["TopMetal2", 3299.0, 1390.24],
-    ["TopMetal2", 1.0, 1290.24], ["TopMetal2", 3299.0, 1290.24],
-    ["TopMetal2", 1.0, 1190.24], ["TopMetal2", 3299.0, 1190.24],
-    ["TopMetal2", 1.0, 1090.24], ["TopMetal2", 3299.0, 1090.24],
-    ["TopMetal2", 1.0, 990.24], ["TopMetal2", 3299.0, 990.24],
-    ["TopMetal2", 1.0, 890.24], ["TopMetal2", 3299.0, 890.24],
-    ["TopMetal2", 1.0, 790.24], ["TopMetal2", 3299.0, 790.24],
-    ["TopMetal2", 1.0, 690.24], ["TopMetal2", 3299.0, 690.24],
-    ["TopMetal2", 1.0, 590.24], ["TopMetal2", 3299.0, 590.24],
-    ["TopMetal2", 1.0, 490.24], ["TopMetal2", 3299.0, 490.24],
-    ["TopMetal2", 1.0, 390.24], ["TopMetal2", 3299.0, 390.24],
-    ["TopMetal2", 1.0, 290.24], ["TopMetal2", 3299.0, 290.24],
-    ["TopMetal2", 1.0, 190.24], ["TopMetal2", 3299.0, 190.24],
-    ["TopMetal2", 1.0, 90.24], ["TopMetal2", 3299.0, 90.24],
+    ["TopMetal2", 1.0, 1890.24], ["TopMetal2", 3199.0, 1890.24],
+    ["TopMetal2", 1.0, 1790.24], ["TopMetal2", 3199.0, 1790.24],
+    ["TopMetal2", 1.0, 1690.24], ["TopMetal2", 3199.0, 1690.24],
+    ["TopMetal2", 1.0, 1590.24], ["TopMetal2", 3199.0, 1590.24],
+    ["TopMetal2", 1.0, 1490.24], ["TopMetal2", 3199.0, 1490.24],
+    ["TopMetal2", 1.0, 1390.24], ["TopMetal2", 3199.0, 1390.24],
+    ["TopMetal2", 1.0, 1290.24], ["TopMetal2", 3199.0, 1290.24],
+    ["TopMetal2", 1.0, 1190.24], ["TopMetal2", 3199.0, 1190.24],
+    ["TopMetal2", 1.0, 1090.24], ["TopMetal2", 3199.0, 1090.24],
+    ["TopMetal2", 1.0, 990.24], ["TopMetal2", 3199.0, 990.24],
+    ["TopMetal2", 1.0, 890.24], ["TopMetal2", 3199.0, 890.24],
+    ["TopMetal2", 1.0, 790.24], ["TopMetal2", 3199.0, 790.24],
+    ["TopMetal2", 1.0, 690.24], ["TopMetal2", 3199.0, 690.24],
+    ["TopMetal2", 1.0, 590.24], ["TopMetal2", 3199.0, 590.24],
+    ["TopMetal2", 1.0, 490.24], ["TopMetal2", 3199.0, 490.24],
+    ["TopMetal2", 1.0, 390.24], ["TopMetal2", 3199.0, 390.24],
+    ["TopMetal2", 1.0, 290.24], ["TopMetal2", 3199.0, 290.24],
+    ["TopMetal2", 1.0, 190.24], ["TopMetal2", 3199.0, 190.24],
+    ["TopMetal2", 1.0, 90.24], ["TopMetal2", 3199.0, 90.24],
 ]
 sources.VSS = [
-    ["TopMetal2", 1.0, 2040.24], ["TopMetal2", 3299.0, 2040.24],
-    ["TopMetal2", 1.0, 1940.24], ["TopMetal2", 3299.0, 1940.24],
-    ["TopMetal2", 1.0, 1840.24], ["TopMetal2", 3299.0, 1840.24],
-    ["TopMetal2", 1.0, 1740.24], ["TopMetal2", 3299.0, 1740.24],
-    ["TopMetal2", 1.0, 1640.24], ["TopMetal2", 3299.0, 1640.24],
-    ["TopMetal2", 1.0, 1540.24], ["TopMetal2", 3299.0, 1540.24],
-    ["TopMetal2", 1.0, 1440.24], ["TopMetal2", 3299.0, 1440.24],
-    ["TopMetal2", 1.0, 1340.24], ["TopMetal2", 3299.0, 1340.24],
-    ["TopMetal2", 1.0, 1240.24], ["TopMetal2", 3299.0, 1240.24],
-    ["TopMetal2", 1.0, 1140.24], ["TopMetal2", 3299.0, 1140.24],
-    ["TopMetal2", 1.0, 1040.24], ["TopMetal2", 3299.0, 1040.24],
-    ["TopMetal2", 1.0, 940.24], ["TopMetal2", 3299.0, 940.24],
-    ["TopMetal2", 1.0, 840.24], ["TopMetal2", 3299.0, 840.24],
-    ["TopMetal2", 1.0, 740.24], ["TopMetal2", 3299.0, 740.24],
-    ["TopMetal2", 1.0, 640.24], ["TopMetal2", 3299.0, 640.24],
-    ["TopMetal2", 1.0, 540.24], ["TopMetal2", 3299.0, 540.24],
-    ["TopMetal2", 1.0, 440.24], ["TopMetal2", 3299.0, 440.24],
-    ["TopMetal2", 1.0, 340.24], ["TopMetal2", 3299.0, 340.24],
-    ["TopMetal2", 1.0, 240.24], ["TopMetal2", 3299.0, 240.24],
-    ["TopMetal2", 1.0, 140.24], ["TopMetal2", 3299.0, 140.24],
-    ["TopMetal2", 1.0, 40.24], ["TopMetal2", 3299.0, 40.24],
+    ["TopMetal2", 1.0, 1940.24], ["TopMetal2", 3199.0, 1940.24],
+    ["TopMetal2", 1.0, 1840.24], ["TopMetal2", 3199.0, 1840.24],
+    ["TopMetal2", 1.0, 1740.24], ["TopMetal2", 3199.0, 1740.24],
+    ["TopMetal2", 1.0, 1640.24], ["TopMetal2", 3199.0, 1640.24],
+    ["TopMetal2", 1.0, 1540.24], ["TopMetal2", 3199.0, 1540.24],
+    ["TopMetal2", 1.0, 1440.24], ["TopMetal2", 3199.0, 1440.24],
+    ["TopMetal2", 1.0, 1340.24], ["TopMetal2", 3199.0, 1340.24],
+    ["TopMetal2", 1.0, 1240.24], ["TopMetal2", 3199.0, 1240.24],
+    ["TopMetal2", 1.0, 1140.24], ["TopMetal2", 3199.0, 1140.24],
+    ["TopMetal2", 1.0, 1040.24], ["TopMetal2", 3199.0, 1040.24],
+    ["TopMetal2", 1.0, 940.24], ["TopMetal2", 3199.0, 940.24],
+    ["TopMetal2", 1.0, 840.24], ["TopMetal2", 3199.0, 840.24],
+    ["TopMetal2", 1.0, 740.24], ["TopMetal2", 3199.0, 740.24],
+    ["TopMetal2", 1.0, 640.24], ["TopMetal2", 3199.0, 640.24],
+    ["TopMetal2", 1.0, 540.24], ["TopMetal2", 3199.0, 540.24],
+    ["TopMetal2", 1.0, 440.24], ["TopMetal2", 3199.0, 440.24],
+    ["TopMetal2", 1.0, 340.24], ["TopMetal2", 3199.0, 340.24],
+    ["TopMetal2", 1.0, 240.24], ["TopMetal2", 3199.0, 240.24],
+    ["TopMetal2", 1.0, 140.24], ["TopMetal2", 3199.0, 140.24],
+    ["TopMetal2", 1.0, 40.24], ["TopMetal2", 3199.0, 40.24],
 ]
 
 # power on the workload at the typical corner: four partitions at their
