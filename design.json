@@ -77,6 +77,7 @@
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+1",
       "+test=limits",
+      "+test=loops_off",
       "+test=moves"
     ]
   },

@@ -1523,6 +1523,44 @@ def top_limits():
     return case
 
 
+# A burst at full scale with the carrier loop off: the NCO keeps turning, so
+# the mixer's sums pass both ends of its 12-bit output.
+BURST_AT = 2 * LINE_LENGTH[525]
+BURST = 400
+
+
+def mixer_limits(words, writes, start, length):
+    """Counts of burst samples with mi or mq at the upper and at the lower limit."""
+    traced = Channel(SMALLEST_TAPS, trace=True)
+    signals.run(traced, words, writes)
+    burst = slice(start, start + length)
+    mixed = traced.trace['mi'][burst] + traced.trace['mq'][burst]
+    return mixed.count(2047), mixed.count(-2048)
+
+
+def top_loops_off():
+    """Stereo sound with every loop off, a full-scale burst, then the pilot
+    loop turned on while the stream stands. The pilot integrator must hold 0
+    while its loop is off, so that the loop starts from rest."""
+    case = Case('top', 'loops_off')
+    signal = synthesize(lines=4.5, start_line=100, content='bars', sound_db=SOUND_DB, right_level=0.5, seed=51)
+    for channel in (1, 2, 3):
+        case.input_alias[channel] = 0
+    words = signal.words[:BURST_AT] + [FULL_SCALE] * BURST + signal.words[BURST_AT:]
+    writes = signals.recommended_registers(sound_db=SOUND_DB, loops=False)
+    pilot_on = signals.RECOMMENDED_AUDIO_LOOP | signals.fm_shift_for(sound_db=SOUND_DB)
+    writes.append((BURST_AT + BURST, reg.AUDIO_CTRL, pilot_on))
+    if 0 in mixer_limits(words, writes, BURST_AT, BURST):
+        raise ValueError('the burst no longer drives the mixer to both limits')
+    run_signal(case, range(4), words, writes, pace=PACE_27MHZ)
+    case.wait_out(0xF)
+    for channel in range(4):
+        read_channel_state(case, channel)
+        case.read(channel_address(channel, reg.AUDIO_CTRL))
+    case.read(IRQ_STATUS)
+    return case
+
+
 # Each long-echo tap is moved three times while video flows and its gain is
 # 0, so that no output depends on the sample at which a delay takes over.
 # The gain is raised once the stream has drained.
@@ -1853,6 +1891,7 @@ CASES = {
     'top_paced': top_paced,
     'top_echoes': top_echoes,
     'top_limits': top_limits,
+    'top_loops_off': top_loops_off,
     'top_moves': top_moves,
     'top_reset_core': top_reset_core,
     'top_reset_reg': top_reset_reg,
