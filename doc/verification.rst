@@ -320,6 +320,54 @@ agc-faults`` runs it on four faulty copies of the AGC unit and on release
 2.2's unit, and each must fail in those phases alone (Testbench cases, "Tip
 sum cases").
 
+Mutant trials on the top bench
+------------------------------
+
+The top bench's ``loops_off`` run (Testbench cases, "Runs") was added for
+four survivors of the sign-off command's mutant draws. Each mutant was
+applied by hand to a copy of the RTL, where it acts in every channel, and
+all eleven top runs were built and run on it as ``make bench-top`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail
+     - First failure of ``loops_off``
+   * - ``ch_audio``: ``'0`` made ``32'h4000_0000`` in ``pint <= pilot_loop_en
+       ? acc_step : '0``
+     - ``loops_off``
+     - ``aud0 phase 0: output 6 mismatch: got 0503015b, model 0322033b``
+   * - ``ch_mixer``: ``sum_shifted > 14'sd2047`` stuck at 0
+     - ``limits``, ``loops_off``
+     - ``vid0 phase 0: output 3439 mismatch: got 038c, model 03c0``
+   * - ``ch_agc``: ``pos[11:5] >= 7'd7`` made ``>= 7'd3``
+     - none
+     -
+   * - ``ch_gcr``: bank 1 ``capture_read`` inverted
+     - none with the assertions removed, every run with them
+     -
+
+The integrator mutant leaves ``pint`` at 2^30 while the pilot loop is off,
+which no output shows until the loop is turned on. No earlier run turns the
+loop on after running with it off. The mixer and AGC survivors were drawn at
+the partition, whose bench keeps its twelve runs. At the top the ``limits``
+run already reached the mixer's upper limit.
+
+The AGC mutant cannot be caught at the ports. The loop updates only at an
+accepted edge, and the sync unit accepts an edge 1,502 samples (625 lines:
+1,512) or more after the one before, so ``pos[11:5]`` is 46 or more at every
+update and every threshold from 3 to 39 gives the same result. The first
+edge after reset or after sync is lost can come sooner, but its windows are
+never used. A back porch with a step does not help, because the window
+itself is not what the mutant changes.
+
+The ``ch_gcr`` mutant reads bank 1 in cycles whose data no output uses. With
+the SRAM wrapper's and ``ch_gcr``'s assertions in place, every run fails on
+them (``sram_1p_512x32: read in two consecutive cycles`` first, then
+``ch_gcr: two users of a sum SRAM in one cycle``). The sign-off command reads
+the RTL without assertions, and without them all eleven runs pass.
+
 Power figures
 -------------
 
