@@ -444,10 +444,10 @@ release run.
      - The plan now says that the partition keeps 12 spare flops on its chains and tree.
      - The floorplan check's scan figures and the scan shift check.
    * - DR-60
-     - The TopMetal2 straps' drop of 7.7 mV assumed both ends fed, while the specification's feed points (x = 1 and 3,299 um, up to y = 2,090 um) lie off the new 3,200 x 1,990 um die at the east and north. Fed at the west alone a strap drops I R / 2, 31 mV, over the 18 mV share, and the sign-off command's drop check cannot run with feed points off the straps.
+     - The TopMetal2 straps' drop of 7.7 mV assumed both ends fed, while the sign-off configuration's feed points were release 2.4's (x = 1 and 3,299 um, up to y = 2,090 um), which lie off the new 3,200 x 1,990 um die at the east and north. Fed at the west alone a strap drops I R / 2, 31 mV, over the 18 mV share, and the drop check cannot run with feed points off the straps.
      - serious
-     - The plan states that the chip's grid must join both ends of every strap (x = 1 and 3,199 um) and gives the one-end figure. The feed points are the specification's and are not edited, so the top's drop check stays an open item in tb/pending, which the README names.
-     - The sign-off command's ir check (open); the release record gives the drop of the top's own figure where one was run.
+     - The top's sign-off configuration feeds both ends of every strap of the new die (x = 1 and 3,199 um, VDD 90 to 1,890 um, VSS 40 to 1,940 um), and the plan states that the chip's grid must do the same and gives the one-end figure.
+     - The sign-off command's ir check at the top, in make signoff.
    * - DR-61
      - The plan's list of what may stand in the south strip (port registers, repeaters, physical cells) left out the reset synchronizer, the retiming register and the clock stages that other sections put there.
      - moderate

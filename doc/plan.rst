@@ -588,13 +588,11 @@ grid must join both ends of every strap. The partition's grid is release
 2.4's at the same pitches over a smaller area, where the partition's own
 drop was 0.5 mV (run R026); the release run measures both levels.
 
-The specification's feed points for the block's own sign-off are those of
-release 2.4's die: the ends of the TopMetal2 straps at x = 1 and 3,299 um,
-up to y = 2,090 um. The new die ends at x = 3,200 and y = 1,990 um, so the
-east points and the northmost ones lie off its straps, and the sign-off
-command's drop check cannot run on the new die. The chip's grid joins the
-new die at x = 1 and 3,199 um on every strap; the README lists the item as
-open.
+The block's own sign-off feeds the top's grid at both ends of every
+TopMetal2 strap, as the chip's grid will: at x = 1 and 3,199 um of the new
+die, on the 19 VDD straps (y = 90 to 1,890 um) and the 20 VSS straps (y = 40
+to 1,940 um). Release 2.4's configuration listed the ends of its own die's
+straps (x = 3,299 um, up to y = 2,090 um), which lie off the new die.
 
 Spare cells
 -----------
