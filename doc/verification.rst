@@ -93,6 +93,74 @@ are the four partitions, which are proved at their own level. Fill cells and
 antenna diodes are dropped. ``make equiv-check`` must see the proof fail on a
 copy of the netlist with one NAND turned into a NOR.
 
+Units against release 2.4
+-------------------------
+
+Release 3.0 changed the RTL of eight units for area (run R028). Each change
+keeps its unit's function against release 2.4's copy of the unit, taken
+from commit d379951 by ``git archive``, in one of two ways:
+
+``make unit-equiv UNIT=NAME``
+  proves the unit of the work tree equal at its ports to the old one, from
+  two cycles of reset, with registers free to move, merge or go. Only a
+  pass counts: a proof that runs out of its budget (1,200 s) is recorded as
+  undecided, and the change is then shown by its harness. ``make
+  unit-equiv-check`` must see the proof fail on the new netlist with one
+  gate changed.
+
+``make compare-NAME``
+  runs ``tests/compare/NAME_compare.sv``, which holds the new unit and the
+  old one (every old module renamed with the suffix ``_old``), feeds both
+  one random stream at the closest spacing the unit can see (a sample every
+  four cycles in most gaps, longer ones between), writes its registers in
+  random cycles, and compares the valid-qualified outputs in content and
+  order through queues where the latency differs. It ends with ``COMPARE
+  PASS``, and ``make compare-check-NAME`` must see it fail when ``+fault``
+  corrupts one new output word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Harness
+     - Stream of one run (seed 1)
+     - Result at the release
+   * - ``ch_vsb``, ``ch_mixer``
+     - 24,000 samples, both standards, loop settings written at random
+     - pass
+   * - ``ch_agc``
+     - 250,000 samples, short lines, missed edges, lost sync
+     - pass
+   * - ``ch_sync``
+     - about 103,000 samples, edges, vsyncs, lost sync
+     - pass
+   * - ``ch_resampler``
+     - 24,000 samples, loop on and off, FIFO overflow, record queue full
+     - pass
+   * - ``ch_linepll``
+     - 6,000 edges at the closest spacing, every ``kp`` and ``ki``
+     - pass
+   * - ``ch_equalizer``
+     - 24,000 samples at 16, 18 and 72 taps, coefficient, gain and delay
+       writes at any cycle
+     - pass
+   * - ``ch_audio``
+     - 3,000 audio pairs from 1.69 million mixer samples
+     - pass
+   * - ``atvd_channel``
+     - 400,000 cycles, about 89,000 video samples, random register writes
+       and reads, correlator reads
+     - listed miss: 62 video samples differ; with ``+reads_only``, pass
+
+The partition's harness is the one listed miss. With release 3.0's RTL the
+resampled stream reaches the equalizer two cycles earlier, so a random
+write of a coefficient, an echo gain or a loop setting while video flows
+lands one or two samples away from where it lands in release 2.4, and 62 of
+89,658 video samples differ after such writes. The interface leaves that
+sample free ("MAPOCHO-ATVD interface", section "Requests that meet on one resource"). With
+the writes turned into reads (``make compare-atvd_channel
+COMPARE_ARGS=+reads_only``) every sample and every port agree. Both runs
+stay in.
+
 Layout targets
 --------------
 
