@@ -14,6 +14,12 @@ equiv_design   = $(firstword $(wildcard designs/$(1).json) design.json)
 # comparison and scan_en is held low. test_mode stays free.
 EQUIV_SCAN_OUTPUTS := scan_out
 EQUIV_HOLD         := scan_en=0
+# the changed gate of equiv-check is the first NAND after so many
+# (EQUIV_FAULT_SKIP_LEVEL). At the top of release 3.0 the proof finds the
+# copy with the first NAND changed equivalent (the change reaches no output),
+# and with the second it finds no answer without a reset; the third gives
+# exit 1, as do the fourth, sixth, eleventh and 51st.
+EQUIV_FAULT_SKIP_mapocho_atvd ?= 2
 # a reset that both designs start from (PORT=VALUE), where a level needs one
 EQUIV_RESET        ?=
 
@@ -22,39 +28,56 @@ EQUIV_RESET        ?=
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 equiv-check: $(addprefix equiv-check-,$(EQUIV_LEVELS))
 
-# $(1) level, $(2) netlist copy in the run folder, $(3) job name
+# The proof goes in two steps, each of which must end with exit 0: the RTL
+# against synthesis's netlist, guided by synthesis's inner stages (stages/),
+# then that netlist against the final one. In one step the partition's
+# constant-weight products (u_vsb.accumulator) stayed undecided after 2,700 s;
+# with the stages the first step takes seconds.
+
+# $(1) level, $(2) golden, $(3) candidate, $(4) job name, $(5) hints
 define equiv_job
 	@$(EQUIV_TOOL) job --design $(call equiv_design,$(1)) --tech $(B)/tech/tech.tcl --top $(1) \
-	  --partitions $(PARTITIONS_$(1)) --golden in/ref.v --boxes in/ref.v.boxes --candidate $(2) \
-	  --hold $(EQUIV_HOLD) $(if $(EQUIV_RESET),--reset $(EQUIV_RESET)) --name $(3) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
-	  --libs $(B)/$(1)/equiv/in/libs.f --out $(B)/$(1)/equiv/$(3).yaml
+	  --partitions $(PARTITIONS_$(1)) --golden $(2) --boxes in/ref.v.boxes --candidate $(3) \
+	  --hold $(EQUIV_HOLD) $(if $(EQUIV_RESET),--reset $(EQUIV_RESET)) --name $(4) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
+	  $(if $(5),--hints $(5)) --libs $(B)/$(1)/equiv/in/libs.f --out $(B)/$(1)/equiv/$(4).yaml
+endef
+
+# $(1) level, $(2) job name: run it in the real folder, keep its exit status
+define equiv_run
+	cd $$(realpath $(B)/$(1)/equiv) || exit 1; \
+	  $(EQUIV) --config $(2).yaml > $(2).log 2>&1; status=$$?; echo $$status > $(2).status; \
+	  grep -o 'Verdict: .*' $(2).log || tail -5 $(2).log; exit $$status
 endef
 
 # ---- the proof: only exit 0 passes
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
-	@echo "== equivalence $* (log $(B)/$*/equiv/equiv.log)"
-	@for file in $(B)/$*/$(EQUIV_STAGE).v $(B)/tech/tech.tcl $(FILES_$*); do \
+	@echo "== equivalence $* (logs $(B)/$*/equiv/rtl.log, equiv.log)"
+	@for file in $(B)/$*/$(EQUIV_STAGE).v $(B)/$*/synth.v $(B)/$*/stages/ladder.txt $(B)/tech/tech.tcl $(FILES_$*); do \
 	  test -s $$file || { echo "FAIL missing $$file"; exit 1; }; \
 	done
 	@rm -rf $(B)/$*/equiv; mkdir -p $(B)/$*/equiv/in
 	@$(EQUIV_TOOL) netlist --netlist $(B)/$*/$(EQUIV_STAGE).v --top $* --drop-output $(EQUIV_SCAN_OUTPUTS) \
 	  --out $(B)/$*/equiv/in/net.v
-	$(call equiv_job,$*,in/net.v,equiv)
+	@$(EQUIV_TOOL) netlist --netlist $(B)/$*/synth.v --top $* --drop-output $(EQUIV_SCAN_OUTPUTS) \
+	  --out $(B)/$*/equiv/in/synth.v
+	@cp -r $(B)/$*/stages $(B)/$*/equiv/in/stages
+	$(call equiv_job,$*,in/ref.v,in/synth.v,rtl,in/stages)
+	$(call equiv_job,$*,in/synth.v,in/net.v,equiv)
 	@$(SYNTH) ref --top $* $$(sed 's/^/--lib /' $(B)/$*/equiv/in/libs.f) $(addprefix --blackbox ,$(PARTITIONS_$*)) \
 	  --remove-port $(EQUIV_SCAN_OUTPUTS) -o $(B)/$*/equiv/in/ref.v --findings $(B)/$*/equiv/in/findings.txt \
 	  --threads $(EQUIV_THREADS) $(FILES_$*) > $(B)/$*/equiv/ref.log 2>&1 || { tail -20 $(B)/$*/equiv/ref.log; exit 1; }
 	@test -s $(B)/$*/equiv/in/ref.v || { echo "FAIL no reference written"; exit 1; }
 # eqcheck refuses a path through a symbolic link, and build/ is one
-	$(call timed,$(B)/$*/equiv/equiv.time,(cd $$(realpath $(B)/$*/equiv) || exit 1; \
-	  $(EQUIV) --config equiv.yaml > equiv.log 2>&1; status=$$?; echo $$status > status; \
-	  grep -o 'Verdict: .*' equiv.log || tail -5 equiv.log; exit $$status))
+	$(call timed,$(B)/$*/equiv/rtl.time,($(call equiv_run,$*,rtl)))
+	$(call timed,$(B)/$*/equiv/equiv.time,($(call equiv_run,$*,equiv)))
 
-# ---- seen failing: one NAND gate of a copy made a NOR must give exit 1
+# ---- seen failing: one NAND gate of a copy of the final netlist made a NOR
+# must give exit 1 against synthesis's netlist
 $(addprefix equiv-check-,$(EQUIV_LEVELS)): equiv-check-%: equiv-%
 	@echo "== equivalence $* must fail on a changed gate (log $(B)/$*/equiv/fault.log)"
 	@$(EQUIV_TOOL) netlist --netlist $(B)/$*/$(EQUIV_STAGE).v --top $* --drop-output $(EQUIV_SCAN_OUTPUTS) --fault \
-	  --out $(B)/$*/equiv/fault/net.v
-	$(call equiv_job,$*,fault/net.v,fault)
+	  --fault-skip $(or $(EQUIV_FAULT_SKIP_$*),0) --out $(B)/$*/equiv/fault/net.v
+	$(call equiv_job,$*,in/synth.v,fault/net.v,fault)
 	@cd $$(realpath $(B)/$*/equiv) || exit 1; $(EQUIV) --config fault.yaml > fault.log 2>&1; \
 	  rc=$$?; echo $$rc > fault.status; grep -o 'Verdict: .*' fault.log || tail -5 fault.log; \
 	  test $$rc -eq 1 || { echo "FAIL the changed netlist gave exit $$rc, not 1 (not equivalent)"; exit 1; }

@@ -44,11 +44,12 @@ def drop_output(text, top, port):
     return text
 
 
-def add_fault(text):
-    """The first FAULT_CELL turned into FAULT_INTO; returns the text and the instance."""
-    match = re.search(rf'^(\s*){FAULT_CELL}\s+(\\\S+|\w+)\s*\(', text, re.M)
-    if not match:
+def add_fault(text, skip=0):
+    """The first FAULT_CELL after SKIP of them turned into FAULT_INTO; returns the text and the instance."""
+    matches = list(re.finditer(rf'^(\s*){FAULT_CELL}\s+(\\\S+|\w+)\s*\(', text, re.M))
+    if len(matches) <= skip:
         raise EquivError(f'no {FAULT_CELL} to change')
+    match = matches[skip]
     start = match.start() + len(match.group(1))
     text = text[:start] + FAULT_INTO + text[start + len(FAULT_CELL):]
     return text, match.group(2)
@@ -59,7 +60,7 @@ def command_netlist(args):
     for port in args.drop_output:
         text = drop_output(text, args.top, port)
     if args.fault:
-        text, instance = add_fault(text)
+        text, instance = add_fault(text, args.fault_skip)
         print(f'   fault: {instance} is a {FAULT_INTO} in place of a {FAULT_CELL}')
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(args.out).write_text(text)
@@ -118,6 +119,8 @@ def command_job(args):
     # A run that starts from a reset: after a metal-only ECO the search found
     # no pairing of the registers from any power-up state (a spare flop holds
     # a new register), and found one once both designs start from the reset.
+    if args.hints:
+        lines.append(f'hints: {quoted(args.hints)}')
     if args.reset:
         port, value = args.reset.split('=')
         lines += ['reset: {%s: %s}' % (port, value), f'reset_cycles: {args.reset_cycles}']
@@ -139,6 +142,7 @@ def main():
     netlist.add_argument('--top', required=True)
     netlist.add_argument('--drop-output', nargs='+', default=[])
     netlist.add_argument('--fault', action='store_true', help=f'also turn one {FAULT_CELL} into a {FAULT_INTO}')
+    netlist.add_argument('--fault-skip', type=int, default=0, help=f'leave so many {FAULT_CELL} cells before the one changed')
     netlist.add_argument('--out', required=True)
 
     job = commands.add_parser('job', help='job file, and the list of libraries for the reference')
@@ -151,6 +155,7 @@ def main():
     job.add_argument('--boxes', required=True)
     job.add_argument('--candidate', required=True)
     job.add_argument('--hold', nargs='*', default=[], help='PORT=VALUE')
+    job.add_argument('--hints', nargs='*', default=[], help="folders of synthesis's inner stages")
     job.add_argument('--reset', default='', help='PORT=VALUE held at the start of the run')
     job.add_argument('--reset-cycles', type=int, default=4)
     job.add_argument('--name', required=True, help='stem of the report and the detail log')

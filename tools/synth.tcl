@@ -77,7 +77,9 @@ read_rtl -top $design {*}$files
 read_sdc -read_dir /opt/signoff constraints/$design/func.sdc
 set_clock_uncertainty -setup [expr {0.23 + $::tech::setup_margin(synth)}] [all_clocks]
 
-synthesize -effort $effort
+# The inner stages guide the equivalence proof of the RTL against this
+# netlist; they do not change the netlist.
+synthesize -effort $effort -stages $out/stages
 
 # ---- results
 write_netlist $out/synth.v
