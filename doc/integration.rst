@@ -65,11 +65,11 @@ section "AGC control".
 Outline and orientation
 -----------------------
 
-The block is 3,300 x 2,121 um (6.9993 mm2) and is placed in R0 (``N`` in
+The block is 3,200 x 1,990 um (6.3680 mm2) and is placed in R0 (``N`` in
 DEF), with its origin at the lower left corner. It must not be rotated or
 mirrored, because the pin groups on the south edge face their neighbours in
 the order that those neighbours expect. The table gives the floorplan as
-built at commit 13e889e (run R021), in the block's own coordinates.
+built at commit 39307aa (run R029), in the block's own coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -79,21 +79,21 @@ built at commit 13e889e (run R021), in the block's own coordinates.
      - Width x height (um)
    * - die
      - 0, 0
-     - 3,300 x 2,121
+     - 3,200 x 1,990
    * - core, inside margins for pin access and the straps' ends
      - 30.24, 30.24
-     - 3,239.52 x 2,060.10
+     - 3,139.68 x 1,927.80
    * - south strip (stream port registers, ``clk_core`` reset synchronizer)
      - 30.24, 30.24
-     - 3,239.52 x 79.38
+     - 3,139.68 x 79.38
    * - ``u_channel0`` to ``u_channel3``, R0
-     - 30.24, 848.16, 1,666.08 and 2,484.00 at y 128.52
-     - 783 x 1,714 each, 34.92 apart
+     - 30.24, 822.72, 1,615.20 and 2,407.68 at y 128.52
+     - 757.5 x 1,583 each, 34.98 apart
    * - north strip (top logic, register port)
-     - 30.24, 1,852.20
-     - 3,239.52 x 238.14
+     - 30.24, 1,719.90
+     - 3,139.68 x 238.14
    * - profile SRAMs, R0
-     - 1,227.36 and 1,656.00 at y 1,899.00
+     - 1,176.96 and 1,606.08 at y 1,766.70
      - 416.64 x 191.34 each
 
 The partition outline is given for reference only. The chip sees the top
@@ -106,7 +106,7 @@ Pins
 All signal pins sit on the die edge, 0.72 um deep. The south and north pins
 are on Metal4, 0.2 um wide, and the west pins on Metal3, 0.2 um high. The
 east edge has no signal pin. Positions are pin centres in the block's
-coordinates, as built at commit 13e889e (run R021).
+coordinates, as built at commit 39307aa (run R029).
 
 .. list-table::
    :header-rows: 1
@@ -125,22 +125,22 @@ coordinates, as built at commit 13e889e (run R021).
      - channelizer ``iq<c>_*`` with ``clk_core`` and ``rst_core_n``
      - 102
      - Metal4, 4.8
-     - x 1,410.24 to 1,895.04 (``clk_core`` at 1,650.24, ``rst_core_n`` at 1,655.04)
+     - x 1,359.84 to 1,844.64 (``clk_core`` at 1,599.84, ``rst_core_n`` at 1,604.64)
    * - south
      - audio to the audio processor, ``aud<c>_*``
      - 132
      - Metal4, 4.8
-     - x 2,631.36 to 3,260.16
+     - x 2,531.52 to 3,160.32
    * - west
      - register port, its clock and reset, ``reg_irq``
      - 86
      - Metal3, 2.52
-     - y 2,078.58 down to 1,864.38
+     - y 1,946.28 down to 1,732.08
    * - north
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 22
      - Metal4, 4.8 at least
-     - x 30.24 to 2,997.60, listed below
+     - x 30.24 to 2,894.40, listed below
 
 The three south groups are bit-interleaved in the neighbours' order. Within
 a group the fields follow one another, each field runs from bit 0 upward,
@@ -163,7 +163,7 @@ starts with ``vid0_luma[0]``, ``vid1_luma[0]``, ``vid2_luma[0]``,
 The west edge carries, from north to south, ``reg_req``, ``reg_we``,
 ``reg_addr[0..15]``, ``reg_wdata[0..31]``, ``clk_reg``, ``rst_reg_n``,
 ``reg_ack``, ``reg_rdata[0..31]`` and ``reg_irq``, so ``clk_reg`` is at y
-1,952.58. The group lies beside the north strip, where the register port
+1,820.28. The group lies beside the north strip, where the register port
 is placed.
 
 The north pins stand above the partition pins that they reach. The top's
@@ -179,29 +179,30 @@ port.
      - ``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]``, ``scan_out[9]``
    * - 49.44, 54.24
      - ``scan_in[1]``, ``scan_in[0]``
-   * - 539.04, 543.84
+   * - 512.16, 516.96
      - ``scan_out[1]``, ``scan_out[0]``
-   * - 858.72, 863.52
+   * - 833.28, 838.08
      - ``scan_in[3]``, ``scan_in[2]``
-   * - 1,356.96, 1,361.76
+   * - 1,304.64, 1,309.44
      - ``scan_out[3]``, ``scan_out[2]``
-   * - 1,595.04
-     - ``test_mode``
-   * - 1,661.28
-     - ``scan_en``
-   * - 1,676.64, 1,681.44
+   * - 1,625.76, 1,630.56
      - ``scan_in[5]``, ``scan_in[4]``
-   * - 2,174.88, 2,179.68
+   * - 1,699.20
+     - ``test_mode``
+   * - 1,704.00
+     - ``scan_en``
+   * - 2,097.12, 2,101.92
      - ``scan_out[5]``, ``scan_out[4]``
-   * - 2,494.56, 2,499.36
+   * - 2,418.24, 2,423.04
      - ``scan_in[7]``, ``scan_in[6]``
-   * - 2,992.80, 2,997.60
+   * - 2,889.60, 2,894.40
      - ``scan_out[7]``, ``scan_out[6]``
 
 The partition's own pins are placed by the flow's pin placer in each build,
 so the north test pins, which follow them, can move by some tens of microns
 from one release to the next (``test_mode`` and ``scan_en`` did in release
-2.1). The south and west groups are placed by rule and stay where they are.
+2.1). The south and west groups are placed by rule and move only with the
+outline.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -213,8 +214,8 @@ straps, which are its supply pins. The chip reaches every signal pin from
 outside the die edge, on the pin's layer.
 
 The straps are 10 um wide and run over the whole width of the die. ``VSS``
-straps are centred at y = 40.24 + 100k um and ``VDD`` straps at
-y = 90.24 + 100k um, for k = 0 to 20, so a strap of one rail lies every
+straps are centred at y = 40.24 + 100k um for k = 0 to 19 and ``VDD`` straps
+at y = 90.24 + 100k um for k = 0 to 18, so a strap of one rail lies every
 50 um. That leaves the chip only TopMetal2 routes from west to east in the
 40 um gaps between straps. Such a route cannot drop to any lower layer over
 the block, and the kit's rule TM2.bR asks it to keep 5 um from a strap, since
@@ -226,16 +227,16 @@ straps, so they go round the block.
 Supply
 ------
 
-``VDD`` and ``VSS`` each have 21 TopMetal2 straps, and the pin of each
+``VDD`` has 19 TopMetal2 straps and ``VSS`` has 20, and the pin of each
 strap covers its whole length with a 2 x 10 um shape at either end. The
 chip's grid joins every strap at both ends, on the west and the east die
-edge. Sign-off's IR run of the top feeds exactly these 42 points per rail
-(x 1.0 and 3,299.0 um, at the strap centres), so a chip grid that joins the
-straps anywhere else is outside what was analysed. Both rails end on both
-edges, 50 um apart, so one bus along the edge cannot collect them. Each
-strap is continued outward on TopMetal2, and the two rails are collected on
-different layers outside the block (for example ``VSS`` through TopVia2 onto
-a TopMetal1 bus).
+edge. Sign-off's IR run of the top feeds exactly these points, 38 on ``VDD``
+and 40 on ``VSS`` (x 1.0 and 3,199.0 um, at the strap centres), so a chip
+grid that joins the straps anywhere else is outside what was analysed. Both
+rails end on both edges, 50 um apart, so one bus along the edge cannot
+collect them. Each strap is continued outward on TopMetal2, and the two
+rails are collected on different layers outside the block (for example
+``VSS`` through TopVia2 onto a TopMetal1 bus).
 
 The whole block draws |block_power| on the workload at the typical corner,
 which is |block_current| per rail at 1.2 V. The workload offers a sample every
@@ -252,10 +253,10 @@ The specification allows a static drop of 3% of 1.2 V (36 mV) per rail,
 added over both levels of the block. The block's two levels take
 |block_ir_vdd| on ``VDD`` and |block_ir_vss| on ``VSS`` (table "Static IR
 drop per rail"). What is left is the chip's share, so the chip's grid must
-keep its own drop, from its supply to the worst of the 42 strap ends, to at
-most |chip_ir_vdd| on ``VDD`` and |chip_ir_vss| on ``VSS``. These are
-estimates, because the power behind them is typical only, and the release
-run will lower them (see "Known limits").
+keep its own drop, from its supply to the worst of the 38 ``VDD`` or 40
+``VSS`` strap ends, to at most |chip_ir_vdd| on ``VDD`` and |chip_ir_vss| on
+``VSS``. These are estimates, because the power behind them is typical only,
+and the release run will lower them (see "Known limits").
 
 Clocks
 ------
