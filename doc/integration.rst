@@ -17,6 +17,20 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.4's function, pins, pin order on every edge,
+port budgets, resets, scan ports and SRAMs, in a smaller block: 3,200 x
+1,990 um (was 3,300 x 2,121 um), with partitions of 757.5 x 1,583 um. The
+pin groups move with the outline (section "Pins"), the block has 19 VDD and
+20 VSS TopMetal2 straps, and the partitions' chains are shorter, 2,076 and
+2,075 flops (section "Scan"). Video leaves the block one cycle earlier than
+in release 2.4; the interface leaves that latency free. A write of a
+coefficient, an echo setting or a loop setting while video flows may reach
+a sample one or two samples away from where it reached release 2.4's.
+Every view is rebuilt.
+
 Release 2.4
 -----------
 
@@ -428,8 +442,8 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit 13e889e (run R021), as the flow stitched them. The spare flops of
-release 2.2 are on them.
+commit 39307aa (run R029), as the flow stitched them. The spare flops are
+on them.
 
 .. list-table::
    :header-rows: 1
@@ -440,19 +454,19 @@ release 2.2 are on them.
      - Clock
    * - 0 and 1
      - ``u_channel0``
-     - 2,515 and 2,514
+     - 2,076 and 2,075
      - ``clk_core``
    * - 2 and 3
      - ``u_channel1``
-     - 2,515 and 2,514
+     - 2,076 and 2,075
      - ``clk_core``
    * - 4 and 5
      - ``u_channel2``
-     - 2,515 and 2,514
+     - 2,076 and 2,075
      - ``clk_core``
    * - 6 and 7
      - ``u_channel3``
-     - 2,515 and 2,514
+     - 2,076 and 2,075
      - ``clk_core``
    * - 8
      - top
@@ -471,12 +485,12 @@ The tester runs the chains as follows:
 #. ``clk_core`` and ``clk_reg`` carry the same 50 MHz tester clock (20 ns),
    with their edges aligned at the block's pins, as the shift timing assumes.
 #. ``rst_core_n`` and ``rst_reg_n`` are held high.
-#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,515
-   shift cycles, 50.30 us at 50 MHz.
+#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,076
+   shift cycles, 41.52 us at 50 MHz.
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit 13e889e (run R021). Capture was not simulated, and the project has no test
+commit 39307aa (run R029). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits

@@ -84,14 +84,19 @@ Equivalence
 -----------
 
 ``make equiv`` proves each level's final netlist equal to its RTL with the
-equivalence checker (tools/). Scan outputs are taken off both sides and
+equivalence checker (tools/), in two steps that must both pass: the RTL
+against synthesis's netlist, guided by the inner stages that synthesis
+writes beside it, and that netlist against the final one. In one step the
+partition of release 3.0 stayed undecided (run R028). Scan outputs are taken off both sides and
 ``scan_en`` is held at 0, so the chains are left to the scan shift check.
 Registers are matched freely rather than one to one, because synthesis
 drops registers that only feed dead ones, and glitches on clocks and resets
 are not looked for. The SRAMs are compared at their pins, and at the top so
 are the four partitions, which are proved at their own level. Fill cells and
-antenna diodes are dropped. ``make equiv-check`` must see the proof fail on a
-copy of the netlist with one NAND turned into a NOR.
+antenna diodes are dropped. ``make equiv-check`` must see the second step
+fail on a copy of the final netlist with one NAND turned into a NOR. At the
+top it takes the third NAND: the proof finds the copy with the first one
+changed equivalent, and gives no answer on the second without a reset.
 
 Units against release 2.4
 -------------------------
