@@ -180,7 +180,16 @@ The project's own proof of the partition's routed netlist against its RTL
 (``make equiv``, 600 s) ended with 23 points undecided: bits of
 ``u_vsb.accumulator``, ``u_linepll.rate_product`` and
 ``u_resampler.horner_a``, each behind a few thousand gates. With 2,700 s it
-ended the same way.
+ended the same way, and with synthesis's inner stages as hints (2,400 s) 19
+points stayed open. The stages were written to guide exactly the step from
+the RTL to synthesis's netlist: that step alone, with them, passed in 13 s,
+and synthesis's netlist against the final one in 1 s. ``make equiv`` now
+proves each level in these two steps (commit 39307aa), and passes at both
+levels; the partition's copy with one NAND turned into a NOR fails. At the
+top the first such copy is proven equivalent (that gate's change reaches no
+output) and the second finds no answer without a reset, so the top's
+fault copy takes the third NAND, which fails, as do the fourth, sixth,
+eleventh and 51st.
 
 Flow and outline
 ----------------
