@@ -581,6 +581,50 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 28,161
      - 463,062
+   * - R028
+     - 25db7e1
+     - atvd_channel, release 3.0 development build
+     - GDS
+     - +0.272
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 36,055
+     - 561,212
+   * - R028
+     - 25db7e1
+     - mapocho_atvd, release 3.0 development build
+     - GDS
+     - +0.879
+     - 0
+     - +0.091
+     - none
+     - 0
+     - 27,685
+     - 467,740
+   * - R029
+     - 39307aa
+     - atvd_channel, release 3.0
+     - GDS, SIGNOFF PASS
+     - +0.333
+     - 0
+     - +0.142
+     - none
+     - 0
+     - 35,942
+     - 561,212
+   * - R029
+     - 39307aa
+     - mapocho_atvd, release 3.0
+     - GDS, SIGNOFF PASS
+     - +0.748
+     - 0
+     - +0.148
+     - none
+     - 0
+     - 28,445
+     - 467,740
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -603,9 +647,13 @@ signoff from a clean checkout), R022 (the metal-only ECO's attempts), R023
 (release 2.3: make signoff from a clean checkout, the base and the ECO
 pair), R024 (the top's setup WNS against its estimate, and the scan_en
 branch), R025 (the partition's clock tree and the AGC's spare blocks) and
-R026 (release 2.4: make signoff from a clean checkout). R004, R005, R009,
-R011, R014, R017, R018, R020, R021, R023 and R026 timing is sign-off's, after
-extraction, and so are the rows marked so. R006 to R008, R012, R013, R024
-and R025 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
+R026 (release 2.4: make signoff from a clean checkout), R027 (release 2.4's
+area by unit and kind, and release 3.0's goal; an analysis of R026's
+netlists, no run of its own), R028 (release 3.0's recovery steps, the
+outline trials and the development build) and R029 (release 3.0: make
+signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018,
+R020, R021, R023, R026 and R029 timing is sign-off's, after extraction, and
+so are the rows marked so. R006 to R008, R012, R013, R024, R025 and R028
+timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
 stage's setup in brackets.
