@@ -75,8 +75,9 @@ standard-cell area).
      - 763,010
      - harnesses for ch_mixer and ch_agc; one proof undecided
 
-Of 14 equivalence proofs tried, four passed and ten ran out of their budget
-with no answer, most of them with "no relation between the registers
+Of 13 equivalence proofs tried, three passed (the sine table against
+release 2.4's, and two steps each against the step before it) and ten ran
+out of their budget with no answer, most of them with "no relation between the registers
 found" where registers without a reset stand. None of the ten counts as a
 pass, and each of those changes is shown by its harness instead. The
 changes that rest on the spacing of samples hold that spacing as an RTL
