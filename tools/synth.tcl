@@ -74,7 +74,15 @@ read_rtl -top $design {*}$files
 
 # ---- constraints: the functional mode, with the synthesis margin on top of the
 # sign-off setup uncertainty (0.23 ns, as the SDC sets it; reason in tech.tcl).
-read_sdc -read_dir /opt/signoff constraints/$design/func.sdc
+# The constraints read the grade's shared clock figures (constraints/clocks.tcl,
+# and the period in design.json) from the project's root, so the root is a
+# folder that they may read besides the sign-off helper's.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/$design/func.sdc
+# A line of the constraints that fails is only a warning here, so the clock
+# is checked: without it synthesis maps for area alone.
+if {![llength [get_clocks -quiet clk_core]]} {
+    error "synth: the constraints of $design created no clock clk_core"
+}
 set_clock_uncertainty -setup [expr {0.23 + $::tech::setup_margin(synth)}] [all_clocks]
 
 # The inner stages guide the equivalence proof of the RTL against this

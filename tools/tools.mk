@@ -39,6 +39,10 @@ $(B)/%/synth.v: $(B)/%/synth.sum
 	$(call timed,$(B)/$*/synth.time,THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PARTITIONS="$(PARTITIONS_$*)" \
 	  $(SYNTH) tools/synth.tcl $* $(B)/$* $(B)/$*/files.f > $(B)/$*/synth.log 2>&1 || { tail -30 $(B)/$*/synth.log; false; })
 	@grep -E '^(cells|registers|area|worst slack)' $(B)/$*/synth_results.txt || true
+	@# every constraint line must run: a failed one is only a warning (SDC-002),
+	@# but for the note on ref_name filters before mapping
+	@if grep 'SDC-002' $(B)/$*/synth.log | grep -v 'the ref_name of a register that has no cell yet'; then \
+	  echo "synth $*: a constraint line failed (above)"; rm -f $@; false; fi
 
 # ---- laypnr stages: build/LEVEL/STAGE.odb (and .def, .v); its own steps
 # come from the hooks in tools/hooks
