@@ -18,6 +18,12 @@ THREADS ?= 4
 B       := build
 LEVELS  := atvd_channel mapocho_atvd
 PARTITIONS_mapocho_atvd := atvd_channel
+# The grade's clk_core period in ns, from the design description, for the
+# benches, the gate-level and power runs (the constraints read it there too).
+CORE_PERIOD := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+ifeq ($(CORE_PERIOD),)
+$(error no clk_core period in design.json)
+endif
 
 include tools/tools.mk
 include tools/unit_equiv.mk
@@ -60,6 +66,20 @@ SC_LEFS = $(B)/tech/lef/sg13g2_tech.lef $(B)/tech/lef/sg13g2_stdcell.lef \
           $(B)/tech/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(B)/tech/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TECH      := $(B)/tech/tech.tcl
 
+# The grade's clock figures that both levels' constraints read: the period
+# stands in the design description.
+SDC_COMMON := constraints/clocks.tcl design.json
+
+# Every design description carries the top's clk_core period, which the
+# constraints read (the sign-off command gives each level's own to its bench).
+.PHONY: period-check
+period-check:
+	@python3 -c 'import json, sys; \
+	period = lambda f: [c["period_ns"] for c in json.load(open(f))["clocks"] if c["port"] == "clk_core"]; \
+	top = period("design.json"); bad = [f for f in sys.argv[1:] if period(f) != top]; \
+	print("period-check:", "FAIL" if bad or len(top) != 1 else "PASS", top, *bad); sys.exit(1 if bad or len(top) != 1 else 0)' \
+	  $(wildcard designs/*.json)
+
 # ---- tech
 tech: $(TECH)
 # Estimate figures in force, each a table of flow/tech/fit_rc.py or empty for
@@ -83,29 +103,29 @@ image-$(1): $(B)/$(1)/place.png
 
 $(B)/$(1)/synth.sum: FORCE $(TECH) $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/abstract/done)
 	@mkdir -p $(B)/$(1); printf '%s\n' $(FILES_$(1)) > $(B)/$(1)/files.f
-	$$(call stamp,$$@,$(FILES_$(1)) $(wildcard constraints/$(1)/*.sdc) tools/synth.tcl $(TECH) \
+	$$(call stamp,$$@,$(FILES_$(1)) $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) tools/synth.tcl $(TECH) \
 	  $(foreach p,$(PARTITIONS_$(1)),$(wildcard $(B)/$(p)/abstract/*.lib $(B)/$(p)/abstract/*.lef)),effort=$(SYNTH_EFFORT))
 $(B)/$(1)/floorplan.sum: FORCE $(B)/$(1)/synth.v | flow/$(1)/setup.tcl
 	$$(call stamp,$$@,$(B)/$(1)/synth.v $(LIB_TCL) flow/stages/floorplan.tcl $(wildcard flow/$(1)/*.tcl) \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH))
 $(B)/$(1)/place.sum: FORCE $(B)/$(1)/floorplan.odb
 	$$(call stamp,$$@,$(B)/$(1)/floorplan.def $(LIB_TCL) flow/stages/place.tcl $(wildcard flow/$(1)/*.tcl) $(HOOKS) \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH))
 $(B)/$(1)/cts.sum: FORCE $(B)/$(1)/place.odb
 	$$(call stamp,$$@,$(B)/$(1)/place.def $(LIB_TCL) flow/stages/cts.tcl $(wildcard flow/$(1)/*.tcl) \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS) $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/abstract_slow.figures))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH) $(HOOKS) $(foreach p,$(PARTITIONS_$(1)),$(B)/$(p)/abstract_slow.figures))
 $(B)/$(1)/groute.sum: FORCE $(B)/$(1)/cts.odb
 	$$(call stamp,$$@,$(B)/$(1)/cts.def $(LIB_TCL) flow/stages/groute.tcl $(wildcard flow/$(1)/*.tcl) \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH) $(HOOKS))
 $(B)/$(1)/route.sum: FORCE $(B)/$(1)/groute.odb
 	$$(call stamp,$$@,$(B)/$(1)/groute.def $(B)/$(1)/groute.guide $(LIB_TCL) flow/stages/route.tcl \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH) $(HOOKS))
 $(B)/$(1)/eco.sum: FORCE $(B)/$(1)/route.odb
 	$$(call stamp,$$@,$(B)/$(1)/route.def $(LIB_TCL) flow/stages/eco.tcl flow/$(1)/eco.tcl \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH) $(HOOKS))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH) $(HOOKS))
 $(B)/$(1)/abstract.sum: FORCE $(B)/$(1)/eco.odb
 	$$(call stamp,$$@,$(B)/$(1)/eco.def $(B)/$(1)/eco.spef $(LIB_TCL) flow/stages/abstract.tcl \
-	  $(wildcard constraints/$(1)/*.sdc) $(TECH))
+	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH))
 
 # final views for sign-off: the ECO's database, and the GDS with every
 # cell's and block's layout merged in
@@ -210,9 +230,11 @@ ci-layout: final abstract-atvd_channel
 	$(MAKE) layout-checks
 
 # the project's own checks of both routed levels
-layout-checks:
-	python3 scripts/check_figures.py atvd_channel place --setup-floor -0.385
-	python3 scripts/check_figures.py mapocho_atvd place --setup-floor -0.385
+# placement is held to 5% of the period below zero (reason in check_figures.py)
+PLACE_SETUP_FLOOR = $(shell python3 -c 'print(f"{-0.05 * $(CORE_PERIOD):.3f}")')
+layout-checks: period-check
+	python3 scripts/check_figures.py atvd_channel place --setup-floor $(PLACE_SETUP_FLOOR)
+	python3 scripts/check_figures.py mapocho_atvd place --setup-floor $(PLACE_SETUP_FLOOR)
 	python3 scripts/check_figures.py atvd_channel eco
 	python3 scripts/check_figures.py mapocho_atvd eco
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS) --min-utilization 0.615
@@ -257,3 +279,4 @@ $(B)/breakdown/%_units.csv: scripts/area_breakdown.py $(B)/%/synth.v $(B)/%/plac
 .PHONY: print-ci-steps
 print-ci-steps:
 	@echo $(CI_STEPS)
+

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.692,
-      "target_ns": 7.692
+      "period_ns": 7.142,
+      "target_ns": 7.142
     }
   ],
   "reset": {

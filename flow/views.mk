@@ -21,7 +21,7 @@ $(foreach l,$(LEVELS),$(eval $(B)/$(l)/views.sum: $(foreach p,$(PARTITIONS_$(l))
 
 $(B)/%/views.sum: FORCE $(B)/%/final.gds
 	$(call stamp,$@,$(B)/$*/final.def $(B)/$*/final.gds $(LIB_TCL) flow/stages/views.tcl \
-	  $(wildcard constraints/$*/*.sdc) $(TECH) \
+	  $(wildcard constraints/$*/*.sdc) $(SDC_COMMON) $(TECH) \
 	  $(wildcard $(foreach p,$(PARTITIONS_$*),$(VIEWS_DIR)/$(p)/*.lib $(VIEWS_DIR)/$(p)/*.lef)))
 
 # One session for the LEF, netlists and SPEF, then one a corner for the

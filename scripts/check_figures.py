@@ -8,7 +8,7 @@ present; hold slack, router violations and antenna violations are judged
 where the stage reports them. A miss passes only if the pending list has
 its row (LEVEL-STAGE-wns, -hold, -drc or -antenna), and a row with nothing
 to list fails. --setup-floor sets the setup WNS that still passes (0 by
-default); placement is held to -0.385 ns, 5% of the period, since the clock
+default); placement is held to 5% of the period below zero (the Makefile derives it from the period), since the clock
 tree and routing repair follow it.
 """
 

@@ -46,6 +46,7 @@ regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 # ---- constraints: the top's mode, read as sign-off reads it after the tree
 set ::clock_tree_built 1
 read_sdc $sdc
+if {![info exists ::reset_assert_bound_ns]} { error "flat timing: the constraints set no reset_assert_bound_ns" }
 set_propagated_clock [all_clocks]
 
 # Each partition's own constraints bound the asynchronous assertion of its
@@ -68,11 +69,11 @@ if {$mode eq "func"} {
         }
         set gate_pin [get_pins [get_full_name $gate]/A]
         # partition's bound on the reset assertion, as in its own constraints (reason above)
-        set_max_delay -ignore_clock_latency 15.384 -through $reset_pin -through $gate_pin
+        set_max_delay -ignore_clock_latency $::reset_assert_bound_ns -through $reset_pin -through $gate_pin
         # partition's reset assertion has no hold check, as in its own constraints (reason above)
         set_false_path -hold -through $reset_pin -through $gate_pin
         # the same bound from the top's pin (reason above)
-        set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -through $reset_pin -through $gate_pin
+        set_max_delay -ignore_clock_latency $::reset_assert_bound_ns -from [get_ports rst_core_n] -through $reset_pin -through $gate_pin
     }
 }
 

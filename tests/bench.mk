@@ -13,7 +13,7 @@ BENCH_GOAL    := $(.DEFAULT_GOAL)
 
 BENCH_DIR     ?= build/tb
 BENCH_THREADS ?= $(or $(THREADS),4)
-BENCH_PERIOD  ?= 7.692
+BENCH_PERIOD  ?= $(CORE_PERIOD)
 BENCH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS  := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \

@@ -20,7 +20,7 @@ POWER_TOP_SPEF ?= $(POWER_FROM)/signoff/mapocho_atvd/parasitics/typ_1p20V_25C.sp
 POWER_ABSTRACT ?= $(POWER_FROM)/atvd_channel/abstract
 POWER_DIR      ?= build/power
 POWER_RUNS     ?= paced workload
-POWER_PERIOD   ?= 7.692
+POWER_PERIOD   ?= $(CORE_PERIOD)
 POWER_TIMEOUT  ?= 3600
 POWER_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The sign-off command's power figure reads the flow platform's copy of the

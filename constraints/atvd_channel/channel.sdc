@@ -10,8 +10,12 @@ if {![info exists ::sdc_timing_view]} { set ::sdc_timing_view 0 }
 if {![info exists ::sdc_layout]} { set ::sdc_layout 0 }
 
 # ============================================================ clock clk_core
-# 130 MHz processing clock; in shift mode the 50 MHz tester clock.
-if {$::atvd_sdc_mode eq "shift"} { set clk_core_period 20.0 } else { set clk_core_period 7.692 }
+# The grade's clock figures (period from the design description, bounds and
+# the boundary budget derived from it) are shared with the top.
+source constraints/clocks.tcl
+# Processing clock at the grade's period (140 MHz: 7.142 ns); in shift mode
+# the 50 MHz tester clock.
+if {$::atvd_sdc_mode eq "shift"} { set clk_core_period $::clk_shift_period_ns } else { set clk_core_period $::clk_core_period_ns }
 create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.23 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
@@ -52,16 +56,14 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Functional budget of every clk_core port. Each port is registered inside the
-# partition, so the inside path is one register and a port buffer:
-#   clk->Q 0.45 + wire and port buffer 0.6 + setup or output slew 0.3 ns,
-#   plus the 0.23 ns setup uncertainty: about 1.6 ns, rounded up to 1.8 ns.
-#   outside = 7.692 - 1.8 = 5.892, written 5.9 ns: the top's route, its
-#   driving register's clock-to-output or its capture register's setup.
+# Functional budget of every clk_core port: the period less the inside share
+# of one port register and its port buffer (derivation in clocks.tcl). The
+# outside share is the top's route, its driving register's clock-to-output or
+# its capture register's setup.
 # Minimum delays are 0: a register at the other end launches at the mean edge.
 # In shift mode the same absolute budgets stand (20 ns leaves more inside).
-set port_in_max 5.9
-set port_out_max 5.9
+set port_in_max $::boundary_budget_ns
+set port_out_max $::boundary_budget_ns
 
 # ---- stream: channelizer in, video and audio out
 set_input_delay  {*}$outside -max $port_in_max  [get_ports {iq_data[*] iq_valid}]
@@ -109,7 +111,7 @@ if {$::atvd_sdc_mode eq "func"} {
         set_disable_timing -from A -to X [get_cells u_reset.g_gate.u_release_gate]
     } else {
         # bound on the asynchronous assertion through the gate (reason above)
-        set_max_delay -ignore_clock_latency 15.384 -from [get_ports rst_core_n] -through [get_pins u_reset.g_gate.u_release_gate/A]
+        set_max_delay -ignore_clock_latency $::reset_assert_bound_ns -from [get_ports rst_core_n] -through [get_pins u_reset.g_gate.u_release_gate/A]
         # no hold on the asynchronous assertion through the gate (reason above)
         set_false_path -hold -from [get_ports rst_core_n] -through [get_pins u_reset.g_gate.u_release_gate/A]
     }

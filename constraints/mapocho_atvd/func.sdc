@@ -1,4 +1,4 @@
-# mapocho_atvd, functional mode: clk_core 130 MHz, clk_reg 25 MHz (asynchronous
+# mapocho_atvd, functional mode: clk_core at the grade's period, clk_reg 25 MHz (asynchronous
 # to each other), scan held off. Read from the project's root; the shared body
 # is top.sdc.
 set ::mapocho_sdc_mode func

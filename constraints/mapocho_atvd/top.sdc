@@ -9,11 +9,15 @@ set shift [expr {$::mapocho_sdc_mode eq "shift"}]
 if {![info exists ::sdc_layout]} { set ::sdc_layout 0 }
 
 # ============================================================ clocks
-# clk_core: 130 MHz processing clock; clk_reg: 25 MHz register-port clock,
+# The grade's clock figures (period from the design description, bounds
+# derived from it) are shared with the partition.
+source constraints/clocks.tcl
+# clk_core: processing clock at the grade's period (140 MHz: 7.142 ns);
+# clk_reg: 25 MHz register-port clock,
 # asynchronous to clk_core. In shift mode both pins carry one 50 MHz tester
 # clock, so the two clocks are created alike and timed together there.
-create_clock -name clk_core -period [expr {$shift ? 20.0 : 7.692}] [get_ports clk_core]
-create_clock -name clk_reg  -period [expr {$shift ? 20.0 : 40.0}]  [get_ports clk_reg]
+create_clock -name clk_core -period [expr {$shift ? $::clk_shift_period_ns : $::clk_core_period_ns}] [get_ports clk_core]
+create_clock -name clk_reg  -period [expr {$shift ? $::clk_shift_period_ns : $::clk_reg_period_ns}] [get_ports clk_reg]
 set_clock_uncertainty -setup 0.23 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_reg}]
 
@@ -116,7 +120,7 @@ set_output_delay {*}$at_core -min 0.0           [get_ports {scan_out[*]}]
 # reset synchronizers. The assertion keeps a bound of one clk_core period from
 # the pin to every reset pin it reaches (the bypass in test mode too, where
 # the period is the tester's 20 ns); no hold.
-set reset_bound [expr {$shift ? 20.0 : 7.692}]
+set reset_bound [expr {$shift ? $::clk_shift_period_ns : $::clk_core_period_ns}]
 # bound on the asynchronous assertion of rst_core_n (reason above)
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_core_n]
 # no hold on the asynchronous assertion of rst_core_n (reason above)
@@ -140,7 +144,7 @@ set_false_path -hold -from [get_ports rst_reg_n]
 if {!$shift} {
     set retiming_gates [get_pins {u_top_reset.g_gate.u_release_gate/A u_io_reset.g_gate.u_release_gate/A}]
     # bound on assertions through the top's retiming gates (reason above)
-    set_max_delay -ignore_clock_latency 15.384 -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
+    set_max_delay -ignore_clock_latency $::reset_assert_bound_ns -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
     # no hold through the top's retiming gates (reason above)
     set_false_path -hold -from [get_cells {u_core_reset.stage_q*}] -through $retiming_gates
 }
@@ -160,11 +164,11 @@ if {!$shift} {
 }
 set d_reg  [get_pins -of_objects [all_registers -clock clk_reg -edge_triggered]  -filter "direction == input && name == D"]
 # clk_reg -> clk_core crossing bound (reason above)
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_reg] -to $d_core
+set_max_delay -ignore_clock_latency $::clk_core_period_ns -from [get_clocks clk_reg] -to $d_core
 # clk_reg -> clk_core crossing: no hold (reason above)
 set_false_path -hold -from [get_clocks clk_reg] -to $d_core
 # clk_core -> clk_reg crossing bound (reason above)
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_core] -to $d_reg
+set_max_delay -ignore_clock_latency $::clk_core_period_ns -from [get_clocks clk_core] -to $d_reg
 # clk_core -> clk_reg crossing: no hold (reason above)
 set_false_path -hold -from [get_clocks clk_core] -to $d_reg
 

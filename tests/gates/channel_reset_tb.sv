@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module channel_reset_tb;
 
-  localparam real PERIOD       = 7.692;
+  localparam real PERIOD       = 7.142;  // the grade's clk_core period (no delays are simulated)
   localparam int  RESET_CYCLES = 16;
   localparam int  IDLE_CYCLES  = 400;
   localparam int  SAMPLES      = 3000;

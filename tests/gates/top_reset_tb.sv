@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module top_reset_tb;
 
-  localparam real CORE_PERIOD  = 7.692;
+  localparam real CORE_PERIOD  = 7.142;  // the grade's clk_core period (no delays are simulated)
   localparam real REG_PERIOD   = 40.0;
   localparam int  CORE_RESET   = 16;
   localparam int  REG_RESET    = 4;
