@@ -67,12 +67,14 @@ module sram_1p_512x32 (
   assign rdata  = rdata_q;
   assign rvalid = rvalid_q;
 
-  // access rule
-  property no_back_to_back_read;
-    @(posedge clk) disable iff (!rst_n) read |=> !read;
+  // access rule: a read's port is not clocked again in the next cycle, by a
+  // read or a write. At the slow corner the macro's read takes longer than
+  // one 140 MHz cycle with the late derate, so its data is captured two
+  // cycles after the read, and no access may start before that read is done.
+  property no_access_after_read;
+    @(posedge clk) disable iff (!rst_n) read |=> !(read || write);
   endproperty
-  assert property (no_back_to_back_read) else $error("sram_1p_512x32: read in two consecutive cycles");
-
+  assert property (no_access_after_read) else $error("sram_1p_512x32: access in the cycle after a read");
   property no_read_with_write;
     @(posedge clk) disable iff (!rst_n) !(read && write);
   endproperty
