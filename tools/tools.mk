@@ -25,7 +25,14 @@ VIEWER ?= openroad -no_splash -exit
 # puts the flops' internal power a third lower on the same activity and SPEF
 # (28.9 against 36.7 mW on release 2.0's workload run)
 POWER_STA ?= openroad -threads $(THREADS) -no_splash -exit
-SYNTH_EFFORT ?= medium
+# Synthesis effort. At the 140 MHz grade medium effort synthesized release
+# 3.0's partition to 768,916 um2 (5,906 more than at 130 MHz) and placed it at
+# 539,011 um2 of standard cells, 62.38% of the outline's free area, outside
+# the floorplan window of 61.5% to 62.0%; high effort, which also builds at
+# medium and keeps the better, gave 763,251 um2 and placed 534,290 um2
+# (61.84%, +651 um2 on release 3.0 at 130 MHz), with flat setup on the flow's
+# extraction up from +0.255 to +0.276 ns, in 36 s against 8 (run R030).
+SYNTH_EFFORT ?= high
 
 # time a recipe's command into $(B)/LEVEL/STAGE.time (seconds)
 define timed
