@@ -280,3 +280,28 @@ $(B)/breakdown/%_units.csv: scripts/area_breakdown.py $(B)/%/synth.v $(B)/%/plac
 print-ci-steps:
 	@echo $(CI_STEPS)
 
+# ---- path study: the setup paths near the floor at each stage of both
+# levels (the stage's own estimate, or the flow's extraction after routing)
+# and flat on the flow's extraction, grouped by unit and kind. The flat table
+# counts against the flat floor (FLAT_SETUP_FLOOR), the levels' against 0.
+STUDY_DIR    ?= $(B)/study
+STUDY_NEAR   ?= 0.3
+STUDY_STAGES ?= place:estimate cts:estimate groute:estimate eco:extracted
+.PHONY: path-study
+path-study:
+	@mkdir -p $(STUDY_DIR)
+	@for level in $(LEVELS); do for side in $(STUDY_STAGES); do \
+	  stage=$${side%%:*}; parasitics=$${side##*:}; table=$(STUDY_DIR)/$$level.$$stage.tsv; rm -f $$table; \
+	  echo "== paths of $$level at $$stage ($$parasitics)"; \
+	  DESIGN=$$level FROM=$$stage PARASITICS=$$parasitics SLACK_MAX=$(STUDY_NEAR) TABLE=$$table \
+	    $(PNR) scripts/level_paths.tcl > $(STUDY_DIR)/$$level.$$stage.log 2>&1 || { tail -5 $(STUDY_DIR)/$$level.$$stage.log; exit 1; }; \
+	done; done
+	@echo "== flat paths, func slow, on the flow's extraction"
+	@rm -rf $(STUDY_DIR)/flat; CORNER=slow MODE=func OUT=$(STUDY_DIR)/flat TOP_NETLIST=$(B)/mapocho_atvd/final.v \
+	  PARTITION_NETLIST=$(B)/atvd_channel/final.v TOP_SPEF=$(B)/mapocho_atvd/eco.spef PARTITION_SPEF=$(B)/atvd_channel/eco.spef \
+	  PATHS_SLACK_MAX=$$(echo "$(FLAT_SETUP_FLOOR) + $(STUDY_NEAR)" | bc) $(PNR) scripts/flat_timing.tcl > $(STUDY_DIR)/flat.log 2>&1 \
+	  || { tail -5 $(STUDY_DIR)/flat.log; exit 1; }
+	python3 scripts/path_study.py --near $(STUDY_NEAR) \
+	  $(foreach l,$(LEVELS),$(foreach side,$(STUDY_STAGES),$(l).$(firstword $(subst :, ,$(side))):0:$(STUDY_DIR)/$(l).$(firstword $(subst :, ,$(side))).tsv)) \
+	  flat:$(FLAT_SETUP_FLOOR):$(STUDY_DIR)/flat/setup_paths.tsv > $(STUDY_DIR)/groups.csv.tmp && mv $(STUDY_DIR)/groups.csv.tmp $(STUDY_DIR)/groups.csv
+	@echo "path study: $(STUDY_DIR)/groups.csv"

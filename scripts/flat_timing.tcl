@@ -93,6 +93,12 @@ set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 > $out/setup.rpt
+# the path study's table of setup ends under PATHS_SLACK_MAX ns, where asked
+if {[info exists env(PATHS_SLACK_MAX)] && $env(PATHS_SLACK_MAX) ne ""} {
+    source scripts/path_table.tcl
+    path_table $out/setup_paths.tsv [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $env(PATHS_SLACK_MAX) -sort_by_slack] [lmap partition $partitions { get_full_name $partition }]
+}
 report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -format end -digits 3 >> $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 > $out/hold.rpt
 report_checks -path_delay min -group_path_count 500 -endpoint_path_count 1 -format end -digits 3 >> $out/hold.rpt
