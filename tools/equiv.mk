@@ -15,10 +15,14 @@ equiv_design   = $(firstword $(wildcard designs/$(1).json) design.json)
 EQUIV_SCAN_OUTPUTS := scan_out
 EQUIV_HOLD         := scan_en=0
 # the changed gate of equiv-check is the first NAND after so many
-# (EQUIV_FAULT_SKIP_LEVEL). At the top of release 3.0 the proof finds the
-# copy with the first NAND changed equivalent (the change reaches no output),
-# and with the second it finds no answer without a reset; the third gives
-# exit 1, as do the fourth, sixth, eleventh and 51st.
+# (EQUIV_FAULT_SKIP_LEVEL); the run prints each NAND passed over with the
+# pins it drives. At the top of release 3.0 the first NAND (_16039_) makes
+# the scan enable (SCE) of the register port's two clk_reg clock gates,
+# u_hold_gate and u_reg_read_gate. As a NOR it opens them in other cycles,
+# which changes no register, since each gated register keeps its own load
+# condition, so the proof finds that copy equivalent. With the second
+# (_16044_, into one OR-AND-invert gate) it finds no answer without a reset; the
+# third gives exit 1, as do the fourth, sixth, eleventh and 51st.
 EQUIV_FAULT_SKIP_mapocho_atvd ?= 2
 # a reset that both designs start from (PORT=VALUE), where a level needs one
 EQUIV_RESET        ?=

@@ -44,11 +44,34 @@ def drop_output(text, top, port):
     return text
 
 
+def loads_of(text, start):
+    """The pins that the cell starting at START drives: (net, [instance/pin, ...])."""
+    end = text.index(';', start)
+    output = re.search(r'\.Y\((\\\S+ |[\w\[\]]+)\)', text[start:end])
+    if not output:
+        raise EquivError(f'no output pin in the cell at offset {start}')
+    net = output.group(1).strip()
+    pins = []
+    for use in re.finditer(rf'\.(\w+)\({re.escape(net)}\s*\)', text):
+        if start <= use.start() < end:
+            continue
+        head = text.rfind(';', 0, use.start())
+        owner = re.match(r'\s*\S+\s+(\\\S+|\w+)', text[head + 1:use.start()])
+        pins.append(f'{owner.group(1) if owner else "?"}/{use.group(1)}')
+    if re.search(rf'^\s*assign\s+\S+\s*=\s*{re.escape(net)}\s*;', text, re.M):
+        pins.append('an assign')
+    return net, pins
+
+
 def add_fault(text, skip=0):
-    """The first FAULT_CELL after SKIP of them turned into FAULT_INTO; returns the text and the instance."""
+    """The first FAULT_CELL after SKIP of them turned into FAULT_INTO; returns the text and the instance.
+    The cells passed over are printed with the pins they drive, so that the skip can be checked."""
     matches = list(re.finditer(rf'^(\s*){FAULT_CELL}\s+(\\\S+|\w+)\s*\(', text, re.M))
     if len(matches) <= skip:
         raise EquivError(f'no {FAULT_CELL} to change')
+    for passed in matches[:skip]:
+        net, pins = loads_of(text, passed.start())
+        print(f'   passed over: {passed.group(2)} drives {net} into {", ".join(pins) or "nothing"}')
     match = matches[skip]
     start = match.start() + len(match.group(1))
     text = text[:start] + FAULT_INTO + text[start + len(FAULT_CELL):]
