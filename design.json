@@ -78,7 +78,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+1",
       "+test=limits",
       "+test=loops_off",
-      "+test=moves"
+      "+test=moves",
+      "+test=gcr_window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,7 +37,7 @@ BENCH_RUNS_channel := +test=workload +test=paced +test=sound_26db +test=regmap +
                       +test=start:+reset_held:+verilator+rand+reset+2:+verilator+seed+18 \
                       +test=agc_write
 BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test=sweep +test=limits +test=loops_off +test=moves \
-                      +test=reset_core +test=reset_reg \
+                      +test=gcr_window +test=reset_core +test=reset_reg \
                       +test=reset_both:+verilator+rand+reset+2:+verilator+seed+1
 BENCH_TAPS         := 16 18 72
 

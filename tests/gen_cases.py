@@ -1485,6 +1485,77 @@ def top_echoes():
     return case
 
 
+# Capture windows of the gcr_window run: (offset, move) by channel. The
+# window holds the output that carries the vertical sync, so each field's
+# capture starts at that output's index, odd in channel 0. Channels 1 to 3
+# start at an even index and lower their offset in the second field, which
+# makes the index jump past one or more sums.
+WINDOWS = ((GCR_OFFSET, 0), (GCR_OFFSET + 1, -1), (GCR_OFFSET + 1, -3), (GCR_OFFSET + 1, -5))
+MOVE_INDEX = 501
+
+
+def window_points(words, writes, offset):
+    """Points of a two-field capture of line 0 at offset: the samples fed
+    before the move (after the output of the first odd index from MOVE_INDEX
+    on in the second field) with that index, the samples up to the end of
+    the second field's line 0, and the index at which that field starts."""
+    traced = Channel(SMALLEST_TAPS, trace=True)
+    signals.run(traced, words, writes)
+    trace = traced.trace
+    vsync = max(number for number, flag in enumerate(trace['out_vsync']) if flag)
+    first = trace['lc'][vsync] - offset
+    move = None
+    number = vsync
+    while trace['out_line'][number] == 0:
+        index = trace['lc'][number] - offset
+        if (move is None and index >= MOVE_INDEX and index & 1
+                and trace['out_n'][number + 1] > trace['out_n'][number]):
+            move = (trace['out_n'][number] + 1, index)
+        number += 1
+    return move, trace['out_n'][number], first
+
+
+def top_gcr_window():
+    """Two-field captures of line 0 whose window starts at the vertical sync
+    or moves in the second field.
+
+    After such a start or move, an odd sum follows a sum at another SRAM
+    address, so a sum read one cycle early gives the wrong word.
+    """
+    case = Case('top', 'gcr_window')
+    words, _ = short_fields(2, lead=1, content='flat', flat_level=0, echoes=((130, -10.0),), seed=23)
+    for channel in (1, 2, 3):
+        case.input_alias[channel] = 0
+    writes = signals.recommended_registers(carrier_offset_hz=line_rate_carrier(), loops=False)
+    offset = WINDOWS[1][0]
+    capture = capture_writes(fields=2, line=0, offset=offset)
+    (move, index), end, first = window_points(words, at_start(capture) + writes, offset)
+    for channel, (start, shift) in enumerate(WINDOWS):
+        begin = first + offset - start
+        if bool(begin & 1) == bool(shift):
+            raise ValueError('channel %d starts its capture at index %d' % (channel, begin))
+        case.configure(channel, capture_writes(fields=2, line=0, offset=start))
+    run_signal(case, range(4), words[:move], writes)
+    case.wait_out(0xF)
+
+    for channel, (start, shift) in enumerate(WINDOWS):
+        if shift:
+            case.write(channel_address(channel, reg.GCR_LINE), gcr_line(0, start + shift))
+    run_signal(case, range(4), words[move:end], [])
+    case.wait_out(0xF)
+
+    for channel, (start, shift) in enumerate(WINDOWS):
+        case.read(channel_address(channel, reg.GCR_STATUS))
+        begin = first + offset - start
+        sums = {begin, begin + 1, begin + 2, 1023}
+        if shift:
+            sums |= set(range(index - 2, index - shift + 4))
+        for at in sorted(sums):
+            case.read(channel_address(channel, reg.GCR_SUM + at))
+    case.read(IRQ_STATUS)
+    return case
+
+
 # Lines 6.5% long need more than the line loop's step range of 6.25%, so
 # the frequency integrator is held at its upper clip while the loop tracks.
 LONG_RATE = 0.065
@@ -1890,6 +1961,7 @@ CASES = {
     'top_workload': top_workload,
     'top_paced': top_paced,
     'top_echoes': top_echoes,
+    'top_gcr_window': top_gcr_window,
     'top_limits': top_limits,
     'top_loops_off': top_loops_off,
     'top_moves': top_moves,
