@@ -441,6 +441,12 @@ them (``sram_1p_512x32: read in two consecutive cycles`` first, then
 ``ch_gcr: two users of a sum SRAM in one cycle``). The sign-off command reads
 the RTL without assertions, and without them all eleven runs pass.
 
+That mutant also takes each capture's read a cycle early, at the address of
+the sample before, which gives the same word only while the capture runs
+through consecutive indices. The twelfth top run, ``gcr_window``, starts a
+capture at an odd index and moves a window in mid-capture, and it fails on
+the mutant without assertions (Testbench cases, "Results").
+
 Power figures
 -------------
 
