@@ -503,3 +503,53 @@ release run.
      - minor
      - 8.38 um, with the north strip on the core's top 63 rows.
      - None needed.
+   * - SG-1
+     - The period stood in more places than the constraints: the partition's sign-off configuration held its boundary budget at 5.9 ns, the flat timing script its reset bound at 15.384 ns and both design descriptions 7.692 ns, which the sign-off command gives every bench run. At 7.142 ns the old derivation's budget fails the command's sdc check against a 5.9 ns entry, and keeping 5.9 ns leaves 1.242 ns inside against the 1.58 ns the derivation needs.
+     - serious
+     - The period stands once, in the design description, and the constraints' shared clocks.tcl derives the reset and crossing bounds and the boundary budget from it; the inside share is derived again from measured paths (DR-76 gives its final form). The partition's configuration, the flat timing script, both descriptions, the benches and power runs follow, and make period-check holds the two descriptions equal.
+     - The sign-off command's sdc and slack checks at both levels; the flat timing check; make period-check in CI.
+   * - SG-2
+     - The partition's mutants stood at 27 of 30 against a bar of 26 and its bench held the command's twelve runs, so an extra pipeline register with two new survivors would leave it under the bar with nowhere to add a test. The top's one free run was wanted for two answers.
+     - moderate
+     - A new test goes into an extra bench of the same top where no run is left; a partition RTL change is not frozen below the bar; the top's twelfth run (gcr_window) takes the release 3.0 survivor in ch_gcr.
+     - Mutants at both levels on each RTL commit and in the release run.
+   * - SG-3
+     - The slowest two-port read at the slow corner is 6.864 ns, 7.21 ns with the late derate, over the 7.142 ns period, and the kit gives no cycle time; the plan let a write follow a read in the next cycle.
+     - moderate
+     - The plan gives the derated figure; no port is accessed in the cycle after its read, asserted by both wrappers. Consecutive profile writes rely on the kit's one-cycle access and are listed as not verified by its data (DR-74).
+     - Every bench run (wrapper assertions); the plan's memory section.
+   * - SG-4
+     - The held four-state reset bench writes its clocks in (3.846 and 20 ns half periods) and takes no period, so it runs at the 130 MHz ratio.
+     - moderate
+     - It has no delays and counts cycles, so the ratio does not change what it checks. The release record names it as the one bench run at the 130 MHz ratio.
+     - The four-state reset check in the release run.
+   * - DR-72
+     - The reading found that a GCR capture could not write back two cycles after a read whose data, as the plan stated, reaches its capture register two cycles after the read. Checked against the RTL, the wrappers capture one rising edge after the macro's own: the two-cycle exception from each macro's clock pin to its capture register, carried since release 1.0, was false. Timed as one cycle, release 3.0's read paths miss by 0.89 to 1.07 ns in the partition and up to 2.29 ns at the top at 140 MHz on the flow's extraction, and by about 0.35 ns at 130 MHz.
+     - serious
+     - Each wrapper clocks its macro on the falling edge through an inverter of its own: inputs set up in half a cycle, read data has a cycle and a half to the unchanged capture register, every unit keeps its cycles. The two-edge exception now counts the cycle and a half from the falling edge to the second rising edge, and holds because no read follows a read (asserted by the wrappers). A simulation of the wrapper shows where the capture falls.
+     - The sign-off command's slack checks at both levels; the wrappers' access rules in every bench run; the partition's comparison harness against release 3.0.
+   * - DR-73
+     - A register read of a GCR sum granted in the cycle before a capture's read or write would break the single-port wrapper's access rule, and the plan did not say how other users are kept apart from a capture.
+     - moderate
+     - Register reads of the sums are refused while a capture is armed or running or the correlator holds the lock, and the correlator reads only under its lock; the plan says so.
+     - The wrapper's and ch_gcr's one-user assertions in every bench run.
+   * - DR-74
+     - A correlator batch writes its 32 results into one profile SRAM in consecutive cycles, and the kit's data give no write cycle time either.
+     - moderate
+     - Listed as not verified by the kit's data (the plan's memory section, the README and the integration notes); the read rule does not cover it.
+     - None: an item of the kit's data, open.
+   * - DR-75
+     - The two-port wrapper allowed a write of the word read in the cycle before, while that read is still in progress.
+     - moderate
+     - The wrapper asserts that the write port writes neither the word read in that cycle nor the one read in the cycle before. The read port's capacity (one read every other cycle) is release 3.0's.
+     - Every bench run, the dense-tap runs among them.
+   * - DR-76
+     - The boundary budget's inside share (1.60 ns) and outside share (5.5 ns) left 0.042 ns of the 7.142 ns cycle, while release 3.0's split kept the flat floor of 0.20 ns.
+     - moderate
+     - The outside share is the period less the inside share and the flat floor, rounded down: 5.3 ns.
+     - The sign-off command's sdc check at the partition; the flat timing check.
+   * - DR-77
+     - The routing margin (0.25 ns) is below the +0.27 ns that a deep path needs on the flow's extraction to meet the flat floor at sign-off, and the specification asks for margins released to sign-off values at routing.
+     - moderate
+     - None in the margins, which this grade holds: the routing margin is what the flow's nominal extraction reads short of sign-off's slow corner. The deep paths near it are fixed at their cause (DR-78).
+     - The flat timing check in the release run.

@@ -2,7 +2,8 @@ MAPOCHO-ATVD design plan
 ========================
 
 MAPOCHO-ATVD demodulates four analog TV channels, video and sound, for the
-cable-plant analyzer. It is built on IHP SG13G2 at 130 MHz in two levels. The
+cable-plant analyzer. It is built on IHP SG13G2 in two levels, for a 140 MHz
+grade of the specification's 130 MHz clock (see Clocks, resets and modes). The
 channel partition ``atvd_channel`` is hardened once and placed four times
 along the south edge. The top level ``mapocho_atvd`` holds the shared
 correlator, the register port, the stream port registers and the wiring
@@ -106,15 +107,74 @@ The design uses 14 SRAMs of the kit, each behind a project wrapper
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 2
 
-At the slow corner these macros take 6.4 ns (single-port) to 6.6 ns
-(two-port) from clock to read data. With the 5% late derate (6.93 ns), the
-capture register's setup and the 0.23 ns uncertainty, about 0.4 ns of the
-7.69 ns cycle is left for wire and mux. We therefore never read a port in two
-consecutive cycles and capture the read data two cycles after the read, in a
-register next to the macro. The constraints carry a two-cycle multicycle path
-(setup 2, hold 1) from each macro's clock pin to that register, and the
-wrapper asserts the access pattern in every simulation. A write does not move
-the read data, so a write may follow a read.
+At the slow corner a read takes up to 6.864 ns from clock to data (the
+two-port macro at full input slew and output load), 7.21 ns with the 5%
+late derate. That is more than the 7.142 ns cycle of the 140 MHz grade, and
+the kit's Liberty gives no minimum cycle time. Each wrapper therefore clocks
+its macro on the falling edge of ``clk_core`` through an inverter of its
+own. A unit sets up an access in cycle C as before, the macro samples it in
+the middle of C, and the wrapper captures the read data in a register next
+to the macro at the end of C + 1, so the data is used from C + 2 as in
+every earlier release. The read then has a cycle and a half (10.7 ns) to
+the capture register, and the access's inputs have half a cycle (3.57 ns)
+from their registers to the macro's pins, whose setup times are negative.
+The timer would take the first rising edge after the macro's falling edge
+as the capture, half a cycle on, so the constraints give the path from each
+macro's clock pin to its capture register two rising edges (setup 2, hold
+1). That is true because the capture register loads only in the cycle after
+a read and, by the access rule below, no read comes in the cycle after a
+read, so the first rising edge never captures a read's data.
+
+Up to release 3.0 the macros were clocked on the rising edge and the
+constraints carried a two-cycle path from each macro's clock pin to its
+capture register. That register loads on the first rising edge after the
+read, though (a simulation of the wrapper shows the data there one edge
+after the macro's), so the path really had one cycle, and the exception
+hid it. With the falling edge the same exception counts the cycle and a
+half that the path has. On release 3.0's RTL laid out at 140 MHz that one cycle misses by
+0.89 to 1.07 ns in the partition and up to 2.29 ns at the top on the
+flow's extraction, and about 0.35 ns at 130 MHz (design review, DR-72).
+
+A port is never clocked again in the cycle after its read, since the read
+is not done before the macro's next edge. A single-port wrapper allows
+neither a read nor a write in the cycle after a read, and a read and a
+write never share a cycle. A two-port wrapper's read port only reads, so
+its rule is no read in two consecutive cycles, and the write port writes
+neither the word being read in that cycle nor, in the next cycle, the word
+read in the one before. Each wrapper asserts its rules in every simulation.
+
+Which units access the macros, and when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Accesses
+     - Cycle after a read
+   * - delay line (2P)
+     - the equalizer writes a word of three samples on port A; its four
+       echo taps and the reload read port B through an arbiter that grants
+       nothing in the cycle after a read
+     - no read on port B
+   * - GCR sums (1P)
+     - a capture reads a sum and writes it back two cycles later; the
+       correlator's and the register port's reads take a bank in other
+       cycles, one user a cycle (asserted)
+     - no access
+   * - correlation profile (1P)
+     - a run writes its batches, then its peak pass reads a lag every other
+       cycle; register reads come only while no run is busy, and wait for
+       their data
+     - no access
+
+The rules are checked by simulation: every run of both benches at 7.142 ns
+passes with the wrappers' assertions. Register reads of the GCR sums are
+refused while a capture runs or the correlator holds the lock, and the
+correlator reads only under its lock, so no other user takes a bank next to
+a capture's access. Writes in consecutive cycles remain in one place: a
+profile takes a batch's 32 results one a cycle. The kit's notes promise an
+access every cycle, but its data give no write cycle time, so the profile
+macros' write cycle at 140 MHz is not verified by the kit's data.
 
 Clocks, resets and modes
 ------------------------
@@ -128,12 +188,25 @@ Clocks, resets and modes
      - ``shift``
    * - ``clk_core``
      - ``clk_core``
-     - 7.692 ns (130 MHz)
+     - 7.142 ns (140 MHz)
      - 20 ns
    * - ``clk_reg``
      - ``clk_reg``
      - 40 ns (25 MHz), asynchronous to ``clk_core``
      - 20 ns, the same tester clock as ``clk_core``
+
+The specification asks for 130 MHz (7.692 ns). We close one design at the
+140 MHz grade instead, since the next analyzer board clocks this block with
+its neighbours from one 140 MHz clock. A layout that meets 7.142 ns with
+every path's cycle count unchanged also meets 7.692 ns, and hold and the
+port budgets in ns do not depend on the period, so the one layout serves
+both. The period stands once, in the design description, and the
+constraints derive every other figure from it (``constraints/clocks.tcl``):
+the reset assertion bound of two cycles, the crossing bounds of one cycle
+and the partition's boundary budget. Reset lengths are counted in cycles
+(the interface's minimums of 16 ``clk_core`` cycles for ``rst_core_n`` and 4
+``clk_reg`` cycles for ``rst_reg_n``), so
+they hold at both grades.
 
 Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock. In
 ``func``, ``scan_en`` and ``test_mode`` are held at 0. In ``shift``,
@@ -148,7 +221,7 @@ together in ``shift`` only on the scan step through the lockup latch. The
 functional crossings between them keep their ``func`` bounds (a maximum delay
 without a hold check) in ``shift`` too, because the scan flops' data-pin
 checks do not depend on ``scan_en``. There are no divided or generated clocks,
-and every rate below 130 MHz is an enable.
+and every rate below 140 MHz is an enable.
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a synchronizer that ``test_mode`` bypasses. The top synchronizes
@@ -443,27 +516,96 @@ period leaves after the external delay and the setup uncertainty.
 
    * - Ports (func, slow corner)
      - External
-     - Internal
+     - Internal at 7.142 ns
    * - ``iq*`` inputs
      - 3.1 ns
-     - 7.692 - 3.1 - 0.23 = 4.36 ns to the port register
+     - 7.142 - 3.1 - 0.23 = 3.812 ns to the port register
    * - ``vid*`` outputs
      - 3.5 ns
-     - 7.692 - 3.5 - 0.23 = 3.96 ns from the port register
+     - 7.142 - 3.5 - 0.23 = 3.412 ns from the port register
    * - ``aud*`` outputs
      - 4.2 ns
-     - 7.692 - 4.2 - 0.23 = 3.26 ns from the port register
+     - 7.142 - 4.2 - 0.23 = 2.712 ns from the port register
    * - ``reg_*`` in and out
      - 16 ns
      - 40 - 16 - 0.23 = 23.77 ns
 
-Budgets count from the mean clock arrival at the port registers. Every input
-is driven by sg13g2_buf_4 (clocks too), and the outputs carry 20 fF (video and
-register port) or 50 fF (audio, which goes to the farther neighbour).
+The external delays stay as they were at 130 MHz, because the neighbours
+keep their own delays, so the inside shares shrink by the 0.55 ns that the
+period loses. Budgets count from the mean clock arrival at the port
+registers. The inside figures are before the launching clock's 5% derate
+on its 2.0 to 2.7 ns of insertion (0.10 to 0.14 ns) and a strip register's
+offset from the mean (at most about 0.1 ns in the last releases), which
+sign-off's port timing counts. The audio outputs are then left about 2.5
+ns for a register's clock-to-output and a buffer into 50 fF. Every input is driven by sg13g2_buf_4 (clocks too), and the
+outputs carry 20 fF (video and register port) or 50 fF (audio, which goes
+to the farther neighbour).
 
-Every partition port is registered inside the partition, so a top route of up
-to 2.5 mm between a top register and a partition register gets most of a
-cycle.
+Every partition port is registered inside the partition, so the partition's
+budget splits one cycle between the top's route and one register inside.
+The inside share is the port register's clock-to-output or setup (0.45 ns),
+its wire and port buffer into 400 fF (0.6 ns), the slew at the pin (0.3 ns)
+and the setup uncertainty (0.23 ns): 1.58 ns, taken as 1.60 ns. The path
+study of run R030 measured up to 1.52 ns inside on release 3.0's layout at
+130 MHz and 1.49 ns on its RTL laid out at 140 MHz, so 1.60 ns leaves at
+least 0.08 ns for sign-off's extraction. A boundary path that used both
+shares whole must still keep the flat setup floor of +0.20 ns, so the
+outside share is the period less the inside share and the floor, rounded
+down to 0.1 ns: 7.142 - 1.60 - 0.20 = 5.342, so 5.3 ns for a top route of
+up to 2.5 mm between a top register and a partition register (5.9 ns at
+130 MHz, by the same rule with 0.2 ns more inside). The top is timed with
+the partitions' own timing views, so its boundary paths see the real
+inside delays, and the flat study of R030 found none within 0.5 ns of the
+flat floor.
+
+Stage margins
+^^^^^^^^^^^^^
+
+Each stage of the flow repairs setup against the sign-off uncertainty plus
+a margin of its own, for what the stage cannot yet see. The margins are the
+same at 140 MHz as at 130 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+     - Reason
+   * - synthesis
+     - 0.40 ns
+     - 0
+     - ideal clocks and fan-out wires before scan: the scan mux costs about
+       0.18 ns a path at the slow corner, and placement reads long nets
+       about 0.2 ns worse than the estimate
+   * - placement
+     - 0.25 ns
+     - 0
+     - no clock tree yet: the tree's skew between gated and free branches
+       and SRAM clock pins, and global-route detours, cost 0.15 to 0.25 ns
+   * - clock tree
+     - 0.10 ns
+     - 0.10 ns
+     - wires are still estimates (about 1% of the period moved at global
+       route), and hold into the SRAMs needs 0.1 ns
+   * - routing and ECO
+     - 0.25 ns
+     - 0.12 ns
+     - the flow extracts nominal RC and sign-off's slow corner 1.12 times
+       the capacitance (up to 0.42 ns on the top's longest port net), its
+       fast corner 0.88 times
+
+The specification asks for the margins to be released to sign-off values
+at routing. The routing margin is what the flow's nominal extraction reads
+short of sign-off's slow corner, so a routed path at the margin sits at
+sign-off's values as sign-off reads them. The longest port net of the top
+needs more than that (0.42 ns), and the top's routed port paths end well
+above it. The flat floors at sign-off stay +0.20 ns for setup and +0.10 ns
+for hold.
+A deep path inside a partition reads about 0.07 ns worse at sign-off than on
+the flow's extraction (run R030), so it must end the flow at about +0.27 ns
+flat to meet the floor. That is why the VSB filter's product sum gets its
+own register at 140 MHz (see VSB schedule below).
 
 Floorplan
 ---------
@@ -1040,6 +1182,36 @@ below the flat tip just after the falling edge. Release 1.0 took the minimum
 of a line as the tip and so settled at gains of 2,731 (525) and 2,867 (625)
 against 3,060 (design review, DR-23), and release 1.1 averages the tip inside
 the sync pulse instead.
+
+VSB schedule
+""""""""""""
+
+The RTL folds the 17 taps into eight in-phase pairs, eight quadrature pairs
+and the centre tap, and four multipliers take one slot of four pairs a
+cycle over the four cycles of a sample. Counting cycles from the one after
+``mix_valid``, slots 0 to 3 load their operands at the ends of cycles 0 to
+3 (the weights are decoded from a registered standard and slot). From
+release 4.0 the slot's four-product sum is registered at the ends of cycles
+1 to 4, and the accumulator takes it at the ends of cycles 2 to 4, starting
+from the centre product in cycle 2. The centre tap's weight is a constant
+of the standard (278 or 342), so its product is a fixed shift-and-add of
+the tap and needs none of the four multipliers. The last slot's sum is not
+stored: in cycle 5 the accumulator's adder gives the finished sum, and
+``v`` takes it shifted and saturated at the end of that cycle, as it took
+the accumulator before. ``v_valid`` is registered from the stage strobe at
+the end of cycle 6, so it is high in cycle 7 with ``v`` stable since cycle
+6, and the unit's ports keep release 3.0's timing. The delay line holds still until the next
+sample's shift, four or more cycles later, so the centre tap is still the
+sample's own in cycle 2. A sample four cycles behind starts its sum in its
+own cycle 2, a cycle after ``v`` has loaded, and no other sample's cycle 2
+can fall in cycle 5, so the adder's input select is free there.
+
+At 130 MHz the decode, a 13 x 10 product, the four-product sum and the
+accumulate took 32 cells and 6.6 ns in one cycle, and it was the worst flat
+path of release 3.0 (run R030). Split, the longer part drops the
+accumulate, and the shorter is one 25-bit add with the shift and
+saturation. The sample spacing that this relies on is the unit's own
+assertion, checked in every bench run.
 
 AGC and clamp
 ^^^^^^^^^^^^^
