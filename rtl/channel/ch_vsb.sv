@@ -3,8 +3,8 @@
 // The 17 taps are folded into eight pre-added in-phase pairs, eight
 // pre-subtracted quadrature pairs and the centre tap. Four multipliers each
 // take one pair per cycle over the four cycles of a sample, and their products
-// are added into one accumulator. The centre tap uses a constant multiplier
-// and joins the first sum.
+// are summed into a register and added into one accumulator a cycle later.
+// The centre tap uses a constant multiplier and joins the first sum.
 module ch_vsb (
   input  logic               clk,
   input  logic               rst_n,
@@ -194,13 +194,18 @@ module ch_vsb (
     assign weight[j] = coefficient(weight_set, 2'(j), weight_slot);
   end
 
-  // The accumulator takes the slot's four products as they are formed, and
-  // the centre product joins the slot-0 sum. The centre tap is read from the
-  // delay line, which holds still until the next sample, four or more cycles
-  // after this one.
+  // The slot's four products are summed into product_sum_q, and the
+  // accumulator takes that sum a cycle later, so that the products and the
+  // accumulate each get a cycle. The centre product joins the slot-0 sum.
+  // The last slot's sum is not stored: it goes from the adder straight into
+  // v, so v still loads a cycle after the last products. The centre tap is
+  // read from the delay line, which holds still until the next sample, four
+  // or more cycles after this one.
   logic signed [21:0] centre_product;
   logic signed [24:0] product_sum;
+  logic signed [24:0] product_sum_q;
   logic signed [24:0] accumulator;
+  logic signed [24:0] accumulator_next;
   logic signed [14:0] accumulator_shifted;
 
   assign centre_product = standard_sample ? 22'(in_phase_line[8]) * 22'sd342 : 22'(in_phase_line[8]) * 22'sd278;
@@ -209,7 +214,15 @@ module ch_vsb (
 
   always_ff @(posedge clk) begin
     if (|stage[4:1]) begin
-      accumulator <= (stage[1] ? 25'(centre_product) : accumulator) + product_sum;
+      product_sum_q <= product_sum;
+    end
+  end
+
+  assign accumulator_next = (stage[2] ? 25'(centre_product) : accumulator) + product_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (|stage[4:2]) begin
+      accumulator <= accumulator_next;
     end
   end
 
@@ -222,11 +235,11 @@ module ch_vsb (
     end
   end
 
-  // shift and saturation
-  assign accumulator_shifted = 15'(accumulator >>> 10);
+  // shift and saturation of the finished sum
+  assign accumulator_shifted = 15'(accumulator_next >>> 10);
 
-  // The sum is complete a cycle before v_valid is raised. v loads then,
-  // because the next sample may start a new sum in the cycle after.
+  // The sum is finished a cycle before v_valid is raised. v loads then,
+  // because the next sample may start a new sum soon after.
   always_ff @(posedge clk) begin
     if (stage[5]) begin
       v_standard <= standard_output;
