@@ -172,16 +172,20 @@ set_max_delay -ignore_clock_latency $::clk_core_period_ns -from [get_clocks clk_
 # clk_core -> clk_reg crossing: no hold (reason above)
 set_false_path -hold -from [get_clocks clk_core] -to $d_reg
 
-# ---- SRAM read data: each SRAM wrapper captures the
-# macro's output into rdata_q two cycles after the read, and asserts that a
-# port is never read in two consecutive cycles, so the path from the macro's
-# read clock pin to rdata_q has two cycles; hold stays on the launching edge.
+# ---- SRAM read data: every SRAM wrapper clocks its macro on the falling edge
+# of clk_core, and captures a read's data into rdata_q on the second rising
+# edge after the macro's, a cycle and a half later. The first rising edge
+# never captures a read's data: rdata_q loads only in the cycle after a
+# read, and the wrapper asserts that no read (single-port: no access) comes
+# in the cycle after a read, in every simulation. So the path from the
+# macro's read clock pin to rdata_q has two rising edges; hold stays on the
+# edge before the launch.
 foreach {sram_master sram_clock_pin} {RM_IHPSG13_1P_512x32_c2_bm_bist A_CLK RM_IHPSG13_2P_512x32_c2_bm_bist B_CLK} {
     foreach sram_macro [get_cells -hierarchical * -filter "ref_name == $sram_master"] {
         set sram_prefix [string range [get_full_name $sram_macro] 0 end-[string length u_macro]]
-        # two-cycle read path from the macro clock pin to its wrapper's rdata_q (reason above)
+        # read path to the second rising edge after the falling-edge read (reason above)
         set_multicycle_path 2 -setup -from [get_pins [get_full_name $sram_macro]/$sram_clock_pin] -to [get_cells "${sram_prefix}rdata_q*"]
-        # hold of the two-cycle read path checked against the launching edge (reason above)
+        # hold of that path on the edge before the read (reason above)
         set_multicycle_path 1 -hold  -from [get_pins [get_full_name $sram_macro]/$sram_clock_pin] -to [get_cells "${sram_prefix}rdata_q*"]
     }
 }

@@ -1,7 +1,8 @@
-// Single-port 512x32 kit SRAM. Read data is captured two cycles after the
-// read, so a port is never read in two consecutive cycles (the constraints
-// carry a two-cycle path from the macro clock to rdata_q). The capture
-// register is clocked through a gate that only that cycle opens.
+// Single-port 512x32 kit SRAM. The macro is clocked on the falling edge of
+// clk, so a read sampled in the middle of cycle C has a cycle and a half to
+// reach rdata_q, which loads at the end of cycle C + 1. The port is not
+// clocked again until that read is done. The capture register is clocked
+// through a gate that only that cycle opens.
 module sram_1p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,9 +20,17 @@ module sram_1p_512x32 (
   logic [31:0] rdata_q;
   logic        read_clk;
   logic [31:0] dout;
+  logic        macro_clk;
+
+  // The slowest read takes longer than a cycle at the slow corner, so the
+  // macro samples its inputs half a cycle after they launch.
+  sg13g2_inv_1 u_clock_invert (
+    .A (clk),
+    .Y (macro_clk)
+  );
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (read | write),
     .A_WEN       (write),
     .A_REN       (read),
@@ -50,7 +59,7 @@ module sram_1p_512x32 (
     end
   end
 
-  // capture two cycles after the read
+  // capture at the end of the cycle after the read
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_d1),
@@ -68,9 +77,8 @@ module sram_1p_512x32 (
   assign rvalid = rvalid_q;
 
   // access rule: a read's port is not clocked again in the next cycle, by a
-  // read or a write. At the slow corner the macro's read takes longer than
-  // one 140 MHz cycle with the late derate, so its data is captured two
-  // cycles after the read, and no access may start before that read is done.
+  // read or a write, because at the slow corner the read is not done before
+  // the macro's next clock edge.
   property no_access_after_read;
     @(posedge clk) disable iff (!rst_n) read |=> !(read || write);
   endproperty

@@ -1,8 +1,8 @@
-// Two-port 512x32 kit SRAM: port A writes, port B reads. Read data is
-// captured two cycles after the read, so port B is never read in two
-// consecutive cycles (the constraints carry a two-cycle path from the macro
-// clock to rdata_q). The capture register is clocked through a gate that
-// only that cycle opens.
+// Two-port 512x32 kit SRAM: port A writes, port B reads. Both ports are
+// clocked on the falling edge of clk, so a read sampled in the middle of
+// cycle C has a cycle and a half to reach rdata_q, which loads at the end of
+// cycle C + 1. Port B is never read in two consecutive cycles. The capture
+// register is clocked through a gate that only that cycle opens.
 module sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,9 +22,17 @@ module sram_2p_512x32 (
   logic        read_clk;
   logic [31:0] dout;
   logic [31:0] unused_dout;
+  logic        macro_clk;
+
+  // The slowest read takes longer than a cycle at the slow corner, so the
+  // macro samples its inputs half a cycle after they launch.
+  sg13g2_inv_1 u_clock_invert (
+    .A (clk),
+    .Y (macro_clk)
+  );
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (write),
     .A_WEN       (write),
     .A_REN       (1'b0),
@@ -41,7 +49,7 @@ module sram_2p_512x32 (
     .A_BIST_ADDR (9'd0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk),
+    .B_CLK       (macro_clk),
     .B_MEN       (read),
     .B_WEN       (1'b0),
     .B_REN       (read),
@@ -70,7 +78,7 @@ module sram_2p_512x32 (
     end
   end
 
-  // capture two cycles after the read
+  // capture at the end of the cycle after the read
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_d1),
@@ -97,5 +105,11 @@ module sram_2p_512x32 (
     @(posedge clk) disable iff (!rst_n) !(read && write && (raddr == waddr));
   endproperty
   assert property (no_read_of_written_word) else $error("sram_2p_512x32: read and write of one word in one cycle");
+
+  // a word being read is not written before its read is done
+  property no_write_of_word_being_read;
+    @(posedge clk) disable iff (!rst_n) read |=> !(write && (waddr == $past(raddr)));
+  endproperty
+  assert property (no_write_of_word_being_read) else $error("sram_2p_512x32: write of a word in the cycle after its read");
 
 endmodule
