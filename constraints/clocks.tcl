@@ -44,7 +44,10 @@ set ::reset_assert_bound_ns [expr {2.0 * $::clk_core_period_ns}]
 # on an input and 1.49 ns on an output (a scan chain's last flop to
 # scan_out, which takes the functional budget). 1.60 ns covers each of
 # them, by 0.08 ns at the least, which is left for sign-off's extraction.
-# The outside share, period less inside, is rounded down to 0.1 ns:
-# 7.142 - 1.60 = 5.542, written 5.5 ns.
+# A boundary path that used both shares whole would still keep the flat
+# setup floor of +0.20 ns, so the outside share is the period less the
+# inside share and the floor, rounded down to 0.1 ns:
+# 7.142 - 1.60 - 0.20 = 5.342, written 5.3 ns.
 set ::boundary_inside_ns 1.60
-set ::boundary_budget_ns [expr {floor(($::clk_core_period_ns - $::boundary_inside_ns) * 10.0 + 1e-6) / 10.0}]
+set ::flat_setup_floor_ns 0.20
+set ::boundary_budget_ns [expr {floor(($::clk_core_period_ns - $::boundary_inside_ns - $::flat_setup_floor_ns) * 10.0 + 1e-6) / 10.0}]

@@ -34,11 +34,11 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # every port is registered inside the partition, so the top's route gets
-# 5.5 ns of the 7.142 ns cycle (derivation in the constraints' clocks.tcl)
+# 5.3 ns of the 7.142 ns cycle (derivation in the constraints' clocks.tcl)
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -4,7 +4,8 @@
 # repair_tie_fanout gives every tied input its own cell: 928 of them in the
 # release 2.4 partition (6,735 um2, 1.1% of its placed area), most on the
 # SRAMs' test pins and the reset pins of flops without a reset. Groups stay
-# within a small reach, so a tie net is a short local wire.
+# within a small reach, so a tie net is a short local wire, and at most the
+# library's fanout limit of loads.
 
 proc ties_share {max_loads reach} {
     set block [ord::get_db_block]
@@ -73,6 +74,12 @@ proc ties_share {max_loads reach} {
             set n [llength $members]
             $inst setLocation [um [expr {$sum_x / $n}]] [um [expr {$sum_y / $n}]]
             $inst setPlacementStatus PLACED
+            # Left free, each later stage's electrical repair gave every
+            # load its own tie again (473 ties after placement, 893 after
+            # global routing in a trial build at 140 MHz), so the shared
+            # tie and its net are kept as they are.
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 1
             incr after
         }
     }

@@ -16,6 +16,12 @@ flow_note "before the ECO: $before"
 
 source flow/$::flow(design)/eco.tcl
 
+# The round's setup target: the routing margin, or the level's own ECO target
+# where it sets one (reason there).
+set ::flow(eco_setup_margin) $::tech::setup_margin(route)
+if {[info exists ::setup(eco_setup_target)]} { set ::flow(eco_setup_margin) $::setup(eco_setup_target) }
+flow_note "ECO setup target $::flow(eco_setup_margin) ns"
+
 # A repair round on the extracted wires, then the touched nets routed again.
 # Fill comes out first and goes back after placement. The layout tool's own
 # round, where the hook has one, takes the place of the plain one.
@@ -25,7 +31,10 @@ if {!$::flow(eco_repaired)} {
     remove_fillers
     global_route -start_incremental
     flow_repair_design
-    flow_repair_timing route
+    repair_timing -setup -setup_margin $::flow(eco_setup_margin)
+    unset_dont_use $::tech::delay_cells
+    repair_timing -hold -hold_margin $::tech::hold_margin(route)
+    set_dont_use $::tech::delay_cells
     detailed_placement
     global_route -end_incremental
     filler_placement $::tech::fill_cells
