@@ -34,7 +34,7 @@ set ::setup(pins_north) {cfg_* gcr_* evt_* scan_* test_mode}
 set ::setup(density) 0.62
 set ::setup(scan_chains) 2
 # Tied inputs share a tie cell, eight loads at most (the library's fanout
-# limit) within 30 um.
+# limit) within 60 um.
 set ::setup(tie_share) {8 60.0}
 
 # ---- spare cells (the plan, Spare cells)
@@ -77,3 +77,12 @@ set ::setup(pdn) {
     m5_width 1.4 m5_pitch 52.92 m5_offset 1.89
     rail_width 0.44
 }
+
+# ---- ECO stage
+# Flat timing holds the partition's own register paths to +0.20 ns at
+# sign-off. Sign-off's flat timing read the deepest of them, the VSB's
+# product sum, 0.086 ns below the flow's extraction (run R031), and the
+# routing margin of 0.25 ns had left it at +0.169 ns there. So the ECO stage
+# repairs the partition to 0.35 ns on the flow's extraction: the floor, that
+# difference and 0.06 ns for the spread between builds.
+set ::setup(eco_setup_target) 0.35
