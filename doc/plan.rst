@@ -595,6 +595,14 @@ same at 140 MHz as at 130 MHz.
        the capacitance (up to 0.42 ns on the top's longest port net), its
        fast corner 0.88 times
 
+The partition's ECO stage repairs its routed paths to 0.35 ns on the
+flow's extraction rather than 0.25. Flat timing holds the partition's own
+register paths to +0.20 ns at sign-off, and sign-off's flat timing read the
+deepest of them 0.086 ns below the flow's extraction on the first layout of
+this grade (+0.169 ns after a repair to 0.25 ns, run R031). 0.35 ns is the
+floor, that difference and 0.06 ns for the spread between builds. The other
+stages and the top keep the margins above.
+
 The specification asks for the margins to be released to sign-off values
 at routing. The routing margin is what the flow's nominal extraction reads
 short of sign-off's slow corner, so a routed path at the margin sits at
@@ -605,7 +613,8 @@ for hold.
 A deep path inside a partition reads about 0.07 ns worse at sign-off than on
 the flow's extraction (run R030), so it must end the flow at about +0.27 ns
 flat to meet the floor. That is why the VSB filter's product sum gets its
-own register at 140 MHz (see VSB schedule below).
+own register at 140 MHz (see VSB schedule below), and why the partition's
+ECO target above covers the rest.
 
 Floorplan
 ---------
@@ -620,16 +629,20 @@ Floorplan
    * - South I/O strip
      - 3,140 x 79.38 (21 rows), port registers, their reset retiming register, the ``clk_core`` reset synchronizer and repeaters
    * - Partition row
-     - four partitions of 757.5 x 1,583 with 35 um channels, 18.90 um above the south strip
+     - four partitions of 760.38 x 1,583 with 32.58 um channels, 18.90 um above the south strip
    * - North strip
      - 3,140 x 238.14 (63 rows), top logic and the two profile SRAMs
    * - Margins
      - 30 on every side for pin access and the supply straps' ends
 
-The width is 2 x 30 + 4 x 757.5 + 3 x 35 = 3,195 um, rounded to 3,200, and
-each partition's x is rounded down to the 0.48 um track pitch, which puts
-them at x = 30.24, 822.72, 1,615.20 and 2,407.68 um with channels of 34.98
-um. The core starts 30.24 um in and ends 30.08 um from the east edge. The
+The die keeps release 3.0's 3,200 x 1,990 um. Release 4.0's partitions are
+2.88 um wider (see Partition outline), and the channels between them give
+that width back: each partition's x is rounded down to the 0.48 um track
+pitch from a step of 760.38 + 32.7 um, which puts them at x = 30.24, 823.20,
+1,616.16 and 2,409.12 um with channels of 32.58 um, and the last partition
+ends 0.5 um inside the core's east edge (2 x 30 + 4 x 760.38 + 3 x 32.58 =
+3,199.26 um). The core starts 30.24 um in and ends 30.08 um from the east
+edge. The
 height is 2 x 30 + 79.38 + 18.90 + 1,583 + 8.38 + 238.14 = 1,987.8 um, with
 the north strip on the core's top 63 rows, rounded to 1,990. Release 2.4's die was 3,300 x 2,121 um (6.9993 mm2, ratio 1.56), set
 by partitions of 783 x 1,714 um. Release 3.0's partitions hold 13.8% less
@@ -644,7 +657,9 @@ the strip's rows beside the profile SRAMs and their halos hold 3.9% less
 area (about 588,000 um2). The top still places at its density of 0.70,
 routes with no overflow and no router violations and meets setup by 0.36 ns
 at global routing (development build of 25db7e1, run R028), so the strip
-keeps its 63 rows; at 62 rows it would hold 9,300 um2 less.
+keeps its 63 rows; at 62 rows it would hold 9,300 um2 less. At the 140 MHz
+grade the top places 407,473 um2 and routes with no router violations
+(run R031).
 
 The south edge holds three pin groups in the neighbours' bit-interleaved order
 (bit b of channels 0, 1, 2 and 3 side by side). The video group faces the
@@ -683,7 +698,7 @@ placer puts each unit by its connections, and in the release 3.0 placement
 the AGC lies near the west edge at about y = 960 um of the 1,568.7 um core
 (run R028), as in release 2.4. The stream pins stay on
 the south edge and the register, GCR and test pins on the north edge, over
-the 526 um of logic west of the column's halo. The two profile SRAMs sit
+the 529 um of logic west of the column's halo. The two profile SRAMs sit
 unrotated against the north core edge of the top with their pins facing
 south.
 
@@ -694,14 +709,20 @@ A partition's SRAMs take 0.150 mm2 (two-port, 685.49 x 219.77) plus 2 x
 0.080 mm2 (single-port, 416.64 x 191.34), 0.310 mm2 in all. The outline is
 fixed at each RTL freeze from the measured placed standard-cell area at 62%.
 
-At the freeze of release 3.0 the placed partition holds about 533,600 um2
+At the freeze of release 3.0 the placed partition held about 533,600 um2
 (scan flops, shared ties and placement repair in; run R027 gives release
-2.4's 618,979 um2 by unit and kind). Placements of outlines 756.5 to 760 um
-wide differ by up to 2,400 um2 among themselves, so the outline aims at the
-middle of the window of 61.5% to 62.0%: 533,600 um2 at 61.75% needs 864,100
-um2 beside the SRAMs, a core of 1.174 mm2. The core must stay taller than
-the SRAM column, about 1,560 um, and a die ratio near 1.6 leaves 415 rows
-(1,568.7 um), so the core is 748.8 um wide and the outline 757.5 x 1,583 um.
+2.4's 618,979 um2 by unit and kind), and the outline 757.5 x 1,583 um put
+it at 61.76%, in the middle of the window of 61.5% to 62.0%.
+
+At the freeze of release 4.0 the 140 MHz grade's RTL places 536,752 um2 in
+that outline (62.12%), and 537,262 um2 in one three sites wider (62.02%),
+since the placement takes some of any room it gets. The outline is
+therefore centred again, near 61.8%: about 869,000 um2 beside the SRAMs, a
+core of 1.179 mm2. The core keeps its 415 rows (1,568.7 um), taller than
+the SRAM column's 1,542.8 um, and grows by six sites to 751.68 um, so the
+outline is 760.38 x 1,583 um, where the placement holds 536,449 um2
+(61.76%, run R031). The die and the top's strips stay as they were, and the
+three channels give up 2.34 um each.
 The floorplan check holds the placement to the window in CI.
 
 Power and layers
@@ -718,7 +739,7 @@ TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them
 for over 50 um (the kit's rule TM2.bR).
 
 The grids keep their pitches in the new outline. The partition has 15
-TopMetal1 straps of each net across its 757.5 um (50 um pitch) and Metal5
+TopMetal1 straps of each net across its 760.38 um (50 um pitch) and Metal5
 straps every 52.92 um up its 1,583 um. The top's TopMetal2 straps stay 10 um
 wide every 100 um, VSS at y = 40 and VDD at y = 90 um and then every 100 um,
 so the 1,990 um die holds 20 VSS straps (up to y = 1,940 um) and 19 VDD

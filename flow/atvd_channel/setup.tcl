@@ -3,14 +3,14 @@
 set ::setup(level) partition
 
 # ---- outline (fixed at the RTL freeze from the measured area)
-# At the freeze of release 3.0 the placed partition holds about 533,600 um2
-# of standard cells (scan flops, shared ties and placement repair in; 532,300
-# to 534,700 over outlines 756.5 to 760 um wide). At 61.75% that needs
-# 864,100 um2 beside the SRAMs' 310,090, a core of 1,174,200 um2. The SRAM
-# column (1,542.8 um) needs a core of about 1,560 um, and a die ratio near
-# 1.6 leaves 415 rows (1,568.7 um of core), so the core is 748.8 um wide: a
-# die of 757.5 x 1,583 um.
-set ::setup(die) {0 0 757.5 1583}
+# At the freeze of release 4.0 (140 MHz) the placed partition holds 536,752
+# um2 of standard cells in release 3.0's outline (62.12%), and 537,262 in one
+# three sites wider (62.02%): the placement takes some of any room it gets.
+# Centred in the window, at about 61.8%, that needs some 869,000 um2 beside
+# the SRAMs' 310,090. The SRAM column (1,542.8 um) keeps the 415 rows
+# (1,568.7 um of core), so the core grows by six sites to 751.68 um: a die of
+# 760.38 x 1,583 um.
+set ::setup(die) {0 0 760.38 1583}
 # Core margin: no ring in a partition (its grid is straps only), so a few um
 # for the pins' keep-out and the outer rails' vias. Rows snap to 3.78 um.
 set ::setup(core_space) 4.0

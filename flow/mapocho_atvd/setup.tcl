@@ -4,7 +4,7 @@ set ::setup(level) top
 set ::setup(partitions) {atvd_channel}
 
 # ---- outline
-# Width 2 x 30 + 4 x 757.5 + 3 x 35 = 3,195 um, rounded to 3,200. Height
+# Width 2 x 30 + 4 x 760.38 + 3 x 32.58 = 3,199.26 um, rounded to 3,200. Height
 # 2 x 30 + 79.38 (south strip) + 18.90 + 1,583 (partitions) + about 10 +
 # 238.14 (north strip) = 1,989.4 um, rounded to 1,990. 6.368 mm2 at 1.61:1.
 # The 30 um margin keeps the pins' and supply straps' ends clear of the core.
@@ -20,8 +20,9 @@ set ::setup(north_rows) 63
 set ::setup(south_gap_rows) 5
 # At most 35 um between partitions. Each partition's x is rounded down to the
 # 0.48 um Metal4 track pitch so that its south and north pins stay on track,
-# which makes each channel 34.92 um.
-set ::setup(channel_width) 35.0
+# which makes each channel 32.58 um: four partitions of 760.38 um then end
+# 0.5 um inside the core's east edge.
+set ::setup(channel_width) 32.7
 
 # ---- south strip: the stream port registers and their repeaters, their
 # reset retiming register, and the clk_core reset synchronizer, which stands
