@@ -524,7 +524,7 @@ release run.
      - It has no delays and counts cycles, so the ratio does not change what it checks. The release record names it as the one bench run at the 130 MHz ratio.
      - The four-state reset check in the release run.
    * - DR-72
-     - The reading found that a GCR capture could not write back two cycles after a read whose data, as the plan stated, reaches its capture register two cycles after the read. Checked against the RTL, the wrappers capture one rising edge after the macro's own: the two-cycle exception from each macro's clock pin to its capture register, carried since release 1.0, was false. Timed as one cycle, release 3.0's read paths miss by 0.89 to 1.07 ns in the partition and up to 2.29 ns at the top at 140 MHz on the flow's extraction, and by about 0.35 ns at 130 MHz.
+     - The reading found that a GCR capture could not write back two cycles after a read whose data, as the plan stated, reaches its capture register two cycles after the read. Checked against the RTL, the wrappers capture one rising edge after the macro's own: the two-cycle exception from each macro's clock pin to its capture register, carried since release 1.0, was false. Timed as one cycle, release 3.0's RTL laid out at 140 MHz misses on these reads by 0.89 to 1.07 ns in the partition and up to 2.29 ns at the top on the flow's extraction, and release 3.0's own layout at 130 MHz by 0.08 to 0.33 ns in the partition and 0.69 to 1.08 ns at the top.
      - serious
      - Each wrapper clocks its macro on the falling edge through an inverter of its own: inputs set up in half a cycle, read data has a cycle and a half to the unchanged capture register, every unit keeps its cycles. The two-edge exception now counts the cycle and a half from the falling edge to the second rising edge, and holds because no read follows a read (asserted by the wrappers). A simulation of the wrapper shows where the capture falls.
      - The sign-off command's slack checks at both levels; the wrappers' access rules in every bench run; the partition's comparison harness against release 3.0.
@@ -553,3 +553,58 @@ release run.
      - moderate
      - None in the margins, which this grade holds: the routing margin is what the flow's nominal extraction reads short of sign-off's slow corner. The deep paths near it are fixed at their cause (DR-78).
      - The flat timing check in the release run.
+   * - DR-78
+     - The VSB split gave no delay for either part, and the centre product in cycle 2 seemed to need a multiplier while all four were busy.
+     - moderate
+     - The centre tap's weight is a constant of the standard (278 or 342), so its product is a shift-and-add. The plan and run R031 give the split's effect: the product sum ends the ECO stage at the routing margin again (27 cells, 6.26 ns), so the partition's ECO target (0.35 ns) takes it above the flat floor.
+     - The flat timing check in the release run; the VSB's comparison harness.
+   * - DR-79
+     - Only the VSB path was said to need a change at 140 MHz; the plan did not report the other deep paths.
+     - moderate
+     - The plan's stage margins section and runs R030 and R031 list every group within 0.3 ns of its floor (equalizer, line loop, resampler, audio, AGC, mixer), each closed by sizing.
+     - The path study (make path-study) on the release build.
+   * - DR-80
+     - "v_valid follows a cycle later" could be read as high in cycle 7 or cycle 8.
+     - minor
+     - The plan gives the edge: v loads at the end of cycle 5, v_valid is registered at the end of cycle 6 and high in cycle 7, as in release 3.0.
+     - Every bench run; the VSB's comparison harness.
+   * - DR-81
+     - The stream budgets' inside figures left out the launch clock's derate and the strip registers' offset from the mean.
+     - minor
+     - The plan names both terms (0.10 to 0.14 ns and about 0.1 ns) and the audio outputs' remaining 2.5 ns.
+     - The sign-off command's slack check on the top's ports.
+   * - DR-82
+     - The plan's opening still said 130 MHz, and the clock section gave no reset lengths.
+     - minor
+     - The opening names the 140 MHz grade; the clock section gives the interface's minimum reset lengths in cycles, which hold at both grades.
+     - The reset runs of both benches.
+   * - DR-83
+     - The floorplan's core box did not add up: 30 um margins and 3,140 um strips against a core 30.24 um in and 30.08 um from the east edge, and the last partition's gap to the core's east edge was given as 0.5 um for 0.42 um.
+     - moderate
+     - The plan gives the core as one box from the rows (30.24 to 3,169.92 um by 30.24 to 1,958.04 um), strips 3,139.68 um wide, the partitions' y (128.52 um) and the 0.42 um gap.
+     - The floorplan check's outline and channel items.
+   * - DR-84
+     - The utilization figures could not be reproduced from the core less the SRAMs (536,449 over 869,070 um2 is 61.73%, not 61.76%).
+     - moderate
+     - The figures are the floorplan check's, which counts the placed cells as placed against the rows less the SRAMs' footprints and halos; the plan now says so.
+     - The floorplan check in CI.
+   * - DR-85
+     - Four partitions grow by 11.52 um and three channels give back only 7.02 um.
+     - minor
+     - The plan says that the other 4.50 um comes from the room at the core's east end, and gives the step (792.96 um, 1,652 tracks).
+     - The floorplan check's outline item.
+   * - DR-86
+     - The south strip's track count used a 0.42 um pitch where the plan gives 0.48 um elsewhere.
+     - minor
+     - Both stand: horizontal tracks are 0.42 um apart, vertical ones 0.48 um. The plan says which is which.
+     - The top's global route at the centre cut.
+   * - DR-87
+     - The north strip's loss at 62 rows (9,300 um2) did not reproduce, and the top's routing at 140 MHz was given without overflow or slack.
+     - minor
+     - About 8,700 um2 beside the SRAMs; the plan quotes run R031's congestion (423 gcell edges in the north strip, none in the channels), the routed result and the top's sign-off slack.
+     - The top's global route and sign-off slack in the release run.
+   * - DR-88
+     - The plan did not say how the top's strip cells reach the TopMetal2 straps, the IR share's voltage basis, or the straps' current against the kit's electromigration limit.
+     - minor
+     - None in this change: the top's grid is release 3.0's, and the sign-off command's grid and IR checks measure both levels at the slow corner.
+     - The sign-off command's grid and ir checks at both levels.

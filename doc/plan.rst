@@ -133,7 +133,8 @@ after the macro's), so the path really had one cycle, and the exception
 hid it. With the falling edge the same exception counts the cycle and a
 half that the path has. On release 3.0's RTL laid out at 140 MHz that one cycle misses by
 0.89 to 1.07 ns in the partition and up to 2.29 ns at the top on the
-flow's extraction, and about 0.35 ns at 130 MHz (design review, DR-72).
+flow's extraction, and release 3.0's own layout at 130 MHz by 0.08 to 0.33
+ns in the partition and 0.69 to 1.08 ns at the top (design review, DR-72).
 
 A port is never clocked again in the cycle after its read, since the read
 is not done before the macro's next edge. A single-port wrapper allows
@@ -627,22 +628,22 @@ Floorplan
    * - Die
      - 3,200 x 1,990 (6.368 mm2, ratio 1.61)
    * - South I/O strip
-     - 3,140 x 79.38 (21 rows), port registers, their reset retiming register, the ``clk_core`` reset synchronizer and repeaters
+     - 3,139.68 x 79.38 (21 rows), port registers, their reset retiming register, the ``clk_core`` reset synchronizer and repeaters
    * - Partition row
      - four partitions of 760.38 x 1,583 with 32.58 um channels, 18.90 um above the south strip
    * - North strip
-     - 3,140 x 238.14 (63 rows), top logic and the two profile SRAMs
+     - 3,139.68 x 238.14 (63 rows), top logic and the two profile SRAMs
    * - Margins
      - 30 on every side for pin access and the supply straps' ends
 
-The die keeps release 3.0's 3,200 x 1,990 um. Release 4.0's partitions are
-2.88 um wider (see Partition outline), and the channels between them give
-that width back: each partition's x is rounded down to the 0.48 um track
-pitch from a step of 760.38 + 32.7 um, which puts them at x = 30.24, 823.20,
-1,616.16 and 2,409.12 um with channels of 32.58 um, and the last partition
-ends 0.5 um inside the core's east edge (2 x 30 + 4 x 760.38 + 3 x 32.58 =
-3,199.26 um). The core starts 30.24 um in and ends 30.08 um from the east
-edge. The
+The die keeps release 3.0's 3,200 x 1,990 um, and its core is the box from
+(30.24, 30.24) to (3,169.92, 1,958.04) um, 510 rows of 6,541 sites.
+Release 4.0's partitions are 2.88 um wider (see Partition outline), 11.52 um
+for the four. The three channels give back 7.02 um of it (2.34 um each) and
+the room that release 3.0 left at the core's east end the other 4.50 um.
+The partitions stand at a step of 792.96 um (1,652 tracks of 0.48 um), at x
+= 30.24, 823.20, 1,616.16 and 2,409.12 um and y = 128.52 um, with channels
+of 32.58 um, and the last one ends 0.42 um inside the core's east edge. The
 height is 2 x 30 + 79.38 + 18.90 + 1,583 + 8.38 + 238.14 = 1,987.8 um, with
 the north strip on the core's top 63 rows, rounded to 1,990. Release 2.4's die was 3,300 x 2,121 um (6.9993 mm2, ratio 1.56), set
 by partitions of 783 x 1,714 um. Release 3.0's partitions hold 13.8% less
@@ -657,9 +658,12 @@ the strip's rows beside the profile SRAMs and their halos hold 3.9% less
 area (about 588,000 um2). The top still places at its density of 0.70,
 routes with no overflow and no router violations and meets setup by 0.36 ns
 at global routing (development build of 25db7e1, run R028), so the strip
-keeps its 63 rows; at 62 rows it would hold 9,300 um2 less. At the 140 MHz
-grade the top places 407,473 um2 and routes with no router violations
-(run R031).
+keeps its 63 rows; at 62 rows it would hold about 8,700 um2 less beside
+the SRAMs. At the 140 MHz grade, with the 760.38 um partitions and 32.58 um
+channels, the top places 407,473 um2, its global route reports 423
+congested gcell edges, all in the north strip beside the profile SRAMs
+(release 3.0: 361) and none in the channels, and detailed routing ends with
+no violations. Its setup slack at sign-off is +0.603 ns (run R031).
 
 The south edge holds three pin groups in the neighbours' bit-interleaved order
 (bit b of channels 0, 1, 2 and 3 side by side). The video group faces the
@@ -673,7 +677,8 @@ interleaved pins cannot reach their partitions through the partitions,
 which block Metal1 to Metal5, so the south strip is the top channel where the
 four channels' buses cross, on Metal3 and Metal5 (about 150 horizontal routes
 at the centre cut against 378 tracks, 189 each on Metal3 and Metal5 at the
-0.42 um pitch over the strip's 79.38 um, unchanged by the narrower die).
+0.42 um pitch of the horizontal tracks over the strip's 79.38 um; vertical
+tracks are 0.48 um apart).
 The port registers stand at their pins, so a crossing of up to 3 mm is a
 whole register-to-register cycle. This strip is the one exception to "top
 logic in a north strip" and holds only stream port registers, their
@@ -721,7 +726,9 @@ therefore centred again, near 61.8%: about 869,000 um2 beside the SRAMs, a
 core of 1.179 mm2. The core keeps its 415 rows (1,568.7 um), taller than
 the SRAM column's 1,542.8 um, and grows by six sites to 751.68 um, so the
 outline is 760.38 x 1,583 um, where the placement holds 536,449 um2
-(61.76%, run R031). The die and the top's strips stay as they were, and the
+(61.76%, run R031). Utilization here is the floorplan check's: its count of
+the placed cells' area over the core's rows less the SRAMs' footprints and
+halos. The die and the top's strips stay as they were, and the
 three channels give up 2.34 um each.
 The floorplan check holds the placement to the window in CI.
 
@@ -896,9 +903,10 @@ outline). The grid's rule is one cluster a tile of about 258 x 425 um over
 the partition's rows, none on the SRAM column, and two AGC blocks. Release
 2.4's spares (4,968 um2) were placed at 61.6% to 61.9% over five of the
 placer's seeds (run R026). The outline of release 3.0 gives the same 3 x 4
-tiles, now 249.6 x 392.2 um, of which the four on the SRAM column have no
-room, so the count stays at 8 clusters and 2 blocks. They are 0.93% of the
-533,639 um2 placed (0.80% in release 2.4), and the placement holds 61.76%.
+tiles, 249.6 x 392.2 um in release 3.0 and 250.56 x 392.2 um in release
+4.0's outline, of which the four on the SRAM column have no room, so the
+count stays at 8 clusters and 2 blocks. They are 0.93% of release 4.0's
+536,449 um2 placed (0.80% in release 2.4), and the placement holds 61.76%.
 
 .. list-table:: Spares by level
    :header-rows: 1

@@ -27,10 +27,9 @@ path's pessimism). The CSVs in R030-path-study/ are written by that target
 The flow's extraction reads nominal RC. On release 3.0 it put the flat
 worst path 0.071 ns above what sign-off's slow-corner extraction gave in
 R029 (+0.282 against +0.211 ns), so a flat group needs about +0.27 ns here
-to meet the floor at sign-off. The flat session on the flow's extraction
-also leaves 1,810 drivers without parasitics (top nets at the partitions'
-pins), which sign-off's own flat run does not, so boundary paths read a
-little optimistic in these tables.
+to meet the floor at sign-off. The flat session leaves 1,810 drivers
+without parasitics, on the flow's extraction as on sign-off's (R029's flat
+check counts the same 1,810).
 
 Release 3.0 at 130 MHz (R029's layout)
 --------------------------------------
