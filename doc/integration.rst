@@ -4,7 +4,8 @@ MAPOCHO-ATVD integration notes
 MAPOCHO-ATVD is placed on the chip as one hard block, ``mapocho_atvd``. It
 holds the four channel partitions ``atvd_channel``, the shared correlator
 with its two profile SRAMs, the register port and its own supply grid. It
-runs on two clocks, ``clk_core`` at 130 MHz and ``clk_reg`` at 25 MHz, and
+runs on two clocks, ``clk_core`` at up to 140 MHz (the specification's 130
+MHz or the faster grade of release 4.0) and ``clk_reg`` at 25 MHz, and
 on one 1.2 V supply (``VDD``, ``VSS``). The views that the chip team
 receives are described in "MAPOCHO-ATVD verification beyond sign-off",
 section "Hand-off views", and the ports and registers in "MAPOCHO-ATVD
@@ -16,6 +17,21 @@ section "Measured figures" at the end. Every table there names its run, and
 the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
+
+Release 4.0
+-----------
+
+Release 4.0 is a 140 MHz grade: the block meets a ``clk_core`` period of
+7.142 ns with every cycle count of release 3.0, so it also meets the
+specification's 7.692 ns, and hold and the port budgets in ns do not depend
+on the period. Function, pins and their order, port budgets, resets, scan
+ports and SRAMs are release 3.0's, and every port keeps its cycles. The die
+stays 3,200 x 1,990 um; the partitions are 760.38 x 1,583 um (were 757.5)
+with 32.58 um channels (were 34.98), so the pins that follow the partitions
+(the north test pins) move by a few um. Inside, each SRAM's macro is
+clocked on the falling edge of ``clk_core`` through an inverter of its own
+wrapper, which gives a read the cycle and a half that the slow corner
+needs. Every view is rebuilt.
 
 Release 3.0
 -----------
@@ -101,8 +117,8 @@ built at commit 39307aa (run R029), in the block's own coordinates.
      - 30.24, 30.24
      - 3,139.68 x 79.38
    * - ``u_channel0`` to ``u_channel3``, R0
-     - 30.24, 822.72, 1,615.20 and 2,407.68 at y 128.52
-     - 757.5 x 1,583 each, 34.98 apart
+     - 30.24, 823.20, 1,616.16 and 2,409.12 at y 128.52
+     - 760.38 x 1,583 each, 32.58 apart
    * - north strip (top logic, register port)
      - 30.24, 1,719.90
      - 3,139.68 x 238.14
@@ -276,7 +292,8 @@ Clocks
 ------
 
 ``clk_core`` enters at the centre of the south edge and ``clk_reg`` on the
-west edge. In the functional mode ``clk_core`` has a period of 7.692 ns and
+west edge. In the functional mode ``clk_core`` has a period of 7.142 ns (the
+140 MHz grade, which covers the specification's 7.692 ns) and
 ``clk_reg`` of 40 ns, asynchronous to each other. In scan shift both pins
 carry one 50 MHz tester clock. There are no generated or divided clocks, and
 each clock pin is driven as by an sg13g2_buf_4, as the constraints assume.
@@ -327,17 +344,17 @@ uncertainty.
    * - ``iq<c>_data``, ``iq<c>_valid`` in
      - ``clk_core``
      - 3.1 ns / 0
-     - 4.36 ns
+     - 3.81 ns
      - driven by sg13g2_buf_4
    * - ``vid<c>_*`` out
      - ``clk_core``
      - 3.5 ns / 0
-     - 3.96 ns
+     - 3.41 ns
      - 20 fF
    * - ``aud<c>_*`` out
      - ``clk_core``
      - 4.2 ns / 0
-     - 3.26 ns
+     - 2.71 ns
      - 50 fF (the farther audio processor)
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in
      - ``clk_reg``
@@ -430,7 +447,7 @@ register port's handshake). No order is required between them. A reset of
 one domain leaves the other running, and a register transfer that meets a
 reset ends as "MAPOCHO-ATVD interface", section "Resets during a register
 transfer", describes. The constraints bound the assertion from each reset
-pin to every register that it reaches at 7.692 ns (20 ns in the shift mode).
+pin to every register that it reaches at 7.142 ns (20 ns in the shift mode).
 The chip needs no timing on the reset pins beyond the minimum lengths and
 the drive of an sg13g2_buf_4.
 
@@ -528,6 +545,17 @@ Known limits
   and parasitics checks it.
 - The kit's only fast view of the SRAMs is characterised at -55 C, and the
   fast corner (1.32 V, -40 C) uses it.
+- The kit's data give the SRAMs no cycle time. The design never clocks a
+  port again in the cycle after its read, which the wrappers assert, but a
+  correlator batch writes a profile SRAM in consecutive cycles, so the
+  macros' write cycle at 140 MHz rests on the kit's notes, not its data
+  (design review, DR-74).
+- Up to release 3.0 the SRAMs' read data was captured one cycle after the
+  macro's clock edge while the constraints gave it two, so those releases'
+  reads were not timed as built (DR-72): timed as one cycle, release 3.0
+  misses by 0.08 to 1.08 ns at the slow corner. Release 4.0 clocks the
+  macros on the falling edge and times the cycle and a half that a read
+  has.
 - The worst port register lies 229 ps from the mean at the slow corner
   across both levels, against 500 ps; the south strip's sections were
   designed for 400 ps or less (run records R013 and R018).

@@ -437,7 +437,7 @@ itself is not what the mutant changes.
 
 The ``ch_gcr`` mutant reads bank 1 in cycles whose data no output uses. With
 the SRAM wrapper's and ``ch_gcr``'s assertions in place, every run fails on
-them (``sram_1p_512x32: read in two consecutive cycles`` first, then
+them (``sram_1p_512x32: access in the cycle after a read`` first, then
 ``ch_gcr: two users of a sum SRAM in one cycle``). The sign-off command reads
 the RTL without assertions, and without them all eleven runs pass.
 
