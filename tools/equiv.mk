@@ -16,14 +16,16 @@ EQUIV_SCAN_OUTPUTS := scan_out
 EQUIV_HOLD         := scan_en=0
 # the changed gate of equiv-check is the first NAND after so many
 # (EQUIV_FAULT_SKIP_LEVEL); the run prints each NAND passed over with the
-# pins it drives. At the top of release 3.0 the first NAND (_16039_) makes
+# pins it drives. At the top of release 3.0 the first NAND (_16039_) made
 # the scan enable (SCE) of the register port's two clk_reg clock gates,
-# u_hold_gate and u_reg_read_gate. As a NOR it opens them in other cycles,
+# u_hold_gate and u_reg_read_gate. As a NOR it opened them in other cycles,
 # which changes no register, since each gated register keeps its own load
-# condition, so the proof finds that copy equivalent. With the second
-# (_16044_, into one OR-AND-invert gate) it finds no answer without a reset; the
-# third gives exit 1, as do the fourth, sixth, eleventh and 51st.
-EQUIV_FAULT_SKIP_mapocho_atvd ?= 2
+# condition, so the proof found that copy equivalent; the third gave exit 1.
+# In release 4.0's netlist each of the first six NANDs, changed, leaves the
+# proof without an answer (exit 2: from the free start it finds no run that
+# parts the designs, and from the resets, tried on the third, none within
+# its budget), and the eleventh gives exit 1.
+EQUIV_FAULT_SKIP_mapocho_atvd ?= 10
 # a reset that both designs start from (PORT=VALUE), where a level needs one
 EQUIV_RESET        ?=
 
