@@ -166,6 +166,44 @@ the writes turned into reads (``make compare-atvd_channel
 COMPARE_ARGS=+reads_only``) every sample and every port agree. Both runs
 stay in.
 
+Units against release 3.0
+-------------------------
+
+Release 4.0 changed two things in the RTL for the 140 MHz grade (run R031),
+each shown against release 3.0 (commit 39307aa) with the same targets and
+``COMPARE_BASE=39307aa`` or ``UNIT_BASE=39307aa``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Shown by
+     - Result
+   * - VSB filter: the four-product sum registered, the last sum straight
+       into ``v`` (3423f2c)
+     - ``compare-ch_vsb`` and ``compare-atvd_channel`` (with random writes,
+       and with ``+reads_only``)
+     - pass: 24,000 VSB outputs (14,365 at four cycles); 89,909 video
+       samples, 432 register answers and 6,510 correlator words of the
+       partition; ``compare-check-ch_vsb`` fails as it must
+   * - VSB filter, by proof
+     - ``unit-equiv UNIT=ch_vsb``, with and without ``scan_en`` held at 0
+     - a difference on ``v``: the proof's inputs may come closer than the
+       four cycles that the unit asserts. The harness with every gap forced
+       agrees at three cycles and differs at one and two, where both units'
+       assertions fire
+   * - SRAM wrappers: macros on the falling edge, wider access rules
+       (360f659)
+     - ``compare-atvd_channel`` and every run of both benches
+     - pass, with no difference in any cycle at the partition's ports
+
+The wrappers' own timing was checked by a four-state simulation of the
+single-port wrapper with the kit's model. It shows the read data in the
+capture register on the first rising edge after the macro's edge, which is
+why the macros now take the falling edge (design review, DR-72). The
+command's mutant check ran at both levels on each of the two commits, with
+release 3.0's survivors and no new one (R031).
+
 Layout targets
 --------------
 
