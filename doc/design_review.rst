@@ -601,7 +601,7 @@ release run.
    * - DR-87
      - The north strip's loss at 62 rows (9,300 um2) did not reproduce, and the top's routing at 140 MHz was given without overflow or slack.
      - minor
-     - About 8,700 um2 beside the SRAMs; the plan quotes run R031's congestion (423 gcell edges in the north strip, none in the channels), the routed result and the top's sign-off slack.
+     - About 8,700 um2 beside the SRAMs; the plan quotes run R031's congestion (513 gcell edges over their adjusted capacity, all with free tracks, all but one in the north strip and none in the channels), the routed result and the top's sign-off slack.
      - The top's global route and sign-off slack in the release run.
    * - DR-88
      - The plan did not say how the top's strip cells reach the TopMetal2 straps, the IR share's voltage basis, or the straps' current against the kit's electromigration limit.

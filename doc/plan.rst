@@ -660,10 +660,10 @@ routes with no overflow and no router violations and meets setup by 0.36 ns
 at global routing (development build of 25db7e1, run R028), so the strip
 keeps its 63 rows; at 62 rows it would hold about 8,700 um2 less beside
 the SRAMs. At the 140 MHz grade, with the 760.38 um partitions and 32.58 um
-channels, the top places 407,473 um2, its global route reports 423
-congested gcell edges, all in the north strip beside the profile SRAMs
-(release 3.0: 361) and none in the channels, and detailed routing ends with
-no violations. Its setup slack at sign-off is +0.603 ns (run R031).
+channels, the top places 407,473 um2, its global route leaves 513 gcell
+edges over their adjusted capacity, all with free tracks (release 3.0:
+429), all but one in the north strip beside the profile SRAMs and none in
+the channels, and detailed routing ends with no violations. Its setup slack at sign-off is +0.603 ns (run R031).
 
 The south edge holds three pin groups in the neighbours' bit-interleaved order
 (bit b of channels 0, 1, 2 and 3 side by side). The video group faces the

@@ -115,9 +115,11 @@ larger placement (538,632 um2, 62.34%); neither was kept. Three sites wider
 the partition placed 537,262 um2 (62.02%). The outline was derived again at
 six sites wider, 760.38 x 1,583 um (e53c0cc), where it places 536,449 um2 at
 61.76%. The die stays 3,200 x 1,990 um and the channels narrow to 32.58 um.
-The top's global route reports 423 congested gcell edges in the north strip
-beside the profile SRAMs (R029: 361) and none in the channels, and detailed
-routing ends with no violations at both levels.
+The top's global route leaves 513 gcell edges over their adjusted capacity,
+all with free tracks (R029: 429), and its congestion report lists 423 of
+them, all but one in the north strip beside the profile SRAMs and none in
+the channels (R029: 361). Detailed routing ends with no violations at both
+levels.
 
 Result of the steps
 -------------------
