@@ -170,6 +170,9 @@ Mutants
    * - release 3.0 (39307aa, R029)
      - 27/30, 19/20
      - 27/30, 17/20
+   * - a7a4d91 (single-port wrapper's assertion)
+     - 27/30, 19/20
+     - 27/30, 17/20
    * - 3423f2c (VSB)
      - 27/30, 19/20
      - 27/30, 18/20
@@ -177,6 +180,8 @@ Mutants
      - 27/30, 19/20
      - 27/30, 18/20
 
-The partition's survivors are release 3.0's at both commits. At the top the
-``ch_gcr`` ``capture_read`` survivor of release 3.0 is gone, caught by the
-new run ``gcr_window``; the others are release 3.0's.
+The partition's survivors are release 3.0's at every commit. At the top the
+``ch_gcr`` ``capture_read`` survivor of release 3.0 is gone from 3423f2c on,
+caught by the new run ``gcr_window`` (merged before it); the others are
+release 3.0's. The assertion commit a7a4d91, which changes no logic, landed
+before this study's record (R030); every fix of the study came after it.
