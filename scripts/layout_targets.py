@@ -22,9 +22,10 @@ ROUTED_UTILIZATION = 68.0
 
 # The plan's channels between the partitions and to the top's SRAMs, and the
 # least that passes, which leaves room for the rounding of each partition's
-# place to the 0.48 um track grid.
-PLANNED_CHANNEL = 35.0
-LEAST_CHANNEL = 34.5
+# place to the 0.48 um track grid. Release 4.0's wider partitions narrow the
+# channels from 34.98 to 32.58 um in the same die (the plan, Floorplan).
+PLANNED_CHANNEL = 32.58
+LEAST_CHANNEL = 32.1
 
 # The kit's rule TM2.bR (SG13G2 Layout Rules, section 5.25, TopMetal2): a
 # TopMetal2 line wider than 5 um keeps 5 um to a line that runs beside it for
@@ -115,7 +116,7 @@ def channels(verdicts, lef, layout, partition):
         return
     least, where = min(widths)
     verdicts.check(key, least >= LEAST_CHANNEL,
-                   f"least {least:.2f} um ({where}); {len(widths)} channels, planned {PLANNED_CHANNEL:.0f} um",
+                   f"least {least:.2f} um ({where}); {len(widths)} channels, planned {PLANNED_CHANNEL:.2f} um",
                    f"{LEAST_CHANNEL} um at least")
 
 
