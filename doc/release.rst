@@ -1,24 +1,93 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 4.0
+-----------
+
+Release 4.0 is a 140 MHz grade of release 3.0: ``clk_core`` at 7.142 ns
+with every cycle count, every port's timing and every other target of the
+specification held, so the one layout also serves the specification's 130
+MHz. The path study (run R030) traced the near paths to deep arithmetic
+inside the partition and release 3.0's flat setup fall to the VSB's product
+sum, which now has a register of its own (R031). The SRAM wrappers clock
+their macros on the falling edge, since their capture register had always
+loaded one cycle after the macro's read while the constraints allowed two
+(design review, DR-72). The partition's outline is 760.38 x 1,583 um (was
+757.5) in the same die, the boundary budget 5.3 ns (was 5.9), the partition's
+ECO stage repairs to 0.35 ns for the flat floor, and synthesis runs at high
+effort. The top bench's twelfth run, ``gcr_window``, catches release 3.0's
+control survivor in ``ch_gcr``.
+
 Release 3.0
 -----------
 
-Release 3.0 is release 2.4's function in a smaller die. The partition's
-placed standard-cell area came down by 13.8% at its causes (runs R027 and
-R028): registers that copied others or held constants, products and sums
-that can be formed where they are read within the four cycles of a sample,
-one sine-table lookup a cycle, narrower FIFO entries in the resampler, and
-tie cells shared by the flow. Each RTL change was shown against release
-2.4's unit by the equivalence check or by a harness beside the old unit. The
-partition's outline is 757.5 x 1,583 um (was 783 x 1,714 um) and the die
-3,200 x 1,990 um (was 3,300 x 2,121 um), ratio 1.61. The video stream leaves
-the partition one cycle earlier and the resampled stream reaches the
-equalizer two cycles earlier; the interface leaves that latency free, and
-the audio ports keep their timing. The register map, the streams, the pin
-order on each edge, the port budgets, the scan chains' ports and the SRAMs
-are release 2.4's. The top's sign-off feeds its grid at both ends of every
-TopMetal2 strap of the new die, as the chip must.
+Release 3.0 is commit 39307aa; later commits change documents and records.
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout
+with an empty build folder built both levels from RTL and signed them off
+(run R029, 51 min on 15 cores). It is release 2.4's function in a
+smaller die. The partition's standard-cell area was broken down by unit and
+kind (R027), and the groups that the function does not need came out at
+their causes (R028): registers that copied others or held constants (the
+VSB filter's weights, the mixer's loop terms, the AGC's loop stages, the
+sync unit's and resampler's record copies, the equalizer's operand copies,
+the partition's audio and video port copies), sums and lookups shared
+within the four cycles of a sample, a smaller sine table, resampler FIFO
+entries of 16 bits and a flag instead of 29, and tie cells that the flow
+now shares. The partition places 533,639 um2 of standard cells (release
+2.4: 618,979), 13.8% less, with 4,139 registers for 5,018.
+
+Every RTL change keeps its unit's function against release 2.4's unit: the
+sine table by the equivalence check at the unit's ports, the others by
+harnesses that run the old and the new unit on one random stream at the
+closest spacing and compare their outputs (doc/verification.rst, "Units
+against release 2.4"), where ten proofs found no answer in their budget.
+The video stream leaves the partition one cycle earlier and the resampled
+stream reaches the equalizer two cycles earlier; the interface leaves that
+latency free, and the audio ports keep their timing. The new outline comes
+from the measured area at 62%: partitions of 757.5 x 1,583 um (were 783 x
+1,714 um) placed at 61.76%, and a die of 3,200 x 1,990 um, 6.368 mm2 at
+1.61:1 (was 3,300 x 2,121 um, 6.9993 mm2). The plan's floorplan, outline,
+power and spare sections were written for it and read by a reader
+(DR-60 to DR-71). The top bench gained a run, ``loops_off``, for a new
+mutant survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict of the sign-off command (R029)
+   * - ``atvd_channel``
+     - SIGNOFF PASS: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   * - ``mapocho_atvd``
+     - SIGNOFF PASS: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Every own check passes but the two capacitance rows: flat timing +0.211 ns
+setup and +0.123 ns hold, port skew 110 ps, both WNS correlation rows (-115
+and +316 ps), scan shift through all ten chains, the four-state reset check,
+equivalence in two steps, the floorplan and scan targets and the views'
+check. R029 has the before-and-after table against release 2.4.
+Both levels were run again without ``--record`` and passed again (29 and
+30 passed, record among them).
+
+Release 3.0 is not signed off in the specification's sense: the two
+capacitance rows stay open in tb/pending (56.8% and 53.4% of long
+nets within 10%, against 90%). Also open or listed: the partition's harness
+against release 2.4 differs in 62 of 89,658 video samples after register
+writes while video flows, which the interface allows (a listed miss, with a
+passing run of reads beside it); three mutant survivors of the new RTL,
+two at the partition, where the full channel bench can take no new run,
+and one in the top's control draw, which only the RTL's assertions catch
+(tests/README.rst, "Surviving mutants"); the AGC's echo rule against the
+GCR's own side lobes (DR-29); and no fix built in the spare blocks (DR-53).
+
+Release 3.0's SRAM reads were timed under a false two-cycle exception: its
+wrappers captured read data one cycle after the macro's edge, and timed as
+one cycle its layout misses by 0.08 to 0.33 ns in the partition and 0.69
+to 1.08 ns at the top at the slow corner (design review, DR-72, run R031).
+Release 4.0 fixes it.
+
+The top's sign-off feeds its grid at both ends of every TopMetal2 strap of
+the new die, as the chip must.
 
 Release 2.4
 -----------

@@ -625,6 +625,94 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 28,445
      - 467,740
+   * - R030
+     - 6b4a5b5
+     - atvd_channel, release 3.0's RTL at 7.142 ns, high effort
+     - GDS (ECO stage)
+     - +0.233
+     - 0
+     - +0.139
+     - none
+     - 0
+     - 35,846
+     - 565,071
+   * - R030
+     - 6b4a5b5
+     - mapocho_atvd, release 3.0's RTL at 7.142 ns, high effort
+     - GDS (ECO stage)
+     - +0.742
+     - 0
+     - +0.107
+     - none
+     - 0
+     - 28,221
+     - 465,980
+   * - R031
+     - e53c0cc
+     - atvd_channel, 4.0's RTL, outline 760.38 x 1,583 um
+     - GDS (ECO stage)
+     - +0.359
+     - 0
+     - +0.142
+     - none
+     - 0
+     - 35,441
+     - 561,889
+   * - R031
+     - e53c0cc
+     - mapocho_atvd, 4.0's RTL
+     - GDS (ECO stage)
+     - +0.443
+     - 0
+     - +0.119
+     - none
+     - 0
+     - 27,457
+     - 462,677
+   * - R032
+     - bc93fdc
+     - atvd_channel, first release run of 4.0
+     - GDS, SIGNOFF PASS
+     - +0.397
+     - 0
+     - +0.150
+     - none
+     - 0
+     - 35,438
+     - 561,889
+   * - R032
+     - bc93fdc
+     - mapocho_atvd, first release run of 4.0
+     - GDS, SIGNOFF PASS; one own check failed
+     - +0.603
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 27,451
+     - 462,677
+   * - R033
+     - 8e86598
+     - atvd_channel, release 4.0
+     - GDS, SIGNOFF PASS
+     - +0.397
+     - 0
+     - +0.150
+     - none
+     - 0
+     - 35,438
+     - 561,889
+   * - R033
+     - 8e86598
+     - mapocho_atvd, release 4.0
+     - GDS, SIGNOFF PASS
+     - +0.603
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 27,451
+     - 462,677
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -651,9 +739,12 @@ R026 (release 2.4: make signoff from a clean checkout), R027 (release 2.4's
 area by unit and kind, and release 3.0's goal; an analysis of R026's
 netlists, no run of its own), R028 (release 3.0's recovery steps, the
 outline trials and the development build) and R029 (release 3.0: make
+signoff from a clean checkout), R030 (the path study of release 3.0 at 130
+and 140 MHz), R031 (the 140 MHz grade's RTL and flow steps), R032 (the
+first release run of 4.0, one own check failed) and R033 (release 4.0: make
 signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018,
-R020, R021, R023, R026 and R029 timing is sign-off's, after extraction, and
-so are the rows marked so. R006 to R008, R012, R013, R024, R025 and R028
+R020, R021, R023, R026, R029, R032 and R033 timing is sign-off's, after extraction, and
+so are the rows marked so. R006 to R008, R012, R013, R024, R025, R028, R030 and R031
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
 stage's setup in brackets.

@@ -1,19 +1,19 @@
 name,figure,value
 atvd_channel,bench_cycles_per_sample,4
-atvd_channel,cell_area_um2,561212
-atvd_channel,core_area_um2,1.17464e+06
-atvd_channel,die_area_um2,1.19912e+06
+atvd_channel,cell_area_um2,561889
+atvd_channel,core_area_um2,1.17916e+06
+atvd_channel,die_area_um2,1.20368e+06
 atvd_channel,excepted_endpoints,4788
 atvd_channel,exceptions,8
-atvd_channel,hold_slack_ns,0.142279
-atvd_channel,max_delays_ns,15.384
+atvd_channel,hold_slack_ns,0.149813
+atvd_channel,max_delays_ns,14.284
 atvd_channel,multicycles,3
-atvd_channel,period_ns,7.692
-atvd_channel,power_mw,22.1799
-atvd_channel,setup_slack_ns,0.333484
-atvd_channel,synth_cells,30639
-atvd_channel,timed_endpoints,25819
-atvd_channel,wire_length_um,1.3853e+06
+atvd_channel,period_ns,7.142
+atvd_channel,power_mw,23.8479
+atvd_channel,setup_slack_ns,0.396555
+atvd_channel,synth_cells,30529
+atvd_channel,timed_endpoints,25944
+atvd_channel,wire_length_um,1.41483e+06
 atvd_channel_agc,bench_cycles_per_sample,4
 atvd_channel_agc,cell_area_um2,645810
 atvd_channel_agc,core_area_um2,1.31698e+06
@@ -46,20 +46,20 @@ atvd_channel_noise,timed_endpoints,30335
 atvd_channel_noise,wire_length_um,1.66014e+06
 mapocho_atvd,bench_correlator_cycles,20199
 mapocho_atvd,bench_cycles_per_sample,4
-mapocho_atvd,cell_area_um2,467740
+mapocho_atvd,cell_area_um2,462677
 mapocho_atvd,core_area_um2,6.05268e+06
 mapocho_atvd,die_area_um2,6.368e+06
 mapocho_atvd,excepted_endpoints,5828
 mapocho_atvd,exceptions,16
-mapocho_atvd,hold_slack_ns,0.148385
-mapocho_atvd,max_delays_ns,43.076
+mapocho_atvd,hold_slack_ns,0.135069
+mapocho_atvd,max_delays_ns,41.426
 mapocho_atvd,multicycles,3
-mapocho_atvd,period_ns,7.692
-mapocho_atvd,power_mw,98.0204
-mapocho_atvd,setup_slack_ns,0.748329
-mapocho_atvd,synth_cells,19174
+mapocho_atvd,period_ns,7.142
+mapocho_atvd,power_mw,105.342
+mapocho_atvd,setup_slack_ns,0.603114
+mapocho_atvd,synth_cells,18782
 mapocho_atvd,timed_endpoints,22604
-mapocho_atvd,wire_length_um,2.11382e+06
+mapocho_atvd,wire_length_um,2.11856e+06
 mapocho_atvd_agc,bench_correlator_cycles,20199
 mapocho_atvd_agc,bench_cycles_per_sample,4
 mapocho_atvd_agc,cell_area_um2,473020
