@@ -51,3 +51,45 @@ set ::reset_assert_bound_ns [expr {2.0 * $::clk_core_period_ns}]
 set ::boundary_inside_ns 1.60
 set ::flat_setup_floor_ns 0.20
 set ::boundary_budget_ns [expr {floor(($::clk_core_period_ns - $::boundary_inside_ns - $::flat_setup_floor_ns) * 10.0 + 1e-6) / 10.0}]
+
+# ---- duty cycle
+# Every SRAM wrapper clocks its macro on the falling edge of clk_core, so
+# paths run between opposite edges of the clock: a macro's inputs have the
+# high phase from their registers, and a read has a cycle and a half, of
+# which one phase, to its capture register. The block asks of its clock pins
+# that each phase lasts at least 45% of the period (3.214 ns of 7.142 ns,
+# 3.461 ns at the specification's 130 MHz, 9.0 ns of the 20 ns shift clock).
+# A path between opposite edges is therefore timed with the short phase:
+# 5% of the period (0.357 ns in func, 1.0 ns in shift) on top of the 0.23 ns
+# setup uncertainty, which an edge-to-edge uncertainty replaces in SDC, so
+# the figure set here is the sum. Paths between like edges keep 0.23 ns.
+# Hold between opposite edges is checked against the edge half a period
+# before the capture, so the short phase does not come into it; the hold
+# figure stays 0.05 ns, set here alike because the edge-to-edge entry
+# replaces the clock's own for both checks.
+set ::duty_min_fraction 0.45
+set ::setup_uncertainty_ns 0.23
+set ::hold_uncertainty_ns 0.05
+
+# the allowance of a clock of the given period: the phase lost at 45%
+proc ::mapocho_duty_allowance {period} {
+    return [expr {(0.5 - $::duty_min_fraction) * $period}]
+}
+
+# Opposite-edge uncertainty among the named clocks, which share one period
+# (func: clk_core alone; shift: both pins carry the one tester clock), with
+# the given extra setup uncertainty on top (0 in the constraints; the
+# synthesis stage adds its own margin).
+proc ::mapocho_edge_uncertainty {clocks period {extra_setup 0.0}} {
+    set setup [expr {$::setup_uncertainty_ns + [::mapocho_duty_allowance $period] + $extra_setup}]
+    foreach from $clocks {
+        foreach to $clocks {
+            set_clock_uncertainty -setup $setup -rise_from [get_clocks $from] -fall_to [get_clocks $to]
+            set_clock_uncertainty -setup $setup -fall_from [get_clocks $from] -rise_to [get_clocks $to]
+            set_clock_uncertainty -hold $::hold_uncertainty_ns -rise_from [get_clocks $from] -fall_to [get_clocks $to]
+            set_clock_uncertainty -hold $::hold_uncertainty_ns -fall_from [get_clocks $from] -rise_to [get_clocks $to]
+        }
+    }
+    set ::edge_setup_uncertainty_ns $setup
+    return $setup
+}

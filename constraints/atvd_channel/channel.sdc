@@ -17,8 +17,11 @@ source constraints/clocks.tcl
 # the 50 MHz tester clock.
 if {$::atvd_sdc_mode eq "shift"} { set clk_core_period $::clk_shift_period_ns } else { set clk_core_period $::clk_core_period_ns }
 create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
-set_clock_uncertainty -setup 0.23 [get_clocks clk_core]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_clock_uncertainty -setup $::setup_uncertainty_ns [get_clocks clk_core]
+set_clock_uncertainty -hold $::hold_uncertainty_ns [get_clocks clk_core]
+# Paths between opposite edges (the SRAM macros' falling-edge clock) also
+# carry the short phase of a 45% duty cycle (reason in clocks.tcl).
+::mapocho_edge_uncertainty clk_core $clk_core_period
 
 # ============================================================ test mode
 if {$::atvd_sdc_mode eq "shift"} {

@@ -18,8 +18,16 @@ source constraints/clocks.tcl
 # clock, so the two clocks are created alike and timed together there.
 create_clock -name clk_core -period [expr {$shift ? $::clk_shift_period_ns : $::clk_core_period_ns}] [get_ports clk_core]
 create_clock -name clk_reg  -period [expr {$shift ? $::clk_shift_period_ns : $::clk_reg_period_ns}] [get_ports clk_reg]
-set_clock_uncertainty -setup 0.23 [get_clocks {clk_core clk_reg}]
-set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -setup $::setup_uncertainty_ns [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold  $::hold_uncertainty_ns [get_clocks {clk_core clk_reg}]
+# Paths between opposite edges (the SRAM macros' falling-edge clock) also
+# carry the short phase of a 45% duty cycle (reason in clocks.tcl); in shift
+# mode both pins carry the one tester clock.
+if {$shift} {
+    ::mapocho_edge_uncertainty {clk_core clk_reg} $::clk_shift_period_ns
+} else {
+    ::mapocho_edge_uncertainty clk_core $::clk_core_period_ns
+}
 
 # ============================================================ test mode
 if {$shift} {
