@@ -84,6 +84,14 @@ if {![llength [get_clocks -quiet clk_core]]} {
     error "synth: the constraints of $design created no clock clk_core"
 }
 set_clock_uncertainty -setup [expr {0.23 + $::tech::setup_margin(synth)}] [all_clocks]
+# An edge-to-edge uncertainty of the constraints (paths between opposite edges
+# of clk_core, the SRAM macros' falling-edge clock) replaces the clock's own,
+# so the margin above would not reach those paths: they get the constraints'
+# figure (0.23 ns and the duty-cycle allowance) plus the margin, from the
+# shared clock figures.
+source constraints/clocks.tcl
+set edge_setup [::mapocho_edge_uncertainty clk_core $::clk_core_period_ns $::tech::setup_margin(synth)]
+puts "synth: opposite-edge setup uncertainty $edge_setup ns on clk_core"
 
 # The inner stages guide the equivalence proof of the RTL against this
 # netlist; they do not change the netlist.
@@ -95,5 +103,19 @@ report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt
 report_checks -path_count 20 > $out/synth_paths.txt
+# The worst path into an SRAM macro's enables, once with the opposite-edge
+# uncertainty and once with the like-edge figure on those edges: the required
+# times differ by the duty-cycle allowance. The netlist is written already.
+set macro_pins [get_pins -quiet -hierarchical -filter "direction == input" *u_macro/*_MEN]
+if {[llength $macro_pins]} {
+    report_checks -to $macro_pins -path_count 1 > $out/synth_macro_path.txt
+    set like_edges [expr {0.23 + $::tech::setup_margin(synth)}]
+    foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
+        set_clock_uncertainty -setup $like_edges $from [get_clocks clk_core] $to [get_clocks clk_core]
+    }
+    report_checks -to $macro_pins -path_count 1 > $out/synth_macro_path_like_edges.txt
+    ::mapocho_edge_uncertainty clk_core $::clk_core_period_ns $::tech::setup_margin(synth)
+    puts "synth: macro enable path with $edge_setup ns, then $like_edges ns: $out/synth_macro_path*.txt"
+}
 report_memories > $out/synth_memories.txt
 report_results
