@@ -4,6 +4,7 @@
     "rtl/common/sram_1p_512x32.sv",
     "rtl/common/sram_2p_512x32.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/clock_inverter.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
     "rtl/channel/ch_agc.sv",

@@ -171,7 +171,10 @@ module ch_gcr (
   logic [1:0] refused_step;
   logic [1:0] register_bank_step;
 
-  assign sum_busy      = state == GCR_ARMED || state == GCR_CAPTURING || gcr_lock;
+  // A capture's last write-back comes in the cycle before it shows done, and
+  // the SRAM takes no access in the cycle after one, so the first cycle of
+  // done still refuses a sum read.
+  assign sum_busy      = state == GCR_ARMED || state == GCR_CAPTURING || gcr_lock || gcr_done_event;
   assign register_read = sum_read && !sum_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,8 +1,8 @@
 // Single-port 512x32 kit SRAM. The macro is clocked on the falling edge of
 // clk, so a read sampled in the middle of cycle C has a cycle and a half to
 // reach rdata_q, which loads at the end of cycle C + 1. The port is not
-// clocked again until that read is done. The capture register is clocked
-// through a gate that only that cycle opens.
+// clocked into a new access in the cycle after any access. The capture
+// register is clocked through a gate that only that cycle opens.
 module sram_1p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,9 +24,9 @@ module sram_1p_512x32 (
 
   // The slowest read takes longer than a cycle at the slow corner, so the
   // macro samples its inputs half a cycle after they launch.
-  sg13g2_inv_1 u_clock_invert (
-    .A (clk),
-    .Y (macro_clk)
+  clock_inverter u_clock_invert (
+    .clk          (clk),
+    .inverted_clk (macro_clk)
   );
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
@@ -76,13 +76,13 @@ module sram_1p_512x32 (
   assign rdata  = rdata_q;
   assign rvalid = rvalid_q;
 
-  // access rule: a read's port is not clocked again in the next cycle, by a
-  // read or a write, because at the slow corner the read is not done before
-  // the macro's next clock edge.
-  property no_access_after_read;
-    @(posedge clk) disable iff (!rst_n) read |=> !(read || write);
+  // Access rule: the port is not clocked into a new access in the cycle after
+  // any access. At the slow corner a read is not done before the macro's next
+  // clock edge, and the kit's data give no write cycle at this period.
+  property no_access_after_access;
+    @(posedge clk) disable iff (!rst_n) (read || write) |=> !(read || write);
   endproperty
-  assert property (no_access_after_read) else $error("sram_1p_512x32: access in the cycle after a read");
+  assert property (no_access_after_access) else $error("sram_1p_512x32: access in the cycle after an access");
   property no_read_with_write;
     @(posedge clk) disable iff (!rst_n) !(read && write);
   endproperty

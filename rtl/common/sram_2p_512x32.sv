@@ -1,7 +1,7 @@
 // Two-port 512x32 kit SRAM: port A writes, port B reads. Both ports are
 // clocked on the falling edge of clk, so a read sampled in the middle of
 // cycle C has a cycle and a half to reach rdata_q, which loads at the end of
-// cycle C + 1. Port B is never read in two consecutive cycles. The capture
+// cycle C + 1. Neither port is accessed in two consecutive cycles. The capture
 // register is clocked through a gate that only that cycle opens.
 module sram_2p_512x32 (
   input  logic        clk,
@@ -26,9 +26,9 @@ module sram_2p_512x32 (
 
   // The slowest read takes longer than a cycle at the slow corner, so the
   // macro samples its inputs half a cycle after they launch.
-  sg13g2_inv_1 u_clock_invert (
-    .A (clk),
-    .Y (macro_clk)
+  clock_inverter u_clock_invert (
+    .clk          (clk),
+    .inverted_clk (macro_clk)
   );
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -95,7 +95,12 @@ module sram_2p_512x32 (
   assign rdata  = rdata_q;
   assign rvalid = rvalid_q;
 
-  // access rule
+  // access rules: neither port is accessed in two consecutive cycles
+  property no_back_to_back_write;
+    @(posedge clk) disable iff (!rst_n) write |=> !write;
+  endproperty
+  assert property (no_back_to_back_write) else $error("sram_2p_512x32: write in two consecutive cycles");
+
   property no_back_to_back_read;
     @(posedge clk) disable iff (!rst_n) read |=> !read;
   endproperty

@@ -3,8 +3,8 @@
 // one sum a cycle, while the reference bits leave a word register one a cycle
 // into a 32-bit window with a valid bit beside each bit, so lane j adds or
 // subtracts x(n) by c(n - 32b - j). The 32 results then go to a profile SRAM
-// in 32 cycles, and after the last batch the peak finder reads the profile in
-// lag order. The datapath is clock-gated outside a run.
+// one every other cycle, and after the last batch the peak finder reads the
+// profile in lag order. The datapath is clock-gated outside a run.
 module top_corr (
   input  logic             clk,
   input  logic             rst_n,
@@ -175,7 +175,7 @@ module top_corr (
         end
         RUN_WRITE: begin
           index_q <= index_q + 12'd1;
-          if (index_q[4:0] == 5'd31) begin
+          if (index_q[5:0] == 6'd63) begin
             if (batch_q == 5'd31) begin
               index_q <= '0;
               state_q <= RUN_PEAK;
@@ -336,9 +336,10 @@ module top_corr (
 
   // ------------------------------------------------------- profile SRAMs
 
-  // Lags 0 to 511 are in profile 0 and 512 to 1,023 in profile 1. The two
-  // are never read in two consecutive cycles: the peak pass reads a lag
-  // every other cycle and a register read waits for its data.
+  // Lags 0 to 511 are in profile 0 and 512 to 1,023 in profile 1. Neither
+  // is accessed in two consecutive cycles: a batch writes lane index / 2 on
+  // even indexes, the peak pass reads a lag every other cycle and a register
+  // read waits for its data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_read_q  <= '0;
@@ -346,7 +347,7 @@ module top_corr (
     end else begin
       sram_read_q  <= '0;
       sram_write_q <= '0;
-      if (state_q == RUN_WRITE) begin
+      if (state_q == RUN_WRITE && !index_q[0]) begin
         sram_write_q[batch_q[4]] <= 1'b1;
       end
       if (state_q == RUN_PEAK && !index_q[0] && !index_q[11]) begin
@@ -360,7 +361,7 @@ module top_corr (
 
   always_ff @(posedge clk) begin
     if (state_q == RUN_WRITE) begin
-      sram_addr_q <= {batch_q[3:0], index_q[4:0]};
+      sram_addr_q <= {batch_q[3:0], index_q[5:1]};
     end else if (state_q == RUN_PEAK) begin
       sram_addr_q <= index_q[9:1];
     end else begin
@@ -369,8 +370,8 @@ module top_corr (
   end
 
   always_ff @(posedge engine_clk) begin
-    sram_wdata_q <= lane_sum[index_q[4:0]];
-    track_lag_q  <= {batch_q, index_q[4:0]};
+    sram_wdata_q <= lane_sum[index_q[5:1]];
+    track_lag_q  <= {batch_q, index_q[5:1]};
   end
 
   sram_1p_512x32 u_profile0 (
@@ -405,7 +406,7 @@ module top_corr (
       track_q    <= 1'b0;
       end_slot_q <= '0;
     end else begin
-      track_q    <= state_q == RUN_WRITE;
+      track_q    <= state_q == RUN_WRITE && !index_q[0];
       end_slot_q <= {end_slot_q[1:0], state_q == RUN_PEAK && index_q == PeakEnd};
     end
   end
