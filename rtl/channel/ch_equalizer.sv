@@ -401,7 +401,6 @@ module ch_equalizer #(
 
   // long-echo taps
   logic [31:0] word_a [4];
-  logic [8:0]  tap_word [4];
   logic [1:0]  tap_slot [4];
   logic [10:0] tap_delay [4];
   logic [3:0]  tap_want;
@@ -433,7 +432,6 @@ module ch_equalizer #(
                               (echo_delay[j] > 11'd1535) ? 11'd1535 : echo_delay[j];
     assign delay_changed[j] = delay_clipped[j] != tap_delay[j];
 
-    assign tap_wanted[j]   = tap_word[j] + 9'd1;
     assign tap_request[j]  = tap_want[j] && !tap_inflight[j] && tap_wanted[j] != write_word;
     assign tap_return[j]   = read_valid && read_id_d2 == 3'(j);
     assign tap_crossing[j] = advance && tap_slot[j] == 2'd2;
@@ -478,10 +476,13 @@ module ch_equalizer #(
     assign word_a[j] = a_q;
 
     // A tap asks for its first word at its first boundary, so that the delay
-    // line is not read while reset is held.
+    // line is not read while reset is held. Each tap keeps the word that it
+    // reads next, one past its current word, as a register, so that no adder
+    // stands between it and the delay line's read port, which the macro
+    // samples half a cycle later.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        tap_word[j]     <= 9'd0;
+        tap_wanted[j]   <= 9'd1;
         tap_slot[j]     <= 2'd1;
         tap_want[j]     <= 1'b0;
         tap_urgent[j]   <= 1'b0;
@@ -489,11 +490,11 @@ module ch_equalizer #(
         tap_discard[j]  <= 1'b0;
       end else begin
         if (tap_switch[j]) begin
-          tap_word[j] <= shadow_word + 9'd1;
-          tap_slot[j] <= 2'd0;
+          tap_wanted[j] <= shadow_word + 9'd2;
+          tap_slot[j]   <= 2'd0;
         end else if (tap_crossing[j]) begin
-          tap_word[j] <= tap_word[j] + 9'd1;
-          tap_slot[j] <= 2'd0;
+          tap_wanted[j] <= tap_wanted[j] + 9'd1;
+          tap_slot[j]   <= 2'd0;
         end else if (advance) begin
           tap_slot[j] <= tap_slot[j] + 2'd1;
         end
