@@ -72,6 +72,14 @@ TIE_LO = ("sg13g2_tielo", "L_LO")
 FILL_CELLS = ["sg13g2_fill_8", "sg13g2_fill_4", "sg13g2_fill_2", "sg13g2_fill_1"]
 DECAP_CELLS = ["sg13g2_decap_8", "sg13g2_decap_4"]
 ANTENNA_CELL = ("sg13g2_antennanp", "A")
+# Cells allowed on clock paths besides the clock buffers and inverters and the
+# sinks. Neither level's netlist has a clock multiplexer, so none is listed.
+CLOCK_CELLS_ALLOWED = [
+    (CLOCK_GATE[0], "the kit's only clock gate with the test enable that scan needs, one drive only"),
+    (LOCKUP_LATCH[0], "the lockup latch, a sink anyway"),
+    (ANTENNA_CELL[0], "the flow places it beside partition inputs and gates, clock pins "
+                      "included; it has no output"),
+]
 PORT_BUFFER = "sg13g2_buf_4"
 SITE = "CoreSite"
 
@@ -291,7 +299,8 @@ def main():
     dont_use_cts = sorted(set(dont_use_pnr + CTS_DONT_USE))
 
     for cell in CLOCK_BUFFERS + CLOCK_INVERTERS + list(SCAN_FLOPS) + list(SCAN_FLOPS.values()) \
-            + [LOCKUP_LATCH[0], CLOCK_GATE[0], PORT_BUFFER] + DELAY_CELLS:
+            + [LOCKUP_LATCH[0], CLOCK_GATE[0], PORT_BUFFER] + DELAY_CELLS \
+            + [cell for cell, _ in CLOCK_CELLS_ALLOWED]:
         if cell in lacking or cell not in all_cells:
             sys.exit("make_tech: %s is needed but lacks a view" % cell)
 
@@ -394,6 +403,10 @@ def main():
     w("set ::tech::clock_buffers %s" % tcl_list(CLOCK_BUFFERS))
     w("set ::tech::clock_inverters %s" % tcl_list(CLOCK_INVERTERS))
     w("set ::tech::clock_root_buffer %s" % CLOCK_ROOT_BUFFER)
+    w("# other cells allowed on clock paths:")
+    for cell, why in CLOCK_CELLS_ALLOWED:
+        w("#   %-18s %s" % (cell, why))
+    w("set ::tech::clock_cells_allowed %s" % tcl_list([cell for cell, _ in CLOCK_CELLS_ALLOWED]))
     w("# scan: plain flop -> scan twin; lockup latch {cell clock d q reset}; clock gate {cell clk en te gclk}")
     w("array set ::tech::scan_flop {%s}" % " ".join("%s %s" % kv for kv in SCAN_FLOPS.items()))
     w("set ::tech::lockup_latch {%s}" % " ".join(LOCKUP_LATCH))
