@@ -232,6 +232,10 @@ ci-layout: final abstract-atvd_channel
 # the project's own checks of both routed levels
 # placement is held to 5% of the period below zero (reason in check_figures.py)
 PLACE_SETUP_FLOOR = $(shell python3 -c 'print(f"{-0.05 * $(CORE_PERIOD):.3f}")')
+# every cell on the clock paths against the technology setup's clock lists
+CLOCK_ARGS_atvd_channel = --level atvd_channel --netlist $(B)/atvd_channel/final.v --tech $(TECH) --ports clk_core
+CLOCK_ARGS_mapocho_atvd = --level mapocho_atvd --netlist $(B)/mapocho_atvd/final.v --tech $(TECH) --ports clk_core clk_reg \
+                          --liberty $(B)/atvd_channel/abstract/atvd_channel_typ.lib
 layout-checks: period-check
 	python3 scripts/check_figures.py atvd_channel place --setup-floor $(PLACE_SETUP_FLOOR)
 	python3 scripts/check_figures.py mapocho_atvd place --setup-floor $(PLACE_SETUP_FLOOR)
@@ -240,6 +244,8 @@ layout-checks: period-check
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS) --min-utilization 0.615
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/final.def $(SC_LEFS) --max-utilization 0.68
 	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/final.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
+	python3 scripts/clock_paths.py $(CLOCK_ARGS_atvd_channel)
+	python3 scripts/clock_paths.py $(CLOCK_ARGS_mapocho_atvd)
 	$(MAKE) gates GATES_STAGE=final
 	$(MAKE) equiv
 
