@@ -256,9 +256,20 @@ netlist twice with sign-off's functional constraints and no margins, once on
 the estimate that the tree stage uses and once on the extraction, and holds
 the extracted setup WNS to no more than 150 ps below the estimate; the tree
 stage's own netlist and figures are shown beside them. The attempts at the
-estimates' figures are run records R006 to R008 and R012. ``make
-layout-faults`` shows each of these checks failing on a faulty copy of its input (14 cases,
-among them a setup slack of +0.1 ns and a port register 0.45 ns late).
+estimates' figures are run records R006 to R008 and R012.
+
+``make layout-checks`` also walks every clock path of both routed netlists,
+from ``clk_core`` at the partition and from ``clk_core`` and ``clk_reg`` at
+the top, through buffers, inverters and the clock gates' clock pins to the
+flops, latches and the clock pins of the SRAMs and partitions. It fails on a
+buffer or inverter outside the technology setup's clock lists, on a delay
+cell, and on any other cell that is neither a sink nor in the setup's list of
+allowed clock cells. A hand-instantiated cell is checked too, because the
+tree builder's lists never see it.
+
+``make layout-faults`` shows each of these checks failing on a faulty copy of its input (15 cases,
+among them a setup slack of +0.1 ns, a port register 0.45 ns late and a
+clock-tree buffer swapped for sg13g2_buf_1).
 
 Hand-off views
 --------------

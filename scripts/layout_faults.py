@@ -186,6 +186,14 @@ class Copies:
         return ["--folder", flat, "--modes", self.mode, "--corners", self.corner, "--pending", self.options.pending] \
             + shlex.split(self.options.flat_floors)
 
+    # ---- the first of the tree builder's buffers at the lowest drive: clock paths
+    def weak_clock_buffer(self, args):
+        text = open(option(args, "--netlist")).read()
+        match = re.search(r"^(\s*)sg13g2_buf_\d+ (clkbuf_\S+ \()", text, re.M)
+        text = text[:match.start()] + f"{match.group(1)}sg13g2_buf_1 {match.group(2)}" + text[match.end():]
+        open(self.path("clock_buffer_weak.v"), "w").write(text)
+        return replaced(args, "--netlist", self.path("clock_buffer_weak.v"))
+
     # ---- extraction equal to the estimate, then 30% heavier: correlation of R and C
     def extraction(self, args, heavier):
         level = option(args, "--levels").split()[0]
@@ -223,6 +231,7 @@ def main():
     parser.add_argument("--partition-netlist", required=True)
     parser.add_argument("--partition-spef", required=True)
     parser.add_argument("--flat-floors", default="", help="flat_timing.py's floor options")
+    parser.add_argument("--clock-args", required=True, help="clock_paths.py's options for one level")
     options = parser.parse_args()
     os.makedirs(options.folder, exist_ok=True)
     copies = Copies(options.folder, options)
@@ -230,8 +239,10 @@ def main():
     targets = [options.python, "scripts/layout_targets.py"]
     correlation = [options.python, "scripts/correlation.py"]
     flat = [options.python, "scripts/flat_timing.py"]
+    clock = [options.python, "scripts/clock_paths.py"]
     target_args = shlex.split(options.targets_args)
     correlation_args = shlex.split(options.correlation_args) + ["--table", copies.path("correlation.rst")]
+    clock_args = shlex.split(options.clock_args)
 
     def only(name):
         return target_args + ["--only", name]
@@ -263,6 +274,8 @@ def main():
          lambda: copies.extraction(correlation_args, True)),
         ("routed WNS 300 ps below", "correlation-wns", correlation, lambda: copies.routed_slack(correlation_args, False),
          lambda: copies.routed_slack(correlation_args, True)),
+        ("a clock-tree buffer of the lowest drive", "clock-buffers", clock, lambda: clock_args,
+         lambda: copies.weak_clock_buffer(clock_args)),
     ]
     missed = 0
     for name, key, command, clean, faulty in cases:

@@ -122,4 +122,5 @@ layout-faults: flat-sessions correlation-estimates
 	  --targets-args '$(TARGETS_ARGS)' --correlation-args '$(CORRELATION_ARGS) --pending /dev/null' --flat $(FLAT_DIR) \
 	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --pending $(LAYOUT_PENDING) --pnr '$(PNR)' \
 	  --flat-floors '--setup-floor $(FLAT_SETUP_FLOOR) --hold-floor $(FLAT_HOLD_FLOOR)' --top-netlist $(FLAT_TOP_NETLIST) \
-	  --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef '$(FLAT_PARTITION_SPEF)'
+	  --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef '$(FLAT_PARTITION_SPEF)' \
+	  --clock-args '$(CLOCK_ARGS_atvd_channel)'
