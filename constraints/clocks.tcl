@@ -63,10 +63,10 @@ set ::boundary_budget_ns [expr {floor(($::clk_core_period_ns - $::boundary_insid
 # 5% of the period (0.357 ns in func, 1.0 ns in shift) on top of the 0.23 ns
 # setup uncertainty, which an edge-to-edge uncertainty replaces in SDC, so
 # the figure set here is the sum. Paths between like edges keep 0.23 ns.
-# Hold between opposite edges is checked against the edge half a period
-# before the capture, so the short phase does not come into it; the hold
-# figure stays 0.05 ns, set here alike because the edge-to-edge entry
-# replaces the clock's own for both checks.
+# Hold between opposite edges is checked against an edge half a period
+# before the launch, which leaves far more slack than the duty cycle can
+# take, so the hold figure stays 0.05 ns. It is set here alike because the
+# edge-to-edge entry replaces the clock's own for both checks.
 set ::duty_min_fraction 0.45
 set ::setup_uncertainty_ns 0.23
 set ::hold_uncertainty_ns 0.05

@@ -608,3 +608,23 @@ release run.
      - minor
      - None in this change: the top's grid is release 3.0's, and the sign-off command's grid and IR checks measure both levels at the slow corner.
      - The sign-off command's grid and ir checks at both levels.
+   * - DC-1
+     - The layout check's new clock-path item was first drawn to fail on every cell of the tree builder's barred list found on a clock path. That list holds ``sg13g2_slgcp_1``, the kit's only clock gate with a test enable, which every ``clock_gate`` places on a clock path, so the item would fail at every gated branch.
+     - serious
+     - The item holds buffers and inverters on clock paths to the clock buffer and clock inverter lists and fails on delay cells. The clock gate, the lockup latch and the antenna diode are named in the technology setup as allowed clock cells, each with its reason, and any other cell that is not a sink fails.
+     - The layout check's clock-path item, seen failing on release 4.0's routed netlists (the SRAM wrappers' ``sg13g2_inv_1``) and on a partition netlist with one tree buffer made ``sg13g2_buf_1`` (make layout-faults).
+   * - DC-2
+     - After a capture's last write-back (sum 1,023, bank 1) in cycle X, ``ch_gcr`` shows done and accepted a register read of a sum in X+1, so a firmware retry of a refused read could make a write and then a read of one single-port macro in consecutive cycles. No existing case reaches that cycle.
+     - moderate
+     - The GCR refuses a sum read in the first cycle of done and accepts one from the second. A new partition run reads a sum in the first cycle after a capture finishes, and again a cycle later.
+     - The wrappers' access assertion in every bench run; the partition's ``gcr_first_read`` run, which fails on release 4.0's RTL.
+   * - DC-3
+     - Spaced profile writes move a correlator run from 20,199 cycles to about 21,200, so a harness that compared register answers with release 4.0's unit cycle for cycle would fail on ``CORR_CYCLES`` by construction, and a read paced by release 4.0's done would find the new unit still busy.
+     - moderate
+     - The correlator's harness compares the profile, the peak table, the peak count and the window answers, each read after that unit's own done, and holds ``CORR_CYCLES`` to the new count and to 34,000.
+     - The correlator's comparison harness against release 4.0's unit; the top bench's ``correlator_cycles`` figure against its goal.
+   * - DC-4
+     - The synthesis script set its setup uncertainty with its margin on all clocks after reading the constraints. An edge-to-edge uncertainty in the constraints (0.587 ns) replaces a clock's own, so the delay line's input paths, the nearest to the floor with the allowance in, would have been synthesized with 0.587 ns instead of 0.987 ns.
+     - moderate
+     - The synthesis script sets the edge-to-edge figure itself, 0.23 ns plus the allowance plus its margin, from the shared clock figures. Its report shows the worst macro-enable path with that figure and with the like-edge one (required times 0.357 ns apart).
+     - The synthesis stage's macro path report; flat timing in the release run.

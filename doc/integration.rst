@@ -18,6 +18,20 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
+Release 4.1
+-----------
+
+Release 4.1 keeps release 4.0's function, pins, port budgets, resets, scan
+ports, SRAMs and outline. The chip must now keep each phase of ``clk_core``
+at the block's pin at least 45% of the period (section "Clocks"), because
+the SRAMs sample on its falling edge; the block is timed with that duty
+cycle. Each SRAM's clock inverter is a cell of the clock inverter list, and
+no SRAM port is accessed in two consecutive cycles. Two answers move by
+design: a correlator run takes 21,223 cycles (``CORR_CYCLES``, was 20,199),
+and a register read of a GCR sum in the first cycle after a capture
+finishes is refused (``READ_REFUSED``), so firmware that polls for done and
+then reads sees no change. Every view is rebuilt.
+
 Release 4.0
 -----------
 
@@ -298,6 +312,14 @@ west edge. In the functional mode ``clk_core`` has a period of 7.142 ns (the
 carry one 50 MHz tester clock. There are no generated or divided clocks, and
 each clock pin is driven as by an sg13g2_buf_4, as the constraints assume.
 
+The chip's clock must keep each phase of ``clk_core`` at the block's pin at
+least 45% of the period: 3.461 ns at 130 MHz, 3.214 ns at 140 MHz and 9.0
+ns of the tester clock in scan shift, on both clock pins. The SRAMs sample
+on the falling edge, so their inputs and their reads run between opposite
+edges, and the block's timing takes 5% of the period off each such path
+(0.357 ns at 140 MHz). A clock with a shorter phase at the pin is outside
+what the block was timed for.
+
 The insertion delay is the clock's arrival at a register's clock pin, taken
 from the clock pin of the block. At the slow corner ``clk_core`` reaches the
 top's registers |top_clk_core_slow| after the pin on average (|top_clk_core_typ|
@@ -545,17 +567,18 @@ Known limits
   and parasitics checks it.
 - The kit's only fast view of the SRAMs is characterised at -55 C, and the
   fast corner (1.32 V, -40 C) uses it.
-- The kit's data give the SRAMs no cycle time. The design never clocks a
-  port again in the cycle after its read, which the wrappers assert, but a
-  correlator batch writes a profile SRAM in consecutive cycles, so the
-  macros' write cycle at 140 MHz rests on the kit's notes, not its data
-  (design review, DR-74).
-- Up to release 3.0 the SRAMs' read data was captured one cycle after the
-  macro's clock edge while the constraints gave it two, so those releases'
-  reads were not timed as built (DR-72): timed as one cycle, release 3.0
-  misses by 0.08 to 1.08 ns at the slow corner. Release 4.0 clocks the
-  macros on the falling edge and times the cycle and a half that a read
-  has.
+- The kit's data give the SRAMs no cycle time. From release 4.1 no port of
+  any SRAM is accessed in two consecutive cycles, which the wrappers assert
+  in every simulation. In release 4.0 a correlator batch wrote a profile
+  SRAM in consecutive cycles, so that macro's write cycle rested on the
+  kit's notes alone (design review, DR-74).
+- From release 1.0 to release 3.0 the SRAMs' read data was captured one
+  cycle after the macro's clock edge while the constraints gave it two, so
+  those releases' reads were not timed as built (DR-72): timed as one cycle,
+  release 3.0 misses by 0.08 to 1.08 ns at the slow corner. Release 4.0
+  clocks the macros on the falling edge and times the cycle and a half that
+  a read has; release 4.1 also times it, and the macros' inputs, with the
+  short phase of a 45% duty cycle.
 - The worst port register lies 229 ps from the mean at the slow corner
   across both levels, against 500 ps; the south strip's sections were
   designed for 400 ps or less (run records R013 and R018).

@@ -18,13 +18,20 @@ Clocks and resets
    * - Port
      - Function
    * - ``clk_core``
-     - 130 MHz processing clock; every stream port is sampled or driven on its rising edge
+     - processing clock, 130 MHz by the specification (the block is built and signed off at 140 MHz); every stream port is sampled or driven on its rising edge
    * - ``rst_core_n``
      - active-low reset of the ``clk_core`` domain, asserted asynchronously
    * - ``clk_reg``
      - 25 MHz register-port clock, asynchronous to ``clk_core``
    * - ``rst_reg_n``
      - active-low reset of the ``clk_reg`` domain, asserted asynchronously
+
+The SRAMs inside the block are clocked on the falling edge of ``clk_core``,
+so the chip's clock must keep each phase of ``clk_core`` at the block's pin
+at least 45% of the period: 3.461 ns at 130 MHz, 3.214 ns at 140 MHz, and
+9.0 ns of the 20 ns tester clock in scan test, where both clock pins carry
+that clock. The block's timing allows for a phase that short and no
+shorter.
 
 Each reset is released inside the block through a synchronizer. Counting the
 first rising ``clk_core`` edge at or after the rise of ``rst_core_n`` as edge

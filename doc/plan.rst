@@ -78,11 +78,13 @@ Correlator cycle count
 
 Batch b computes lags 32b to 32b + 31 and needs data cycles for n = 32b to
 1,023, that is 1,024 - 32b cycles. Over the 32 batches that is 32 x 1,024 -
-32 x 32 x 31 / 2 = 16,896 cycles, plus 32 write cycles a batch (1,024) and a
-few cycles of pipeline fill a batch, about 18,200 cycles. The peak pass reads
-the 1,024 profile words at most one every two cycles from each SRAM, about
-2,100 cycles more. A channel therefore takes about 20,300 cycles against the
-limit of 34,000.
+32 x 32 x 31 / 2 = 16,896 cycles, plus 64 write cycles a batch (2,048, since
+a profile SRAM takes a write every other cycle) and a few cycles of pipeline
+fill a batch, about 19,200 cycles. The peak pass reads the 1,024 profile
+words at most one every two cycles from each SRAM, about 2,100 cycles more.
+A channel therefore takes about 21,300 cycles against the limit of 34,000;
+the bench measures 21,223 (``CORR_CYCLES``), against 20,199 in release 4.0,
+whose batches wrote one result a cycle.
 
 Memories
 --------
@@ -116,8 +118,22 @@ own. A unit sets up an access in cycle C as before, the macro samples it in
 the middle of C, and the wrapper captures the read data in a register next
 to the macro at the end of C + 1, so the data is used from C + 2 as in
 every earlier release. The read then has a cycle and a half (10.7 ns) to
-the capture register, and the access's inputs have half a cycle (3.57 ns)
-from their registers to the macro's pins, whose setup times are negative.
+the capture register, and the access's inputs have half a cycle from their
+registers to the macro's pins, whose setup times are negative. Both paths
+run between opposite edges, so each is timed with the short phase that the
+clock's duty cycle allows (3.214 ns, see Clocks, resets and modes).
+
+The inverter is ``sg13g2_inv_2``, the smallest cell of the clock inverter
+list, in the module ``clock_inverter`` beside ``clock_gate``, so the kit's
+cell name stands in one file. It drives one macro's clock pins (3.8 fF each,
+two on a two-port macro) and a short wire, far inside its drive. Release 4.0
+used ``sg13g2_inv_1``, a lowest-drive cell that the clock tree rules keep
+out of every clock path; the tree builder's lists did not see it, because
+it was instantiated by hand. The layout check walks every clock path of the
+routed layout and fails on any buffer or inverter outside the clock lists,
+on any delay cell, and on any other cell that is neither a sink nor one of
+the allowed clock cells of the technology setup (the clock gate, the lockup
+latch and the antenna diode).
 The timer would take the first rising edge after the macro's falling edge
 as the capture, half a cycle on, so the constraints give the path from each
 macro's clock pin to its capture register two rising edges (setup 2, hold
@@ -136,13 +152,16 @@ half that the path has. On release 3.0's RTL laid out at 140 MHz that one cycle 
 flow's extraction, and release 3.0's own layout at 130 MHz by 0.08 to 0.33
 ns in the partition and 0.69 to 1.08 ns at the top (design review, DR-72).
 
-A port is never clocked again in the cycle after its read, since the read
-is not done before the macro's next edge. A single-port wrapper allows
-neither a read nor a write in the cycle after a read, and a read and a
-write never share a cycle. A two-port wrapper's read port only reads, so
-its rule is no read in two consecutive cycles, and the write port writes
-neither the word being read in that cycle nor, in the next cycle, the word
-read in the one before. Each wrapper asserts its rules in every simulation.
+No port of a macro is accessed in two consecutive cycles. A read is not
+done before the macro's next edge, and the kit's data give no write cycle
+time at this period, so neither kind of access is followed by another in
+the next cycle. A single-port wrapper allows no access in the cycle after
+any access, and a read and a write never share a cycle. A two-port
+wrapper's ports are held to the rule each on its own: no read in two
+consecutive cycles on port B, no write in two consecutive cycles on port
+A. The write port also writes neither the word being read in that cycle
+nor, in the next cycle, the word read in the one before. Each wrapper
+asserts its rules in every simulation.
 
 Which units access the macros, and when:
 
@@ -151,31 +170,37 @@ Which units access the macros, and when:
 
    * - Macro
      - Accesses
-     - Cycle after a read
+     - Nearest accesses of one port
    * - delay line (2P)
      - the equalizer writes a word of three samples on port A; its four
        echo taps and the reload read port B through an arbiter that grants
        nothing in the cycle after a read
-     - no read on port B
+     - writes 12 cycles or more apart; reads 2 cycles apart
    * - GCR sums (1P)
      - a capture reads a sum and writes it back two cycles later; the
        correlator's and the register port's reads take a bank in other
        cycles, one user a cycle (asserted)
-     - no access
+     - 2 cycles (a capture's read and write, the correlator's reads)
    * - correlation profile (1P)
-     - a run writes its batches, then its peak pass reads a lag every other
-       cycle; register reads come only while no run is busy, and wait for
-       their data
-     - no access
+     - a run writes a batch's results one every other cycle, then its peak
+       pass reads a lag every other cycle; register reads come only while no
+       run is busy, and wait for their data
+     - 2 cycles
 
 The rules are checked by simulation: every run of both benches at 7.142 ns
 passes with the wrappers' assertions. Register reads of the GCR sums are
 refused while a capture runs or the correlator holds the lock, and the
 correlator reads only under its lock, so no other user takes a bank next to
-a capture's access. Writes in consecutive cycles remain in one place: a
-profile takes a batch's 32 results one a cycle. The kit's notes promise an
-access every cycle, but its data give no write cycle time, so the profile
-macros' write cycle at 140 MHz is not verified by the kit's data.
+a capture's access. A capture's last write-back (sum 1,023, bank 1) comes in
+the cycle before the GCR shows done, so the GCR also refuses a sum read in
+the first cycle of done and accepts one from the second; the partition's
+``gcr_first_read`` run reads a sum in exactly that first cycle, and again a
+cycle later. The correlator can start only once it sees done at the
+partition's port, and its first read reaches the partition several cycles
+after that. Release 4.0 wrote a batch's 32 results into a profile one a
+cycle, so its write cycle at 140 MHz rested on the kit's notes (design
+review, DR-74). Each result now waits for the other's cycle, which costs the
+run 1,024 cycles and leaves no macro accessed in two consecutive cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -209,8 +234,46 @@ and the partition's boundary budget. Reset lengths are counted in cycles
 ``clk_reg`` cycles for ``rst_reg_n``), so
 they hold at both grades.
 
-Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock. In
-``func``, ``scan_en`` and ``test_mode`` are held at 0. In ``shift``,
+The SRAM macros sample on the falling edge of ``clk_core`` (see Memories),
+so the block asks of ``clk_core`` at its pin that each phase lasts at least
+45% of the period, in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Shortest phase
+     - Allowance on opposite-edge paths
+   * - ``clk_core``, ``func`` at 140 MHz
+     - 7.142 ns
+     - 3.214 ns
+     - 0.357 ns
+   * - ``clk_core``, ``func`` at 130 MHz
+     - 7.692 ns
+     - 3.461 ns
+     - 0.385 ns
+   * - ``clk_core`` and ``clk_reg``, ``shift``
+     - 20 ns
+     - 9.0 ns
+     - 1.0 ns
+
+Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock. A path
+between opposite edges of a clock (a macro's inputs, which the falling edge
+samples, and a read from it to its capture register) is timed with the
+allowance on top: 0.587 ns of setup uncertainty in ``func``, 1.23 ns in
+``shift``. The constraints derive the allowance from the period in
+``clocks.tcl`` and set it as an edge-to-edge uncertainty at both levels,
+and because such a figure replaces a clock's own, synthesis sets its own
+edge-to-edge figure with its margin on top (0.987 ns). Each layout stage's
+setup margin is added by its repair to whatever the constraints give, so
+every stage and the flat timing script time these paths with the allowance.
+Hold between opposite edges is checked against an edge half a period
+before the launch, so these checks keep about half a period of slack, far
+more than the 0.357 ns that the duty cycle can move an edge, and the hold
+uncertainty stays 0.05 ns.
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0. In ``shift``,
 ``test_mode`` is held at 1 and ``scan_en`` is free with an input delay against
 the tester clock, so that its buffer tree is timed. At the top, ``scan_en``
 splits right behind its port buffer into a branch to the four partitions'
