@@ -47,6 +47,8 @@ regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 set ::clock_tree_built 1
 read_sdc $sdc
 if {![info exists ::reset_assert_bound_ns]} { error "flat timing: the constraints set no reset_assert_bound_ns" }
+# paths between opposite edges carry the duty-cycle allowance (constraints' clocks.tcl)
+if {![info exists ::edge_setup_uncertainty_ns]} { error "flat timing: the constraints set no opposite-edge uncertainty" }
 set_propagated_clock [all_clocks]
 
 # Each partition's own constraints bound the asynchronous assertion of its
@@ -102,6 +104,30 @@ if {[info exists env(PATHS_SLACK_MAX)] && $env(PATHS_SLACK_MAX) ne ""} {
 report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -format end -digits 3 >> $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 > $out/hold.rpt
 report_checks -path_delay min -group_path_count 500 -endpoint_path_count 1 -format end -digits 3 >> $out/hold.rpt
+
+# ---- the SRAM macros' opposite-edge paths: the worst into a macro's inputs
+# (launched on a rising edge, sampled on the falling one) and the worst read
+# from a macro's clock pin to its capture register, setup and hold, with the
+# uncertainty shown in the required time
+set macros [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set macro_clocks [get_pins -of_objects $macros -filter "name =~ *_CLK && name !~ *BIST*"]
+if {![llength $macros] || ![llength $macro_inputs] || ![llength $macro_clocks]} {
+    error "flat timing: no SRAM macro pins found"
+}
+set macro_report $out/macro_paths.rpt
+set fh [open $macro_report w]
+puts $fh "opposite-edge setup uncertainty $::edge_setup_uncertainty_ns ns; [llength $macros] macros"
+close $fh
+foreach {side label} {max setup min hold} {
+    foreach {kind option pins} [list inputs -to $macro_inputs reads -from $macro_clocks] {
+        set fh [open $macro_report a]
+        puts $fh "\n==== $label, macro $kind"
+        close $fh
+        report_checks -path_delay $side $option $pins -group_path_count 1 -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 3 >> $macro_report
+    }
+}
 
 set clock_ports {}
 foreach clock [all_clocks] {
