@@ -169,6 +169,11 @@ weak echo from the GCR's own correlation side lobes, which reach about 3%
 at those lags (DR-29), and no fix has been built in the new spare blocks
 (DR-53).
 
+Release 2.4's SRAM reads were timed under a false two-cycle exception:
+its wrappers captured read data one cycle after the macro's clock edge
+while the constraints gave the path two (design review, DR-72). Release
+4.0 corrected it.
+
 Release 2.3
 -----------
 
@@ -252,6 +257,11 @@ reason as release 2.2: the three correlation rows stay open in tb/pending.
 The fix leaves 571 of the partition's 792 spares free, a whole block of
 them beside the AGC less one buffer.
 
+Release 2.3's SRAM reads were timed under a false two-cycle exception:
+its wrappers captured read data one cycle after the macro's clock edge
+while the constraints gave the path two (design review, DR-72). Release
+4.0 corrected it.
+
 Release 2.2
 -----------
 
@@ -327,6 +337,11 @@ at most 150 ps, on the correlator's reference window into one lane. Still
 open from earlier releases: DR-29, DR-30 (which release 2.3 fixes), DR-24
 to DR-27, DR-11, DR-12, DR-17 and DR-20. Metal-only fixes of the south
 strip's port registers are outside what the spares serve (DR-42).
+
+Release 2.2's SRAM reads were timed under a false two-cycle exception:
+its wrappers captured read data one cycle after the macro's clock edge
+while the constraints gave the path two (design review, DR-72). Release
+4.0 corrected it.
 
 Release 2.1
 -----------
@@ -450,6 +465,11 @@ from +0.126 to +0.070 ns, not studied in this release; and the held bench's
 weaknesses DR-37 to DR-39, listed for the release after this one, besides
 the rows left open by release 2.0.
 
+Release 2.1's SRAM reads were timed under a false two-cycle exception:
+its wrappers captured read data one cycle after the macro's clock edge
+while the constraints gave the path two (design review, DR-72). Release
+4.0 corrected it.
+
 Release 2.0
 -----------
 
@@ -529,6 +549,11 @@ verdicts above stand as given.
 Also open, with figures in the design review and the release notes: DR-29
 and DR-30 (firmware holds the AGC), DR-24 to DR-27, and the earlier rows
 DR-11, DR-12, DR-17 and DR-20.
+
+Release 2.0's SRAM reads were timed under a false two-cycle exception:
+its wrappers captured read data one cycle after the macro's clock edge
+while the constraints gave the path two (design review, DR-72). Release
+4.0 corrected it.
 
 Release 1.1
 -----------
@@ -636,6 +661,11 @@ What is open, with its figure and reason:
 - Everything still open from release 1.0 (below), but DR-23: the
   correlation rows, DR-24 to DR-27, and the south strip's clock spread.
 
+Release 1.1's SRAM reads were timed under a false two-cycle exception:
+its wrappers captured read data one cycle after the macro's clock edge
+while the constraints gave the path two (design review, DR-72). Release
+4.0 corrected it.
+
 Release 1.0
 -----------
 
@@ -697,6 +727,11 @@ What is open, with its figure and reason:
 - The south strip's clock spread still moves between layouts (0.18 to
   0.41 ns in trial builds, R009); port skew has 65 ps of margin across both
   levels at the slow corner.
+
+Release 1.0's SRAM reads were timed under a false two-cycle exception:
+its wrappers captured read data one cycle after the macro's clock edge
+while the constraints gave the path two (design review, DR-72). Release
+4.0 corrected it.
 
 What chip integration receives
 ------------------------------
