@@ -1047,6 +1047,74 @@ def channel_late():
     return case
 
 
+
+# A read of GCR_SUM[1023] that reaches the GCR in the first cycle of done.
+# From the second field on, a capture writes each sum back three cycles after
+# the output that it adds, and the GCR shows done from the cycle after the
+# write-back of sum 1023 (bank 1). The SRAM takes no access in that cycle, so
+# the GCR refuses the read there. At a word every four cycles the partition
+# hands word n to the AGC 15 edges after it samples it, the sync unit passes
+# it to the resampler 7 edges later, and the resampler's output from it
+# reaches the GCR 8 edges after that, 30 edges in all. The write-back then
+# takes the cycle after edge 33, and done starts after edge 34. A request
+# sampled at edge 34 is held in the partition's port register for the next
+# cycle, in which the register block passes a GCR_SUM read straight to the
+# GCR, so 34 edges put the read in the first cycle of done. The retry follows
+# the refused read's acknowledge, five cycles later.
+GCR_FIRST_READ_EDGES = 34
+GCR_FIRST_READ_SUM = 1023
+GCR_FIRST_READ_TAIL = 64
+
+
+def channel_gcr_first_read():
+    """A two-field capture on fields of five lines, with a sum read in the
+    first cycle of done, refused, and a retry right after its acknowledge."""
+    case = Case('channel', 'gcr_first_read')
+    model = case.models[0]
+    words, _ = short_fields(2, lead=0, content='bars')
+    pattern = sum(1 << index for index in range(2) if signals.GCR_SEQUENCE[index] < 0)
+    case.write(reg.GCR_LINE, gcr_line(SHORT_GCR_LINE))
+    case.write(reg.GCR_CTRL, gcr_arm(2, pattern, 1))
+    for _, address, value in signals.recommended_registers(carrier_offset_hz=line_rate_carrier(), loops=False):
+        case.write(address, value)
+
+    # the word whose output completes the capture
+    ahead = copy.deepcopy(model)
+    ahead.feed(words)
+    done = [n for name, n in ahead.events if name == 'gcr_done']
+    if len(done) != 1 or done[0] + GCR_FIRST_READ_TAIL > len(words):
+        raise ValueError('the stream no longer completes one capture before its tail')
+    last = done[0]
+    words = words[:last + GCR_FIRST_READ_TAIL]
+
+    # The model takes the refused read before that word, while the capture
+    # is still busy, and the retry after it.
+    address = reg.GCR_SUM + GCR_FIRST_READ_SUM
+    case.op(FEED, 1, len(words), PACE_FOUR)
+    case.feed(0, words[:last], emit=False)
+    if not model.gcr.busy:
+        raise ValueError('the capture no longer runs up to word %d' % last)
+    case.op(READ_AFTER, address, model.read(address), last, GCR_FIRST_READ_EDGES, NONE)
+    case.feed(0, words[last:last + 1], emit=False)
+    if not model.gcr_done:
+        raise ValueError('word %d no longer completes the capture' % last)
+    case.read(address)
+    case.read(reg.CH_STATUS)
+    case.feed(0, words[last + 1:], emit=False)
+    case.wait_fed()
+    case.wait_out()
+
+    case.read(reg.GCR_STATUS)
+    case.op(GCR_DONE, int(model.gcr_done))
+    case.op(EVENTS, 0, case.event_count[0]['gcr_done'])
+    case.op(EVENTS, 1, 0)
+    case.op(EVENTS, 2, case.event_count[0]['sync_lost'])
+    case.write(reg.CH_STATUS, reg.STATUS_READ_REFUSED)
+    case.read(reg.CH_STATUS)
+    for index in (0, 1, 1022, 1023):
+        case.read(reg.GCR_SUM + index)
+    return case
+
 # A write of AGC_CTRL while words flow, at set edges after the partition has
 # sampled an input word. The partition hands a word to the AGC 15 edges after
 # it samples it, and the AGC updates from that word 4 edges later. A write
@@ -1955,6 +2023,7 @@ CASES = {
     'channel_start': channel_start,
     'channel_late': channel_late,
     'channel_agc_write': channel_agc_write,
+    'channel_gcr_first_read': channel_gcr_first_read,
     'channel_taps16': lambda: channel_taps(16),
     'channel_taps18': lambda: channel_taps(18),
     'channel_taps72': lambda: channel_taps(72),
