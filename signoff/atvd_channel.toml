@@ -12,6 +12,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the partition bench beyond the twelve runs of its design entry
+[[extra_bench]]
+top = "atvd_channel_tb"
+files = ["tb/stream_store.sv", "tb/stream_source.sv", "tb/stream_check.sv", "tb/channel_bench.sv",
+         "tb/atvd_channel_tb.sv"]
+plusargs = ["+test=gcr_first_read"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/atvd_channel/func.sdc"]

@@ -41,6 +41,10 @@ BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test
                       +test=reset_both:+verilator+rand+reset+2:+verilator+seed+1
 BENCH_TAPS         := 16 18 72
 
+# Partition runs beyond the twelve of its design entry, which sign-off takes
+# as an extra bench of the same top
+BENCH_EXTRA_channel := +test=gcr_first_read
+
 BENCH_VERILATOR = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
                   --x-initial unique --x-assign unique --output-groups $(BENCH_THREADS) -o bench
@@ -89,7 +93,7 @@ endef
 bench: bench-channel bench-top
 
 bench-channel: $(BENCH_DIR)/channel/obj/bench
-	$(call bench_runs,channel,$(BENCH_RUNS_channel))
+	$(call bench_runs,channel,$(BENCH_RUNS_channel) $(BENCH_EXTRA_channel))
 
 bench-top: $(BENCH_DIR)/top/obj/bench
 	$(call bench_runs,top,$(BENCH_RUNS_top))
