@@ -204,6 +204,46 @@ why the macros now take the falling edge (design review, DR-72). The
 command's mutant check ran at both levels on each of the two commits, with
 release 3.0's survivors and no new one (R031).
 
+Units against release 4.0
+-------------------------
+
+Commit 47c9b7f changed two units for the SRAM rule that no port is accessed
+in the cycle after an access. The GCR refuses a sum read in the first cycle
+of done, right after a capture's last write-back, and the correlator writes
+each batch's 32 results one every other cycle, so a run takes 21,223 cycles
+instead of 20,199.
+
+``make compare-top_corr COMPARE_BASE=8e86598`` holds the new correlator and
+release 4.0's. Each unit has its own model of the four partitions' read
+ports, which answer a request 4 cycles later from the same random sums. A
+run writes a random reference into both, sends a start on a channel whose
+capture is not done (both must refuse it) and then starts both in the same
+cycle. While they are busy each unit gets the same reference reads, reference
+writes (which must be ignored) and peak-table reads. After its own ``done``
+each unit reads back the whole profile, the peak table, the reference,
+``peak_count`` and ``cycles``, paced by its own acknowledge, and the answers
+are compared in order. The harness holds ``cycles`` to 21,223 (at most
+34,000) for the new unit and 20,199 for the old one, and checks 28 profile
+words of the last run against R(m) worked out from the sums. The three runs
+of a seed use sums shaped by the reference at a random lag, small random
+sums, and full-range words whose sums wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Shown by
+     - Result
+   * - correlator writes one result every other cycle
+     - ``compare-top_corr`` at seeds 1 to 3, three runs each
+     - pass: 3,244 to 3,251 answers a seed, 36 requests while busy, cycles
+       21,223 and 20,199; ``compare-check-top_corr`` fails on the corrupted
+       profile word as it must
+   * - GCR refuses a sum read in the first cycle of done
+     - the partition bench's ``gcr_first_read`` run
+     - pass; on release 4.0's RTL the read is answered with the sum and
+       ``CH_STATUS`` bit 3 stays clear, so the run fails
+
 Layout targets
 --------------
 
