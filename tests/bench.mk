@@ -41,8 +41,9 @@ BENCH_RUNS_top     := +test=workload +test=paced +test=echoes +test=regmap +test
                       +test=reset_both:+verilator+rand+reset+2:+verilator+seed+1
 BENCH_TAPS         := 16 18 72
 
-# Partition runs beyond the twelve of its design entry, which sign-off takes
-# as an extra bench of the same top
+# Partition runs beyond the twelve of its design entry. Sign-off takes them
+# as an extra bench of the same top in coverage and mutants only, so only
+# this target judges them.
 BENCH_EXTRA_channel := +test=gcr_first_read
 
 BENCH_VERILATOR = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
