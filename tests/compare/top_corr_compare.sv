@@ -136,7 +136,6 @@ module top_corr_compare;
   // Answers of each unit in order, with the kind of request beside each.
   // +fault corrupts one answer of the new unit.
   logic [43:0] answers [2][$];
-  int          answer_count [2];
   bit          fault = 1'b0;
   int          errors = 0;
 
@@ -175,11 +174,11 @@ module top_corr_compare;
       value[5] = !value[5];
     end
     answers[unit].push_back({kind, value});
-    answer_count[unit]++;
   endtask
 
-  // requests while the unit is busy: reference reads and writes, and peak
-  // table reads while neither unit has begun its peak pass
+  // Requests while the unit is busy: reference reads and writes, and peak
+  // table reads. They end within about 11,000 cycles of the start, before
+  // either unit begins its peak pass, so the table reads the same in both.
   task automatic busy_phase(input int unit);
     logic [31:0] value;
     for (int i = 0; i < busy_kind.size(); i++) begin
@@ -251,8 +250,8 @@ module top_corr_compare;
     return total;
   endfunction
 
-  // GCR sums: a reference-shaped echo over small noise, small noise alone,
-  // and full-range words whose lane sums wrap
+  // GCR sums: the reference at lag 0 and a weaker echo at a random lag over
+  // small noise, small noise alone, and full-range words whose sums wrap
   task automatic fill_sums(input int kind);
     int   echo_lag;
     int   echo_gain;
@@ -288,7 +287,6 @@ module top_corr_compare;
     int          wrong_profile;
 
     fault = $test$plusargs("fault");
-    answer_count = '{0, 0};
     port_valid_q = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
