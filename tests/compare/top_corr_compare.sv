@@ -12,7 +12,7 @@ module top_corr_compare;
 
   always #5 clk = ~clk;
 
-  // run control and GCR state, shared by both units
+  // run control and GCR state, common to both units
   logic        start = 1'b0;
   logic [1:0]  start_channel = '0;
   logic [9:0]  start_guard = '0;
