@@ -600,6 +600,8 @@ Requests that meet on one resource
      - Outcome
    * - read of ``GCR_SUM`` while that channel's capture is armed or capturing
      - returns 0 and sets ``CH_STATUS`` bit 3; the capture is not disturbed
+   * - read of ``GCR_SUM`` in the first ``clk_core`` cycle in which the capture shows done
+     - returns 0 and sets ``CH_STATUS`` bit 3, as while capturing; a read from the next cycle on is answered. Firmware that reads ``GCR_STATUS`` before a sum never meets this case
    * - read of ``GCR_SUM`` while the correlator is reading that channel
      - returns 0 and sets ``CH_STATUS`` bit 3; the correlator is not disturbed
    * - read of ``PROFILE`` while the correlator is busy
