@@ -207,8 +207,11 @@ release 3.0's survivors and no new one (R031).
 Units against release 4.0
 -------------------------
 
-Commit 47c9b7f changed two units for the SRAM rule that no port is accessed
-in the cycle after an access. The GCR refuses a sum read in the first cycle
+Release 4.1 changed three units, each shown against release 4.0 (commit
+8e86598). Commit c5e9dcc keeps each equalizer tap's next word as a register
+instead of adding one to its current word in front of the delay line's read
+port. Commit 47c9b7f changed two units for the SRAM rule that no port is
+accessed in the cycle after an access. The GCR refuses a sum read in the first cycle
 of done, right after a capture's last write-back, and the correlator writes
 each batch's 32 results one every other cycle, so a run takes 21,223 cycles
 instead of 20,199.
@@ -234,6 +237,14 @@ sums, and full-range words whose sums wrap.
    * - Change
      - Shown by
      - Result
+   * - equalizer keeps each tap's next word as a register
+     - ``compare-ch_equalizer`` at seeds 1 to 3 with ``COMPARE_BASE=8e86598``
+     - pass: 72,000 outputs a seed at 16, 18 and 72 taps, with 100 to 111
+       echo-delay changes a seed
+   * - all three, at the partition's ports
+     - ``compare-atvd_channel`` with ``COMPARE_BASE=8e86598``
+     - pass: 89,658 video samples, 426 register answers and 6,487
+       correlator words, no difference
    * - correlator writes one result every other cycle
      - ``compare-top_corr`` at seeds 1 to 3, three runs each
      - pass: 3,244 to 3,251 answers a seed, 36 requests while busy, cycles
