@@ -713,6 +713,50 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 27,451
      - 462,677
+   * - R034
+     - f0e5177
+     - atvd_channel, 4.1's RTL, duty-cycle allowance in
+     - GDS (ECO stage)
+     - +0.404
+     - 0
+     - +0.138
+     - none
+     - 0
+     - 35,296
+     - 558,565
+   * - R034
+     - f0e5177
+     - mapocho_atvd, 4.1's RTL, duty-cycle allowance in
+     - GDS (ECO stage)
+     - +0.494
+     - 0
+     - +0.098
+     - none
+     - 0
+     - 28,235
+     - 466,747
+   * - R035
+     - a088efa
+     - atvd_channel, release 4.1
+     - GDS, SIGNOFF PASS
+     - +0.425
+     - 0
+     - +0.148
+     - none
+     - 0
+     - 35,296
+     - 558,565
+   * - R035
+     - a088efa
+     - mapocho_atvd, release 4.1
+     - GDS, SIGNOFF PASS
+     - +0.787
+     - 0
+     - +0.137
+     - none
+     - 0
+     - 28,235
+     - 466,747
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -741,10 +785,12 @@ netlists, no run of its own), R028 (release 3.0's recovery steps, the
 outline trials and the development build) and R029 (release 3.0: make
 signoff from a clean checkout), R030 (the path study of release 3.0 at 130
 and 140 MHz), R031 (the 140 MHz grade's RTL and flow steps), R032 (the
-first release run of 4.0, one own check failed) and R033 (release 4.0: make
-signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018,
-R020, R021, R023, R026, R029, R032 and R033 timing is sign-off's, after extraction, and
-so are the rows marked so. R006 to R008, R012, R013, R024, R025, R028, R030 and R031
+first release run of 4.0, one own check failed), R033 (release 4.0: make
+signoff from a clean checkout), R034 (release 4.1's steps: the duty-cycle
+allowance, the SRAM clock cell and access rule, the development build) and
+R035 (release 4.1: make signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018,
+R020, R021, R023, R026, R029, R032, R033 and R035 timing is sign-off's, after extraction, and
+so are the rows marked so. R006 to R008, R012, R013, R024, R025, R028, R030, R031 and R034
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
 stage's setup in brackets.
