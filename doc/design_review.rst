@@ -536,8 +536,8 @@ release run.
    * - DR-74
      - A correlator batch writes its 32 results into one profile SRAM in consecutive cycles, and the kit's data give no write cycle time either.
      - moderate
-     - Listed as not verified by the kit's data (the plan's memory section, the README and the integration notes); the read rule does not cover it.
-     - None: an item of the kit's data, open.
+     - Listed as not verified by the kit's data in release 4.0. Closed in release 4.1: a batch writes its results one every other cycle, and the wrappers assert that no port is accessed in the cycle after any access.
+     - Every bench run (the wrappers' assertions); the correlator's comparison harness against release 4.0; the top bench's ``correlator_cycles`` figure.
    * - DR-75
      - The two-port wrapper allowed a write of the word read in the cycle before, while that read is still in progress.
      - moderate
@@ -616,7 +616,7 @@ release run.
    * - DC-2
      - After a capture's last write-back (sum 1,023, bank 1) in cycle X, ``ch_gcr`` shows done and accepted a register read of a sum in X+1, so a firmware retry of a refused read could make a write and then a read of one single-port macro in consecutive cycles. No existing case reaches that cycle.
      - moderate
-     - The GCR refuses a sum read in the first cycle of done and accepts one from the second. A new partition run reads a sum in the first cycle after a capture finishes, and again a cycle later.
+     - The GCR refuses a sum read in the first cycle of done and accepts one from the second. A new partition run reads a sum in the first cycle after a capture finishes, and again once that read is answered.
      - The wrappers' access assertion in every bench run; the partition's ``gcr_first_read`` run, which fails on release 4.0's RTL.
    * - DC-3
      - Spaced profile writes move a correlator run from 20,199 cycles to about 21,200, so a harness that compared register answers with release 4.0's unit cycle for cycle would fail on ``CORR_CYCLES`` by construction, and a read paced by release 4.0's done would find the new unit still busy.

@@ -194,8 +194,8 @@ correlator reads only under its lock, so no other user takes a bank next to
 a capture's access. A capture's last write-back (sum 1,023, bank 1) comes in
 the cycle before the GCR shows done, so the GCR also refuses a sum read in
 the first cycle of done and accepts one from the second; the partition's
-``gcr_first_read`` run reads a sum in exactly that first cycle, and again a
-cycle later. The correlator can start only once it sees done at the
+``gcr_first_read`` run reads a sum in exactly that first cycle, and again
+once that read is answered. The correlator can start only once it sees done at the
 partition's port, and its first read reaches the partition several cycles
 after that. Release 4.0 wrote a batch's 32 results into a profile one a
 cycle, so its write cycle at 140 MHz rested on the kit's notes (design

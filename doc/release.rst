@@ -1,22 +1,99 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 4.1
+-----------
+
+Release 4.1 keeps release 4.0's function, pins, outline and 140 MHz grade,
+and makes its falling-edge SRAM clocking sound for chip integration. The
+block asks of ``clk_core`` that each phase lasts at least 45% of the
+period, and every path between opposite edges is timed with that short
+phase at every stage, synthesis and flat timing included. Each SRAM's clock
+inverter is a cell of the clock inverter list, and the layout check walks
+every clock path. No SRAM port is accessed in two consecutive cycles: the
+correlator writes a batch's results one every other cycle (21,223 cycles a
+run), and the GCR refuses a sum read in the first cycle of done. The
+equalizer keeps each tap's next word as a register, which takes the
+nearest opposite-edge path off its floor (run R034). The README gives the
+release run and its figures.
+
 Release 4.0
 -----------
 
-Release 4.0 is a 140 MHz grade of release 3.0: ``clk_core`` at 7.142 ns
-with every cycle count, every port's timing and every other target of the
-specification held, so the one layout also serves the specification's 130
-MHz. The path study (run R030) traced the near paths to deep arithmetic
-inside the partition and release 3.0's flat setup fall to the VSB's product
-sum, which now has a register of its own (R031). The SRAM wrappers clock
-their macros on the falling edge, since their capture register had always
-loaded one cycle after the macro's read while the constraints allowed two
-(design review, DR-72). The partition's outline is 760.38 x 1,583 um (was
-757.5) in the same die, the boundary budget 5.3 ns (was 5.9), the partition's
-ECO stage repairs to 0.35 ns for the flat floor, and synthesis runs at high
-effort. The top bench's twelfth run, ``gcr_window``, catches release 3.0's
-control survivor in ``ch_gcr``.
+Release 4.0 is commit 8e86598; later commits change documents and records.
+It is a 140 MHz grade: ``clk_core`` at 7.142 ns, with every cycle count,
+every port's timing and every other target of the specification held. A
+layout that meets 7.142 ns with the same cycle counts meets the
+specification's 7.692 ns too, and hold and the port budgets in ns do not
+depend on the period, so the one layout serves both. One ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build
+folder built both levels from RTL and signed them off at 7.142 ns (run
+R033, 51 min on 15 cores).
+
+A path study came first (R030). Release 3.0's RTL laid out at 7.142 ns
+closed at both levels, and its near paths were deep arithmetic inside the
+partition, with cells taking over 95% of their delay. The worst, and the
+cause of release 3.0's flat setup fall to +0.211 ns, was the VSB's
+four-product sum into its accumulator, which now has a register of its own
+while every port of the unit keeps its cycles (R031). Checking a row of
+the plan's reading showed that the SRAM wrappers had always captured a read
+one cycle after the macro's clock edge, while the constraints gave the path
+two cycles (design review, DR-72): release 3.0's reads were therefore not timed
+as built, and miss by 0.08 to 1.08 ns as one-cycle paths at the slow corner.
+The wrappers now clock their macros on the falling edge, so a read has the
+cycle and a half that the two-edge exception gives it, and every unit keeps
+its cycles. The partition's boundary budget is derived again from the
+period (5.3 ns outside, 1.60 ns inside, 0.20 ns for the flat floor), the
+partition's ECO stage repairs to 0.35 ns for the flat floor, synthesis runs
+at high effort, and tie cells stay shared to the routed layout.
+
+Each RTL change was shown against release 3.0's unit: the VSB by its
+harness and the partition's (no difference; the unit's proof finds one
+only where samples come closer than the four cycles that it asserts), the
+wrappers by the partition's harness and every bench run ("MAPOCHO-ATVD verification beyond sign-off",
+section "Units against release 3.0"). The command's mutant check ran at both levels
+on every RTL commit. The top bench's twelfth run, ``gcr_window``, catches
+release 3.0's control survivor in ``ch_gcr``. The partition's outline was
+derived again at the new freeze: 760.38 x 1,583 um (was 757.5), placed at
+61.76%, in the same 3,200 x 1,990 um die, with 32.58 um channels. The
+plan's clock, budget, memory, VSB and floorplan sections were written first
+and read by a reader (DR-72 to DR-88, with the order's SG-1 to SG-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict of the sign-off command (R033)
+   * - ``atvd_channel``
+     - SIGNOFF PASS: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   * - ``mapocho_atvd``
+     - SIGNOFF PASS: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Every own check passes but the two capacitance rows: flat timing +0.314 ns
+setup and +0.131 ns hold (release 3.0: +0.211 and +0.123), port skew 96 ps,
+both WNS correlation rows (-14 and +128 ps), scan shift through all ten
+chains, the four-state reset check, equivalence in two steps, the
+floorplan and scan targets and the views' check. R033 has the
+before-and-after table against release 3.0. Both levels were run again
+without ``--record`` and passed again (29 and 30 passed, record among
+them).
+
+Release 4.0 is not signed off in the specification's sense: the two
+capacitance rows stay open in tb/pending (52.7% and 50.0% of long nets
+within 10%, against 90%). Also open or listed: the profile SRAMs take a
+correlator batch's writes in consecutive cycles, so their write cycle at
+140 MHz rests on the kit's notes, since its data give none (DR-74); the
+VSB's proof against release 3.0 is not decided in the sense that counts,
+and its harness stands; mutant survivors as in release 3.0 but for the one
+that ``gcr_window`` now catches (the testbench cases' notes, "Surviving mutants");
+release 3.0's listed miss, its partition harness against release 2.4
+differing in 62 of 89,658 video samples after writes while video flows
+(allowed by the interface), to which release 4.0 adds no difference, since
+it agrees with release 3.0 in every sample; the AGC's echo rule against the GCR's own side lobes
+(DR-29); and no fix built in the spare blocks (DR-53). The held four-state
+reset bench has its clocks written in and runs at the 130 MHz ratio; it
+counts cycles and simulates no delays.
+
 
 Release 3.0
 -----------
