@@ -231,6 +231,86 @@ Against release 4.0
      - 98.6% / 96.5%
      - 98.6% / 96.5%
 
+.. list-table:: Partition, placed (routed in brackets), um2
+   :header-rows: 1
+
+   * - Kind
+     - R033
+     - R035
+     - Change
+   * - registers (scan flops)
+     - 264,572 (264,741)
+     - 264,603 (264,610)
+     - +31 (-131)
+   * - logic (arithmetic, multiplexers, other)
+     - 237,307 (237,931)
+     - 236,924 (236,502)
+     - -383 (-1,430)
+   * - repair buffers and inverters
+     - 19,859 (22,254)
+     - 20,855 (21,912)
+     - +996 (-341)
+   * - port buffers
+     - 3,683 (2,070)
+     - 3,662 (2,582)
+     - -22 (+512)
+   * - hold cells
+     - 0 (7,686)
+     - 0 (7,241)
+     - +0 (-444)
+   * - clock tree
+     - 0 (16,016)
+     - 0 (14,506)
+     - +0 (-1,510)
+   * - tie cells
+     - 2,591 (2,591)
+     - 2,627 (2,627)
+     - +36 (+36)
+   * - clock gates, spares, diodes, synthesis buffers, latches
+     - 8,437 (8,600)
+     - 8,437 (8,584)
+     - +0 (-16)
+
+.. list-table:: Top, placed (routed in brackets), um2
+   :header-rows: 1
+
+   * - Kind
+     - R033
+     - R035
+     - Change
+   * - registers (scan flops)
+     - 235,016 (234,996)
+     - 235,172 (235,088)
+     - +156 (+93)
+   * - logic (arithmetic, multiplexers, other)
+     - 138,010 (137,800)
+     - 138,132 (137,697)
+     - +122 (-103)
+   * - repair buffers and inverters
+     - 22,326 (26,245)
+     - 26,922 (30,446)
+     - +4,596 (+4,200)
+   * - port buffers
+     - 2,843 (2,785)
+     - 2,870 (2,012)
+     - +27 (-773)
+   * - hold cells
+     - 0 (30,464)
+     - 0 (30,792)
+     - +0 (+328)
+   * - clock tree
+     - 0 (14,740)
+     - 0 (15,139)
+     - +0 (+399)
+   * - tie cells
+     - 4,166 (4,166)
+     - 4,151 (4,144)
+     - -15 (-22)
+   * - clock gates, spares, diodes, synthesis buffers, latches
+     - 5,111 (11,481)
+     - 5,116 (11,429)
+     - +5 (-53)
+
 The partition's placed area grew by 659 um2 (0.12%), and its routed area
 fell by 3,324 um2, mostly in logic sized by repair (area by kind in
 R035-area-breakdown/, ``make area-breakdown``). The top's placed area grew by
