@@ -318,7 +318,9 @@ ns of the tester clock in scan shift, on both clock pins. The SRAMs sample
 on the falling edge, so their inputs and their reads run between opposite
 edges, and the block's timing takes 5% of the period off each such path
 (0.357 ns at 140 MHz). A clock with a shorter phase at the pin is outside
-what the block was timed for.
+what the block was timed for. The hand-off SDC of both modes carries the
+same figures as edge-to-edge uncertainties (0.587 ns in ``func``, 1.23 ns in
+shift), so the chip's own timing of the block keeps the allowance.
 
 The insertion delay is the clock's arrival at a register's clock pin, taken
 from the clock pin of the block. At the slow corner ``clk_core`` reaches the
