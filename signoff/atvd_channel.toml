@@ -12,12 +12,30 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# the partition bench beyond the twelve runs of its design entry
+# the partition bench beyond the twelve runs of its design entry, one run each
 [[extra_bench]]
 top = "atvd_channel_tb"
 files = ["tb/stream_store.sv", "tb/stream_source.sv", "tb/stream_check.sv", "tb/channel_bench.sv",
          "tb/atvd_channel_tb.sv"]
 plusargs = ["+test=gcr_first_read"]
+
+[[extra_bench]]
+top = "atvd_channel_tb"
+files = ["tb/stream_store.sv", "tb/stream_source.sv", "tb/stream_check.sv", "tb/channel_bench.sv",
+         "tb/atvd_channel_tb.sv"]
+plusargs = ["+test=vi_start_525"]
+
+[[extra_bench]]
+top = "atvd_channel_tb"
+files = ["tb/stream_store.sv", "tb/stream_source.sv", "tb/stream_check.sv", "tb/channel_bench.sv",
+         "tb/atvd_channel_tb.sv"]
+plusargs = ["+test=vi_start_625"]
+
+[[extra_bench]]
+top = "atvd_channel_tb"
+files = ["tb/stream_store.sv", "tb/stream_source.sv", "tb/stream_check.sv", "tb/channel_bench.sv",
+         "tb/atvd_channel_tb.sv"]
+plusargs = ["+test=gcr_cut"]
 
 [[mode]]
 name = "func"

@@ -8,6 +8,8 @@ import shutil
 import sys
 from collections import defaultdict
 
+import numpy as np
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / 'model'))
 
@@ -197,6 +199,7 @@ class Case:
         self.script = []
         self.channels = channels
         self.inputs = [[] for _ in range(channels)]
+        self.traced = trace
         self.models = [Channel(self.taps, trace=trace) for _ in range(channels)]
         self.video = [[[]] for _ in range(channels)]
         self.audio = [[[]] for _ in range(channels)]
@@ -208,6 +211,7 @@ class Case:
         self.top = Top() if bench == 'top' else None
         self.cycles = 0
         self.fed = [0] * channels
+        self.input_chunk = CHUNK
 
     # script
 
@@ -360,7 +364,7 @@ class Case:
         """The models after a core reset: registers at reset, SRAMs kept."""
         for channel in range(self.channels):
             old = self.models[channel]
-            self.models[channel] = Channel(self.taps, memories=old.memories)
+            self.models[channel] = Channel(self.taps, memories=old.memories, trace=self.traced)
             self.seen_events[channel] = 0
             self.video[channel].append([])
             self.audio[channel].append([])
@@ -450,7 +454,8 @@ class Case:
             if channel in self.input_alias:
                 write_alias(folder / ('iq%d.hex' % channel), self.input_alias[channel])
             else:
-                write_stream(folder / ('iq%d.hex' % channel), self.inputs[channel], digits=6)
+                write_stream(folder / ('iq%d.hex' % channel), self.inputs[channel], chunk=self.input_chunk,
+                             digits=6)
             for kind, phases, digits in (('vid', self.video[channel], 4), ('aud', self.audio[channel], 8)):
                 streams = self.video if kind == 'vid' else self.audio
                 same = [other for other in range(channel)
@@ -1114,6 +1119,193 @@ def channel_gcr_first_read():
     for index in (0, 1, 1022, 1023):
         case.read(reg.GCR_SUM + index)
     return case
+
+
+# Starts inside the vertical interval. From the 11th hsync output on, every
+# line must hold exactly its N outputs.
+VI_START_LINES = 16
+VI_LOCK_HSYNC = 11
+VI_STARTS_525 = (1.2, 4.05, 7.05, 265.2, 268.05)
+VI_STARTS_625 = (1.2, 4.05, 7.2, 315.2, 317.45)
+
+
+def hsync_gaps(video):
+    outputs = [index for index, entry in enumerate(video) if entry[1]]
+    return outputs, [later - earlier for earlier, later in zip(outputs, outputs[1:])]
+
+
+def channel_vi_start(standard, starts):
+    """Clean frames from starts inside either field's vertical interval, one
+    start a phase, with the recommended registers before the first sample."""
+    case = Case('channel', 'vi_start_%d' % standard)
+    line = line_samples(standard)
+    # half lines as input chunks, so that repeated lines are stored once
+    case.input_chunk = line // 2
+    for number, start in enumerate(starts):
+        if number:
+            case.core_reset(delay=0)
+        carrier = line_rate_carrier(standard)
+        signal = synthesize(standard=standard, lines=VI_START_LINES, start_line=start, carrier_offset_hz=carrier,
+                            sound_db=None)
+        run_signal(case, [0], signal.words, signals.recommended_registers(standard, carrier_offset_hz=carrier),
+                   pace=PACE_27MHZ)
+        case.wait_out()
+        read_channel_state(case, 0)
+
+        outputs, gaps = hsync_gaps(case.models[0].video)
+        late = [(outputs[index], gap) for index, gap in enumerate(gaps)
+                if index >= VI_LOCK_HSYNC - 1 and gap != line]
+        if len(outputs) < VI_LOCK_HSYNC + 3 or late:
+            raise ValueError('start line %s of %d: %d hsync outputs, lines after the %dth that are not %d '
+                             'outputs long (first output, length): %s'
+                             % (start, standard, len(outputs), VI_LOCK_HSYNC, line, late[:4]))
+    return case
+
+
+# A GCR capture whose line is cut short. Line 15 is captured from sample 677
+# (N - 1,039), the largest first sample allowed. Ten samples of carrier at the
+# sync-tip amplitude, 1,600 samples after the edge of line 15 in the first
+# captured field, are taken as the next edge, so that field gives sums 0 to
+# 930 only. The capture must then start again at the next field with its
+# start count, eight fields later, and the fields are shortened to keep that
+# wait short.
+CUT_FRAME_LINES = 39
+CUT_GCR_LINE = 15
+CUT_GCR_OFFSET = 677
+CUT_DIP_DELAY = 1600
+CUT_DIP_SAMPLES = 10
+CUT_TIP = 1200.0
+CUT_LEAD = 2
+CUT_LINES = 197
+
+
+def capture_outcome(trace, line, offset, start, fields, pattern):
+    """The fields and sums of a capture, worked out from the resampled outputs.
+
+    A field runs from one output with a vertical sync to the next. It takes
+    its sums in index order and is whole when sum 1,023 comes. The capture
+    starts at a field whose count equals start, and when one of its fields
+    is not whole it starts again at the next such field. Returns the
+    indices of the fields used and of the fields that were not whole, the
+    32-bit sums and the output that completes the capture.
+    """
+    heads = []
+    taken = []
+    for output, (r, lc, number, count, vsync) in enumerate(
+            zip(trace['r'], trace['lc'], trace['out_line'], trace['out_fc'], trace['out_vsync'])):
+        if vsync:
+            heads.append((output, count))
+            taken.append([])
+        if not heads or number != line:
+            continue
+        index = lc - offset
+        if index == len(taken[-1]) and index < 1024:
+            taken[-1].append((output, r))
+
+    first = 0
+    while True:
+        while first < len(heads) and heads[first][1] != start:
+            first += 1
+        used = list(range(first, first + fields))
+        if used[-1] >= len(heads):
+            return None
+        short = [field for field in used if len(taken[field]) < 1024]
+        if not short:
+            break
+        first = short[0] + 1
+
+    sums = [0] * 1024
+    for order, field in enumerate(used):
+        sign = -1 if pattern >> order & 1 else 1
+        for index, (_, r) in enumerate(taken[field]):
+            sums[index] += sign * r
+    return dict(fields=used, short=[field for field in range(len(heads)) if len(taken[field]) < 1024],
+                sums=[value & 0xFFFFFFFF for value in sums], done=taken[used[-1]][-1][0])
+
+
+def cut_stream():
+    """Short fields with a GCR on line 15 and a dip in the first field."""
+    signal = synthesize(frame_lines=CUT_FRAME_LINES, start_line=-CUT_LEAD, lines=CUT_LINES, gcr_line=CUT_GCR_LINE,
+                        gcr_offset=CUT_GCR_OFFSET, gcr_sequence=True, content='bars',
+                        carrier_offset_hz=line_rate_carrier(), sound_db=None)
+    words = list(signal.words)
+    writes = signals.recommended_registers(carrier_offset_hz=line_rate_carrier(), loops=False)
+
+    # edge of line 15 in the first field
+    probe = Channel(SMALLEST_TAPS, trace=True)
+    signals.run(probe, words[:(CUT_LEAD + CUT_FRAME_LINES // 2) * line_samples()], writes)
+    trace = probe.trace
+    edge = next(n for n in trace['edge_n'] if trace['line'][n] == CUT_GCR_LINE and trace['fc'][n] == 1)
+
+    # the carrier at the tip amplitude, in the synthesis' carrier phase
+    for n in range(edge + CUT_DIP_DELAY, edge + CUT_DIP_DELAY + CUT_DIP_SAMPLES):
+        carrier = CUT_TIP * np.exp(2j * np.pi * line_rate_carrier() * n / signals.SAMPLE_RATE)
+        i, q = (int(np.clip(np.round(part), -2048, 2047)) for part in (carrier.real, carrier.imag))
+        words[n] = (i & 0xFFF) | ((q & 0xFFF) << 12)
+    return words, writes
+
+
+def gcr_cut_run(case, words, writes, fields, pattern):
+    """One capture over the cut field and the eight fields to its restart.
+
+    The script reads the state after the field that follows the cut one,
+    where the capture must be armed again without done, and all sums
+    through the correlator port at the end.
+    """
+    model = case.models[0]
+    start = ((model.read(reg.CH_STATE) & 7) + 1) & 7
+    writes = writes + at_start(capture_writes(start, fields, pattern, CUT_GCR_LINE, CUT_GCR_OFFSET))
+
+    # up to the third field's vertical sync
+    middle = (CUT_LEAD + CUT_FRAME_LINES) * line_samples()
+    run_signal(case, [0], words[:middle], writes, pace=PACE_27MHZ)
+    case.wait_out()
+    case.op(GCR_DONE, int(model.gcr_done))
+    case.op(EVENTS, 0, case.event_count[0]['gcr_done'])
+    status = case.read(reg.GCR_STATUS)
+    if model.gcr_done or status & 0x7 != 0x2:
+        raise ValueError('%d-field capture: GCR_STATUS 0x%x after the field that follows the cut one, '
+                         'where it must be armed again' % (fields, status))
+
+    case.feed(0, words[middle:], PACE_27MHZ)
+    case.wait_fed()
+    case.wait_out()
+    case.op(GCR_DONE, int(model.gcr_done))
+    case.op(EVENTS, 0, case.event_count[0]['gcr_done'])
+    case.op(EVENTS, 2, case.event_count[0]['sync_lost'])
+    read_channel_state(case, 0)
+
+    outcome = capture_outcome(model.trace, CUT_GCR_LINE, CUT_GCR_OFFSET, start, fields, pattern)
+    if outcome is None or 0 not in outcome['short'] or outcome['fields'][0] != 8:
+        raise ValueError('%d-field capture: the first field is no longer cut, or the capture does not '
+                         'start again eight fields later (%s)' % (fields, outcome and outcome['fields']))
+    done = [n for name, n in model.events if name == 'gcr_done']
+    if done != [model.trace['out_n'][outcome['done']]] or not model.gcr_done:
+        raise ValueError('%d-field capture: done at input words %s, expected at %d'
+                         % (fields, done, model.trace['out_n'][outcome['done']]))
+    case.op(LOCK, 1)
+    model.gcr_lock = True
+    sums = model.gcr_sums()
+    if sums != outcome['sums']:
+        wrong = [index for index in range(1024) if sums[index] != outcome['sums'][index]]
+        raise ValueError('%d-field capture: %d sums differ from fields %s, first sum %d'
+                         % (fields, len(wrong), outcome['fields'], wrong[0]))
+    for index, value in enumerate(sums):
+        case.op(GCR_READ, index, value)
+    case.op(LOCK, 0)
+    model.gcr_lock = False
+
+
+def channel_gcr_cut():
+    """A two-field and then a one-field capture, each with its first field
+    cut short, a core reset apart."""
+    case = Case('channel', 'gcr_cut', trace=True)
+    words, writes = cut_stream()
+    gcr_cut_run(case, words, writes, 2, 0x02)
+    case.core_reset(delay=0)
+    gcr_cut_run(case, words, writes, 1, 0x00)
+    return case
+
 
 # A write of AGC_CTRL while words flow, at set edges after the partition has
 # sampled an input word. The partition hands a word to the AGC 15 edges after
@@ -2024,6 +2216,9 @@ CASES = {
     'channel_late': channel_late,
     'channel_agc_write': channel_agc_write,
     'channel_gcr_first_read': channel_gcr_first_read,
+    'channel_vi_start_525': lambda: channel_vi_start(525, VI_STARTS_525),
+    'channel_vi_start_625': lambda: channel_vi_start(625, VI_STARTS_625),
+    'channel_gcr_cut': channel_gcr_cut,
     'channel_taps16': lambda: channel_taps(16),
     'channel_taps18': lambda: channel_taps(18),
     'channel_taps72': lambda: channel_taps(72),
