@@ -236,12 +236,18 @@ PLACE_SETUP_FLOOR = $(shell python3 -c 'print(f"{-0.05 * $(CORE_PERIOD):.3f}")')
 CLOCK_ARGS_atvd_channel = --level atvd_channel --netlist $(B)/atvd_channel/final.v --tech $(TECH) --ports clk_core
 CLOCK_ARGS_mapocho_atvd = --level mapocho_atvd --netlist $(B)/mapocho_atvd/final.v --tech $(TECH) --ports clk_core clk_reg \
                           --liberty $(B)/atvd_channel/abstract/atvd_channel_typ.lib
+# The partition's placed utilization window (design plan, "Partition
+# outline"): the outline stays release 4.0's, and the line loop's residual
+# and the capture's sum counter of release 4.2 place at about 63%.
+PLACED_UTILIZATION_MIN = 0.625
+PLACED_UTILIZATION_MAX = 0.635
 layout-checks: period-check
 	python3 scripts/check_figures.py atvd_channel place --setup-floor $(PLACE_SETUP_FLOOR)
 	python3 scripts/check_figures.py mapocho_atvd place --setup-floor $(PLACE_SETUP_FLOOR)
 	python3 scripts/check_figures.py atvd_channel eco
 	python3 scripts/check_figures.py mapocho_atvd eco
-	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS) --min-utilization 0.615
+	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/place.def $(SC_LEFS) \
+	  --min-utilization $(PLACED_UTILIZATION_MIN) --max-utilization $(PLACED_UTILIZATION_MAX)
 	python3 scripts/check_floorplan.py atvd_channel $(B)/atvd_channel/final.def $(SC_LEFS) --max-utilization 0.68
 	python3 scripts/check_floorplan.py mapocho_atvd $(B)/mapocho_atvd/final.def $(SC_LEFS) $(B)/atvd_channel/abstract/atvd_channel.lef
 	python3 scripts/clock_paths.py $(CLOCK_ARGS_atvd_channel)

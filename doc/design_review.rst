@@ -628,3 +628,13 @@ release run.
      - moderate
      - The synthesis script sets the edge-to-edge figure itself, 0.23 ns plus the allowance plus its margin, from the shared clock figures. Its report shows the worst macro-enable path with that figure and with the like-edge one (required times 0.357 ns apart).
      - The synthesis stage's macro path report; flat timing in the release run.
+   * - DC-5
+     - A later jump of the line loop took its whole phase error as a rate error. After a first edge taken at a mid-line pulse of the vertical interval, or after tracking left some phase, every jump overshot, and more than half of the starts inside either field's vertical interval ended in a cycle of lines of 1,716, 1,716, 1,724 and 3,423 outputs, so every fifth line had no hsync.
+     - serious
+     - A jump's rate error is its phase error less what the last update left: the fraction below one sample after a jump, and after a track the error less the phase step that the resampler took after its clip, which it returns to the loop. The integrator takes it only within a quarter of a line. The loop's latency is unchanged.
+     - The partition runs ``vi_start_525`` and ``vi_start_625`` (ten starts in both fields' vertical intervals, hsync every N outputs from the 11th on), which fail on release 4.1's RTL; ``update_wait``; the model's grids of 61 starts over each field's vertical interval in both standards.
+   * - DC-6
+     - A GCR capture declared done at sum 1,023 of its last field without checking that every field gave every sum. A noise dip late in the captured line, taken as the next edge, cut the line at about sum 930, and the capture showed done with sums that mixed fields or held stale SRAM data. A one-field capture cut that way never completed its field, and the 3-bit field index wrapped.
+     - serious
+     - Each field takes its sums in index order, and a field that ends at its vertical sync without all 1,024 sends the capture back to armed, so it starts again at the next start field. Done therefore means every sum holds exactly one sample of each programmed field, and the field index never passes the last field.
+     - The partition run ``gcr_cut`` (a two-field and a one-field capture with the dip), which fails on release 4.1's RTL.

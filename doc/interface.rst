@@ -449,6 +449,16 @@ Read-only fields ignore writes. ``CH_STATUS`` bits are set by their event and
 cleared by writing 1. ``EQ_COEF[k]`` for k at or above ``DENSE_TAPS`` reads 0
 and ignores writes.
 
+An armed capture starts at the vertical sync whose field count equals the
+start field and sums the window of ``GCR_LINE`` in that field and the next
+ones. Each field must give all 1,024 sums in order. A field that does not,
+because the line loop jumped inside the window or the sync unit took a noise
+dip late in the line for the next edge, sends the capture back to armed at
+its vertical sync, and it starts again at the next start field, 8 fields
+after the one at which it began. Done therefore always means that every sum holds exactly one sample
+of each programmed field. On a signal that keeps cutting the line the
+capture stays armed, and firmware that waits with a time-out sees it there.
+
 AGC control
 ^^^^^^^^^^^
 

@@ -793,7 +793,13 @@ outline is 760.38 x 1,583 um, where the placement holds 536,449 um2
 the placed cells' area over the core's rows less the SRAMs' footprints and
 halos. The die and the top's strips stay as they were, and the
 three channels give up 2.34 um each.
-The floorplan check holds the placement to the window in CI.
+
+Release 4.2 keeps that outline. Its line loop's residual and its capture's
+sum counter add 72 registers and about 10,500 um2 of placed cells, so the
+placement holds about 547,600 um2 (63.0%), and the window moves to 62.5% to
+63.5%. The routed partition stays under its bound of 68%, and growing the
+outline would move every partition and channel of the top. The floorplan
+check holds the placement to the window in CI.
 
 Power and layers
 ----------------
@@ -961,7 +967,7 @@ open. Spares used by a fix keep their names, since a name is in no mask.
 Density and places
 ^^^^^^^^^^^^^^^^^^
 
-The partition's placement is held to 61.5% to 62.0% (section Partition
+The partition's placement is held to 62.5% to 63.5% (section Partition
 outline). The grid's rule is one cluster a tile of about 258 x 425 um over
 the partition's rows, none on the SRAM column, and two AGC blocks. Release
 2.4's spares (4,968 um2) were placed at 61.6% to 61.9% over five of the
@@ -1721,8 +1727,9 @@ The resampler takes the samples y with their flags from a 16-entry FIFO and
 writes 0, 1 or 2 outputs for each. It interpolates between the window's
 samples w1 and w2 at the fractional position ``mu``. State: ``mu`` (23 bits,
 1.0 = 2^22, reset 0), ``step`` (reset ``STEP_NOM`` = 2^22), ``integ`` (32 bits
-signed, reset 0), ``lc`` (11 bits, reset 0), ``acquired`` (reset 0), one
-pending update, and the window w0 .. w3 = y[n-3] .. y[n] (reset 0).
+signed, reset 0), ``res`` (15 bits signed, reset 0), ``lc`` (11 bits, reset
+0), ``acquired`` (reset 0), one pending update, and the window w0 .. w3 =
+y[n-3] .. y[n] (reset 0).
 
 .. code-block:: text
 
@@ -1731,17 +1738,24 @@ pending update, and the window w0 .. w3 = y[n-3] .. y[n] (reset 0).
        if hedge[n] and LINE_LOOP.enable:
            e = ((lc + 1) << 10) + hfrac[n] - (mu >> 12)
            e = ((e + (N << 9)) mod (N << 10)) - (N << 9)        (e in 1/1024 samples)
+           d = e - res                                          (rate error of the line)
            if not acquired:
                update = jump: lc = (lc - (e >> 10)) mod N
                acquired = 1
+               res = e mod 1024
            elif |e| >= 8 << 10:
-               integ = clip(integ + e * ((4096 << ki) / N), -2^24, 2^24 - 1)
+               if |d| <= N << 8:
+                   f = ((4096 << min(ki, 10)) / N) << max(ki - 10, 0)
+                   integ = clip(integ + d * f, -2^24, 2^24 - 1)
                update = jump: lc = (lc - (e >> 10)) mod N
                               step = clip(STEP_NOM + (integ >> ki), STEP_NOM - 2^18, STEP_NOM + 2^18)
+               res = e mod 1024
            else:
                integ = clip(integ + e, -2^24, 2^24 - 1)
                update = track: step = clip(STEP_NOM + (integ >> ki), STEP_NOM - 2^18, STEP_NOM + 2^18)
-                               mu = clip(mu + ((e << 12) >> kp), 0, 2^23 - 1)
+                               mu' = clip(mu + ((e << 12) >> kp), 0, 2^23 - 1)
+                               res = e - ((mu' - mu) >> 12)
+                               mu = mu'
            the update is due at sample n + 2
        while mu < 2^22:
            emit farrow(w0, w1, w2, w3, mu >> 10) with line counter lc
@@ -1763,11 +1777,31 @@ is the line counter's position at the edge, the target is 0, and ``e`` is also
 recorded in ``LINE_STATE``. An update is applied to the state at its due
 sample: a jump subtracts from ``lc`` as it is then, and a track adds to
 ``mu``. The first edge after reset always jumps and only sets the phase, since
-it says nothing of the line rate. A later jump also moves the step by the whole
-rate error that it measured over the line, (4096 << ki) / N being that step
-change per unit of ``e``, so a line up to 6.25% off nominal locks within two
-lines. The integrator reaches that range only with ki at most 6. The
-update is due two samples after the edge sample, which leaves the RTL 8 cycles
+it says nothing of the line rate.
+
+``res`` is what the last update left of the phase error: the fraction below
+one sample after a jump, and after a track the error less the phase step
+that ``mu`` took. The clip often cuts a track's step short, because ``mu`` is
+below one sample when the update is applied. The phase error at the next
+edge is that residual plus what the line rate added over the line, so ``d``
+is the rate error alone. A later jump moves the step by that whole rate
+error, ``f`` being the step change per unit of error, so a line up to 6.25%
+off nominal locks within two lines. The integrator reaches that range only
+with ki at most 6, and above ki = 10 the factor of ki = 10 is doubled for
+each step of ki.
+
+A line within the loop's range against a step at the other end of the range
+gives a rate error of at most an eighth of a line, so one of more than a
+quarter cannot come from the line rate. It comes from a wrong edge, such as
+the first line-start edge after a run of mid-line equalizing or broad pulses
+taken in the vertical interval, so that jump sets the phase and leaves the
+integrator as it is. A wrong edge that gives a smaller error moves the step
+for one line, and the next line measures the rate again from a correct
+phase. Taking the whole phase error as the rate error would make every jump
+after a wrong edge or after tracking overshoot, and a start inside the
+vertical interval would never lock.
+
+The update is due two samples after the edge sample, which leaves the RTL 8 cycles
 at the fastest pacing for the loop: edge compare, reciprocal lookup, two
 multiply stages, phase error, loop filter and phase update, one register each.
 Every output carries ``hsync = (lc == 0)``, the ``field``, ``fc`` and ``line``
@@ -1883,14 +1917,29 @@ address i >> 1.
 
    on arm (and not gcr_lock): state = armed, done = 0
    for each output m, in the state before the output:
-       if state == armed and vsync[m] and fc[m] == start: state = capturing, fi = 0
-       elif state == capturing and vsync[m]: fi = fi + 1
-       if state == capturing and line[m] == GCR_LINE.line and
-          offset <= lc[m] < offset + 1024:
-           i = lc[m] - offset
+       if state == capturing and vsync[m]:
+           if count == 1024: fi = (fi + 1) mod 8
+           else: state = armed
+           count = 0
+       if state == armed and vsync[m] and fc[m] == start: state = capturing, fi = 0, count = 0
+       if state == capturing and line[m] == GCR_LINE.line and lc[m] - offset == count < 1024:
+           i = count
+           count = count + 1
            val = -r[m] if pattern bit fi else r[m]
            sum[i] = val if fi == 0 else sum[i] + val           (wrap)
            if i == 1023 and fi == fields - 1: state = done, done = 1, event
+
+``count`` (11 bits) is the next sum of the field. A field takes its sums in
+order, so done means that every sum holds exactly one sample of each
+programmed field. A field that ends at its vertical sync without all 1,024
+sums sends the capture back to armed, and it starts again at the next start
+field, 8 fields after the one at which it began, with the first field
+writing. That happens when the
+line loop moves ``lc`` inside the window, or when the sync unit takes a noise
+dip late in the line for the next edge, so that the line number moves on
+before the window is complete. An output of the window that repeats a sum
+already taken, after a jump back, is left out. The field index thus never
+passes the last field.
 
 The first field writes instead of adding, because unwritten SRAM words are
 unknown after reset. Firmware keeps offset + 1,023 at or below N - 16,

@@ -255,6 +255,40 @@ sums, and full-range words whose sums wrap.
      - pass; on release 4.0's RTL the read is answered with the sum and
        ``CH_STATUS`` bit 3 stays clear, so the run fails
 
+Units against release 4.1
+-------------------------
+
+Release 4.2 changes the line loop and the GCR capture (design review, DC-5
+and DC-6). A later jump of the loop takes as its rate error the phase error
+less what the last update left of it, and ``ch_resampler`` returns the phase
+step that a track took after its clip so that ``ch_linepll`` can form that
+residual. Each field of a capture takes its sums in index order, and a field
+without all 1,024 sends the capture back to armed. Every case was
+regenerated from the changed model, and every run of both benches passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Shown by
+     - Result
+   * - jump's rate error from the residual, within a quarter of a line
+     - the partition's ``vi_start_525`` and ``vi_start_625`` runs, five
+       starts each in both fields' vertical intervals
+     - pass; on release 4.1's RTL every start fails (first at output
+       15,113 and 13,490 of start 1.2)
+   * - an edge whose next sample gives no output, twice while the loop
+       settles
+     - the partition's ``update_wait`` run
+     - pass
+   * - capture restarts after a field without all its sums
+     - the partition's ``gcr_cut`` run, a two-field and a one-field
+       capture with a dip that cuts line 15 at sum 930
+     - pass; release 4.1's RTL shows done after the second field
+       (``GCR_STATUS`` 0x11 for 0x2). The changed RTL with release 4.1's
+       GCR matches every video word and fails on done, the done event,
+       ``GCR_STATUS`` and the sums
+
 Layout targets
 --------------
 
@@ -268,7 +302,7 @@ anything that cannot be read fails.
    * - Target
      - Limit
    * - partition utilization (cells over the core less the SRAMs)
-     - 62% placed, 68% routed
+     - 63% placed (62.5% to 63.5%), 68% routed
    * - channels between partitions and to the top's SRAMs
      - at least 34.5 um (34.92 drawn)
    * - clock arrival at port registers across the four partitions and the

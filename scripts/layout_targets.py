@@ -15,9 +15,9 @@ from verdicts import Verdicts
 
 TARGETS = ("utilization", "channels", "port-skew", "clock-slew", "tm2-spacing", "current-density", "ir-drop")
 
-# The plan's partition utilization at RTL freeze, and the most that the
+# The partition's placed utilization that the plan gives, and the most that the
 # routed partition may reach.
-PLANNED_UTILIZATION = 62.0
+PLANNED_UTILIZATION = 63.0
 ROUTED_UTILIZATION = 68.0
 
 # The plan's channels between the partitions and to the top's SRAMs, and the

@@ -1009,8 +1009,29 @@ def channel_start():
     signal = synthesize(lines=6, start_line=100, content='bars', line_rate_offset=LONG_LINE / line_samples() - 1,
                         sync_phase=LONG_LINE_SYNC_PHASE, sound_db=SOUND_DB, seed=9)
     writes = signals.recommended_registers(sound_db=SOUND_DB)
-    if len(due_without_output(signal.words, writes)) < 2:
-        raise ValueError('the long lines no longer give an edge whose next sample has no output')
+    run_signal(case, [0], signal.words, writes)
+    case.wait_out()
+    read_channel_state(case, 0)
+    return case
+
+
+# Lines 4% long from a start in the vertical interval. While the line loop
+# settles, the sample after an edge sample gives no output twice, so the
+# resampler must wait for the loop's update before it ends that sample.
+UPDATE_WAIT_START = 3.3
+UPDATE_WAIT_OFFSET = 0.04
+
+
+def channel_update_wait():
+    """Long lines from a start in the vertical interval, with two edges
+    whose next sample gives no output."""
+    case = Case('channel', 'update_wait')
+    signal = synthesize(lines=8, start_line=UPDATE_WAIT_START, content='bars', line_rate_offset=UPDATE_WAIT_OFFSET,
+                        sound_db=SOUND_DB, seed=9)
+    writes = signals.recommended_registers(sound_db=SOUND_DB)
+    due = due_without_output(signal.words, writes)
+    if len(due) < 2:
+        raise ValueError('the long lines give %d edges whose next sample has no output, not 2' % len(due))
     run_signal(case, [0], signal.words, writes)
     case.wait_out()
     read_channel_state(case, 0)
@@ -2219,6 +2240,7 @@ CASES = {
     'channel_vi_start_525': lambda: channel_vi_start(525, VI_STARTS_525),
     'channel_vi_start_625': lambda: channel_vi_start(625, VI_STARTS_625),
     'channel_gcr_cut': channel_gcr_cut,
+    'channel_update_wait': channel_update_wait,
     'channel_taps16': lambda: channel_taps(16),
     'channel_taps18': lambda: channel_taps(18),
     'channel_taps72': lambda: channel_taps(72),

@@ -13,6 +13,7 @@ class GcrCapture:
         self.state = IDLE
         self.done = 0
         self.fi = 0
+        self.count = 0
         self.control = 0
         self.line = 0
         self.offset = 0
@@ -28,17 +29,24 @@ class GcrCapture:
     def step(self, r, lc, vsync, fc, line):
         """Returns True when this output completes the capture."""
         control = self.control
+        if self.state == CAPTURING and vsync:
+            # a field whose 1,024 sums did not all come starts the capture again
+            if self.count == 1024:
+                self.fi = (self.fi + 1) & 7
+            else:
+                self.state = ARMED
+            self.count = 0
         if self.state == ARMED and vsync and fc == (control >> 16) & 7:
             self.state = CAPTURING
             self.fi = 0
-        elif self.state == CAPTURING and vsync:
-            self.fi = (self.fi + 1) & 7
+            self.count = 0
 
         if self.state != CAPTURING or line != self.line:
             return False
         index = lc - self.offset
-        if not 0 <= index < 1024:
+        if index != self.count or index >= 1024:
             return False
+        self.count += 1
 
         value = -r if (control >> (8 + self.fi)) & 1 else r
         sram, address = self.memories.gcr_word(index)

@@ -34,6 +34,7 @@ class Resampler:
         self.enable = True
         self.kp = 2
         self.ki = 8
+        self.residual = 0
         self.last_e = 0
         self.last_edge_lc = 0
         self.edge_seen = False
@@ -55,17 +56,26 @@ class Resampler:
             self.last_e = e
             self.last_edge_lc = self.lc
             self.edge_seen = True
+            # The rate error of a line is the phase error less what the last
+            # update left of the phase; a jump takes it into the integrator
+            # only within a quarter of a line, since a larger one comes from a
+            # wrong edge and not from the line rate.
+            rate = e - self.residual
             if not self.acquired:
                 self.pending = ('jump', e >> 10, self.step_size)
                 self.acquired = True
+                self.residual = e & 1023
             elif abs(e) >= 8 << 10:
-                self.integ = clip(self.integ + e * ((4096 << self.ki) // n_line), -(1 << 24), (1 << 24) - 1)
+                if abs(rate) <= n_line << 8:
+                    factor = ((4096 << min(self.ki, 10)) // n_line) << max(self.ki - 10, 0)
+                    self.integ = clip(self.integ + rate * factor, -(1 << 24), (1 << 24) - 1)
                 step_size = clip(STEP_NOM + (self.integ >> self.ki), STEP_NOM - (1 << 18), STEP_NOM + (1 << 18))
                 self.pending = ('jump', e >> 10, step_size)
+                self.residual = e & 1023
             else:
                 self.integ = clip(self.integ + e, -(1 << 24), (1 << 24) - 1)
                 step_size = clip(STEP_NOM + (self.integ >> self.ki), STEP_NOM - (1 << 18), STEP_NOM + (1 << 18))
-                self.pending = ('track', step_size, (e << 12) >> self.kp)
+                self.pending = ('track', step_size, (e << 12) >> self.kp, e)
             self.pending_due = n + 2
 
         outputs = []
@@ -85,7 +95,10 @@ class Resampler:
             self.lc = (self.lc - update[1]) % n_line
             self.step_size = update[2]
         else:
+            # what the clipped phase step leaves of the error
             self.step_size = update[1]
-            self.mu = clip(self.mu + update[2], 0, (1 << 23) - 1)
+            mu = clip(self.mu + update[2], 0, (1 << 23) - 1)
+            self.residual = update[3] - ((mu - self.mu) >> 12)
+            self.mu = mu
         self.pending = None
         self.pending_due = None

@@ -279,6 +279,7 @@ module atvd_channel #(
   logic signed [23:0] update_mu_shift;
   logic [22:0]        update_step;
   logic               update_taken;
+  logic signed [13:0] update_mu_applied;
   logic               r_valid;
   logic [11:0]        r;
   logic [10:0]        r_lc;
@@ -363,6 +364,7 @@ module atvd_channel #(
     .line_kp          (line_kp),
     .line_ki          (line_ki),
     .update_taken     (update_taken),
+    .update_mu_applied (update_mu_applied),
     .update_ready     (update_ready),
     .update_jump      (update_jump),
     .update_lc_shift  (update_lc_shift),
@@ -397,6 +399,7 @@ module atvd_channel #(
     .update_mu_shift (update_mu_shift),
     .update_step     (update_step),
     .update_taken    (update_taken),
+    .update_mu_applied (update_mu_applied),
     .r_valid         (r_valid),
     .r               (r),
     .r_lc            (r_lc),

@@ -2,7 +2,9 @@
 //
 // A capture adds 1,024 samples of one line into the SRAMs (even sums in one,
 // odd in the other) over one to eight fields, reading, adding and writing back
-// each sum; the first field writes without reading. The correlator reads a sum
+// each sum; the first field writes without reading. Each field takes its sums
+// in index order, and a field that ends without all 1,024 starts the capture
+// again at the next start field. The correlator reads a sum
 // in a fixed 4 cycles from the partition port, and register reads of the sums
 // are refused while a capture is armed or running or the correlator owns them.
 module ch_gcr (
@@ -63,22 +65,33 @@ module ch_gcr (
 
   gcr_state_t state;
   logic [2:0] field_index;
+  logic [10:0] sum_count;
 
-  // state before the output's capture decision
+  // State before the output's capture decision. At a vertical sync a field
+  // that took all 1,024 sums moves the field index on, and one that did not
+  // goes back to armed, in time for this vertical sync's start check.
   gcr_state_t state_seen;
   logic [2:0] field_seen;
-  logic       start_field;
-
-  assign start_field = state == GCR_ARMED && r_vsync && r_fc == gcr_start;
+  logic [10:0] count_seen;
+  gcr_state_t state_field;
 
   always_comb begin
-    state_seen = state;
-    field_seen = field_index;
-    if (start_field) begin
+    state_field = state;
+    field_seen  = field_index;
+    count_seen  = sum_count;
+    if (state == GCR_CAPTURING && r_vsync) begin
+      count_seen = 11'd0;
+      if (sum_count == 11'd1024) begin
+        field_seen = field_index + 3'd1;
+      end else begin
+        state_field = GCR_ARMED;
+      end
+    end
+    state_seen = state_field;
+    if (state_field == GCR_ARMED && r_vsync && r_fc == gcr_start) begin
       state_seen = GCR_CAPTURING;
       field_seen = 3'd0;
-    end else if (state == GCR_CAPTURING && r_vsync) begin
-      field_seen = field_index + 3'd1;
+      count_seen = 11'd0;
     end
   end
 
@@ -87,8 +100,10 @@ module ch_gcr (
   logic        in_window;
   logic        capture_now;
 
+  // only the field's next sum is taken, so an output of the window that is
+  // not the next sum is left out
   assign index_wide  = r_lc - {1'b0, gcr_offset};
-  assign in_window   = r_lc >= {1'b0, gcr_offset} && index_wide < 11'd1024;
+  assign in_window   = r_lc >= {1'b0, gcr_offset} && index_wide == count_seen && !count_seen[10];
   assign capture_now = r_valid && state_seen == GCR_CAPTURING && r_line == gcr_line && in_window;
 
   // capture registers, clocked only for a captured sample
@@ -130,6 +145,7 @@ module ch_gcr (
     if (!rst_n) begin
       state       <= GCR_IDLE;
       field_index <= '0;
+      sum_count   <= '0;
       finishing   <= 1'b0;
     end else begin
       if (gcr_arm) begin
@@ -139,6 +155,7 @@ module ch_gcr (
         if (r_valid) begin
           state       <= state_seen;
           field_index <= field_seen;
+          sum_count   <= capture_now ? count_seen + 11'd1 : count_seen;
         end
         if (capture_now && index_wide[9:0] == 10'd1023 && field_seen == gcr_fields) begin
           finishing <= 1'b1;

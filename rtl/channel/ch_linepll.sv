@@ -1,11 +1,13 @@
 // Line-locked loop: phase error, loop filter and update for the resampler
 //
 // The resampler hands over its line counter and phase at an edge sample. We
-// form and wrap the phase error as the edge arrives, and a jump scales it by the step change
-// per unit of error in two more, one multiplier taking the upper and then the
-// lower six bits of that factor. The integrator and then the step follow, and
-// the update is held until the resampler takes it at the end of the sample
-// after the edge sample, six cycles after the edge reaches us.
+// form and wrap the phase error as the edge arrives. In the next cycle the
+// rate error is the phase error less what the last update left of the phase,
+// and a jump scales it by the step change per unit of error in two more, one
+// multiplier taking the upper and then the lower six bits of that factor. The
+// integrator and then the step follow, and the update is held until the
+// resampler takes it at the end of the sample after the edge sample, six
+// cycles after the edge reaches us.
 module ch_linepll (
   input  logic               clk,
   input  logic               rst_n,
@@ -24,6 +26,7 @@ module ch_linepll (
 
   // update, held until the resampler takes it
   input  logic               update_taken,
+  input  logic signed [13:0] update_mu_applied,
   output logic               update_ready,
   output logic               update_jump,
   output logic signed [10:0] update_lc_shift,
@@ -99,8 +102,9 @@ module ch_linepll (
     .gated_clk   (integ_clk)
   );
 
-  // step change per unit of error, (4096 << ki) / N; from ki = 11 up every
-  // jump error saturates the integrator, so those factors are not stored
+  // step change per unit of error, (4096 << ki) / N up to ki = 10; above it
+  // the factor of ki = 10 is shifted left by ki - 10, and the shift is taken
+  // on the rate error
   function automatic logic [11:0] rate_factor(input logic set_625, input logic [3:0] ki);
     logic [11:0] value;
     case ({set_625, ki})
@@ -139,7 +143,8 @@ module ch_linepll (
   logic signed [21:0] error;
   logic        [10:0] lc_edge;
   logic        [11:0] factor;
-  logic               factor_saturates;
+  logic        [2:0]  factor_shift;
+  logic               standard_625;
 
   assign error_raw  = $signed({1'b0, edge_lc + 11'd1, edge_hfrac}) - $signed({11'd0, edge_mu});
   assign half_line  = edge_standard ? 22'sd884736 : 22'sd878592;
@@ -149,8 +154,9 @@ module ch_linepll (
     if (edge_valid) begin
       error            <= (error_raw >= half_line) ? error_raw - whole_line : error_raw;
       lc_edge          <= edge_lc;
-      factor           <= rate_factor(edge_standard, line_ki);
-      factor_saturates <= line_ki > 4'd10;
+      factor           <= rate_factor(edge_standard, (line_ki > 4'd10) ? 4'd10 : line_ki);
+      factor_shift     <= (line_ki > 4'd10) ? 3'(line_ki - 4'd10) : 3'd0;
+      standard_625     <= edge_standard;
     end
   end
 
@@ -189,6 +195,22 @@ module ch_linepll (
   assign mu_shift_wide = error_scaled >>> line_kp;
   assign integ_sum     = 26'(integ) + 26'(error);
 
+  // What the update leaves of the phase error, read by the next edge: a jump
+  // leaves the fraction below one sample, and a track the error less the
+  // phase step that the resampler took after its clip, which it returns with
+  // update_taken. A track's error is below 8 samples, so 15 bits hold it.
+  logic signed [14:0] residual;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual <= '0;
+    end else if (stage[1] && (!acquired || error_large)) begin
+      residual <= $signed({5'd0, error[9:0]});
+    end else if (update_taken && !update_jump) begin
+      residual <= 15'(error - 22'(update_mu_applied));
+    end
+  end
+
   always_ff @(posedge update_clk) begin
     if (stage[1]) begin
       acquiring       <= !acquired;
@@ -202,32 +224,50 @@ module ch_linepll (
   // integrator nor the error changes between stage 1 and stage 3.
   assign integ_track = (integ_sum < -26'sd16777216) ? -25'sd16777216 : (integ_sum > 26'sd16777215) ? 25'sd16777215 : integ_sum[24:0];
 
-  // rate error of a jump, error * factor over two cycles
-  logic signed [33:0] rate_product;
-  logic signed [28:0] rate_partial;
+  // Rate error of a jump: the phase error less the residual of the last
+  // update, taken only within a quarter of a line (N << 8 in 1/1024 samples),
+  // since a larger one comes from a wrong edge; outside it the jump leaves
+  // the integrator as it is. The shift of ki above 10 is applied here, where
+  // the error is at most 19 bits.
+  logic signed [21:0] rate_raw;
+  logic signed [21:0] rate_limit;
+  logic               rate_in_range;
+  logic signed [25:0] rate_error;
 
-  assign rate_partial = error * $signed({1'b0, factor_digit});
+  assign rate_raw      = error - 22'(residual);
+  assign rate_limit    = standard_625 ? 22'sd442368 : 22'sd439296;
+  assign rate_in_range = (rate_raw <= rate_limit) && (rate_raw >= -rate_limit);
+
+  always_ff @(posedge rate_clk) begin
+    if (stage[0]) begin
+      rate_error <= rate_in_range ? 26'(rate_raw) <<< factor_shift : 26'sd0;
+    end
+  end
+
+  // rate error * factor over two cycles
+  logic signed [36:0] rate_product;
+  logic signed [32:0] rate_partial;
+
+  assign rate_partial = rate_error * $signed({1'b0, factor_digit});
 
   always_ff @(posedge rate_clk) begin
     if (stage[1]) begin
-      rate_product <= 34'(rate_partial);
+      rate_product <= 37'(rate_partial);
     end else if (stage[2]) begin
-      rate_product <= (rate_product <<< 6) + 34'(rate_partial);
+      rate_product <= (rate_product <<< 6) + 37'(rate_partial);
     end
   end
 
   // integrator
-  logic signed [34:0] integ_jump_sum;
+  logic signed [37:0] integ_jump_sum;
   logic signed [24:0] integ_jump;
 
-  assign integ_jump_sum = 35'(integ) + 35'(rate_product);
+  assign integ_jump_sum = 38'(integ) + 38'(rate_product);
 
   always_comb begin
-    if (factor_saturates) begin
-      integ_jump = error[21] ? -25'sd16777216 : 25'sd16777215;
-    end else if (integ_jump_sum < -35'sd16777216) begin
+    if (integ_jump_sum < -38'sd16777216) begin
       integ_jump = -25'sd16777216;
-    end else if (integ_jump_sum > 35'sd16777215) begin
+    end else if (integ_jump_sum > 38'sd16777215) begin
       integ_jump = 25'sd16777215;
     end else begin
       integ_jump = integ_jump_sum[24:0];
@@ -269,8 +309,10 @@ module ch_linepll (
     end
   end
 
-  // The error and the integrator are read until stage 3, so the next edge
-  // must not come before an edge has passed stage 3. Edges are a line apart.
+  // The error and the integrator are read until stage 3, and the residual
+  // written in stage 1 or with update_taken is read in stage 0 of the next
+  // edge, so the next edge must not come before an edge has passed stage 3.
+  // Edges are a line apart.
   property edge_spacing;
     @(posedge clk) disable iff (!rst_n) edge_valid |-> !(|stage[3:0]);
   endproperty

@@ -41,6 +41,7 @@ module ch_resampler (
   input  logic signed [23:0] update_mu_shift,
   input  logic        [22:0] update_step,
   output logic               update_taken,
+  output logic signed [13:0] update_mu_applied,
 
   // resampled video
   output logic               r_valid,
@@ -244,9 +245,13 @@ module ch_resampler (
   // phase at the end of a sample, with a tracking update applied
   logic [23:0]        mu_end;
   logic signed [24:0] mu_tracked;
+  logic [23:0]        mu_clipped;
+  logic signed [24:0] mu_moved;
 
   assign mu_end     = mu - ONE;
   assign mu_tracked = $signed({1'b0, mu_end}) + 25'(update_mu_shift);
+  assign mu_clipped = mu_tracked[24] ? 24'd0 : (mu_tracked > 25'sd8388607) ? 24'd8388607 : mu_tracked[23:0];
+  assign mu_moved   = $signed({1'b0, mu_clipped}) - $signed({1'b0, mu_end});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,6 +264,7 @@ module ch_resampler (
       vsync_pending   <= 1'b0;
       standard_sample <= 1'b0;
       update_taken    <= 1'b0;
+      update_mu_applied <= '0;
     end else begin
       standard_sample <= active_standard;
       update_taken    <= finish && apply_due;
@@ -272,7 +278,8 @@ module ch_resampler (
         busy <= 1'b0;
         slot <= 2'd0;
         if (apply_due && !update_jump) begin
-          mu <= mu_tracked[24] ? 24'd0 : (mu_tracked > 25'sd8388607) ? 24'd8388607 : mu_tracked[23:0];
+          mu                <= mu_clipped;
+          update_mu_applied <= 14'(mu_moved >>> 12);
         end else begin
           mu <= mu_end;
         end
