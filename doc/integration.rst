@@ -460,8 +460,9 @@ at any time relative to the clocks.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - two-register synchronizer
-     - a request sampled at the 3rd rising ``clk_reg`` edge or later,
-       counted in the same way
+     - a request sampled at the 4th rising ``clk_reg`` edge or later,
+       counted in the same way; the first transfer after the reset is
+       acknowledged one ``clk_reg`` cycle later than later ones
 
 The minimum lengths are counted in cycles of the running clock, as the
 gate-level reset check runs them, and cover the synchronizers and every
@@ -522,7 +523,8 @@ on them.
 The tester runs the chains as follows:
 
 #. ``test_mode`` is held at 1 for the whole test. It bypasses the reset
-   synchronizers and opens every clock gate.
+   synchronizers and opens the top's clock gates; the partitions' gates open
+   with ``scan_en``.
 #. ``clk_core`` and ``clk_reg`` carry the same 50 MHz tester clock (20 ns),
    with their edges aligned at the block's pins, as the shift timing assumes.
 #. ``rst_core_n`` and ``rst_reg_n`` are held high.

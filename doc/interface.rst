@@ -37,7 +37,9 @@ Each reset is released inside the block through a synchronizer. Counting the
 first rising ``clk_core`` edge at or after the rise of ``rst_core_n`` as edge
 1, the core leaves reset so that a stream sample whose valid is sampled high at
 edge 4 or later is accepted. Earlier samples are ignored. For ``clk_reg`` the
-same counting makes edge 3 the first at which a request can be sampled.
+same counting makes edge 4 the first at which a request is sampled, and the
+first transfer after the reset is acknowledged one ``clk_reg`` cycle later
+than later ones.
 
 Minimum reset lengths are 16 ``clk_core`` cycles for ``rst_core_n`` and 4
 ``clk_reg`` cycles for ``rst_reg_n``. These cover the synchronizers and every
@@ -274,7 +276,7 @@ Top registers
      - ``IRQ_MASK``
      - RW
      - 0
-     - 1 enables the ``IRQ_STATUS`` bit of the same position
+     - 1 enables the ``IRQ_STATUS`` bit of the same position; bits at positions that ``IRQ_STATUS`` does not name read as 0
    * - 0x0003
      - ``CORR_CTRL``
      - RW
@@ -393,7 +395,7 @@ equalizer size (see the design plan, "Equalizer").
      - ``LINE_STATE``
      - RO
      - 0
-     - bits 15:0 last line phase error e (low 16 bits), bits 26:16 line counter at the last edge
+     - bits 15:0 last line phase error e (low 16 bits), bits 26:16 the line counter lc with which e is formed; both fields change only at an edge seen with the loop enabled
    * - 0x00B
      - ``SOUND_FREQ``
      - RW
@@ -625,7 +627,9 @@ Requests that meet on one resource
    * - GCR arm while a capture is armed or capturing
      - restarts the capture: it waits again for the start field
    * - write of ``EQ_COEF``, ``ECHO_GAIN`` or ``ECHO_DELAY`` while video flows
-     - takes effect between two output samples; which sample is not specified. Each output uses the whole old or the whole new value of each register
+     - Each output uses the whole old or the whole new value of each register. Counting outputs from the first whose resampled sample comes in or after the cycle in which the partition acknowledges the write, an ``EQ_COEF`` value is used from output 1 (output 0 may already use it) and an ``ECHO_GAIN`` value from output 1 (up to two outputs before may already use it). An ``ECHO_DELAY`` value takes effect at a word boundary of the delay line, from output 2 at the earliest to output 9 at the latest while no other tap changes delay. Taps change delay one at a time, lowest tap first, and each change still in progress adds up to 9 outputs. A delay can therefore take effect after a gain written later (3 to 6 outputs after one written right after it). Firmware that moves a tap writes its ``ECHO_GAIN`` to 0, then its ``ECHO_DELAY``, and lets at least 10 outputs pass after the delay's acknowledge before it writes the new gain
+   * - write, while samples flow, of ``CARRIER_FREQ``, ``CARRIER_LOOP``, ``LINE_LOOP``, ``SOUND_FREQ``, ``PILOT_FREQ`` or ``AUDIO_CTRL``, or of ``GCR_LINE`` or the ``GCR_CTRL`` fields during a capture
+     - ``CARRIER_FREQ``, ``SOUND_FREQ`` and ``CARRIER_LOOP`` take effect whole, between two input samples: from the first sample that reaches the partition in or after the acknowledge cycle, and possibly from one up to 4, 8 and 6 ``clk_core`` cycles earlier. ``PILOT_FREQ`` takes effect whole, in the audio-rate sample in progress or the next. ``LINE_LOOP`` takes effect at an edge, whole for every edge whose sample leaves the resampler FIFO in or after the acknowledge cycle. For the edge in progress the enable, kp and ki's two uses may mix old and new values, and that edge's update is free. ``AUDIO_CTRL`` takes effect whole for every audio-rate sample that starts after the acknowledge. The sample in progress may mix its fields, and its result is free. ``GCR_LINE`` and the ``GCR_CTRL`` fields other than arm are read at every output and take effect together. During a capture a write of either leaves that capture's sums and the field at which it ends free, and a new arm starts it over
    * - write of ``AGC_CTRL`` or ``AGC_CLAMP`` while video flows
      - takes effect between two input samples, with every field of the register at once. The line in progress gives no loop correction
    * - write of ``CH_CTRL`` standard while video flows
@@ -650,7 +654,7 @@ Test ports
    * - ``test_mode``
      - in
      - 1
-     - 1 during scan test: bypasses the reset synchronizers and enables every clock gate
+     - 1 during scan test: bypasses the reset synchronizers and opens the top's clock gates; the partitions' gates open with ``scan_en``
    * - ``scan_in``
      - in
      - 10

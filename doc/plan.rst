@@ -1826,8 +1826,9 @@ while it acquires, or while noise moves it, stays in the FIFO. From reset on a
 clean signal the first edge only sets the phase and the backlog stays within a
 few samples. A start in the middle of a frame made 31 extra outputs in the
 front end's own runs, and a noisy input 259, both of which overflow at four
-cycles and drain at 27 MS/s. Dropped samples are not counted, so the samples
-after a drop are processed as the model processes the input without them.
+cycles and drain at 27 MS/s. A dropped sample is lost to the resampler,
+equalizer and GCR capture, which do not count it; the mixer, VSB filter, AGC,
+sync unit and audio have processed it.
 
 An entry holds the luma word, the edge and vsync flags, the standard and a
 change flag (16 bits). The line, frame count and field change only at an edge
@@ -1887,9 +1888,9 @@ filters and the rate accumulator, all reset to 0.
        b     = pphase >> 22
        pd    = (mpx * COS[b]) >> 11
        pilot loop: pint, pcorr[k] as the carrier loop with pd, pilot kp, ki, enable
-       pphase for k+1 = pphase + PILOT_FREQ + pcorr[k-1]
        b2    = (pphase >> 21) mod 1024
        diff  = sat((mpx * COS[b2]) >> 10, 16)
+       pphase for k+1 = pphase + PILOT_FREQ + pcorr[k-1]
        sum_f  = sum_f + (((mpx << 8) - sum_f) >> 5)               (24 bits)
        diff_f = diff_f + (((diff << 8) - diff_f) >> 5)
        racc = racc + 128
