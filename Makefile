@@ -118,13 +118,13 @@ $(B)/$(1)/groute.sum: FORCE $(B)/$(1)/cts.odb
 	$$(call stamp,$$@,$(B)/$(1)/cts.def $(LIB_TCL) flow/stages/groute.tcl $(wildcard flow/$(1)/*.tcl) \
 	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH) $(HOOKS))
 $(B)/$(1)/route.sum: FORCE $(B)/$(1)/groute.odb
-	$$(call stamp,$$@,$(B)/$(1)/groute.def $(B)/$(1)/groute.guide $(LIB_TCL) flow/stages/route.tcl \
+	$$(call stamp,$$@,$(B)/$(1)/groute.def $(B)/$(1)/groute.guide $(LIB_TCL) flow/stages/route.tcl $(wildcard flow/$(1)/*.tcl) \
 	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH) $(HOOKS))
 $(B)/$(1)/eco.sum: FORCE $(B)/$(1)/route.odb
-	$$(call stamp,$$@,$(B)/$(1)/route.def $(LIB_TCL) flow/stages/eco.tcl flow/$(1)/eco.tcl \
+	$$(call stamp,$$@,$(B)/$(1)/route.def $(LIB_TCL) flow/stages/eco.tcl $(wildcard flow/$(1)/*.tcl) \
 	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH) $(HOOKS))
 $(B)/$(1)/abstract.sum: FORCE $(B)/$(1)/eco.odb
-	$$(call stamp,$$@,$(B)/$(1)/eco.def $(B)/$(1)/eco.spef $(LIB_TCL) flow/stages/abstract.tcl \
+	$$(call stamp,$$@,$(B)/$(1)/eco.def $(B)/$(1)/eco.spef $(LIB_TCL) flow/stages/abstract.tcl $(wildcard flow/$(1)/*.tcl) \
 	  $(wildcard constraints/$(1)/*.sdc) $(SDC_COMMON) $(TECH))
 
 # final views for sign-off: the ECO's database, and the GDS with every

@@ -133,8 +133,9 @@ proc scan::is_scan_flop {inst} {
 }
 
 # Serpentine order in bands of band um, from the north edge down, so that
-# neighbours in a chain are neighbours on the die.
-proc scan::order {insts band} {
+# neighbours in a chain are neighbours on the die. With end_x the first band
+# runs in the direction that makes the last one end at the side of end_x.
+proc scan::order {insts band {end_x ""}} {
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
@@ -145,6 +146,12 @@ proc scan::order {insts band} {
     foreach k $keyed { dict lappend rows [lindex $k 0] $k }
     set ordered {}
     set flip 0
+    if {$end_x ne ""} {
+        set last [lindex [lsort -integer [dict keys $rows]] 0]
+        set xs [lmap k [dict get $rows $last] { lindex $k 1 }]
+        set west [expr {abs($end_x - [tcl::mathfunc::min {*}$xs]) < abs($end_x - [tcl::mathfunc::max {*}$xs])}]
+        set flip [expr {([dict size $rows] - 1 + $west) % 2}]
+    }
     foreach row [lsort -integer -decreasing [dict keys $rows]] {
         set in_row [lsort -real -index 1 [dict get $rows $row]]
         if {$flip} { set in_row [lreverse $in_row] }
@@ -159,8 +166,9 @@ proc scan::is_sync_first {inst} {
     return 0
 }
 
-# chains: number of chains; clock_order: clock ports in chain order (others after).
-proc scan_stitch {chains {clock_order {}} {band 40.0} {ports {}}} {
+# chains: number of chains; clock_order: clock ports in chain order (others after);
+# end_at_port: the last chain ends at the side of its scan_out port.
+proc scan_stitch {chains {clock_order {}} {band 40.0} {ports {}} {end_at_port 0}} {
     if {![llength $ports]} { for {set c 0} {$c < $chains} {incr c} { lappend ports $c } }
     set block [scan::block]
     set flops {}
@@ -176,9 +184,17 @@ proc scan_stitch {chains {clock_order {}} {band 40.0} {ports {}}} {
     foreach inst $flops { dict lappend groups [scan::clock_root $inst] $inst }
     set clocks $clock_order
     foreach c [lsort [dict keys $groups]] { if {$c ni $clocks} { lappend clocks $c } }
+    set end_x ""
+    if {$end_at_port} {
+        set bt [$block findBTerm "$scan::out_port\[[lindex $ports end]\]"]
+        if {$bt eq "NULL"} { error "scan: no port $scan::out_port\[[lindex $ports end]\]" }
+        set end_x [lindex [$bt getFirstPinLocation] 1]
+    }
+    set present [lmap c $clocks { expr {[dict exists $groups $c] ? $c : [continue]} }]
     set sequence {}
-    foreach c $clocks {
-        if {[dict exists $groups $c]} { lappend sequence {*}[scan::order [dict get $groups $c] $band] }
+    foreach c $present {
+        set x [expr {$c eq [lindex $present end] ? $end_x : ""}]
+        lappend sequence {*}[scan::order [dict get $groups $c] $band $x]
     }
     set total [llength $sequence]
     set per [expr {int(ceil($total / double($chains)))}]

@@ -57,6 +57,11 @@ set ::setup(scan_chains) 2
 # second, all clk_core, is chain 8. Chains 0 to 7 pass through the partitions.
 set ::setup(scan_clock_order) {clk_reg clk_core}
 set ::setup(scan_ports) {9 8}
+# Chain 8 ends in the south strip and its port is at the north-west corner.
+# The serpentine's last band ran west or east with the count of bands, and
+# ending at the south-east corner left 5 mm to the port, -0.41 ns at
+# placement; the last band now runs towards the port's side.
+set ::setup(scan_end_at_port) 1
 
 # ---- spare cells (the plan, Spare cells)
 # The grid takes the rows that no region fences, which leaves the north
@@ -85,6 +90,15 @@ set ::setup(pdn) {
     m5_width 1.4 m5_pitch 52.92 m5_offset 1.89
     rail_width 0.44
 }
+
+# ---- ECO stage
+# Flat timing holds the top's register paths to +0.20 ns. In a development
+# build of release 4.2 sign-off read the correlator's profile write data
+# (index_q to sram_wdata_q, behind a chain of four buf_1 repeaters) at
+# +0.156 ns, 0.195 ns below the flow's extraction after the ECO round
+# (+0.351 ns). So the top's ECO round repairs to 0.45 ns: the floor, that
+# difference and 0.06 ns for the spread between builds.
+set ::setup(eco_setup_target) 0.45
 
 # ---- hold margin on the output ports, in the flow alone
 # The top alone counts its port budgets from the mean clock arrival at its

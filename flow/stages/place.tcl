@@ -39,7 +39,8 @@ if {[info exists ::setup(spare_mix)]} {
 # 3. scan chains by location
 if {[info exists ::setup(scan_chains)] && $::setup(scan_chains) > 0} {
     scan_stitch $::setup(scan_chains) [expr {[info exists ::setup(scan_clock_order)] ? $::setup(scan_clock_order) : {}}] \
-        40.0 [expr {[info exists ::setup(scan_ports)] ? $::setup(scan_ports) : {}}]
+        40.0 [expr {[info exists ::setup(scan_ports)] ? $::setup(scan_ports) : {}}] \
+        [expr {[info exists ::setup(scan_end_at_port)] ? $::setup(scan_end_at_port) : 0}]
     scan_write_chains $::flow(out)/scan_chains.txt
     global_connect
     flow_hook new_cells
