@@ -43,6 +43,12 @@ files = ["tb/stream_store.sv", "tb/stream_source.sv", "tb/stream_check.sv", "tb/
          "tb/atvd_channel_tb.sv"]
 plusargs = ["+test=update_wait"]
 
+[[extra_bench]]
+top = "atvd_channel_tb"
+files = ["tb/stream_store.sv", "tb/stream_source.sv", "tb/stream_check.sv", "tb/channel_bench.sv",
+         "tb/atvd_channel_tb.sv"]
+plusargs = ["+test=loop_gains"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/atvd_channel/func.sdc"]

@@ -44,7 +44,7 @@ BENCH_TAPS         := 16 18 72
 # Partition runs beyond the twelve of its design entry. Sign-off takes them
 # as an extra bench of the same top in coverage and mutants only, so only
 # this target judges them.
-BENCH_EXTRA_channel := +test=gcr_first_read +test=vi_start_525 +test=vi_start_625 +test=gcr_cut +test=update_wait
+BENCH_EXTRA_channel := +test=gcr_first_read +test=vi_start_525 +test=vi_start_625 +test=gcr_cut +test=update_wait +test=loop_gains
 
 BENCH_VERILATOR = verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \

@@ -1183,6 +1183,46 @@ def channel_vi_start(standard, starts):
     return case
 
 
+# The line loop's rate step at other gains and at the edge of its window.
+# Each phase is a core reset apart. Lines 0.7% long with ki = 9 and ki = 12
+# give a second edge that jumps with a rate error in range, where ki = 9
+# reads the factor table at an index with bit 3 set and ki = 12 shifts the
+# factor of ki = 10. The 625 start inside the broad pulses makes the second
+# edge's rate error 431.5 samples, inside the quarter line of 625 (432) and
+# outside that of 525 (429).
+LOOP_GAINS = ((525, 9, 0.007, 100.0), (525, 12, 0.007, 100.0), (625, 6, 0.0, 3.75))
+LOOP_GAINS_LINES = 8
+LOOP_WINDOW = (429 << 10, 432 << 10)
+
+
+def channel_loop_gains():
+    """Rate steps of the line loop at ki 9 and 12, and one at the edge of
+    the 625 window, with the other registers as recommended."""
+    case = Case('channel', 'loop_gains', trace=True)
+    for number, (standard, ki, offset, start) in enumerate(LOOP_GAINS):
+        if number:
+            case.core_reset(delay=0)
+        carrier = line_rate_carrier(standard)
+        signal = synthesize(standard=standard, lines=LOOP_GAINS_LINES, start_line=start, carrier_offset_hz=carrier,
+                            line_rate_offset=offset, sound_db=None)
+        writes = signals.recommended_registers(standard, carrier_offset_hz=carrier)
+        writes.append((0, reg.LINE_LOOP, (1 << 16) | (ki << 8) | 2))
+        run_signal(case, [0], signal.words, writes, pace=PACE_27MHZ)
+        case.wait_out()
+        read_channel_state(case, 0)
+
+        # the second edge must jump with the rate error that the phase is for
+        errors = case.models[0].trace['e']
+        if len(errors) < 3 or abs(errors[1]) < 8 << 10:
+            raise ValueError('phase %d: the second edge no longer jumps (errors %s)' % (number, errors[:3]))
+        rate = errors[1] - (errors[0] & 1023)
+        if standard == 625 and not LOOP_WINDOW[0] < abs(rate) <= LOOP_WINDOW[1]:
+            raise ValueError('phase %d: rate error %.2f samples, outside the window' % (number, rate / 1024))
+        if standard == 525 and abs(rate) > 16 << 10:
+            raise ValueError('phase %d: rate error %.2f samples, not one of a long line' % (number, rate / 1024))
+    return case
+
+
 # A GCR capture whose line is cut short. Line 15 is captured from sample 677
 # (N - 1,039), the largest first sample allowed. Ten samples of carrier at the
 # sync-tip amplitude, 1,600 samples after the edge of line 15 in the first
@@ -2241,6 +2281,7 @@ CASES = {
     'channel_vi_start_625': lambda: channel_vi_start(625, VI_STARTS_625),
     'channel_gcr_cut': channel_gcr_cut,
     'channel_update_wait': channel_update_wait,
+    'channel_loop_gains': channel_loop_gains,
     'channel_taps16': lambda: channel_taps(16),
     'channel_taps18': lambda: channel_taps(18),
     'channel_taps72': lambda: channel_taps(72),
