@@ -18,6 +18,19 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
+Release 4.2
+-----------
+
+Release 4.2 keeps release 4.1's pins, port budgets, resets, scan ports,
+SRAMs, outline and clocking. Two functions change, as "MAPOCHO-ATVD
+interface" gives them. The line loop now locks from a start inside the
+vertical interval, so video from such a start differs from release 4.1's
+after the first lines. A GCR capture whose field misses some of its sums
+starts again at the next start field instead of reporting done, so on a
+noisy signal firmware may wait 8 fields longer for done. The partitions'
+chains hold 2,124 flops each, the top's chain 8 runs in another order, and
+every view is rebuilt.
+
 Release 4.1
 -----------
 
@@ -484,7 +497,7 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit 39307aa (run R029), as the flow stitched them. The spare flops are
+commit 7b83327 (run R037), as the flow stitched them. The spare flops are
 on them.
 
 .. list-table::
@@ -496,19 +509,19 @@ on them.
      - Clock
    * - 0 and 1
      - ``u_channel0``
-     - 2,076 and 2,075
+     - 2,124 and 2,124
      - ``clk_core``
    * - 2 and 3
      - ``u_channel1``
-     - 2,076 and 2,075
+     - 2,124 and 2,124
      - ``clk_core``
    * - 4 and 5
      - ``u_channel2``
-     - 2,076 and 2,075
+     - 2,124 and 2,124
      - ``clk_core``
    * - 6 and 7
      - ``u_channel3``
-     - 2,076 and 2,075
+     - 2,124 and 2,124
      - ``clk_core``
    * - 8
      - top
@@ -528,12 +541,12 @@ The tester runs the chains as follows:
 #. ``clk_core`` and ``clk_reg`` carry the same 50 MHz tester clock (20 ns),
    with their edges aligned at the block's pins, as the shift timing assumes.
 #. ``rst_core_n`` and ``rst_reg_n`` are held high.
-#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,076
-   shift cycles, 41.52 us at 50 MHz.
+#. ``scan_en`` is 1 while the chains shift. The longest chain needs 2,124
+   shift cycles, 42.48 us at 50 MHz.
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit 39307aa (run R029). Capture was not simulated, and the project has no test
+commit 7b83327 (run R037). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits

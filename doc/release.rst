@@ -4,18 +4,76 @@ MAPOCHO-ATVD release notes
 Release 4.1
 -----------
 
-Release 4.1 keeps release 4.0's function, pins, outline and 140 MHz grade,
-and makes its falling-edge SRAM clocking sound for chip integration. The
-block asks of ``clk_core`` that each phase lasts at least 45% of the
-period, and every path between opposite edges is timed with that short
-phase at every stage, synthesis and flat timing included. Each SRAM's clock
-inverter is a cell of the clock inverter list, and the layout check walks
-every clock path. No SRAM port is accessed in two consecutive cycles: the
-correlator writes a batch's results one every other cycle (21,223 cycles a
-run), and the GCR refuses a sum read in the first cycle of done. The
-equalizer keeps each tap's next word as a register, which takes the
-nearest opposite-edge path off its floor (run R034). The README gives the
-release run and its figures.
+Release 4.1 is commit a088efa; later commits change documents and records.
+It keeps release 4.0's function, pins, outline and 140 MHz grade
+(``clk_core`` at 7.142 ns), and makes the SRAMs' falling-edge clock sound
+for chip integration. One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+from a clean checkout with an empty build folder built both levels from RTL
+and signed them off at 7.142 ns (run R035, 53 min on 15 cores).
+
+The block now asks of ``clk_core`` at its pin that each phase lasts at
+least 45% of the period (3.214 ns at 140 MHz, 3.461 ns at the
+specification's 130 MHz, 9.0 ns of the 20 ns shift clock), because the
+macros sample on the falling edge. Every path between opposite edges is
+timed with that short phase: the constraints of both levels add 5% of the
+period to its setup uncertainty (0.587 ns in ``func``), synthesis sets its
+own edge figure with its margin, and flat timing stops without it. On
+release 4.0's layout that allowance left the equalizer's reads into the
+delay line at +0.105 ns, under the flat floor; each tap now keeps its next
+word as a register, and the nearest macro input stands at +0.425 ns flat
+(R034, R035). Each macro's clock inverter is ``sg13g2_inv_2`` of the clock
+inverter list, in one module beside the clock gate, and the layout check
+walks every clock path of both levels: it fails on release 4.0's
+``sg13g2_inv_1`` cells and passes on release 4.1. No port of any SRAM is
+accessed in two consecutive cycles, which the wrappers assert in every
+simulation. The correlator writes a batch's results one every other cycle
+(21,223 cycles a run, was 20,199), and the GCR refuses a sum read in the
+first cycle of done, right after its last write-back, so the profile
+macros' write cycle no longer rests on the kit's notes (DR-74 closed).
+
+Each RTL change was shown against release 4.0's unit (commit 8e86598): the
+equalizer and the partition by their harnesses, the correlator by a paced
+harness that reads each unit's answers after its own done, and the GCR by
+the partition's new run ``gcr_first_read``, which fails on release 4.0's
+RTL ("MAPOCHO-ATVD verification beyond sign-off", section "Units against release 4.0"). The command's
+mutant check ran at both levels on both RTL commits, at its bars with
+release 4.0's survivors. The review rows DC-1 to DC-4 give each fault that
+the plan's reading found and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict of the sign-off command (R035)
+   * - ``atvd_channel``
+     - SIGNOFF PASS: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   * - ``mapocho_atvd``
+     - SIGNOFF PASS: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Every own check passes but the two capacitance rows: flat timing +0.364 ns
+setup and +0.125 ns hold with the allowance in (release 4.0: +0.314 and
++0.131 ns without it), port skew 81 ps, both WNS correlation rows (+37 and
++32 ps), scan shift through all ten chains, the clock-path item, the
+four-state reset check, equivalence in two steps, the floorplan and scan
+targets and the views' check. R035 has the worst paths, the opposite-edge
+paths and the before-and-after table against release 4.0.
+Both levels were run again without ``--record`` and passed again (29 and
+30 passed, record among them).
+
+Release 4.1 is not signed off in the specification's sense: the two
+capacitance rows stay open in tb/pending (53.9% and 52.2% of long nets
+within 10%, against 90%). Also listed: the command's bench check runs the
+design's twelve partition runs and not the extra bench with
+``gcr_first_read``, which its coverage and mutant checks and make bench
+run; the VSB's proof against release 3.0 is not decided in the sense that
+counts, and its harness stands; mutant survivors as in release 4.0
+(tests/README.rst, "Surviving mutants"); release 3.0's listed miss, its
+partition harness against release 2.4 differing in 62 of 89,658 video
+samples after writes while video flows (allowed by the interface), to
+which releases 4.0 and 4.1 add no difference; the AGC's echo rule against
+the GCR's own side lobes (DR-29); and no fix built in the spare blocks
+(DR-53). The held four-state reset bench has its clocks written in and
+runs at the 130 MHz ratio; it counts cycles and simulates no delays.
 
 Release 4.0
 -----------

@@ -281,6 +281,11 @@ regenerated from the changed model, and every run of both benches passes.
        settles
      - the partition's ``update_wait`` run
      - pass
+   * - rate factor at ki 9 and 12, and the 625 quarter-line window
+     - the partition's ``loop_gains`` run
+     - pass; fails with bit 3 of the factor table's index stuck at 0 and
+       with the 525 window on a 625 signal, the two mutants that the
+       command's draw left alive without it
    * - capture restarts after a field without all its sums
      - the partition's ``gcr_cut`` run, a two-field and a one-field
        capture with a dip that cuts line 15 at sum 930

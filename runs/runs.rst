@@ -757,6 +757,61 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 28,235
      - 466,747
+   * - R036
+     - ae7d79f
+     - atvd_channel, line loop and GCR mended
+     - GDS (ECO stage)
+     - +0.352
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 36,198
+     - 571,569
+   * - R036
+     - ae7d79f
+     - mapocho_atvd, same RTL; place WNS -0.409 (chain 8's end)
+     - GDS (ECO stage)
+     - +0.812
+     - 0
+     - +0.142
+     - none
+     - 0
+     - 27,105
+     - 456,726
+   * - R036
+     - 744f060
+     - mapocho_atvd, chain 8 at its port's side, ECO target 0.45 ns
+     - GDS (ECO stage); sign-off slack check +0.482
+     - +0.563
+     - 0
+     - +0.138
+     - none
+     - 0
+     - 28,098
+     - 467,308
+   * - R037
+     - 7b83327
+     - atvd_channel, release 4.2
+     - GDS, SIGNOFF PASS
+     - +0.356
+     - 0
+     - +0.146
+     - none
+     - 0
+     - 36,198
+     - 571,569
+   * - R037
+     - 7b83327
+     - mapocho_atvd, release 4.2
+     - GDS, SIGNOFF PASS
+     - +0.482
+     - 0
+     - +0.160
+     - none
+     - 0
+     - 28,098
+     - 467,308
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -787,10 +842,13 @@ signoff from a clean checkout), R030 (the path study of release 3.0 at 130
 and 140 MHz), R031 (the 140 MHz grade's RTL and flow steps), R032 (the
 first release run of 4.0, one own check failed), R033 (release 4.0: make
 signoff from a clean checkout), R034 (release 4.1's steps: the duty-cycle
-allowance, the SRAM clock cell and access rule, the development build) and
-R035 (release 4.1: make signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018,
-R020, R021, R023, R026, R029, R032, R033 and R035 timing is sign-off's, after extraction, and
-so are the rows marked so. R006 to R008, R012, R013, R024, R025, R028, R030, R031 and R034
+allowance, the SRAM clock cell and access rule, the development build),
+R035 (release 4.1: make signoff from a clean checkout), R036 (release 4.2's
+steps: the line loop and GCR in the model, the development builds, the top's
+chain 8 and ECO target, and the first release run's mutant miss) and R037
+(release 4.2: make signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018,
+R020, R021, R023, R026, R029, R032, R033, R035 and R037 timing is sign-off's, after extraction, and
+so are the rows marked so. R006 to R008, R012, R013, R024, R025, R028, R030, R031, R034 and R036
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
 stage's setup in brackets.
