@@ -596,8 +596,7 @@ Known limits
   clocks the macros on the falling edge and times the cycle and a half that
   a read has; release 4.1 also times it, and the macros' inputs, with the
   short phase of a 45% duty cycle.
-- The worst port register lies 229 ps from the mean at the slow corner
-  across both levels, against 500 ps; the south strip's sections were
-  designed for 400 ps or less (run records R013 and R018).
+- The worst port register lies 132 ps from the mean at the slow corner
+  across both levels (R037), against 500 ps.
 
 .. include:: integration_figures.rst
