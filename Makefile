@@ -237,10 +237,10 @@ CLOCK_ARGS_atvd_channel = --level atvd_channel --netlist $(B)/atvd_channel/final
 CLOCK_ARGS_mapocho_atvd = --level mapocho_atvd --netlist $(B)/mapocho_atvd/final.v --tech $(TECH) --ports clk_core clk_reg \
                           --liberty $(B)/atvd_channel/abstract/atvd_channel_typ.lib
 # The partition's placed utilization window (design plan, "Partition
-# outline"): the outline stays release 4.0's, and the line loop's residual
-# and the capture's sum counter of release 4.2 place at about 63%.
-PLACED_UTILIZATION_MIN = 0.625
-PLACED_UTILIZATION_MAX = 0.635
+# outline"): the specification's 62% at RTL freeze, with the outline sized
+# to place in the half point below it.
+PLACED_UTILIZATION_MIN = 0.615
+PLACED_UTILIZATION_MAX = 0.620
 layout-checks: period-check
 	python3 scripts/check_figures.py atvd_channel place --setup-floor $(PLACE_SETUP_FLOOR)
 	python3 scripts/check_figures.py mapocho_atvd place --setup-floor $(PLACE_SETUP_FLOOR)

@@ -18,6 +18,18 @@ the figures quoted in the text are taken from the same tables. Figures that
 rest on the partition's abstract timing model or on the typical corner alone
 are marked as estimates.
 
+Release 4.3
+-----------
+
+Release 4.3 keeps release 4.2's RTL, function, pins and pin order on the
+south and west edges, port budgets, resets, scan ports, SRAMs, clocking and
+die (3,200 x 1,990 um). Its partitions are sized at the specification's 62%
+utilization for release 4.2's RTL: 771.42 x 1,583 um (were 760.38), with
+17.70 um channels (were 32.58). The 16 north pins that follow the
+partitions' scan and test pins (``scan_in``, ``scan_out``, ``scan_en``,
+``test_mode``) move by up to 22 um, each partition has 15 VDD and 16 VSS
+TopMetal1 straps (were 15 of each), and every view is rebuilt.
+
 Release 4.2
 -----------
 
@@ -144,8 +156,8 @@ built at commit 39307aa (run R029), in the block's own coordinates.
      - 30.24, 30.24
      - 3,139.68 x 79.38
    * - ``u_channel0`` to ``u_channel3``, R0
-     - 30.24, 823.20, 1,616.16 and 2,409.12 at y 128.52
-     - 760.38 x 1,583 each, 32.58 apart
+     - 30.24, 819.36, 1,608.48 and 2,397.60 at y 128.52
+     - 771.42 x 1,583 each, 17.70 apart
    * - north strip (top logic, register port)
      - 30.24, 1,719.90
      - 3,139.68 x 238.14

@@ -693,7 +693,7 @@ Floorplan
    * - South I/O strip
      - 3,139.68 x 79.38 (21 rows), port registers, their reset retiming register, the ``clk_core`` reset synchronizer and repeaters
    * - Partition row
-     - four partitions of 760.38 x 1,583 with 32.58 um channels, 18.90 um above the south strip
+     - four partitions of 771.42 x 1,583 with 17.70 um channels, 18.90 um above the south strip
    * - North strip
      - 3,139.68 x 238.14 (63 rows), top logic and the two profile SRAMs
    * - Margins
@@ -701,12 +701,12 @@ Floorplan
 
 The die keeps release 3.0's 3,200 x 1,990 um, and its core is the box from
 (30.24, 30.24) to (3,169.92, 1,958.04) um, 510 rows of 6,541 sites.
-Release 4.0's partitions are 2.88 um wider (see Partition outline), 11.52 um
-for the four. The three channels give back 7.02 um of it (2.34 um each) and
-the room that release 3.0 left at the core's east end the other 4.50 um.
-The partitions stand at a step of 792.96 um (1,652 tracks of 0.48 um), at x
-= 30.24, 823.20, 1,616.16 and 2,409.12 um and y = 128.52 um, with channels
-of 32.58 um, and the last one ends 0.42 um inside the core's east edge. The
+The partitions are 771.42 um wide (see Partition outline) and stand at a
+step of 789.12 um (1,644 tracks of 0.48 um), at x = 30.24, 819.36,
+1,608.48 and 2,397.60 um and y = 128.52 um, with channels of 17.70 um, and
+the last one ends 0.90 um inside the core's east edge. The channels are
+for routing only and hold no cells; the partitions' pins are on their
+south and north edges, so no pin faces a channel. The
 height is 2 x 30 + 79.38 + 18.90 + 1,583 + 8.38 + 238.14 = 1,987.8 um, with
 the north strip on the core's top 63 rows, rounded to 1,990. Release 2.4's die was 3,300 x 2,121 um (6.9993 mm2, ratio 1.56), set
 by partitions of 783 x 1,714 um. Release 3.0's partitions hold 13.8% less
@@ -775,31 +775,23 @@ Partition outline
 
 A partition's SRAMs take 0.150 mm2 (two-port, 685.49 x 219.77) plus 2 x
 0.080 mm2 (single-port, 416.64 x 191.34), 0.310 mm2 in all. The outline is
-fixed at each RTL freeze from the measured placed standard-cell area at 62%.
+fixed at each RTL freeze from the measured placed standard-cell area at 62%,
+the specification's utilization at RTL freeze. Utilization here is the
+floorplan check's: its count of the placed cells' area over the core's rows
+less the SRAMs' footprints and halos. The check holds the placement to the
+window of 61.5% to 62.0% in CI, and the outline aims at its middle, since
+the placement takes some of any room it gets and outlines a few sites apart
+place differently by up to about 0.3%.
 
-At the freeze of release 3.0 the placed partition held about 533,600 um2
-(scan flops, shared ties and placement repair in; run R027 gives release
-2.4's 618,979 um2 by unit and kind), and the outline 757.5 x 1,583 um put
-it at 61.76%, in the middle of the window of 61.5% to 62.0%.
-
-At the freeze of release 4.0 the 140 MHz grade's RTL places 536,752 um2 in
-that outline (62.12%), and 537,262 um2 in one three sites wider (62.02%),
-since the placement takes some of any room it gets. The outline is
-therefore centred again, near 61.8%: about 869,000 um2 beside the SRAMs, a
-core of 1.179 mm2. The core keeps its 415 rows (1,568.7 um), taller than
-the SRAM column's 1,542.8 um, and grows by six sites to 751.68 um, so the
-outline is 760.38 x 1,583 um, where the placement holds 536,449 um2
-(61.76%, run R031). Utilization here is the floorplan check's: its count of
-the placed cells' area over the core's rows less the SRAMs' footprints and
-halos. The die and the top's strips stay as they were, and the
-three channels give up 2.34 um each.
-
-Release 4.2 keeps that outline. Its line loop's residual and its capture's
-sum counter add 72 registers and about 10,500 um2 of placed cells, so the
-placement holds about 547,600 um2 (63.0%), and the window moves to 62.5% to
-63.5%. The routed partition stays under its bound of 68%, and growing the
-outline would move every partition and channel of the top. The floorplan
-check holds the placement to the window in CI.
+At the freeze of release 4.2 the placed partition holds about 547,000 um2
+(scan flops, shared ties, spares and placement repair in; 546,982 to 547,564
+um2 in outlines 23 to 38 sites wider than release 4.0's, run R038). At
+61.75% that needs about 886,000 um2 beside the SRAMs. The core keeps its 415
+rows (1,568.7 um), taller than the SRAM column's 1,542.8 um, and is 1,589
+sites (762.72 um) wide, so the outline is 771.42 x 1,583 um, where the
+placement holds 547,564 um2 (61.81%, run R038). The routed partition stays
+under its bound of 68%. The die and the top's strips stay as they were,
+and the three channels give the width back (section Floorplan).
 
 Power and layers
 ----------------
@@ -814,8 +806,8 @@ in the partition and 1.5% at the top, because the drops of the two levels add.
 TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them
 for over 50 um (the kit's rule TM2.bR).
 
-The grids keep their pitches in the new outline. The partition has 15
-TopMetal1 straps of each net across its 760.38 um (50 um pitch) and Metal5
+The grids keep their pitches in the new outline. The partition has 15 VDD
+and 16 VSS TopMetal1 straps across its 771.42 um (50 um pitch) and Metal5
 straps every 52.92 um up its 1,583 um. The top's TopMetal2 straps stay 10 um
 wide every 100 um, VSS at y = 40 and VDD at y = 90 um and then every 100 um,
 so the 1,990 um die holds 20 VSS straps (up to y = 1,940 um) and 19 VDD
@@ -967,15 +959,13 @@ open. Spares used by a fix keep their names, since a name is in no mask.
 Density and places
 ^^^^^^^^^^^^^^^^^^
 
-The partition's placement is held to 62.5% to 63.5% (section Partition
+The partition's placement is held to 61.5% to 62.0% (section Partition
 outline). The grid's rule is one cluster a tile of about 258 x 425 um over
 the partition's rows, none on the SRAM column, and two AGC blocks. Release
-2.4's spares (4,968 um2) were placed at 61.6% to 61.9% over five of the
-placer's seeds (run R026). The outline of release 3.0 gives the same 3 x 4
-tiles, 249.6 x 392.2 um in release 3.0 and 250.56 x 392.2 um in release
-4.0's outline, of which the four on the SRAM column have no room, so the
-count stays at 8 clusters and 2 blocks. They are 0.93% of release 4.0's
-536,449 um2 placed (0.80% in release 2.4), and the placement holds 61.76%.
+4.2's outline gives 3 x 4 tiles of 254.2 x 392.2 um, of which the four on
+the SRAM column have no room, so the count is 8 clusters and 2 blocks.
+They are 0.91% of the 547,564 um2 placed (run R038), and the placement
+holds 61.81%.
 
 .. list-table:: Spares by level
    :header-rows: 1

@@ -307,9 +307,9 @@ anything that cannot be read fails.
    * - Target
      - Limit
    * - partition utilization (cells over the core less the SRAMs)
-     - 63% placed (62.5% to 63.5%), 68% routed
+     - 62% placed (61.5% to 62.0%), 68% routed
    * - channels between partitions and to the top's SRAMs
-     - at least 34.5 um (34.92 drawn)
+     - at least 17.2 um (17.70 drawn)
    * - clock arrival at port registers across the four partitions and the
        top, flat
      - within 500 ps of the mean, as sign-off's rule at a level with macros,

@@ -22,7 +22,7 @@ PHYSICAL = re.compile(r"^sg13g2_(fill|decap|tielo|tiehi|antennanp)")
 LATCH = re.compile(r"^sg13g2_dl")
 
 # partition width of the plan (section Partition outline), um
-PLAN_WIDTH = 760.38
+PLAN_WIDTH = 771.42
 
 # die of release 2.4 (um), which every later outline must undercut
 RELEASE_24_DIE = (3300.0, 2121.0)

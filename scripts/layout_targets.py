@@ -17,15 +17,16 @@ TARGETS = ("utilization", "channels", "port-skew", "clock-slew", "tm2-spacing", 
 
 # The partition's placed utilization that the plan gives, and the most that the
 # routed partition may reach.
-PLANNED_UTILIZATION = 63.0
+PLANNED_UTILIZATION = 62.0
 ROUTED_UTILIZATION = 68.0
 
 # The plan's channels between the partitions and to the top's SRAMs, and the
 # least that passes, which leaves room for the rounding of each partition's
-# place to the 0.48 um track grid. Release 4.0's wider partitions narrow the
-# channels from 34.98 to 32.58 um in the same die (the plan, Floorplan).
-PLANNED_CHANNEL = 32.58
-LEAST_CHANNEL = 32.1
+# place to the 0.48 um track grid. Release 4.2's outline, sized at 62% at its
+# RTL freeze, narrows the channels to 17.70 um in the same die (the plan,
+# Floorplan).
+PLANNED_CHANNEL = 17.70
+LEAST_CHANNEL = 17.2
 
 # The kit's rule TM2.bR (SG13G2 Layout Rules, section 5.25, TopMetal2): a
 # TopMetal2 line wider than 5 um keeps 5 um to a line that runs beside it for

@@ -2,15 +2,15 @@
 
 set ::setup(level) partition
 
-# ---- outline (fixed at the RTL freeze from the measured area)
-# At the freeze of release 4.0 (140 MHz) the placed partition holds 536,752
-# um2 of standard cells in release 3.0's outline (62.12%), and 537,262 in one
-# three sites wider (62.02%): the placement takes some of any room it gets.
-# Centred in the window, at about 61.8%, that needs some 869,000 um2 beside
-# the SRAMs' 310,090. The SRAM column (1,542.8 um) keeps the 415 rows
-# (1,568.7 um of core), so the core grows by six sites to 751.68 um: a die of
-# 760.38 x 1,583 um.
-set ::setup(die) {0 0 760.38 1583}
+# ---- outline (fixed at the RTL freeze from the measured area at 62%)
+# At the freeze of release 4.2 the placed partition holds about 547,000 um2
+# of standard cells (546,982 to 547,399 in outlines 26, 32 and 38 sites
+# wider than release 4.0's). At 61.75%, the middle of the floorplan check's
+# window of 61.5% to 62.0%, that needs some 886,000 um2 beside the SRAMs'
+# 310,090. The SRAM column (1,542.8 um) keeps the 415 rows (1,568.7 um of
+# core), so the core grows by 23 sites to 762.72 um: a die of
+# 771.42 x 1,583 um.
+set ::setup(die) {0 0 771.42 1583}
 # Core margin: no ring in a partition (its grid is straps only), so a few um
 # for the pins' keep-out and the outer rails' vias. Rows snap to 3.78 um.
 set ::setup(core_space) 4.0

@@ -4,7 +4,7 @@ set ::setup(level) top
 set ::setup(partitions) {atvd_channel}
 
 # ---- outline
-# Width 2 x 30 + 4 x 760.38 + 3 x 32.58 = 3,199.26 um, rounded to 3,200. Height
+# Width 2 x 30 + 4 x 771.42 + 3 x 17.70 = 3,198.78 um, rounded to 3,200. Height
 # 2 x 30 + 79.38 (south strip) + 18.90 + 1,583 (partitions) + about 10 +
 # 238.14 (north strip) = 1,989.4 um, rounded to 1,990. 6.368 mm2 at 1.61:1.
 # The 30 um margin keeps the pins' and supply straps' ends clear of the core.
@@ -19,10 +19,10 @@ set ::setup(south_rows) 21
 set ::setup(north_rows) 63
 set ::setup(south_gap_rows) 5
 # At most 35 um between partitions. Each partition's x is rounded down to the
-# 0.48 um Metal4 track pitch so that its south and north pins stay on track,
-# which makes each channel 32.58 um: four partitions of 760.38 um then end
-# 0.5 um inside the core's east edge.
-set ::setup(channel_width) 32.7
+# 0.48 um Metal4 track pitch so that its south and north pins stay on track:
+# a step of 789.12 um (1,644 tracks), which makes each channel 17.70 um, and
+# four partitions of 771.42 um then end 0.90 um inside the core's east edge.
+set ::setup(channel_width) 17.75
 
 # ---- south strip: the stream port registers and their repeaters, their
 # reset retiming register, and the clk_core reset synchronizer, which stands
