@@ -509,7 +509,7 @@ Scan
 ----
 
 The block has ten scan chains. The lengths are those of the layouts of
-commit 7b83327 (run R037), as the flow stitched them. The spare flops are
+commit 3018843 (run R039), as the flow stitched them. The spare flops are
 on them.
 
 .. list-table::
@@ -558,7 +558,7 @@ The tester runs the chains as follows:
 #. ``scan_en`` goes to 0 for the capture cycles.
 
 Shift through all ten chains was simulated at gate level on the netlists of
-commit 7b83327 (run R037). Capture was not simulated, and the project has no test
+commit 3018843 (run R039). Capture was not simulated, and the project has no test
 patterns.
 
 Known limits
@@ -608,7 +608,7 @@ Known limits
   clocks the macros on the falling edge and times the cycle and a half that
   a read has; release 4.1 also times it, and the macros' inputs, with the
   short phase of a 45% duty cycle.
-- The worst port register lies 132 ps from the mean at the slow corner
-  across both levels (R037), against 500 ps.
+- The worst port register lies 78 ps from the mean at the slow corner
+  across both levels (R039), against 500 ps.
 
 .. include:: integration_figures.rst

@@ -722,11 +722,11 @@ area (about 588,000 um2). The top still places at its density of 0.70,
 routes with no overflow and no router violations and meets setup by 0.36 ns
 at global routing (development build of 25db7e1, run R028), so the strip
 keeps its 63 rows; at 62 rows it would hold about 8,700 um2 less beside
-the SRAMs. At the 140 MHz grade, with the 760.38 um partitions and 32.58 um
-channels, the top places 407,473 um2, its global route leaves 513 gcell
-edges over their adjusted capacity, all with free tracks (release 3.0:
-429), all but one in the north strip beside the profile SRAMs and none in
-the channels, and detailed routing ends with no violations. Its setup slack at sign-off is +0.603 ns (run R031).
+the SRAMs. With release 4.3's 771.42 um partitions and 17.70 um channels
+the top places 412,272 um2, its global route leaves 440 gcell edges over
+their adjusted capacity (release 4.2: 754), all but 11 in the north strip
+and the gap under it and one of them at the north end of a channel, and
+detailed routing ends with no violations (run R038).
 
 The south edge holds three pin groups in the neighbours' bit-interleaved order
 (bit b of channels 0, 1, 2 and 3 side by side). The video group faces the

@@ -1,6 +1,95 @@
 MAPOCHO-ATVD release notes
 ==========================
 
+Release 4.2
+-----------
+
+Release 4.2 is commit 7b83327; later commits change documents and records.
+It keeps release 4.1's pins, outline, clocking and 140 MHz grade
+(``clk_core`` at 7.142 ns) and mends two faults of the processing
+definition, which the reference model and the RTL had followed bit for bit
+(design review, DC-5 and DC-6). One ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder
+built both levels from RTL and signed them off at 7.142 ns (run R037,
+77 min on 15 cores). It is a new layout of both levels, with no ECO
+on an earlier one.
+
+The line loop now locks from a start inside the vertical interval. A later
+jump used to take its whole phase error as a rate error, so a first edge
+taken at a mid-line equalizing or broad pulse, or phase that tracking had
+left, made every jump overshoot, and most such starts ended in a cycle of
+lines of 1,716, 1,716, 1,724 and 3,423 outputs. A jump's rate error is now
+the phase error less what the last update left of it (the fraction after a
+jump, the error less the clipped phase step after a track, which the
+resampler returns to the loop), and it counts only within a quarter of a
+line. The loop's latency is unchanged. From every start of the model's
+grids over both fields' vertical intervals in both standards, hsync comes
+every N outputs from the 11th hsync on (R036).
+
+A GCR capture now reports done only when each of its 1,024 sums holds
+exactly one sample of each programmed field. A field that does not give all
+its sums in order, because a noise dip late in the line was taken for the
+next edge or the loop jumped inside the window, sends the capture back to
+armed, and it starts again at the next start field.
+
+The partition's new runs ``vi_start_525`` and ``vi_start_625`` (ten starts
+in both fields' vertical intervals) and ``gcr_cut`` (a two-field and a
+one-field capture with such a dip) fail on release 4.1's RTL and pass on
+this one ("MAPOCHO-ATVD verification beyond sign-off", section "Units
+against release 4.1"). Every case was regenerated from the mended model,
+and every run of both benches passes. Release 4.2 kept release 4.0's
+outline, where its RTL freeze placed at 63.04% of the core beside the
+SRAMs, over the specification's 62% at RTL freeze: a miss, passed by a
+floorplan check whose window had been moved to 62.5% to 63.5%. Release 4.3
+sizes the outline at 62% for the same RTL. In the top's flow chain 8 now ends
+at its port's side, and its ECO round repairs to 0.45 ns (R036). The first
+release run, of 744f060, failed the partition's mutant check with 25 of 30
+caught: two mutants of the new rate step survived, because every run used
+ki 6 and no rate error near a quarter line. The partition's ``loop_gains``
+run catches both, and the release run is of the commit that adds it. The
+command's mutant check now gives 90% and 95% at the partition and 86.7%
+and 85% at the top (release 4.1: 90% and 90%), where a new survivor in
+control logic fails ``loop_gains`` when written into the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict of the sign-off command (R037)
+   * - ``atvd_channel``
+     - SIGNOFF PASS: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   * - ``mapocho_atvd``
+     - SIGNOFF PASS: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Every own check passes but the two capacitance rows: flat timing +0.347 ns
+setup and +0.132 ns hold (release 4.1: +0.364 and +0.125 ns), the nearest
+macro input at +0.475 ns with the duty-cycle allowance, port skew 132 ps,
+both WNS correlation rows (+31 and -107 ps, within the 150 ps bound), scan shift through all ten
+chains, the clock-path item, the four-state reset check, equivalence in two
+steps, the floorplan and scan targets and the views' check. R037 has the
+worst paths and the before-and-after table against release 4.1.
+Both levels were run again without ``--record`` and passed again (29 and
+30 passed, record among them).
+
+Release 4.2 is not signed off in the specification's sense: the two
+capacitance rows stay open in tb/pending (54.4% and 51.9% of long
+nets within 10%, against 90%), and its partition utilization at RTL freeze
+was 63.04% against 62%. Also listed: the command's bench check runs the
+design's twelve partition runs and not the extra bench, whose six runs
+(``gcr_first_read``, ``vi_start_525``, ``vi_start_625``, ``gcr_cut``,
+``update_wait``, ``loop_gains``) its coverage and mutant checks and make
+bench run; the VSB's proof against release 3.0 is not decided in the sense
+that counts, and its harness stands; mutant survivors as listed in the testbench
+README, section "Surviving mutants"; release 3.0's listed miss, its
+partition harness against release 2.4 differing in 62 of 89,658 video
+samples after writes while video flows (allowed by the interface); the
+AGC's echo rule against the GCR's own side lobes (DR-29); and no fix built
+in the spare blocks (DR-53). The held four-state reset bench has its clocks
+written in and runs at the 130 MHz ratio; it counts cycles and simulates
+no delays. The partition harnesses against release 4.0 and earlier were
+not run on this RTL, whose video differs from theirs by design after any
+later jump of the line loop.
+
 Release 4.1
 -----------
 

@@ -812,6 +812,50 @@ before the clock tree. Area is standard-cell area without the SRAMs.
      - 0
      - 28,098
      - 467,308
+   * - R038
+     - 89f7761
+     - atvd_channel, outline 771.42 x 1,583 um (62%), placed 61.81%
+     - GDS (ECO stage)
+     - +0.344
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 36,273
+     - 572,870
+   * - R038
+     - 89f7761
+     - mapocho_atvd, 17.70 um channels
+     - GDS (ECO stage)
+     - +0.652
+     - 0
+     - +0.135
+     - none
+     - 0
+     - 27,932
+     - 466,352
+   * - R039
+     - 3018843
+     - atvd_channel, release 4.3
+     - GDS, SIGNOFF PASS
+     - +0.213 (shift; functional +0.362)
+     - 0
+     - +0.152
+     - none
+     - 0
+     - 36,273
+     - 572,870
+   * - R039
+     - 3018843
+     - mapocho_atvd, release 4.3
+     - GDS, SIGNOFF PASS
+     - +0.724
+     - 0
+     - +0.141
+     - none
+     - 0
+     - 27,932
+     - 466,352
 
 Records: R001 (first synthesis and DENSE_TAPS), R002 and R003 (first
 placements and the partition outline), R004 (first routing and sign-off
@@ -845,10 +889,13 @@ signoff from a clean checkout), R034 (release 4.1's steps: the duty-cycle
 allowance, the SRAM clock cell and access rule, the development build),
 R035 (release 4.1: make signoff from a clean checkout), R036 (release 4.2's
 steps: the line loop and GCR in the model, the development builds, the top's
-chain 8 and ECO target, and the first release run's mutant miss) and R037
-(release 4.2: make signoff from a clean checkout). R004, R005, R009, R011, R014, R017, R018,
-R020, R021, R023, R026, R029, R032, R033, R035 and R037 timing is sign-off's, after extraction, and
-so are the rows marked so. R006 to R008, R012, R013, R024, R025, R028, R030, R031, R034 and R036
+chain 8 and ECO target, and the first release run's mutant miss) R037
+(release 4.2: make signoff from a clean checkout), R038 (release 4.3's
+steps: the partition outline sized again at 62%, its trials and the
+development build) and R039 (release 4.3: make signoff from a clean
+checkout). R004, R005, R009, R011, R014, R017, R018,
+R020, R021, R023, R026, R029, R032, R033, R035, R037 and R039 timing is sign-off's, after extraction, and
+so are the rows marked so. R006 to R008, R012, R013, R024, R025, R028, R030, R031, R034, R036 and R038
 timing is the flow's own, after the flow's ECO stage; R012's rows and R013's
 first row give the stage's setup and hold, and R013's first row the route
 stage's setup in brackets.

@@ -1,19 +1,19 @@
 name,figure,value
 atvd_channel,bench_cycles_per_sample,4
-atvd_channel,cell_area_um2,571569
-atvd_channel,core_area_um2,1.17916e+06
-atvd_channel,die_area_um2,1.20368e+06
+atvd_channel,cell_area_um2,572870
+atvd_channel,core_area_um2,1.19648e+06
+atvd_channel,die_area_um2,1.22116e+06
 atvd_channel,excepted_endpoints,4868
 atvd_channel,exceptions,8
-atvd_channel,hold_slack_ns,0.145744
+atvd_channel,hold_slack_ns,0.151606
 atvd_channel,max_delays_ns,14.284
 atvd_channel,multicycles,3
 atvd_channel,period_ns,7.142
-atvd_channel,power_mw,24.1907
-atvd_channel,setup_slack_ns,0.355566
+atvd_channel,power_mw,24.1827
+atvd_channel,setup_slack_ns,0.21288
 atvd_channel,synth_cells,31194
 atvd_channel,timed_endpoints,26384
-atvd_channel,wire_length_um,1.44223e+06
+atvd_channel,wire_length_um,1.44628e+06
 atvd_channel_agc,bench_cycles_per_sample,4
 atvd_channel_agc,cell_area_um2,645810
 atvd_channel_agc,core_area_um2,1.31698e+06
@@ -46,20 +46,20 @@ atvd_channel_noise,timed_endpoints,30335
 atvd_channel_noise,wire_length_um,1.66014e+06
 mapocho_atvd,bench_correlator_cycles,21223
 mapocho_atvd,bench_cycles_per_sample,4
-mapocho_atvd,cell_area_um2,467308
+mapocho_atvd,cell_area_um2,466352
 mapocho_atvd,core_area_um2,6.05268e+06
 mapocho_atvd,die_area_um2,6.368e+06
 mapocho_atvd,excepted_endpoints,5828
 mapocho_atvd,exceptions,16
-mapocho_atvd,hold_slack_ns,0.159836
+mapocho_atvd,hold_slack_ns,0.14051
 mapocho_atvd,max_delays_ns,41.426
 mapocho_atvd,multicycles,3
 mapocho_atvd,period_ns,7.142
-mapocho_atvd,power_mw,107.067
-mapocho_atvd,setup_slack_ns,0.48167
-mapocho_atvd,synth_cells,18839
+mapocho_atvd,power_mw,107.036
+mapocho_atvd,setup_slack_ns,0.723865
+mapocho_atvd,synth_cells,18852
 mapocho_atvd,timed_endpoints,22604
-mapocho_atvd,wire_length_um,2.14735e+06
+mapocho_atvd,wire_length_um,2.11084e+06
 mapocho_atvd_agc,bench_correlator_cycles,20199
 mapocho_atvd_agc,bench_cycles_per_sample,4
 mapocho_atvd_agc,cell_area_um2,473020
