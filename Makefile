@@ -237,8 +237,8 @@ CLOCK_ARGS_atvd_channel = --level atvd_channel --netlist $(B)/atvd_channel/final
 CLOCK_ARGS_mapocho_atvd = --level mapocho_atvd --netlist $(B)/mapocho_atvd/final.v --tech $(TECH) --ports clk_core clk_reg \
                           --liberty $(B)/atvd_channel/abstract/atvd_channel_typ.lib
 # The partition's placed utilization window (design plan, "Partition
-# outline"): the specification's 62% at RTL freeze, with the outline sized
-# to place in the half point below it.
+# outline"): the specification's 62% at RTL freeze; the outline is sized so
+# that the placement lands in the middle of the half point below it.
 PLACED_UTILIZATION_MIN = 0.615
 PLACED_UTILIZATION_MAX = 0.620
 layout-checks: period-check
